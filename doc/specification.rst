@@ -1,0 +1,429 @@
+smp_bank specification
+======================
+
+``smp_bank`` is the V.34 shell-mapping and precoder transmit bank of a
+480-port remote-access concentrator. It serves 16 E1 spans from 512 call
+contexts. A mapping frame arrives on the west edge with its call number, the
+call's 192-bit context is read from six SRAMs, a shell-mapping engine turns
+the frame's shell bits into eight ring indices by searching count tables held
+in four more SRAMs, and a shared back end maps, precodes, trellis-encodes and
+warps the eight 2D symbols. The symbols leave on the east edge and the context
+is written back. Tables, contexts and settings are loaded over AXI4-Lite on
+the south edge.
+
+The block is built flat on sky130hd at 82.5 MHz in two revisions. The base
+revision is described here. The final revision adds a transmit-level stage
+after the warp, and its register addresses and floor space are reserved in
+the base.
+
+Ports, registers and everything that can be seen at them are specified in
+:doc:`interface`. Floorplan, power grid and clock trees are in
+:doc:`floorplan`. The review findings and what covers each are in
+:doc:`design_review`.
+
+Rates and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core clock ``core_clk``
+     - 82.5 MHz (12.121 ns)
+   * - AXI clock ``axi_clk``
+     - 41.25 MHz, ``core_clk`` divided by two outside the block, rising edges aligned
+   * - Scan shift
+     - 25 MHz on both clock pins
+   * - Calls
+     - 512, call number = span (4 bits) followed by E1 timeslot (5 bits)
+   * - Required rate
+     - 512 x 3,429 / 8 = 219,456 frames/s, one frame per 375.9 core cycles
+   * - Engine count ``ENGINES``
+     - top-level parameter, 2 or 3, set from the first synthesis
+   * - Worst-case frame, one engine
+     - at most 640 cycles from dispatch to hand-off (see `Step count`_)
+   * - Throughput
+     - one frame per 320 cycles with two engines, 213 with three
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``frame_intake``
+     - frame handshake, in-flight call check, context read, dispatch, hand-off to the back end, context write-back, AXI context window
+   * - ``shell_engine`` (x ``ENGINES``)
+     - shell search over the table SRAMs, eight ring indices out
+   * - ``table_port``
+     - port slots of the four table macros, read registers, four-way bank select, write/read address compare, AXI table window and point reads
+   * - ``back_end``
+     - sequencer of the symbol pipeline below, one frame at a time
+   * - ``point_mapper``
+     - ring index and uncoded bits to a first-quadrant point, differential quadrant and rotation
+   * - ``precoder``
+     - three-tap complex nonlinear precoder with lattice rounding
+   * - ``trellis_encoder``
+     - 16-, 32- or 64-state 4D code
+   * - ``warp``
+     - nonlinear warping of each precoded symbol
+   * - ``output_queue``
+     - 16-entry symbol FIFO to the east port
+   * - ``axi_regfile``
+     - AXI4-Lite slave (``axi_clk``), request path to the core domain, core-domain registers and counters
+   * - ``sram_512x32``, ``clock_gate``, ``reset_sync``
+     - wrappers of sky130_sram_2kbyte_1rw1r_32x512_8, sky130_fd_sc_hd__sdlclkp and the two-stage reset synchronizer
+
+Frames are dispatched in arrival order to the lowest-numbered free engine and
+can finish the search out of order. The back end takes finished frames in the
+order they finish (lowest engine first when two finish in the same cycle), one
+frame at a time. Symbols carry their call number, so calls can interleave at
+the east port, but the frames of one call stay in order because a call is
+busy from its context read until its write-back.
+
+Frame format
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``frame_bits``
+     - Field
+   * - [31:0]
+     - shell bits. The residue R0 is bits [K-1:0], the rest are ignored
+   * - [55:32]
+     - uncoded bits, three for each 2D symbol n at [32+3n+2 : 32+3n]. Only the low q bits are used
+   * - [67:56]
+     - quadrant bits, three for each 4D symbol j at [56+3j+2 : 56+3j] = {I3, I2, I1}
+   * - [79:68]
+     - reserved, ignored
+
+Context
+-------
+
+Each call has one 192-bit context, word ``n`` in context macro ``n`` at the
+call's address. The fields fill the 192 bits exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - [0]
+     - ``valid``: the context has been loaded. A frame on a context with ``valid`` = 0 is an error frame
+   * - 0
+     - [3:1]
+     - profile code, 0 to 5. Codes 6 and 7 give an error frame
+   * - 0
+     - [17:4], [31:18]
+     - coefficient c1, real and imaginary, 14-bit two's complement, 12 fraction bits
+   * - 1
+     - [3:0]
+     - trellis state, bits [3:0]
+   * - 1
+     - [17:4], [31:18]
+     - coefficient c2, real and imaginary
+   * - 2
+     - [1:0]
+     - differential quadrant z
+   * - 2
+     - [3:2]
+     - trellis state, bits [5:4]
+   * - 2
+     - [17:4], [31:18]
+     - coefficient c3, real and imaginary
+   * - 3, 4, 5
+     - [15:0], [31:16]
+     - past precoder outputs x(n-1), x(n-2), x(n-3), real and imaginary, 16-bit two's complement
+
+The trellis state uses its low 4, 5 or 6 bits for the 16-, 32- and 64-state
+codes, and the write-back clears the unused bits.
+
+Precision
+~~~~~~~~~
+
+The coefficients carry 12 fraction bits and a range of -2 to just under 2,
+which covers the precoder coefficients of a stable channel inverse. The
+precoder output is rounded to the lattice 2Z\ :sup:`2`, a step of 2, so a
+coefficient error only matters where it moves the rounded value. With
+``|c_i - c_i,exact|`` at most 2\ :sup:`-13` and ``|x|`` at most 2\ :sup:`15`,
+three complex taps give a worst-case error of 6 x 2\ :sup:`2` = 24 units ahead
+of rounding. The model's measured error against double precision, over the
+test cases, is given in `Precision measured`_. Past outputs are stored at the
+full 16 bits of the symbol, so the history carries no rounding of its own.
+
+Profiles and table space
+------------------------
+
+Six rate profiles are resident. Each has a 32-bit descriptor, held in a
+core-domain register (see :doc:`interface`), and count tables in the table
+space.
+
+Descriptor
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Valid values
+   * - [3:0]
+     - M, rings
+     - 2 to 12
+   * - [5:4]
+     - q, uncoded bits per 2D symbol
+     - 0 to 3
+   * - [7:6]
+     - trellis code: 0 = 16 states, 1 = 32, 2 = 64
+     - 0 to 2
+   * - [12:8]
+     - K, shell bits
+     - 0 to 31
+   * - [15:13]
+     - reserved
+     -
+   * - [23:16]
+     - warp gain g, unsigned
+     - 0 to 255
+   * - [31:24]
+     - reserved
+     -
+
+A descriptor with M outside 2 to 12 or a trellis code of 3 gives an error
+frame. Each engine copies its profile's descriptor at dispatch, so a
+descriptor write changes only frames dispatched after it.
+
+Table space
+~~~~~~~~~~~
+
+The four table macros form one table space of 2,048 words. A table address
+``a`` (11 bits) is word ``a[8:0]`` of bank ``a[10:9]``, and bank ``b`` is
+table macro ``b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Content
+   * - 256p + 0 to 256p + 88
+     - g8(0) to g8(8(M-1)) of profile p (p = 0 to 5)
+   * - 256p + 128 to 256p + 172
+     - g4(0) to g4(4(M-1)) of profile p, in bits [15:0] of the word
+   * - 1536 to 2047
+     - point table, 512 first-quadrant points, word = {I[15:0], Q[15:0]}, two's complement
+
+Profiles 0 and 1 are in bank 0, 2 and 3 in bank 1, 4 and 5 in bank 2, and the
+point table fills bank 3. Words of a profile region beyond its M are not read.
+
+The counts follow the shell-mapping definitions. The 2D count is computed, not
+stored::
+
+    g2(p) = p + 1          for 0 <= p <= M-1
+    g2(p) = 2M - 1 - p     for M-1 < p <= 2(M-1)
+    g2(p) = 0              otherwise
+    g4(p) = sum over k of g2(k) g2(p-k)
+    g8(p) = sum over k of g4(k) g4(p-k)
+
+With M = 12 the largest g4 is 1,156 and the sum of g8, the number of 8-ring
+combinations, is 12\ :sup:`8` = 429,981,696. Software must set K so that
+2\ :sup:`K` is at most M\ :sup:`8`, and a residue at or above M\ :sup:`8`
+gives an error frame. The point table is shared by all profiles, ordered by
+ring: point index ``r x 2^q + u`` for ring ``r`` and uncoded bits ``u``.
+
+Shell mapping
+-------------
+
+The engine turns the residue R0 into eight ring indices r0 to r7 (4 bits
+each), in four phases. Every loop below is bounded by its profile, and a loop
+that runs through its whole range without stopping gives an error frame. The
+residue R is 32 bits wide.
+
+Phase A, 8-ring cost A. With R = R0, for p = 0 to 8(M-1): read g8(p). If
+R < g8(p), A = p and phase A ends, else R = R - g8(p). R1 is R at the end.
+
+Phase B, split of A into 4-ring costs B and C = A - B. For k from
+max(0, A - 4(M-1)) to min(A, 4(M-1)): read g4(k) and g4(A-k), and form
+w = g4(k) x g4(A-k) (16 x 16 bits). If R < w, B = k and phase B ends, else
+R = R - w. R2 is R at the end. Indices outside 0 to 4(M-1) are never formed,
+so no read leaves the profile's g4 table.
+
+Phase C, split of R2 between the two 4-ring halves. d = g4(B). If d = 0 the
+frame is an error. R3 = R2 mod d and R4 = R2 div d, formed by restoring
+division with a 12-bit quotient. If R2 is at or above 4,096 x d the frame is
+an error.
+
+Phase D, for each half h (h = 0 with cost S = B and residue Q = R3, h = 1 with
+S = C and Q = R4). For j from max(0, S - 2(M-1)) to min(S, 2(M-1)): w =
+g2(j) x g2(S-j). If Q < w, D = j and the loop ends, else Q = Q - w. Then
+E = S - D, Q5 = Q mod g2(D) and Q6 = Q div g2(D), by restoring division with
+a 4-bit quotient. If Q6 >= g2(E) the frame is an error. The ring pair of cost
+D and index Q5 is::
+
+    if D <= M-1:  ra = Q5,                  rb = D - Q5
+    else:         ra = D - (M-1) + Q5,      rb = D - ra
+
+and likewise for cost E and index Q6. Half h gives rings r(4h), r(4h+1) from
+(D, Q5) and r(4h+2), r(4h+3) from (E, Q6).
+
+Phases A and B read the table through the search loop. Phases C and D use the
+same compare-subtract datapath on operands held in registers.
+
+Search loop
+~~~~~~~~~~~
+
+A search step takes two cycles. At the first edge the table macro samples the
+address, the word is read after the falling edge, and at the second edge the
+read register in ``table_port`` captures it. In the following cycle the
+four-way bank select, the 32-bit compare-subtract and the next address must
+all settle at the macro's address pins, because each address depends on the
+last compare. No multiply or divide sits in that cycle. The product of phase
+B is formed from two earlier reads in the cycle after the second one, ahead
+of its compare, and the products of phase D are formed one step ahead.
+
+Port 1 of each table macro is shared by engines 0 and 1 in fixed slots.
+Engine 0 issues addresses sampled on even edges and engine 1 on odd edges, so
+port 1 needs no arbitration, and each engine's read data arrives in its next
+slot cycle. With three engines, engine 2 uses port 0 in the even slots.
+
+Step count
+~~~~~~~~~~
+
+The worst case is the largest profile, M = 12, with every loop running to its
+last index.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Steps
+     - Cycles
+   * - A: 89 reads of g8
+     - 89
+     - 178
+   * - B: at most 45 values of k (at A = 44), two reads each
+     - 90
+     - 180
+   * - C: restoring division, 12 quotient bits
+     - 12
+     - 24
+   * - D: two halves, 23 values of j and 4 quotient bits each
+     - 54
+     - 108
+   * - Dispatch, context and hand-off
+     -
+     - 20
+   * - Total
+     - 245
+     - 510
+
+The bound of 640 cycles leaves 130 cycles, which the engines keep as margin.
+Every loop also has a step counter capped at this worst case.
+
+Symbol pipeline
+---------------
+
+The back end takes one finished frame, with its call, ring indices, frame bits
+above the shell field, context and descriptor, and produces eight symbols and
+the updated context. For each 2D symbol n = 0 to 7 in order:
+
+1. Point. Index ``i = (r_n << q) | (u_n & (2^q - 1))``, where u_n is frame
+   bits [32+3n+2 : 32+3n]. The point table word at 1536 + i gives the
+   first-quadrant point (a, b), with a from bits [31:16] and b from [15:0].
+
+2. Quadrant. For the 4D symbol j = n / 2 with quadrant bits {I3, I2, I1} and
+   the trellis parity Y0 = s[0] of the current state s: at even n,
+   z = (z + 2 I2 + I1) mod 4; at odd n, z = (z + 2 I3 + Y0) mod 4. The
+   rotated point y is (a, b), (-b, a), (-a, -b) or (b, -a) for z = 0, 1, 2, 3.
+
+3. Precoder. With 14-bit coefficients c1 to c3 and the past outputs x1 to x3
+   (x1 the latest), the complex sum ``P = c1 x1 + c2 x2 + c3 x3`` is formed
+   exactly (34-bit real and imaginary parts, 12 fraction bits). Each part is
+   rounded to the nearest even integer, ties upwards:
+   ``d = ((P + 4096) >>> 13) << 1``. The output is ``x = sat16(y - d)`` for
+   each part, and the history moves on (x3 = x2, x2 = x1, x1 = x).
+
+4. Warp. ``e = x_re^2 + x_im^2`` (31 bits), ``t = (e x g) >> 16``, and
+   ``w = sat16(x + ((x x t) >>> 16))`` for each part. The symbol is
+   (call, w_re, w_im).
+
+5. Trellis, after each odd n (one 4D symbol). With the 2D labels
+   ``l(x) = {x_im[1], x_re[1]}`` of the two precoded points xa (even n) and
+   xb (odd n): Y1 = la[0] xor lb[0], Y2 = la[1]. The state of v bits
+   (v = 4, 5, 6) moves on as::
+
+       s' = ((s >> 1) xor (Y0 ? h0 >> 1 : 0) xor (Y1 ? h1 : 0) xor (Y2 ? h2 : 0)) mod 2^v
+
+   with these parity-check polynomials (octal), chosen for this design:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Code
+        - h0
+        - h1
+        - h2
+      * - 16 states
+        - 23
+        - 04
+        - 16
+      * - 32 states
+        - 45
+        - 10
+        - 36
+      * - 64 states
+        - 103
+        - 024
+        - 056
+
+``sat16`` clamps to -32,768 and 32,767, and ``>>>`` is an arithmetic shift.
+After symbol 7 the context is written back with the new z, trellis state and
+x1 to x3. The coefficients, the profile code and ``valid`` are written back
+unchanged.
+
+Error frames
+------------
+
+A frame is an error frame when its context has ``valid`` = 0, its profile
+code is 6 or 7, its descriptor is invalid, or the search finds it in error
+(phase A, B or D runs out, phase C divides by zero or overflows, Q6 >= g2(E)).
+An error frame still takes at most 640 cycles, sends eight symbols with
+``sym_i`` = ``sym_q`` = 0 and its call number, writes the context back
+unchanged, and adds one to the error counter. It never stalls the bank.
+
+Clocks and resets
+-----------------
+
+``axi_clk`` is ``core_clk`` divided by two outside the block, with rising
+edges aligned. The SDC declares it as a generated clock of ``core_clk`` at
+its pin, so paths between the domains are ordinary one-core-cycle paths, and
+no synchronizer is used between them. Requests between the domains are
+toggles registered at both ends.
+
+Each domain has its own active-low reset pin. ``reset_sync`` asserts and
+releases the internal reset on two edges of the domain's own clock, so a
+reset reaches the other domain as a timed path. In ``test_mode`` the pin
+drives the internal reset directly. Every register that drives a macro pin
+takes the synchronized reset, and the reset state idles the macros, so a
+reset never writes a partial word. SRAM contents survive both resets. The
+behaviour at the ports during and after each reset is in :doc:`interface`.
+
+Clock gates use ``clock_gate`` with ``scan_en`` on the test enable. They gate
+each engine, the back end, the output queue's storage and the register groups.
+
+Scan uses four chains of equal length, stitched by location after global
+placement, with a lockup latch where a chain passes between the two clock
+trees. The scan ports stand in the RTL with the outputs tied low until
+stitching.
+
+Precision measured
+------------------
+
+The reference model (``model/``) compares the fixed-point precoder with a
+double-precision precoder on the test cases. The figures are written by
+``make model-precision`` into ``runs/model_precision.txt``.

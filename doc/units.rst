@@ -1,0 +1,266 @@
+Unit interfaces
+===============
+
+The units of :doc:`specification` meet at the interfaces below. All signals
+are in the core domain unless said otherwise, every handshake transfers on a
+rising edge where valid and ready (or request and grant) are both high, and
+``rst_n`` is the synchronized internal reset of the unit's domain, used as an
+asynchronous clear of the registers that need one.
+
+Top level
+---------
+
+``smp_bank`` (parameter ``ENGINES``, 2 or 3) holds the two ``reset_sync``
+instances, ``axi_regfile``, ``frame_intake``, ``ENGINES`` copies of
+``shell_engine``, ``table_port``, ``back_end`` and ``output_queue``, and the
+ten ``sram_512x32`` wrappers: ``u_ctx_ram0`` to ``u_ctx_ram5`` and
+``u_tbl_ram0`` to ``u_tbl_ram3``.
+
+``sram_512x32`` has the macro's two ports with the same names and widths
+(``clk0, csb0, web0, wmask0[3:0], addr0[8:0], din0[31:0], dout0[31:0],
+clk1, csb1, addr1[8:0], dout1[31:0]``, chip selects and write enable active
+low). Read data comes after the falling edge that follows the sampling edge
+and is held until the next read on that port, so it is captured at the next
+rising edge. A port-0 write and a port-1 read of the same word in one cycle
+give undefined read data.
+
+``clock_gate`` has ``clk``, ``enable``, ``test_enable`` and ``gated_clk``.
+``reset_sync`` has ``clk``, ``rst_n_pin``, ``test_mode`` and ``rst_n``
+(synchronized, two stages, the pin itself in test mode).
+
+Engine dispatch (frame_intake to shell_engine e)
+------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``start``
+     - in
+     - 1
+     - one-cycle pulse, the frame is dispatched; the inputs below are valid in that cycle only
+   * - ``shell``
+     - in
+     - 32
+     - ``frame_bits[31:0]``
+   * - ``descriptor``
+     - in
+     - 32
+     - the profile descriptor, copied by the engine
+   * - ``profile``
+     - in
+     - 3
+     - profile code 0 to 5 (table region 256 x profile)
+   * - ``pre_error``
+     - in
+     - 1
+     - the frame is already an error frame (context not valid, code 6 or 7); the engine runs no search and reports an error after a fixed few cycles
+   * - ``busy``
+     - out
+     - 1
+     - from the cycle after ``start`` until the result is taken
+   * - ``done``
+     - out
+     - 1
+     - result valid, held until ``take``
+   * - ``take``
+     - in
+     - 1
+     - the result is taken this cycle; ``busy`` falls at this edge
+   * - ``error``
+     - out
+     - 1
+     - with ``done``: the frame is an error frame
+   * - ``rings``
+     - out
+     - 32
+     - with ``done``: ring n at bits [4n+3:4n]
+
+The engine checks the descriptor itself (M outside 2 to 12, trellis code 3)
+and reports such a frame as an error.
+
+Table reads (shell_engine e to table_port)
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``slot``
+     - out of table_port
+     - 1
+     - high in the cycles that end with this engine's issue edge
+   * - ``rd_req``
+     - out of engine
+     - 1
+     - in a slot cycle: read ``rd_addr`` at the coming edge
+   * - ``rd_addr``
+     - out of engine
+     - 11
+     - table address; may be combinational from ``rd_data``
+   * - ``rd_data``
+     - out of table_port
+     - 32
+     - in the next slot cycle after a read: the word read, bank selected
+
+Engine 0's slot is high in the cycles that end on even edges and engine 1's in
+those that end on odd edges, counted by a parity bit in ``table_port`` that
+resets to 0. With three engines, engine 2 has the slots of engine 0 on port 0.
+Each engine's slot is high every second cycle, so a read issued in one slot
+has its data in the next.
+
+Back-end point reads and AXI table window (to table_port)
+---------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``pt_req``, ``pt_addr``
+     - from back_end
+     - 1, 9
+     - point read, word ``pt_addr`` of bank 3; held until granted
+   * - ``pt_grant``
+     - to back_end
+     - 1
+     - the read is issued at this edge
+   * - ``pt_rvalid``, ``pt_rdata``
+     - to back_end
+     - 1, 32
+     - one cycle, two edges after the grant
+   * - ``tw_req``, ``tw_write``, ``tw_addr``, ``tw_wdata``, ``tw_wmask``
+     - from axi_regfile
+     - 1, 1, 11, 32, 4
+     - table window access, held until granted
+   * - ``tw_grant``
+     - to axi_regfile
+     - 1
+     - issued at this edge
+   * - ``tw_rvalid``, ``tw_rdata``
+     - to axi_regfile
+     - 1, 32
+     - read data, one cycle, two edges after the grant
+
+Port 0 of the table macros serves, in order of priority, engine 2 in its
+slots, the back end, then the AXI window. A port-0 write whose macro and word
+equal the port-1 read of that cycle is held (no grant) until they differ.
+
+Context port (axi_regfile to frame_intake)
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``cw_req``, ``cw_write``, ``cw_call``, ``cw_word``, ``cw_wdata``, ``cw_wmask``
+     - from axi_regfile
+     - 1, 1, 9, 3, 32, 4
+     - context window access, held until granted; ``cw_word`` is 0 to 5
+   * - ``cw_grant``
+     - to axi_regfile
+     - 1
+     - issued at this edge
+   * - ``cw_rvalid``, ``cw_rdata``
+     - to axi_regfile
+     - 1, 32
+     - read data, two edges after the grant
+
+``frame_intake`` decides frame acceptance and ``cw_grant`` in one stage. A
+write to a call that is busy, or that is accepted in this cycle, gets no
+grant, and while a write waits no frame of its call is accepted. A read needs
+no such check. The write-back has priority on port 0. ``cw_req`` can fall
+without a grant when the request is cancelled by a reset.
+
+Hand-off (frame_intake to back_end)
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``rec_valid``, ``rec_ready``
+     - to, from back_end
+     - 1, 1
+     - a finished frame
+   * - ``rec_call``
+     - to back_end
+     - 9
+     - call number
+   * - ``rec_error``
+     - to back_end
+     - 1
+     - error frame
+   * - ``rec_rings``
+     - to back_end
+     - 32
+     - ring indices
+   * - ``rec_bits``
+     - to back_end
+     - 48
+     - ``frame_bits[79:32]``
+   * - ``rec_context``
+     - to back_end
+     - 192
+     - the context as read, word n at bits [32n+31:32n]
+   * - ``rec_descriptor``
+     - to back_end
+     - 32
+     - the descriptor copy of dispatch
+
+``frame_intake`` keeps each engine's frame (call, frame bits, context,
+descriptor) beside the engine and raises ``take`` on the engine whose record
+is handed off.
+
+Write-back (back_end to frame_intake)
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``wb_valid``
+     - to frame_intake
+     - 1
+     - one-cycle pulse; the six words are written at the coming edge, which always succeeds
+   * - ``wb_call``, ``wb_context``
+     - to frame_intake
+     - 9, 192
+     - call and new context
+   * - ``error_pulse``
+     - to axi_regfile
+     - 1
+     - one cycle for each error frame, with its write-back
+
+``wb_valid`` comes after the frame's eighth symbol has entered the output
+queue. The call stops being busy at that edge.
+
+Symbols (back_end to output_queue)
+----------------------------------
+
+``sq_valid``, ``sq_ready``, ``sq_call`` (9), ``sq_i`` (16), ``sq_q`` (16). The
+queue drives the ``sym_`` ports from its head.
+
+Registers (axi_regfile to the core units)
+-----------------------------------------
+
+``enable`` (1), ``descriptors`` (6 x 32, profile p at bits [32p+31:32p]) to
+``frame_intake``; ``frame_pulse`` (1, a frame accepted) from ``frame_intake``;
+``status`` inputs: engine busy bits, back end busy, queue not empty.
