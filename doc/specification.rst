@@ -403,7 +403,10 @@ Clocks and resets
 edges aligned. The SDC declares it as a generated clock of ``core_clk`` at
 its pin, so paths between the domains are ordinary one-core-cycle paths, and
 no synchronizer is used between them. Requests between the domains are
-toggles registered at both ends.
+toggles registered at both ends. The skew between the two clock pins must
+stay within 0.15 ns at every corner, and the constraints add that figure to
+the setup and hold uncertainty of the paths between the domains (see
+:doc:`integration`).
 
 Each domain has its own active-low reset pin. ``reset_sync`` asserts and
 releases the internal reset on two edges of the domain's own clock, so a

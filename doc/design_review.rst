@@ -1,0 +1,78 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the
+plan only, working concrete cases through it and recomputing its budgets. Each
+finding below gives the failing case, its severity, what the design does about
+it, and the testbench run or flow run that covers it. Testbench runs are named
+by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An AXI reset falling just before a core edge clears the request toggle and address registers mid-cycle, so the core writes a table or context word from a half-cleared address. A core reset can leave the AXI side with two responses or none.
+     - serious
+     - Each reset is asserted and released on edges of its own clock by ``reset_sync``, both clocks run during reset, each side ignores the other's toggles while the other is in reset, and an AXI reset cancels an access the core side holds. A core reset answers a taken access with SLVERR.
+     - ``reset_window``: each reset alone, at its minimum length, started in every core cycle of a window read and write, checking one response per access, no hang and no SRAM word changed except by completed writes
+   * - R2
+     - An AXI context write that lands while a frame of the same call is in flight is either read as undefined data (same word, same cycle on the two ports) or overwritten by the frame's write-back after it was answered OKAY.
+     - serious
+     - A call is busy from its context read to its write-back. Acceptance and context writes are decided in one core stage, and a write to a busy call, or to the call accepted in that cycle, waits and keeps the call busy until it lands.
+     - ``context_race``: context writes to busy calls, to calls accepted in the same cycle and to idle calls, checked word by word against the model. The SRAM model fails any same-word write and read in one cycle
+   * - R3
+     - An invalid profile code, an unloaded context or a zeroed table keeps the compare true, so the search circles the table space for ever, one engine is lost and that call blocks the frame port.
+     - serious
+     - Every loop is bounded by its profile and a step counter. Invalid codes, invalid descriptors, residues at or above the total, exhausted loops and zero divisors give an error frame: eight zero symbols, the context unchanged and one count in ERRORS, within 640 cycles.
+     - ``invalid``: codes 6 and 7, unloaded contexts, invalid descriptors, zeroed tables and residues at and above the total, with bounded completion and the other calls' throughput checked
+   * - R4
+     - After an AXI reset alone, or with both resets released together, frames run on the register file's reset values while the tables still hold the old profile.
+     - serious
+     - The enable and the profile descriptors are core-domain registers written through the request path, so an AXI reset alone changes none of them.
+     - ``axi_reset``: AXI reset alone in mid-traffic with symbols checked against the model without reloading; ``reset_window``: both resets released together with a frame offered in the first cycle
+   * - R5
+     - An asynchronous reset clears the address registers of a write-back while the chip select and write enable are still active on a long net, so a call's words land at address 0.
+     - moderate
+     - Every register that drives a macro pin takes the synchronized reset, and the reset state idles the macros.
+     - CI script that traces the registers behind each macro pin in the synthesized netlist and fails on one reset from a raw reset pin (seen to fail on a patched netlist); ``writeback_reset``: core reset in each cycle of a write-back
+   * - R6
+     - An AXI table write on port 0 to the word that an engine reads on port 1 in the same cycle returns undefined data, which ends up in the call's state.
+     - moderate
+     - ``table_port`` compares each port-0 write address with the port-1 read of the same macro and holds the write while they match, so the read gets the old word.
+     - ``table_race``: the active profile's tables rewritten with their own values during traffic, results equal to the model, and the SRAM model's collision check
+   * - R7
+     - With the first orientations an east-column macro's port-1 address pins faced the die edge, 1,110 um from the engines, and a flush edge left port-0 clock and select pins unreachable.
+     - serious
+     - Orientations are fixed per column (west R0, MX in row 5; east MY, R180 in row 5), so port-1 side pins face the spine. All four edge channels are at least 20 um wide, and the spine is sized from its track budget.
+     - Placement run's global route with no overflow; the CI floorplan check on orientations and channel widths
+   * - R8
+     - A channel facing two port-0 edges carries 144 wires against 88 met3 tracks, plus the frame pins.
+     - serious
+     - Rows 1 to 4 face port 0 south and row 5 north, so no channel faces two port-0 edges. Frame pins are split over the intake's channels, and each channel is sized from a written track budget.
+     - Track budget in :doc:`floorplan`; global route with no overflow and the committed congestion map
+   * - R9
+     - A two-engine netlist of 34,000 cells makes the cell-count rule pick three engines, 4,500 more cells, though two already meet the rate.
+     - moderate
+     - Kept. Both counts are accepted architectures, the third engine is working logic that adds throughput margin, and the outline is fixed from the frozen netlist.
+     - First synthesis record in ``runs/``, with both counts and the choice
+   * - R10
+     - The grid was fed at the north edge, which abuts the receive bank and has no pins.
+     - moderate
+     - Met5 is fed at the west and east edges and met4 at the south edge only.
+     - Sign-off IR-drop run with those feed points, and the drop read at the north end of the spine
+   * - R11
+     - The loop budget took a 0.5 ns clock-to-output, left out the scan mux and trusted the SRAM's typical-only timing.
+     - moderate
+     - The budget uses 0.75 ns scan-flop clock-to-output and keeps margin for a 1.2 ns macro access. Every figure that rests on the SRAM's timing is marked as an estimate.
+     - Placed timing run at the slow corner with scan flops, clock gates, OCV and uncertainty, with the loop path's report in ``runs/``
+   * - R12
+     - ``axi_clk`` has its own pin, and a divider and chip routes outside the block can deliver it late against ``core_clk``. With 50 ps of hold uncertainty, a core register closed to zero hold slack into the AXI domain captures new data one edge early.
+     - serious
+     - The skew between the two clock pins is limited to 0.15 ns at every corner (:doc:`integration`). The constraints add 0.15 ns to the setup and hold uncertainty of every path between ``core_clk`` and ``axi_clk``.
+     - Placed and sign-off timing in ``func`` with the added uncertainty; the limit is stated to chip integration
