@@ -220,7 +220,9 @@ path, so an AXI reset alone changes none of them.
      -
      - context word n (0 to 5) of call c at 0x4000 + 32c + 4n
 
-Register writes ignore ``s_axi_wstrb`` and write the whole word. Window writes
+Register writes ignore ``s_axi_wstrb`` and write the whole word. Writes to
+the read-only registers ID, STATUS, FRAMES and CONFIG are ignored and answer
+OKAY. Window writes
 use ``s_axi_wstrb`` as byte enables. All other addresses, and context words 6
 and 7 of each call, answer SLVERR, with read data 0 and no effect.
 

@@ -142,20 +142,33 @@ call's address. The fields fill the 192 bits exactly.
      - past precoder outputs x(n-1), x(n-2), x(n-3), real and imaginary, 16-bit two's complement
 
 The trellis state uses its low 4, 5 or 6 bits for the 16-, 32- and 64-state
-codes, and the write-back clears the unused bits.
+codes. The unused bits are ignored when the context is read, and the
+write-back of a normal frame clears them. An error frame writes the six words
+back exactly as they were read.
 
 Precision
 ~~~~~~~~~
 
-The coefficients carry 12 fraction bits and a range of -2 to just under 2,
-which covers the precoder coefficients of a stable channel inverse. The
-precoder output is rounded to the lattice 2Z\ :sup:`2`, a step of 2, so a
-coefficient error only matters where it moves the rounded value. With
-``|c_i - c_i,exact|`` at most 2\ :sup:`-13` and ``|x|`` at most 2\ :sup:`15`,
-three complex taps give a worst-case error of 6 x 2\ :sup:`2` = 24 units ahead
-of rounding. The model's measured error against double precision, over the
-test cases, is given in `Precision measured`_. Past outputs are stored at the
-full 16 bits of the symbol, so the history carries no rounding of its own.
+The coefficients carry 12 fraction bits and a range of -2 to just under 2.
+The sum P is formed exactly from the stored coefficients, so the transmitter
+and a receiver that holds the same context words agree bit for bit. What the
+12 fraction bits cost is the distance from an ideal precoder with unrounded
+coefficients. The model measures it (`Precision measured`_): over 4,000
+symbols with stable three-pole channels, P is at most 0.93 units and on
+average 0.12 units away from the double-precision sum. With the test point
+table (point spacing 128 units) that is under 0.8% of the spacing, and where
+it tips the lattice rounding (6.2% of the parts) the output moves by one
+lattice step of 2 units, 1.6% of the spacing. Two more fraction bits would
+halve these figures but do not fit in 192 bits beside 16-bit outputs.
+
+Past outputs are stored at the full 16 bits of the symbol, so the history
+carries no rounding of its own. The largest output seen in the model's runs
+was 3,528, so 16 bits leave a factor of nine of headroom before ``sat16``
+acts. The precoder is a recursive filter on its own outputs, so it stays
+bounded only when the roots of z^3 + c1 z^2 + c2 z + c3 lie inside the unit
+circle. Coefficients are the receiver's estimate of a channel inverse and
+meet this. Others drive the outputs into saturation, which is defined but
+useless.
 
 Profiles and table space
 ------------------------
@@ -253,7 +266,9 @@ w = g4(k) x g4(A-k) (16 x 16 bits). If R < w, B = k and phase B ends, else
 R = R - w. R2 is R at the end. Indices outside 0 to 4(M-1) are never formed,
 so no read leaves the profile's g4 table.
 
-Phase C, split of R2 between the two 4-ring halves. d = g4(B). If d = 0 the
+Phase C, split of R2 between the two 4-ring halves. d = g4(B), the low 16
+bits of the table word read in phase B (counts of phases A to C always come
+from the table, g2 is always computed). If d = 0 the
 frame is an error. R3 = R2 mod d and R4 = R2 div d, formed by restoring
 division with a 12-bit quotient. If R2 is at or above 4,096 x d the frame is
 an error.
@@ -322,8 +337,13 @@ last index.
      - 245
      - 510
 
-The bound of 640 cycles leaves 130 cycles, which the engines keep as margin.
-Every loop also has a step counter capped at this worst case.
+This table adds up each phase's longest loop, which no single residue
+reaches with consistent tables, and it bounds a frame on corrupt tables. With
+the M = 12 tables the model finds the worst residue at R0 = 0x0CDAB207 (rings
+11, 11, 0, 0, 11, 11, 0, 0): 45 reads in phase A, 23 values of k in phase B,
+12 quotient bits and 54 steps of phase D, 157 steps or about 334 cycles. The
+bound of 640 cycles leaves 130 cycles over the table's sum, which the engines
+keep as margin. Every loop also has a step counter capped at the worst case.
 
 Symbol pipeline
 ---------------
@@ -427,6 +447,28 @@ stitching.
 Precision measured
 ------------------
 
-The reference model (``model/``) compares the fixed-point precoder with a
-double-precision precoder on the test cases. The figures are written by
-``make model-precision`` into ``runs/model_precision.txt``.
+``make model-precision`` runs the reference model's fixed-point precoder
+beside a double-precision one with unquantized coefficients, on 40 stable
+three-pole channels of 100 symbols each, and writes ``runs/model_precision.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (same history in both)
+     - Value
+   * - Largest error of P ahead of rounding
+     - 0.93 units
+   * - Mean error of P
+     - 0.12 units
+   * - Lattice decisions that differ
+     - 496 of 8,000 parts (6.2%)
+   * - Largest output
+     - 3,528, none saturated
+
+Arithmetic widths
+~~~~~~~~~~~~~~~~~
+
+The rotated point needs 17 bits (rotating -32,768 gives 32,768), y - d about
+19 bits ahead of ``sat16``, the warp energy e 32 unsigned bits (both parts at
+-32,768 give 2^31) and the warp product x t about 40 bits. Every result is
+exact before its saturation.
