@@ -277,7 +277,8 @@ Phase D, for each half h (h = 0 with cost S = B and residue Q = R3, h = 1 with
 S = C and Q = R4). For j from max(0, S - 2(M-1)) to min(S, 2(M-1)): w =
 g2(j) x g2(S-j). If Q < w, D = j and the loop ends, else Q = Q - w. Then
 E = S - D, Q5 = Q mod g2(D) and Q6 = Q div g2(D), by restoring division with
-a 4-bit quotient. If Q6 >= g2(E) the frame is an error. The ring pair of cost
+a 4-bit quotient. Since the loop stops only where Q < g2(D) g2(E), Q6 is
+always below g2(E) and the quotient always fits, so neither needs a check. The ring pair of cost
 D and index Q5 is::
 
     if D <= M-1:  ra = Q5,                  rb = D - Q5
@@ -286,8 +287,8 @@ D and index Q5 is::
 and likewise for cost E and index Q6. Half h gives rings r(4h), r(4h+1) from
 (D, Q5) and r(4h+2), r(4h+3) from (E, Q6).
 
-Phases A and B read the table through the search loop. Phases C and D use the
-same compare-subtract datapath on operands held in registers.
+Phases A and B read the table through the search loop. Phases C and D read
+no memory and run one step per cycle on operands held in registers.
 
 Search loop
 ~~~~~~~~~~~
@@ -295,9 +296,15 @@ Search loop
 A search step takes two cycles. At the first edge the table macro samples the
 address, the word is read after the falling edge, and at the second edge the
 read register in ``table_port`` captures it. In the following cycle the
-four-way bank select, the 32-bit compare-subtract and the next address must
-all settle at the macro's address pins, because each address depends on the
-last compare. No multiply or divide sits in that cycle. The product of phase
+four-way bank select and the 32-bit compare-subtract settle into the residue
+and phase registers. We keep the compare away from the macro pins: the engine
+issues each address from a register, the next index while a loop runs on,
+and an address is never formed from the compare in the same cycle. The loop
+path is therefore read register, bank select, operand select, 33-bit
+subtract and the borrow into the register enables, and the address path is
+register, issue mux, slot mux and the macro pins. The cost is one wasted slot
+when phase A stops (two cycles a frame). No multiply or divide sits in the
+compare cycle. The product of phase
 B is formed from two earlier reads in the cycle after the second one, ahead
 of its compare, and the products of phase D are formed one step ahead.
 
@@ -343,7 +350,11 @@ the M = 12 tables the model finds the worst residue at R0 = 0x0CDAB207 (rings
 11, 11, 0, 0, 11, 11, 0, 0): 45 reads in phase A, 23 values of k in phase B,
 12 quotient bits and 54 steps of phase D, 157 steps or about 334 cycles. The
 bound of 640 cycles leaves 130 cycles over the table's sum, which the engines
-keep as margin. Every loop also has a step counter capped at the worst case.
+keep as margin. Each loop's index is its step counter, bounded by limits
+derived from M, and M is checked to lie in 2 to 12 at dispatch, so no loop
+can run past the worst case. Measured in the engine's unit runs, the worst
+reachable frame at M = 12 takes 304 cycles from dispatch to result, and every
+loop at its longest at once would take 436.
 
 Symbol pipeline
 ---------------
@@ -411,7 +422,7 @@ Error frames
 
 A frame is an error frame when its context has ``valid`` = 0, its profile
 code is 6 or 7, its descriptor is invalid, or the search finds it in error
-(phase A, B or D runs out, phase C divides by zero or overflows, Q6 >= g2(E)).
+(phase A, B or D runs out, or phase C divides by zero or overflows).
 An error frame still takes at most 640 cycles, sends eight symbols with
 ``sym_i`` = ``sym_q`` = 0 and its call number, writes the context back
 unchanged, and adds one to the error counter. It never stalls the bank.
