@@ -124,9 +124,12 @@ core edge. ``frame_ready`` is high when all of these hold:
   its acceptance to its context write-back), and no AXI context write to that
   call is waiting or landing in this cycle.
 
-``frame_ready`` may therefore depend on ``frame_call`` in the same cycle. A
-frame whose call is busy waits at the port, and frames of other calls behind
-it wait too (the port is in order).
+The busy check is made on a registered copy of ``frame_call``, so a frame
+whose call differs from the previous cycle's waits one cycle before it can be
+accepted, and ``frame_ready`` depends on ``frame_call`` in the same cycle only
+through an equality compare with that copy. A frame whose call is busy waits
+at the port, and frames of other calls behind it wait too (the port is in
+order).
 
 Frames of one call leave as symbols in the order they were accepted. Frames
 of different calls can finish in any order, so their symbols may interleave

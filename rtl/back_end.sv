@@ -68,9 +68,11 @@ module back_end (
     logic signed [15:0] w_im;
 
     // clock gate
+    // Held open in reset, so that the clear also reaches these registers when
+    // the reset is already low at the first edge.
     clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (busy || rec_valid),
+        .enable      (busy || rec_valid || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
@@ -215,6 +217,6 @@ module back_end (
     assign wb_context = {history, coefficients[83:56], state[5:4], z, coefficients[55:28], state[3:0], coefficients[27:0], head};
 
     // Exactly eight symbols per frame: the warp never offers a ninth.
-    assert property (@(posedge clk) disable iff (!rst_n) !(load_symbol && queued[3]));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load_symbol && queued[3]));
 
 endmodule

@@ -120,6 +120,6 @@ module point_mapper (
     end
 
     // A point must never arrive while y still waits for the precoder.
-    assert property (@(posedge clk) disable iff (!rst_n) !(pt_rvalid && y_valid));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pt_rvalid && y_valid));
 
 endmodule

@@ -91,7 +91,9 @@ module shell_engine (
   logic [31:0] rings_q;
 
   // clock gate
-  assign gate_enable = start | take | (phase != IDLE && phase != FINISHED);
+  // Held open in reset, so that the clear also reaches these registers when
+  // the reset is already low at the first edge.
+  assign gate_enable = start | take | (phase != IDLE && phase != FINISHED) | ~rst_n;
 
   clock_gate u_clock_gate (
     .clk         (clk),
