@@ -442,9 +442,12 @@ the setup and hold uncertainty of the paths between the domains (see
 Each domain has its own active-low reset pin. ``reset_sync`` asserts and
 releases the internal reset on two edges of the domain's own clock, so a
 reset reaches the other domain as a timed path. In ``test_mode`` the pin
-drives the internal reset directly. Every register that drives a macro pin
-takes the synchronized reset, and the reset state idles the macros, so a
-reset never writes a partial word. SRAM contents survive both resets. The
+drives the internal reset directly. No register behind a macro pin takes a
+raw reset pin. The chip selects and write enables come from registers on the
+synchronized reset whose reset state idles the macros, so a reset never
+writes a partial word. Some address and data registers behind the port-0
+pins of the table macros have no reset at all, which is harmless while the
+selects are idle. SRAM contents survive both resets. The
 behaviour at the ports during and after each reset is in :doc:`interface`.
 
 Clock gates use ``clock_gate`` with ``scan_en`` on the test enable. They gate
