@@ -1,6 +1,6 @@
 // smp_bank: V.34 shell-mapping and precoder transmit bank
 module smp_bank #(
-    parameter int ENGINES = 2
+    parameter int ENGINES = 3
 ) (
     input  logic        core_clk,
     input  logic        axi_clk,
