@@ -239,6 +239,9 @@ The slave handles one access at a time. A write is taken when both
 taken first. The response comes when the core domain has done the access,
 and the next access is taken after the response has been accepted. A register
 access takes a few core cycles, and a window access waits for its port.
+Whatever the frame traffic, a response is given within 20 ``axi_clk`` cycles
+of the access being taken, except for a context write to a busy call, which
+waits for the call as described below.
 
 Ordering and collisions
 -----------------------
