@@ -1,0 +1,359 @@
+smp_bank floorplan
+==================
+
+The ten SRAMs of ``smp_bank`` stand in two columns of five, and the logic
+lives in the channels around and between them. Frames come in on the west
+edge, symbols leave on the east edge, and AXI4-Lite, clocks, resets and scan
+use the south edge near its middle. The north edge abuts the receive bank and
+carries no pin and no supply feed. Signals route on met1 to met4, which the
+macros block, so every wire runs in a channel. Met4 and met5 carry the power
+grid.
+
+The layout scripts in ``flow/`` find every object by query and take their
+numbers from ``flow/config.mk``. The figures below are those of the base
+netlist with ``ENGINES`` = 2 (14,445 cells). Figures that rest on the SRAM's
+timing are estimates, because the macro has only a typical view.
+
+Outline
+-------
+
+The specification sizes the core so that the standard-cell area of the
+synthesized base netlist fills 44.5% of the core less the macros, with a
+height of 1.6 times the width. The floorplan script measures the netlist and
+applies that rule first. It then checks the result against the smallest core
+that holds the two columns with their channel budgets (see `Track budget`_)
+and takes the larger of the two at the same aspect ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard-cell area of the base netlist
+     - 150,519 um2
+   * - Macro area, ten macros of 683.10 x 416.54 um
+     - 2,845,385 um2
+   * - Core by the 44.5% rule
+     - 1,410.6 x 2,256.9 um
+   * - Width that the columns need (2 x 683.10 + 24 + 150 + 24, plus one routing cell of snap at each column)
+     - 1,578.00 um
+   * - Core built
+     - 1,578.26 x 2,526.88 um
+   * - Die, with 5.52 um (x) and 5.44 um (y) between die and core
+     - 1,589.30 x 2,537.76 um
+   * - Utilization by the rule
+     - 13.2%
+
+The netlist is far smaller than the 0.38 mm2 that the plan assumed, so the
+44.5% rule gives a core only 1,411 um wide. Two macro columns alone take
+1,366 um, which would leave 45 um for both edge channels and the spine.
+The core is therefore set by the channel budget, and the utilization target
+is missed. The floorplan check reports the miss, and the outline stays open
+until the specification settles it at RTL freeze. Note that at this size the
+final revision would fit the same outline with room to spare.
+
+Macros
+------
+
+Each macro has pins on all four edges. In the R0 orientation of its LEF they
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+   * - West
+     - ``clk0``, ``csb0``, ``web0``, ``addr0[8:2]``
+     - 10
+     - met3
+   * - South
+     - ``din0``, ``dout0``, ``wmask0``, ``addr0[1:0]``, ``addr1[8:7]``
+     - 72
+     - met4
+   * - North
+     - ``dout1``, ``addr1[1:0]``, ``clk1``
+     - 35
+     - met4
+   * - East
+     - ``addr1[6:2]``, ``csb1``
+     - 6
+     - met3
+
+Rows are numbered 1 (south) to 5 (north). The six context macros take rows 1
+to 3 and the four table macros rows 4 and 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West column
+     - East column
+   * - 5
+     - ``u_tbl_ram2``, MX
+     - ``u_tbl_ram3``, R180
+   * - 4
+     - ``u_tbl_ram0``, R0
+     - ``u_tbl_ram1``, MY
+   * - 3
+     - ``u_ctx_ram4``, R0
+     - ``u_ctx_ram5``, MY
+   * - 2
+     - ``u_ctx_ram2``, R0
+     - ``u_ctx_ram3``, MY
+   * - 1
+     - ``u_ctx_ram0``, R0
+     - ``u_ctx_ram1``, MY
+
+We checked the orientations against the LEF's pin sides. In the west column,
+R0 puts the port-0 side pins on the west edge channel and the port-1 side pins
+(``addr1[6:2]``, ``csb1``) on the spine. MY mirrors the east column, so there
+too port 1 faces the spine and port 0 the east edge. Rows 1 to 4 show their
+port-0 data edge to the south and their port-1 data edge to the north. MX and
+R180 turn row 5 upside down, so its port-1 data edge faces row 4's and its
+port-0 data edge faces the north edge channel. The channel between rows 4 and
+5 thus holds all four table read ports, where the engines and ``table_port``
+sit, and no channel faces two port-0 data edges.
+
+The global router works in cells of 6.9 um. Each top edge lies 0.8 um above a
+multiple of 6.9 um, so the routing cell that holds the north pins is mostly
+outside the macro. The macro is exactly 99 routing cells wide, so its west and
+east edges fall at the same point of a cell. We put both 3.45 um past a cell
+boundary. The first global route, with the columns 1.9 um past a boundary,
+had its worst overflow at the side pins (see the placement run record).
+
+Cells keep 5 um from every macro. Row pieces under 14 um are removed, because
+they could hold no tap.
+
+Track budget
+------------
+
+Each channel is sized from the wires that cross its mouth at the spine. We
+count the macro pins on the edges that face the channel and the port pins
+that enter it, and assume that every one of them runs to the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch (um)
+     - Share for signals
+     - Tracks per um
+   * - met1
+     - horizontal
+     - 0.34
+     - 40%
+     - 1.18
+   * - met2
+     - vertical
+     - 0.46
+     - 55%
+     - 1.20
+   * - met3
+     - horizontal
+     - 0.68
+     - 80%
+     - 1.18
+   * - met4
+     - vertical
+     - 0.92
+     - 85%
+     - 0.92
+
+The shares leave room for cell pins and rails on met1, for vias on met2 and
+for the power straps on met4. A horizontal channel then carries 2.35 wires per
+um of height and a vertical channel 2.1 wires per um of width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Wires at one mouth
+     - Least width (um)
+     - Built (um)
+   * - North edge
+     - 72 (row 5 port-0 data edge)
+     - 31
+     - 68.22
+   * - Rows 4 and 5
+     - 35 + 35 (both port-1 data edges)
+     - 30
+     - 45.76
+   * - Rows 3 and 4
+     - 35 + 72 + 43 symbol pins
+     - 64
+     - 94.06
+   * - Rows 2 and 3
+     - 35 + 72 + 45 frame pins
+     - 65
+     - 94.06
+   * - Rows 1 and 2
+     - 35 + 72 + 46 frame pins
+     - 65
+     - 94.06
+   * - South edge
+     - 72 (row 1 port-0 data edge)
+     - 31
+     - 48.02
+   * - West and east edges
+     - 50 (port-0 side pins of five macros)
+     - 24
+     - 25.53, 27.83
+   * - Spine
+     - see below
+     - 150
+     - 158.70
+
+The spine was first sized for the traffic across its section between rows 1
+and 2: the read and write words of the two row-1 context macros (128 wires),
+their addresses and selects (about 20) and the AXI window requests from
+``axi_regfile`` to ``table_port`` and ``frame_intake`` (about 85). That is 233
+wires, or 111 um. The first global route overflowed the spine vertically in
+rows 1 to 3 by about a third, since the intake, back end and output queue all
+gather there. We raised the spine budget to 150 um (315 tracks).
+
+Spare height is shared out between the horizontal channels in proportion to
+their budgets before each top edge is snapped down to the routing grid.
+
+Pins
+----
+
+Pins are placed from ``flow/pin_order.txt``, which names each port once, with
+its edge and the channel that its group is centred on. They sit two tracks
+apart, on met3 on the west and east edges and on met2 on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Centred on
+     - Ports
+     - Pins
+     - Span (um)
+   * - West
+     - channel of rows 1 and 2
+     - ``frame_valid``, ``frame_ready``, ``frame_call``, ``frame_bits[34:0]``
+     - 46
+     - 486 to 548
+   * - West
+     - channel of rows 2 and 3
+     - ``frame_bits[79:35]``
+     - 45
+     - 998 to 1,058
+   * - East
+     - channel of rows 3 and 4
+     - ``sym_*``
+     - 43
+     - 1,510 to 1,567
+   * - South
+     - spine
+     - scan, AXI4-Lite, clocks and resets
+     - 128
+     - 735 to 852
+
+The output queue is placed next to the symbol pins, and the space beside it is
+held for the transmit-level stage (see `Transmit-level reservation`_).
+
+Clock entry
+-----------
+
+``core_clk`` and ``axi_clk`` enter side by side in the middle of the south
+group, at the foot of the spine (``core_clk`` at x = 797 um), with the resets
+next to them. The ``core_clk`` tree runs up the spine and out along the
+horizontal channels to the registers and the twenty macro clock pins. The
+``axi_clk`` tree serves only ``axi_regfile``, which sits at the foot of the
+spine. The trees are built after placement.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width (um)
+     - Pitch (um)
+     - Where
+   * - met1
+     - rails on the cell rows
+     - 0.48
+     - 2.72
+     - every row
+   * - met4
+     - VDD and VSS straps, vertical
+     - 1.6
+     - 27.2 per pair
+     - one pair in each edge channel, five in the spine
+   * - met5
+     - VDD and VSS straps, horizontal
+     - 1.6
+     - 27.2 per pair
+     - over the whole block, macros included
+
+The met4 straps are laid channel by channel and centred in each, so the narrow
+edge channels get a pair whatever their width. Every met5 strap that crosses a
+macro is joined to the vertical met4 segments of the macro's ``vccd1`` and
+``vssd1`` rings at both ends of the macro. The rails join the met4 straps where
+they cross them, and all supply pins of cells, taps and macros are connected
+by ``global_connect``.
+
+The grid is fed only at the die edge. Each met5 strap has a pin at its west and
+east ends (46 a net on each edge), and each met4 strap a pin at its south end.
+The north ends have no pin. As an estimate, the ten SRAMs at 8 mW and some
+20 mW of logic draw about 56 mA at 1.8 V. A met5 strap carries its share of
+about 1.2 mA over 1,589 um (about 28 ohm), fed from both ends, so its drop is
+about 4 mV, or 0.2%. The rails and the macro rings add to this. The sign-off
+drop analysis gives the figure that counts against the 3% limit.
+
+Transmit-level reservation
+--------------------------
+
+The final revision adds the transmit-level stage, about 3,000 cells, between
+the warp and the output queue. In the base revision a soft blockage keeps the
+east half of the channel between rows 3 and 4 free of logic for 550 um from
+the spine. At the base netlist's mean cell area (10.2 um2) and a local density
+of 0.6, 3,000 cells need about 51,000 um2, which is 550 um of that 94 um
+channel. The legalizer and the taps may still use the space.
+
+Scan flops
+----------
+
+After the floorplan every flop is swapped for its scan twin of the same drive
+(``dfrtp`` to ``sdfrtp`` and so on). Until the chains are stitched after global
+placement, each scan flop takes ``scan_en`` on its scan enable and its own
+output on its scan input, so that shift mode only holds state and no tie net
+spans the block.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` holds the placed DEF and ``flow/config.mk`` to
+these targets, and fails on any miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Rule
+   * - Utilization
+     - synthesized standard-cell area over the core less the macros, 44.5% within 0.5 points
+   * - Aspect
+     - core height 1.6 times its width, within 1%
+   * - Macros
+     - ten, fixed, five to a column, contexts in rows 1 to 3, tables in rows 4 and 5, orientations as above
+   * - Edge channels
+     - at least 20 um between every macro and the core edge
+   * - Spine
+     - at least its budget
+   * - Keep-outs
+     - no cell within the macro halo
+   * - Pins
+     - ``frame_*`` west, ``sym_*`` east, the rest south, no signal or supply pin north
+   * - Layers
+     - no signal pin or wire above met4, and the flow's top routing layer met4 at most
+   * - Scan
+     - no flop without scan; once stitched, four chains from ``scan_in`` to ``scan_out`` of equal length (within one) holding every scan flop

@@ -1,0 +1,72 @@
+# smp_bank layout settings, read by the Makefile and exported to the flow scripts
+
+# design and kit
+export DESIGN_NAME     = smp_bank
+export FLOW_VARIANT   ?= base
+export PLATFORM        = sky130hd
+export PLATFORM_DIR    = $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF        = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export SC_LEF          = $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export SRAM_NAME       = sky130_sram_2kbyte_1rw1r_32x512_8
+export SRAM_LEF        = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
+export SRAM_LIB_SOURCE = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+export LIB_SLOW        = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export SDC_FUNC        = constraints/smp_bank_func.sdc
+export SDC_SHIFT       = constraints/smp_bank_shift.sdc
+export NUM_CORES      ?= 8
+
+# floorplan
+export CORE_UTILIZATION  = 44.5
+export CORE_ASPECT_RATIO = 1.6
+export CORE_MARGIN       = 5.44
+export PLACE_SITE        = unithd
+export MACRO_ROWS        = ctx_ram0:ctx_ram1 ctx_ram2:ctx_ram3 ctx_ram4:ctx_ram5 tbl_ram0:tbl_ram1 tbl_ram2:tbl_ram3
+export MACRO_ORIENT_WEST = R0 R0 R0 R0 MX
+export MACRO_ORIENT_EAST = MY MY MY MY R180
+export MACRO_HALO        = 5.0
+export MACRO_TOP_GRID    = 6.9
+export MACRO_TOP_OFFSET  = 0.8
+export MACRO_SIDE_OFFSET = 3.45
+
+# least channel widths in um, from the track budget in the floorplan document
+export CHANNEL_WEST      = 24
+export CHANNEL_EAST      = 24
+export CHANNEL_SPINE     = 150
+export CHANNEL_ROWS      = 31 65 65 64 30 31
+
+# soft blockages as side:channel:depth, depth in um from the spine
+export MOUTH_BLOCKAGES   =
+export TX_LEVEL_RESERVE  = east:34:550
+
+# pins
+export PIN_ORDER         = flow/pin_order.txt
+export PIN_LAYER_SIDE    = met3
+export PIN_LAYER_SOUTH   = met2
+export PIN_PITCH_TRACKS  = 2
+
+# taps
+export TAP_CELL_NAME     = sky130_fd_sc_hd__tapvpwrvgnd_1
+export TAP_DISTANCE      = 14
+export ROW_MIN_WIDTH     = 14
+
+# scan
+export SCAN_FLOP_MAP     = dfrtp:sdfrtp dfxtp:sdfxtp dfstp:sdfstp dfrbp:sdfrbp dfxbp:sdfxbp dfsbp:sdfsbp dfrtn:sdfrtn dfbbn:sdfbbn dfbbp:sdfbbp
+
+# power grid
+export PDN_RAIL_WIDTH    = 0.48
+export PDN_M4_WIDTH      = 1.6
+export PDN_M4_PITCH      = 27.2
+export PDN_M5_WIDTH      = 1.6
+export PDN_M5_PITCH      = 27.2
+
+# placement
+export PLACE_DENSITY     = 0.62
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+# global route
+export GRT_ADJUST        = met1:0.3 met2:0.2 met3:0.1 met4:0.1
+
+# timing reports
+export REPORT_PATHS      = 10

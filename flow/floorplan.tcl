@@ -1,0 +1,190 @@
+# outline, macro columns, blockages, pins, scan flops and taps
+
+source $::env(FLOW_DIR_SCRIPTS)/load.tcl
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN_NAME)
+read_constraints $::env(SDC_FUNC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+
+# standard-cell area of the netlist
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+if {[llength $macros] != 10} {
+  error "expected ten macros, found [llength $macros]"
+}
+set sram [[lindex $macros 0] getMaster]
+set macro_width [um [$sram getWidth]]
+set macro_height [um [$sram getHeight]]
+set macro_area [expr {10 * $macro_width * $macro_height}]
+
+# outline from the utilization rule
+# When the rule gives a core too small for the two macro columns and the
+# channel budgets, the core grows at the same aspect ratio to the smallest that
+# holds them, and the utilization then misses its target (the floorplan check
+# fails on it).
+set site_width 0.46
+set row_height 2.72
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set aspect $::env(CORE_ASPECT_RATIO)
+set core_area [expr {$macro_area + $cell_area / $utilization}]
+set rule_width [expr {sqrt($core_area / $aspect)}]
+set needed_width [expr {2 * $macro_width + $::env(CHANNEL_WEST) + $::env(CHANNEL_SPINE) + $::env(CHANNEL_EAST) \
+  + 2 * $::env(MACRO_TOP_GRID)}]
+set needed_height [expr {5 * $macro_height + 6 * $::env(MACRO_TOP_GRID)}]
+foreach width $::env(CHANNEL_ROWS) {
+  set needed_height [expr {$needed_height + $width}]
+}
+set core_width [expr {max($rule_width, $needed_width, $needed_height / $aspect)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
+set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
+set margin [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin}]
+set free_area [expr {$core_width * $core_height - $macro_area}]
+set reached [expr {100.0 * $cell_area / $free_area}]
+puts [format "floorplan: cell area %.0f um2, macro area %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: rule core %.2f x %.2f um, floorplan needs %.2f x %.2f um" \
+  $rule_width [expr {$rule_width * $aspect}] $needed_width $needed_height]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+puts [format "floorplan: utilization %.2f%% of %.0f um2 free core area" $reached $free_area]
+if {$reached < $::env(CORE_UTILIZATION) - 0.5} {
+  puts [format "floorplan: utilization misses its target of %s%%" $::env(CORE_UTILIZATION)]
+}
+
+initialize_floorplan -site $::env(PLACE_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin [expr {$margin_x + $core_width}] [expr {$margin + $core_height}]]
+source $::env(PLATFORM_DIR)/make_tracks.tcl
+
+# column positions
+# The macro is exactly 99 routing cells wide, so both side edges fall at the
+# same point of a routing cell. Half a cell keeps half of the cell that holds
+# the side pins outside the macro on either edge.
+set grid $::env(MACRO_TOP_GRID)
+set side $::env(MACRO_SIDE_OFFSET)
+set west_x [expr {$margin_x + $::env(CHANNEL_WEST)}]
+set west_x [expr {ceil(($west_x - $side) / $grid) * $grid + $side}]
+set east_x [expr {$margin_x + $core_width - $::env(CHANNEL_EAST) - $macro_width}]
+set east_x [expr {floor(($east_x - $side) / $grid) * $grid + $side}]
+set spine [expr {$east_x - $west_x - $macro_width}]
+puts [format "floorplan: west channel %.2f, spine %.2f, east channel %.2f um" \
+  [expr {$west_x - $margin_x}] $spine [expr {$margin_x + $core_width - $east_x - $macro_width}]]
+if {$spine < $::env(CHANNEL_SPINE)} {
+  error [format "spine of %.2f um is under its budget of %s um" $spine $::env(CHANNEL_SPINE)]
+}
+
+# row positions
+# Spare height goes to every channel in proportion to its budget. Each top edge
+# is then pulled down onto the routing grid, so a channel can lose up to one
+# grid step against its share.
+set channels $::env(CHANNEL_ROWS)
+set budget 0.0
+foreach width $channels { set budget [expr {$budget + $width}] }
+set spare [expr {$core_height - 5 * $macro_height - $budget}]
+if {$spare < 0} {
+  error [format "core height leaves %.2f um less than the channel budget" [expr {-$spare}]]
+}
+set offset $::env(MACRO_TOP_OFFSET)
+set row_y {}
+set y $margin
+for {set row 0} {$row < 5} {incr row} {
+  set width [lindex $channels $row]
+  set y [expr {$y + $width + $spare * $width / $budget}]
+  set top [expr {$y + $macro_height}]
+  set top [expr {floor(($top - $offset) / $grid) * $grid + $offset}]
+  set y [expr {round(($top - $macro_height) * $dbu) / double($dbu)}]
+  lappend row_y $y
+  set y [expr {$y + $macro_height}]
+}
+set previous $margin
+for {set row 0} {$row < 5} {incr row} {
+  set bottom [lindex $row_y $row]
+  set channel [expr {$bottom - $previous}]
+  puts [format "floorplan: row %d at y %.3f, channel below %.2f um (budget %s)" \
+    [expr {$row + 1}] $bottom $channel [lindex $channels $row]]
+  if {$channel < [lindex $channels $row] - $grid} {
+    error "channel below row [expr {$row + 1}] is under its budget"
+  }
+  set previous [expr {$bottom + $macro_height}]
+}
+set north [expr {$margin + $core_height - $previous}]
+puts [format "floorplan: north channel %.2f um (budget %s)" $north [lindex $channels 5]]
+if {$north < [lindex $channels 5] - $grid} {
+  error "north channel is under its budget"
+}
+
+# macros
+set names {}
+foreach inst $macros {
+  if {![regexp {(ctx|tbl)_ram([0-9])} [$inst getName] -> kind index]} {
+    error "macro [$inst getName] has no context or table name"
+  }
+  dict set names ${kind}_ram$index $inst
+}
+set row 0
+foreach pair $::env(MACRO_ROWS) {
+  lassign [split $pair :] west east
+  set y [lindex $row_y $row]
+  foreach {name x orient} [list \
+      $west $west_x [lindex $::env(MACRO_ORIENT_WEST) $row] \
+      $east $east_x [lindex $::env(MACRO_ORIENT_EAST) $row]] {
+    set inst [dict get $names $name]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %-9s %-5s row %d at (%.3f, %.3f)" $name $orient [expr {$row + 1}] $x $y]
+  }
+  incr row
+}
+
+# channel mouths and the transmit-level reservation
+proc channel_box {side channel depth} {
+  global west_x east_x macro_width macro_height row_y
+  set lower [expr {[string index $channel 0] - 1}]
+  set y0 [expr {[lindex $row_y $lower] + $macro_height}]
+  set y1 [lindex $row_y [expr {$lower + 1}]]
+  if {$side eq "west"} {
+    set x1 [expr {$west_x + $macro_width}]
+    set x0 [expr {$x1 - $depth}]
+  } else {
+    set x0 $east_x
+    set x1 [expr {$x0 + $depth}]
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+proc soft_blockage {box} {
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($x0 * $::dbu)}] [expr {round($y0 * $::dbu)}] \
+    [expr {round($x1 * $::dbu)}] [expr {round($y1 * $::dbu)}]]
+  $blockage setSoft
+  puts [format "floorplan: soft blockage %.2f %.2f %.2f %.2f" $x0 $y0 $x1 $y1]
+}
+foreach mouth $::env(MOUTH_BLOCKAGES) {
+  soft_blockage [channel_box {*}[split $mouth :]]
+}
+
+# The final revision's transmit-level stage goes beside the output queue. The
+# base keeps its space free with a soft blockage, which the legalizer and the
+# taps may still use.
+if {$::env(TX_LEVEL_RESERVE) ne ""} {
+  soft_blockage [channel_box {*}[split $::env(TX_LEVEL_RESERVE) :]]
+}
+
+source $::env(FLOW_DIR_SCRIPTS)/pins.tcl
+source $::env(FLOW_DIR_SCRIPTS)/scan_swap.tcl
+source $::env(FLOW_DIR_SCRIPTS)/taps.tcl
+
+save_stage

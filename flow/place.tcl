@@ -1,0 +1,36 @@
+# timing-driven global placement, design repair and legalization
+
+source $::env(FLOW_DIR_SCRIPTS)/load.tcl
+read_stage pdn
+read_constraints $::env(SDC_FUNC)
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach adjustment $::env(GRT_ADJUST) {
+  set_global_routing_layer_adjustment {*}[split $adjustment :]
+}
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+global_connect
+
+# checks that stop the flow
+check_placement -verbose
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name
+}
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $stage_dir/check_setup.rpt
+if {[file size $stage_dir/check_setup.rpt] > 0} {
+  puts [read [open $stage_dir/check_setup.rpt]]
+  error "constraint gaps in $stage_dir/check_setup.rpt"
+}
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+
+save_stage

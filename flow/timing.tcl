@@ -1,0 +1,19 @@
+# setup and design-rule reports of a placed stage in one mode
+
+source $::env(FLOW_DIR_SCRIPTS)/load.tcl
+read_stage $::env(TIMING_STAGE)
+read_constraints $::env(TIMING_SDC)
+
+estimate_parasitics -placement
+
+set report $stage_dir/$::env(TIMING_MODE)
+report_checks -path_delay max -sort_by_slack -group_path_count $::env(REPORT_PATHS) -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 > $report.setup.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end -digits 3 > $report.endpoints.rpt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $report.drv.rpt
+report_clock_min_period > $report.period.rpt
+
+puts "timing $::env(TIMING_STAGE) $::env(TIMING_MODE):"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_wns -digits 3
