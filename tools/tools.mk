@@ -1,0 +1,76 @@
+# Tool bindings of the smp_bank build, included by the top Makefile
+#
+# Defines: SYNTH_TOP SYNTH_SOURCES SYNTH_PARAMETERS SYNTH_THREADS SYNTH_DIR
+#   SYNTH_NETLIST SYNTH_LIBS SYNTH_LEFS PNR SIM EQCHECK_NETLIST EQCHECK_DIR
+#   EQCHECK_WALL_SECONDS
+# Rules: $(SYNTH_NETLIST), synth, eqcheck-placed, eqcheck-synth, tool-versions
+# Reads from the Makefile and flow/config.mk: FLOW_VARIANT, NUM_CORES,
+#   LIB_SLOW, SRAM_LIB, SDC_FUNC, TECH_LEF, SC_LEF, SRAM_LEF
+
+FLOW_VARIANT ?= base
+
+# synthesis
+SYNTH_TOP        := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+SYNTH_SOURCES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_PARAMETERS ?=
+SYNTH_THREADS    ?= 4
+SYNTH_DIR        ?= build/flow/$(FLOW_VARIANT)/synth
+SYNTH_NETLIST     = $(SYNTH_DIR)/$(SYNTH_TOP).v
+SYNTH_LIBS        = $(LIB_SLOW) $(SRAM_LIB)
+SYNTH_LEFS        = $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
+
+# place and route, simulation
+PNR = laypnr -exit -no_init -no_splash -threads $(NUM_CORES)
+SIM = poppy sim
+
+# equivalence
+EQCHECK_NETLIST      ?= build/flow/$(FLOW_VARIANT)/place/$(SYNTH_TOP).v
+EQCHECK_DIR          ?= build/flow/$(FLOW_VARIANT)/eqcheck
+EQCHECK_WALL_SECONDS ?= 600
+
+.PHONY: synth eqcheck-placed eqcheck-synth tool-versions
+
+# The SRAM view and the SDC are named by the Makefile, which is read after
+# this file, so they are expanded only once all makefiles are in.
+.SECONDEXPANSION:
+
+$(SYNTH_NETLIST): $(SYNTH_SOURCES) design.json tools/synth.tcl $$(SDC_FUNC) $$(SRAM_LIB)
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(SYNTH_TOP) SYNTH_SOURCES="$(SYNTH_SOURCES)" \
+	  SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_SDC=$(SDC_FUNC) \
+	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	test -s $@
+
+synth: $(SYNTH_NETLIST)
+
+# eqcheck refuses inputs behind a symbolic link or in its own folder, so each
+# job runs in the resolved build folder with its inputs copied one level down.
+# Only exit 0 passes: a difference, a refused input and no answer all fail.
+define eqcheck_job
+	mkdir -p $(EQCHECK_DIR)
+	base=$$(readlink -e $(EQCHECK_DIR)) && test -n "$$base" && job=$$base/$(2) && \
+	rm -rf $$job && mkdir -p $$job/in && \
+	cp $(1) $$job/in/netlist.v && \
+	cp -r $(SYNTH_DIR)/stages $$job/in/stages && \
+	cp $(SYNTH_LIBS) $$job/in/ && \
+	gatesyn ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SYNTH_LIBS)) \
+	  $(addprefix -G ,$(SYNTH_PARAMETERS)) --remove-port scan_out \
+	  --findings $$job/in/reference.findings -o $$job/in/reference.v $(SYNTH_SOURCES) && \
+	python3 tools/eqcheck_job.py --dir $$job --top $(SYNTH_TOP) \
+	  --netlist in/netlist.v --reference in/reference.v --findings in/reference.findings --stages in/stages \
+	  $(addprefix --lib in/,$(notdir $(SYNTH_LIBS))) \
+	  --remove-port scan_out --wall $(EQCHECK_WALL_SECONDS) --threads $(SYNTH_THREADS) && \
+	cd $$job && status=0 && { eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; } && \
+	{ grep -h "Verdict" eqcheck.log || tail -n 5 eqcheck.log; } && exit $$status
+endef
+
+eqcheck-placed: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+	$(call eqcheck_job,$<,placed)
+
+eqcheck-synth: $(SYNTH_NETLIST)
+	$(call eqcheck_job,$<,synth)
+
+tool-versions:
+	@for tool in gatesyn laypnr poppy eqcheck; do $$tool --version; done
