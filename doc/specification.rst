@@ -40,7 +40,7 @@ Rates and sizes
    * - Required rate
      - 512 x 3,429 / 8 = 219,456 frames/s, one frame per 375.9 core cycles
    * - Engine count ``ENGINES``
-     - top-level parameter, 2 or 3. It is 3: the first synthesis gave 14,603 cells with two engines and 17,184 with three, and three is nearer the planned 37,000 (see ``runs/synthesis.rst``)
+     - top-level parameter, 2 or 3. It is 3: the first synthesis gave 14,773 cells with two engines and 17,583 with three, and three is nearer the planned 37,000 (see ``runs/synthesis.rst``)
    * - Worst-case frame, one engine
      - at most 640 cycles from dispatch to hand-off (see `Step count`_)
    * - Throughput

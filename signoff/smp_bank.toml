@@ -21,3 +21,7 @@ sdc = ["constraints/smp_bank_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/smp_bank_shift.sdc"]
+
+[[timing.macro_pin]]
+name = ["u_*_ram*.u_macro/addr0", "u_*_ram*.u_macro/addr1", "u_*_ram*.u_macro/wmask0"]
+reason = "The SRAM view limits address and mask slew to 0.04 ns, which no sky130hd cell meets at the slow corner. The SDC holds these pins to its design-wide limit of 0.75 ns, and layout repairs them to 0.5 ns from a copy of the view without the 0.04 ns limit."
