@@ -33,6 +33,7 @@ module smp_bank_tb;
   localparam int AXI_RESET_MIN = 8;
   localparam int ERROR_FRAME_LIMIT = 640;
   localparam int AXI_TIMEOUT = 20000;
+  localparam int RESPONSE_LIMIT = 20;
 
   // ports
   logic core_clk = 0;
@@ -291,7 +292,8 @@ module smp_bank_tb;
   longint symbols_seen = 0;
   longint first_accept_cycle = -1;
   longint last_symbol_cycle = 0;
-  int race_seen [3];
+  int race_seen [3] = '{0, 0, 0};
+  int frames_open = 0;
   bit check_error_latency = 0;
   bit debug = 0;
   int worst_error_latency = 0;
@@ -319,6 +321,7 @@ module smp_bank_tb;
   int traffic_first = 0;
   int traffic_last = -1;
   bit pause_frames = 0;
+  bit idle_calls_only = 0;
   bit offering = 0;
   bit frame_taken = 0;
   int offer_entry;
@@ -328,6 +331,7 @@ module smp_bank_tb;
   function automatic bit eligible(input int e);
     int s;
     if (locked[e] || resync[e] || next_step[e] >= entry_count(e)) return 0;
+    if (idle_calls_only && expect_steps[entry_call(e)].size() > 0) return 0;
     s = entry_first(e) + next_step[e];
     return step_kind(s) == FRAME;
   endfunction
@@ -456,6 +460,7 @@ module smp_bank_tb;
     frame_taken = 1;
     frames_accepted++;
     frames_since_reset++;
+    frames_open++;
     symbols_blocked = 0;
     if (first_accept_cycle < 0) first_accept_cycle = cycle;
   endtask
@@ -499,6 +504,7 @@ module smp_bank_tb;
     symbol_count[call]++;
     if (symbol_count[call] == 8) begin
       longint latency = cycle - expect_accept[call][0];
+      frames_open--;
       last_latency[e] = int'(latency);
       symbol_count[call] = 0;
       void'(expect_steps[call].pop_front());
@@ -535,6 +541,7 @@ module smp_bank_tb;
     open_call = -1;
     frames_since_reset = 0;
     errors_since_reset = 0;
+    frames_open = 0;
     core_reset_count++;
   endtask
 
@@ -748,6 +755,67 @@ module smp_bank_tb;
     held_rvalid = checks_on && axi_rst_n && s_axi_rvalid === 1'b1 && !s_axi_rready;
     held_bresp = s_axi_bresp;
     held_read = {s_axi_rresp, s_axi_rdata};
+  end
+
+  // response time
+  // Every access is answered within RESPONSE_LIMIT AXI cycles of being taken,
+  // except a context write to a busy call. A frame of the call taken in the
+  // first AXI cycles after the write can still win the cycle, so the write is
+  // also exempt then. The count is of edges since the take, and a valid raised
+  // at edge n is seen at edge n + 1.
+  int response_wait = -1;
+  int response_call;
+  bit response_exempt;
+  bit response_loaded;
+  int response_worst = 0;
+  int idle_writes_loaded = 0;
+
+  function automatic int context_call(input logic [15:0] address);
+    if (address[15:14] != 2'b01 || address[4:2] > 3'd5) return -1;
+    return int'(address[13:5]);
+  endfunction
+
+  // The write-back follows the last symbol by a cycle or two.
+  function automatic bit call_busy(input int call);
+    int e;
+    if (call < 0) return 0;
+    e = entry_of[call];
+    if (e < 0) return 0;
+    return expect_steps[call].size() > 0 || cycle - last_done_cycle[e] <= 4;
+  endfunction
+
+  always @(posedge axi_clk) begin
+    if (!checks_on || !axi_rst_n) begin
+      response_wait = -1;
+    end else if (response_wait >= 0) begin
+      response_wait++;
+      if (response_wait <= 4 && call_busy(response_call)) response_exempt = 1;
+      if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1) begin
+        if (!response_exempt && response_wait - 1 > response_worst) response_worst = response_wait - 1;
+        if (!response_exempt && response_call >= 0 && response_loaded) idle_writes_loaded++;
+        response_wait = -1;
+      end else if (response_wait > RESPONSE_LIMIT && !response_exempt) begin
+        fail($sformatf("no AXI response %0d cycles after the access was taken", RESPONSE_LIMIT));
+        response_wait = -1;
+      end
+    end
+
+    if (checks_on && axi_rst_n && !axi_in_reset()) begin
+      if (s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+        response_wait = 0;
+        response_call = context_call(s_axi_awaddr);
+        response_exempt = call_busy(response_call);
+        response_loaded = frames_open >= ENGINES;
+        if (debug && response_call >= 0)
+          $display("%0d: context write to call %0d taken, %0d frames open, exempt %0d",
+                   cycle, response_call, frames_open, response_exempt);
+      end else if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        response_wait = 0;
+        response_call = -1;
+        response_exempt = 0;
+        response_loaded = 0;
+      end
+    end
   end
 
   // resets: pins change at drive points, the AXI pin on axi_clk's high half
@@ -1156,7 +1224,17 @@ module smp_bank_tb;
     race_choice = new[entries];
     last_done_cycle = new[entries];
     last_latency = new[entries];
-    for (int e = 0; e < entries; e++) last_done_cycle[e] = -100;
+    for (int e = 0; e < entries; e++) begin
+      next_step[e] = 0;
+      done_step[e] = 0;
+      locked[e] = 0;
+      resync[e] = 0;
+      resync_low[e] = 0;
+      race_choice[e] = 0;
+      last_latency[e] = 0;
+      last_done_cycle[e] = -100;
+    end
+    foreach (symbol_count[call]) symbol_count[call] = 0;
     core_rst_n = 0;
     axi_rst_n = 0;
     repeat (24) core_step();
@@ -1201,6 +1279,21 @@ module smp_bank_tb;
     axi_skew = 1;
     write_and_read_together();
     frame_mode = FRAMES_RANDOM;
+
+    // context writes to idle calls while frames keep every engine busy
+    frame_gap = 0;
+    idle_calls_only = 1;
+    ready_mode = READY_HIGH;
+    core_step(300);
+    for (int i = 0; i < 24; i++) begin
+      idle_context_write();
+      repeat ($urandom_range(8)) axi_step();
+    end
+    $display("context writes to idle calls under load: %0d", idle_writes_loaded);
+    if (idle_writes_loaded < 16) fail("too few context writes to idle calls met sustained traffic");
+    idle_calls_only = 0;
+    frame_gap = 30;
+    ready_mode = READY_RANDOM;
     background_on = 1;
     chain_writes_on = 1;
 
@@ -1231,6 +1324,17 @@ module smp_bank_tb;
     end
     wait_chains(0, entries - 1, 200000);
     final_checks(0, entries - 1);
+  endtask
+
+  task automatic idle_context_write();
+    int call = scratch_calls[$urandom_range(scratch_calls.size() - 1)];
+    logic [15:0] address = 16'(context_address(call, $urandom_range(5)));
+    logic [31:0] value = $urandom;
+    logic [3:0] strobe = chance(50) ? 4'hF : 4'($urandom_range(1, 15));
+    int response;
+    axi_write(address, value, strobe, response);
+    if (response != OKAY) fail($sformatf("context write to idle call %0d answered %0d", call, response));
+    else scratch[address] = merge(scratch[address], value, strobe);
   endtask
 
   // A write and a read offered in the same cycle: the write must go first.
@@ -1706,6 +1810,7 @@ module smp_bank_tb;
       default: fail({"unknown test ", test_name});
     endcase
     $display("%s: %0d frames, %0d symbols, %0d cycles", test_name, frames_accepted, symbols_seen, cycle);
+    $display("slowest AXI response: %0d AXI cycles after the access was taken", response_worst);
     finish_run();
   end
 

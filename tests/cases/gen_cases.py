@@ -218,6 +218,34 @@ def mixed_profiles():
     return profiles, descriptors
 
 
+def full_range_points(rng):
+    """First-quadrant points whose coordinates use every bit from 0 to 14.
+
+    Points 0 and 1 hold alternating bit patterns, so the points that every
+    profile reads already set each bit at 1 and at 0. The others take a random
+    top bit with random bits below it, so small and large points mix. The
+    model's test table has only multiples of 64, which leave the low six bits
+    at 0.
+    """
+    points = [(0x2AAA, 0x5555), (0x5555, 0x2AAA)]
+    while len(points) < 512:
+        top_i = rng.randrange(15)
+        top_q = rng.randrange(15)
+        points.append((1 << top_i | rng.getrandbits(top_i), 1 << top_q | rng.getrandbits(top_q)))
+    return points
+
+
+def check_point_bits(table, used):
+    """Each bit of I and Q below the sign is 1 in some used point and 0 in another."""
+    for shift in (16, 0):
+        values = [table[model.POINT_BASE + index] >> shift & 0xFFFF for index in range(used)]
+        if any(value == 0 or value > 0x7FFF for value in values):
+            raise RuntimeError("point outside the first quadrant")
+        for bit in range(15):
+            if len({value >> bit & 1 for value in values}) != 2:
+                raise RuntimeError(f"bit {bit} of the points is constant")
+
+
 def random_frame(rng, image, context):
     profile = model.unpack_context(context)["profile"]
     K = model.decode_descriptor(image.descriptors[profile])["K"] if profile < 6 else 8
@@ -241,7 +269,9 @@ def weighted_profile(rng):
 def traffic_image(name, seed, calls, steps, write_share, errors=2):
     rng = random.Random(seed)
     profiles, descriptors = mixed_profiles()
-    image = Image(name, profiles, descriptors, scratch=5)
+    table = model.build_table_space(profiles, full_range_points(rng))
+    check_point_bits(table, 2)
+    image = Image(name, profiles, descriptors, table=table, scratch=5)
     for index, call in enumerate(spread_calls(rng, calls)):
         valid = 0 if index < errors else 1
         chain = image.chain(call, random_context(rng, weighted_profile(rng), valid))
