@@ -20,32 +20,32 @@ by their ``+test=`` argument.
      - An AXI reset falling just before a core edge clears the request toggle and address registers mid-cycle, so the core writes a table or context word from a half-cleared address. A core reset can leave the AXI side with two responses or none.
      - serious
      - Each reset is asserted and released on edges of its own clock by ``reset_sync``, both clocks run during reset, each side ignores the other's toggles while the other is in reset, and an AXI reset cancels an access the core side holds. A core reset answers a taken access with SLVERR.
-     - ``reset_window``: each reset alone, at its minimum length, started in every core cycle of a window read and write, checking one response per access, no hang and no SRAM word changed except by completed writes
+     - ``reset_sweep``: each reset alone, at its minimum length, started in every core cycle of a window read and write, checking one response per access, no hang and no SRAM word changed except by completed writes
    * - R2
      - An AXI context write that lands while a frame of the same call is in flight is either read as undefined data (same word, same cycle on the two ports) or overwritten by the frame's write-back after it was answered OKAY.
      - serious
      - A call is busy from its context read to its write-back. Acceptance and context writes are decided in one core stage, and a write to a busy call, or to the call accepted in that cycle, waits and keeps the call busy until it lands.
-     - ``context_race``: context writes to busy calls, to calls accepted in the same cycle and to idle calls, checked word by word against the model. The SRAM model fails any same-word write and read in one cycle
+     - ``collisions``: context writes to busy calls, to calls accepted in the same cycle and to idle calls, checked word by word against the model; ``traffic``: context writes to idle calls under sustained load. The SRAM model fails any same-word write and read in one cycle
    * - R3
      - An invalid profile code, an unloaded context or a zeroed table keeps the compare true, so the search circles the table space for ever, one engine is lost and that call blocks the frame port.
      - serious
      - Every loop is bounded by its profile and a step counter. Invalid codes, invalid descriptors, residues at or above the total, exhausted loops and zero divisors give an error frame: eight zero symbols, the context unchanged and one count in ERRORS, within 640 cycles.
-     - ``invalid``: codes 6 and 7, unloaded contexts, invalid descriptors, zeroed tables and residues at and above the total, with bounded completion and the other calls' throughput checked
+     - ``errors``: codes 6 and 7, unloaded contexts, invalid descriptors, zeroed tables and residues at and above the total, with bounded completion and the other calls' throughput checked
    * - R4
      - After an AXI reset alone, or with both resets released together, frames run on the register file's reset values while the tables still hold the old profile.
      - serious
      - The enable and the profile descriptors are core-domain registers written through the request path, so an AXI reset alone changes none of them.
-     - ``axi_reset``: AXI reset alone in mid-traffic with symbols checked against the model without reloading; ``reset_window``: both resets released together with a frame offered in the first cycle
+     - ``axi_reset``: AXI reset alone in mid-traffic with symbols checked against the model without reloading; ``reset_sweep``: both resets released together with a frame offered in the first cycle
    * - R5
      - An asynchronous reset clears the address registers of a write-back while the chip select and write enable are still active on a long net, so a call's words land at address 0.
      - moderate
      - Every register that drives a macro pin takes the synchronized reset, and the reset state idles the macros.
-     - CI script that traces the registers behind each macro pin in the synthesized netlist and fails on one reset from a raw reset pin (seen to fail on a patched netlist); ``writeback_reset``: core reset in each cycle of a write-back
+     - CI script that traces the registers behind each macro pin in the synthesized netlist and fails on one reset from a raw reset pin (seen to fail on a patched netlist); ``core_reset``: core reset at every offset around a write-back, each context wholly old or new
    * - R6
      - An AXI table write on port 0 to the word that an engine reads on port 1 in the same cycle returns undefined data, which ends up in the call's state.
      - moderate
      - ``table_port`` compares each port-0 write address with the port-1 read of the same macro and holds the write while they match, so the read gets the old word.
-     - ``table_race``: the active profile's tables rewritten with their own values during traffic, results equal to the model, and the SRAM model's collision check
+     - ``table_rewrite``: the active profile's tables rewritten with their own values during traffic, results equal to the model, and the SRAM model's collision check
    * - R7
      - With the first orientations an east-column macro's port-1 address pins faced the die edge, 1,110 um from the engines, and a flush edge left port-0 clock and select pins unreachable.
      - serious

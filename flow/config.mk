@@ -56,6 +56,7 @@ export SCAN_FLOP_MAP     = dfrtp:sdfrtp dfxtp:sdfxtp dfstp:sdfstp dfrbp:sdfrbp d
 export PDN_RAIL_WIDTH    = 0.48
 export PDN_M4_WIDTH      = 1.6
 export PDN_M4_PITCH      = 27.2
+export PDN_M4_SPINE_PITCH = 54.4
 export PDN_M5_WIDTH      = 1.6
 export PDN_M5_PITCH      = 27.2
 
@@ -66,7 +67,7 @@ export MAX_ROUTING_LAYER = met4
 export DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 # global route
-export GRT_ADJUST        = met1:0.3 met2:0.2 met3:0.1 met4:0.1
+export GRT_ADJUST        = met1:0.45 met2:0.35 met3:0.1 met4:0.1
 
 # timing reports
 export REPORT_PATHS      = 10

@@ -44,9 +44,11 @@ add_pdn_stripe -grid core_grid -layer met1 -width $::env(PDN_RAIL_WIDTH) -follow
 
 # Straps are laid per channel, centred in it, so that the narrow edge channels
 # get a pair whatever the channel's width is against the pitch.
+# The spine gets a wider pitch than the edge channels, because its vertical
+# tracks are the most wanted in the block and each strap with its via stacks
+# takes about five of them.
 set width $::env(PDN_M4_WIDTH)
-set pitch $::env(PDN_M4_PITCH)
-foreach channel $channels {
+foreach channel $channels pitch [list $::env(PDN_M4_PITCH) $::env(PDN_M4_SPINE_PITCH) $::env(PDN_M4_PITCH)] {
   lassign $channel x0 x1
   set span [expr {$x1 - $x0 - 2 * $::env(MACRO_HALO)}]
   set pairs [expr {max(1, int(floor($span / $pitch)))}]

@@ -6,9 +6,6 @@ read_constraints $::env(SDC_FUNC)
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach adjustment $::env(GRT_ADJUST) {
-  set_global_routing_layer_adjustment {*}[split $adjustment :]
-}
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
