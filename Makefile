@@ -5,6 +5,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
+# The equivalence rule names its netlist when it is read, so it is set first.
+EQCHECK_NETLIST = build/flow/$(FLOW_VARIANT)/scan_stitch/smp_bank.v
+
 include tools/tools.mk
 include flow/config.mk
 
@@ -14,7 +17,8 @@ export SYNTH_NETLIST
 export SRAM_LIB = $(FLOW_DIR)/libs/$(SRAM_NAME).lib
 
 .PHONY: all floorplan pdn place groute timing-placed picture check-floorplan test-check-floorplan \
-  ci-flow early clean-flow FORCE
+  check-macro-resets test-check-macro-resets ci ci-function early clean-flow FORCE \
+  scan-stitch model-test model-precision
 
 all: groute timing-placed picture check-floorplan
 
@@ -30,8 +34,11 @@ $(SRAM_LIB): $(SRAM_LIB_SOURCE)
 floorplan_INPUTS = $(SYNTH_NETLIST) $(SDC_FUNC) flow/config.mk flow/load.tcl flow/floorplan.tcl \
   flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl flow/taps.tcl
 pdn_INPUTS = $(FLOW_DIR)/floorplan/$(DESIGN_NAME).def flow/config.mk flow/load.tcl flow/pdn.tcl
-place_INPUTS = $(FLOW_DIR)/pdn/$(DESIGN_NAME).def $(SDC_FUNC) flow/config.mk flow/load.tcl flow/place.tcl
-groute_INPUTS = $(FLOW_DIR)/place/$(DESIGN_NAME).def $(SDC_FUNC) flow/config.mk flow/load.tcl flow/groute.tcl
+place_INPUTS = $(FLOW_DIR)/pdn/$(DESIGN_NAME).def $(SDC_FUNC) flow/config.mk flow/load.tcl flow/place.tcl \
+  flow/density.tcl
+scan_stitch_INPUTS = $(FLOW_DIR)/place/$(DESIGN_NAME).def $(SDC_FUNC) flow/config.mk flow/load.tcl \
+  flow/scan_stitch.tcl
+groute_INPUTS = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def $(SDC_FUNC) flow/config.mk flow/load.tcl flow/groute.tcl
 
 # A stage reruns only when the hash of its inputs changes, so a stage that
 # writes the same DEF again leaves the later stages alone.
@@ -43,6 +50,7 @@ $(FLOW_DIR)/%/inputs.sha256: FORCE
 $(FLOW_DIR)/floorplan/inputs.sha256: $(floorplan_INPUTS)
 $(FLOW_DIR)/pdn/inputs.sha256: $(pdn_INPUTS)
 $(FLOW_DIR)/place/inputs.sha256: $(place_INPUTS)
+$(FLOW_DIR)/scan_stitch/inputs.sha256: $(scan_stitch_INPUTS)
 $(FLOW_DIR)/groute/inputs.sha256: $(groute_INPUTS)
 
 $(FLOW_DIR)/%/$(DESIGN_NAME).def: $(FLOW_DIR)/%/inputs.sha256 $(SRAM_LIB)
@@ -56,17 +64,18 @@ $(FLOW_DIR)/%/$(DESIGN_NAME).v: $(FLOW_DIR)/%/$(DESIGN_NAME).def ;
 floorplan: $(FLOW_DIR)/floorplan/$(DESIGN_NAME).def
 pdn: $(FLOW_DIR)/pdn/$(DESIGN_NAME).def
 place: $(FLOW_DIR)/place/$(DESIGN_NAME).def
+scan-stitch: $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def
 groute: $(FLOW_DIR)/groute/$(DESIGN_NAME).def
 	python3 scripts/congestion_map.py --def $< --lef $(SRAM_LEF) --macro $(SRAM_NAME) \
 	  --congestion $(FLOW_DIR)/groute/congestion.rpt --png $(FLOW_DIR)/groute/congestion.png \
 	  | tee $(FLOW_DIR)/groute/congestion.txt
 
 # timing at placement, both modes
-timing-placed: place
+timing-placed: scan-stitch
 	mkdir -p $(FLOW_DIR)/timing_placed
 	for mode in func shift; do \
 	  if [ $$mode = func ]; then sdc=$(SDC_FUNC); else sdc=$(SDC_SHIFT); fi; \
-	  STAGE=timing_placed TIMING_STAGE=place TIMING_MODE=$$mode TIMING_SDC=$$sdc \
+	  STAGE=timing_placed TIMING_STAGE=scan_stitch TIMING_MODE=$$mode TIMING_SDC=$$sdc \
 	    $(PNR) flow/timing.tcl 2>&1 | tee $(FLOW_DIR)/timing_placed/$$mode.log; \
 	done
 
@@ -79,19 +88,60 @@ picture: $(FLOW_DIR)/groute/$(DESIGN_NAME).def
 	test -s $(FLOW_DIR)/pictures/placement.png
 
 # floorplan and scan targets on the placed design
-check-floorplan: place
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/$(DESIGN_NAME).def \
-	  --config flow/config.mk --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(SRAM_LEF)
+check-floorplan: scan-stitch
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def \
+	  --config flow/config.mk --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(SRAM_LEF) \
+	  --pending signoff/pending
 
 test-check-floorplan: place
 	python3 tests/test_check_floorplan.py
 
-ci-flow: place check-floorplan test-check-floorplan eqcheck-placed early
+# gate-level simulations on the kit's cell models
+SIM_CELLS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v tb/models/$(SRAM_NAME).sv
+SCAN_NETLIST = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).v
+XPROP_NETLIST = $(SYNTH_NETLIST)
 
-early: place
-	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/place/$(DESIGN_NAME).def \
-	  --out build/signoff/$(DESIGN_NAME).early
+# reference model
+model-test:
+	python3 -m unittest discover -s model
+
+model-precision:
+	python3 model/precision.py
+
+# registers behind the macro pins take a synchronized reset or none
+MACRO_RESET_LIBS = --liberty $(LIB_SLOW) --liberty $(SRAM_LIB)
+
+check-macro-resets: $(SYNTH_NETLIST) $(SRAM_LIB)
+	python3 scripts/check_macro_resets.py --netlist $(SYNTH_NETLIST) $(MACRO_RESET_LIBS)
+
+test-check-macro-resets: $(SYNTH_NETLIST) $(SRAM_LIB)
+	python3 tests/test_check_macro_resets.py --netlist $(SYNTH_NETLIST) $(MACRO_RESET_LIBS)
+
+early: scan-stitch
+	mkdir -p build/signoff
+	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def \
+	  --out build/signoff/$(DESIGN_NAME).early 2>&1 | tee build/signoff/$(DESIGN_NAME).early.log
+	tail -n 1 build/signoff/$(DESIGN_NAME).early.log | grep -q "^SIGNOFF PARTIAL"
+
+# testbench, coverage and mutants; with --only the best verdict is PARTIAL
+ci-function:
+	mkdir -p build/signoff
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/ci-function 2>&1 | tee build/signoff/ci-function.log
+	tail -n 1 build/signoff/ci-function.log | grep -q "^SIGNOFF PARTIAL"
+
+# landing check, step by step in this order
+ci:
+	$(MAKE) ci-function
+	$(MAKE) model-test
+	$(MAKE) scan-stitch
+	$(MAKE) check-floorplan test-check-floorplan
+	$(MAKE) scan-shift-sim test-scan-shift-sim xprop-sim test-xprop-sim
+	$(MAKE) check-macro-resets test-check-macro-resets
+	$(MAKE) equiv-placed
+	$(MAKE) early
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/groute \
+	rm -rf $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/scan_stitch $(FLOW_DIR)/groute \
 	  $(FLOW_DIR)/timing_placed $(FLOW_DIR)/pictures $(FLOW_DIR)/libs

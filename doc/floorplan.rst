@@ -11,7 +11,7 @@ grid.
 
 The layout scripts in ``flow/`` find every object by query and take their
 numbers from ``flow/config.mk``. The figures below are those of the base
-netlist with ``ENGINES`` = 2 (14,445 cells). Figures that rest on the SRAM's
+netlist with ``ENGINES`` = 3 (17,613 cells). Figures that rest on the SRAM's
 timing are estimates, because the macro has only a typical view.
 
 Outline
@@ -30,11 +30,11 @@ and takes the larger of the two at the same aspect ratio.
    * - Item
      - Value
    * - Standard-cell area of the base netlist
-     - 150,519 um2
+     - 179,058 um2
    * - Macro area, ten macros of 683.10 x 416.54 um
      - 2,845,385 um2
    * - Core by the 44.5% rule
-     - 1,410.6 x 2,256.9 um
+     - 1,424.7 x 2,279.5 um
    * - Width that the columns need (2 x 683.10 + 24 + 150 + 24, plus one routing cell of snap at each column)
      - 1,578.00 um
    * - Core built
@@ -42,14 +42,15 @@ and takes the larger of the two at the same aspect ratio.
    * - Die, with 5.52 um (x) and 5.44 um (y) between die and core
      - 1,589.30 x 2,537.76 um
    * - Utilization by the rule
-     - 13.2%
+     - 15.7%
 
 The netlist is far smaller than the 0.38 mm2 that the plan assumed, so the
-44.5% rule gives a core only 1,411 um wide. Two macro columns alone take
-1,366 um, which would leave 45 um for both edge channels and the spine.
+44.5% rule gives a core only 1,425 um wide. Two macro columns alone take
+1,366 um, which would leave 59 um for both edge channels and the spine.
 The core is therefore set by the channel budget, and the utilization target
-is missed. The floorplan check reports the miss, and the outline stays open
-until the specification settles it at RTL freeze. Note that at this size the
+is missed. The miss stands in ``signoff/pending``, so the floorplan check reports it
+as open, and the outline stays open until the specification settles it at
+RTL freeze. Note that at this size the
 final revision would fit the same outline with room to spare.
 
 Macros
@@ -187,12 +188,12 @@ um of height and a vertical channel 2.1 wires per um of width.
      - 64
      - 94.06
    * - Rows 2 and 3
-     - 35 + 72 + 45 frame pins
-     - 65
+     - 35 + 72 + 91 frame pins
+     - 84
      - 94.06
    * - Rows 1 and 2
-     - 35 + 72 + 46 frame pins
-     - 65
+     - 35 + 72
+     - 46
      - 94.06
    * - South edge
      - 72 (row 1 port-0 data edge)
@@ -234,15 +235,10 @@ apart, on met3 on the west and east edges and on met2 on the south edge.
      - Pins
      - Span (um)
    * - West
-     - channel of rows 1 and 2
-     - ``frame_valid``, ``frame_ready``, ``frame_call``, ``frame_bits[34:0]``
-     - 46
-     - 486 to 548
-   * - West
      - channel of rows 2 and 3
-     - ``frame_bits[79:35]``
-     - 45
-     - 998 to 1,058
+     - ``frame_valid``, ``frame_ready``, ``frame_call``, ``frame_bits``
+     - 91
+     - 966 to 1,089
    * - East
      - channel of rows 3 and 4
      - ``sym_*``
@@ -287,7 +283,7 @@ Power grid
      - VDD and VSS straps, vertical
      - 1.6
      - 27.2 per pair
-     - one pair in each edge channel, five in the spine
+     - one pair in each edge channel, two in the spine at 54.4 um
    * - met5
      - VDD and VSS straps, horizontal
      - 1.6
@@ -313,9 +309,10 @@ Transmit-level reservation
 --------------------------
 
 The final revision adds the transmit-level stage, about 3,000 cells, between
-the warp and the output queue. In the base revision a soft blockage keeps the
-east half of the channel between rows 3 and 4 free of logic for 550 um from
-the spine. At the base netlist's mean cell area (10.2 um2) and a local density
+the warp and the output queue. In the base revision soft blockages keep the
+channel between rows 3 and 4 free of logic for 300 um east and 250 um west of
+the spine, so that the output queue keeps the east end of the channel beside
+its pins. At the base netlist's mean cell area (10.2 um2) and a local density
 of 0.6, 3,000 cells need about 51,000 um2, which is 550 um of that 94 um
 channel. The legalizer and the taps may still use the space.
 
@@ -332,7 +329,9 @@ Floorplan check
 ---------------
 
 ``scripts/check_floorplan.py`` holds the placed DEF and ``flow/config.mk`` to
-these targets, and fails on any miss.
+these targets. A miss whose key (``floorplan-utilization``, for example) stands
+in ``signoff/pending`` is reported as open. Any other miss fails, and so does a
+listed row under which nothing fails.
 
 .. list-table::
    :header-rows: 1

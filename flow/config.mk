@@ -36,7 +36,14 @@ export CHANNEL_ROWS      = 31 65 65 64 30 31
 
 # soft blockages as side:channel:depth, depth in um from the spine
 export MOUTH_BLOCKAGES   =
-export TX_LEVEL_RESERVE  = east:34:550
+# The transmit-level reserve lies on both sides of the spine, so that the
+# output queue keeps the east end of the channel beside its pins.
+export TX_LEVEL_RESERVE  = east:34:300 west:34:250
+
+# density limits on global placement, AREA=PERCENT (see flow/density.tcl)
+# The spine beside the context rows and the mouths of the channel between rows
+# 2 and 3 carry the context buses, so the logic is kept thin there.
+export DENSITY_LIMITS    = spine:2-3=45 channel:3:west:0:300=45 channel:3:east:0:300=45
 
 # pins
 export PIN_ORDER         = flow/pin_order.txt
@@ -67,6 +74,8 @@ export MAX_ROUTING_LAYER = met4
 export DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 # global route
+# The reserve is set in the global-route stage only. The placer reads it too,
+# and then swells every cell by it.
 export GRT_ADJUST        = met1:0.45 met2:0.35 met3:0.1 met4:0.1
 
 # timing reports

@@ -179,8 +179,8 @@ foreach mouth $::env(MOUTH_BLOCKAGES) {
 # The final revision's transmit-level stage goes beside the output queue. The
 # base keeps its space free with a soft blockage, which the legalizer and the
 # taps may still use.
-if {$::env(TX_LEVEL_RESERVE) ne ""} {
-  soft_blockage [channel_box {*}[split $::env(TX_LEVEL_RESERVE) :]]
+foreach reserve $::env(TX_LEVEL_RESERVE) {
+  soft_blockage [channel_box {*}[split $reserve :]]
 }
 
 source $::env(FLOW_DIR_SCRIPTS)/pins.tcl

@@ -1,7 +1,7 @@
 # global route and congestion report
 
 source $::env(FLOW_DIR_SCRIPTS)/load.tcl
-read_stage place
+read_stage scan_stitch
 read_constraints $::env(SDC_FUNC)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

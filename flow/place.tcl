@@ -6,8 +6,15 @@ read_constraints $::env(SDC_FUNC)
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FLOW_DIR_SCRIPTS)/density.tcl
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+
+# The density limits only steer global placement. They would hold the taps
+# under them illegal, so they go before legalization.
+foreach blockage $density_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 estimate_parasitics -placement
 repair_design
@@ -18,6 +25,17 @@ global_connect
 check_placement -verbose
 foreach net_name {VDD VSS} {
   check_power_grid -net $net_name
+}
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating]} {
+  error "[llength $floating] supply pins on no net, first [lrange $floating 0 4]"
 }
 check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $stage_dir/check_setup.rpt
 if {[file size $stage_dir/check_setup.rpt] > 0} {

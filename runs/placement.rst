@@ -164,10 +164,36 @@ of slack.
 With wires from the congested global route the worst slack falls to -0.32 ns
 and the total to -1.93 ns.
 
+Three engines
+-------------
+
+The ``ENGINES`` = 3 netlist was taken through the same stages in runs 11 to 23
+(see the table of runs). With the settings of run 23 it meets setup at
+placement with 0.32 ns to spare. The five worst functional paths at the slow
+corner are::
+
+    Endpoint                                        Required  Actual   Slack
+    frame_ready (output)                               6.957   6.642   0.315
+    u_back_end.u_precoder.product_a[28]/D             11.277  10.885   0.391
+    u_back_end.u_warp.product_1[31]/D                 11.263  10.823   0.440
+    gen_engine[2].u_engine.operand[23]/D              11.284  10.832   0.452
+    u_back_end.u_warp.product_1[30]/D                 11.264  10.786   0.486
+
+The first is the path from ``frame_call`` through the intake's call compare to
+``frame_ready``, which has 2.36 ns between the port delays. In run 11 it
+missed by 0.71 ns, because the frame pins were split over two channels and the
+compare sat between them. With every frame pin on the channel between rows 2
+and 3 it meets. The others are the precoder's and the warp's multipliers and
+the engine's ring product, and are bound by logic. Shift mode has 4.7 ns of
+slack.
+
+The layout is in ``runs/placement.png`` and the congestion map in
+``runs/placement_congestion.png``.
+
 Open
 ----
 
-- Global route overflows by 3,594 tracks in 1,787 routing-cell edges, so the
+- The runs above this section: global route overflows by 3,594 tracks in 1,787 routing-cell edges, so the
   layout would not route as it stands, and ``make groute`` fails. The next
   steps are the spine beside rows 2 and 3 (placement padding or a wider spine
   there) and pulling the intake and back end apart along the spine.

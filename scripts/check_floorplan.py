@@ -16,6 +16,19 @@ SCAN_CHAINS = 4
 ORIENTATIONS = {"west": ["N", "N", "N", "N", "FS"], "east": ["FN", "FN", "FN", "FN", "S"]}
 MACRO_KIND_BY_ROW = ["ctx", "ctx", "ctx", "tbl", "tbl"]
 METAL = {"li1": 0, "met1": 1, "met2": 2, "met3": 3, "met4": 4, "met5": 5}
+KEY_PREFIX = "floorplan-"
+
+
+def read_pending(path):
+    """Open items of this check from the project's pending list: rows whose key has no colon."""
+    rows = {}
+    for line in open(path):
+        words = line.split(None, 1)
+        if not words or words[0].startswith("#") or ":" in words[0]:
+            continue
+        if words[0].startswith(KEY_PREFIX):
+            rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
 
 
 def read_config(path):
@@ -90,14 +103,15 @@ def main():
     parser.add_argument("--config", required=True, help="flow settings")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--pending", required=True, help="open items of the project")
     args = parser.parse_args()
 
     failures = []
     notes = []
 
-    def check(condition, message):
+    def check(condition, message, key="floorplan-layout"):
         if not condition:
-            failures.append(message)
+            failures.append((key, message))
 
     config = read_config(args.config)
     sizes = read_lef_sizes(args.lef)
@@ -107,9 +121,9 @@ def main():
 
     # flow settings
     check(float(config["CORE_UTILIZATION"]) == UTILIZATION,
-          f"CORE_UTILIZATION is {config['CORE_UTILIZATION']}, the target is {UTILIZATION}")
+          f"CORE_UTILIZATION is {config['CORE_UTILIZATION']}, the target is {UTILIZATION}", "floorplan-settings")
     check(METAL.get(config["MAX_ROUTING_LAYER"], 99) <= TOP_SIGNAL_LAYER,
-          f"MAX_ROUTING_LAYER {config['MAX_ROUTING_LAYER']} is above met{TOP_SIGNAL_LAYER}")
+          f"MAX_ROUTING_LAYER {config['MAX_ROUTING_LAYER']} is above met{TOP_SIGNAL_LAYER}", "floorplan-settings")
 
     # outline
     check(layout.rows, "the DEF has no rows")
@@ -121,33 +135,34 @@ def main():
     core_height = core_y1 - core_y0
     aspect = core_height / core_width
     check(abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO,
-          f"core is {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f} against {ASPECT_RATIO}")
+          f"core is {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.3f} against {ASPECT_RATIO}",
+          "floorplan-aspect")
 
     # utilization by the rule: synthesized cell area over the core less the macros
     cells = read_netlist_cells(args.netlist)
     missing = sorted({cell for cell in cells if cell not in sizes})
-    check(not missing, f"netlist cells without a LEF size: {missing[:5]}")
+    check(not missing, f"netlist cells without a LEF size: {missing[:5]}", "floorplan-macros")
     macros = [c for c in layout.components if c[1] == macro_name]
-    check(len(macros) == 10, f"{len(macros)} macros placed, 10 expected")
+    check(len(macros) == 10, f"{len(macros)} macros placed, 10 expected", "floorplan-macros")
     cell_area = sum(sizes[c][0] * sizes[c][1] for c in cells if c in sizes and c != macro_name)
     free_area = core_width * core_height - len(macros) * macro_width * macro_height
     utilization = 100.0 * cell_area / free_area
     check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-          f"utilization {utilization:.2f}% against {UTILIZATION}%")
+          f"utilization {utilization:.2f}% against {UTILIZATION}%", "floorplan-utilization")
 
     # macro columns and rows
-    check(not layout.unplaced, f"{len(layout.unplaced)} components unplaced")
+    check(not layout.unplaced, f"{len(layout.unplaced)} components unplaced", "floorplan-macros")
     middle = (layout.die[0] + layout.die[2]) / 2
     columns = {"west": [], "east": []}
     for macro in macros:
         columns["west" if macro[3] + macro_width / 2 < middle else "east"].append(macro)
     for column, members in columns.items():
-        check(len(members) == 5, f"{len(members)} macros in the {column} column, 5 expected")
+        check(len(members) == 5, f"{len(members)} macros in the {column} column, 5 expected", "floorplan-macros")
         for row, (name, _, status, x, y, orient) in enumerate(sorted(members, key=lambda m: m[4])[:5]):
             expected = ORIENTATIONS[column][row]
-            check(orient == expected, f"{name} in row {row + 1} {column} is {orient}, not {expected}")
-            check(MACRO_KIND_BY_ROW[row] + "_ram" in name, f"{name} stands in row {row + 1}")
-            check(status in ("FIXED", "FIRM"), f"{name} is {status}, not fixed")
+            check(orient == expected, f"{name} in row {row + 1} {column} is {orient}, not {expected}", "floorplan-macros")
+            check(MACRO_KIND_BY_ROW[row] + "_ram" in name, f"{name} stands in row {row + 1}", "floorplan-macros")
+            check(status in ("FIXED", "FIRM"), f"{name} is {status}, not fixed", "floorplan-macros")
     if columns["west"] and columns["east"]:
         west_x0 = min(m[3] for m in columns["west"])
         west_x1 = max(m[3] for m in columns["west"]) + macro_width
@@ -160,10 +175,10 @@ def main():
             "north": core_y1 - max(m[4] for m in macros) - macro_height,
         }
         for side, width in widths.items():
-            check(width >= EDGE_CHANNEL, f"{side} edge channel is {width:.2f} um, under {EDGE_CHANNEL}")
+            check(width >= EDGE_CHANNEL, f"{side} edge channel is {width:.2f} um, under {EDGE_CHANNEL}", "floorplan-channels")
         spine = east_x0 - west_x1
         check(spine >= float(config["CHANNEL_SPINE"]),
-              f"spine is {spine:.2f} um, under its budget of {config['CHANNEL_SPINE']}")
+              f"spine is {spine:.2f} um, under its budget of {config['CHANNEL_SPINE']}", "floorplan-channels")
 
     # keep-outs: no cell inside a macro halo
     halo = float(config["MACRO_HALO"])
@@ -179,35 +194,35 @@ def main():
                     y < my + macro_height + halo and y + height > my - halo):
                 intruders.append(name)
                 break
-    check(not intruders, f"{len(intruders)} cells inside a macro halo, first {intruders[:3]}")
+    check(not intruders, f"{len(intruders)} cells inside a macro halo, first {intruders[:3]}", "floorplan-keepouts")
 
     # pin sides and layers
     die_x0, die_y0, die_x1, die_y1 = layout.die
     for name, net, use, layers, places in layout.pins:
         for layer in layers:
             if use == "SIGNAL":
-                check(METAL.get(layer, 99) <= TOP_SIGNAL_LAYER, f"pin {name} is on {layer}")
+                check(METAL.get(layer, 99) <= TOP_SIGNAL_LAYER, f"pin {name} is on {layer}", "floorplan-pins")
         for x, y in places:
             distances = {"west": x - die_x0, "east": die_x1 - x, "south": y - die_y0, "north": die_y1 - y}
             side = min(distances, key=distances.get)
             if use in ("POWER", "GROUND"):
-                check(side != "north", f"supply pin {name} on the north edge at ({x:.2f}, {y:.2f})")
+                check(side != "north", f"supply pin {name} on the north edge at ({x:.2f}, {y:.2f})", "floorplan-pins")
                 continue
             expected = "west" if name.startswith("frame_") else "east" if name.startswith("sym_") else "south"
-            check(side == expected, f"pin {name} is on the {side} edge, not {expected}")
+            check(side == expected, f"pin {name} is on the {side} edge, not {expected}", "floorplan-pins")
 
     # signal routing layers
     for name, layers in layout.nets.items():
         if name.endswith(" layers"):
             for layer in layers:
-                check(METAL.get(layer, 0) <= TOP_SIGNAL_LAYER, f"net {name[:-7]} is routed on {layer}")
+                check(METAL.get(layer, 0) <= TOP_SIGNAL_LAYER, f"net {name[:-7]} is routed on {layer}", "floorplan-layers")
 
     # scan
     masters = {name: master for name, master, *_ in layout.components}
     plain = sorted({m for m in masters.values() if re.match(r"sky130_fd_sc_hd__e?df", m)})
-    check(not plain, f"flops without scan: {plain}")
+    check(not plain, f"flops without scan: {plain}", "floorplan-scan")
     scan_flops = {name for name, master in masters.items() if re.match(r"sky130_fd_sc_hd__s\w*df", master)}
-    check(scan_flops, "no scan flops in the design")
+    check(scan_flops, "no scan flops in the design", "floorplan-scan")
     drivers = {}
     for net, pins in layout.nets.items():
         if net.endswith(" layers"):
@@ -221,7 +236,7 @@ def main():
     if not stitched:
         notes.append("scan chains not stitched yet: scan_out is tied")
     else:
-        check(len(stitched) == SCAN_CHAINS, f"{len(stitched)} scan outputs driven by flops, {SCAN_CHAINS} expected")
+        check(len(stitched) == SCAN_CHAINS, f"{len(stitched)} scan outputs driven by flops, {SCAN_CHAINS} expected", "floorplan-scan")
         pin_net = {}
         for net, pins in drivers.items():
             for component, pin in pins:
@@ -236,23 +251,38 @@ def main():
                 if any(c == "PIN" and p == f"scan_out[{chain}]" for c, p in drivers[net]):
                     break
                 if len(sinks) != 1 or sinks[0] in seen:
-                    failures.append(f"chain {chain} breaks after {length} flops on net {net}")
+                    failures.append(("floorplan-scan", f"chain {chain} breaks after {length} flops on net {net}"))
                     break
                 seen.add(sinks[0])
                 length += 1
                 net = pin_net.get((sinks[0], "Q"))
             lengths.append(length)
-        check(seen == scan_flops, f"{len(scan_flops - seen)} scan flops are on no chain")
-        check(max(lengths) - min(lengths) <= 1, f"chain lengths {lengths} differ by more than one")
+        check(seen == scan_flops, f"{len(scan_flops - seen)} scan flops are on no chain", "floorplan-scan")
+        check(max(lengths) - min(lengths) <= 1, f"chain lengths {lengths} differ by more than one", "floorplan-scan")
         notes.append(f"scan chains of {lengths} flops")
+
+    # A miss that the pending list names is open, not failed. A listed row
+    # under which nothing fails is stale and fails the check.
+    pending = read_pending(args.pending)
+    failed_keys = {key for key, _ in failures}
+    open_items = [(key, message) for key, message in failures if key in pending]
+    faults = [(key, message) for key, message in failures if key not in pending]
+    stale = sorted(set(pending) - failed_keys)
 
     print(f"floorplan: core {core_width:.2f} x {core_height:.2f} um, utilization {utilization:.2f}%")
     for note in notes:
         print(f"note: {note}")
-    for failure in failures:
-        print(f"FAIL: {failure}")
-    print("floorplan check " + ("failed" if failures else "passed"))
-    return 1 if failures else 0
+    for key, message in open_items:
+        print(f"OPEN: {message} (listed as {key})")
+    for key, message in faults:
+        print(f"FAIL: {message}")
+    for key in stale:
+        print(f"ERROR: pending row {key} is stale, nothing fails under it")
+    if faults or stale:
+        print("floorplan check failed")
+        return 1
+    print("floorplan check passed" + (f" with {len(open_items)} open" if open_items else ""))
+    return 0
 
 
 if __name__ == "__main__":

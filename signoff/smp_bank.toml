@@ -25,3 +25,24 @@ sdc = ["constraints/smp_bank_shift.sdc"]
 [[timing.macro_pin]]
 name = ["u_*_ram*.u_macro/addr0", "u_*_ram*.u_macro/addr1", "u_*_ram*.u_macro/wmask0"]
 reason = "The SRAM view limits address and mask slew to 0.04 ns, which no sky130hd cell meets at the slow corner. The SDC holds these pins to its design-wide limit of 0.75 ns, and layout repairs them to 0.5 ns from a copy of the view without the 0.04 ns limit."
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "The scan chains are stitched by location after global placement, so the RTL and the synthesized netlist hold scan_out low and leave scan_in unread. The layout's netlist is compared in functional mode with scan_en held at 0."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Negative-level lockup latch where a scan chain passes from the axi_clk tree to the core_clk tree"
+
+# The scan ports carry no functional data. In the functional mode they get
+# the shift mode's share of 40% of the period, so that no port is untimed.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.848]
+output_ns = [0.0, 4.848]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10

@@ -13,9 +13,12 @@ FLOW_DIR = os.environ.get("FLOW_DIR", "build/flow/base")
 PLACED = os.path.join(ROOT, FLOW_DIR, "place", "smp_bank.def")
 
 
-def run_check(def_file):
+PENDING = os.path.join(ROOT, "signoff", "pending")
+
+
+def run_check(def_file, pending=PENDING):
     command = [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"),
-               "--def", def_file,
+               "--def", def_file, "--pending", pending,
                "--config", os.path.join(ROOT, "flow", "config.mk"),
                "--netlist", os.path.join(ROOT, os.environ["SYNTH_NETLIST"]),
                "--lef", os.environ["SC_LEF"], os.environ["SRAM_LEF"]]
@@ -38,11 +41,33 @@ class CheckFloorplan(unittest.TestCase):
         self.addCleanup(os.remove, path)
         return path
 
-    def assert_fails(self, path, message):
+    def assert_fails(self, path, message, pending=PENDING):
         self.assertNotIn(message, self.baseline)
-        result = run_check(path)
+        result = run_check(path, pending)
         self.assertEqual(result.returncode, 1, result.stdout + result.stderr)
         self.assertIn(message, result.stdout)
+
+    def pending_file(self, text):
+        handle, path = tempfile.mkstemp(suffix=".pending")
+        with os.fdopen(handle, "w") as out:
+            out.write(text)
+        self.addCleanup(os.remove, path)
+        return path
+
+    def test_listed_utilization_miss_is_open(self):
+        result = run_check(PLACED)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("OPEN: utilization", result.stdout)
+
+    def test_unlisted_utilization_miss_fails(self):
+        pending = self.pending_file("# nothing listed\nuart:mutants  a row of the sign-off command\n")
+        self.assert_fails(PLACED, "FAIL: utilization", pending)
+
+    def test_stale_row_fails(self):
+        with open(PENDING) as rows:
+            text = rows.read()
+        pending = self.pending_file(text + "floorplan-aspect  the core is not 1.6:1\n")
+        self.assert_fails(PLACED, "pending row floorplan-aspect is stale", pending)
 
     def test_wrong_macro_orientation(self):
         path = self.patched(r"(- u_ctx_ram1\S* sky130_sram\S+ \+ FIXED \( \S+ \S+ \)) FN", r"\1 N")

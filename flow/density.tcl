@@ -1,0 +1,62 @@
+# density limits for global placement, from DENSITY_LIMITS in flow/config.mk
+
+# Each entry is AREA=PERCENT. AREA is spine:ROW or spine:ROW-ROW, or
+# channel:ABOVE:SIDE:FROM:TO for a horizontal channel, named by the macro row
+# above it (1 to 5, 6 for the north edge channel), on the west or east side of
+# the spine, from FROM to TO um away from it.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# macro rows and the spine
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set row_bottoms [lsort -unique -integer [lmap box $macro_boxes {$box yMin}]]
+set row_tops [lsort -unique -integer [lmap box $macro_boxes {$box yMax}]]
+set spine_x0 [lindex [lsort -unique -integer [lmap box $macro_boxes {$box xMax}]] 0]
+set spine_x1 [lindex [lsort -unique -integer [lmap box $macro_boxes {$box xMin}]] 1]
+set channel_bottoms [concat [$core yMin] $row_tops]
+set channel_tops [concat $row_bottoms [$core yMax]]
+
+proc area_box {area} {
+  global spine_x0 spine_x1 row_bottoms row_tops channel_bottoms channel_tops core dbu
+  set fields [split $area :]
+  switch [lindex $fields 0] {
+    spine {
+      lassign [split [lindex $fields 1] -] first last
+      if {$last eq ""} {
+        set last $first
+      }
+      return [list $spine_x0 [lindex $row_bottoms [expr {$first - 1}]] \
+        $spine_x1 [lindex $row_tops [expr {$last - 1}]]]
+    }
+    channel {
+      lassign [lrange $fields 1 end] above side from to
+      set y0 [lindex $channel_bottoms [expr {$above - 1}]]
+      set y1 [lindex $channel_tops [expr {$above - 1}]]
+      set from [expr {round($from * $dbu)}]
+      set to [expr {round($to * $dbu)}]
+      if {$side eq "west"} {
+        return [list [expr {max([$core xMin], $spine_x0 - $to)}] $y0 [expr {$spine_x0 - $from}] $y1]
+      }
+      return [list [expr {$spine_x1 + $from}] $y0 [expr {min([$core xMax], $spine_x1 + $to)}] $y1]
+    }
+  }
+  error "unknown placement area $area"
+}
+
+set density_blockages {}
+foreach entry $::env(DENSITY_LIMITS) {
+  lassign [split $entry =] area percent
+  lassign [area_box $area] x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $blockage setMaxDensity $percent
+  lappend density_blockages $blockage
+  puts [format "density: %-22s at most %s%% full, %.1f %.1f %.1f %.1f" $area $percent \
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+}
