@@ -1,11 +1,13 @@
 # Tool bindings of the smp_bank build, included by the top Makefile
 #
 # Defines: SYNTH_TOP SYNTH_SOURCES SYNTH_PARAMETERS SYNTH_THREADS SYNTH_DIR
-#   SYNTH_NETLIST SYNTH_LIBS SYNTH_LEFS PNR SIM EQCHECK_NETLIST EQCHECK_DIR
-#   EQCHECK_WALL_SECONDS
-# Rules: $(SYNTH_NETLIST), synth, eqcheck-placed, eqcheck-synth, tool-versions
-# Reads from the Makefile and flow/config.mk: FLOW_VARIANT, NUM_CORES,
-#   LIB_SLOW, SRAM_LIB, SDC_FUNC, TECH_LEF, SC_LEF, SRAM_LEF
+#   SYNTH_NETLIST SYNTH_LIBS SYNTH_LEFS PNR SIM SIM_GATE_FLAGS EQCHECK_NETLIST
+#   EQCHECK_DIR EQCHECK_WALL_SECONDS
+# Rules: $(SYNTH_NETLIST), synth, equiv-placed, equiv-synth, scan-shift-sim,
+#   xprop-sim, test-scan-shift-sim, test-xprop-sim, tool-versions
+# Reads from the Makefile and flow/config.mk: FLOW_VARIANT, FLOW_DIR, NUM_CORES,
+#   LIB_SLOW, SRAM_LIB, SDC_FUNC, TECH_LEF, SC_LEF, SRAM_LEF, SIM_CELLS,
+#   SCAN_NETLIST, XPROP_NETLIST
 
 FLOW_VARIANT ?= base
 
@@ -23,12 +25,18 @@ SYNTH_LEFS        = $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 PNR = laypnr -exit -no_init -no_splash -threads $(NUM_CORES)
 SIM = poppy sim
 
+# Netlists run on the kit's functional cell models without timing. Their
+# flops and latches switch one time unit after the clock, and the gates none,
+# so data never races a clock that passes a clock gate.
+SIM_GATE_FLAGS = --threads 4 -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1
+
 # equivalence
 EQCHECK_NETLIST      ?= build/flow/$(FLOW_VARIANT)/place/$(SYNTH_TOP).v
 EQCHECK_DIR          ?= build/flow/$(FLOW_VARIANT)/eqcheck
 EQCHECK_WALL_SECONDS ?= 600
 
-.PHONY: synth eqcheck-placed eqcheck-synth tool-versions
+.PHONY: synth equiv-placed equiv-synth scan-shift-sim xprop-sim test-scan-shift-sim test-xprop-sim \
+  tool-versions
 
 # The SRAM view and the SDC are named by the Makefile, which is read after
 # this file, so they are expanded only once all makefiles are in.
@@ -66,11 +74,29 @@ define eqcheck_job
 	{ grep -h "Verdict" eqcheck.log || tail -n 5 eqcheck.log; } && exit $$status
 endef
 
-eqcheck-placed: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+equiv-placed: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 	$(call eqcheck_job,$<,placed)
 
-eqcheck-synth: $(SYNTH_NETLIST)
+equiv-synth: $(SYNTH_NETLIST)
 	$(call eqcheck_job,$<,synth)
+
+# gate-level simulations
+scan-shift-sim: $$(SCAN_NETLIST)
+	python3 scripts/scan_shift_sim.py --sim "$(SIM) $(SIM_GATE_FLAGS)" --netlist $< \
+	  --cells $(SIM_CELLS) --out $(FLOW_DIR)/scan_shift_sim
+
+xprop-sim: $$(XPROP_NETLIST)
+	python3 scripts/xprop_sim.py --sim "$(SIM) $(SIM_GATE_FLAGS)" --design $< \
+	  --cells $(SIM_CELLS) --out $(FLOW_DIR)/xprop_sim
+
+# each simulation against copies of its netlist with one fault
+test-scan-shift-sim: $$(SCAN_NETLIST)
+	GATE_SIM="$(SIM) $(SIM_GATE_FLAGS)" SIM_CELLS="$(SIM_CELLS)" SCAN_NETLIST=$< \
+	  TEST_OUT=$(FLOW_DIR)/scan_shift_test python3 tests/test_scan_shift_sim.py
+
+test-xprop-sim: $$(XPROP_NETLIST)
+	GATE_SIM="$(SIM) $(SIM_GATE_FLAGS)" SIM_CELLS="$(SIM_CELLS)" XPROP_NETLIST=$< \
+	  TEST_OUT=$(FLOW_DIR)/xprop_test python3 tests/test_xprop_sim.py
 
 tool-versions:
 	@for tool in gatesyn laypnr poppy eqcheck; do $$tool --version; done
