@@ -125,9 +125,11 @@ early: scan-stitch
 	tail -n 1 build/signoff/$(DESIGN_NAME).early.log | grep -q "^SIGNOFF PARTIAL"
 
 # testbench, coverage and mutants; with --only the best verdict is PARTIAL
+SIGNOFF_CORES ?= 6
+
 ci-function:
 	mkdir -p build/signoff
-	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants \
+	signoff run signoff/$(DESIGN_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci-function 2>&1 | tee build/signoff/ci-function.log
 	tail -n 1 build/signoff/ci-function.log | grep -q "^SIGNOFF PARTIAL"
 
