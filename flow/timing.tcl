@@ -13,6 +13,17 @@ report_checks -path_delay max -sort_by_slack -group_path_count 200 -format end -
 report_check_types -violators -max_slew -max_capacitance -max_fanout > $report.drv.rpt
 report_clock_min_period > $report.period.rpt
 
+# paths between the two clocks, with the clock-pin skew in their uncertainty
+set clocks [get_clocks {core_clk axi_clk}]
+if {[llength $clocks] == 2} {
+  foreach {from to} {core_clk axi_clk axi_clk core_clk} {
+    foreach delay {max min} {
+      report_checks -path_delay $delay -from [get_clocks $from] -to [get_clocks $to] -format full_clock_expanded \
+        -digits 3 >> $report.crossing.rpt
+    }
+  }
+}
+
 puts "timing $::env(TIMING_STAGE) $::env(TIMING_MODE):"
 report_worst_slack -max -digits 3
 report_tns -digits 3
