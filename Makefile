@@ -93,7 +93,7 @@ check-floorplan: scan-stitch
 	  --config flow/config.mk --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(SRAM_LEF) \
 	  --pending signoff/pending
 
-test-check-floorplan: place
+test-check-floorplan: scan-stitch
 	python3 tests/test_check_floorplan.py
 
 # gate-level simulations on the kit's cell models

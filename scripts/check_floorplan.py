@@ -18,6 +18,17 @@ MACRO_KIND_BY_ROW = ["ctx", "ctx", "ctx", "tbl", "tbl"]
 METAL = {"li1": 0, "met1": 1, "met2": 2, "met3": 3, "met4": 4, "met5": 5}
 KEY_PREFIX = "floorplan-"
 
+# scan structure
+CLOCK_PORTS = ("core_clk", "axi_clk")
+RESET_PORTS = ("core_rst_n", "axi_rst_n")
+SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s\w*df")
+PLAIN_FLOP = re.compile(r"sky130_fd_sc_hd__e?df")
+LOCKUP = re.compile(r"sky130_fd_sc_hd__dlxtn_\d+$")
+CLOCK_GATE = re.compile(r"sky130_fd_sc_hd__sdlclkp_\d+$")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(?:inv|clkinv|clkinvlp|bufinv)_\d+$")
+# Delay cells are buffers too, so a hold fix on a scan link does not break the walk.
+BUFFER = re.compile(r"sky130_fd_sc_hd__(?:buf|bufbuf|clkbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+$")
+
 
 def read_pending(path):
     """Open items of this check from the project's pending list: rows whose key has no colon."""
@@ -54,6 +65,28 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_outputs(paths):
+    outputs = {}
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) < 2:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+                outputs[macro] = set()
+            elif words[0] == "PIN" and macro:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
+                outputs[macro].add(pin)
+            elif words[0] == "END" and words[1] == pin:
+                pin = None
+            elif words[0] == "END" and words[1] == macro:
+                macro = None
+    return outputs
+
+
 def read_netlist_cells(path):
     text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
     return re.findall(r"^\s*(sky130_\w+)\s+\S+\s*\(", text, re.M)
@@ -74,6 +107,7 @@ class Def:
             self.components.append((name, master, status, self.um(x), self.um(y), orient))
         self.unplaced = re.findall(r"- (\S+) (\S+) (?:\+ UNPLACED)? ;", section)
         self.pins = []
+        self.pin_directions = {}
         for entry in re.split(r"\n\s*- ", self.section(text, "PINS"))[1:]:
             name = entry.split()[0]
             net = re.search(r"\+ NET (\S+)", entry).group(1)
@@ -82,6 +116,8 @@ class Def:
             places = [(self.um(x), self.um(y)) for x, y in
                       re.findall(r"\+ (?:PLACED|FIXED|COVER) \( (\S+) (\S+) \)", entry)]
             self.pins.append((name, net, use.group(1) if use else "SIGNAL", layers, places))
+            direction = re.search(r"\+ DIRECTION (\w+)", entry)
+            self.pin_directions[name] = direction.group(1) if direction else None
         self.nets = {}
         for entry in re.split(r"\n\s*- ", self.section(text, "NETS"))[1:]:
             name = entry.split()[0]
@@ -95,6 +131,123 @@ class Def:
     def section(text, name):
         found = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.M | re.S)
         return found.group(1) if found else ""
+
+
+class Connectivity:
+    """Each pin's net and each net's drivers, from the DEF's NETS and the cells' output pins."""
+
+    def __init__(self, layout, outputs):
+        self.masters = {name: master for name, master, *_ in layout.components}
+        self.masters.update(layout.unplaced)
+        self.pin_net = {}
+        self.drivers = {}
+        self.unknown = set()
+        self.clocks = {}
+        for net, pins in layout.nets.items():
+            if net.endswith(" layers"):
+                continue
+            drivers = []
+            for component, pin in pins:
+                self.pin_net[(component, pin)] = net
+                if component == "PIN":
+                    if layout.pin_directions.get(pin) == "INPUT":
+                        drivers.append((component, pin))
+                elif self.masters.get(component) in outputs:
+                    if pin in outputs[self.masters[component]]:
+                        drivers.append((component, pin))
+                else:
+                    self.unknown.add(self.masters.get(component, component))
+            self.drivers[net] = drivers
+
+    def source(self, net, through_gates=False):
+        """The first driver behind buffers and inverters (and clock gates), and the inversions on the way."""
+        inversions = 0
+        visited = set()
+        while net is not None and len(self.drivers.get(net, [])) == 1:
+            component, pin = self.drivers[net][0]
+            master = self.masters.get(component, "")
+            if component == "PIN":
+                return (component, pin), inversions
+            if component in visited:
+                return None, inversions
+            visited.add(component)
+            if INVERTER.match(master):
+                inversions += 1
+                net = self.pin_net.get((component, "A"))
+            elif BUFFER.match(master):
+                net = self.pin_net.get((component, "A"))
+            elif through_gates and CLOCK_GATE.match(master) and pin == "GCLK":
+                net = self.pin_net.get((component, "CLK"))
+            else:
+                return (component, pin), inversions
+        return None, inversions
+
+    def clock(self, component, pin):
+        """Clock port and edge (1 for falling) at a clock pin, or None."""
+        net = self.pin_net.get((component, pin))
+        if net not in self.clocks:
+            source, inversions = self.source(net, through_gates=True)
+            found = source and source[0] == "PIN" and source[1] in CLOCK_PORTS
+            self.clocks[net] = (source[1], inversions % 2) if found else None
+        clock = self.clocks[net]
+        if clock and pin == "CLK_N":
+            clock = (clock[0], 1 - clock[1])
+        return clock
+
+    def flop_clock(self, flop):
+        return self.clock(flop, "CLK_N" if (flop, "CLK_N") in self.pin_net else "CLK")
+
+    def chain(self, index):
+        """Walks from scan_out back to scan_in. Gives the flops and latches in shift order, the
+        inversions and the reason for a stop, if any."""
+        members = []
+        inversions = 0
+        visited = set()
+        where = f"PIN scan_out[{index}]"
+        net = self.pin_net.get(("PIN", f"scan_out[{index}]"))
+        fault = None
+        while fault is None:
+            if net is None:
+                fault = f"scan chain {index} is open at {where}"
+                break
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1:
+                fault = f"scan chain {index} net {net} has {len(drivers)} drivers"
+                break
+            component, pin = drivers[0]
+            if component == "PIN":
+                if pin != f"scan_in[{index}]":
+                    fault = f"scan chain {index} starts at {pin}, not scan_in[{index}]"
+                break
+            if component in visited:
+                fault = f"scan chain {index} loops at {component}"
+                break
+            visited.add(component)
+            master = self.masters[component]
+            if BUFFER.match(master):
+                through = "A"
+            elif INVERTER.match(master):
+                inversions += 1
+                through = "A"
+            elif LOCKUP.match(master):
+                members.append(("lockup", component))
+                through = "D"
+            elif SCAN_FLOP.match(master) and pin in ("Q", "Q_N"):
+                # Q_N counts as one more inversion
+                inversions += pin == "Q_N"
+                members.append(("flop", component))
+                through = "SCD"
+            else:
+                fault = f"scan chain {index} passes through {component} {pin} ({master})"
+                break
+            where = f"{component} {through}"
+            net = self.pin_net.get((component, through))
+        members.reverse()
+        return members, inversions, fault
+
+
+def clock_name(clock):
+    return "no clock" if clock is None else clock[0] + (" falling" if clock[1] else "")
 
 
 def main():
@@ -217,49 +370,108 @@ def main():
             for layer in layers:
                 check(METAL.get(layer, 0) <= TOP_SIGNAL_LAYER, f"net {name[:-7]} is routed on {layer}", "floorplan-layers")
 
-    # scan
+    # scan flops
     masters = {name: master for name, master, *_ in layout.components}
-    plain = sorted({m for m in masters.values() if re.match(r"sky130_fd_sc_hd__e?df", m)})
+    plain = sorted({m for m in masters.values() if PLAIN_FLOP.match(m)})
     check(not plain, f"flops without scan: {plain}", "floorplan-scan")
-    scan_flops = {name for name, master in masters.items() if re.match(r"sky130_fd_sc_hd__s\w*df", master)}
+    scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
     check(scan_flops, "no scan flops in the design", "floorplan-scan")
-    drivers = {}
-    for net, pins in layout.nets.items():
-        if net.endswith(" layers"):
+    connectivity = Connectivity(layout, read_lef_outputs(args.lef))
+    check(not connectivity.unknown, f"cells without LEF pins: {', '.join(sorted(connectivity.unknown)[:5])}",
+          "floorplan-scan")
+
+    # ports
+    for side in ("scan_in", "scan_out"):
+        found = sorted(name for name, *_ in layout.pins if re.match(side + r"(\[\d+\])?$", name))
+        expected = sorted(f"{side}[{index}]" for index in range(SCAN_CHAINS))
+        check(found == expected, f"scan ports {found}, expected {expected}", "floorplan-scan")
+
+    # clock of every scan flop
+    clocks = {flop: connectivity.flop_clock(flop) for flop in scan_flops}
+    unclocked = sorted(flop for flop, clock in clocks.items() if clock is None)
+    check(not unclocked, f"scan flops not clocked from {' or '.join(CLOCK_PORTS)}: {len(unclocked)}, "
+          f"first {', '.join(unclocked[:3])}", "floorplan-scan")
+    by_clock = {}
+    for clock in clocks.values():
+        if clock:
+            by_clock[clock_name(clock)] = by_clock.get(clock_name(clock), 0) + 1
+    notes.append("scan flops by clock " + ", ".join(f"{name} {count}" for name, count in sorted(by_clock.items())))
+
+    # A flop that shifts its own Q would hide a missing link from the walk.
+    holding = []
+    for flop in scan_flops:
+        source, _ = connectivity.source(connectivity.pin_net.get((flop, "SCD")))
+        if source and source[0] == flop:
+            holding.append(flop)
+    check(not holding, f"scan flops taking their own Q on SCD: {len(holding)}, first {', '.join(sorted(holding)[:3])}",
+          "floorplan-scan")
+
+    # chains, walked back from scan_out
+    chains = {}
+    lengths = []
+    complete = []
+    lockup_count = 0
+    for index in range(SCAN_CHAINS):
+        members, inversions, fault = connectivity.chain(index)
+        check(fault is None, fault, "floorplan-scan")
+        flops = [name for kind, name in members if kind == "flop"]
+        for flop in flops:
+            chains.setdefault(flop, []).append(index)
+        lengths.append(len(flops))
+        lockup_count += len(members) - len(flops)
+        if fault:
             continue
-        for component, pin in pins:
-            drivers.setdefault(net, []).append((component, pin))
-    scan_out_nets = [net for net, pins in drivers.items()
-                     if any(c == "PIN" and p.startswith("scan_out") for c, p in pins)]
-    stitched = [net for net in scan_out_nets
-                if any(c in scan_flops and p in ("Q", "Q_N") for c, p in drivers[net])]
-    if not stitched:
-        notes.append("scan chains not stitched yet: scan_out is tied")
-    else:
-        check(len(stitched) == SCAN_CHAINS, f"{len(stitched)} scan outputs driven by flops, {SCAN_CHAINS} expected", "floorplan-scan")
-        pin_net = {}
-        for net, pins in drivers.items():
-            for component, pin in pins:
-                pin_net[(component, pin)] = net
-        lengths = []
-        seen = set()
-        for chain in range(SCAN_CHAINS):
-            net = pin_net.get(("PIN", f"scan_in[{chain}]"))
-            length = 0
-            while net is not None:
-                sinks = [c for c, p in drivers[net] if p == "SCD" and c in scan_flops]
-                if any(c == "PIN" and p == f"scan_out[{chain}]" for c, p in drivers[net]):
-                    break
-                if len(sinks) != 1 or sinks[0] in seen:
-                    failures.append(("floorplan-scan", f"chain {chain} breaks after {length} flops on net {net}"))
-                    break
-                seen.add(sinks[0])
-                length += 1
-                net = pin_net.get((sinks[0], "Q"))
-            lengths.append(length)
-        check(seen == scan_flops, f"{len(scan_flops - seen)} scan flops are on no chain", "floorplan-scan")
-        check(max(lengths) - min(lengths) <= 1, f"chain lengths {lengths} differ by more than one", "floorplan-scan")
-        notes.append(f"scan chains of {lengths} flops")
+        complete.append(len(flops))
+        check(inversions % 2 == 0, f"scan chain {index} inverts its data, inversions: {inversions}", "floorplan-scan")
+
+        # lockup latches
+        previous = None
+        latches = []
+        for kind, name in members:
+            if kind == "lockup":
+                latches.append(name)
+                continue
+            if previous is None:
+                for latch in latches:
+                    failures.append(("floorplan-scan",
+                                     f"lockup latch {latch} on scan chain {index} comes before its first flop"))
+            elif clocks[previous] and clocks[name]:
+                launch, capture = clocks[previous], clocks[name]
+                if launch[0] == capture[0]:
+                    for latch in latches:
+                        failures.append(("floorplan-scan", f"lockup latch {latch} on scan chain {index} sits between "
+                                                           f"two {launch[0]} flops {previous} and {name}"))
+                elif len(latches) != 1:
+                    count = f"with {len(latches)} lockup latches" if latches else "without a lockup latch"
+                    failures.append(("floorplan-scan", f"scan chain {index} passes from {previous} ({launch[0]}) to "
+                                                       f"{name} ({capture[0]}) {count}"))
+                else:
+                    gate = connectivity.clock(latches[0], "GATE_N")
+                    check(gate == launch, f"lockup latch {latches[0]} on scan chain {index} is gated by "
+                          f"{clock_name(gate)}, not by {clock_name(launch)} of {previous}", "floorplan-scan")
+            previous = name
+            latches = []
+        for latch in latches:
+            failures.append(("floorplan-scan",
+                             f"lockup latch {latch} on scan chain {index} comes after its last flop"))
+
+        # A synchronizer's first stage may go metastable, so it must not be
+        # the flop that the tester reads first.
+        if flops:
+            source, _ = connectivity.source(connectivity.pin_net.get((flops[-1], "D")))
+            check(not (source and source[0] == "PIN" and source[1] in RESET_PORTS),
+                  f"scan chain {index} ends on {flops[-1]}, whose D comes from {source and source[1]}",
+                  "floorplan-scan")
+
+    # membership
+    shared = sorted(flop for flop, indices in chains.items() if len(indices) > 1)
+    check(not shared, f"scan flops on more than one chain: {len(shared)}, first {', '.join(shared[:3])}",
+          "floorplan-scan")
+    loose = sorted(scan_flops - set(chains))
+    check(not loose, f"scan flops on no chain: {len(loose)}, first {', '.join(loose[:3])}", "floorplan-scan")
+    check(not complete or max(complete) - min(complete) <= 1, f"scan chain lengths {lengths} differ by more than one",
+          "floorplan-scan")
+    notes.append(f"scan chain lengths {lengths}, lockup latches: {lockup_count}")
 
     # A miss that the pending list names is open, not failed. A listed row
     # under which nothing fails is stale and fails the check.
