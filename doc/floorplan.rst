@@ -11,7 +11,7 @@ grid.
 
 The layout scripts in ``flow/`` find every object by query and take their
 numbers from ``flow/config.mk``. The figures below are those of the base
-netlist with ``ENGINES`` = 3 (17,613 cells). Figures that rest on the SRAM's
+netlist with ``ENGINES`` = 3 (17,978 cells). Figures that rest on the SRAM's
 timing are estimates, because the macro has only a typical view.
 
 Outline
@@ -30,23 +30,25 @@ and takes the larger of the two at the same aspect ratio.
    * - Item
      - Value
    * - Standard-cell area of the base netlist
-     - 179,058 um2
+     - 180,915 um2
    * - Macro area, ten macros of 683.10 x 416.54 um
      - 2,845,385 um2
    * - Core by the 44.5% rule
-     - 1,424.7 x 2,279.5 um
-   * - Width that the columns need (2 x 683.10 + 24 + 150 + 24, plus one routing cell of snap at each column)
-     - 1,578.00 um
+     - 1,425.6 x 2,281.0 um
+   * - Width that the columns need (2 x 683.10 + 24 + 235 + 40, plus one routing cell of snap at each column)
+     - 1,678.00 um
+   * - Height that the rows need (5 x 416.54 + the channel budgets of 516 um, plus one routing cell of snap at each row)
+     - 2,639.50 um
    * - Core built
-     - 1,578.26 x 2,526.88 um
+     - 1,679.00 x 2,687.36 um
    * - Die, with 5.52 um (x) and 5.44 um (y) between die and core
-     - 1,589.30 x 2,537.76 um
+     - 1,690.04 x 2,698.24 um
    * - Utilization by the rule
-     - 15.7%
+     - 10.85%
 
 The netlist is far smaller than the 0.38 mm2 that the plan assumed, so the
-44.5% rule gives a core only 1,425 um wide. Two macro columns alone take
-1,366 um, which would leave 59 um for both edge channels and the spine.
+44.5% rule gives a core only 1,426 um wide. Two macro columns alone take
+1,366 um, which would leave 60 um for both edge channels and the spine.
 The core is therefore set by the channel budget, and the utilization target
 is missed. The miss stands in ``signoff/pending``, so the floorplan check reports it
 as open, and the outline stays open until the specification settles it at
@@ -165,56 +167,84 @@ that enter it, and assume that every one of them runs to the spine.
      - 0.92
 
 The shares leave room for cell pins and rails on met1, for vias on met2 and
-for the power straps on met4. A horizontal channel then carries 2.35 wires per
-um of height and a vertical channel 2.1 wires per um of width.
+for the power straps on met4. These were the first estimates. The global
+route at the router reserve of 0.45, 0.35, 0.1 and 0.1 (met1 to met4) gives
+less. Its vertical gcell edges in the spine, 6.9 um wide, hold 15 or 16
+tracks (9 or 10 on met2 at 0.65 of 15, 6 or 7 on met4 at 0.9 of 7.5), and 11
+to 13 where a strap or the met4 track phase takes some, on average 14.3 or
+2.07 tracks per um. Horizontal channels hold about 2.9 tracks per um of
+height (met1 at 0.55 of 2.94, met3 at 0.9 of 1.47). The budgets below use
+these measured figures.
+
+We size each channel from the nets that cross it in a placed and globally
+routed layout, counted from the pin boxes of each net: the nets whose box
+spans the middle of a macro row cross that row vertically, and must pass in
+the spine or an edge channel, and the nets whose box spans a spine edge
+inside a horizontal channel pass its mouth. Each budget carries the count
+with about 10% more for the wiring of the cells that sit in the channel.
 
 .. list-table::
    :header-rows: 1
 
    * - Channel
-     - Wires at one mouth
+     - Nets counted (run)
      - Least width (um)
      - Built (um)
    * - North edge
-     - 72 (row 5 port-0 data edge)
+     - 72 pins of the row 5 port-0 data edge
      - 31
-     - 68.22
+     - 63.10
    * - Rows 4 and 5
-     - 35 + 35 (both port-1 data edges)
-     - 30
-     - 45.76
+     - 204 at the west mouth (24)
+     - 85
+     - 94.06
    * - Rows 3 and 4
-     - 35 + 72 + 43 symbol pins
-     - 64
-     - 94.06
+     - 211 at the west mouth (24)
+     - 79
+     - 87.16
    * - Rows 2 and 3
-     - 35 + 72 + 91 frame pins
-     - 84
-     - 94.06
+     - 365 at the west mouth (24)
+     - 145
+     - 163.06
    * - Rows 1 and 2
-     - 35 + 72
-     - 46
-     - 94.06
+     - 387 at the west mouth, 385 at the east (24)
+     - 145
+     - 163.06
    * - South edge
-     - 72 (row 1 port-0 data edge)
+     - 72 pins of the row 1 port-0 data edge
      - 31
-     - 48.02
-   * - West and east edges
-     - 50 (port-0 side pins of five macros)
+     - 34.22
+   * - West edge
+     - 50 port-0 side pins of five macros
      - 24
-     - 25.53, 27.83
+     - 25.53
+   * - East edge
+     - 85 past the middle of row 3, between the output queue and the back end (25)
+     - 40
+     - 45.77
    * - Spine
-     - see below
-     - 150
-     - 158.70
+     - 485 across the middle of row 2 (26)
+     - 235
+     - 241.50
 
 The spine was first sized for the traffic across its section between rows 1
-and 2: the read and write words of the two row-1 context macros (128 wires),
-their addresses and selects (about 20) and the AXI window requests from
-``axi_regfile`` to ``table_port`` and ``frame_intake`` (about 85). That is 233
-wires, or 111 um. The first global route overflowed the spine vertically in
-rows 1 to 3 by about a third, since the intake, back end and output queue all
-gather there. We raised the spine budget to 150 um (315 tracks).
+and 2, and then widened to 150 um after the first global routes. With the
+third engine the channel between rows 2 and 3 overflowed where it meets the
+spine. Two buses crossing row 2 were taken out of the RTL: the six profile
+descriptors (the register file now selects one), and the port-0 read words
+of the context macros (AXI context reads now use port 1). Even so, 485 to
+540 nets cross the middle of row 2 in the placed layouts, against about 310
+tracks in a 150 um spine, because the intake, the precoder, the warp and the
+register file's core side spread over both channels beside row 2. At 2.07
+tracks per um the spine needs 235 um. The run numbers refer to
+``runs/runs.rst``.
+
+Growing the spine to 235 um and the two channels beside row 2 to 145 um each
+makes the core 100.7 um wider and 160.5 um taller, so the die grows from
+1,589.30 x 2,537.76 um to 1,690.04 x 2,698.24 um (4.03 to 4.56 mm2, 13%).
+The requirements allow no growth of the die. The outline is still open
+(see `Outline`_), and this growth stands until the specification fixes it at
+RTL freeze.
 
 Spare height is shared out between the horizontal channels in proportion to
 their budgets before each top edge is snapped down to the routing grid.
@@ -238,17 +268,17 @@ apart, on met3 on the west and east edges and on met2 on the south edge.
      - channel of rows 2 and 3
      - ``frame_valid``, ``frame_ready``, ``frame_call``, ``frame_bits``
      - 91
-     - 966 to 1,089
+     - 1,056 to 1,179
    * - East
      - channel of rows 3 and 4
      - ``sym_*``
      - 43
-     - 1,510 to 1,567
+     - 1,630 to 1,687
    * - South
      - spine
      - scan, AXI4-Lite, clocks and resets
      - 128
-     - 735 to 852
+     - 777 to 894
 
 The output queue is placed next to the symbol pins, and the space beside it is
 held for the transmit-level stage (see `Transmit-level reservation`_).
@@ -257,7 +287,7 @@ Clock entry
 -----------
 
 ``core_clk`` and ``axi_clk`` enter side by side in the middle of the south
-group, at the foot of the spine (``core_clk`` at x = 797 um), with the resets
+group, at the foot of the spine (``core_clk`` at x = 838 um), with the resets
 next to them. The ``core_clk`` tree runs up the spine and out along the
 horizontal channels to the registers and the twenty macro clock pins. The
 ``axi_clk`` tree serves only ``axi_regfile``, which sits at the foot of the
@@ -301,7 +331,7 @@ The grid is fed only at the die edge. Each met5 strap has a pin at its west and
 east ends (46 a net on each edge), and each met4 strap a pin at its south end.
 The north ends have no pin. As an estimate, the ten SRAMs at 8 mW and some
 20 mW of logic draw about 56 mA at 1.8 V. A met5 strap carries its share of
-about 1.2 mA over 1,589 um (about 28 ohm), fed from both ends, so its drop is
+about 1.2 mA over 1,690 um (about 30 ohm), fed from both ends, so its drop is
 about 4 mV, or 0.2%. The rails and the macro rings add to this. The sign-off
 drop analysis gives the figure that counts against the 3% limit.
 
@@ -313,7 +343,7 @@ the warp and the output queue. In the base revision soft blockages keep the
 channel between rows 3 and 4 free of logic for 300 um east and 250 um west of
 the spine, so that the output queue keeps the east end of the channel beside
 its pins. At the base netlist's mean cell area (10.2 um2) and a local density
-of 0.6, 3,000 cells need about 51,000 um2, which is 550 um of that 94 um
+of 0.6, 3,000 cells need about 51,000 um2, which is 580 um of that 87 um
 channel. The legalizer and the taps may still use the space.
 
 Scan flops

@@ -179,9 +179,18 @@ Context port (axi_regfile to frame_intake)
 
 ``frame_intake`` decides frame acceptance and ``cw_grant`` in one stage. A
 write to a call that is busy, or that is accepted in this cycle, gets no
-grant, and while a write waits no frame of its call is accepted. A read needs
-no such check. The write-back has priority on port 0. ``cw_req`` can fall
-without a grant when the request is cancelled by a reset.
+grant, and while a write waits no frame of its call is accepted. Writes use
+port 0 of the context macros, after the write-back. Reads use port 1, in
+cycles where no frame is accepted, and the six words of the call are read
+together with ``cw_word`` picking one of them. A read needs no busy check,
+but it gets no grant in a write-back cycle: the write-back writes all six
+words of its call on port 0 at the edge where port 1 would sample, and the
+macro returns undefined data for a word that is written and read together.
+The read then waits one cycle. A frame read never meets a port-0 write of its
+call, since the call is busy until its write-back and a waiting write holds
+its frames back. Port 0 of the context macros is therefore only written, and
+``dout0`` is left open. ``cw_req`` can fall without a grant when the request
+is cancelled by a reset.
 
 Hand-off (frame_intake to back_end)
 -----------------------------------
@@ -261,6 +270,35 @@ queue drives the ``sym_`` ports from its head.
 Registers (axi_regfile to the core units)
 -----------------------------------------
 
-``enable`` (1), ``descriptors`` (6 x 32, profile p at bits [32p+31:32p]) to
-``frame_intake``; ``frame_pulse`` (1, a frame accepted) from ``frame_intake``;
-``status`` inputs: engine busy bits, back end busy, queue not empty.
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``enable``
+     - to frame_intake
+     - 1
+     - CTRL.enable
+   * - ``profile_code``
+     - from frame_intake
+     - 3
+     - profile code of the frame being dispatched (``dispatch_profile``)
+   * - ``profile_descriptor``
+     - to frame_intake
+     - 32
+     - descriptor of that profile, or 0 for codes 6 and 7, from a multiplexer with no register
+   * - ``frame_pulse``
+     - from frame_intake
+     - 1
+     - a frame accepted
+   * - ``engine_busy``, ``back_end_busy``, ``queue_not_empty``
+     - to axi_regfile
+     - ``ENGINES``, 1, 1
+     - STATUS inputs
+
+The descriptor is selected in the register file, so one 32-bit word crosses
+the block from the register file to the intake instead of six. It is valid in
+the dispatch cycle (``start`` high), where the engine and the intake's record
+each copy it.

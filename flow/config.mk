@@ -30,9 +30,9 @@ export MACRO_SIDE_OFFSET = 3.45
 
 # least channel widths in um, from the track budget in the floorplan document
 export CHANNEL_WEST      = 24
-export CHANNEL_EAST      = 24
-export CHANNEL_SPINE     = 150
-export CHANNEL_ROWS      = 31 65 65 64 30 31
+export CHANNEL_EAST      = 40
+export CHANNEL_SPINE     = 235
+export CHANNEL_ROWS      = 31 145 145 79 85 31
 
 # soft blockages as side:channel:depth, depth in um from the spine
 export MOUTH_BLOCKAGES   =

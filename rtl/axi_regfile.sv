@@ -4,7 +4,9 @@
 // flips a completion toggle. Both toggles are registered at both ends with no
 // synchronizer, since axi_clk is core_clk divided by two with aligned edges.
 // Each side ignores the other's toggle while the other is in reset and takes
-// it as its own on leaving reset, so no access is lost or replayed.
+// it as its own on leaving reset, so no access is lost or replayed. The frame
+// intake sends the profile code of the frame it dispatches and gets that
+// profile's descriptor back.
 module axi_regfile #(
     parameter int ENGINES = 2
 ) (
@@ -33,7 +35,8 @@ module axi_regfile #(
     output logic [1:0]         s_axi_rresp,
 
     output logic               enable,
-    output logic [191:0]       descriptors,
+    input  logic [2:0]         profile_code,
+    output logic [31:0]        profile_descriptor,
     input  logic               frame_pulse,
     input  logic               error_pulse,
     input  logic [ENGINES-1:0] engine_busy,
@@ -108,6 +111,7 @@ module axi_regfile #(
     logic        response_error;
     logic [5:0]  profile_write;
     logic [5:0]  profile_clk;
+    logic [191:0] descriptors;
     logic        errors_write;
     logic        errors_clk;
     logic [15:0] errors;
@@ -380,6 +384,19 @@ module axi_regfile #(
         end
 
         assign descriptors[32 * p +: 32] = descriptor;
+    end
+
+    // descriptor of the dispatched frame
+    always_comb begin
+        case (profile_code)
+            3'd0: profile_descriptor = descriptors[31:0];
+            3'd1: profile_descriptor = descriptors[63:32];
+            3'd2: profile_descriptor = descriptors[95:64];
+            3'd3: profile_descriptor = descriptors[127:96];
+            3'd4: profile_descriptor = descriptors[159:128];
+            3'd5: profile_descriptor = descriptors[191:160];
+            default: profile_descriptor = 32'd0;
+        endcase
     end
 
     // error counter, saturating

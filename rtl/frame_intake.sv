@@ -3,8 +3,8 @@
 // A call is busy from acceptance until its write-back, and frame acceptance
 // and the grant of an AXI context write are decided together here, so a frame
 // never reads a context word that a write is about to change. Port 1 of the
-// six context macros serves the frame reads, and port 0 serves the write-back
-// ahead of the AXI context window.
+// six context macros serves the frame reads and, in other cycles, the AXI
+// context reads. Port 0 serves the write-back ahead of the AXI context writes.
 module frame_intake #(
     parameter int ENGINES = 2
 ) (
@@ -18,7 +18,8 @@ module frame_intake #(
     input  logic [79:0]           frame_bits,
 
     input  logic                  enable,
-    input  logic [191:0]          descriptors,
+    output logic [2:0]            profile_code,
+    input  logic [31:0]           profile_descriptor,
     output logic                  frame_pulse,
 
     output logic [ENGINES-1:0]    eng_start,
@@ -59,7 +60,6 @@ module frame_intake #(
     output logic [23:0]           ctx_wmask0,
     output logic [53:0]           ctx_addr0,
     output logic [191:0]          ctx_din0,
-    input  logic [191:0]          ctx_dout0,
     output logic [5:0]            ctx_csb1,
     output logic [53:0]           ctx_addr1,
     input  logic [191:0]          ctx_dout1
@@ -105,11 +105,14 @@ module frame_intake #(
 
     // port 0
     logic               port0_clk;
+    logic               window_write_grant;
     logic [5:0]         write_select_n;
-    logic               write_enable_n;
     logic [3:0]         write_mask;
     logic [8:0]         write_address;
     logic [191:0]       write_data;
+
+    // port 1
+    logic               window_read_grant;
     logic               window_read;
     logic [2:0]         window_word;
 
@@ -153,9 +156,11 @@ module frame_intake #(
             frame_pulse <= 1'b0;
         end else begin
             held <= (held | (accept ? free_select : '0)) & ~eng_take;
-            read_idle <= !accept;
+            read_idle <= !accept && !window_read_grant;
             if (accept) begin
                 read_call <= frame_call;
+            end else if (window_read_grant) begin
+                read_call <= cw_call;
             end
             read_engine <= accept ? free_select : '0;
             fetch_engine <= read_engine;
@@ -180,18 +185,10 @@ module frame_intake #(
         end
     end
 
-    always_comb begin
-        case (dispatch_profile)
-            3'd0: eng_descriptor = descriptors[31:0];
-            3'd1: eng_descriptor = descriptors[63:32];
-            3'd2: eng_descriptor = descriptors[95:64];
-            3'd3: eng_descriptor = descriptors[127:96];
-            3'd4: eng_descriptor = descriptors[159:128];
-            3'd5: eng_descriptor = descriptors[191:160];
-            default: eng_descriptor = 32'd0;
-        endcase
-    end
-
+    // The register file selects the descriptor, so that one word crosses the
+    // block from the south instead of all six.
+    assign profile_code = dispatch_profile;
+    assign eng_descriptor = profile_descriptor;
     assign eng_profile = dispatch_profile;
     assign eng_pre_error = !dispatch_context_valid || dispatch_profile[2:1] == 2'b11;
 
@@ -309,28 +306,53 @@ module frame_intake #(
         end
     end
 
-    // port 0: write-back first, then the AXI window
-    assign cw_grant = cw_req && !wb_valid && !(cw_write && window_busy);
+    // AXI context window
+    assign cw_grant = window_read_grant || window_write_grant;
+
+    // port 1: frame reads first, then AXI context reads
+    // A read waits in a write-back cycle. The write-back writes all six words
+    // of its call on port 0 at the edge where port 1 would sample, and the
+    // macro returns undefined data for a word read and written together.
+    assign window_read_grant = cw_req && !cw_write && !accept && !wb_valid;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_select_n <= 6'h3F;
             window_read <= 1'b0;
             cw_rvalid <= 1'b0;
             window_word <= 3'd0;
         end else begin
-            if (wb_valid) begin
-                write_select_n <= 6'h00;
-            end else if (cw_grant) begin
-                write_select_n <= ~(6'd1 << cw_word);
-            end else begin
-                write_select_n <= 6'h3F;
-            end
-            window_read <= cw_grant && !cw_write;
+            window_read <= window_read_grant;
             cw_rvalid <= window_read;
-            if (cw_grant) begin
+            if (window_read_grant) begin
                 window_word <= cw_word;
             end
+        end
+    end
+
+    always_comb begin
+        case (window_word)
+            3'd0: cw_rdata = ctx_dout1[31:0];
+            3'd1: cw_rdata = ctx_dout1[63:32];
+            3'd2: cw_rdata = ctx_dout1[95:64];
+            3'd3: cw_rdata = ctx_dout1[127:96];
+            3'd4: cw_rdata = ctx_dout1[159:128];
+            default: cw_rdata = ctx_dout1[191:160];
+        endcase
+    end
+
+    // port 0: write-back first, then AXI context writes
+    // Port 0 only writes, so the write enable follows the chip select.
+    assign window_write_grant = cw_req && cw_write && !wb_valid && !window_busy;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_select_n <= 6'h3F;
+        end else if (wb_valid) begin
+            write_select_n <= 6'h00;
+        end else if (window_write_grant) begin
+            write_select_n <= ~(6'd1 << cw_word);
+        end else begin
+            write_select_n <= 6'h3F;
         end
     end
 
@@ -338,19 +360,17 @@ module frame_intake #(
     // the reset already low still clears these flops on a clock edge.
     clock_gate u_port0_gate (
         .clk(clk),
-        .enable(wb_valid || cw_grant || !rst_n),
+        .enable(wb_valid || window_write_grant || !rst_n),
         .test_enable(scan_en),
         .gated_clk(port0_clk)
     );
 
     always_ff @(posedge port0_clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_enable_n <= 1'b1;
             write_mask <= 4'd0;
             write_address <= 9'd0;
             write_data <= 192'd0;
         end else begin
-            write_enable_n <= !wb_valid && !cw_write;
             write_mask <= wb_valid ? 4'hF : cw_wmask;
             write_address <= wb_valid ? wb_call : cw_call;
             write_data <= wb_valid ? wb_context : {6{cw_wdata}};
@@ -358,26 +378,15 @@ module frame_intake #(
     end
 
     assign ctx_csb0 = write_select_n;
-    assign ctx_web0 = {6{write_enable_n}};
+    assign ctx_web0 = write_select_n;
     assign ctx_wmask0 = {6{write_mask}};
     assign ctx_addr0 = {6{write_address}};
     assign ctx_din0 = write_data;
 
-    always_comb begin
-        case (window_word)
-            3'd0: cw_rdata = ctx_dout0[31:0];
-            3'd1: cw_rdata = ctx_dout0[63:32];
-            3'd2: cw_rdata = ctx_dout0[95:64];
-            3'd3: cw_rdata = ctx_dout0[127:96];
-            3'd4: cw_rdata = ctx_dout0[159:128];
-            default: cw_rdata = ctx_dout0[191:160];
-        endcase
-    end
-
-    // A frame read must never meet a port-0 write of its call in one cycle,
+    // A port-1 read must never meet a port-0 write of its word in one cycle,
     // because the macro would return undefined data.
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-        !(write_select_n != 6'h3F && !write_enable_n && !read_idle && write_address == read_call));
+        !(write_select_n != 6'h3F && !read_idle && write_address == read_call));
 
     // A write-back always belongs to the frame that the back end holds.
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !wb_valid || (back_end_held && wb_call == back_end_call));

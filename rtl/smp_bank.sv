@@ -47,7 +47,8 @@ module smp_bank #(
 
     // registers
     logic                  enable;
-    logic [191:0]          descriptors;
+    logic [2:0]            profile_code;
+    logic [31:0]           profile_descriptor;
     logic                  frame_pulse;
     logic                  error_pulse;
     logic                  back_end_busy;
@@ -118,7 +119,6 @@ module smp_bank #(
     logic [23:0]           ctx_wmask0;
     logic [53:0]           ctx_addr0;
     logic [191:0]          ctx_din0;
-    logic [191:0]          ctx_dout0;
     logic [5:0]            ctx_csb1;
     logic [53:0]           ctx_addr1;
     logic [191:0]          ctx_dout1;
@@ -177,7 +177,8 @@ module smp_bank #(
         .s_axi_rdata(s_axi_rdata),
         .s_axi_rresp(s_axi_rresp),
         .enable(enable),
-        .descriptors(descriptors),
+        .profile_code(profile_code),
+        .profile_descriptor(profile_descriptor),
         .frame_pulse(frame_pulse),
         .error_pulse(error_pulse),
         .engine_busy(eng_busy),
@@ -213,7 +214,8 @@ module smp_bank #(
         .frame_call(frame_call),
         .frame_bits(frame_bits),
         .enable(enable),
-        .descriptors(descriptors),
+        .profile_code(profile_code),
+        .profile_descriptor(profile_descriptor),
         .frame_pulse(frame_pulse),
         .eng_start(eng_start),
         .eng_shell(eng_shell),
@@ -249,7 +251,6 @@ module smp_bank #(
         .ctx_wmask0(ctx_wmask0),
         .ctx_addr0(ctx_addr0),
         .ctx_din0(ctx_din0),
-        .ctx_dout0(ctx_dout0),
         .ctx_csb1(ctx_csb1),
         .ctx_addr1(ctx_addr1),
         .ctx_dout1(ctx_dout1)
@@ -356,6 +357,7 @@ module smp_bank #(
     );
 
     // context macros, word n in macro n
+    // Port 0 only writes. AXI context reads use port 1 beside the frame reads.
     sram_512x32 u_ctx_ram0 (
         .clk0(core_clk),
         .csb0(ctx_csb0[0]),
@@ -363,7 +365,7 @@ module smp_bank #(
         .wmask0(ctx_wmask0[3:0]),
         .addr0(ctx_addr0[8:0]),
         .din0(ctx_din0[31:0]),
-        .dout0(ctx_dout0[31:0]),
+        .dout0(),
         .clk1(core_clk),
         .csb1(ctx_csb1[0]),
         .addr1(ctx_addr1[8:0]),
@@ -377,7 +379,7 @@ module smp_bank #(
         .wmask0(ctx_wmask0[7:4]),
         .addr0(ctx_addr0[17:9]),
         .din0(ctx_din0[63:32]),
-        .dout0(ctx_dout0[63:32]),
+        .dout0(),
         .clk1(core_clk),
         .csb1(ctx_csb1[1]),
         .addr1(ctx_addr1[17:9]),
@@ -391,7 +393,7 @@ module smp_bank #(
         .wmask0(ctx_wmask0[11:8]),
         .addr0(ctx_addr0[26:18]),
         .din0(ctx_din0[95:64]),
-        .dout0(ctx_dout0[95:64]),
+        .dout0(),
         .clk1(core_clk),
         .csb1(ctx_csb1[2]),
         .addr1(ctx_addr1[26:18]),
@@ -405,7 +407,7 @@ module smp_bank #(
         .wmask0(ctx_wmask0[15:12]),
         .addr0(ctx_addr0[35:27]),
         .din0(ctx_din0[127:96]),
-        .dout0(ctx_dout0[127:96]),
+        .dout0(),
         .clk1(core_clk),
         .csb1(ctx_csb1[3]),
         .addr1(ctx_addr1[35:27]),
@@ -419,7 +421,7 @@ module smp_bank #(
         .wmask0(ctx_wmask0[19:16]),
         .addr0(ctx_addr0[44:36]),
         .din0(ctx_din0[159:128]),
-        .dout0(ctx_dout0[159:128]),
+        .dout0(),
         .clk1(core_clk),
         .csb1(ctx_csb1[4]),
         .addr1(ctx_addr1[44:36]),
@@ -433,7 +435,7 @@ module smp_bank #(
         .wmask0(ctx_wmask0[23:20]),
         .addr0(ctx_addr0[53:45]),
         .din0(ctx_din0[191:160]),
-        .dout0(ctx_dout0[191:160]),
+        .dout0(),
         .clk1(core_clk),
         .csb1(ctx_csb1[5]),
         .addr1(ctx_addr1[53:45]),

@@ -167,37 +167,41 @@ and the total to -1.93 ns.
 Three engines
 -------------
 
-The ``ENGINES`` = 3 netlist was taken through the same stages in runs 11 to 23
-(see the table of runs). With the settings of run 23 it meets setup at
-placement with 0.32 ns to spare. The five worst functional paths at the slow
-corner are::
+The ``ENGINES`` = 3 netlist was taken through the same stages in runs 11 to 27
+(see the table of runs). Run 27 uses the netlist of 17,978 cells, with the
+descriptor select in the register file and AXI context reads on port 1, and
+the spine and channels sized from net counts. It meets setup at placement
+with 0.16 ns to spare. The five worst functional paths at the slow corner
+are::
 
     Endpoint                                        Required  Actual   Slack
-    frame_ready (output)                               6.957   6.642   0.315
-    u_back_end.u_precoder.product_a[28]/D             11.277  10.885   0.391
-    u_back_end.u_warp.product_1[31]/D                 11.263  10.823   0.440
-    gen_engine[2].u_engine.operand[23]/D              11.284  10.832   0.452
-    u_back_end.u_warp.product_1[30]/D                 11.264  10.786   0.486
+    frame_ready (output)                               6.957   6.793   0.164
+    u_back_end.u_warp.product_0[32]/D                 11.287  10.752   0.535
+    u_back_end.u_warp.product_0[30]/D                 11.264  10.682   0.581
+    u_back_end.u_warp.product_0[31]/D                 11.274  10.673   0.601
+    gen_engine[0].u_engine.operand[31]/D              11.274  10.652   0.622
 
 The first is the path from ``frame_call`` through the intake's call compare to
 ``frame_ready``, which has 2.36 ns between the port delays. In run 11 it
 missed by 0.71 ns, because the frame pins were split over two channels and the
 compare sat between them. With every frame pin on the channel between rows 2
-and 3 it meets. The others are the precoder's and the warp's multipliers and
-the engine's ring product, and are bound by logic. Shift mode has 4.7 ns of
-slack.
+and 3 it meets. The others are the warp's multipliers and the engine's ring
+product, and are bound by logic. Shift mode has 4.8 ns of slack. With wires
+from the global route the worst slack is also +0.16 ns.
 
-The layout is in ``runs/placement.png`` and the congestion map in
-``runs/placement_congestion.png``.
+The layout of run 27 is in ``runs/placement.png`` and its congestion map in
+``runs/placement_congestion.png``. What is left of the overflow (119 tracks)
+lies in the spine beside row 2 and in the east edge channel beside row 3::
+
+    congestion: 118 gcell edges over capacity, overflow 119 tracks, worst 150% of capacity
 
 Open
 ----
 
-- The runs above this section: global route overflows by 3,594 tracks in 1,787 routing-cell edges, so the
-  layout would not route as it stands, and ``make groute`` fails. The next
-  steps are the spine beside rows 2 and 3 (placement padding or a wider spine
-  there) and pulling the intake and back end apart along the spine.
-- The utilization is 13.2% against 44.5%, and ``make check-floorplan`` fails.
+- Run 27: global route overflows by 119 tracks in 118 routing-cell edges,
+  so ``make groute`` fails.
+- The utilization is 10.85% against 44.5% (listed in ``signoff/pending``),
+  and the die of run 27 is 13% larger than that of run 23.
 - The router's reserve was lowered to 0.3, 0.2, 0.1 and 0.1 on met1 to met4
   for these runs. Detailed routing has not been tried, so whether that reserve
   is enough is unchecked.

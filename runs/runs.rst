@@ -11,7 +11,9 @@ capacity, under the router reserve given on met1, met2, met3 and met4.
 
 Runs 1 to 10 used the ``ENGINES`` = 2 netlists and are described in the
 placement record. Runs 11 to 22 used the ``ENGINES`` = 3 netlist of 17,593
-cells, and the last run the netlist of 17,613 cells that followed it.
+cells, run 23 the netlist of 17,613 cells that followed it, and runs 24 to 27
+the netlist of 17,978 cells in which the descriptor select moved into the
+register file and AXI context reads moved to port 1 of the context macros.
 
 .. list-table::
    :header-rows: 1
@@ -166,14 +168,99 @@ cells, and the last run the netlist of 17,613 cells that followed it.
      - 0.45, 0.35, 0.1, 0.1
      - not run
      - 247,000
+   * - 24
+     - netlist of 17,978 cells (descriptor select in the register file, context reads on port 1), settings of run 23
+     - global route, overflow
+     - -0.22 / -0.22
+     - -0.65
+     - not judged
+     - 15,291
+     - 0.45, 0.35, 0.1, 0.1
+     - not run
+     - 269,200
+   * - 25
+     - spine budget 205 um, channels beside row 2 145 um, rows 3-4 79 um, rows 4-5 76 um, from net counts (die 1,655.54 x 2,643.84 um)
+     - global route, overflow
+     - +0.31 / 0
+     - +0.16
+     - not judged
+     - 1,145
+     - 0.45, 0.35, 0.1, 0.1
+     - not run
+     - 269,600
+   * - 26
+     - east edge channel 40 um, rows 4-5 85 um (die 1,661.52 x 2,652.00 um)
+     - global route, overflow
+     - +0.28 / 0
+     - +0.03
+     - not judged
+     - 2,135
+     - 0.45, 0.35, 0.1, 0.1
+     - not run
+     - 269,200
+   * - 27
+     - spine budget 235 um from the row-2 count at the measured 2.07 tracks per um (die 1,690.04 x 2,698.24 um)
+     - global route, overflow
+     - +0.16 / 0
+     - +0.16
+     - not judged
+     - 119
+     - 0.45, 0.35, 0.1, 0.1
+     - not run
+     - 273,000
 
-Run 23 is the current state. Each run from synthesis to global route takes
+Run 27 is the current state. Each run from synthesis to global route takes
 about 20 s on 8 threads. Runs 20 and 22 were repeated from the same inputs and
 gave the same figures, so the flow is repeatable. Between netlists that differ
 by 20 cells the overflow still moves by a quarter (runs 22 and 23).
 
 Records
 -------
+
+Buses across row 2 (run 24)
+    The RTL took two buses off the row-2 crossing: the six 32-bit profile
+    descriptors (the register file now returns the one that the intake
+    names by its profile code) and the 192 port-0 read wires of the context
+    macros (AXI context reads now use port 1). The overflow still rose, from
+    8,704 to 15,291 tracks, and the spine beside row 2 alone had 4,656 tracks
+    of it::
+
+        row2   spine  V edges  1427 over   4656 worst 144%
+        ch23   Wcol   H edges   489 over   2375 worst 159%
+        ch12   Wcol   H edges   381 over   1835 worst 173%
+
+    Counted from the pin boxes of the placed nets, 539 nets crossed the
+    middle of row 2 (421 in run 23). The placer had spread the intake over
+    both channels beside row 2 (its median cell in the channel of rows 1 and
+    2, a tenth of it above row 3), the precoder sat below row 2 and the warp
+    above it, and the register file's core-side registers moved up into the
+    channel of rows 2 and 3. So the buses that were cut were replaced by the
+    intake's own wiring. The placed WNS fell to -0.22 ns on ``frame_call``
+    to ``frame_ready``.
+
+Channels from net counts (runs 25 to 27)
+    We counted, in run 24, the nets that cross the middle of each row and
+    each spine mouth, and sized the spine and channels from them (see the
+    track budget in the floorplan document). Run 25, with a 205 um budget
+    (227.7 um built after snapping), cut the overflow to 1,145 tracks, of
+    which 874 lay in the east edge channel beside row 3, where 85 nets run
+    from the back end past row 3 to the output queue. Run 26 widened that
+    channel to 40 um, but the wider core moved the column snap and the spine
+    came out at 213.9 um, and the spine beside row 2 overflowed again (1,523
+    tracks). The router's spine gcells hold 14.3 tracks on average per
+    6.9 um, 2.07 tracks per um, not the 2.4 of the first estimate. With the
+    485 nets counted across row 2 in run 26 that asks for 235 um, which run
+    27 uses. Its overflow is 119 tracks on 118 gcell edges, mostly single
+    tracks::
+
+        congestion: 118 gcell edges over capacity, overflow 119 tracks, worst 150% of capacity
+        row2   spine  V edges    62 over     65 worst 150%
+        row3   Eedge  V edges    25 over     24 worst 109%
+        ch45   Wcol   H edges    10 over     10 worst 107%
+
+    The die grew from 1,589.30 x 2,537.76 um to 1,690.04 x 2,698.24 um, 13%
+    more area, which the requirements do not allow, so this stands open with
+    the outline.
 
 Three engines (run 11)
     The third engine adds 3,100 cells and made the placed WNS fall from +0.53
@@ -254,13 +341,13 @@ Pins and reserve (run 20)
 Open
 ----
 
-- Global route still overflows, now mostly horizontally in the channels of
-  rows 1 to 3 next to the spine. A count of the nets that cross the middle of
-  row 2 gives about 700, against about 500 vertical tracks in the spine and
-  the two edge channels under the reserve 0.45 and 0.35. The next steps are
-  the traffic that need not cross row 2 (the 192 descriptor bits from the
-  register file to the intake, the 192 port-0 read words of the context
-  macros that serve AXI reads) and a spine budget taken from that count.
+- Global route still overflows by 119 tracks (run 27), and ``make groute``
+  fails. In run 27, 418 nets cross the middle of row 2 and 91 run along the
+  east edge channel past row 3 (about 90 tracks there). The channels now
+  hold the counted nets, so what is left comes from the cells that sit in
+  the spine beside row 2 and use its tracks for their own wiring.
+- The die is 13% larger than the outline of run 23, against a requirement
+  of no growth.
 - The check that every supply pin is on a net was added to the placement
   stage and passes, but it has not yet been seen to fail, because
   ``global_connect`` reconnects a pin cut by hand.
