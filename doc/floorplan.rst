@@ -350,10 +350,19 @@ Scan flops
 ----------
 
 After the floorplan every flop is swapped for its scan twin of the same drive
-(``dfrtp`` to ``sdfrtp`` and so on). Until the chains are stitched after global
-placement, each scan flop takes ``scan_en`` on its scan enable and its own
-output on its scan input, so that shift mode only holds state and no tie net
-spans the block.
+(``dfrtp`` to ``sdfrtp`` and so on). Until the chains are stitched, each scan
+flop takes ``scan_en`` on its scan enable and its own output on its scan
+input, so that no tie net spans the block.
+
+After global placement ``flow/scan_stitch.tcl`` orders the flops along one
+path through the layout and cuts it into four chains of equal length. The 96
+AXI-domain flops come first, then the path runs up the west half of the spine,
+out and back along each west channel, and down the east half with the east
+channels, so no link crosses a macro. One lockup latch
+(``sky130_fd_sc_hd__dlxtn_1``, on the launching clock) sits where the chain
+passes from the ``axi_clk`` flops to the ``core_clk`` flops, and no chain ends
+on a reset synchronizer's first stage. With the current netlist the chains
+hold 954, 954, 954 and 953 flops.
 
 Floorplan check
 ---------------
@@ -385,4 +394,4 @@ listed row under which nothing fails.
    * - Layers
      - no signal pin or wire above met4, and the flow's top routing layer met4 at most
    * - Scan
-     - no flop without scan; once stitched, four chains from ``scan_in`` to ``scan_out`` of equal length (within one) holding every scan flop
+     - no flop without scan; four chains traced from ``scan_out`` back to ``scan_in``, of equal length (within one), holding every scan flop once, an even number of inversions, a lockup latch exactly where the clock changes, and no synchronizer first stage at a chain end
