@@ -280,8 +280,13 @@ apart, on met3 on the west and east edges and on met2 on the south edge.
      - 128
      - 777 to 894
 
-The output queue is placed next to the symbol pins, and the space beside it is
-held for the transmit-level stage (see `Transmit-level reservation`_).
+The space in the channel of rows 3 and 4 beside the symbol pins is held for
+the transmit-level stage (see `Transmit-level reservation`_). In the base
+revision the output queue sits at the east end of the channel between rows 2
+and 3, next to the warp that feeds it. Global placement is kept to 20% density
+in the east edge channel beside rows 2 and 3, because the queue's own wiring
+had filled that 46 um channel (27 tracks of overflow in run 27, none in run
+31). In run 31, 70 nets run up the edge channel past the middle of row 3.
 
 Clock entry
 -----------
@@ -341,8 +346,7 @@ Transmit-level reservation
 The final revision adds the transmit-level stage, about 3,000 cells, between
 the warp and the output queue. In the base revision soft blockages keep the
 channel between rows 3 and 4 free of logic for 300 um east and 250 um west of
-the spine, so that the output queue keeps the east end of the channel beside
-its pins. At the base netlist's mean cell area (10.2 um2) and a local density
+the spine. The east end of the channel, beside the symbol pins, stays open. At the base netlist's mean cell area (10.2 um2) and a local density
 of 0.6, 3,000 cells need about 51,000 um2, which is 580 um of that 87 um
 channel. The legalizer and the taps may still use the space.
 

@@ -43,7 +43,9 @@ export TX_LEVEL_RESERVE  = east:34:300 west:34:250
 # density limits on global placement, AREA=PERCENT (see flow/density.tcl)
 # The spine beside the context rows and the mouths of the channel between rows
 # 2 and 3 carry the context buses, so the logic is kept thin there.
-export DENSITY_LIMITS    = spine:2-3=45 channel:3:west:0:300=45 channel:3:east:0:300=45
+# The east edge channel beside rows 2 and 3 carries the symbol path to the
+# pins, and the output queue is kept out of it.
+export DENSITY_LIMITS    = spine:2-3=45 channel:3:west:0:300=45 channel:3:east:0:300=45 edge:east:2-3=20
 
 # pins
 export PIN_ORDER         = flow/pin_order.txt

@@ -167,41 +167,45 @@ and the total to -1.93 ns.
 Three engines
 -------------
 
-The ``ENGINES`` = 3 netlist was taken through the same stages in runs 11 to 27
-(see the table of runs). Run 27 uses the netlist of 17,978 cells, with the
-descriptor select in the register file and AXI context reads on port 1, and
-the spine and channels sized from net counts. It meets setup at placement
-with 0.16 ns to spare. The five worst functional paths at the slow corner
-are::
+The ``ENGINES`` = 3 netlist was taken through the same stages in runs 11 to 31
+(see the table of runs). Run 31 uses the netlist of 17,978 cells, with the
+descriptor select in the register file and AXI context reads on port 1, the
+spine and channels sized from net counts, and the output queue kept out of
+the east edge channel by a density limit. It meets setup at placement with
+0.35 ns to spare. The five worst functional paths at the slow corner are::
 
     Endpoint                                        Required  Actual   Slack
-    frame_ready (output)                               6.957   6.793   0.164
-    u_back_end.u_warp.product_0[32]/D                 11.287  10.752   0.535
-    u_back_end.u_warp.product_0[30]/D                 11.264  10.682   0.581
-    u_back_end.u_warp.product_0[31]/D                 11.274  10.673   0.601
-    gen_engine[0].u_engine.operand[31]/D              11.274  10.652   0.622
+    frame_ready (output)                               6.957   6.606   0.351
+    gen_engine[1].u_engine.operand[31]/D              11.286  10.890   0.395
+    gen_engine[0].u_engine.operand[30]/D              11.280  10.883   0.397
+    gen_engine[0].u_engine.operand[31]/D              11.280  10.862   0.418
+    u_back_end.u_warp.product_1[31]/D                 11.264  10.842   0.422
 
 The first is the path from ``frame_call`` through the intake's call compare to
 ``frame_ready``, which has 2.36 ns between the port delays. In run 11 it
 missed by 0.71 ns, because the frame pins were split over two channels and the
 compare sat between them. With every frame pin on the channel between rows 2
-and 3 it meets. The others are the warp's multipliers and the engine's ring
-product, and are bound by logic. Shift mode has 4.8 ns of slack. With wires
-from the global route the worst slack is also +0.16 ns.
+and 3 it meets. The others are the engines' ring product and the warp's
+multipliers, and are bound by logic. Shift mode has 4.99 ns of slack. With
+wires from the global route the worst slack is +0.15 ns.
 
-The layout of run 27 is in ``runs/placement.png`` and its congestion map in
-``runs/placement_congestion.png``. What is left of the overflow (119 tracks)
-lies in the spine beside row 2 and in the east edge channel beside row 3::
+The layout of run 31 is in ``runs/placement.png`` (macros in pink, placed
+cells in grey) and its congestion map in ``runs/placement_congestion.png``.
+What is left of the overflow (151 tracks) lies in the spine at the top of row
+2, just below the mouth of the channel between rows 2 and 3, and in the
+channel between rows 4 and 5 beside the spine. The east edge channel is
+clear::
 
-    congestion: 118 gcell edges over capacity, overflow 119 tracks, worst 150% of capacity
+    congestion: 168 gcell edges over capacity, overflow 151 tracks, worst 150% of capacity
 
 Open
 ----
 
-- Run 27: global route overflows by 119 tracks in 118 routing-cell edges,
-  so ``make groute`` fails.
+- Run 31: global route overflows by 151 tracks in 168 routing-cell edges,
+  so ``make groute`` fails. About 505 nets cross the top of the spine beside
+  row 2, against about 490 tracks.
 - The utilization is 10.85% against 44.5% (listed in ``signoff/pending``),
-  and the die of run 27 is 13% larger than that of run 23.
+  and the die of run 31 is 13% larger than that of run 23.
 - The router's reserve was lowered to 0.3, 0.2, 0.1 and 0.1 on met1 to met4
   for these runs. Detailed routing has not been tried, so whether that reserve
   is enough is unchecked.

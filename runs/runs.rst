@@ -11,7 +11,7 @@ capacity, under the router reserve given on met1, met2, met3 and met4.
 
 Runs 1 to 10 used the ``ENGINES`` = 2 netlists and are described in the
 placement record. Runs 11 to 22 used the ``ENGINES`` = 3 netlist of 17,593
-cells, run 23 the netlist of 17,613 cells that followed it, and runs 24 to 27
+cells, run 23 the netlist of 17,613 cells that followed it, and runs 24 to 31
 the netlist of 17,978 cells in which the descriptor select moved into the
 register file and AXI context reads moved to port 1 of the context macros.
 
@@ -208,8 +208,48 @@ register file and AXI context reads moved to port 1 of the context macros.
      - 0.45, 0.35, 0.1, 0.1
      - not run
      - 273,000
+   * - 28
+     - density limits of 20% on the east edge channel beside rows 2 and 3 and of 25% on the top 150 um of the spine beside row 2 (dropped)
+     - global route, overflow
+     - +0.09 / 0
+     - +0.02
+     - not judged
+     - 822
+     - 0.45, 0.35, 0.1, 0.1
+     - not run
+     - not recorded
+   * - 29
+     - density limit of 20% on the east edge channel beside rows 2 and 3 only (kept)
+     - global route, overflow
+     - +0.35 / 0
+     - +0.15
+     - not judged
+     - 151
+     - 0.45, 0.35, 0.1, 0.1
+     - not run
+     - 270,200
+   * - 30
+     - settings of run 29 without the limits on the mouths of the channel between rows 2 and 3 (dropped)
+     - global route, overflow
+     - +0.22 / 0
+     - +0.13
+     - not judged
+     - 460
+     - 0.45, 0.35, 0.1, 0.1
+     - not run
+     - not recorded
+   * - 31
+     - settings of run 29 again
+     - global route, overflow
+     - +0.35 / 0
+     - +0.15
+     - not judged
+     - 151
+     - 0.45, 0.35, 0.1, 0.1
+     - not run
+     - 270,200
 
-Run 27 is the current state. Each run from synthesis to global route takes
+Run 31 is the current state. Each run from synthesis to global route takes
 about 20 s on 8 threads. Runs 20 and 22 were repeated from the same inputs and
 gave the same figures, so the flow is repeatable. Between netlists that differ
 by 20 cells the overflow still moves by a quarter (runs 22 and 23).
@@ -261,6 +301,89 @@ Channels from net counts (runs 25 to 27)
     The die grew from 1,589.30 x 2,537.76 um to 1,690.04 x 2,698.24 um, 13%
     more area, which the requirements do not allow, so this stands open with
     the outline.
+
+Spine and east edge hot spots (runs 28 to 31)
+    In run 27 the overflow had two places. We took the nets on each edge over
+    capacity from ``congestion.rpt``, read their pins from the database, and
+    gave every unnamed cell the module of the nearest named register.
+
+    The 65 tracks in the spine all lay on vertical edges between y = 1,000
+    and 1,035 um, the top 35 um of the spine beside row 2, just below the
+    mouth of the channel between rows 2 and 3 (not in the channel between
+    rows 3 and 4, which had no overflow). Counted from the route guides, 505
+    nets cross y = 1,021 um inside the spine, against 471 at y = 1,100 um
+    and 479 at y = 900 um, for about 490 tracks. Of the 505, 269 run from
+    cells in the spine beside row 2 up into the channel between rows 2 and
+    3, 90 run from that channel to the channel between rows 1 and 2, and 59
+    stay inside the spine beside row 2. By module they are the intake (219,
+    mostly the records' context words), the register file (69) and the
+    precoder (65). The cell area in the spine is even, at 21% to 26% in
+    every 35 um band from y = 619 to 1,180 um, so the top of row 2 is not
+    crowded with cells. It is the cut where the intake and precoder logic of
+    the spine meets the channel above.
+
+    The 24 tracks in the east edge channel lay between y = 1,193 and 1,262
+    um, at the south end of row 3, and not beside the symbol pins (y = 1,630
+    to 1,688 um). 131 of the 148 nets there were the output queue's own. The
+    queue had spread down the 46 um channel, with 536 of its cells beside row
+    3 and 161 beside row 2 (43% cell area in that channel), between the warp
+    in the channel of rows 2 and 3 and its pins.
+
+    A limit of 20% on the east edge channel beside rows 2 and 3 (run 29)
+    moved the queue into the east end of the channel between rows 2 and 3
+    (548 cells there, 51 beside row 3) and cleared the edge channel. Its
+    overflow went from 27 tracks to 0 and the placed WNS rose to +0.35 ns. The
+    limit is kept.
+
+    The spine did not follow. A limit of 25% on the top 150 um of the spine
+    beside row 2 (run 28, together with the edge limit) only spread the cut
+    over y = 900 to 1,035 um and the foot of row 3 (822 tracks). Taking the
+    45% limits off the mouths of the channel between rows 2 and 3 (run 30)
+    brought back horizontal overflow in the west part of that channel (124
+    tracks) and doubled the spine's (212). Run 31 repeats run 29 and gives
+    the same figures::
+
+        congestion: 168 gcell edges over capacity, overflow 151 tracks, worst 150% of capacity
+        row2   spine  V edges    99 over     85 worst 150%
+        ch45   Wcol   H edges    21 over     22 worst 120%
+        ch45   spine  H edges    19 over     15 worst 113%
+        ch23   spine  V edges    12 over     11 worst 110%
+
+    .. list-table::
+       :header-rows: 1
+
+       * - Figure
+         - Run 27
+         - Run 31
+       * - Overflow (tracks)
+         - 119
+         - 151
+       * - Spine beside row 2
+         - 65
+         - 85
+       * - East edge channel beside rows 2 and 3
+         - 27
+         - 0
+       * - Channel between rows 4 and 5, west column and spine
+         - 11
+         - 41
+       * - Placed WNS / TNS (ns)
+         - +0.16 / 0
+         - +0.35 / 0
+       * - Shift WNS (ns)
+         - +4.8
+         - +4.99
+
+    The total rose, because the spine and the channel between rows 4 and 5
+    took more in the new placement, within the run-to-run spread noted above.
+    The spine needs about 25 fewer nets across the top of row 2, which a
+    density limit does not give: the cells only move and their nets cross
+    the same line. What is left is the intake's split between the channels
+    on either side of row 2. Not tried: the router reserve, which stays at
+    0.45, 0.35, 0.1 and 0.1, the two met4 strap pairs in the spine, and the
+    pin access at the table macros' port-1 edges in the channel between rows
+    4 and 5. The transmit-level reservation was not moved, because no
+    overflow lies next to it.
 
 Three engines (run 11)
     The third engine adds 3,100 cells and made the placed WNS fall from +0.53
@@ -341,11 +464,9 @@ Pins and reserve (run 20)
 Open
 ----
 
-- Global route still overflows by 119 tracks (run 27), and ``make groute``
-  fails. In run 27, 418 nets cross the middle of row 2 and 91 run along the
-  east edge channel past row 3 (about 90 tracks there). The channels now
-  hold the counted nets, so what is left comes from the cells that sit in
-  the spine beside row 2 and use its tracks for their own wiring.
+- Global route still overflows by 151 tracks (run 31), 85 of them in the
+  spine at the top of row 2, and ``make groute`` fails. The east edge
+  channel is clear.
 - The die is 13% larger than the outline of run 23, against a requirement
   of no growth.
 - The check that every supply pin is on a net was added to the placement
