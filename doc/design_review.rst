@@ -75,4 +75,4 @@ by their ``+test=`` argument.
      - ``axi_clk`` has its own pin, and a divider and chip routes outside the block can deliver it late against ``core_clk``. With 50 ps of hold uncertainty, a core register closed to zero hold slack into the AXI domain captures new data one edge early.
      - serious
      - The skew between the two clock pins is limited to 0.15 ns at every corner (:doc:`integration`). The constraints add 0.15 ns to the setup and hold uncertainty of every path between ``core_clk`` and ``axi_clk``.
-     - Placed and sign-off timing in ``func`` with the added uncertainty; the limit is stated to chip integration
+     - Placed timing in ``func`` with the added uncertainty (placement run 31, ideal clocks: worst hold between the domains +0.06 ns from core to AXI and +0.78 ns from AXI to core, worst setup +0.47 ns); sign-off timing after the tree is still to run. The limit is stated to chip integration

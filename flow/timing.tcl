@@ -14,6 +14,7 @@ report_check_types -violators -max_slew -max_capacitance -max_fanout > $report.d
 report_clock_min_period > $report.period.rpt
 
 # paths between the two clocks, with the clock-pin skew in their uncertainty
+file delete -force $report.crossing.rpt
 set clocks [get_clocks {core_clk axi_clk}]
 if {[llength $clocks] == 2} {
   foreach {from to} {core_clk axi_clk axi_clk core_clk} {

@@ -393,6 +393,7 @@ module smp_bank_tb;
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_DIRECT = 3;
   int ready_mode = READY_HIGH;
   int ready_percent = 100;
   int stall_left = 0;
@@ -401,6 +402,7 @@ module smp_bank_tb;
     case (ready_mode)
       READY_LOW: sym_ready = 0;
       READY_HIGH: sym_ready = 1;
+      READY_DIRECT: ;
       default: begin
         if (stall_left > 0) begin
           stall_left--;
@@ -1678,7 +1680,7 @@ module smp_bank_tb;
     drain();
 
     // frame and write offered together, one call per offset
-    for (int e = 16; e < entries; e++) begin
+    for (int e = 16; e < entries - 3; e++) begin
       int first = entry_first(e);
       int response;
       directed.push_back(first);
@@ -1689,8 +1691,107 @@ module smp_bank_tb;
     drain();
     $display("race outcomes: write first %0d, frame first %0d", race_seen[1], race_seen[2]);
     if (race_seen[1] == 0 || race_seen[2] == 0) fail("the race sweep did not reach both orders");
-    for (int e = 0; e < entries; e++) done_step[e] = entry_count(e);
+    for (int e = 0; e < entries - 3; e++) done_step[e] = entry_count(e);
+
+    // context reads of a call across its write-back
+    read_sweep(entries - 3, entries - 2, entries - 1);
     final_checks(0, entries - 1);
+  endtask
+
+  // Each target frame is stopped with its eighth symbol pending: two filler
+  // frames fill the 16-symbol queue, seven symbols leave, and the target's
+  // first seven take their places. A read of the target is then offered, and
+  // sym_ready rises one core cycle later at each step, which lets the eighth
+  // symbol in and so releases the write-back. Early releases must give the new
+  // word and late ones the old. Both are required, so some step put the
+  // write-back in the read's own cycle.
+  task automatic read_sweep(input int filler_a, input int filler_b, input int target);
+    int call = entry_call(target);
+    int first_offset = 0;
+    int last_new = -1000;
+    int first_old = 1000;
+    string line = "";
+    ready_mode = READY_DIRECT;
+    sym_ready = 0;
+    for (int k = 0; k < entry_count(target); k++) begin
+      int word = (k + 1) % 6;
+      logic [31:0] old_word = chain_word(target, k, word);
+      logic [31:0] new_word = chain_word(target, k + 1, word);
+      logic [31:0] data;
+      int response;
+      int offered = -1;
+      int released = -1;
+      int answered = -1;
+      longint symbols;
+
+      // fillers into the queue, then the target behind them
+      directed.push_back(entry_first(filler_a) + k);
+      directed.push_back(entry_first(filler_b) + k);
+      while (next_step[filler_b] <= k) core_step();
+      core_step(ERROR_FRAME_LIMIT);
+      directed.push_back(entry_first(target) + k);
+      while (next_step[target] <= k) core_step();
+      core_step(ERROR_FRAME_LIMIT);
+
+      // seven symbols out, then one frame time for the back end to refill
+      symbols = symbols_seen;
+      sym_ready = 1;
+      while (symbols_seen < symbols + 7) core_step();
+      sym_ready = 0;
+      core_step(320);
+      if (symbols_seen != symbols + 7) fail("symbols left with sym_ready low");
+
+      // read offered, sym_ready released k core cycles into the sweep window
+      axi_step();
+      fork
+        begin
+          core_step(4);
+          axi_read(context_address(call, word), data, response);
+        end
+        begin
+          core_step(k);
+          sym_ready = 1;
+        end
+        begin
+          int edges = 0;
+          while (answered < 0 || released < 0) begin
+            @(posedge core_clk);
+            if (offered < 0 && s_axi_arvalid) offered = edges;
+            if (released < 0 && sym_ready) released = edges;
+            if (s_axi_rvalid === 1'b1 && s_axi_rready) answered = edges;
+            edges++;
+          end
+        end
+      join
+      if (k == 0) first_offset = released - offered;
+      if (released - offered != first_offset + k) fail("read sweep offsets are not one core cycle apart");
+
+      // old or new word, whole
+      if (response != OKAY) begin
+        fail($sformatf("context read of call %0d answered %0d", call, response));
+      end else if (data !== old_word && data !== new_word) begin
+        fail($sformatf("call %0d word %0d read with sym_ready rising %0d cycles after it: 0x%08h, old 0x%08h, new 0x%08h",
+                       call, word, released - offered, data, old_word, new_word));
+      end else if (old_word !== new_word) begin
+        if (data === new_word) last_new = k;
+        else if (first_old > k) first_old = k;
+      end
+      line = {line, $sformatf(" %0d:%s%0d", released - offered,
+                              data !== old_word && data !== new_word ? "X" : old_word === new_word ? "=" :
+                              data === new_word ? "N" : "O", answered - offered)};
+
+      ready_mode = READY_HIGH;
+      drain();
+      ready_mode = READY_DIRECT;
+      sym_ready = 0;
+      if (last_done_cycle[filler_a] > last_done_cycle[target] || last_done_cycle[filler_b] > last_done_cycle[target])
+        fail($sformatf("step %0d of call %0d left ahead of a filler frame", k, call));
+      check_final_contexts(target, target);
+    end
+    ready_mode = READY_HIGH;
+    $display("read sweep (sym_ready after arvalid:outcome read latency):%s", line);
+    if (last_new < 0 || first_old >= entry_count(target) || last_new > first_old)
+      fail("the read sweep did not straddle the write-back");
   endtask
 
   task automatic race(input int e, input int offset);

@@ -29,6 +29,9 @@ CANCELLED = 4
 HEADER_WORDS = 32
 NO_PROFILE = 7
 
+# release offsets of the collisions run's write-back sweep
+WRITE_BACK_OFFSETS = 18
+
 
 def shell_bits(M):
     return (M ** 8).bit_length() - 1
@@ -354,7 +357,8 @@ def reset_sweep():
 
 
 def collisions():
-    """Back-to-back frames, writes to busy and idle calls, and frame/write races."""
+    """Back-to-back frames, writes to busy and idle calls, frame/write races,
+    and context reads across a write-back."""
     rng = random.Random(6)
     profiles, descriptors = mixed_profiles()
     profiles = {1: 6, 2: 3, 4: 2}
@@ -389,6 +393,24 @@ def collisions():
         chain.frame(random_frame(rng, image, chain.context))
         while not chain.race(random_frame(rng, image, chain.context), 3, rng.getrandbits(32)):
             pass
+
+    # AXI context reads swept across a write-back: two filler calls whose
+    # symbols fill the output queue, then the target call, one frame per offset
+    sweep_calls = spread_calls(rng, 3, exclude=calls)
+    for call in sweep_calls[:2]:
+        chain = image.chain(call, random_context(rng, 4))
+        for _ in range(WRITE_BACK_OFFSETS):
+            chain.frame(random_frame(rng, image, chain.context))
+    # every target frame changes words 1 to 5, so a read tells old from new
+    chain = image.chain(sweep_calls[2], random_context(rng, 2))
+    for _ in range(WRITE_BACK_OFFSETS):
+        before = list(chain.context)
+        while True:
+            bits = random_frame(rng, image, before)
+            _, after, error = image.process(before, bits)
+            if not error and all(after[word] != before[word] for word in range(1, 6)):
+                break
+        chain.frame(bits)
     return image
 
 
