@@ -25,7 +25,7 @@ by their ``+test=`` argument.
      - An AXI context write that lands while a frame of the same call is in flight is either read as undefined data (same word, same cycle on the two ports) or overwritten by the frame's write-back after it was answered OKAY.
      - serious
      - A call is busy from its context read to its write-back. Acceptance and context writes are decided in one core stage, and a write to a busy call, or to the call accepted in that cycle, waits and keeps the call busy until it lands.
-     - ``collisions``: context writes to busy calls, to calls accepted in the same cycle and to idle calls, checked word by word against the model; ``traffic``: context writes to idle calls under sustained load. The SRAM model fails any same-word write and read in one cycle
+     - ``collisions``: context writes to busy calls, to calls accepted in the same cycle and to idle calls, checked word by word against the model; ``traffic``: context writes to idle calls under sustained load. AXI context reads now use port 1, so ``collisions`` also sweeps a read across the cycle of that call's write-back, which must wait a cycle. The SRAM model fails any same-word write and read in one cycle
    * - R3
      - An invalid profile code, an unloaded context or a zeroed table keeps the compare true, so the search circles the table space for ever, one engine is lost and that call blocks the frame port.
      - serious
