@@ -70,6 +70,54 @@ groute: $(FLOW_DIR)/groute/$(DESIGN_NAME).def
 	  --congestion $(FLOW_DIR)/groute/congestion.rpt --png $(FLOW_DIR)/groute/congestion.png \
 	  | tee $(FLOW_DIR)/groute/congestion.txt
 
+# stages after placement
+.PHONY: cts route final clock-report
+
+# The SRAM LEF has no antenna values, so nets into its pins could break the
+# rule in the GDS while the router's check passes. The stages read a copy
+# with a gate area on every input.
+$(SRAM_ANTENNA_LEF): $(SRAM_LEF) scripts/antenna_lef.py
+	mkdir -p $(@D)
+	python3 scripts/antenna_lef.py --area $(SRAM_GATE_AREA) $< $@
+
+cts_INPUTS = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) flow/config.mk \
+  flow/corners.tcl flow/cts.tcl
+route_INPUTS = $(FLOW_DIR)/cts/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) flow/config.mk \
+  flow/corners.tcl flow/route.tcl
+final_INPUTS = $(FLOW_DIR)/route/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) flow/config.mk \
+  flow/corners.tcl flow/final.tcl
+
+$(FLOW_DIR)/cts/inputs.sha256: $(cts_INPUTS)
+$(FLOW_DIR)/route/inputs.sha256: $(route_INPUTS)
+$(FLOW_DIR)/final/inputs.sha256: $(final_INPUTS)
+
+cts: $(FLOW_DIR)/cts/$(DESIGN_NAME).def
+route: $(FLOW_DIR)/route/$(DESIGN_NAME).def
+final: $(FLOW_DIR)/final/$(DESIGN_NAME).gds
+
+# GDS merged with the cells' and the SRAM's layouts
+$(FLOW_DIR)/final/$(DESIGN_NAME).gds: $(FLOW_DIR)/final/$(DESIGN_NAME).def scripts/merge_gds.py
+	klayout -zz -rd def=$< -rd out=$@ -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(SRAM_ANTENNA_LEF)" -rd gds="$(CELL_GDS) $(SRAM_GDS)" \
+	  -r scripts/merge_gds.py 2>&1 | tee $(FLOW_DIR)/final/gds.log
+	test -s $@
+
+# clock trees and slew at every corner and mode, of the routed design by default
+CLOCK_REPORT_STAGE ?= final
+CLOCK_REPORT_CORNERS = slow typical fast
+clock-report: $(FLOW_DIR)/$(CLOCK_REPORT_STAGE)/$(DESIGN_NAME).def
+	mkdir -p $(FLOW_DIR)/clock_report
+	status=0; \
+	for mode in func shift; do \
+	  if [ $$mode = func ]; then sdc=$(SDC_FUNC); else sdc=$(SDC_SHIFT); fi; \
+	  for corner in $(CLOCK_REPORT_CORNERS); do \
+	    STAGE=clock_report TIMING_STAGE=$(CLOCK_REPORT_STAGE) TIMING_MODE=$$mode TIMING_SDC=$$sdc TIMING_CORNER=$$corner \
+	      $(PNR) scripts/clock_report.tcl 2>&1 | tee $(FLOW_DIR)/clock_report/$(CLOCK_REPORT_STAGE).$$mode.$$corner.log \
+	      || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
 # timing at placement, both modes
 timing-placed: scan-stitch
 	mkdir -p $(FLOW_DIR)/timing_placed
@@ -145,5 +193,5 @@ ci:
 	$(MAKE) early
 
 clean-flow:
-	rm -rf $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/scan_stitch $(FLOW_DIR)/groute \
+	rm -rf $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/scan_stitch $(FLOW_DIR)/groute $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final \
 	  $(FLOW_DIR)/timing_placed $(FLOW_DIR)/pictures $(FLOW_DIR)/libs

@@ -13,6 +13,7 @@ gds = "build/flow/base/final/smp_bank.gds"
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
+lef = "build/flow/base/libs/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,54 @@
+# global route, antenna repair and detailed route on met1 to met4
+
+source $::env(FLOW_DIR_SCRIPTS)/corners.tcl
+read_stage cts
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach adjustment $::env(GRT_ADJUST) {
+  set_global_routing_layer_adjustment {*}[split $adjustment :]
+}
+set_placement_padding -masters $::env(TIE_PADDING_CELLS) -left 1 -right 1
+
+# global route, which stops on any overflow
+global_route -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_file $stage_dir/congestion.rpt -guide_file $stage_dir/$::env(DESIGN_NAME).guide
+
+# repair on global-route wires
+estimate_parasitics -global_routing
+puts "timing global route:"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+global_route -start_incremental
+repair_design
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# antennas
+repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+detailed_placement
+global_connect
+check_placement -verbose
+check_antennas -report_file $stage_dir/antenna_global.rpt
+
+# detailed route
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $stage_dir/drc.rpt -verbose 1
+set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
+
+save_stage
+
+# checks that stop the flow
+detailed_route -check_only -output_drc $stage_dir/drc_check.rpt -verbose 0
+set marker_count [llength [regexp -all -inline -line {^violation type} [read [open $stage_dir/drc_check.rpt]]]]
+puts "route: $marker_count DRC markers, $antenna_count antenna violations"
+if {$marker_count > 0 || $antenna_count > 0} {
+  error "routing leaves $marker_count DRC markers and $antenna_count antenna violations"
+}
