@@ -35,16 +35,16 @@ and takes the larger of the two at the same aspect ratio.
      - 2,845,385 um2
    * - Core by the 44.5% rule
      - 1,425.6 x 2,281.0 um
-   * - Width that the columns need (2 x 683.10 + 24 + 235 + 40, plus one routing cell of snap at each column)
-     - 1,678.00 um
+   * - Width that the columns need (2 x 683.10 + 24 + 270 + 40, plus one routing cell of snap at each column)
+     - 1,713.00 um
    * - Height that the rows need (5 x 416.54 + the channel budgets of 516 um, plus one routing cell of snap at each row)
      - 2,639.50 um
    * - Core built
-     - 1,679.00 x 2,687.36 um
+     - 1,714.42 x 2,744.48 um
    * - Die, with 5.52 um (x) and 5.44 um (y) between die and core
-     - 1,690.04 x 2,698.24 um
+     - 1,725.46 x 2,755.36 um
    * - Utilization by the rule
-     - 10.85%
+     - 9.73%
 
 The netlist is far smaller than the 0.38 mm2 that the plan assumed, so the
 44.5% rule gives a core only 1,426 um wide. Two macro columns alone take
@@ -168,7 +168,7 @@ that enter it, and assume that every one of them runs to the spine.
 
 The shares leave room for cell pins and rails on met1, for vias on met2 and
 for the power straps on met4. These were the first estimates. The global
-route at the router reserve of 0.45, 0.35, 0.1 and 0.1 (met1 to met4) gives
+route at the router reserve of 0.45, 0.35, 0.1 and 0.1 (met1 to met4) gave
 less. Its vertical gcell edges in the spine, 6.9 um wide, hold 15 or 16
 tracks (9 or 10 on met2 at 0.65 of 15, 6 or 7 on met4 at 0.9 of 7.5), and 11
 to 13 where a strap or the met4 track phase takes some, on average 14.3 or
@@ -223,9 +223,9 @@ with about 10% more for the wiring of the cells that sit in the channel.
      - 40
      - 45.77
    * - Spine
-     - 485 across the middle of row 2 (26)
-     - 235
-     - 241.50
+     - 505 across the top of row 2 (31)
+     - 270
+     - 276.00
 
 The spine was first sized for the traffic across its section between rows 1
 and 2, and then widened to 150 um after the first global routes. With the
@@ -236,12 +236,16 @@ of the context macros (AXI context reads now use port 1). Even so, 485 to
 540 nets cross the middle of row 2 in the placed layouts, against about 310
 tracks in a 150 um spine, because the intake, the precoder, the warp and the
 register file's core side spread over both channels beside row 2. At 2.07
-tracks per um the spine needs 235 um. The run numbers refer to
-``runs/runs.rst``.
+tracks per um the spine first needed 235 um (run 27). In run 31, 505 nets
+crossed the top of the spine beside row 2, which with the two strap pairs
+needs about 255 um, and the last single-track overflows beside the west
+column's port-1 pins went down to 10 tracks at 270 um with the router reserve
+on met1 and met2 eased to 0.4 and 0.3 (runs 32 to 34). The run numbers refer
+to ``runs/runs.rst``.
 
-Growing the spine to 235 um and the two channels beside row 2 to 145 um each
-makes the core 100.7 um wider and 160.5 um taller, so the die grows from
-1,589.30 x 2,537.76 um to 1,690.04 x 2,698.24 um (4.03 to 4.56 mm2, 13%).
+Growing the spine to 270 um and the two channels beside row 2 to 145 um each
+makes the core 136 um wider and 218 um taller, so the die grows from
+1,589.30 x 2,537.76 um to 1,725.46 x 2,755.36 um (4.03 to 4.75 mm2, 18%).
 The requirements allow no growth of the die. The outline is still open
 (see `Outline`_), and this growth stands until the specification fixes it at
 RTL freeze.

@@ -31,7 +31,7 @@ export MACRO_SIDE_OFFSET = 3.45
 # least channel widths in um, from the track budget in the floorplan document
 export CHANNEL_WEST      = 24
 export CHANNEL_EAST      = 40
-export CHANNEL_SPINE     = 235
+export CHANNEL_SPINE     = 270
 export CHANNEL_ROWS      = 31 145 145 79 85 31
 
 # soft blockages as side:channel:depth, depth in um from the spine
@@ -78,7 +78,44 @@ export DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_
 # global route
 # The reserve is set in the global-route stage only. The placer reads it too,
 # and then swells every cell by it.
-export GRT_ADJUST        = met1:0.45 met2:0.35 met3:0.1 met4:0.1
+export GRT_ITERATIONS    = 200
+export GRT_ADJUST        = met1:0.4 met2:0.3 met3:0.1 met4:0.1
 
 # timing reports
 export REPORT_PATHS      = 10
+
+# corners after placement
+export CORNERS          = slow fast
+export LIB_FAST         = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export LIB_TYPICAL      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+export RC_RULES_SLOW    = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export RC_RULES_TYPICAL = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+export RC_RULES_FAST    = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export SRAM_ANTENNA_LEF = $(FLOW_DIR)/libs/$(SRAM_NAME).lef
+export SRAM_GATE_AREA   = 0.06
+export TIE_PADDING_CELLS = sky130_fd_sc_hd__conb_1
+
+# clock tree
+export CTS_BUFFERS       = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_ROOT_BUFFER   = sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE  = 24
+export CTS_CLUSTER_DIAMETER = 60
+# 0.22 ns at the slow corner keeps register and gate clock pins near 0.15 ns at typical
+export CTS_MAX_SINK_SLEW = 0.22
+export CTS_MAX_SKEW      = 0.15
+export CTS_BALANCE_TOLERANCE = 0.1
+export CTS_DELAY_BUFFER  = sky130_fd_sc_hd__clkbuf_4
+export CTS_MACRO_BUFFER  = sky130_fd_sc_hd__clkbuf_2
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# route
+export MIN_CLOCK_ROUTING_LAYER = met1
+export DIODE_CELL        = sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN    = 30
+
+# final
+export FILL_CELLS        = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8
+export CELL_GDS          = $(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds
+export SRAM_GDS          = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
+export KLAYOUT_TECH      = $(PLATFORM_DIR)/$(PLATFORM).lyt

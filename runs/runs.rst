@@ -249,7 +249,38 @@ register file and AXI context reads moved to port 1 of the context macros.
      - not run
      - 270,200
 
-Run 31 is the current state. Each run from synthesis to global route takes
+   * - 32
+     - spine budget 255 um from the 505 crossings of run 31 at 2.07 tracks/um and the straps
+     - global route, overflow
+     - +0.23 / 0
+     - +0.05
+     - not judged
+     - 34
+     - 0.45, 0.35, 0.1, 0.1
+     - not run
+     - not recorded
+   * - 33
+     - router reserve 0.4, 0.3 on met1 and met2, and 200 rip-up rounds
+     - global route, overflow
+     - +0.23 / 0
+     - +0.06
+     - not judged
+     - 13
+     - 0.4, 0.3, 0.1, 0.1
+     - not run
+     - not recorded
+   * - 34
+     - spine budget 270 um
+     - global route, overflow
+     - +0.32 / 0
+     - +0.22
+     - not judged
+     - 10
+     - 0.4, 0.3, 0.1, 0.1
+     - not run
+     - not recorded
+
+Run 34 is the current state. Each run from synthesis to global route takes
 about 20 s on 8 threads. Runs 20 and 22 were repeated from the same inputs and
 gave the same figures, so the flow is repeatable. Between netlists that differ
 by 20 cells the overflow still moves by a quarter (runs 22 and 23).
@@ -461,14 +492,54 @@ Pins and reserve (run 20)
      - 139%
      - 160%
 
+Runs 32 to 34: spine from the crossing count
+--------------------------------------------
+
+Run 31 left 85 tracks of overflow where about 505 nets cross the top of the
+spine beside row 2, against about 490 tracks. At the measured 2.07 tracks per
+um that cut needs 244 um of spine plus the two strap pairs, so we set the
+budget to 255 um (run 32), and the overflow fell from 151 to 34 tracks. The
+router then reported (GRT-9010) that every edge still over its adjusted
+capacity has free tracks, so the rest is the reserve, not the metal. With the
+reserve eased to 0.4 and 0.3 on met1 and met2 (the notes give 0.45 and 0.35
+for a flat block of six SRAMs) and the router's rip-up rounds no longer cut
+short, 13 tracks were left (run 33), and a 270 um spine left 10 (run 34)::
+
+    [INFO GRT-9010] 9 gcell edges exceed the adjusted capacity by 10 tracks; all have free tracks.
+    congestion: 8 gcell edges over capacity, overflow 10 tracks, worst 138% of capacity
+
+Eight of the ten edges lie at x 710 to 773 um, beside the east edges of the
+west column's macros, where the side pins of port 1 leave a capacity of 8 on
+some edges. A wider tap halo (8 um) changed nothing, since it keeps out taps
+only. A placement keep-out along the spine side of each macro is the next
+step. The die is now 1,725.46 x 2,755.36 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 31
+     - Run 34
+   * - Placed WNS / TNS (ns)
+     - +0.35 / 0
+     - +0.32 / 0
+   * - Overflow (tracks)
+     - 151
+     - 10
+   * - Spine (um)
+     - 241.5
+     - 277
+   * - Die (um)
+     - 1,690.04 x 2,698.24
+     - 1,725.46 x 2,755.36
+
 Open
 ----
 
-- Global route still overflows by 151 tracks (run 31), 85 of them in the
-  spine at the top of row 2, and ``make groute`` fails. The east edge
-  channel is clear.
-- The die is 13% larger than the outline of run 23, against a requirement
-  of no growth.
+- Global route still overflows by 10 tracks (run 34), all on edges with free
+  tracks beside the west column's port-1 pins, and ``make groute`` fails.
+- The die is 18% larger than the outline of run 23. The outline is not frozen
+  yet, and the specification's rule cannot be met with this netlist.
 - The check that every supply pin is on a net was added to the placement
   stage and passes, but it has not yet been seen to fail, because
   ``global_connect`` reconnects a pin cut by hand.
