@@ -511,8 +511,10 @@ short, 13 tracks were left (run 33), and a 270 um spine left 10 (run 34)::
 Eight of the ten edges lie at x 710 to 773 um, beside the east edges of the
 west column's macros, where the side pins of port 1 leave a capacity of 8 on
 some edges. A wider tap halo (8 um) changed nothing, since it keeps out taps
-only. A placement keep-out along the spine side of each macro is the next
-step. The die is now 1,725.46 x 2,755.36 um.
+only. A 4 um placement keep-out along the spine side of each macro gave the
+same placement and the same ten tracks, so the cells are not the cause there:
+the edges beside the macros lose capacity to the macros' own pin shapes. It
+was not kept. The die is now 1,725.46 x 2,755.36 um.
 
 .. list-table::
    :header-rows: 1
