@@ -79,7 +79,7 @@ export DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_
 # The reserve is set in the global-route stage only. The placer reads it too,
 # and then swells every cell by it.
 export GRT_ITERATIONS    = 200
-export GRT_ADJUST        = met1:0.4 met2:0.3 met3:0.1 met4:0.1
+export GRT_ADJUST        = met1:0.4 met2:0.25 met3:0.1 met4:0.1
 
 # timing reports
 export REPORT_PATHS      = 10
