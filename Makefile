@@ -17,7 +17,7 @@ export SYNTH_NETLIST
 export SRAM_LIB = $(FLOW_DIR)/libs/$(SRAM_NAME).lib
 
 .PHONY: all floorplan pdn place groute timing-placed picture check-floorplan test-check-floorplan \
-  check-macro-resets test-check-macro-resets ci ci-function early clean-flow FORCE \
+  check-macro-resets test-check-macro-resets ci ci-function early clean-flow FORCE picture-routed layout-picture \
   scan-stitch model-test model-precision
 
 all: groute timing-placed picture check-floorplan
@@ -129,11 +129,18 @@ timing-placed: scan-stitch
 
 # layout pictures
 picture: $(FLOW_DIR)/groute/$(DESIGN_NAME).def
+	$(MAKE) layout-picture PICTURE_STAGE=groute
+	cp $(FLOW_DIR)/pictures/groute.png $(FLOW_DIR)/pictures/placement.png
+
+picture-routed: $(FLOW_DIR)/final/$(DESIGN_NAME).def
+	$(MAKE) layout-picture PICTURE_STAGE=final
+
+layout-picture:
 	mkdir -p $(FLOW_DIR)/pictures
-	rm -f $(FLOW_DIR)/pictures/placement.png
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl 2>&1 \
-	  | tee $(FLOW_DIR)/pictures/picture.log
-	test -s $(FLOW_DIR)/pictures/placement.png
+	rm -f $(FLOW_DIR)/pictures/$(PICTURE_STAGE).png
+	PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl 2>&1 \
+	  | tee $(FLOW_DIR)/pictures/$(PICTURE_STAGE).log
+	test -s $(FLOW_DIR)/pictures/$(PICTURE_STAGE).png
 
 # floorplan and scan targets on the placed design
 check-floorplan: scan-stitch
