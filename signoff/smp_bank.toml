@@ -47,3 +47,19 @@ input_ns = [0.0, 4.848]
 output_ns = [0.0, 4.848]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "The slave answers only OKAY (00) and SLVERR (10), so bit 0 of both responses is always 0."
+
+[[allow]]
+what = "unread_input"
+names = ["frame_bits[31]", "frame_bits[68]", "frame_bits[69]", "frame_bits[70]", "frame_bits[71]", "frame_bits[72]", "frame_bits[73]", "frame_bits[74]", "frame_bits[75]", "frame_bits[76]", "frame_bits[77]", "frame_bits[78]", "frame_bits[79]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "Frame bits 79 to 68 are reserved and bit 31 lies above the largest residue (K is at most 31); AXI accesses are 32-bit aligned and the low two address bits are ignored, as the interface specifies."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "Each reset pin is asynchronous and enters only the first stage of its two-stage reset synchronizer."
