@@ -280,7 +280,31 @@ register file and AXI context reads moved to port 1 of the context macros.
      - not run
      - not recorded
 
-Run 34 is the current state. Each run from synthesis to global route takes
+   * - 35
+     - router reserve on met2 0.25, since the spine's cells stand at about 25% density
+     - signed off once, whole (``runs/signoff_first.rst``)
+     - +0.32 / 0
+     - +0.22
+     - +0.064 (fast, sign-off)
+     - 1 (global route stage); 9 edges with free tracks in the route stage
+     - 0.4, 0.25, 0.1, 0.1
+     - 0
+     - 273,470 (sign-off's count)
+   * - 36
+     - router reserve on met2 0.2
+     - global route, overflow
+     - +0.32 / 0
+     - +0.21
+     - not judged
+     - 2
+     - 0.4, 0.2, 0.1, 0.1
+     - not run
+     - not recorded
+
+Run 35 is the current state. Its routed layout met setup and hold at every
+corner in sign-off (setup +0.371 ns at the slow corner, hold +0.064 ns at the
+fast one), with no router violation, and passed DRC and LVS. Run 36 was not
+kept, since the overflow did not fall. Each run from synthesis to global route takes
 about 20 s on 8 threads. Runs 20 and 22 were repeated from the same inputs and
 gave the same figures, so the flow is repeatable. Between netlists that differ
 by 20 cells the overflow still moves by a quarter (runs 22 and 23).
@@ -538,11 +562,14 @@ was not kept. The die is now 1,725.46 x 2,755.36 um.
 Open
 ----
 
-- Global route still overflows by 10 tracks (run 34), all on edges with free
-  tracks beside the west column's port-1 pins, and ``make groute`` fails.
+- Global route overflows by 1 track (run 35) on an edge with free tracks
+  beside the west column's port-1 pins, and ``make groute`` fails on it. The
+  route stage's global route left 9 such edges and detailed routing closed
+  them with no marker.
 - The die is 18% larger than the outline of run 23. The outline is not frozen
   yet, and the specification's rule cannot be met with this netlist.
 - The check that every supply pin is on a net was added to the placement
   stage and passes, but it has not yet been seen to fail, because
   ``global_connect`` reconnects a pin cut by hand.
-- Detailed routing, the clock tree and hold are not run.
+- The first whole sign-off run fails on antennas at SRAM pins, the slew of
+  the scan-enable pins and unbuffered ports (``runs/signoff_first.rst``).
