@@ -17,7 +17,7 @@ export SYNTH_NETLIST
 export SRAM_LIB = $(FLOW_DIR)/libs/$(SRAM_NAME).lib
 
 .PHONY: all floorplan pdn place groute timing-placed picture check-floorplan test-check-floorplan \
-  check-macro-resets test-check-macro-resets ci ci-function early clean-flow FORCE picture-routed layout-picture \
+  check-macro-resets test-check-macro-resets ci ci-function early clean-flow signoff FORCE picture-routed layout-picture \
   scan-stitch model-test model-precision
 
 all: groute timing-placed picture check-floorplan
@@ -198,6 +198,11 @@ ci:
 	$(MAKE) check-macro-resets test-check-macro-resets
 	$(MAKE) equiv-placed
 	$(MAKE) early
+
+# whole sign-off of the routed layout with the project's own checks
+signoff: final
+	$(MAKE) clock-report scan-shift-sim xprop-sim check-floorplan
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME)
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/scan_stitch $(FLOW_DIR)/groute $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final \

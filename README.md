@@ -9,7 +9,7 @@ tables and contexts are loaded over AXI4-Lite on the south edge. This is the
 base revision. The final revision adds a transmit-level stage in the same
 outline.
 
-![placed layout](runs/placement.png)
+![routed layout](runs/routed.png)
 
 The specification is in [doc/](doc/): the plan and algorithm
 ([specification](doc/specification.rst)), the ports and registers
