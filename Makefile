@@ -201,7 +201,9 @@ ci:
 
 # whole sign-off of the routed layout with the project's own checks
 signoff: final
-	$(MAKE) clock-report scan-shift-sim xprop-sim check-floorplan
+	$(MAKE) clock-report check-floorplan
+	$(MAKE) scan-shift-sim SCAN_NETLIST=$(FLOW_DIR)/final/$(DESIGN_NAME).v
+	$(MAKE) xprop-sim XPROP_NETLIST=$(FLOW_DIR)/final/$(DESIGN_NAME).v
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME)
 
 clean-flow:

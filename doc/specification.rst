@@ -458,6 +458,21 @@ placement, with a lockup latch where a chain passes between the two clock
 trees. The scan ports stand in the RTL with the outputs tied low until
 stitching.
 
+Outline
+-------
+
+The outline is drawn from the measured base netlist. With three engines the
+synthesized netlist holds 180,915 um2 of standard cells (17,968 cells). At
+44.5% utilization of the core less the ten macros (2,845,385 um2), the rule
+gives a core of 1,425.6 x 2,281.0 um (3.25 mm2) at 1.6:1, and a die about
+11 um larger each way. That core is narrower than the two macro columns
+(1,366.2 um) with their edge channels and a spine, so the rule cannot be met
+with this netlist. The layout uses the smallest 1.6:1 core that holds the
+columns with channels sized from the wires that cross them
+(:doc:`floorplan`): core 1,714.42 x 2,744.48 um, die 1,725.46 x 2,755.36 um
+(4.754 mm2), at 9.7% utilization. The miss is listed as open, and the
+outline is fixed once the specification settles this rule.
+
 Precision measured
 ------------------
 

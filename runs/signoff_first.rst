@@ -122,6 +122,7 @@ What was not run
 ----------------
 
 The ``[[fault]]`` entries, the ``[[rebuilt]]`` views and the hand-off views
-(LEF, Liberty) are not written yet. The scan shift and four-state
-simulations ran on the stitched and synthesized netlists, not on the routed
-one.
+(LEF, Liberty) are not written yet. After the run, the scan shift
+simulation passed on the routed netlist (chains of 954, 954, 954 and 953
+flops) and so did the four-state run (24 symbols, every control output known
+after reset).
