@@ -96,3 +96,11 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_frame"
 max = 320
+
+# outline, fixed at RTL freeze: base netlist of 180,915 um2 of standard cells
+# at 44.5% of the core less the ten macros (2,845,385 um2), 1.6:1, gives a core
+# of 1,425.6 x 2,281.0 um; on the site grid 1,426.0 x 2,282.08 um, and with
+# 5.52 and 5.44 um between die and core a die of 1,437.04 x 2,292.96 um
+[[goal]]
+figure = "die_area_um2"
+max = 3296000
