@@ -31,7 +31,7 @@ SIM = poppy sim
 SIM_GATE_FLAGS = --threads 4 -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1
 
 # equivalence
-EQCHECK_NETLIST      ?= build/flow/$(FLOW_VARIANT)/place/$(SYNTH_TOP).v
+EQCHECK_NETLIST      ?= build/flow/$(FLOW_VARIANT)/scan_stitch/$(SYNTH_TOP).v
 EQCHECK_DIR          ?= build/flow/$(FLOW_VARIANT)/eqcheck
 EQCHECK_WALL_SECONDS ?= 600
 
