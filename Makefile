@@ -5,9 +5,6 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-# The equivalence rule names its netlist when it is read, so it is set first.
-EQCHECK_NETLIST = build/flow/$(FLOW_VARIANT)/scan_stitch/smp_bank.v
-
 include tools/tools.mk
 include flow/config.mk
 
