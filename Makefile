@@ -28,14 +28,14 @@ $(SRAM_LIB): $(SRAM_LIB_SOURCE)
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
 
 # stage inputs by content
-floorplan_INPUTS = $(SYNTH_NETLIST) $(SDC_FUNC) flow/config.mk flow/load.tcl flow/floorplan.tcl \
+floorplan_INPUTS = $(SYNTH_NETLIST) $(SDC_FUNC) flow/config.mk flow/load.tcl flow/constraints.tcl flow/floorplan.tcl \
   flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl flow/taps.tcl
-pdn_INPUTS = $(FLOW_DIR)/floorplan/$(DESIGN_NAME).def flow/config.mk flow/load.tcl flow/pdn.tcl
-place_INPUTS = $(FLOW_DIR)/pdn/$(DESIGN_NAME).def $(SDC_FUNC) flow/config.mk flow/load.tcl flow/place.tcl \
+pdn_INPUTS = $(FLOW_DIR)/floorplan/$(DESIGN_NAME).def flow/config.mk flow/load.tcl flow/constraints.tcl flow/pdn.tcl
+place_INPUTS = $(FLOW_DIR)/pdn/$(DESIGN_NAME).def $(SDC_FUNC) flow/config.mk flow/load.tcl flow/constraints.tcl flow/place.tcl \
   flow/density.tcl
-scan_stitch_INPUTS = $(FLOW_DIR)/place/$(DESIGN_NAME).def $(SDC_FUNC) flow/config.mk flow/load.tcl \
+scan_stitch_INPUTS = $(FLOW_DIR)/place/$(DESIGN_NAME).def $(SDC_FUNC) flow/config.mk flow/load.tcl flow/constraints.tcl \
   flow/scan_stitch.tcl
-groute_INPUTS = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def $(SDC_FUNC) flow/config.mk flow/load.tcl flow/groute.tcl
+groute_INPUTS = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def $(SDC_FUNC) flow/config.mk flow/load.tcl flow/constraints.tcl flow/groute.tcl
 
 # A stage reruns only when the hash of its inputs changes, so a stage that
 # writes the same DEF again leaves the later stages alone.
@@ -78,11 +78,11 @@ $(SRAM_ANTENNA_LEF): $(SRAM_LEF) scripts/antenna_lef.py
 	python3 scripts/antenna_lef.py --area $(SRAM_GATE_AREA) $< $@
 
 cts_INPUTS = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) flow/config.mk \
-  flow/corners.tcl flow/cts.tcl
+  flow/corners.tcl flow/constraints.tcl flow/cts.tcl
 route_INPUTS = $(FLOW_DIR)/cts/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) flow/config.mk \
-  flow/corners.tcl flow/route.tcl
+  flow/corners.tcl flow/constraints.tcl flow/route.tcl
 final_INPUTS = $(FLOW_DIR)/route/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) flow/config.mk \
-  flow/corners.tcl flow/final.tcl
+  flow/corners.tcl flow/constraints.tcl flow/final.tcl
 
 $(FLOW_DIR)/cts/inputs.sha256: $(cts_INPUTS)
 $(FLOW_DIR)/route/inputs.sha256: $(route_INPUTS)

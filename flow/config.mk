@@ -108,11 +108,13 @@ export CTS_DELAY_BUFFER  = sky130_fd_sc_hd__clkbuf_4
 export CTS_MACRO_BUFFER  = sky130_fd_sc_hd__clkbuf_2
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
+export PORT_BUFFER       = sky130_fd_sc_hd__buf_4
 
 # route
 export MIN_CLOCK_ROUTING_LAYER = met1
 export DIODE_CELL        = sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN    = 30
+export ANTENNA_ITERATIONS = 5
 
 # final
 export FILL_CELLS        = sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8

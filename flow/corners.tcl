@@ -21,17 +21,30 @@ read_lef $::env(SRAM_ANTENNA_LEF)
 set stage_dir $::env(FLOW_DIR)/$::env(STAGE)
 file mkdir $stage_dir
 
-# The placement stage is read from its DEF, so that the SRAMs take the
-# antenna values of the copy read above. Later stages pass databases, which
-# keep the router's layer plan for the clock trunks that a DEF loses. Neither
-# carries the global connections, so each stage sets them again.
+# Stages pass databases, which keep the router's layer plan for the clock
+# trunks that a DEF loses. A database carries no global connections, so each
+# stage sets them again.
+#
+# The SRAM master in a database comes from the bare LEF read at the
+# floorplan, and reading the database drops the copy loaded above. The copy's
+# gate areas are set on that master again, so that antenna repair and check
+# count the SRAM inputs as sign-off does.
 proc read_stage {stage} {
-  set base $::env(FLOW_DIR)/$stage/$::env(DESIGN_NAME)
-  if {$stage eq "place"} {
-    read_def $base.def
-  } else {
-    read_db $base.odb
+  read_db $::env(FLOW_DIR)/$stage/$::env(DESIGN_NAME).odb
+  set master [[ord::get_db] findMaster $::env(SRAM_NAME)]
+  set pin_name ""
+  set gate_pins 0
+  foreach line [split [read [open $::env(SRAM_ANTENNA_LEF)]] \n] {
+    regexp {^\s*PIN\s+(\S+)} $line -> pin_name
+    if {[regexp {^\s*ANTENNAGATEAREA\s+(\S+)\s*;} $line -> area]} {
+      set mterm [$master findMTerm $pin_name]
+      if {![$mterm hasDefaultAntennaModel]} {
+        [$mterm createDefaultAntennaModel] addGateAreaEntry $area
+      }
+      incr gate_pins
+    }
   }
+  puts "$::env(SRAM_NAME): antenna gate area on $gate_pins pins"
   add_global_connection -net VDD -pin_pattern {^VPWR$} -power
   add_global_connection -net VDD -pin_pattern {^VPB$}
   add_global_connection -net VDD -pin_pattern {^vccd1$}
@@ -47,34 +60,4 @@ proc save_stage {} {
   write_verilog $base.v
 }
 
-proc read_constraints {sdc} {
-  # Wrap the SDC object queries so that a name matching nothing stops the stage
-  # instead of leaving a silently empty constraint.
-  set ::sdc_unmatched {}
-  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
-  foreach query $queries {
-    rename $query sdc_query_$query
-    proc $query {args} [format {
-      set found [sdc_query_%1$s {*}$args]
-      if {[llength $found] == 0 && [lsearch -exact $args -quiet] < 0} {
-        lappend ::sdc_unmatched "%1$s $args"
-      }
-      return $found
-    } $query]
-  }
-  set status [catch {read_sdc $sdc} message]
-  foreach query $queries {
-    rename $query {}
-    rename sdc_query_$query $query
-  }
-  if {$status} {
-    error "reading $sdc failed: $message"
-  }
-  if {[llength $::sdc_unmatched]} {
-    foreach query $::sdc_unmatched {
-      puts "SDC query matches nothing: $query"
-    }
-    error "$sdc has [llength $::sdc_unmatched] queries that match nothing"
-  }
-  source $::env(PLATFORM_DIR)/setRC.tcl
-}
+source $::env(FLOW_DIR_SCRIPTS)/constraints.tcl

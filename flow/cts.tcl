@@ -87,8 +87,23 @@ proc balance_trees {} {
 
 balance_trees
 
+# port buffers
+# buffer_ports leaves out the inputs under case analysis, so test_mode and
+# scan_en get theirs by hand, and dont_touch keeps those through the repairs.
+buffer_ports
+foreach port {test_mode scan_en} {
+  set_dont_touch [insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $::env(PORT_BUFFER) \
+    -buffer_name ${port}_port -net_name ${port}_port]
+}
+
 # repair at both corners
+# Repair sees no slew on a net that case analysis holds, and scan_en is held
+# in both modes, so its tree would go unrepaired. Design repair runs with
+# scan_en free, and the SDC is read again before timing repair.
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 balance_trees
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -6,6 +6,18 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
+# An SRAM input without a gate area is no gate to the antenna check, which
+# then passes nets that sign-off fails. The clock tree stage sets them.
+set bare_pins {}
+foreach mterm [[[ord::get_db] findMaster $::env(SRAM_NAME)] getMTerms] {
+  if {[$mterm getIoType] eq "INPUT" && ![$mterm hasDefaultAntennaModel]} {
+    lappend bare_pins [$mterm getName]
+  }
+}
+if {[llength $bare_pins]} {
+  error "[llength $bare_pins] SRAM inputs have no antenna gate area, first [lrange $bare_pins 0 4]"
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -23,7 +35,11 @@ puts "timing global route:"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
+# scan_en is freed for design repair, as in the clock tree stage.
+unset_case_analysis [get_ports scan_en]
 repair_design
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
@@ -32,7 +48,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # antennas
-repair_antennas $::env(DIODE_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
 detailed_placement
 global_connect
 check_placement -verbose
