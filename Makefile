@@ -8,6 +8,10 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/config.mk
 
+# A layout variant may override settings in a file of its own.
+FLOW_SETTINGS = flow/config.mk $(wildcard flow/variants/$(FLOW_VARIANT).mk)
+-include flow/variants/$(FLOW_VARIANT).mk
+
 export FLOW_DIR = build/flow/$(FLOW_VARIANT)
 export FLOW_DIR_SCRIPTS = flow
 export SYNTH_NETLIST
@@ -28,14 +32,14 @@ $(SRAM_LIB): $(SRAM_LIB_SOURCE)
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
 
 # stage inputs by content
-floorplan_INPUTS = $(SYNTH_NETLIST) $(SDC_FUNC) flow/config.mk flow/load.tcl flow/constraints.tcl flow/floorplan.tcl \
+floorplan_INPUTS = $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl flow/floorplan.tcl \
   flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl flow/taps.tcl
-pdn_INPUTS = $(FLOW_DIR)/floorplan/$(DESIGN_NAME).def flow/config.mk flow/load.tcl flow/constraints.tcl flow/pdn.tcl
-place_INPUTS = $(FLOW_DIR)/pdn/$(DESIGN_NAME).def $(SDC_FUNC) flow/config.mk flow/load.tcl flow/constraints.tcl flow/place.tcl \
+pdn_INPUTS = $(FLOW_DIR)/floorplan/$(DESIGN_NAME).def $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl flow/pdn.tcl
+place_INPUTS = $(FLOW_DIR)/pdn/$(DESIGN_NAME).def $(SDC_FUNC) $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl flow/place.tcl \
   flow/density.tcl
-scan_stitch_INPUTS = $(FLOW_DIR)/place/$(DESIGN_NAME).def $(SDC_FUNC) flow/config.mk flow/load.tcl flow/constraints.tcl \
+scan_stitch_INPUTS = $(FLOW_DIR)/place/$(DESIGN_NAME).def $(SDC_FUNC) $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl \
   flow/scan_stitch.tcl
-groute_INPUTS = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def $(SDC_FUNC) flow/config.mk flow/load.tcl flow/constraints.tcl flow/groute.tcl
+groute_INPUTS = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def $(SDC_FUNC) $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl flow/groute.tcl
 
 # A stage reruns only when the hash of its inputs changes, so a stage that
 # writes the same DEF again leaves the later stages alone.
@@ -63,6 +67,7 @@ pdn: $(FLOW_DIR)/pdn/$(DESIGN_NAME).def
 place: $(FLOW_DIR)/place/$(DESIGN_NAME).def
 scan-stitch: $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def
 groute: $(FLOW_DIR)/groute/$(DESIGN_NAME).def
+	python3 scripts/crossings.py --def $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def | tee $(FLOW_DIR)/groute/crossings.txt
 	python3 scripts/congestion_map.py --def $< --lef $(SRAM_LEF) --macro $(SRAM_NAME) \
 	  --congestion $(FLOW_DIR)/groute/congestion.rpt --png $(FLOW_DIR)/groute/congestion.png \
 	  | tee $(FLOW_DIR)/groute/congestion.txt
@@ -77,11 +82,11 @@ $(SRAM_ANTENNA_LEF): $(SRAM_LEF) scripts/antenna_lef.py
 	mkdir -p $(@D)
 	python3 scripts/antenna_lef.py --area $(SRAM_GATE_AREA) $< $@
 
-cts_INPUTS = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) flow/config.mk \
+cts_INPUTS = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
   flow/corners.tcl flow/constraints.tcl flow/cts.tcl
-route_INPUTS = $(FLOW_DIR)/cts/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) flow/config.mk \
+route_INPUTS = $(FLOW_DIR)/cts/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
   flow/corners.tcl flow/constraints.tcl flow/route.tcl
-final_INPUTS = $(FLOW_DIR)/route/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) flow/config.mk \
+final_INPUTS = $(FLOW_DIR)/route/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
   flow/corners.tcl flow/constraints.tcl flow/final.tcl
 
 $(FLOW_DIR)/cts/inputs.sha256: $(cts_INPUTS)

@@ -23,29 +23,30 @@ export PLACE_SITE        = unithd
 export MACRO_ROWS        = ctx_ram0:ctx_ram1 ctx_ram2:ctx_ram3 ctx_ram4:ctx_ram5 tbl_ram0:tbl_ram1 tbl_ram2:tbl_ram3
 export MACRO_ORIENT_WEST = R0 R0 R0 R0 MX
 export MACRO_ORIENT_EAST = MY MY MY MY R180
-export MACRO_HALO        = 5.0
+export MACRO_HALO        = 2.0
 export MACRO_TOP_GRID    = 6.9
 export MACRO_TOP_OFFSET  = 0.8
 export MACRO_SIDE_OFFSET = 3.45
+export MACRO_ROUTE_INSET = 1.5
 
 # least channel widths in um, from the track budget in the floorplan document
-export CHANNEL_WEST      = 24
-export CHANNEL_EAST      = 40
-export CHANNEL_SPINE     = 270
-export CHANNEL_ROWS      = 31 145 145 79 85 31
+export CHANNEL_WEST      = 0
+export CHANNEL_EAST      = 8
+export CHANNEL_SPINE     = 260
+export CHANNEL_ROWS      = 40 60 110 60 70 40
 
 # soft blockages as side:channel:depth, depth in um from the spine
-export MOUTH_BLOCKAGES   =
+export MOUTH_BLOCKAGES   = west:45:40 east:45:40 west:23:30 east:23:30
 # The transmit-level reserve lies on both sides of the spine, so that the
 # output queue keeps the east end of the channel beside its pins.
 export TX_LEVEL_RESERVE  = east:34:300 west:34:250
+export UNIT_REGIONS      =
 
 # density limits on global placement, AREA=PERCENT (see flow/density.tcl)
-# The spine beside the context rows and the mouths of the channel between rows
-# 2 and 3 carry the context buses, so the logic is kept thin there.
-# The east edge channel beside rows 2 and 3 carries the symbol path to the
-# pins, and the output queue is kept out of it.
-export DENSITY_LIMITS    = spine:2-3=45 channel:3:west:0:300=45 channel:3:east:0:300=45 edge:east:2-3=20
+# The intake and the back end gather in the spine beside rows 2 and 3 and in
+# the channel between them, where the context buses meet, so the logic is
+# kept thin there.
+export DENSITY_LIMITS    = spine:2-3=45 channel:3:west:0:300=50 channel:3:east:0:500=50
 
 # pins
 export PIN_ORDER         = flow/pin_order.txt
@@ -79,7 +80,7 @@ export DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_
 # The reserve is set in the global-route stage only. The placer reads it too,
 # and then swells every cell by it.
 export GRT_ITERATIONS    = 200
-export GRT_ADJUST        = met1:0.4 met2:0.25 met3:0.1 met4:0.1
+export GRT_ADJUST        = met1:0.45 met2:0.35 met3:0.1 met4:0.1
 
 # timing reports
 export REPORT_PATHS      = 10

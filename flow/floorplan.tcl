@@ -149,18 +149,37 @@ foreach pair $::env(MACRO_ROWS) {
   incr row
 }
 
+# The SRAM's abstract obstructs met3 and met4 only where its own wires run,
+# and the router would take the gaps between them. No signal may cross a
+# macro, so met3 and met4 are blocked over each one, short of the edge pins.
+set inset [expr {round($::env(MACRO_ROUTE_INSET) * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach layer_name {met3 met4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+      [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+      [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+  }
+}
+
 # channel mouths and the transmit-level reservation
-proc channel_box {side channel depth} {
+# A box reaches from FROM to TO um away from the spine, or from the spine to
+# DEPTH when only one figure is given.
+proc channel_box {side channel args} {
   global west_x east_x macro_width macro_height row_y
+  if {[llength $args] == 1} {
+    set args [list 0 [lindex $args 0]]
+  }
+  lassign $args from to
   set lower [expr {[string index $channel 0] - 1}]
   set y0 [expr {[lindex $row_y $lower] + $macro_height}]
   set y1 [lindex $row_y [expr {$lower + 1}]]
   if {$side eq "west"} {
-    set x1 [expr {$west_x + $macro_width}]
-    set x0 [expr {$x1 - $depth}]
+    set x1 [expr {$west_x + $macro_width - $from}]
+    set x0 [expr {$west_x + $macro_width - $to}]
   } else {
-    set x0 $east_x
-    set x1 [expr {$x0 + $depth}]
+    set x0 [expr {$east_x + $from}]
+    set x1 [expr {$east_x + $to}]
   }
   return [list $x0 $y0 $x1 $y1]
 }
@@ -181,6 +200,45 @@ foreach mouth $::env(MOUTH_BLOCKAGES) {
 # taps may still use.
 foreach reserve $::env(TX_LEVEL_RESERVE) {
   soft_blockage [channel_box {*}[split $reserve :]]
+}
+
+# unit regions
+# Each entry is NAME=AREA+AREA..., and binds every cell of the unit u_NAME
+# whose name the netlist keeps (flops, clock gates and macro wrappers) to the
+# areas, each a channel box as SIDE:CHANNEL:FROM:TO or the spine beside macro
+# rows as spine:ROW-ROW. The unnamed logic between them follows.
+proc spine_box {rows} {
+  global west_x east_x macro_width macro_height row_y
+  lassign [split $rows -] first last
+  if {$last eq ""} {
+    set last $first
+  }
+  return [list [expr {$west_x + $macro_width}] [lindex $row_y [expr {$first - 1}]] \
+    $east_x [expr {[lindex $row_y [expr {$last - 1}]] + $macro_height}]]
+}
+foreach entry $::env(UNIT_REGIONS) {
+  lassign [split $entry =] unit areas
+  set region [odb::dbRegion_create $block $unit]
+  foreach area [split $areas +] {
+    set fields [split $area :]
+    if {[lindex $fields 0] eq "spine"} {
+      lassign [spine_box [lindex $fields 1]] x0 y0 x1 y1
+    } else {
+      lassign [channel_box {*}$fields] x0 y0 x1 y1
+    }
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+      [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    puts [format "floorplan: region %s takes %.2f %.2f %.2f %.2f" $unit $x0 $y0 $x1 $y1]
+  }
+  set group [odb::dbGroup_create $region $unit]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match "u_$unit.*" [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "floorplan: region $unit holds $members cells"
 }
 
 source $::env(FLOW_DIR_SCRIPTS)/pins.tcl

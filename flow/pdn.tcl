@@ -53,6 +53,16 @@ foreach channel $channels pitch [list $::env(PDN_M4_PITCH) $::env(PDN_M4_SPINE_P
   set span [expr {$x1 - $x0 - 2 * $::env(MACRO_HALO)}]
   set pairs [expr {max(1, int(floor($span / $pitch)))}]
   set used [expr {($pairs - 1) * $pitch + $pitch / 2.0 + $width}]
+  if {$used > $span} {
+    # A channel narrower than the pitch gets one pair, as far apart as it
+    # allows. An edge channel too narrow for a pair holds no rows either.
+    set pitch [expr {2.0 * ($span - $width)}]
+    if {$pitch / 2.0 < 2.0 * $width} {
+      puts [format "pdn: no met4 straps in the %.2f um channel at x %.2f" [expr {$x1 - $x0}] $x0]
+      continue
+    }
+    set used $span
+  }
   set offset [expr {$x0 - $core_x0 + ($x1 - $x0 - $used) / 2.0}]
   add_pdn_stripe -grid core_grid -layer met4 -width $width -pitch $pitch \
     -offset $offset -number_of_straps $pairs -extend_to_boundary
@@ -93,22 +103,24 @@ foreach net_name {VDD VSS} {
       set y0 [$wire yMin]
       set x1 [$wire xMax]
       set y1 [$wire yMax]
-      set box {}
+      # A met5 strap across the whole die gets a pin at each end.
+      set boxes {}
       switch [$layer getName] {
         met5 {
           if {$x0 <= [$die xMin]} {
-            set box [list $x0 $y0 [expr {$x0 + $depth}] $y1]
-          } elseif {$x1 >= [$die xMax]} {
-            set box [list [expr {$x1 - $depth}] $y0 $x1 $y1]
+            lappend boxes [list $x0 $y0 [expr {$x0 + $depth}] $y1]
+          }
+          if {$x1 >= [$die xMax]} {
+            lappend boxes [list [expr {$x1 - $depth}] $y0 $x1 $y1]
           }
         }
         met4 {
           if {$y0 <= [$die yMin]} {
-            set box [list $x0 $y0 $x1 [expr {$y0 + $depth}]]
+            lappend boxes [list $x0 $y0 $x1 [expr {$y0 + $depth}]]
           }
         }
       }
-      if {[llength $box]} {
+      foreach box $boxes {
         odb::dbBox_create $bpin $layer {*}$box
         incr pins
       }

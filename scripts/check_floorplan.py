@@ -11,6 +11,9 @@ UTILIZATION_TOLERANCE = 0.5
 ASPECT_RATIO = 1.6
 ASPECT_TOLERANCE = 0.01
 EDGE_CHANNEL = 20.0
+# The columns stand against the core's sides. Their outer pins are reached
+# through the strip between the die edge and the column, routing only.
+SIDE_ROUTING = 10.0
 TOP_SIGNAL_LAYER = 4
 SCAN_CHAINS = 4
 ORIENTATIONS = {"west": ["N", "N", "N", "N", "FS"], "east": ["FN", "FN", "FN", "FN", "S"]}
@@ -321,9 +324,14 @@ def main():
         west_x1 = max(m[3] for m in columns["west"]) + macro_width
         east_x0 = min(m[3] for m in columns["east"])
         east_x1 = max(m[3] for m in columns["east"]) + macro_width
+        sides = {
+            "west": west_x0 - layout.die[0],
+            "east": layout.die[2] - east_x1,
+        }
+        for side, width in sides.items():
+            check(width >= SIDE_ROUTING, f"{side} routing strip is {width:.2f} um, under {SIDE_ROUTING}",
+                  "floorplan-channels")
         widths = {
-            "west": west_x0 - core_x0,
-            "east": core_x1 - east_x1,
             "south": min(m[4] for m in macros) - core_y0,
             "north": core_y1 - max(m[4] for m in macros) - macro_height,
         }

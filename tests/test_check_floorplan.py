@@ -131,9 +131,9 @@ class CheckFloorplan(unittest.TestCase):
                             r"\g<1>500000 %s )" % die_top)
         self.assert_fails(path, "frame_valid is on the north edge")
 
-    def test_narrow_west_channel(self):
-        path = self.patched(r"(- u_ctx_ram0\S* sky130_sram\S+ \+ FIXED \( )\S+", r"\g<1>12000")
-        self.assert_fails(path, "west edge channel")
+    def test_narrow_west_strip(self):
+        path = self.patched(r"(- u_ctx_ram0\S* sky130_sram\S+ \+ FIXED \( )\S+", r"\g<1>6000")
+        self.assert_fails(path, "west routing strip")
 
     def test_plain_flop(self):
         path = self.patched(r"sky130_fd_sc_hd__sdfrtp_1 ", "sky130_fd_sc_hd__dfrtp_1 ")

@@ -1,0 +1,16 @@
+# Widened outline trial: spine 240 um, the output queue bound to its pins
+# soft blockages at the crowded channel mouths, router reserve at the standard
+export CHANNEL_WEST      = 0
+export CHANNEL_EAST      = 8
+export CHANNEL_SPINE     = 240
+export CHANNEL_ROWS      = 40 60 110 60 70 40
+export MACRO_HALO        = 2.0
+export MOUTH_BLOCKAGES   = west:45:40 east:45:40 west:23:30 east:23:30
+export DENSITY_LIMITS    = spine:2-3=45 channel:3:west:0:300=50 channel:3:east:0:500=50
+export PIN_PITCH_TRACKS  = 2
+export GRT_ADJUST        = met1:0.45 met2:0.35 met3:0.1 met4:0.1
+# The output queue's flops and clock gates stand beside the symbol pins, so
+# that no gated clock crosses row 3 in the east edge gap. The transmit-level
+# reserve moves to the spine's end of the same channel.
+export UNIT_REGIONS      = output_queue=east:34:150:683
+export TX_LEVEL_RESERVE  = east:34:0:150 west:34:0:150
