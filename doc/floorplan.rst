@@ -17,43 +17,48 @@ timing are estimates, because the macro has only a typical view.
 Outline
 -------
 
-The specification sizes the core so that the standard-cell area of the
-synthesized base netlist fills 44.5% of the core less the macros, with a
-height of 1.6 times the width. The floorplan script measures the netlist and
-applies that rule first. It then checks the result against the smallest core
-that holds the two columns with their channel budgets (see `Track budget`_)
-and takes the larger of the two at the same aspect ratio.
+The specification fixed the outline at RTL freeze from the base netlist: its
+180,915 um2 of standard cells fill 44.5% of the core less the macros at a
+core of 1,426.0 x 2,282.08 um, and the die is 1,437.04 x 2,292.96 um
+(3.295 mm2). The two columns then leave 59.8 um across and 199.4 um down for
+all the channels.
+
+We could not make that outline routable (``runs/floorplan_outline.rst``).
+With the columns against the core's sides its rows hold 326,293 um2, and the
+placed cells with their taps fill 96% of them before any clock tree or
+repair. Both arrangements tried there overflowed global route by more than
+100,000 tracks. The layout therefore takes the smallest outline found to
+route from the tall grid, widened only where the congestion reports showed
+overflow, at the same 1.6:1 aspect.
+
+The floorplan script measures the netlist and applies the 44.5% rule first,
+checks the result against the smallest core that holds the two columns with
+their channel budgets (see `Track budget`_), and takes the larger of the two
+at the same aspect ratio.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Standard-cell area of the base netlist
+   * - Standard-cell area of the base netlist at RTL freeze
      - 180,915 um2
    * - Macro area, ten macros of 683.10 x 416.54 um
      - 2,845,385 um2
    * - Core by the 44.5% rule
-     - 1,425.6 x 2,281.0 um
-   * - Width that the columns need (2 x 683.10 + 24 + 270 + 40, plus one routing cell of snap at each column)
-     - 1,713.00 um
-   * - Height that the rows need (5 x 416.54 + the channel budgets of 516 um, plus one routing cell of snap at each row)
-     - 2,639.50 um
+     - 1,426.0 x 2,282.08 um
+   * - Width that the columns need (2 x 683.10 + 8 + 260, plus one routing cell of snap at each column)
+     - 1,647.95 um
    * - Core built
-     - 1,714.42 x 2,744.48 um
+     - 1,648.18 x 2,638.40 um
    * - Die, with 5.52 um (x) and 5.44 um (y) between die and core
-     - 1,725.46 x 2,755.36 um
+     - 1,659.22 x 2,649.28 um (4.396 mm2)
    * - Utilization by the rule
-     - 9.73%
+     - 12.0%
 
-The netlist is far smaller than the 0.38 mm2 that the plan assumed, so the
-44.5% rule gives a core only 1,426 um wide. Two macro columns alone take
-1,366 um, which would leave 60 um for both edge channels and the spine.
-The core is therefore set by the channel budget, and the utilization target
-is missed. The miss stands in ``signoff/pending``, so the floorplan check reports it
-as open, and the outline stays open until the specification settles it at
-RTL freeze. Note that at this size the
-final revision would fit the same outline with room to spare.
+The die is 33% over the specification's goal of 3,296,000 um2, and 8% under
+the first layout's 4.754 mm2. The miss stands in ``signoff/pending``. The
+final revision's extra logic fits the same outline.
 
 Macros
 ------
@@ -127,128 +132,79 @@ east edges fall at the same point of a cell. We put both 3.45 um past a cell
 boundary. The first global route, with the columns 1.9 um past a boundary,
 had its worst overflow at the side pins (see the placement run record).
 
-Cells keep 5 um from every macro. Row pieces under 14 um are removed, because
-they could hold no tap.
+The columns stand against the core's sides. The strip between a column and
+the die edge (4.83 um of core and 5.52 um of margin on the west, 8.05 and
+5.52 um on the east) holds no row and carries only the wires to the port-0
+side pins and to the pins of that edge. This departs from the plan's 20 um
+edge channels (review case R7), because the outline leaves too little width
+for them, and global route shows the side pins reached. The south and north
+edge channels stay, since the port-0 data edge of row 1 and of row 5 face
+them.
+
+Cells keep 2 um from every macro. Row pieces under 14 um are removed, because
+they could hold no tap. The SRAM's abstract obstructs met3 and met4 only where
+its own wires run, so the floorplan blocks met3 and met4 over every macro,
+1.5 um short of its edges, and no signal crosses a macro.
 
 Track budget
 ------------
 
-Each channel is sized from the wires that cross its mouth at the spine. We
-count the macro pins on the edges that face the channel and the port pins
-that enter it, and assume that every one of them runs to the spine.
+At the standard router reserve of 0.45, 0.35, 0.1 and 0.1 on met1 to met4, a
+vertical gcell edge in the spine, 6.9 um wide, holds 15 or 16 tracks (9 or 10
+on met2, 6 or 7 on met4), on average 2.07 tracks per um. A horizontal channel
+holds about 2.9 tracks per um of height (met1 at 0.55 of 2.94, met3 at 0.9 of
+1.47).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Layer
-     - Direction
-     - Pitch (um)
-     - Share for signals
-     - Tracks per um
-   * - met1
-     - horizontal
-     - 0.34
-     - 40%
-     - 1.18
-   * - met2
-     - vertical
-     - 0.46
-     - 55%
-     - 1.20
-   * - met3
-     - horizontal
-     - 0.68
-     - 80%
-     - 1.18
-   * - met4
-     - vertical
-     - 0.92
-     - 85%
-     - 0.92
-
-The shares leave room for cell pins and rails on met1, for vias on met2 and
-for the power straps on met4. These were the first estimates. The global
-route at the router reserve of 0.45, 0.35, 0.1 and 0.1 (met1 to met4) gave
-less. Its vertical gcell edges in the spine, 6.9 um wide, hold 15 or 16
-tracks (9 or 10 on met2 at 0.65 of 15, 6 or 7 on met4 at 0.9 of 7.5), and 11
-to 13 where a strap or the met4 track phase takes some, on average 14.3 or
-2.07 tracks per um. Horizontal channels hold about 2.9 tracks per um of
-height (met1 at 0.55 of 2.94, met3 at 0.9 of 1.47). The budgets below use
-these measured figures.
-
-We size each channel from the nets that cross it in a placed and globally
-routed layout, counted from the pin boxes of each net: the nets whose box
-spans the middle of a macro row cross that row vertically, and must pass in
-the spine or an edge channel, and the nets whose box spans a spine edge
-inside a horizontal channel pass its mouth. Each budget carries the count
-with about 10% more for the wiring of the cells that sit in the channel.
+We count crossings on each placed layout with ``scripts/crossings.py``: a net
+crosses a macro row when it has pins below and above it, and leaves a channel
+half when it has pins inside and outside it. In the chosen floorplan 25 to
+147 nets cross a row, and 69 to 366 nets leave a channel half, most of them
+through its mouth at the spine.
 
 .. list-table::
    :header-rows: 1
 
    * - Channel
-     - Nets counted (run)
-     - Least width (um)
+     - Nets counted (spine 260 run)
+     - Budget (um)
      - Built (um)
    * - North edge
-     - 72 pins of the row 5 port-0 data edge
-     - 31
+     - 80 west, 82 east
+     - 40
      - 63.10
    * - Rows 4 and 5
-     - 204 at the west mouth (24)
-     - 85
-     - 94.06
+     - 264 west, 214 east
+     - 70
+     - 100.96
    * - Rows 3 and 4
-     - 211 at the west mouth (24)
-     - 79
+     - 222 west, 263 east
+     - 60
      - 87.16
    * - Rows 2 and 3
-     - 365 at the west mouth (24)
-     - 145
-     - 163.06
+     - 356 west, 366 east
+     - 110
+     - 142.36
    * - Rows 1 and 2
-     - 387 at the west mouth, 385 at the east (24)
-     - 145
-     - 163.06
+     - 265 west, 243 east
+     - 60
+     - 87.16
    * - South edge
-     - 72 pins of the row 1 port-0 data edge
-     - 31
-     - 34.22
-   * - West edge
-     - 50 port-0 side pins of five macros
-     - 24
-     - 25.53
-   * - East edge
-     - 85 past the middle of row 3, between the output queue and the back end (25)
+     - 69 west, 72 east
      - 40
-     - 45.77
+     - 54.92
    * - Spine
-     - 505 across the top of row 2 (31)
-     - 270
-     - 276.00
+     - 141 and 147 across rows 2 and 3, plus the wiring of the intake, back end and engines that sit in it
+     - 260
+     - 269.10
 
-The spine was first sized for the traffic across its section between rows 1
-and 2, and then widened to 150 um after the first global routes. With the
-third engine the channel between rows 2 and 3 overflowed where it meets the
-spine. Two buses crossing row 2 were taken out of the RTL: the six profile
-descriptors (the register file now selects one), and the port-0 read words
-of the context macros (AXI context reads now use port 1). Even so, 485 to
-540 nets cross the middle of row 2 in the placed layouts, against about 310
-tracks in a 150 um spine, because the intake, the precoder, the warp and the
-register file's core side spread over both channels beside row 2. At 2.07
-tracks per um the spine first needed 235 um (run 27). In run 31, 505 nets
-crossed the top of the spine beside row 2, which with the two strap pairs
-needs about 255 um, and the last single-track overflows beside the west
-column's port-1 pins went down to 10 tracks at 270 um with the router reserve
-on met1 and met2 eased to 0.4 and 0.3 (runs 32 to 34). The run numbers refer
-to ``runs/runs.rst``.
-
-Growing the spine to 270 um and the two channels beside row 2 to 145 um each
-makes the core 136 um wider and 218 um taller, so the die grows from
-1,589.30 x 2,537.76 um to 1,725.46 x 2,755.36 um (4.03 to 4.75 mm2, 18%).
-The requirements allow no growth of the die. The outline is still open
-(see `Outline`_), and this growth stands until the specification fixes it at
-RTL freeze.
+The spine is set by the overflow rather than by the crossing count. Its
+cells, the intake, the back end and the engines, take most of its tracks,
+and the overflow followed its width: 15,602 tracks at 186 um, 2,769 at 248 um,
+then 241 at 248 um once the cluster beside rows 2 and 3 was held to 45% and
+the mouths of channels 23 and 45 got soft blockages, and 107 at 269 um.
+Moving the frame pins, the symbol pins or the output queue away from where
+the placer puts them made it worse every time. The channel between rows 2 and
+3 is the tallest because the intake, the warp and the frame pins meet there.
 
 Spare height is shared out between the horizontal channels in proportion to
 their budgets before each top edge is snapped down to the routing grid.
@@ -284,19 +240,19 @@ apart, on met3 on the west and east edges and on met2 on the south edge.
      - 128
      - 777 to 894
 
-The space in the channel of rows 3 and 4 beside the symbol pins is held for
-the transmit-level stage (see `Transmit-level reservation`_). In the base
-revision the output queue sits at the east end of the channel between rows 2
-and 3, next to the warp that feeds it. Global placement is kept to 20% density
-in the east edge channel beside rows 2 and 3, because the queue's own wiring
-had filled that 46 um channel (27 tracks of overflow in run 27, none in run
-31). In run 31, 70 nets run up the edge channel past the middle of row 3.
+The space in the channel of rows 3 and 4 next to the spine is held for the
+transmit-level stage (see `Transmit-level reservation`_). The warp sits in the
+east half of the channel between rows 2 and 3 and the output queue at the
+east end of the channel between rows 3 and 4, beside its pins. Where part of
+the queue lands on the warp's side of row 3, its gated clocks and read data
+run up the east strip beside row 3, which is the last overflow of the chosen
+floorplan.
 
 Clock entry
 -----------
 
 ``core_clk`` and ``axi_clk`` enter side by side in the middle of the south
-group, at the foot of the spine (``core_clk`` at x = 838 um), with the resets
+group, at the foot of the spine (``core_clk`` at x = 831 um), with the resets
 next to them. The ``core_clk`` tree runs up the spine and out along the
 horizontal channels to the registers and the twenty macro clock pins. The
 ``axi_clk`` tree serves only ``axi_regfile``, which sits at the foot of the
@@ -322,25 +278,27 @@ Power grid
      - VDD and VSS straps, vertical
      - 1.6
      - 27.2 per pair
-     - one pair in each edge channel, two in the spine at 54.4 um
+     - four pairs in the spine at 54.4 um, none in the side strips
    * - met5
      - VDD and VSS straps, horizontal
      - 1.6
      - 27.2 per pair
      - over the whole block, macros included
 
-The met4 straps are laid channel by channel and centred in each, so the narrow
-edge channels get a pair whatever their width. Every met5 strap that crosses a
+The met4 straps are laid channel by channel and centred in each. A strip
+narrower than the pitch gets one pair, as far apart as it allows, and one too
+narrow for a pair gets none. Both side strips are that narrow, and they hold
+no row, so the rails end at the macros' halos and the spine's straps. Every met5 strap that crosses a
 macro is joined to the vertical met4 segments of the macro's ``vccd1`` and
 ``vssd1`` rings at both ends of the macro. The rails join the met4 straps where
 they cross them, and all supply pins of cells, taps and macros are connected
 by ``global_connect``.
 
 The grid is fed only at the die edge. Each met5 strap has a pin at its west and
-east ends (46 a net on each edge), and each met4 strap a pin at its south end.
+east ends, and each met4 strap a pin at its south end.
 The north ends have no pin. As an estimate, the ten SRAMs at 8 mW and some
 20 mW of logic draw about 56 mA at 1.8 V. A met5 strap carries its share of
-about 1.2 mA over 1,690 um (about 30 ohm), fed from both ends, so its drop is
+about 1.2 mA over 1,660 um (about 30 ohm), fed from both ends, so its drop is
 about 4 mV, or 0.2%. The rails and the macro rings add to this. The sign-off
 drop analysis gives the figure that counts against the 3% limit.
 
@@ -350,9 +308,9 @@ Transmit-level reservation
 The final revision adds the transmit-level stage, about 3,000 cells, between
 the warp and the output queue. In the base revision soft blockages keep the
 channel between rows 3 and 4 free of logic for 300 um east and 250 um west of
-the spine. The east end of the channel, beside the symbol pins, stays open. At the base netlist's mean cell area (10.2 um2) and a local density
-of 0.6, 3,000 cells need about 51,000 um2, which is 580 um of that 87 um
-channel. The legalizer and the taps may still use the space.
+the spine. The east end of the channel, beside the symbol pins, stays open.
+At the base netlist's mean cell area (10.2 um2) and a local density of 0.6,
+3,000 cells need about 51,000 um2, which is 585 um of that 87 um channel. The legalizer and the taps may still use the space.
 
 Scan flops
 ----------
@@ -392,7 +350,7 @@ listed row under which nothing fails.
    * - Macros
      - ten, fixed, five to a column, contexts in rows 1 to 3, tables in rows 4 and 5, orientations as above
    * - Edge channels
-     - at least 20 um between every macro and the core edge
+     - at least 10 um between each column and the die edge, at least 20 um between the rows and the south and north core edges
    * - Spine
      - at least its budget
    * - Keep-outs
