@@ -45,12 +45,12 @@ by their ``+test=`` argument.
      - An AXI table write on port 0 to the word that an engine reads on port 1 in the same cycle returns undefined data, which ends up in the call's state.
      - moderate
      - ``table_port`` compares each port-0 write address with the port-1 read of the same macro and holds the write while they match, so the read gets the old word.
-     - ``table_rewrite``: the active profile's tables rewritten with their own values during traffic, results equal to the model, and the SRAM model's collision check
+     - ``context_atomic``: its first part rewrites the active profile's tables with their own values during traffic, results equal to the model, and the SRAM model's collision check
    * - R7
      - With the first orientations an east-column macro's port-1 address pins faced the die edge, 1,110 um from the engines, and a flush edge left port-0 clock and select pins unreachable.
      - serious
-     - Orientations are fixed per column (west R0, MX in row 5; east MY, R180 in row 5), so port-1 side pins face the spine. All four edge channels are at least 20 um wide, and the spine is sized from its track budget.
-     - Placement run's global route with no overflow; the CI floorplan check on orientations and channel widths
+     - Orientations are fixed per column (west R0, MX in row 5; east MY, R180 in row 5), so port-1 side pins face the spine. The south and north edge channels are at least 20 um high. The outline leaves no width for 20 um west and east edge channels, so the columns stand against the core's sides and their port-0 side pins are reached through the strip to the die edge, at least 10 um of routing with no rows (:doc:`floorplan`). The spine is sized from global route.
+     - Global route at placement and the routed layout's pin access (``runs/floorplan_outline.rst``); the CI floorplan check on orientations, side strips and channel heights
    * - R8
      - A channel facing two port-0 edges carries 144 wires against 88 met3 tracks, plus the frame pins.
      - serious
@@ -76,3 +76,28 @@ by their ``+test=`` argument.
      - serious
      - The skew between the two clock pins is limited to 0.15 ns at every corner (:doc:`integration`). The constraints add 0.15 ns to the setup and hold uncertainty of every path between ``core_clk`` and ``axi_clk``.
      - Placed timing in ``func`` with the added uncertainty (placement run 31, ideal clocks: worst hold between the domains +0.06 ns from core to AXI and +0.78 ns from AXI to core, worst setup +0.47 ns); sign-off timing after the tree is still to run. The limit is stated to chip integration
+   * - R13
+     - A setting write (CTRL, a descriptor, in the final revision a span gain) offered as the core reset acted completed its handshake one or two core cycles into the reset, and was then dropped and answered SLVERR. The AXI port took a transfer while the logic behind it was in reset.
+     - serious
+     - The core reset passes four stages, and the AXI side takes no access once the second stage has fallen, so no handshake completes inside a core reset. A register access takes two core cycles, so every one taken before the warning is done before the reset acts, and the reset then returns the setting to its reset value like every other (:doc:`interface`, Resets).
+     - ``core_reset``: setting writes offered in each cycle around a core reset, each either refused until the reset has ended or done before it, and the registers read back after the reset
+   * - R14
+     - The interface said that each side takes the other's toggle as its own on leaving reset. Taken literally, both sides swap toggles when the two resets end at one edge, and the core does an access that nobody made. After an AXI reset alone with the completion toggle at 1, the cleared request toggle differs from it in the same way.
+     - serious
+     - The RTL already follows a rule without that fault, and the documents now state it: the core side copies the request toggle in its second cycle out of reset, the AXI side copies the completion toggle only once the core side has made its copy, and neither side acts on the toggles while the other is in reset. Whichever side leaves reset last takes the other's toggle, and the core side does when both leave at one edge.
+     - ``reset_random``: random start, both resets at their minimum length, alone and together, ending in each order and at one edge, and in each cycle of a transfer between the clocks, with no word or response that no access asked for; ``axi_reset``: AXI reset alone with the toggles at 1
+   * - R15
+     - Context words were written to the SRAM one AXI write at a time, so a frame accepted between the writes of a load ran on words 0 to 2 new and 3 to 5 old.
+     - serious
+     - Writes of words 0 to 4 are staged in the core domain, and the write of word 5 commits all six words to their six macros at one edge. Only the commit meets frames, and the busy rules apply to it. Reads return the stored words, and either reset empties the buffer. Synthesis of the changed RTL gives 18,169 cells and 4,017 registers against 17,978 and 3,815 of the frozen netlist, most of it the buffer and the per-word write strobes.
+     - ``context_atomic``: frames offered in each cycle of a six-word load, symbols checked against the model on the old and on the new context
+   * - R16
+     - With ``axi_clk`` at half the core clock, the AXI side decided its registered ready one AXI edge before the handshake from the core side's state. A core reset acting at the core edge between the two AXI edges let a window write complete its handshake one core cycle into the reset.
+     - serious
+     - The core reset's assertion reaches the AXI side two core cycles ahead: the core domain enters reset after the fourth stage, and the AXI side stops taking accesses when the second stage falls. The AXI outputs stay registered on ``axi_clk``. The minimum lengths stay at 8 core cycles and 8 AXI cycles, with their reasons restated for the new stages.
+     - ``reset_sweep``: core reset started at every core edge of a window write and read, both phases against ``axi_clk``, with no handshake from core edge 5 of the reset until the core side runs again
+   * - R17
+     - The plan stated throughput only as 640 cycles per engine over the engine count. It gave no share to the back end, which takes one frame at a time, nor the cycles between an engine's hand-off and its next dispatch, so nothing showed the worst case inside 320 cycles a frame.
+     - moderate
+     - :doc:`specification` derives the budget (Throughput budget): an engine takes its search time plus 4 cycles from one dispatch to the next, the back end 83 cycles a frame, and three engines give at most 213 cycles a frame at the step counters' bound.
+     - ``workload``: ``FIGURE cycles_per_frame 88.5``, and the derivation in the specification

@@ -121,8 +121,8 @@ core edge. ``frame_ready`` is high when all of these hold:
 - the core domain is out of reset and CTRL.enable is 1,
 - an engine is free,
 - ``frame_call`` is not busy: no earlier frame of that call is in flight (from
-  its acceptance to its context write-back), and no AXI context write to that
-  call is waiting or landing in this cycle.
+  its acceptance to its context write-back), and no context commit (see
+  `Context loads`_) to that call is waiting or landing in this cycle.
 
 The busy check is made on a registered copy of ``frame_call``, so a frame
 whose call differs from the previous cycle's waits one cycle before it can be
@@ -221,13 +221,47 @@ path, so an AXI reset alone changes none of them.
      - CONTEXT
      - RW
      -
-     - context word n (0 to 5) of call c at 0x4000 + 32c + 4n
+     - context word n (0 to 5) of call c at 0x4000 + 32c + 4n. Writes of words 0 to 4 are staged and a write of word 5 commits them (see `Context loads`_)
 
 Register writes ignore ``s_axi_wstrb`` and write the whole word. Writes to
 the read-only registers ID, STATUS, FRAMES and CONFIG are ignored and answer
 OKAY. Window writes
 use ``s_axi_wstrb`` as byte enables. All other addresses, and context words 6
 and 7 of each call, answer SLVERR, with read data 0 and no effect.
+
+Context loads
+~~~~~~~~~~~~~
+
+A frame sees a call's six context words from one load only: all of them as
+they were before the load, or all of them as the load left them. Context
+writes are therefore not written to the SRAM one at a time. Writes of words 0
+to 4 go into a staging buffer in the core domain, and a write of word 5
+commits the load, so that the staged words and word 5 are written to the six
+context macros at one clock edge.
+
+- A write of word n (0 to 4) replaces staged word n, data and strobes, and
+  is answered OKAY without waiting for the call. The call number in its
+  address is not used, and nothing in the SRAM changes.
+- A write of word 5 to call c is the commit. At one edge it writes word 5 of
+  call c with its own strobes, and every staged word n to word n of call c
+  with the strobes it was staged with. It then empties the buffer. Bytes
+  whose strobes were not set keep their stored value, so a word that was not
+  staged stays as it was, and a commit with ``s_axi_wstrb`` = 0 writes the
+  staged words only.
+- Staged words carry no call number and land at the call that the commit
+  names. Software loads one call at a time and ends each load with word 5.
+- Reads of the context window return the stored words. Staged words cannot
+  be read back.
+- The commit is the only context write that can meet a frame, and it follows
+  the busy rules in `Ordering and collisions`_.
+- A core reset or an AXI reset empties the buffer, so a load cut short by
+  either reset leaves the stored context as it was.
+
+For example, to load call 37 software writes words 0 to 4 at 0x44A0 to 0x44B0
+and then word 5 at 0x44B4. A frame of call 37 accepted before the commit
+lands runs on the whole old context, and one accepted after it on the whole
+new one. To change only the coefficient c2, software writes word 1 at 0x44A4
+and then word 5 with ``s_axi_wstrb`` = 0.
 
 AXI behaviour
 ~~~~~~~~~~~~~
@@ -240,7 +274,7 @@ taken first. The response comes when the core domain has done the access,
 and the next access is taken after the response has been accepted. A register
 access takes a few core cycles, and a window access waits for its port.
 Whatever the frame traffic, a response is given within 20 ``axi_clk`` cycles
-of the access being taken, except for a context write to a busy call, which
+of the access being taken, except for a context commit to a busy call, which
 waits for the call as described below.
 
 Ordering and collisions
@@ -253,12 +287,18 @@ Ordering and collisions
      - Outcome
    * - Two frames of one call
      - The second waits at the port until the first has written its context back, so it reads the first's result
-   * - AXI context write to a busy call, or to the call accepted in the same cycle
-     - The write waits until the call is idle (the frame wins the cycle), then lands. The call stays busy until it has landed, so the next frame of that call reads the new word, and no write-back overwrites it
-   * - AXI context write to an idle call
+   * - Context commit (word 5) to a busy call, or to the call accepted in the same cycle
+     - The commit waits until the call is idle (the frame wins the cycle), then lands. The call stays busy until it has landed, so the next frame of that call reads the whole new context, and no write-back overwrites it
+   * - Context commit to an idle call
      - Lands in order with other writes. A frame of that call offered meanwhile waits until it has landed
+   * - Staged context write (words 0 to 4) to a busy call
+     - Answered at once. The frame in flight, and every frame of that call accepted before the commit lands, runs on the stored context
+   * - Frame accepted between the writes of one load
+     - Runs on the whole context as stored before the load
    * - AXI context read of a busy call
      - Returns the word as stored, before the frame's write-back. The order against the write-back is free
+   * - AXI context read of a staged word
+     - Returns the stored word, not the staged one
    * - AXI table write on the word an engine reads in that cycle
      - The write is held for one cycle, so the engine reads the old word. The result is the frame computed with the old table
    * - AXI table write to a profile that a frame in flight is using
@@ -284,9 +324,30 @@ by more than one frame time.
 Resets
 ------
 
-Both clocks must run while either reset is low. Each reset is taken through a
-two-stage synchronizer on its own clock, so it acts two edges of that clock
-after the pin falls and ends two edges after the pin rises.
+Both clocks must run while either reset is low. Each reset pin is sampled by
+a synchronizer on its own domain's clock. Below, the edges of a reset are the
+rising edges of that domain's clock, counted from 1 at the first edge that
+samples the pin at its new level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Stages
+     - Domain in reset
+     - Domain runs again
+   * - ``core_rst_n``
+     - 4 on ``core_clk``
+     - from core edge 5 of the pin low
+     - from core edge 5 of the pin high
+   * - ``axi_rst_n``
+     - 2 on ``axi_clk``
+     - from AXI edge 3 of the pin low
+     - from AXI edge 3 of the pin high
+
+At the edges before that (core edges 1 to 4, AXI edges 1 and 2) the domain
+works as before. The two extra stages of the core reset let the AXI side see
+a core reset two core cycles before the core domain enters it.
 
 Minimum lengths:
 
@@ -298,31 +359,137 @@ Minimum lengths:
      - Reason
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - 2 edges through the synchronizer, 2 more for the AXI side to see the core reset and cancel a held access, and 4 of margin for the macros to go idle
+     - The core domain stays in reset for as many core cycles as the pin is low. Its registers and macro pins clear at the first edge in reset. The AXI side must see the reset at one AXI edge (2 core cycles) to answer a held window access with SLVERR before the core side runs again. The rest is margin
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles (16 core cycles)
-     - 2 AXI edges through the synchronizer, 2 core edges for the core side to see it and drop a held access, and margin
+     - The AXI domain stays in reset for as many AXI cycles as the pin is low. The core side must see the reset at one core edge to cancel a held access and empty the staging buffer. The rest is margin
 
 Core reset alone:
 
-- ``frame_ready`` and ``sym_valid`` go low, all frames in flight and all
-  queued symbols are dropped, and the engines and back end are cleared.
-  Contexts in flight are not written back (their SRAM words keep the value
-  from before the frame).
-- CTRL, the descriptors and the counters return to their reset values, so
-  software must load them again. Table and context SRAM contents are kept.
-- The AXI side accepts no new access while the core domain is in reset. An
-  access that it had already taken completes with SLVERR (read data 0) and
-  is dropped by the core side, so no window write is half done.
+- ``frame_ready`` and ``sym_valid`` are low from core edge 5. Frames accepted
+  up to edge 4 and all queued symbols are dropped, and the engines and back
+  end are cleared. Contexts in flight are not written back (their SRAM words
+  keep the value from before the frame), and a commit has either landed
+  whole or not at all.
+- CTRL, the descriptors and the counters return to their reset values, and
+  the staging buffer is emptied. Table and context SRAM contents are kept.
+- The slave raises an AXI ready only while the core domain runs and will
+  still run at the next AXI edge. No AXI handshake therefore completes at
+  core edge 5 of the reset or later, nor until the core side runs again:
+  counted from the first edge at which ``core_rst_n`` is high, the first
+  handshake completes at core edge 9 at the earliest.
+- Every register access whose handshake completed up to edge 4 is done
+  before the core domain enters reset, and is answered normally. A setting
+  written so (CTRL, a descriptor) is then returned to its reset value by the
+  reset like every other, so software writes its settings after the reset
+  has ended, and every setting write accepted after that stays.
+- A window access that the core side has not done when the reset acts is
+  dropped and answered SLVERR (read data 0), so no window write is half
+  done. A staged context write answered SLVERR has not been staged.
 
 AXI reset alone:
 
-- Every AXI ready and valid output goes low. An access that the core side
-  held (for example a context write waiting for a busy call) is cancelled and
-  never lands, and an access the core side has already done is not answered.
-- Nothing in the core domain changes: CTRL, descriptors, counters, tables and
-  contexts keep their values, and frames go on flowing.
+- Every AXI ready and valid output is low from AXI edge 3. An access that
+  the core side held (for example a commit waiting for a busy call) is
+  cancelled and never lands, and an access the core side has already done is
+  not answered.
+- The staging buffer is emptied, so a load that the reset cut short does not
+  land in part. Nothing else in the core domain changes: CTRL, descriptors,
+  counters, tables and contexts keep their values, and frames go on flowing.
 
-After either reset ends, the first access in the first cycle is handled
-normally. Each side takes the other side's request toggle as its own on
-leaving reset, so no request is lost or replayed.
+Accesses across resets:
+
+- An access is done at most once, and only if its handshake completed. An
+  access that no handshake took is never done, whatever the order in which
+  the two resets start and end, including both ending at one edge, and
+  whatever the state before the resets (a random start included).
+- At power-up the registers start from any value, and until the first reset
+  has reached each domain (core edge 5, AXI edge 3) that state can drive
+  the SRAMs too. SRAM and register contents are undefined before the first
+  reset in any case, and the rule above holds from there on.
+- An access offered in the first cycle after either reset ends waits for its
+  ready and is then taken and done once.
+- After both resets, and after an AXI reset alone, the slave answers only
+  accesses taken after the reset. After a core reset alone it answers an
+  access taken before the reset as given above.
+
+Final revision: transmit level
+------------------------------
+
+The final revision adds the transmit-level stage of :doc:`final_revision`.
+Everything above holds for it, with the additions below. The gain registers
+take the range that the base revision reserves (0x0040 to 0x007F) and the
+16 words after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x0000
+     - ID
+     - RO
+     - 0x534D_0200
+     - block and revision (final revision 2.0)
+   * - 0x0008
+     - STATUS
+     - RO
+     - 0
+     - as in the base revision, except that bit 16 is high while the output queue or the level stage holds a symbol
+   * - 0x0040 + 4s
+     - SPAN_LEVEL0 to SPAN_LEVEL15
+     - RW
+     - 0
+     - bits [3:0] the step used by span s (calls 32s to 32s + 31). Other bits read 0
+   * - 0x0080 + 4k
+     - LEVEL_STEP0 to LEVEL_STEP15
+     - RW
+     - 0x1000
+     - bits [13:0] the gain of step k, unsigned with 12 fraction bits (0x1000 is unity). Other bits read 0
+   * - 0x00C0 to 0x00FF
+     - unmapped
+     -
+     -
+     - SLVERR, like every other unmapped address
+
+The gain registers are core-domain registers written through the request
+path, like CTRL and the descriptors. Writes ignore ``s_axi_wstrb``, as for
+every register.
+
+Gain writes in traffic
+~~~~~~~~~~~~~~~~~~~~~~
+
+A write to SPAN_LEVEL or LEVEL_STEP lands at one core edge, before its write
+response. A frame is sent at the gain that is in force when its first symbol
+enters the level stage, and all eight of its symbols use that gain. At the
+ports this gives four rules:
+
+- A frame accepted after the write response uses the new gain.
+- A frame whose first symbol left the east port before the write was
+  accepted uses the old gain.
+- A frame between the two uses the old or the new gain for all eight
+  symbols. Once a frame has used the new gain, every frame after it at the
+  east port does too.
+- With ``sym_ready`` held low until the pipeline is full, 17 symbols wait
+  between the back end and the east port (16 in the output queue and one in
+  the stage). A write that lands then leaves every frame with a symbol
+  among those 17 at the old gain, and every later frame uses the new one.
+
+For example, with the east port stalled on a frame boundary, the output
+queue holds frames A and B and the stage holds the first symbol of frame C.
+A gain write for C's span then changes neither A, B nor C, and the next frame
+of that span is the first at the new gain.
+
+Gains and resets
+~~~~~~~~~~~~~~~~
+
+- A core reset drops the symbol in the stage and returns the gain registers
+  to their reset values, with CTRL and the descriptors. Every span then runs
+  at unity until software loads the gains again.
+- An AXI reset alone changes no gain, and frames go on at the same levels.
+- A gain write that meets a core or an AXI reset is answered, refused,
+  cancelled or dropped exactly as a write to CTRL or a descriptor at the same
+  time (see `Resets`_).

@@ -55,7 +55,7 @@ Units
    * - Unit
      - Job
    * - ``frame_intake``
-     - frame handshake, in-flight call check, context read, dispatch, hand-off to the back end, context write-back, AXI context window
+     - frame handshake, in-flight call check, context read, dispatch, hand-off to the back end, context write-back, AXI context window with its staging buffer
    * - ``shell_engine`` (x ``ENGINES``)
      - shell search over the table SRAMs, eight ring indices out
    * - ``table_port``
@@ -75,7 +75,7 @@ Units
    * - ``axi_regfile``
      - AXI4-Lite slave (``axi_clk``), request path to the core domain, core-domain registers and counters
    * - ``sram_512x32``, ``clock_gate``, ``reset_sync``
-     - wrappers of sky130_sram_2kbyte_1rw1r_32x512_8, sky130_fd_sc_hd__sdlclkp and the two-stage reset synchronizer
+     - wrappers of sky130_sram_2kbyte_1rw1r_32x512_8, sky130_fd_sc_hd__sdlclkp and the reset synchronizer (four stages for the core reset, two for the AXI reset)
 
 Frames are dispatched in arrival order to the lowest-numbered free engine and
 can finish the search out of order. The back end takes finished frames in the
@@ -106,6 +106,15 @@ Context
 
 Each call has one 192-bit context, word ``n`` in context macro ``n`` at the
 call's address. The fields fill the 192 bits exactly.
+
+Software loads a context as one unit. Words 0 to 4 written over AXI wait in a
+staging buffer beside the context macros, and the write of word 5 writes all
+six macros at the call's address in one cycle. Since word ``n`` lives in
+macro ``n``, that one edge replaces the whole context, so a frame reads
+either the old context or the new one and never a mix. The commit is the
+only context write that meets frames, and the busy rules apply to it alone.
+The buffer holds five words and their byte strobes (180 flip-flops), and the port-0 write strobes widen from 4 to 24 bits. The
+rules that software follows are in :doc:`interface`.
 
 .. list-table::
    :header-rows: 1
@@ -356,6 +365,66 @@ can run past the worst case. Measured in the engine's unit runs, the worst
 reachable frame at M = 12 takes 304 cycles from dispatch to result, and every
 loop at its longest at once would take 436.
 
+Throughput budget
+~~~~~~~~~~~~~~~~~
+
+Each engine works on one frame from its dispatch until the back end takes
+the result, and is dispatched again four cycles after that: the engine shows
+as free one cycle after the hand-off, and acceptance, context read and
+dispatch take three more. With the back end free, an engine's cycle from one
+dispatch to the next is therefore its search time S plus 4. The back end
+takes one frame at a time and needs 82 cycles from hand-off to write-back
+with ``sym_ready`` high, whatever the frame, so it can take a new frame every
+83 cycles. Three engines feeding one back end give one frame every
+max((S + 4) / 3, 83) cycles. An engine that finishes while the back end is
+busy waits for at most two frames (166 cycles), which moves its later
+dispatches but not the long-run rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frames
+     - Search S
+     - One engine, dispatch to dispatch
+     - Bank, 3 engines, per frame
+   * - Worst reachable frame, M = 12 (R0 = 0x0CDAB207, every frame of the workload run), measured in the bank
+     - 260
+     - 264
+     - 88
+   * - The same frame as the engine's unit runs recorded it
+     - 304
+     - 308
+     - 103
+   * - Every loop at its longest at once
+     - 436
+     - 440
+     - 147
+   * - Sum of the step-count table above (its 20 cycles of dispatch and hand-off included)
+     -
+     - 510
+     - 170
+   * - Bound of the step counters
+     -
+     - 640
+     - 213
+
+The back end's share is 83 cycles a frame in every row. It stays below the
+engines' share, so the engines set the rate, and even at the step counters'
+bound the bank sends a frame every 213 cycles, inside the 320 of the plan
+and the 375.9 that the 512 calls need. The back end would set the rate only
+for searches under 245 cycles.
+
+The first row was measured in the bench's ``workload`` run (``ENGINES`` = 3)
+with a probe on the engines' start and hand-off signals, which is not part of
+the bench: 259 to 260 cycles of search on every frame, 264 cycles from
+dispatch to dispatch, and 82 cycles from hand-off to write-back on all 512
+frames. The run itself prints ``FIGURE cycles_per_frame 88.5``, which is the
+engines' 88 cycles plus the filling and draining of the pipeline over 512
+frames. The rows for 304 and 436 cycles come from the engine's unit runs.
+The unit runs' 304 cycles for the worst frame were not traced against the 260
+measured in the bank, so the budget keeps both. The last two rows are
+bounds.
+
 Symbol pipeline
 ---------------
 
@@ -440,9 +509,31 @@ the setup and hold uncertainty of the paths between the domains (see
 :doc:`integration`).
 
 Each domain has its own active-low reset pin. ``reset_sync`` asserts and
-releases the internal reset on two edges of the domain's own clock, so a
-reset reaches the other domain as a timed path. In ``test_mode`` the pin
-drives the internal reset directly. No register behind a macro pin takes a
+releases the internal reset on edges of the domain's own clock, so a reset
+reaches the other domain as a timed path. In ``test_mode`` the pin drives
+the internal reset directly.
+
+The AXI side decides its registered readies one AXI edge before the
+handshake. A core reset that acts between those edges would let an access
+be taken one or two core cycles into the reset, so the core reset passes
+four stages, and the AXI side reads the second one as an early warning. A ready raised at an AXI edge is then never followed by a
+handshake after the core domain has entered reset, whatever the phase of
+the reset against ``axi_clk``. A register access takes two core cycles from
+the AXI edge that takes it, so every register access taken before the
+warning is done before the reset, and only a window access still waiting
+for its port can be cut and answered SLVERR. The AXI reset keeps two stages.
+
+The request and completion toggles are set again after a reset by one rule,
+so that no access is made up, lost or done twice in any order of reset
+ends. The core side does nothing with the toggles until its second cycle
+out of reset, when it copies the request toggle. The AXI side clears its
+request toggle in reset, and in its first cycle out of reset copies the
+completion toggle only if the core side has already made that copy. If the
+core side leaves reset at the same edge or later, it copies the cleared
+request toggle instead. The AXI side takes no access before the core side
+has made its copy, and the core side does no access while it sees the AXI
+domain in reset. So whichever side leaves reset last takes the other's
+toggle, and when both leave at one edge the core side takes the AXI side's. No register behind a macro pin takes a
 raw reset pin. The chip selects and write enables come from registers on the
 synchronized reset whose reset state idles the macros, so a reset never
 writes a partial word. Some address and data registers behind the port-0

@@ -25,8 +25,19 @@ rising edge. A port-0 write and a port-1 read of the same word in one cycle
 give undefined read data.
 
 ``clock_gate`` has ``clk``, ``enable``, ``test_enable`` and ``gated_clk``.
-``reset_sync`` has ``clk``, ``rst_n_pin``, ``test_mode`` and ``rst_n``
-(synchronized, two stages, the pin itself in test mode).
+``reset_sync`` (parameter ``STAGES``) has ``clk``, ``rst_n_pin``,
+``test_mode``, ``rst_n`` (the last stage) and ``early_rst_n`` (the second
+stage), both the pin itself in test mode. The core reset has four stages,
+and its ``early_rst_n`` goes to ``axi_regfile``, which takes no new access
+while it is low. The AXI reset has two stages and leaves ``early_rst_n``
+open.
+
+The units with assertions (``frame_intake``, ``shell_engine``,
+``table_port``, ``back_end`` and its ``point_mapper``) also take
+``rst_n_pin``, the core reset pin. It is read only by the assertions, which
+are off while either it or ``rst_n`` is low, so that they do not judge the
+random state of the first edges from power-up, before the synchronizer has
+carried the reset in.
 
 Engine dispatch (frame_intake to shell_engine e)
 ------------------------------------------------
@@ -164,6 +175,10 @@ Context port (axi_regfile to frame_intake)
      - Dir
      - Width
      - Meaning
+   * - ``cw_live``
+     - from axi_regfile
+     - 1
+     - the AXI domain is out of reset, as seen by the core side; low empties the staging buffer
    * - ``cw_req``, ``cw_write``, ``cw_call``, ``cw_word``, ``cw_wdata``, ``cw_wmask``
      - from axi_regfile
      - 1, 1, 9, 3, 32, 4
@@ -177,17 +192,22 @@ Context port (axi_regfile to frame_intake)
      - 1, 32
      - read data, two edges after the grant
 
-``frame_intake`` decides frame acceptance and ``cw_grant`` in one stage. A
-write to a call that is busy, or that is accepted in this cycle, gets no
-grant, and while a write waits no frame of its call is accepted. Writes use
-port 0 of the context macros, after the write-back. Reads use port 1, in
+``frame_intake`` decides frame acceptance and ``cw_grant`` in one stage.
+A write of words 0 to 4 is granted at once and only loads the staging
+buffer (five words and their strobes), so it needs no busy check. A write of
+word 5 is the commit: it gets no grant while its call is busy or is accepted
+in this cycle, and while it waits no frame of its call is accepted. Once
+granted, it writes all six macros on port 0 at the next edge, word 5 from
+``cw_wdata`` and ``cw_wmask`` and words 0 to 4 from the buffer with their
+staged strobes (zero for a word not staged), and empties the buffer. The
+write-back goes ahead of a commit. Reads use port 1, in
 cycles where no frame is accepted, and the six words of the call are read
 together with ``cw_word`` picking one of them. A read needs no busy check,
 but it gets no grant in a write-back cycle: the write-back writes all six
 words of its call on port 0 at the edge where port 1 would sample, and the
 macro returns undefined data for a word that is written and read together.
 The read then waits one cycle. A frame read never meets a port-0 write of its
-call, since the call is busy until its write-back and a waiting write holds
+call, since the call is busy until its write-back and a waiting commit holds
 its frames back. Port 0 of the context macros is therefore only written, and
 ``dout0`` is left open. ``cw_req`` can fall without a grant when the request
 is cancelled by a reset.

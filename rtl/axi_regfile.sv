@@ -3,16 +3,18 @@
 // request toggle, and the core side does the register or window access and
 // flips a completion toggle. Both toggles are registered at both ends with no
 // synchronizer, since axi_clk is core_clk divided by two with aligned edges.
-// Each side ignores the other's toggle while the other is in reset and takes
-// it as its own on leaving reset, so no access is lost or replayed. The frame
-// intake sends the profile code of the frame it dispatches and gets that
-// profile's descriptor back.
+// Each side ignores the other's toggle while the other is in reset. After
+// resets the side that leaves last takes the other's toggle, and the core side
+// takes it when both leave at one edge, so no access is made up, lost or
+// replayed. The frame intake sends the profile code of the frame it
+// dispatches and gets that profile's descriptor back.
 module axi_regfile #(
     parameter int ENGINES = 2
 ) (
     input  logic               axi_clk,
     input  logic               axi_rst_n,
     input  logic               core_clk,
+    input  logic               core_early_rst_n,
     input  logic               core_rst_n,
     input  logic               scan_en,
 
@@ -52,6 +54,7 @@ module axi_regfile #(
     input  logic               tw_rvalid,
     input  logic [31:0]        tw_rdata,
 
+    output logic               cw_live,
     output logic               cw_req,
     output logic               cw_write,
     output logic [8:0]         cw_call,
@@ -120,12 +123,14 @@ module axi_regfile #(
 
     // AXI handshake, write first
     // A new access waits until the core has taken the request toggle after
-    // its reset (core_synced) and is refused as soon as core_live falls. Both
-    // are read straight from their core registers to keep the reset latency
-    // short, because the handshake itself follows one AXI edge later.
-    assign take_write = axi_state == AXI_IDLE && axi_live && core_live && core_synced
+    // its reset (core_synced). It is refused from the edge at which the second
+    // stage of the core reset falls, two core cycles before the core enters
+    // reset, because the handshake completes one AXI edge after the take and
+    // must not fall inside the core reset. A register access taken before the
+    // warning is therefore always done before the reset acts.
+    assign take_write = axi_state == AXI_IDLE && axi_live && core_early_rst_n && core_live && core_synced
         && s_axi_awvalid && s_axi_wvalid;
-    assign take_read = axi_state == AXI_IDLE && axi_live && core_live && core_synced
+    assign take_read = axi_state == AXI_IDLE && axi_live && core_early_rst_n && core_live && core_synced
         && s_axi_arvalid && !(s_axi_awvalid && s_axi_wvalid);
 
     assign s_axi_awready = write_ready;
@@ -260,6 +265,7 @@ module axi_regfile #(
     assign tw_wdata = access_wdata;
     assign tw_wmask = access_strb;
 
+    assign cw_live = axi_live_seen;
     assign cw_req = core_state == CORE_CONTEXT && axi_live_seen;
     assign cw_write = access_write;
     assign cw_call = access_word[11:3];
@@ -269,7 +275,9 @@ module axi_regfile #(
 
     // A window write is finished at the edge where its macro samples it, so
     // that an answered write has always landed. The table macros sample at
-    // the grant edge, the context macros one edge later.
+    // the grant edge, the context macros one edge later. A staged context
+    // word lands in the intake's buffer at the grant edge and is finished at
+    // the same edge as a commit would be.
     assign finish = register_access
         || (tw_grant && access_write)
         || (core_state == CORE_WAIT && axi_live_seen && (access_write || tw_rvalid || cw_rvalid));

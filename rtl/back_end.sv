@@ -8,6 +8,7 @@
 module back_end (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         rst_n_pin,
     input  logic         scan_en,
     input  logic         rec_valid,
     output logic         rec_ready,
@@ -98,6 +99,7 @@ module back_end (
     point_mapper u_point_mapper (
         .clk       (gated_clk),
         .rst_n     (rst_n),
+        .rst_n_pin (rst_n_pin),
         .load      (take),
         .start     (start),
         .z_init    (rec_context[65:64]),
@@ -216,7 +218,9 @@ module back_end (
     assign error_pulse = wb_valid && error_frame;
     assign wb_context = {history, coefficients[83:56], state[5:4], z, coefficients[55:28], state[3:0], coefficients[27:0], head};
 
-    // Exactly eight symbols per frame: the warp never offers a ninth.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load_symbol && queued[3]));
+    // Exactly eight symbols per frame: the warp never offers a ninth. The
+    // check is off while the reset is low at the pin or inside the domain.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_pin !== 1'b1)
+        !(load_symbol && queued[3]));
 
 endmodule

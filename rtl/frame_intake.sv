@@ -1,15 +1,17 @@
 // Frame intake: accepts frames, reads their contexts, dispatches them to the
 // shell engines and hands finished frames to the back end in finishing order.
 // A call is busy from acceptance until its write-back, and frame acceptance
-// and the grant of an AXI context write are decided together here, so a frame
-// never reads a context word that a write is about to change. Port 1 of the
+// and the grant of a context commit are decided together here, so a frame
+// never reads a context that a commit is about to change. Port 1 of the
 // six context macros serves the frame reads and, in other cycles, the AXI
-// context reads. Port 0 serves the write-back ahead of the AXI context writes.
+// context reads. Port 0 serves the write-back ahead of the context commits,
+// which write the words staged over AXI to all six macros at one edge.
 module frame_intake #(
     parameter int ENGINES = 2
 ) (
     input  logic                  clk,
     input  logic                  rst_n,
+    input  logic                  rst_n_pin,
     input  logic                  scan_en,
 
     input  logic                  frame_valid,
@@ -45,6 +47,7 @@ module frame_intake #(
     input  logic [8:0]            wb_call,
     input  logic [191:0]          wb_context,
 
+    input  logic                  cw_live,
     input  logic                  cw_req,
     input  logic                  cw_write,
     input  logic [8:0]            cw_call,
@@ -103,11 +106,18 @@ module frame_intake #(
     logic               back_end_held;
     logic [8:0]         back_end_call;
 
+    // context staging
+    logic               stage_write;
+    logic               commit_request;
+    logic               commit_grant;
+    logic [4:0]         stage_clk;
+    logic [159:0]       staged_data;
+    logic [19:0]        staged_mask;
+
     // port 0
     logic               port0_clk;
-    logic               window_write_grant;
     logic [5:0]         write_select_n;
-    logic [3:0]         write_mask;
+    logic [23:0]        write_mask;
     logic [8:0]         write_address;
     logic [191:0]       write_data;
 
@@ -124,7 +134,7 @@ module frame_intake #(
     // newly offered call therefore waits one cycle before it can be taken.
     always_comb begin
         offered_busy = back_end_held && back_end_call == offered_call;
-        offered_busy = offered_busy || (cw_req && cw_write && cw_call == offered_call);
+        offered_busy = offered_busy || (commit_request && cw_call == offered_call);
         window_busy = back_end_held && back_end_call == cw_call;
         for (int e = 0; e < ENGINES; e++) begin
             offered_busy = offered_busy || (held[e] && record_call[e] == offered_call);
@@ -307,7 +317,7 @@ module frame_intake #(
     end
 
     // AXI context window
-    assign cw_grant = window_read_grant || window_write_grant;
+    assign cw_grant = window_read_grant || stage_write || commit_grant;
 
     // port 1: frame reads first, then AXI context reads
     // A read waits in a write-back cycle. The write-back writes all six words
@@ -340,17 +350,54 @@ module frame_intake #(
         endcase
     end
 
-    // port 0: write-back first, then AXI context writes
-    // Port 0 only writes, so the write enable follows the chip select.
-    assign window_write_grant = cw_req && cw_write && !wb_valid && !window_busy;
+    // context staging
+    // Words 0 to 4 of a load wait here and reach the macros together with
+    // word 5, so that a frame never reads a half-loaded context. Only the
+    // commit meets the frames, and the busy check applies to it alone.
+    assign stage_write = cw_req && cw_write && cw_word != 3'd5;
+    assign commit_request = cw_req && cw_write && cw_word == 3'd5;
+    assign commit_grant = commit_request && !wb_valid && !window_busy;
 
+    // Each staged word keeps its strobes, and a commit empties the buffer.
+    // So does an AXI reset, so that a load cut short by it never lands in part.
+    for (genvar n = 0; n < 5; n++) begin : gen_stage
+        clock_gate u_stage_gate (
+            .clk(clk),
+            .enable(stage_write && cw_word == 3'(n)),
+            .test_enable(scan_en),
+            .gated_clk(stage_clk[n])
+        );
+
+        logic [31:0] word;
+        logic [3:0]  strobes;
+
+        always_ff @(posedge stage_clk[n]) begin
+            word <= cw_wdata;
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                strobes <= 4'd0;
+            end else if (commit_grant || !cw_live) begin
+                strobes <= 4'd0;
+            end else if (stage_write && cw_word == 3'(n)) begin
+                strobes <= cw_wmask;
+            end
+        end
+
+        assign staged_data[32 * n +: 32] = word;
+        assign staged_mask[4 * n +: 4] = strobes;
+    end
+
+    // port 0: write-back first, then context commits
+    // Port 0 only writes, so the write enable follows the chip select. A
+    // commit selects all six macros, and a word that was not staged has no
+    // byte enabled.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_select_n <= 6'h3F;
-        end else if (wb_valid) begin
+        end else if (wb_valid || commit_grant) begin
             write_select_n <= 6'h00;
-        end else if (window_write_grant) begin
-            write_select_n <= ~(6'd1 << cw_word);
         end else begin
             write_select_n <= 6'h3F;
         end
@@ -360,35 +407,40 @@ module frame_intake #(
     // the reset already low still clears these flops on a clock edge.
     clock_gate u_port0_gate (
         .clk(clk),
-        .enable(wb_valid || window_write_grant || !rst_n),
+        .enable(wb_valid || commit_grant || !rst_n),
         .test_enable(scan_en),
         .gated_clk(port0_clk)
     );
 
     always_ff @(posedge port0_clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_mask <= 4'd0;
+            write_mask <= 24'd0;
             write_address <= 9'd0;
             write_data <= 192'd0;
         end else begin
-            write_mask <= wb_valid ? 4'hF : cw_wmask;
+            write_mask <= wb_valid ? 24'hFF_FFFF : {cw_wmask, staged_mask};
             write_address <= wb_valid ? wb_call : cw_call;
-            write_data <= wb_valid ? wb_context : {6{cw_wdata}};
+            write_data <= wb_valid ? wb_context : {cw_wdata, staged_data};
         end
     end
 
     assign ctx_csb0 = write_select_n;
     assign ctx_web0 = write_select_n;
-    assign ctx_wmask0 = {6{write_mask}};
+    assign ctx_wmask0 = write_mask;
     assign ctx_addr0 = {6{write_address}};
     assign ctx_din0 = write_data;
 
+    // checks, off while the reset is low at the pin or inside the domain
+    // The pin term covers the first edges from power-up, before the
+    // synchronizer has carried the reset in.
+
     // A port-1 read must never meet a port-0 write of its word in one cycle,
     // because the macro would return undefined data.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_pin !== 1'b1)
         !(write_select_n != 6'h3F && !read_idle && write_address == read_call));
 
     // A write-back always belongs to the frame that the back end holds.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !wb_valid || (back_end_held && wb_call == back_end_call));
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_pin !== 1'b1)
+        !wb_valid || (back_end_held && wb_call == back_end_call));
 
 endmodule

@@ -7,6 +7,7 @@
 module point_mapper (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               rst_n_pin,
     input  logic               load,
     input  logic               start,
     input  logic [1:0]         z_init,
@@ -119,7 +120,9 @@ module point_mapper (
         end
     end
 
-    // A point must never arrive while y still waits for the precoder.
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pt_rvalid && y_valid));
+    // A point must never arrive while y still waits for the precoder. The
+    // check is off while the reset is low at the pin or inside the domain.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_pin !== 1'b1)
+        !(pt_rvalid && y_valid));
 
 endmodule

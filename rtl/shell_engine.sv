@@ -7,6 +7,7 @@
 module shell_engine (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_pin,
   input  logic        scan_en,
 
   input  logic        start,
@@ -195,10 +196,12 @@ module shell_engine (
       phase <= reject ? FINISHED : SEARCH_A;
     end else begin
       // reads stay inside the profile's own g8 and g4 tables
-      if (slot && rd_req_q && phase == SEARCH_A) begin
+      // The checks wait for the reset pin too, which covers the first edges
+      // from power-up.
+      if (rst_n_pin && slot && rd_req_q && phase == SEARCH_A) begin
         assert (low_offset[6:0] <= last_a);
       end
-      if (slot && rd_req_q && phase == SEARCH_B) begin
+      if (rst_n_pin && slot && rd_req_q && phase == SEARCH_B) begin
         assert (low_offset >= 8'd128 && high_offset <= 8'd128 + {2'b00, last_b});
       end
 

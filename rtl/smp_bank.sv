@@ -42,6 +42,7 @@ module smp_bank #(
 );
 
     // resets
+    logic                  core_early_reset_n;
     logic                  core_reset_n;
     logic                  axi_reset_n;
 
@@ -62,6 +63,7 @@ module smp_bank #(
     logic                  tw_grant;
     logic                  tw_rvalid;
     logic [31:0]           tw_rdata;
+    logic                  cw_live;
     logic                  cw_req;
     logic                  cw_write;
     logic [8:0]            cw_call;
@@ -137,17 +139,25 @@ module smp_bank #(
     // scan chains are stitched after placement
     assign scan_out = 4'd0;
 
-    reset_sync u_core_reset (
+    // The core reset takes four stages, and the AXI side reads the second, so
+    // it stops taking accesses two core cycles before the core enters reset.
+    reset_sync #(
+        .STAGES(4)
+    ) u_core_reset (
         .clk(core_clk),
         .rst_n_pin(core_rst_n),
         .test_mode(test_mode),
+        .early_rst_n(core_early_reset_n),
         .rst_n(core_reset_n)
     );
 
-    reset_sync u_axi_reset (
+    reset_sync #(
+        .STAGES(2)
+    ) u_axi_reset (
         .clk(axi_clk),
         .rst_n_pin(axi_rst_n),
         .test_mode(test_mode),
+        .early_rst_n(),
         .rst_n(axi_reset_n)
     );
 
@@ -157,6 +167,7 @@ module smp_bank #(
         .axi_clk(axi_clk),
         .axi_rst_n(axi_reset_n),
         .core_clk(core_clk),
+        .core_early_rst_n(core_early_reset_n),
         .core_rst_n(core_reset_n),
         .scan_en(scan_en),
         .s_axi_awvalid(s_axi_awvalid),
@@ -192,6 +203,7 @@ module smp_bank #(
         .tw_grant(tw_grant),
         .tw_rvalid(tw_rvalid),
         .tw_rdata(tw_rdata),
+        .cw_live(cw_live),
         .cw_req(cw_req),
         .cw_write(cw_write),
         .cw_call(cw_call),
@@ -208,6 +220,7 @@ module smp_bank #(
     ) u_intake (
         .clk(core_clk),
         .rst_n(core_reset_n),
+        .rst_n_pin(core_rst_n),
         .scan_en(scan_en),
         .frame_valid(frame_valid),
         .frame_ready(frame_ready),
@@ -237,6 +250,7 @@ module smp_bank #(
         .wb_valid(wb_valid),
         .wb_call(wb_call),
         .wb_context(wb_context),
+        .cw_live(cw_live),
         .cw_req(cw_req),
         .cw_write(cw_write),
         .cw_call(cw_call),
@@ -260,6 +274,7 @@ module smp_bank #(
         shell_engine u_engine (
             .clk(core_clk),
             .rst_n(core_reset_n),
+            .rst_n_pin(core_rst_n),
             .scan_en(scan_en),
             .start(eng_start[e]),
             .shell(eng_shell),
@@ -283,6 +298,7 @@ module smp_bank #(
     ) u_table_port (
         .clk(core_clk),
         .rst_n(core_reset_n),
+        .rst_n_pin(core_rst_n),
         .eng_slot(eng_slot),
         .eng_rd_req(eng_rd_req),
         .eng_rd_addr(eng_rd_addr),
@@ -314,6 +330,7 @@ module smp_bank #(
     back_end u_back_end (
         .clk(core_clk),
         .rst_n(core_reset_n),
+        .rst_n_pin(core_rst_n),
         .scan_en(scan_en),
         .rec_valid(rec_valid),
         .rec_ready(rec_ready),

@@ -8,6 +8,7 @@ module table_port #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  rst_n_pin,
 
   output logic [ENGINES-1:0]    eng_slot,
   input  logic [ENGINES-1:0]    eng_rd_req,
@@ -50,9 +51,11 @@ module table_port #(
       parity <= ~parity;
 
       // A port-0 write and a port-1 read of one word in one cycle leave the
-      // read data undefined. The write hold below must prevent it.
+      // read data undefined. The write hold below must prevent it. The check
+      // waits for the reset pin too, which covers the first edges from
+      // power-up.
       for (int b = 0; b < 4; b++) begin
-        if (!tbl_csb0[b] && !tbl_web0[b] && !tbl_csb1[b]) begin
+        if (rst_n_pin && !tbl_csb0[b] && !tbl_web0[b] && !tbl_csb1[b]) begin
           assert (tbl_addr0[9*b +: 9] != tbl_addr1[9*b +: 9]);
         end
       end
