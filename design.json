@@ -32,7 +32,10 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=traffic +seed=1", "+test=traffic +seed=2",
                  "+test=core_reset", "+test=axi_reset", "+test=reset_sweep",
-                 "+test=collisions", "+test=table_rewrite", "+test=errors"]
+                 "+test=reset_random +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+                 "+test=reset_random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+                 "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+                 "+test=collisions", "+test=context_atomic", "+test=errors"]
   },
   "spec": "doc/specification.rst",
   "model": "model/smp_model.py",

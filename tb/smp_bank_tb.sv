@@ -31,6 +31,8 @@ module smp_bank_tb;
   localparam int ENGINES = 3;
   localparam int CORE_RESET_MIN = 8;
   localparam int AXI_RESET_MIN = 8;
+  localparam int CORE_STAGES = 4;
+  localparam int AXI_STAGES = 2;
   localparam int ERROR_FRAME_LIMIT = 640;
   localparam int AXI_TIMEOUT = 20000;
   localparam int RESPONSE_LIMIT = 20;
@@ -113,6 +115,8 @@ module smp_bank_tb;
   int seed = 1;
   real period_ns = 12.121;
   longint cycle = 0;
+  longint core_edges = 0;
+  longint axi_edges = 0;
   int failures = 0;
   int failure_limit = 10;
 
@@ -141,6 +145,8 @@ module smp_bank_tb;
     void'($urandom(seed));
     forever begin
       #(period_ns / 2.0);
+      core_edges++;
+      if (!axi_clk) axi_edges++;
       core_clk = 1;
       axi_clk = ~axi_clk;
       #(period_ns / 2.0);
@@ -299,18 +305,38 @@ module smp_bank_tb;
   int worst_error_latency = 0;
 
   // reset bookkeeping
-  int core_low_edges = 0;
-  int core_since_rise = 1000;
-  int axi_low_edges = 0;
-  int axi_since_rise = 1000;
+  // Edges of a reset are counted from 1 at the first edge of its clock that
+  // samples the pin at its present level. The clock loop counts the edges
+  // before any block sees them, so monitors on either clock agree.
+  longint core_pin_edge = 0;
+  longint axi_pin_edge = 0;
   int core_reset_count = 0;
   int axi_reset_count = 0;
   bit frames_blocked = 1;
   bit symbols_blocked = 1;
   bit checks_on = 0;
 
+  always @(core_rst_n) core_pin_edge = core_edges;
+  always @(axi_rst_n) axi_pin_edge = axi_edges;
+
+  function automatic int core_low_edges();
+    return core_rst_n ? 0 : int'(core_edges - core_pin_edge);
+  endfunction
+
+  function automatic int core_since_rise();
+    return !core_rst_n ? 0 : core_edges - core_pin_edge > 100000 ? 100000 : int'(core_edges - core_pin_edge);
+  endfunction
+
+  function automatic int axi_low_edges();
+    return axi_rst_n ? 0 : int'(axi_edges - axi_pin_edge);
+  endfunction
+
+  function automatic int axi_since_rise();
+    return !axi_rst_n ? 0 : axi_edges - axi_pin_edge > 100000 ? 100000 : int'(axi_edges - axi_pin_edge);
+  endfunction
+
   function automatic bit core_in_reset();
-    return (!core_rst_n && core_low_edges >= 3) || (core_rst_n && core_since_rise <= 2);
+    return core_low_edges() > CORE_STAGES || (core_rst_n && core_since_rise() <= CORE_STAGES);
   endfunction
 
   // frame driver
@@ -423,22 +449,14 @@ module smp_bank_tb;
 
   always @(posedge core_clk) begin
     cycle++;
-    if (!core_rst_n) begin
-      core_low_edges++;
-      core_since_rise = 0;
-    end else begin
-      core_low_edges = 0;
-      if (core_since_rise < 1000) core_since_rise++;
-    end
-
-    if (!core_rst_n && core_low_edges == 3) drop_in_flight();
+    if (core_low_edges() == CORE_STAGES + 1) drop_in_flight();
 
     if (checks_on) begin
       if (core_in_reset() && frame_ready === 1'b1) fail("frame_ready high while the core domain is in reset");
       if (core_in_reset() && sym_valid === 1'b1) fail("sym_valid high while the core domain is in reset");
       if (sym_valid === 1'b1 && symbols_blocked)
         fail("sym_valid high after a core reset before any frame was accepted");
-      if (held_sym_valid && core_rst_n && core_since_rise > 2 && !core_in_reset()) begin
+      if (held_sym_valid && core_rst_n && !core_in_reset()) begin
         if (sym_valid !== 1'b1) fail("sym_valid fell before sym_ready");
         else if ({sym_call, sym_i, sym_q} !== held_symbol) fail("symbol changed while sym_valid waited for sym_ready");
       end
@@ -552,6 +570,7 @@ module smp_bank_tb;
   int axi_ready_percent = 100;
   int axi_skew = 0;
   int aw_taken = 0;
+  int accesses_taken = 0;
 
   task automatic axi_acquire();
     while (axi_lock) @(posedge axi_clk);
@@ -692,6 +711,33 @@ module smp_bank_tb;
       fail($sformatf("AXI read of 0x%04h: 0x%08h, expected 0x%08h", address, data, expected));
   endtask
 
+  // Context words 0 to 4 are staged and land with the next write of word 5,
+  // so one word is written as itself and then word 5 of the same call with no
+  // strobes. The lock keeps other context writes out of the pair. A pair that
+  // a reset meets answers OKAY only when no reset came between its two writes,
+  // and ABORTED when it may or may not have landed.
+  bit load_lock = 0;
+
+  task automatic context_write(input logic [15:0] address, input logic [31:0] data,
+                               input logic [3:0] strobe, output int response);
+    int core_generation = core_reset_count;
+    int axi_generation = axi_reset_count;
+    int commit;
+    while (load_lock) axi_step();
+    load_lock = 1;
+    if (address[4:2] == 3'd5) begin
+      axi_write(address, data, strobe, response);
+    end else begin
+      axi_write(address, data, strobe, response);
+      if (response == OKAY) begin
+        axi_write({address[15:5], 5'h14}, 32'd0, 4'h0, commit);
+        if (commit != OKAY) response = commit;
+        else if (core_reset_count != core_generation || axi_reset_count != axi_generation) response = ABORTED;
+      end
+    end
+    load_lock = 0;
+  endtask
+
   // AXI-side monitor
   int writes_open = 0;
   int reads_open = 0;
@@ -701,21 +747,26 @@ module smp_bank_tb;
   logic [33:0] held_read;
 
   function automatic bit axi_in_reset();
-    return (!axi_rst_n && axi_low_edges >= 3) || (axi_rst_n && axi_since_rise <= 2);
+    return axi_low_edges() > AXI_STAGES || (axi_rst_n && axi_since_rise() <= AXI_STAGES);
   endfunction
+
+  // No handshake may complete from the edge at which the core domain enters
+  // reset until the fourth edge after it runs again.
+  function automatic bit core_refuses();
+    return core_low_edges() > CORE_STAGES || (core_rst_n && core_since_rise() <= 2 * CORE_STAGES);
+  endfunction
+
+  longint take_edge = 0;
+  string write_text = "write to";
+  string read_text = "read from";
+  string high_text = "high";
+  string low_text = "low";
 
   always @(posedge axi_clk) begin
     bit aw;
     bit w;
     bit ar;
-    if (!axi_rst_n) begin
-      axi_low_edges++;
-      axi_since_rise = 0;
-    end else begin
-      axi_low_edges = 0;
-      if (axi_since_rise < 1000) axi_since_rise++;
-    end
-    if (!axi_rst_n && axi_low_edges == 3) begin
+    if (axi_low_edges() == AXI_STAGES + 1) begin
       writes_open = 0;
       reads_open = 0;
     end
@@ -733,9 +784,10 @@ module smp_bank_tb;
     if (checks_on && !axi_in_reset() && axi_rst_n) begin
       if (s_axi_awready !== s_axi_wready) fail("s_axi_awready and s_axi_wready differ");
       if (aw != w) fail("write address and write data taken in different cycles");
-      if ((aw || ar) && (!core_rst_n && core_low_edges >= 6 || core_rst_n && core_since_rise <= 1))
-        fail($sformatf("AXI %s 0x%04h taken while the core domain was in reset (%0d core edges low, %0d since release)",
-                       aw ? "write to" : "read of", aw ? s_axi_awaddr : s_axi_araddr, core_low_edges, core_since_rise));
+      if ((aw || ar) && core_refuses())
+        fail($sformatf("AXI %s 0x%04h taken at core edge %0d of core_rst_n %s", aw ? write_text : read_text,
+                       aw ? s_axi_awaddr : s_axi_araddr, core_rst_n ? core_since_rise() : core_low_edges(),
+                       core_rst_n ? high_text : low_text));
       if (s_axi_bvalid === 1'b1 && writes_open == 0) fail("write response without a write");
       if (s_axi_rvalid === 1'b1 && reads_open == 0) fail("read response without a read");
       if (held_bvalid && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== held_bresp))
@@ -746,6 +798,10 @@ module smp_bank_tb;
       if (s_axi_rvalid === 1'b1 && s_axi_rready && reads_open > 0) reads_open--;
       if ((aw || ar) && writes_open + reads_open > 0) fail("AXI access taken before the previous one was answered");
       if (ar && s_axi_awvalid && s_axi_wvalid && !aw) fail("read taken ahead of a write offered with it");
+      if (aw || ar) begin
+        accesses_taken++;
+        take_edge = core_edges;
+      end
       if (aw) begin
         writes_open++;
         aw_taken++;
@@ -761,10 +817,10 @@ module smp_bank_tb;
 
   // response time
   // Every access is answered within RESPONSE_LIMIT AXI cycles of being taken,
-  // except a context write to a busy call. A frame of the call taken in the
-  // first AXI cycles after the write can still win the cycle, so the write is
-  // also exempt then. The count is of edges since the take, and a valid raised
-  // at edge n is seen at edge n + 1.
+  // except a context commit (word 5) to a busy call. A frame of the call taken
+  // in the first AXI cycles after the commit can still win the cycle, so the
+  // commit is also exempt then. The count is of edges since the take, and a
+  // valid raised at edge n is seen at edge n + 1.
   int response_wait = -1;
   int response_call;
   bit response_exempt;
@@ -805,7 +861,7 @@ module smp_bank_tb;
     if (checks_on && axi_rst_n && !axi_in_reset()) begin
       if (s_axi_awvalid && s_axi_wvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
         response_wait = 0;
-        response_call = context_call(s_axi_awaddr);
+        response_call = s_axi_awaddr[4:2] == 3'd5 ? context_call(s_axi_awaddr) : -1;
         response_exempt = call_busy(response_call);
         response_loaded = frames_open >= ENGINES;
         if (debug && response_call >= 0)
@@ -838,20 +894,21 @@ module smp_bank_tb;
     axi_rst_n = 1;
   endtask
 
-  // Both pins fall together and rise together when lengths allow it.
+  // Both pins fall together. Lengths are in cycles of each pin's own clock,
+  // so a core length of twice the AXI length releases both pins together.
   task automatic both_reset_pulse(input int core_length, input int axi_length);
+    int last = core_length > 2 * axi_length ? core_length : 2 * axi_length;
     axi_step();
     pause_frames = 1;
     core_rst_n = 0;
     axi_rst_n = 0;
     axi_reset_count++;
     drop_axi_outputs();
-    for (int i = 1; i <= 2 * axi_length; i++) begin
+    for (int i = 1; i <= last; i++) begin
       core_step();
       if (i == core_length) core_rst_n = 1;
+      if (i == 2 * axi_length) axi_rst_n = 1;
     end
-    core_rst_n = 1;
-    axi_rst_n = 1;
   endtask
 
   task automatic drop_axi_outputs();
@@ -880,6 +937,7 @@ module smp_bank_tb;
 
   task automatic check_reset_values();
     read_expect(ADDR_CTRL, 0);
+    read_expect(ADDR_STATUS, 0);
     read_expect(ADDR_ERRORS, 0);
     read_expect(ADDR_FRAMES, 0);
     for (int p = 0; p < 6; p++) read_expect(ADDR_PROFILE + 4 * p, 0);
@@ -1012,7 +1070,8 @@ module smp_bank_tb;
         logic [3:0] strobe = chance(50) ? 4'hF : 4'($urandom_range(15));
         logic [31:0] value = $urandom;
         address = random_scratch();
-        axi_write(16'(address), value, strobe, response);
+        if (context_call(16'(address)) >= 0) context_write(16'(address), value, strobe, response);
+        else axi_write(16'(address), value, strobe, response);
         if (response == OKAY) scratch[address] = merge(scratch[address], value, strobe);
         else if (response == ABORTED) resolve_scratch(address, merge(scratch[address], value, strobe));
         else if (!(response == SLVERR && core_reset_count != generation))
@@ -1158,7 +1217,7 @@ module smp_bank_tb;
         int response;
         s = entry_first(e) + next_step[e];
         locked[e] = 1;
-        axi_write(16'(context_address(entry_call(e), step_word(s))), step_data(s), step_strobe(s), response);
+        context_write(16'(context_address(entry_call(e), step_word(s))), step_data(s), step_strobe(s), response);
         if (debug) $display("%0d: chain write call %0d word %0d data %08h strobe %h answered %0d",
                             cycle, entry_call(e), step_word(s), step_data(s), step_strobe(s), response);
         if (response == OKAY) begin
@@ -1237,13 +1296,17 @@ module smp_bank_tb;
       last_done_cycle[e] = -100;
     end
     foreach (symbol_count[call]) symbol_count[call] = 0;
-    core_rst_n = 0;
-    axi_rst_n = 0;
-    repeat (24) core_step();
-    axi_step();
-    core_rst_n = 1;
-    axi_rst_n = 1;
-    checks_on = 1;
+    if (test_name == "reset_random") begin
+      random_start_release();
+    end else begin
+      core_rst_n = 0;
+      axi_rst_n = 0;
+      repeat (24) core_step();
+      axi_step();
+      core_rst_n = 1;
+      axi_rst_n = 1;
+      checks_on = 1;
+    end
     read_expect(ADDR_ID, 32'h534D_0100);
     read_expect(ADDR_CONFIG, ENGINES);
     check_reset_values();
@@ -1252,6 +1315,32 @@ module smp_bank_tb;
     init_scratch();
     write_settings();
     pause_frames = 0;
+  endtask
+
+  // From a random start both pins are low from time 0 and rise after their
+  // minimum lengths. The seed picks the order: the core pin first, both pins
+  // together, or the core pin one cycle later so that both synchronizers
+  // release on the same edge. Time 0 lies in the low half of axi_clk, so the
+  // AXI pin here rises in that half. The outputs are checked from the edge at
+  // which the core domain enters reset, and a frame is offered throughout.
+  task automatic random_start_release();
+    int axi_length = 2 * AXI_RESET_MIN;
+    int core_length;
+    int last;
+    case ((seed - 1) % 3)
+      0: core_length = CORE_RESET_MIN;
+      1: core_length = axi_length;
+      default: core_length = axi_length + 1;
+    endcase
+    last = core_length > axi_length ? core_length : axi_length;
+    directed.push_back(entry_first(entries - 1));
+    $display("random start: core pin low for %0d core cycles, AXI pin for %0d", core_length, AXI_RESET_MIN);
+    for (int i = 1; i <= last; i++) begin
+      core_step();
+      if (i == CORE_STAGES) checks_on = 1;
+      if (i == core_length) core_rst_n = 1;
+      if (i == axi_length) axi_rst_n = 1;
+    end
   endtask
 
   function automatic int pick_range(input int low, input int high);
@@ -1334,7 +1423,7 @@ module smp_bank_tb;
     logic [31:0] value = $urandom;
     logic [3:0] strobe = chance(50) ? 4'hF : 4'($urandom_range(1, 15));
     int response;
-    axi_write(address, value, strobe, response);
+    context_write(address, value, strobe, response);
     if (response != OKAY) fail($sformatf("context write to idle call %0d answered %0d", call, response));
     else scratch[address] = merge(scratch[address], value, strobe);
   endtask
@@ -1346,6 +1435,7 @@ module smp_bank_tb;
     bit wrote = 0;
     bit done = 0;
     int waited = 0;
+    if (context_call(16'(address)) >= 0) address[4:2] = 3'd5;
     axi_acquire();
     axi_step();
     s_axi_awaddr = 16'(address);
@@ -1415,6 +1505,56 @@ module smp_bank_tb;
 
     // core reset in each cycle around one call's context write-back
     write_back_sweep(sweep_first, entries - 1);
+
+    setting_sweep();
+    write_settings();
+  endtask
+
+  // A setting write offered in each core cycle from before a core reset to
+  // after it. One taken up to edge 4 of the pin low is done and answered
+  // OKAY, then cleared by the reset. None is taken from edge 5 of the pin low
+  // to edge 8 of the pin high, and one taken after that stays.
+  task automatic setting_sweep();
+    for (int offset = -6; offset <= CORE_RESET_MIN + 2 * CORE_STAGES + 2; offset++) begin
+      int p = (offset + 6) % 7;
+      logic [15:0] address = p == 6 ? ADDR_CTRL : ADDR_PROFILE + 16'(4 * p);
+      logic [31:0] value = p == 6 ? 32'd1 : $urandom | 32'd1;
+      logic [31:0] data;
+      int response;
+      longint taken;
+      longint fall;
+      longint rise;
+      int low_edge;
+      axi_step();
+      fork
+        begin
+          if (offset > 0) core_step(offset);
+          axi_write(address, value, 4'hF, response);
+          taken = take_edge;
+        end
+        begin
+          if (offset < 0) core_step(-offset);
+          core_reset_pulse(CORE_RESET_MIN);
+          rise = core_edges;
+          fall = rise - CORE_RESET_MIN;
+        end
+      join
+      pause_frames = 0;
+      low_edge = int'(taken - fall);
+      if (response != OKAY) fail($sformatf("setting 0x%04h taken %0d core edges after core_rst_n fell answered %0d",
+                                           address, low_edge, response));
+      axi_read(address, data, response);
+      if (response != OKAY) fail($sformatf("read of setting 0x%04h answered %0d", address, response));
+      if (low_edge <= CORE_STAGES) begin
+        if (data !== 0)
+          fail($sformatf("setting 0x%04h taken %0d core edges after core_rst_n fell reads 0x%08h after the reset",
+                         address, low_edge, data));
+      end else if (taken > rise && data !== value) begin
+        fail($sformatf("setting 0x%04h taken at core edge %0d after core_rst_n rose reads 0x%08h, written 0x%08h",
+                       address, taken - rise, data, value));
+      end
+      if (debug) $display("%0d: setting 0x%04h taken at edge %0d of the reset, reads 0x%08h", cycle, address, low_edge, data);
+    end
   endtask
 
   task automatic write_back_sweep(input int first, input int last);
@@ -1492,11 +1632,11 @@ module smp_bank_tb;
       finished = 0;
       fork
         begin
-          axi_write(16'(context_address(entry_call(h), step_word(s + 1))), step_data(s + 1), step_strobe(s + 1), response);
+          context_write(16'(context_address(entry_call(h), step_word(s + 1))), step_data(s + 1), step_strobe(s + 1), response);
           finished = 1;
         end
       join_none
-      while (aw_taken == taken) axi_step();
+      while (aw_taken < taken + (step_word(s + 1) == 5 ? 1 : 2)) axi_step();
       core_step(6);
       axi_reset_pulse(h == 1 ? AXI_RESET_MIN + 7 : AXI_RESET_MIN);
       while (!finished) axi_step();
@@ -1514,24 +1654,27 @@ module smp_bank_tb;
     final_checks(0, entries - 1);
   endtask
 
-  task automatic test_reset_sweep();
+  // Every reset kind below the given one, in every core cycle of a window
+  // write and read, and accesses offered while a reset is already low.
+  task automatic window_sweep(input int kinds);
     int target_call = scratch_calls[0];
     logic [15:0] targets [2];
-    ready_mode = READY_HIGH;
-    targets[0] = 16'(context_address(target_call, 2));
+    targets[0] = 16'(context_address(target_call, 5));
     targets[1] = 16'(ADDR_TABLE + 4 * (256 * scratch_profile + 23));
     scratch[targets[0]] = 32'h1111_0000;
     scratch[targets[1]] = 32'h2222_0000;
     write_expect(targets[0], scratch[targets[0]]);
     write_expect(targets[1], scratch[targets[1]]);
-
-    // every reset kind, in every core cycle of a window write and read, and
-    // accesses offered while a reset is already low
-    for (int kind = 0; kind < 3; kind++)
+    for (int kind = 0; kind < kinds; kind++)
       for (int target = 0; target < 2; target++)
         for (int is_read = 0; is_read < 2; is_read++)
           for (int offset = -10; offset < 24; offset++)
             sweep_once(kind, targets[target], is_read, offset);
+  endtask
+
+  task automatic test_reset_sweep();
+    ready_mode = READY_HIGH;
+    window_sweep(3);
     write_settings();
     check_scratch();
     for (int e = 0; e < entries; e++)
@@ -1577,10 +1720,12 @@ module smp_bank_tb;
     logic [31:0] value = $urandom;
     logic [31:0] data;
     int response = HUNG;
-    string kinds [3] = '{"core reset", "AXI reset", "both resets"};
+    string kinds [5] = '{"a core reset", "an AXI reset", "both resets", "both resets released together",
+                         "both resets ending on one edge"};
+    string accesses [2] = '{"write", "read"};
     string where = offset < 0 ?
-        $sformatf("window %s offered %0d cycles into a %s", is_read ? "read" : "write", -offset, kinds[kind]) :
-        $sformatf("%s %0d cycles into a window %s", kinds[kind], offset, is_read ? "read" : "write");
+        $sformatf("window %s offered %0d cycles into %s", accesses[is_read], -offset, kinds[kind]) :
+        $sformatf("%s %0d cycles into a window %s", kinds[kind], offset, accesses[is_read]);
     if (debug) $display("%0d: %s", cycle, where);
     fork
       begin
@@ -1594,7 +1739,9 @@ module smp_bank_tb;
         case (kind)
           0: core_reset_pulse(CORE_RESET_MIN);
           1: axi_reset_pulse(AXI_RESET_MIN);
-          default: both_reset_pulse(CORE_RESET_MIN, AXI_RESET_MIN);
+          2: both_reset_pulse(CORE_RESET_MIN, AXI_RESET_MIN);
+          3: both_reset_pulse(2 * AXI_RESET_MIN, AXI_RESET_MIN);
+          default: both_reset_pulse(2 * AXI_RESET_MIN + 2, AXI_RESET_MIN);
         endcase
       end
     join
@@ -1619,6 +1766,108 @@ module smp_bank_tb;
         fail($sformatf("%s: word 0x%04h holds 0x%08h after a cancelled write", where, address, stored));
       scratch[address] = stored;
     end
+  endtask
+
+  // Resets at their minimum lengths in traffic, alone and together, with the
+  // request toggles at 0 and at 1. Each reset follows a write whose replay
+  // would show: a descriptor write before a core reset (the descriptor must
+  // read 0 afterwards) and an ERRORS clear before an AXI reset, with error
+  // frames counted in between.
+  localparam int EVENT_CORE = 0;
+  localparam int EVENT_AXI = 1;
+  localparam int EVENT_BOTH = 2;
+  localparam int EVENT_RELEASE = 3;
+
+  task automatic test_reset_random();
+    int events [$];
+    traffic_first = 0;
+    traffic_last = entries - 1;
+    frame_gap = 20;
+    ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    axi_ready_percent = 70;
+    frame_mode = FRAMES_RANDOM;
+    background_on = 1;
+    chain_writes_on = 1;
+
+    for (int toggle = 0; toggle < 2; toggle++) begin
+      for (int kind = EVENT_CORE; kind <= EVENT_BOTH; kind++) events.push_back(kind | toggle << 4);
+      for (int lag = -3; lag <= 3; lag++) events.push_back(EVENT_RELEASE | toggle << 4 | (lag + 8) << 8);
+    end
+    events.shuffle();
+    foreach (events[i]) reset_event(events[i] & 15, events[i] >> 4 & 1, (events[i] >> 8) - 8);
+
+    // window accesses cut by every reset kind
+    pause_frames = 1;
+    drain();
+    stop_background();
+    frame_mode = FRAMES_DIRECTED;
+    ready_mode = READY_HIGH;
+    pause_frames = 0;
+    window_sweep(5);
+    write_settings();
+    check_scratch();
+    foreach (table_expect[a]) read_expect(ADDR_TABLE + 16'(4 * a), table_expect[a]);
+
+    frame_mode = FRAMES_RANDOM;
+    ready_mode = READY_RANDOM;
+    background_on = 1;
+    chain_writes_on = 1;
+    wait_chains(0, entries - 1, 300000);
+    final_checks(0, entries - 1);
+  endtask
+
+  // Both toggles are 0 after both resets and flip once for each access, so
+  // one extra read sets the value that they hold after the write that comes
+  // next.
+  int toggle_base = 0;
+
+  task automatic last_write(input int toggle, input logic [15:0] address, input logic [31:0] data);
+    if ((accesses_taken - toggle_base + 1) % 2 != toggle) read_expect(ADDR_ID, 32'h534D_0100);
+    write_expect(address, data);
+  endtask
+
+  task automatic reset_event(input int kind, input int toggle, input int lag);
+    string names [4] = '{"core reset", "AXI reset", "both resets", "both resets, core pin released late by"};
+    core_step(pick_range(300, 900));
+    if (kind == EVENT_RELEASE) $display("%0d: %s %0d, toggle %0d", cycle, names[kind], lag, toggle);
+    else $display("%0d: %s, toggle %0d", cycle, names[kind], toggle);
+
+    if (kind == EVENT_AXI) begin
+      longint start;
+      pause_frames = 1;
+      drain();
+      stop_background();
+      last_write(toggle, ADDR_ERRORS, $urandom);
+      errors_since_reset = 0;
+      pause_frames = 0;
+      start = cycle;
+      while (errors_since_reset < 2 && cycle - start < 40000) core_step();
+      if (errors_since_reset < 2) fail("too few error frames before the AXI reset");
+      core_step(pick_range(0, 100));
+      axi_reset_pulse(AXI_RESET_MIN);
+      read_expect(ADDR_CTRL, 1);
+      for (int p = 0; p < 6; p++) read_expect(ADDR_PROFILE + 4 * p, descriptors[p]);
+      pause_frames = 1;
+      drain();
+      read_expect(ADDR_ERRORS, 32'(errors_since_reset));
+      pause_frames = 0;
+    end else begin
+      int p = $urandom_range(4);
+      stop_background();
+      last_write(toggle, ADDR_PROFILE + 16'(4 * p), descriptors[p]);
+      core_step(pick_range(0, 100));
+      case (kind)
+        EVENT_CORE: core_reset_pulse(CORE_RESET_MIN);
+        EVENT_BOTH: both_reset_pulse(CORE_RESET_MIN, AXI_RESET_MIN);
+        default: both_reset_pulse(2 * AXI_RESET_MIN + lag, AXI_RESET_MIN);
+      endcase
+      if (kind != EVENT_CORE) toggle_base = accesses_taken;
+      pause_frames = 0;
+      restore_after_core_reset();
+    end
+    background_on = 1;
+    chain_writes_on = 1;
   endtask
 
   task automatic test_collisions();
@@ -1651,11 +1900,11 @@ module smp_bank_tb;
         finished = 0;
         fork
           begin
-            axi_write(16'(context_address(entry_call(e), step_word(s + 1))), step_data(s + 1), step_strobe(s + 1), response);
+            context_write(16'(context_address(entry_call(e), step_word(s + 1))), step_data(s + 1), step_strobe(s + 1), response);
             finished = 1;
           end
         join_none
-        while (aw_taken == taken) axi_step();
+        while (aw_taken < taken + (step_word(s + 1) == 5 ? 1 : 2)) axi_step();
         core_step(4);
         if (expect_steps[entry_call(e)].size() == 0)
           fail($sformatf("frame of call %0d finished before the write could be held", entry_call(e)));
@@ -1672,7 +1921,9 @@ module smp_bank_tb;
       int first = entry_first(e);
       for (int round = 0; round < 2; round++) begin
         int s = first + 2 * round;
-        write_expect(16'(context_address(entry_call(e), step_word(s))), step_data(s), OKAY, step_strobe(s));
+        int response;
+        context_write(16'(context_address(entry_call(e), step_word(s))), step_data(s), step_strobe(s), response);
+        if (response != OKAY) fail($sformatf("write to idle call %0d answered %0d", entry_call(e), response));
         next_step[e] = 2 * round + 1;
         directed.push_back(s + 1);
       end
@@ -1794,9 +2045,12 @@ module smp_bank_tb;
       fail("the read sweep did not straddle the write-back");
   endtask
 
+  // The staged word goes first, and the commit races the frame.
   task automatic race(input int e, input int offset);
     int s = entry_first(e) + 1;
+    int word = step_word(s);
     int response;
+    if (word != 5) write_expect(16'(context_address(entry_call(e), word)), step_data(s), OKAY, step_strobe(s));
     axi_step();
     fork
       begin
@@ -1805,7 +2059,8 @@ module smp_bank_tb;
       end
       begin
         core_step(offset < 0 ? -offset : 0);
-        axi_write(16'(context_address(entry_call(e), step_word(s))), step_data(s), step_strobe(s), response);
+        axi_write(16'(context_address(entry_call(e), 5)), word == 5 ? step_data(s) : 32'd0,
+                  word == 5 ? step_strobe(s) : 4'h0, response);
       end
     join
     if (response != OKAY) fail($sformatf("racing write to call %0d answered %0d", entry_call(e), response));
@@ -1814,10 +2069,10 @@ module smp_bank_tb;
     done_step[e] = 3;
   endtask
 
-  task automatic test_table_rewrite();
+  task automatic table_rewrite(input int first, input int last);
     bit stop = 0;
-    traffic_first = 0;
-    traffic_last = entries - 1;
+    traffic_first = first;
+    traffic_last = last;
     ready_mode = READY_HIGH;
     frame_gap = 0;
     frame_mode = FRAMES_RANDOM;
@@ -1833,11 +2088,117 @@ module smp_bank_tb;
         end
       end
       begin
-        wait_chains(0, entries - 1, 400000);
+        wait_chains(first, last, 400000);
         stop = 1;
       end
     join
+    frame_mode = FRAMES_DIRECTED;
+    drain();
+  endtask
+
+  // The image's first chains run under table rewrites. Each later chain is
+  // one frame racing a whole load of its call's six words, with the frame
+  // offered one core cycle later for each call.
+  localparam int LOAD_LEAD = 6;
+
+  task automatic test_context_atomic();
+    int rewrite_calls = int'(case_parameter);
+    table_rewrite(0, rewrite_calls - 1);
+
+    ready_mode = READY_HIGH;
+    for (int e = rewrite_calls; e < entries; e++) load_race(e, e - rewrite_calls - LOAD_LEAD);
+    $display("load sweep outcomes: new context %0d, old context %0d", race_seen[1], race_seen[2]);
+    if (race_seen[1] == 0 || race_seen[2] == 0) fail("the load sweep did not reach both outcomes");
+    for (int e = rewrite_calls; e < entries; e++) begin
+      next_step[e] = 2;
+      done_step[e] = 2;
+    end
+
+    staging_checks();
     final_checks(0, entries - 1);
+  endtask
+
+  task automatic load_race(input int e, input int offset);
+    int s = entry_first(e);
+    int load = int'(step_data(s));
+    axi_step();
+    fork
+      begin
+        if (offset > 0) core_step(offset);
+        directed.push_back(s);
+      end
+      begin
+        if (offset < 0) core_step(-offset);
+        for (int w = 0; w < 6; w++) write_expect(16'(context_address(entry_call(e), w)), image[pool_base + 6 * load + w]);
+      end
+    join
+    while (in_flight()) core_step();
+    if (debug) $display("%0d: call %0d frame offered %0d cycles into its load: %s context", cycle, entry_call(e),
+                        offset, race_choice[e] == 1 ? "new" : "old");
+  endtask
+
+  task automatic check_call(input int call);
+    for (int w = 0; w < 6; w++) read_expect(16'(context_address(call, w)), scratch[context_address(call, w)]);
+  endtask
+
+  // Staging rules on calls without frames, each checked on the stored words
+  task automatic staging_checks();
+    int x = scratch_calls[0];
+    int y = scratch_calls[1];
+    int z = scratch_calls[2];
+    logic [31:0] a = $urandom;
+    logic [31:0] b = $urandom;
+    logic [31:0] c = $urandom;
+    logic [31:0] load [6];
+
+    // a staged word reads as stored until the commit
+    write_expect(16'(context_address(x, 2)), a);
+    read_expect(16'(context_address(x, 2)), scratch[context_address(x, 2)]);
+    write_expect(16'(context_address(x, 5)), 32'd0, OKAY, 4'h0);
+    scratch[context_address(x, 2)] = a;
+    check_call(x);
+
+    // the commit names the call, not the staged write
+    write_expect(16'(context_address(x, 1)), b);
+    write_expect(16'(context_address(y, 5)), 32'd0, OKAY, 4'h0);
+    scratch[context_address(y, 1)] = b;
+    check_call(x);
+    check_call(y);
+
+    // a rewrite replaces data and strobes, and word 5 keeps its own strobes
+    write_expect(16'(context_address(y, 3)), a);
+    write_expect(16'(context_address(y, 3)), c, OKAY, 4'h1);
+    write_expect(16'(context_address(y, 5)), b, OKAY, 4'h6);
+    scratch[context_address(y, 3)] = merge(scratch[context_address(y, 3)], c, 4'h1);
+    scratch[context_address(y, 5)] = merge(scratch[context_address(y, 5)], b, 4'h6);
+    check_call(y);
+
+    // the commit empties the buffer
+    write_expect(16'(context_address(z, 5)), 32'd0, OKAY, 4'h0);
+    check_call(z);
+
+    // a whole load with byte strobes
+    for (int w = 0; w < 6; w++) begin
+      logic [3:0] strobe = 4'($urandom_range(15));
+      load[w] = $urandom;
+      write_expect(16'(context_address(z, w)), load[w], OKAY, strobe);
+      scratch[context_address(z, w)] = merge(scratch[context_address(z, w)], load[w], strobe);
+    end
+    check_call(z);
+
+    // a load cut short by any reset leaves the stored words
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int w = 0; w < 5; w++) write_expect(16'(context_address(z, w)), $urandom);
+      case (kind)
+        0: axi_reset_pulse(AXI_RESET_MIN);
+        1: core_reset_pulse(CORE_RESET_MIN);
+        default: both_reset_pulse(CORE_RESET_MIN, AXI_RESET_MIN);
+      endcase
+      pause_frames = 0;
+      write_expect(16'(context_address(z, 5)), 32'd0, OKAY, 4'h0);
+      check_call(z);
+      if (kind > 0) write_settings();
+    end
   endtask
 
   task automatic test_errors();
@@ -1905,8 +2266,9 @@ module smp_bank_tb;
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "reset_sweep": test_reset_sweep();
+      "reset_random": test_reset_random();
       "collisions": test_collisions();
-      "table_rewrite": test_table_rewrite();
+      "context_atomic": test_context_atomic();
       "errors": test_errors();
       default: fail({"unknown test ", test_name});
     endcase

@@ -32,6 +32,12 @@ NO_PROFILE = 7
 # release offsets of the collisions run's write-back sweep
 WRITE_BACK_OFFSETS = 18
 
+# frame offsets of the context_atomic run's load sweep, one call each
+LOAD_OFFSETS = 88
+
+# a race step's word field when the race is with a whole six-word load
+WHOLE_LOAD = 7
+
 
 def shell_bits(M):
     return (M ** 8).bit_length() - 1
@@ -203,6 +209,19 @@ class Chain:
         self.context = None
         return True
 
+    def load_race(self, bits, words):
+        """A frame offered while all six context words are loaded; it runs on
+        the whole old context or the whole new one."""
+        new_first, after_new, error_new = self.image.process(list(words), bits)
+        old_first, _, error_old = self.image.process(self.context, bits)
+        if error_new or error_old or new_first[0] == old_first[0]:
+            return False
+        index = self.image.add_pool(words)
+        self._step(RACE, bits=bits, word=WHOLE_LOAD, data=index, symbols=new_first, after=after_new)
+        self._step(ALTERNATE, bits=bits, word=WHOLE_LOAD, data=index, symbols=old_first, after=words)
+        self.context = None
+        return True
+
 
 def spread_calls(rng, count, exclude=()):
     calls = [call for call in range(model.CALLS) if call not in exclude]
@@ -356,6 +375,23 @@ def reset_sweep():
     return image
 
 
+def reset_random():
+    """Traffic for resets from a random start, with error calls that the
+    replay check counts on."""
+    rng = random.Random(9)
+    profiles, descriptors = mixed_profiles()
+    image = Image("reset_random", profiles, descriptors, scratch=5)
+    for index, call in enumerate(spread_calls(rng, 24)):
+        valid = 0 if index < 4 else 1
+        chain = image.chain(call, random_context(rng, weighted_profile(rng), valid))
+        for _ in range(24 if index < 4 else 10):
+            if valid and rng.random() < 0.1:
+                context_write(rng, image, chain)
+            else:
+                chain.frame(random_frame(rng, image, chain.context))
+    return image
+
+
 def collisions():
     """Back-to-back frames, writes to busy and idle calls, frame/write races,
     and context reads across a write-back."""
@@ -414,16 +450,27 @@ def collisions():
     return image
 
 
-def table_rewrite():
+def context_atomic():
+    """Table words rewritten with their own values under traffic, then whole
+    context loads, each racing one frame of its call at its own offset."""
     rng = random.Random(7)
     profiles = {0: 12, 1: 5}
     descriptors = [model.descriptor(12, 1, 1, shell_bits(12), 4),
                    model.descriptor(5, 3, 0, shell_bits(5), 9)]
-    image = Image("table_rewrite", profiles, descriptors, scratch=5)
+    image = Image("context_atomic", profiles, descriptors, scratch=5)
     for call in spread_calls(rng, 12):
         chain = image.chain(call, random_context(rng, rng.choice([0, 1, 1])))
         for _ in range(4):
             chain.frame(random_frame(rng, image, chain.context))
+    image.parameter = len(image.calls)
+
+    rng = random.Random(10)
+    used = [chain.call for chain in image.calls]
+    for call in spread_calls(rng, LOAD_OFFSETS, exclude=used):
+        chain = image.chain(call, random_context(rng, rng.choice([0, 1])))
+        while not chain.load_race(random_frame(rng, image, chain.context),
+                                  random_context(rng, rng.choice([0, 1]))):
+            pass
     return image
 
 
@@ -517,7 +564,7 @@ def errors():
 def main():
     OUTPUT.mkdir(parents=True, exist_ok=True)
     for build in (workload, lambda: traffic_image("traffic", 2, 40, 6, 0.12),
-                  core_reset, axi_reset, reset_sweep, collisions, table_rewrite, errors):
+                  core_reset, axi_reset, reset_sweep, reset_random, collisions, context_atomic, errors):
         build().write()
 
 
