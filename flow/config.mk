@@ -112,7 +112,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export PORT_BUFFER       = sky130_fd_sc_hd__buf_4
 
 # route
-export MIN_CLOCK_ROUTING_LAYER = met1
+export MIN_CLOCK_ROUTING_LAYER = met3
 export DIODE_CELL        = sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN    = 30
 export ANTENNA_ITERATIONS = 5

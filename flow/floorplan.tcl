@@ -64,6 +64,46 @@ if {$reached < $::env(CORE_UTILIZATION) - 0.5} {
   puts [format "floorplan: utilization misses its target of %s%%" $::env(CORE_UTILIZATION)]
 }
 
+# A revision laid out in the base's outline takes the die, the core, the
+# macro places and the pins from the base's floorplan DEF instead.
+set base_def [expr {[info exists ::env(FLOORPLAN_BASE)] ? $::env(FLOORPLAN_BASE) : ""}]
+if {$base_def ne ""} {
+  set text [read [open $base_def]]
+  regexp {UNITS DISTANCE MICRONS (\d+)} $text -> base_dbu
+  regexp {DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)} $text -> x0 y0 x1 y1
+  set die_width [expr {double($x1 - $x0) / $base_dbu}]
+  set die_height [expr {double($y1 - $y0) / $base_dbu}]
+  set row_x0 {}
+  set row_y0 {}
+  set row_x1 {}
+  set row_y1 {}
+  foreach {- x y count step} [regexp -all -inline -line {^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0} $text] {
+    lappend row_x0 $x
+    lappend row_y0 $y
+    lappend row_x1 [expr {$x + $count * $step}]
+    lappend row_y1 [expr {$y + round($row_height * $base_dbu)}]
+  }
+  set margin_x [expr {double([tcl::mathfunc::min {*}$row_x0]) / $base_dbu}]
+  set margin [expr {double([tcl::mathfunc::min {*}$row_y0]) / $base_dbu}]
+  set core_width [expr {double([tcl::mathfunc::max {*}$row_x1]) / $base_dbu - $margin_x}]
+  set core_height [expr {double([tcl::mathfunc::max {*}$row_y1]) / $base_dbu - $margin}]
+  set base_macros {}
+  foreach {- name x y orient} [regexp -all -inline -line \
+      {^\s*- (\S+) \S*sram\S* \+ (?:FIXED|FIRM|PLACED) \( (\S+) (\S+) \) (\S+)} $text] {
+    dict set base_macros $name [list [expr {double($x) / $base_dbu}] [expr {double($y) / $base_dbu}] $orient]
+  }
+  set base_pins {}
+  foreach {- name layer x y} [regexp -all -inline \
+      {\n\s*- (\S+) \+ NET [^;]*?\+ LAYER (\S+) [^;]*?\+ (?:FIXED|PLACED) \( (\S+) (\S+) \)} $text] {
+    dict set base_pins [string map {\\ {}} $name] [list $layer [expr {double($x) / $base_dbu}] [expr {double($y) / $base_dbu}]]
+  }
+  if {[dict size $base_macros] != 10} {
+    error "$base_def places [dict size $base_macros] macros, not ten"
+  }
+  puts [format "floorplan: from %s, core %.2f x %.2f um, die %.2f x %.2f um, %d pins" $base_def \
+    $core_width $core_height $die_width $die_height [dict size $base_pins]]
+}
+
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin [expr {$margin_x + $core_width}] [expr {$margin + $core_height}]]
@@ -126,6 +166,18 @@ if {$north < [lindex $channels 5] - $grid} {
   error "north channel is under its budget"
 }
 
+if {$base_def ne ""} {
+  set xs {}
+  set row_y {}
+  dict for {name place} $base_macros {
+    lappend xs [lindex $place 0]
+    lappend row_y [lindex $place 1]
+  }
+  set west_x [tcl::mathfunc::min {*}$xs]
+  set east_x [tcl::mathfunc::max {*}$xs]
+  set row_y [lsort -real -unique $row_y]
+}
+
 # macros
 set names {}
 foreach inst $macros {
@@ -142,6 +194,12 @@ foreach pair $::env(MACRO_ROWS) {
       $west $west_x [lindex $::env(MACRO_ORIENT_WEST) $row] \
       $east $east_x [lindex $::env(MACRO_ORIENT_EAST) $row]] {
     set inst [dict get $names $name]
+    if {$base_def ne ""} {
+      set base_place [dict get $base_macros [$inst getName]]
+      set x [lindex $base_place 0]
+      set y [lindex $base_place 1]
+      set orient [dict get {N R0 S R180 FN MY FS MX} [lindex $base_place 2]]
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts [format "floorplan: %-9s %-5s row %d at (%.3f, %.3f)" $name $orient [expr {$row + 1}] $x $y]
@@ -241,7 +299,22 @@ foreach entry $::env(UNIT_REGIONS) {
   puts "floorplan: region $unit holds $members cells"
 }
 
-source $::env(FLOW_DIR_SCRIPTS)/pins.tcl
+if {$base_def eq ""} {
+  source $::env(FLOW_DIR_SCRIPTS)/pins.tcl
+} else {
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![dict exists $base_pins $name]} {
+      error "port $name has no pin in $base_def"
+    }
+    lassign [dict get $base_pins $name] layer x y
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+  }
+  puts "floorplan: [dict size $base_pins] pins placed as in $base_def"
+}
 source $::env(FLOW_DIR_SCRIPTS)/scan_swap.tcl
 source $::env(FLOW_DIR_SCRIPTS)/taps.tcl
 
