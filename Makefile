@@ -32,7 +32,7 @@ $(SRAM_LIB): $(SRAM_LIB_SOURCE)
 	sed -e '/max_transition *: *0.04 *;/d' $< > $@
 
 # stage inputs by content
-floorplan_INPUTS = $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl flow/floorplan.tcl \
+floorplan_INPUTS = $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_SETTINGS) $(FLOORPLAN_BASE) flow/load.tcl flow/constraints.tcl flow/floorplan.tcl \
   flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl flow/taps.tcl
 pdn_INPUTS = $(FLOW_DIR)/floorplan/$(DESIGN_NAME).def $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl flow/pdn.tcl
 place_INPUTS = $(FLOW_DIR)/pdn/$(DESIGN_NAME).def $(SDC_FUNC) $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl flow/place.tcl \
@@ -201,15 +201,24 @@ ci:
 	$(MAKE) equiv-placed
 	$(MAKE) early
 
-# whole sign-off of the routed layout with the project's own checks
+# Whole sign-off of both revisions with the project's own checks. Both are
+# built and judged before the verdicts are read, and anything short of
+# SIGNOFF PASS at either fails the target.
 signoff: final
 	$(MAKE) clock-report check-floorplan
 	$(MAKE) scan-shift-sim SCAN_NETLIST=$(FLOW_DIR)/final/$(DESIGN_NAME).v
 	$(MAKE) xprop-sim XPROP_NETLIST=$(FLOW_DIR)/final/$(DESIGN_NAME).v
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME)
+	mkdir -p build/signoff
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME) 2>&1 \
+	  | tee build/signoff/$(DESIGN_NAME).log || true
+	$(MAKE) final-signoff
+	tail -n 1 build/signoff/$(DESIGN_NAME).log build/signoff/$(DESIGN_NAME)-final.log
+	tail -n 1 build/signoff/$(DESIGN_NAME).log | grep -q "^SIGNOFF PASS"
+	tail -n 1 build/signoff/$(DESIGN_NAME)-final.log | grep -q "^SIGNOFF PASS"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/scan_stitch $(FLOW_DIR)/groute $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final \
 	  $(FLOW_DIR)/timing_placed $(FLOW_DIR)/pictures $(FLOW_DIR)/libs
 
 include flow/handoff.mk
+include eco/final.mk

@@ -490,6 +490,7 @@ Gains and resets
   to their reset values, with CTRL and the descriptors. Every span then runs
   at unity until software loads the gains again.
 - An AXI reset alone changes no gain, and frames go on at the same levels.
-- A gain write that meets a core or an AXI reset is answered, refused,
-  cancelled or dropped exactly as a write to CTRL or a descriptor at the same
-  time (see `Resets`_).
+- The gain registers are settings like CTRL and the descriptors, so the
+  rules of `Resets`_ for setting writes hold for them. A gain write that
+  meets a core or an AXI reset is answered, refused, cancelled or returned to
+  its reset value exactly as a descriptor write at the same time.
