@@ -16,6 +16,14 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -max_sink_slew $::env(CTS_MAX_SINK_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 report_cts -out_file $stage_dir/cts.rpt
 
+# A tree net that must run round a macro row is far longer routed than the
+# tree builder reckons, and its edge slows past the limit. Where a layout
+# shows that, the clock nets longer than CTS_MAX_WIRE get buffers now.
+if {[info exists ::env(CTS_MAX_WIRE)] && $::env(CTS_MAX_WIRE) ne ""} {
+  estimate_parasitics -placement
+  repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
+}
+
 # port budgets against the built trees
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)

@@ -301,10 +301,56 @@ register file and AXI context reads moved to port 1 of the context macros.
      - not run
      - not recorded
 
-Run 35 is the current state. Its routed layout met setup and hold at every
-corner in sign-off (setup +0.371 ns at the slow corner, hold +0.064 ns at the
-fast one), with no router violation, and passed DRC and LVS. Run 36 was not
-kept, since the overflow did not fall. Each run from synthesis to global route takes
+   * - 37
+     - attempt 1 at the specification's outline, die 1,437.04 x 2,292.96 um (``runs/floorplan_outline.rst``)
+     - global route, overflow
+     - -0.97
+     - not run
+     - not judged
+     - at least 101,204
+     - 0.45, 0.35, 0.1, 0.1
+     - not run
+     - rows 96.4% full
+   * - 38
+     - attempt 2 at the outline, contexts west and tables east
+     - global route, overflow
+     - -0.92
+     - not run
+     - not judged
+     - at least 106,205
+     - 0.45, 0.35, 0.1, 0.1
+     - not run
+     - rows 96.5% full
+   * - 39
+     - widened outline, columns against the core, 269.1 um spine, die 1,659.22 x 2,649.28 um; the trials between 37 and 39 are in the outline record
+     - global route, overflow
+     - +0.26 / 0
+     - not run
+     - not judged
+     - 107
+     - 0.45, 0.35, 0.1, 0.1
+     - not run
+     - not recorded
+   * - 40
+     - floorplan of run 39 with the review-case RTL (18,169 cells), port buffers, a ``scan_en`` tree, SRAM gate areas in repair, clock on met3 and met4
+     - signed off, whole (``runs/signoff_base.rst``)
+     - +0.11 / 0
+     - -0.29 (route stage, before repair)
+     - +0.074 (fast, sign-off)
+     - 279 at placement; 781 edges with free tracks in the route stage
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 280,932 (sign-off's count)
+
+Run 40 is the current state. Its routed layout meets setup and hold at every
+corner in sign-off (setup +0.013 ns at the slow corner, hold +0.074 ns at the
+fast one), with no router violation, and passes DRC, LVS, antennas and the
+electrical checks; the run is open only on the die-area goal. Its global
+route overflows the reserved capacity at placement and in the route stage,
+on edges that all have free tracks, and detailed routing closes with no
+marker. Run 35 was the routed state before it, on the first outline (setup
++0.371 ns, hold +0.064 ns). Run 36 was not kept, since the overflow did not
+fall. Each run from synthesis to global route takes
 about 20 s on 8 threads. Runs 20 and 22 were repeated from the same inputs and
 gave the same figures, so the flow is repeatable. Between netlists that differ
 by 20 cells the overflow still moves by a quarter (runs 22 and 23).

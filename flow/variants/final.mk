@@ -2,3 +2,6 @@
 # to the stage that it was kept for
 export FLOORPLAN_BASE    = build/flow/base/floorplan/smp_bank.def
 export TX_LEVEL_RESERVE  =
+# The gated clock of one context record ran round row 3 at 1.1 ns of slew at
+# the slow corner (0.65 pF on one net), so long clock nets get buffers.
+export CTS_MAX_WIRE      = 300

@@ -5,9 +5,9 @@ remote-access concentrator. It serves 16 E1 spans from 512 call contexts on
 sky130hd at 82.5 MHz, with ten 512x32 SRAMs (six for the call contexts, four
 for the ring-count tables and the point table) and three shell-mapping
 engines. Frames come in on the west edge, symbols leave on the east edge, and
-tables and contexts are loaded over AXI4-Lite on the south edge. This is the
-base revision. The final revision adds a transmit-level stage in the same
-outline.
+tables and contexts are loaded over AXI4-Lite on the south edge. The base
+revision ships without the transmit-level stage that the final revision
+adds in the same outline.
 
 ![routed layout](runs/routed.png)
 
@@ -20,61 +20,59 @@ integration notes ([integration](doc/integration.rst)) and the review table
 
 ## Targets and results
 
-Figures are from the runs named, at the commit named. Timing before the clock
-tree uses ideal clocks, and every figure that rests on the SRAM's
-typical-only view is an estimate.
+Figures of the base revision are from the whole sign-off run on the layout of
+commit f9ca0f6 (`runs/signoff_base.rst`), unless the row names another run.
+Timing before the clock tree uses ideal clocks, and every figure that rests
+on the SRAM's typical-only view is an estimate.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Base revision | Run |
 |---|---|---|---|
-| Setup, core and AXI clocks | 82.5 and 41.25 MHz, 5% OCV, 3% uncertainty | routed: +0.371 ns slow, +1.271 typical, +1.580 fast | first sign-off run, 64eb5a4 |
-| Hold | 50 ps, plus 0.15 ns between the clocks | routed: +0.297 ns slow, +0.129 typical, +0.064 fast | first sign-off run, 64eb5a4 |
-| Scan shift | 25 MHz | routed: setup +5.127 ns, hold +0.064 ns | first sign-off run, 64eb5a4 |
-| Clock trees | SRAM pins balanced to the register mean | core_clk skew 0.50 ns, latency 4.59 ns; SRAM pins -0.28 to +0.03 ns from the register mean (slow); axi_clk mean 31 ps from core_clk's | first sign-off run and `make clock-report`, 64eb5a4 |
-| Throughput, worst-case frames on all 512 calls | at most 320 cycles a frame | 88.5 cycles a frame | sign-off bench, 64eb5a4 |
-| Testbench, gate-level runs | every run passes | 9 of 9 runs on the RTL, 18 of 18 items on the synthesized and final netlists | first sign-off run, 64eb5a4 |
-| Coverage | 90% of lines and branches | 99.58% of lines, 98.84% of branches | sign-off coverage, 64eb5a4 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off mutants, 64eb5a4 |
-| Equivalence | final netlist equal to the synthesized one and the RTL | pass (equiv, rtl) | first sign-off run, 64eb5a4 |
-| Size | about 37,000 cells (ceiling 74,000) | 17,968 cells with three engines | synthesis, 64eb5a4 |
-| Outline | 1.6:1 at 44.5% utilization | 1.6:1 at 9.7%, die 1,725.46 x 2,755.36 um (open) | placement run 35, 64eb5a4 |
-| Routing | no overflow, signals on met1 to met4 | global route 1 track over (open); detailed route 0 violations; nothing above met4 | placement run 35 and route, 64eb5a4 |
-| DRC, LVS | clean | pass, pass | first sign-off run, 64eb5a4 |
-| Antennas | clean | 45 nets at SRAM pins (open) | first sign-off run, 64eb5a4 |
-| Slew, capacitance, port buffers | Liberty's and the SDC's limits | 39 scan-enable pins at 0.99 ns against 0.75, 37 unbuffered ports (open) | first sign-off run, 64eb5a4 |
-| Static IR drop | 3% per rail with 8 mW in each SRAM | 0.52% worst, 0.32% at the north end of the spine | first sign-off run, 64eb5a4 |
-| Power on the workload | | 138.0 mW, 125.7 mW of it in the SRAMs (estimate) | first sign-off run, 64eb5a4 |
-| Scan | four chains, equal length, lockups between trees | 954, 954, 954, 953, one lockup latch; shift simulation passes | scan stitch, 64eb5a4 |
+| Setup, core and AXI clocks | 82.5 and 41.25 MHz, 5% OCV, 3% uncertainty | routed: +0.013 ns slow, +1.138 typical, +1.487 fast | sign-off |
+| Hold | 50 ps, plus 0.15 ns between the clocks | routed: +0.423 ns slow, +0.196 typical, +0.074 fast | sign-off |
+| Scan shift | 25 MHz | routed: setup +4.885 ns, hold +0.074 ns | sign-off |
+| Clock trees | SRAM pins balanced to the register mean, slew under 0.75 ns | core_clk mean latency 4.09 ns, spread 0.59 ns (slow); SRAM pins at 3.87 ns mean; axi_clk mean 3.99 ns; worst slew 0.40 ns | `make clock-report` |
+| Throughput, worst-case frames on all 512 calls | at most 320 cycles a frame | 88.5 cycles a frame | sign-off bench |
+| Testbench | every run passes on RTL and netlists | 12 of 12 runs on the RTL, 24 of 24 items on the synthesized and final netlists | sign-off bench, gatesim |
+| Coverage | 90% of lines and branches | 99.58% of lines, 98.57% of branches | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | sign-off mutants |
+| Equivalence | final netlist equal to the synthesized one and the RTL | pass (194 of 12,725 compare points by random simulation) | sign-off equiv, rtl |
+| Size | about 37,000 cells, corrected to the measured base | 18,169 cells at synthesis, 28,347 placed | synthesis, sign-off |
+| Outline | 1.6:1 at 44.5% utilization, die at most 3,296,000 um2 | 1.6:1 at 12.4%, die 1,659.22 x 2,649.28 um, 4,395,738 um2 (open) | `runs/floorplan_outline.rst` |
+| Routing | no overflow, signals on met1 to met4 | 0 router violations; global route over the reserve on 781 edges that all have free tracks; nothing above met4 | sign-off routing, route stage |
+| DRC, LVS, antennas | clean | pass, pass, pass | sign-off |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | pass in both modes at every corner | sign-off electrical |
+| Static IR drop | 3% per rail with 8 mW in each SRAM | 0.50% worst (estimate) | sign-off ir |
+| Power on the workload | | 138.0 mW, 125.7 mW of it in the SRAMs (estimate) | sign-off power |
+| Scan | four chains, equal length, lockups between trees | 1,005, 1,004, 1,004, 1,004, one lockup latch; shift simulation passes | scan stitch, `make signoff` |
 
-The sign-off run's record is `runs/signoff_first.rst`, the table of layout
-runs `runs/runs.rst`, and the routed layout `runs/routed.png`.
+The final revision, with the transmit-level stage, is not laid out yet.
+
+The table of layout runs is `runs/runs.rst`, the floorplan attempts are in
+`runs/floorplan_outline.rst`, and the routed layout is `runs/routed.png`.
 
 ## Open
 
-The design is not signed off: the first whole `signoff run` ends in SIGNOFF
-FAIL, and these items stand open (rows in `signoff/pending`):
+The base revision is not signed off: its whole `signoff run` ends in SIGNOFF
+OPEN, with these items in `signoff/pending`:
 
-- Antennas. 45 nets at SRAM input pins break the antenna ratio in sign-off,
-  while the route stage's own check on the same SRAM view finds none.
-- Slew and port buffers. `scan_en` has no buffer tree, so 39 scan-enable pins
-  see 0.99 ns against the SDC's 0.75 ns, and 37 ports reach logic with no
-  buffer.
-- The figures are not recorded in `runs/signoff.csv` until a run is clean.
-- The outline rule. The base netlist holds 0.18 mm2 of cells, under half of
-  the 0.38 mm2 that the plan assumed, so at 44.5% the core would be too narrow
-  for the two macro columns. The core is set by the columns and by channels
-  sized from the counted wires that cross them, and the utilization is 9.7%
-  (row `floorplan-utilization`). Routability set the spine at 270 um, which
-  grew the die by 18% over the first floorplan. The outline is not frozen.
-- Global route still reports one track over its reserve on an edge with free
-  tracks, so `make groute` fails, although detailed routing finishes clean.
-- The RTL is not frozen, the hand-off views (LEF, Liberty, SPEF, SDC) and the
-  final revision are not built.
-- Two mutants survive and are argued to change no port behaviour
+- The outline. At the specification's outline (die 1,437.04 x 2,292.96 um)
+  the rows hold 326,293 um2 and the placed cells fill 96% of them, and global
+  route overflowed by over 100,000 tracks in both arrangements tried. The
+  layout takes the widened outline of 4.396 mm2 (row
+  `smp_bank:goals:die_area_um2`), and the utilization by the rule is 12.4%
+  (row `floorplan-utilization`). The wide orientation and an RTL change
+  across a macro row were not tried, for the reasons in the record.
+- Global route leaves edges over the reserved capacity, all with free tracks,
+  so `make groute` fails at placement, although detailed routing closes with
+  no marker.
+- The clock spread at the slow corner is 0.59 ns and was not brought down.
+- The final revision is specified, modelled and patched in `eco/`, but not
+  laid out or signed off; no hand-off views of it exist.
+- Three mutants survive and are argued to change no port behaviour
   (`tb/mutants.rst`); this is an argument, not a proof.
-- The RTL assertions in `rtl/point_mapper.sv` and `rtl/frame_intake.sv` fire in
-  the first edge of an RTL simulation that starts from random register values,
-  because the synchronized reset is not yet low then. Gate-level runs carry no
-  assertions and the bench starts from zeros, so no check is affected.
+- The random-start runs pass Verilator's random start through their plusargs,
+  so in gate-level simulation they take the bench's random start in place of
+  sign-off's all-ones start.
 
 ## Building
 
@@ -82,8 +80,14 @@ The test command is `.ci/run`, which installs what it needs and runs
 `make ci`. Stage targets: `make synth`, `floorplan`, `pdn`, `place`, `scan-stitch`,
 `groute`, `timing-placed`, `cts`, `route`, `final` (with the GDS),
 `clock-report`, `picture`, `picture-routed`, `check-floorplan`, `early`,
-`model-test`, `model-precision`. The whole sign-off is
-`signoff run signoff/smp_bank.toml`, after `make final`.
+`model-test`, `model-precision`. `make signoff` rebuilds the layout, runs the
+project's own checks and the whole `signoff run signoff/smp_bank.toml`.
+`make handoff` writes the hand-off views of a revision into
+`build/handoff/VARIANT/`: GDS, LEF abstract, Liberty and SPEF at the slow,
+typical and fast corners, the netlist with and without supply pins, the SDC
+of both modes with plain values, and the pin order. Layout trials are
+variants with their settings in `flow/variants/` (`make groute
+FLOW_VARIANT=NAME`).
 Stages rerun only when the content of their inputs changes. `build/` may be a
 link to a larger disk.
 
