@@ -330,6 +330,31 @@ passes from the ``axi_clk`` flops to the ``core_clk`` flops, and no chain ends
 on a reset synchronizer's first stage. With the current netlist the chains
 hold 954, 954, 954 and 953 flops.
 
+Repair margins
+--------------
+
+The flow's repairs aim past zero, and each margin in ``flow/config.mk`` has
+its reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``SETUP_SLACK_MARGIN``
+     - 0.05 ns
+     - The flow's timer reads routed paths up to 0.45 ns worse than sign-off at the slow corner, since it gives the two clock edges of a path different latencies and no credit for their common part, so a small margin is enough and costs little area.
+   * - ``HOLD_SLACK_MARGIN``
+     - 0.1 ns
+     - Hold at the fast corner moved by 0.03 to 0.06 ns between estimated and extracted wires, and a hold miss is not mended by a slower clock.
+   * - ``ANTENNA_MARGIN``
+     - 30%
+     - Detailed routing draws wires longer than the global route's guides, and the SRAM inputs have only the run-time gate area of 0.06 um2.
+   * - ``CTS_MAX_SINK_SLEW``
+     - 0.22 ns at the slow corner
+     - Keeps register and gate clock pins near 0.15 ns at the typical corner, well inside the SDC's 0.75 ns, so that routing detours leave room.
+
 Floorplan check
 ---------------
 

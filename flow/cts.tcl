@@ -11,18 +11,18 @@ set_placement_padding -masters $::env(TIE_PADDING_CELLS) -left 1 -right 1
 # trees
 # The trunks get no wide-spacing rule, because the channels between the
 # macros have no tracks to spare.
+# A clock gate whose registers stand on both sides of a macro row drives a net
+# that is routed round the row, far longer than the tree builder reckons.
+# Where a layout shows that, the tree may copy clock gates to each group.
+set gate_copies {}
+if {[info exists ::env(CTS_CLONE_GATES)] && $::env(CTS_CLONE_GATES)} {
+  set gate_copies -clone_clock_gates
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -max_sink_slew $::env(CTS_MAX_SINK_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+  -max_sink_slew $::env(CTS_MAX_SINK_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none {*}$gate_copies
 report_cts -out_file $stage_dir/cts.rpt
 
-# A tree net that must run round a macro row is far longer routed than the
-# tree builder reckons, and its edge slows past the limit. Where a layout
-# shows that, the clock nets longer than CTS_MAX_WIRE get buffers now.
-if {[info exists ::env(CTS_MAX_WIRE)] && $::env(CTS_MAX_WIRE) ne ""} {
-  estimate_parasitics -placement
-  repair_clock_nets -max_wire_length $::env(CTS_MAX_WIRE)
-}
 
 # port budgets against the built trees
 set ::clock_tree_built 1

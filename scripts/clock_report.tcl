@@ -95,7 +95,14 @@ proc tree_pins {clock} {
       }
       foreach output [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
         if {[llength [get_property $output clocks]]} {
-          lappend nets [get_nets -of_objects $output]
+          # Antenna load cells that the router hangs on a tree have their
+          # outputs open. Their input pins stay in the walk.
+          set output_net [get_nets -quiet -of_objects $output]
+          if {$output_net eq "" || $output_net eq "NULL"} {
+            puts "note: clock output [get_full_name $output] drives no net"
+            continue
+          }
+          lappend nets $output_net
         }
       }
     }

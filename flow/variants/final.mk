@@ -3,5 +3,6 @@
 export FLOORPLAN_BASE    = build/flow/base/floorplan/smp_bank.def
 export TX_LEVEL_RESERVE  =
 # The gated clock of one context record ran round row 3 at 1.1 ns of slew at
-# the slow corner (0.65 pF on one net), so long clock nets get buffers.
-export CTS_MAX_WIRE      = 300
+# the slow corner (0.65 pF on one net), so the tree may copy clock gates.
+# Buffering clock nets over 300 um instead (repair_clock_nets) left 2.0 ns.
+export CTS_CLONE_GATES   = 1
