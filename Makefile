@@ -86,11 +86,17 @@ cts_INPUTS = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTEN
   flow/corners.tcl flow/constraints.tcl flow/cts.tcl
 route_INPUTS = $(FLOW_DIR)/cts/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
   flow/corners.tcl flow/constraints.tcl flow/route.tcl
-final_INPUTS = $(FLOW_DIR)/route/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
+# A variant with CLOCK_ECO_SLEW set rebuffers clock nets routed round a macro
+# row on the routed database before the final stage.
+export FINAL_FROM = $(if $(CLOCK_ECO_SLEW),clock_eco,route)
+clock_eco_INPUTS = $(FLOW_DIR)/route/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
+  flow/corners.tcl flow/constraints.tcl flow/clock_eco.tcl
+final_INPUTS = $(FLOW_DIR)/$(FINAL_FROM)/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
   flow/corners.tcl flow/constraints.tcl flow/final.tcl
 
 $(FLOW_DIR)/cts/inputs.sha256: $(cts_INPUTS)
 $(FLOW_DIR)/route/inputs.sha256: $(route_INPUTS)
+$(FLOW_DIR)/clock_eco/inputs.sha256: $(clock_eco_INPUTS)
 $(FLOW_DIR)/final/inputs.sha256: $(final_INPUTS)
 
 cts: $(FLOW_DIR)/cts/$(DESIGN_NAME).def

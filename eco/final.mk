@@ -68,3 +68,8 @@ final-signoff: final-layout
 	mkdir -p build/signoff
 	signoff run $(FINAL_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME)-final 2>&1 \
 	  | tee build/signoff/$(DESIGN_NAME)-final.log || true
+
+# hand-off views of the final revision
+.PHONY: final-handoff
+final-handoff: final-layout
+	$(FINAL_MAKE) handoff

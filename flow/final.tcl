@@ -1,7 +1,7 @@
 # fill, supply connections and the final DEF and netlists
 
 source $::env(FLOW_DIR_SCRIPTS)/corners.tcl
-read_stage route
+read_stage $::env(FINAL_FROM)
 
 filler_placement $::env(FILL_CELLS)
 global_connect
