@@ -54,7 +54,7 @@ at the same aspect ratio.
    * - Die, with 5.52 um (x) and 5.44 um (y) between die and core
      - 1,659.22 x 2,649.28 um (4.396 mm2)
    * - Utilization by the rule
-     - 12.0%
+     - 12.0% at RTL freeze, 12.4% with the review-case netlist (185,717 um2)
 
 The die is 33% over the specification's goal of 3,296,000 um2, and 8% under
 the first layout's 4.754 mm2. The miss stands in ``signoff/pending``. The
@@ -228,17 +228,17 @@ apart, on met3 on the west and east edges and on met2 on the south edge.
      - channel of rows 2 and 3
      - ``frame_valid``, ``frame_ready``, ``frame_call``, ``frame_bits``
      - 91
-     - 1,056 to 1,179
+     - 997.22 to 1,119.62
    * - East
      - channel of rows 3 and 4
      - ``sym_*``
      - 43
-     - 1,630 to 1,687
+     - 1,568.42 to 1,625.54
    * - South
      - spine
      - scan, AXI4-Lite, clocks and resets
      - 128
-     - 777 to 894
+     - 769.81 to 886.65
 
 The space in the channel of rows 3 and 4 next to the spine is held for the
 transmit-level stage (see `Transmit-level reservation`_). The warp sits in the
@@ -328,7 +328,7 @@ channels, so no link crosses a macro. One lockup latch
 (``sky130_fd_sc_hd__dlxtn_1``, on the launching clock) sits where the chain
 passes from the ``axi_clk`` flops to the ``core_clk`` flops, and no chain ends
 on a reset synchronizer's first stage. With the current netlist the chains
-hold 954, 954, 954 and 953 flops.
+hold 1,005, 1,004, 1,004 and 1,004 flops.
 
 Repair margins
 --------------

@@ -29,7 +29,7 @@ kept in the repository.
      - the merged GDS of the final stage, with the cells' and SRAMs' layouts and the pin shapes on both the pin and the drawing datatypes
    * - ``smp_bank.lef``
      - abstract
-     - a CLASS BLOCK macro of 1,725.46 x 2,755.36 um with the signal pins on their edges, VDD and VSS pins on every met4 and met5 strap, and met1 to met4 obstructed over the whole block
+     - a CLASS BLOCK macro of 1,659.22 x 2,649.28 um with the signal pins on their edges, VDD and VSS pins on every met4 and met5 strap, and met1 to met4 obstructed over the whole block
    * - ``smp_bank_slow.lib``, ``smp_bank_typical.lib``, ``smp_bank_fast.lib``
      - timing model
      - one Liberty cell for the functional mode at each corner (see `Timing models`_)
@@ -71,6 +71,16 @@ The SRAM has only a typical Liberty view, which every corner uses with a
 derate of 10%. Every arc of the timing models that passes through an SRAM is
 therefore an estimate.
 
+The SPEF files come from the layout tool's own extraction, not from the one
+that sign-off runs, and timing with them comes out worse than sign-off's.
+Timed with them, the base layout has a worst setup slack of -0.318 ns at the
+slow corner (three endpoints, -0.419 ns in all), inside the warp from
+``u_back_end.u_warp.operand_a1[1]`` to ``product_1[27]``. Sign-off gives
++0.013 ns on that same path. At the fast corner the worst hold slack is
++0.039 ns against sign-off's +0.074 ns. A chip-level run with these files
+will therefore report that path as failing, although the block passes
+sign-off timing.
+
 Timing models
 ~~~~~~~~~~~~~
 
@@ -80,21 +90,31 @@ take the slow corner's clock arrivals and hide hold misses at the chip level.
 The models are written under the functional SDC with ``test_mode`` and
 ``scan_en`` at 0, so those two pins have no arcs, and neither have the
 seventeen inputs that the block never reads (``frame_bits[31]``,
-``frame_bits[79:68]`` and the two low address bits of each AXI channel).
+``frame_bits[79:68]`` and the two low address bits of each AXI channel) and
+the two outputs that are tied low (``s_axi_bresp[0]`` and
+``s_axi_rresp[0]``).
 
 Inputs have setup and hold arcs against their clock pin, outputs have
 clock-to-output arcs, and the clock pins carry the insertion delay of their
 trees as minimum and maximum clock-tree paths. One arc is combinational:
 ``frame_ready`` depends on ``frame_call`` in the same cycle (see
-:doc:`interface`). The block's own derates (5% on cells and nets, 10% on the
-SRAM) are in force when a model is written. In a typical model written
-without them, the setup and hold times of ``frame_bits[0]`` moved by 0.14 ns,
-while its clock-to-output arcs and clock-tree paths did not change.
+:doc:`interface`). The three models hold the same 521 timing groups, and
+every delay, clock-tree path and hold time in them is smaller at the fast
+corner than at the slow one. Most setup times are negative, because the
+clock tree inside the block is longer than the input paths, and they lie
+closer to zero at the fast corner. The port timing that the models give is
+listed under `Port timing`_.
+
+The block's own derates (5% on cells and nets, 10% on the SRAM) are in force
+when a model is written. In a typical model written without them, the setup
+and hold times moved by up to 0.19 ns (0.14 to 0.16 ns on
+``frame_bits[0]``), while the clock-to-output arcs, the combinational arcs
+and the clock-tree paths did not change.
 
 An input driver in the SDC is known to be counted into every arc of a model
-by some writers. We wrote the slow and fast models with and without
-``set_driving_cell`` and got identical files, so the models are written from
-the committed SDC.
+by some writers. On the base layout we wrote the slow and fast models with
+and without ``set_driving_cell`` and got identical files, so the models are
+written from the committed SDC.
 
 Constraints
 ~~~~~~~~~~~
@@ -108,13 +128,21 @@ at once. The file sources nothing, sets the clocks as propagated, and names
 the driving cell by cell alone, so that each corner takes it from its own
 library.
 
+On the base layout the references are
+``gen_engine[2].u_engine.high_offset[2]`` for the ``core_clk`` budgets and
+``u_axi_reset.stage[1]`` for the ``axi_clk`` budgets. Their clock arrivals
+lie within 3 ps (``core_clk``) and 6 ps (``axi_clk``) of the register means
+in the clock report at every corner.
+
 Because one register serves all three corners, the hand-off SDC is not
-exactly the sign-off's reading. On the base layout, setup slack was the same
-with both files at the slow and fast corners, and the worst hold slack of an
-input path was 0.07 ns higher at the slow corner (+0.284 ns against
-+0.211 ns) and 0.01 ns higher at the fast corner (+0.057 ns against
-+0.045 ns) with the hand-off SDC. Hold at the block's inputs should be judged
-from the timing models or from sign-off, not from this SDC.
+exactly the sign-off's reading. Note that the committed SDC must be read
+after the parasitics. Read before them, its helper picks the reference from
+arrivals without wires, and the worst input hold at the slow corner came out
+at +0.428 ns instead of +0.467 ns. With the SPEF read first, both files
+gave the same worst setup and hold slack at every corner in both modes, and
+on the worst input and output paths the slack differed by at most 6 ps
+either way. The worst input hold at the fast corner, for example, was
++0.101 ns with the hand-off SDC against +0.106 ns with the committed one.
 
 Clocks
 ------
@@ -157,45 +185,80 @@ between the earliest and the latest register.
      - SRAM clock pins (ns)
    * - ``core_clk``
      - slow
-     - 4.289 to 4.870
-     - 4.561
-     - 0.582
-     - 4.281 to 4.589
+     - 3.793 to 4.379
+     - 4.092
+     - 0.586
+     - 3.650 to 4.010
    * - ``core_clk``
      - typical
-     - 2.348 to 2.654
-     - 2.493
-     - 0.306
-     - 2.392 to 2.538
+     - 2.086 to 2.403
+     - 2.246
+     - 0.318
+     - 2.031 to 2.214
    * - ``core_clk``
      - fast
-     - 1.559 to 1.763
-     - 1.656
-     - 0.204
-     - 1.616 to 1.699
+     - 1.376 to 1.575
+     - 1.478
+     - 0.199
+     - 1.362 to 1.483
    * - ``axi_clk``
      - slow
-     - 4.504 to 4.673
-     - 4.530
-     - 0.169
+     - 3.953 to 4.093
+     - 3.989
+     - 0.141
      -
    * - ``axi_clk``
      - typical
-     - 2.426 to 2.567
-     - 2.444
-     - 0.142
+     - 2.113 to 2.252
+     - 2.148
+     - 0.139
      -
    * - ``axi_clk``
      - fast
-     - 1.600 to 1.713
-     - 1.614
-     - 0.113
+     - 1.387 to 1.496
+     - 1.415
+     - 0.109
      -
 
-The mean of the ``axi_clk`` registers lies 31 ps (slow), 49 ps (typical)
-and 42 ps (fast) before the mean of the ``core_clk`` registers. These figures
-come from the clock report of the base layout (see `Figures and their
-sources`_) and will change when the layout is redone.
+The mean of the ``axi_clk`` registers lies 103 ps (slow), 98 ps (typical)
+and 63 ps (fast) before the mean of the ``core_clk`` registers. These figures
+come from the project's clock report of the base layout (see `Figures and
+their sources`_) and will change when the layout is redone.
+
+Sign-off measures the same trees with its own extraction and timer. Its mean
+arrivals lie up to 82 ps later for ``core_clk`` and up to 31 ps earlier for
+``axi_clk`` than the clock report's, so there the ``axi_clk`` registers lead
+by 111 to 216 ps. Its skew figure for the design is 0.626 ns, against the
+clock report's 0.586 ns at the slow corner, and its worst clock slew at the
+register clock pins is 99.5 ps at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``core_clk`` mean arrival (ns)
+     - ``axi_clk`` mean arrival (ns)
+     - Port skew, ``core_clk`` (ns)
+     - Port skew, ``axi_clk`` (ns)
+   * - slow
+     - 4.174
+     - 3.958
+     - 0.250
+     - 0.035
+   * - typical
+     - 2.310
+     - 2.134
+     - 0.143
+     - 0.033
+   * - fast
+     - 1.518
+     - 1.407
+     - 0.093
+     - 0.027
+
+The port skew is sign-off's largest distance of a port register's clock
+arrival from the mean of its clock, over the 333 ``core_clk`` and 91
+``axi_clk`` port registers.
 
 Resets
 ------
@@ -250,12 +313,78 @@ the clock-tree paths of ``core_clk`` and ``axi_clk``. Every output is
 timed from a clock edge, and ``frame_ready`` also from ``frame_call`` in the
 same cycle.
 
+The timing models give these times at the block's pins, counted from the
+clock edge at the clock pin, so the insertion delay is inside them. They
+were read with a transition of 0.05 ns at every input and the loads above,
+and each is the worst of its group. Hold times are large because the
+clock arrives at the registers some 4 ns after the pin at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` clock-tree path, minimum to maximum
+     - 3.633 to 4.219
+     - 2.009 to 2.327
+     - 1.330 to 1.529
+   * - ``axi_clk`` clock-tree path, minimum to maximum
+     - 3.919 to 3.969
+     - 2.104 to 2.157
+     - 1.384 to 1.427
+   * - ``frame_*`` inputs, setup (``frame_call[7]``)
+     - 1.858
+     - 0.856
+     - 0.510
+   * - ``frame_*`` inputs, hold
+     - 3.246
+     - 1.784
+     - 1.192
+   * - ``frame_call`` to ``frame_ready`` (``frame_call[7]``)
+     - 1.807
+     - 0.963
+     - 0.637
+   * - ``frame_ready``, clock to output, minimum to maximum
+     - 5.830 to 9.648
+     - 3.146 to 5.021
+     - 2.049 to 3.228
+   * - ``sym_ready``, setup and hold
+     - 1.162, 2.366
+     - 0.535, 1.356
+     - 0.335, 0.914
+   * - ``sym_*`` outputs, clock to output, minimum to maximum
+     - 5.109 to 6.655
+     - 2.774 to 3.593
+     - 1.816 to 2.330
+   * - ``s_axi_*`` inputs, setup (``s_axi_awvalid``)
+     - -0.611
+     - -0.471
+     - -0.336
+   * - ``s_axi_*`` inputs, hold
+     - 3.260
+     - 1.777
+     - 1.189
+   * - ``s_axi_*`` outputs, clock to output, minimum to maximum
+     - 4.981 to 5.640
+     - 2.640 to 3.025
+     - 1.729 to 1.989
+
+For example, at the slow corner an input of the frame port must settle
+1.858 ns before a ``core_clk`` edge at the pin and hold for 3.246 ns after
+it. The budget of 4.8 ns, counted from the mean register arrival of
+4.092 ns, lets it settle 8.892 ns after the edge, which is 1.371 ns before
+the setup time, and lets it change from 4.092 ns on, which is 0.846 ns after
+the hold time. The setup and hold uncertainty comes off these margins.
+
 Pins and the north edge
 -----------------------
 
 The pin order (``flow/pin_order.txt``) is part of the hand-off and holds for
 both revisions: the final revision keeps every pin where the base revision
-put it. The abstract has 262 signal pins.
+put it. The abstract has 262 signal pins. The span gives the first and last
+pin centre along the edge, from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -263,22 +392,35 @@ put it. The abstract has 262 signal pins.
    * - Edge
      - Pins
      - Layer
+     - Span (um)
+     - Pitch (um)
    * - West
      - 91 (``frame_*``)
      - met3
+     - 997.22 to 1,119.62
+     - 1.36
    * - East
      - 43 (``sym_*``)
      - met3
+     - 1,568.42 to 1,625.54
+     - 1.36
    * - South
      - 128 (AXI4-Lite, clocks, resets, scan)
      - met2
+     - 769.81 to 886.65
+     - 0.92
    * - North
      - none
      -
+     -
+     -
+
+``core_clk`` is at x = 831.45 um and ``axi_clk`` next to it at
+x = 832.37 um.
 
 The receive bank abuts the north edge. No signal or supply pin reaches that
 edge, and no cell stands within the 5.44 um between the core and the die
-edge there. Note that the twelve met4 straps run on in the layout up to the
+edge there. Note that the eight met4 straps run on in the layout up to the
 north die edge. In the abstract their pins stop at the top of the core, and
 the met4 obstruction covers the rest, so the receive bank must keep its own
 met4 at that edge clear of them.
@@ -303,15 +445,20 @@ net:
    * - met5
      - east-west
      - 1.6
-     - 100 and 101
+     - 97 and 97
      - over the whole block, macros included, one pair every 27.2 um
      - from the west edge to the east edge
    * - met4
      - north-south
      - 1.6
-     - 6 and 6
-     - in the edge channels and the spine (one pair in each edge channel and four in the spine, 54.4 um apart, on the base layout)
+     - 4 and 4
+     - four pairs in the spine, 54.4 um apart (x = 731.2 to 923.2 um), none in the side strips
      - from the south edge to the top of the core
+
+The layout also has a supply pin of 1.6 x 1.6 um at both ends of every met5
+strap and at the south end of every met4 strap, and the abstract keeps
+these as further pin shapes. Each net thus has 291 pin shapes on met5 and
+8 on met4.
 
 The chip grid joins the met5 straps at the west and east edges and the met4
 straps at the south edge. Nothing joins from the north. Met5 is not
@@ -320,12 +467,17 @@ the block's routing and are obstructed over the whole outline.
 
 The specification limits the static drop to 3% on each rail with 8 mW in each
 SRAM, and a drop in the chip's grid adds to the block's own. On the base
-layout the block's own drop is 0.50% on VDD (9.0 mV) and 0.52% on VSS
-(9.4 mV) at 1.8 V, worst at ``u_tbl_ram1``. The chip's share is what
-remains: at most 2.48% (about 45 mV) on each rail from the chip's supply to
-the block's met5 straps. The block's figure was found with the supply applied
-only at the west ends of the met5 straps, so a chip that also feeds the east
-ends will see less. It rests on the assumed SRAM power and is an estimate.
+layout the block's own drop is 0.50% on VDD (9.07 mV) and 0.37% on VSS
+(6.64 mV) at 1.8 V. Both are worst at the west end of the channel between
+rows 3 and 4 (see :doc:`floorplan`), beside ``clkbuf_leaf_25_core_clk`` at
+x = 10 um, where that channel's rails end some 720 um from the nearest met4
+strap in the spine. The chip's share, from the chip's supply to the block's
+met5 straps, is what remains, at most 2.49% (about 45 mV) on VDD and 2.63%
+(about 47 mV) on VSS. The block's figure was found with ideal supplies at
+both ends of every met5 strap (194 pin shapes a net) and none at the met4
+pins, so the chip must feed the straps at both the west and the east edge.
+A chip that feeds one edge only will see a larger drop inside the block.
+The figure rests on the assumed SRAM power and is an estimate.
 
 Scan
 ----
@@ -343,9 +495,10 @@ Figures and their sources
 -------------------------
 
 Every figure on this page that depends on the layout comes from the routed
-base database of commit 64eb5a4, the layout of the first sign-off run. To
-renew them after a new layout, run the commands below and copy the lines
-named.
+base database of commit f9ca0f6 (die 1,659.22 x 2,649.28 um), the layout of
+the whole sign-off run of the base revision. To renew them after a new
+layout, run the commands below and copy the lines named. The timing
+sessions below are OpenSTA runs on the hand-off files.
 
 .. list-table::
    :header-rows: 1
@@ -356,12 +509,30 @@ named.
    * - Insertion delay, skew and SRAM clock pins
      - ``make clock-report``
      - ``build/flow/base/clock_report/final.func.CORNER.log``, the ``registers`` and ``macros`` lines of each clock
+   * - Reference registers of the hand-off SDC and their arrivals
+     - ``make handoff``, ``make clock-report``
+     - the ``-reference_pin`` options of ``smp_bank_func.sdc``, looked up in ``build/flow/base/clock_report/final.func.CORNER.rpt``
+   * - Sign-off clock arrival, port skew, skew and clock slew
+     - ``make signoff``
+     - the ``clocks`` check of the sign-off report, figures ``clock_arrival_*`` and ``clock_skew_ns``, items ``port_skew/func/*`` and ``slew/func/*``
+   * - Worst slack with the hand-off SPEF, against sign-off's
+     - ``make handoff``, ``make signoff``
+     - a timing session on ``smp_bank.v`` with the SPEF of the corner, then the committed SDC, and the ``slack`` check of the sign-off report
    * - Static IR drop
      - ``make signoff``
-     - the ``ir`` check of the sign-off report, items ``drop/VDD`` and ``drop/VSS``
-   * - Pin, strap and obstruction counts
+     - the ``ir`` check of the sign-off report, items ``drop/VDD`` and ``drop/VSS`` and the note on the supplies
+   * - Pin, strap and obstruction counts, pin spans
      - ``make handoff``
      - ``smp_bank.lef``, read back into the layout tool with the technology LEF
-   * - Hold slack with the hand-off SDC against the committed SDC
+   * - Timing groups of the models and their order across corners
      - ``make handoff``
-     - a timing session on ``smp_bank.v`` with the SPEF of the corner and each SDC in turn
+     - ``smp_bank_slow.lib``, ``smp_bank_typical.lib`` and ``smp_bank_fast.lib``, compared group by group
+   * - Port timing of the models
+     - ``make handoff``
+     - a timing session on each ``smp_bank_CORNER.lib`` alone, in a wrapper with the functional clocks, 0.05 ns input transitions, the SDC's loads and zero outside delays
+   * - Effect of the derates and of the driving cell on the models
+     - ``flow/handoff.tcl``, as ``make handoff`` runs it, with a copy of the functional SDC without the derates or without ``set_driving_cell``
+     - the Liberty and SPEF files, compared with those of ``make handoff``
+   * - Slack with the hand-off SDC against the committed SDC
+     - ``make handoff``
+     - a timing session on ``smp_bank.v`` with the SPEF of the corner read first and each SDC in turn
