@@ -262,6 +262,16 @@ level image and the final revision's design description
 ``eco/final.mk`` holds the rules (``final-src``, ``final-patch-check``,
 ``final-model-test``, ``final-bench``, ``final-function`` and
 ``final-synth``), and ``signoff/smp_bank_final.toml`` is the final
-revision's sign-off configuration with the base's limits. Its layout is to
-start from the base's routed database, with pins, pin order and outline
-frozen.
+revision's sign-off configuration with the base's limits and a frozen
+table that holds pins, pin order and outline to the base's routed database.
+
+The layout is the flow variant ``final`` (``make final-layout``,
+``flow/variants/final.mk``). Its floorplan stage reads the die, the core, the
+macro places and every pin from the base's floorplan DEF, and drops the
+soft blockages that kept the stage's space free in the base; the power grid
+and every later stage run the base's scripts. Two settings differ from the
+base, both for one context record whose registers stand on both sides of
+row 3: the tree builder may copy clock gates, and the clock ECO stage
+(``flow/clock_eco.tcl``) rebuffers the tree net that was routed round the row.
+``make final-signoff`` runs the project's checks and the whole sign-off on it,
+and ``make final-handoff`` writes its hand-off views.

@@ -71,5 +71,7 @@ final-signoff: final-layout
 
 # hand-off views of the final revision
 .PHONY: final-handoff
+# The hand-off folders are named outright, since the calling make exports
+# the base's.
 final-handoff: final-layout
-	$(FINAL_MAKE) handoff
+	$(FINAL_MAKE) handoff HANDOFF_SOURCE=build/flow/final/final HANDOFF_DIR=build/handoff/final

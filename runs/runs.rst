@@ -341,8 +341,18 @@ register file and AXI context reads moved to port 1 of the context macros.
      - 0.45, 0.35, 0.1, 0.1
      - 0
      - 280,932 (sign-off's count)
+   * - 41
+     - final revision (19,890 cells) in the base's floorplan, copied clock gates, clock ECO on the routed database (``runs/signoff_final.rst``)
+     - signed off, whole
+     - +0.07 (placement stage estimate)
+     - -0.58 (route stage, before repair)
+     - +0.089 (sign-off)
+     - edges with free tracks only in the route stage
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 316,382 (sign-off's count)
 
-Run 40 is the current state. Its routed layout meets setup and hold at every
+Run 40 is the current state of the base and run 41 that of the final revision. Its routed layout meets setup and hold at every
 corner in sign-off (setup +0.013 ns at the slow corner, hold +0.074 ns at the
 fast one), with no router violation, and passes DRC, LVS, antennas and the
 electrical checks; the run is open only on the die-area goal. Its global
