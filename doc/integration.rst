@@ -223,7 +223,7 @@ between the earliest and the latest register.
 The mean of the ``axi_clk`` registers lies 103 ps (slow), 98 ps (typical)
 and 63 ps (fast) before the mean of the ``core_clk`` registers. These figures
 come from the project's clock report of the base layout (see `Figures and
-their sources`_) and will change when the layout is redone.
+their sources`_).
 
 Sign-off measures the same trees with its own extraction and timer. Its mean
 arrivals lie up to 82 ps later for ``core_clk`` and up to 31 ps earlier for
@@ -259,6 +259,59 @@ register clock pins is 99.5 ps at the typical corner.
 The port skew is sign-off's largest distance of a port register's clock
 arrival from the mean of its clock, over the 333 ``core_clk`` and 91
 ``axi_clk`` port registers.
+
+The final revision's trees, from the project's clock report of its routed
+layout after the clock ECO (``make final-signoff``), differ where one context
+record's branch runs round row 3. That branch sets the top of the
+``core_clk`` range and the port skew, which sign-off gives as 1.01 ns at the
+slow corner and 0.60 ns at the typical one, over the 0.5 ns limit (listed as
+open).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, final revision
+     - Corner
+     - Insertion delay, registers (ns)
+     - Mean (ns)
+     - Skew (ns)
+     - SRAM clock pins (ns)
+   * - ``core_clk``
+     - slow
+     - 4.124 to 5.295
+     - 4.330
+     - 1.172
+     - 4.035 to 4.237
+   * - ``core_clk``
+     - typical
+     - 2.278 to 2.938
+     - 2.382
+     - 0.660
+     - 2.255 to 2.369
+   * - ``core_clk``
+     - fast
+     - 1.495 to 1.925
+     - 1.564
+     - 0.429
+     - 1.499 to 1.586
+   * - ``axi_clk``
+     - slow
+     - 4.176 to 4.312
+     - 4.193
+     - 0.136
+     -
+   * - ``axi_clk``
+     - typical
+     - 2.231 to 2.365
+     - 2.249
+     - 0.134
+     -
+   * - ``axi_clk``
+     - fast
+     - 1.465 to 1.574
+     - 1.479
+     - 0.109
+     -
 
 Resets
 ------
