@@ -70,7 +70,7 @@ The first whole run (with ``--record``) ended in SIGNOFF FAIL only because
 the die-area row of the pending list named the base alone; with a row for
 the final revision added, the run gave::
 
-    VERDICT_LINE
+    SIGNOFF OPEN smp_bank-final (not signed off): 29 passed; open: clocks, goals; not applicable: rebuilt, levels, faults
 
 Figures
 -------
@@ -80,10 +80,18 @@ Figures
 
    * - Figure
      - Value
-   * - Setup slack, worst of modes and corners
-     - +0.240 ns
-   * - Hold slack, worst of modes and corners
-     - +0.089 ns
+   * - Setup slack, ``func``, slow / typical / fast
+     - +0.240 / +1.137 / +1.478 ns
+   * - Hold slack, ``func``, slow / typical / fast
+     - +0.372 / +0.182 / +0.089 ns
+   * - Setup slack, ``shift``, slow
+     - +4.883 ns
+   * - Static IR drop, worst
+     - 13.0 mV (0.72%, estimate)
+   * - Clock skew, port skew, clock slew (sign-off)
+     - 1.209 ns, 1.011 ns (open), 122 ps
+   * - Bench and gate-level runs
+     - 12 of 12 runs; 24 of 24 gate-level items
    * - Cells at synthesis, placed cell area
      - 19,890, 316,382 um2
    * - Wire length, router violations

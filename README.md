@@ -29,13 +29,13 @@ Every figure that rests on the SRAM's typical-only view is an estimate.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| Setup, core and AXI clocks | 82.5 and 41.25 MHz, 5% OCV, 3% uncertainty | +0.013 ns slow, +1.138 typical, +1.487 fast | +0.240 ns slow (worst of the three corners) |
-| Hold | 50 ps, plus 0.15 ns between the clocks | +0.423 ns slow, +0.196 typical, +0.074 fast | +0.089 ns (worst of the three corners) |
-| Scan shift | 25 MHz | setup +4.885 ns, hold +0.074 ns | passes in sign-off slack |
+| Setup, core and AXI clocks | 82.5 and 41.25 MHz, 5% OCV, 3% uncertainty | +0.013 ns slow, +1.138 typical, +1.487 fast | +0.240 ns slow, +1.137 typical, +1.478 fast |
+| Hold | 50 ps, plus 0.15 ns between the clocks | +0.423 ns slow, +0.196 typical, +0.074 fast | +0.372 ns slow, +0.182 typical, +0.089 fast |
+| Scan shift | 25 MHz | setup +4.885 ns, hold +0.074 ns | setup +4.883 ns, hold +0.089 ns |
 | Clock trees | SRAM pins balanced to the register mean, slew under 0.75 ns | core_clk mean 4.09 ns, spread 0.59 ns (slow); SRAM pins 3.87 ns; axi_clk 3.99 ns; worst slew 0.40 ns | core_clk mean 4.33 ns, spread 1.17 ns (slow); SRAM pins 4.11 ns; worst slew 0.39 ns after the clock ECO |
 | Port skew at the port registers | at most 0.5 ns | 0.25 ns | 1.01 ns slow, 0.60 ns typical (open) |
 | Throughput, worst-case frames on all 512 calls | at most 320 cycles a frame | 88.5 cycles a frame | 88.5 cycles a frame |
-| Testbench | every run passes on RTL and netlists | 12 of 12 runs; 24 of 24 gate-level items | 12 of 12 runs; gate-level items pass |
+| Testbench | every run passes on RTL and netlists | 12 of 12 runs; 24 of 24 gate-level items | 12 of 12 runs; 24 of 24 gate-level items |
 | Coverage | 90% of lines and branches | 99.58% of lines, 98.57% of branches | 99.61%, 98.67% (`final-function`) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 (`final-function`) |
 | Equivalence | final netlist equal to the synthesized one and the RTL | pass (194 of 12,725 compare points by random simulation) | pass (213 of 13,826 by random simulation) |
@@ -45,7 +45,7 @@ Every figure that rests on the SRAM's typical-only view is an estimate.
 | Routing | no overflow, signals on met1 to met4 | 0 router violations; global route over the reserve on edges that all have free tracks | 0 router violations |
 | DRC, LVS, antennas | clean | pass, pass, pass | pass, pass, pass |
 | Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | pass in both modes at every corner | pass after the clock ECO |
-| Static IR drop | 3% per rail with 8 mW in each SRAM | 0.50% worst (estimate) | passes (estimate) |
+| Static IR drop | 3% per rail with 8 mW in each SRAM | 0.50% worst (estimate) | 0.72% worst (estimate) |
 | Power on the workload | | 138.0 mW, 125.7 mW in the SRAMs (estimate) | 139.8 mW (estimate) |
 | Scan | four chains, equal length, lockups between trees | 1,005, 1,004, 1,004, 1,004, one lockup latch; shift simulation passes | four chains of 1,096; shift simulation passes |
 
