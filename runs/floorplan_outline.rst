@@ -44,13 +44,19 @@ before any clock tree or timing repair. The router found 101,204 tracks of
 overflow; its report lists only the first 20,000 edges, so the figure is a
 lower bound. Placed WNS was -0.97 ns.
 
-Binding units to the channels beside their macro pins was planned as part of
-this attempt, and was not run at the outline, because it moves cells within
-the same 326,293 um2 and cannot lower the row fill. The same holds for an
-RTL change that narrows buses across a macro row (the third planned attempt):
-with rows 96% full before routing, no reduction of crossing nets makes room.
-Neither was therefore run at this outline, and both questions were taken to
-the widened outlines below.
+The same grid with data-flow regions (variant ``fp1r``) binds the named
+cells of each unit to the channels beside the macro pins that it uses: the
+register file to the spine beside row 1, the intake to the channels of rows 1
+to 3, the back end to those of rows 2 to 4, ``table_port`` to the channel of
+the table read ports and the output queue to the east half of channel 34,
+with soft blockages at the mouths of channels 23 and 45. Global placement
+refused it: the cells left outside the regions would fill 213.9% of the rows
+that the regions leave them (GPL-0301). Regions move cells within the same
+326,293 um2 and cannot lower the row fill.
+
+An RTL change that narrows buses across a macro row (the third planned
+attempt) was not run at this outline for the same reason: with rows 96% full
+before routing, no reduction of crossing nets makes room.
 
 Attempt 2: contexts in one column, tables in the other
 ------------------------------------------------------
