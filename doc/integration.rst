@@ -120,8 +120,8 @@ Constraints
 ~~~~~~~~~~~
 
 The committed SDC counts every port budget from the mean clock arrival at
-the block's registers, through a helper of the sign-off tool that picks the
-register nearest that mean at each corner. The hand-off SDC holds the result
+the block's registers, through a procedure that the sign-off command
+supplies, which picks the register nearest that mean at each corner. The hand-off SDC holds the result
 as plain values: each budget names one register clock pin as its reference
 (``-reference_pin``), the one nearest the mean arrival at all three corners
 at once. The file sources nothing, sets the clocks as propagated, and names
@@ -136,7 +136,7 @@ in the clock report at every corner.
 
 Because one register serves all three corners, the hand-off SDC is not
 exactly the sign-off's reading. Note that the committed SDC must be read
-after the parasitics. Read before them, its helper picks the reference from
+after the parasitics. Read before them, that procedure picks the reference from
 arrivals without wires, and the worst input hold at the slow corner came out
 at +0.428 ns instead of +0.467 ns. With the SPEF read first, both files
 gave the same worst setup and hold slack at every corner in both modes, and
