@@ -108,3 +108,15 @@ Figures
      - mean 4.330 ns, spread 1.172 ns; SRAM clock pins mean 4.112 ns
    * - Frozen pins, pin order and outline against the base
      - pass
+
+Repeat from a clean clone
+-------------------------
+
+``make signoff`` on a clean clone of commit 51b24f1 rebuilt the base and the
+final layouts from synthesis with final DEFs equal byte for byte to these,
+and gave ``SIGNOFF OPEN`` for the base (open: goals) and, for the final
+revision, the same results but for the record check, which failed there
+because that commit's ``runs/signoff.csv`` had no rows of the final revision
+yet. The target then exits non-zero, as it must while either revision is not
+signed off.
+

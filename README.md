@@ -22,10 +22,14 @@ integration notes ([integration](doc/integration.rst)) and the review table
 
 Both revisions are laid out in one outline. Figures of the base revision are
 from its whole sign-off run on the layout of commit f9ca0f6
-(`runs/signoff_base.rst`; the layout rebuilt at commit 9a08560 is identical),
+(`runs/signoff_base.rst`),
 and those of the final revision from its whole sign-off run on the layout of
 commit 84f1264 (`runs/signoff_final.rst`), unless the row names another run.
 Every figure that rests on the SRAM's typical-only view is an estimate.
+`make signoff` on a clean clone of commit 51b24f1 rebuilt both layouts
+byte for byte and gave the same verdicts, except that the final revision's
+record check failed there, because `runs/signoff.csv` gained the final
+revision's rows in a later commit.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
@@ -51,8 +55,8 @@ Every figure that rests on the SRAM's typical-only view is an estimate.
 
 ## Release
 
-Release 1.0 is the commit that carries this README. Neither revision is
-signed off: the base's whole run ends in SIGNOFF OPEN on the die-area goal,
+Release 1.0 is the commit titled "Release 1.0", the last one to change this
+README. Neither revision is signed off: the base's whole run ends in SIGNOFF OPEN on the die-area goal,
 and the final revision's on the die-area goal and its port skew. Both are
 listed in `signoff/pending` with their figures and causes. The hand-off views
 are built by `make handoff` (base) and `make final-handoff` (final).
