@@ -36,7 +36,7 @@ floorplan_INPUTS = $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_SETTINGS) $(FLOORPLAN_BAS
   flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl flow/taps.tcl
 pdn_INPUTS = $(FLOW_DIR)/floorplan/$(DESIGN_NAME).def $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl flow/pdn.tcl
 place_INPUTS = $(FLOW_DIR)/pdn/$(DESIGN_NAME).def $(SDC_FUNC) $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl flow/place.tcl \
-  flow/density.tcl
+  flow/density.tcl flow/zones.tcl flow/register_groups.tcl
 scan_stitch_INPUTS = $(FLOW_DIR)/place/$(DESIGN_NAME).def $(SDC_FUNC) $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl \
   flow/scan_stitch.tcl
 groute_INPUTS = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def $(SDC_FUNC) $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl flow/groute.tcl
@@ -67,13 +67,17 @@ pdn: $(FLOW_DIR)/pdn/$(DESIGN_NAME).def
 place: $(FLOW_DIR)/place/$(DESIGN_NAME).def
 scan-stitch: $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def
 groute: $(FLOW_DIR)/groute/$(DESIGN_NAME).def
-	python3 scripts/crossings.py --def $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def | tee $(FLOW_DIR)/groute/crossings.txt
+	python3 scripts/crossings.py --def $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def --groups $(FLOW_DIR)/place/register_groups.txt \
+	  | tee $(FLOW_DIR)/groute/crossings.txt
+	python3 scripts/congestion_map.py --def $< --lef $(SRAM_LEF) --macro $(SRAM_NAME) --report-only \
+	  --congestion $(FLOW_DIR)/groute/congestion_reserve.rpt --png $(FLOW_DIR)/groute/congestion_reserve.png \
+	  --label "congestion at the standard reserve" | tee $(FLOW_DIR)/groute/congestion.txt
 	python3 scripts/congestion_map.py --def $< --lef $(SRAM_LEF) --macro $(SRAM_NAME) \
 	  --congestion $(FLOW_DIR)/groute/congestion.rpt --png $(FLOW_DIR)/groute/congestion.png \
-	  | tee $(FLOW_DIR)/groute/congestion.txt
+	  --label "congestion on the full tracks" | tee -a $(FLOW_DIR)/groute/congestion.txt
 
 # stages after placement
-.PHONY: cts route final clock-report
+.PHONY: cts route eco final clock-report
 
 # The SRAM LEF has no antenna values, so nets into its pins could break the
 # rule in the GDS while the router's check passes. The stages read a copy
@@ -83,24 +87,37 @@ $(SRAM_ANTENNA_LEF): $(SRAM_LEF) scripts/antenna_lef.py
 	python3 scripts/antenna_lef.py --area $(SRAM_GATE_AREA) $< $@
 
 cts_INPUTS = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
-  flow/corners.tcl flow/constraints.tcl flow/cts.tcl
+  flow/corners.tcl flow/constraints.tcl flow/cts.tcl flow/zones.tcl flow/clock_tree.tcl $(CTS_HOOK)
 route_INPUTS = $(FLOW_DIR)/cts/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
   flow/corners.tcl flow/constraints.tcl flow/route.tcl
-# A variant with CLOCK_ECO_SLEW set rebuffers clock nets routed round a macro
-# row on the routed database before the final stage.
-export FINAL_FROM = $(if $(CLOCK_ECO_SLEW),clock_eco,route)
-clock_eco_INPUTS = $(FLOW_DIR)/route/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
-  flow/corners.tcl flow/constraints.tcl flow/clock_eco.tcl
+# The ECO stage repairs the routed database on wires extracted one corner a
+# session, and the final stage starts from it.
+export FINAL_FROM = eco
+eco_INPUTS = $(FLOW_DIR)/route/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
+  flow/corners.tcl flow/constraints.tcl flow/timing_routed.tcl flow/eco.tcl
 final_INPUTS = $(FLOW_DIR)/$(FINAL_FROM)/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
   flow/corners.tcl flow/constraints.tcl flow/final.tcl
 
 $(FLOW_DIR)/cts/inputs.sha256: $(cts_INPUTS)
 $(FLOW_DIR)/route/inputs.sha256: $(route_INPUTS)
-$(FLOW_DIR)/clock_eco/inputs.sha256: $(clock_eco_INPUTS)
+$(FLOW_DIR)/eco/inputs.sha256: $(eco_INPUTS)
 $(FLOW_DIR)/final/inputs.sha256: $(final_INPUTS)
 
 cts: $(FLOW_DIR)/cts/$(DESIGN_NAME).def
 route: $(FLOW_DIR)/route/$(DESIGN_NAME).def
+eco: $(FLOW_DIR)/eco/$(DESIGN_NAME).def
+
+$(FLOW_DIR)/eco/$(DESIGN_NAME).def: $(FLOW_DIR)/eco/inputs.sha256 $(SRAM_LIB)
+	from=route; \
+	for round in $$(seq $(ECO_ROUNDS)); do \
+	  for corner in $(CORNERS); do \
+	    STAGE=eco TIMING_STAGE=$$from TIMING_CORNER=$$corner $(PNR) flow/timing_routed.tcl 2>&1 \
+	      | tee $(FLOW_DIR)/eco/extract.$$round.$$corner.log; \
+	  done; \
+	  STAGE=eco ECO_FROM=$$from $(PNR) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco.$$round.log; \
+	  from=eco; \
+	done
+	test -s $@
 final: $(FLOW_DIR)/final/$(DESIGN_NAME).gds
 
 # GDS merged with the cells' and the SRAM's layouts
@@ -227,4 +244,5 @@ clean-flow:
 	  $(FLOW_DIR)/timing_placed $(FLOW_DIR)/pictures $(FLOW_DIR)/libs
 
 include flow/handoff.mk
+include flow/timing_routed.mk
 include eco/final.mk

@@ -41,6 +41,8 @@ export MOUTH_BLOCKAGES   = west:45:40 east:45:40 west:23:30 east:23:30
 # output queue keeps the east end of the channel beside its pins.
 export TX_LEVEL_RESERVE  = east:34:300 west:34:250
 export UNIT_REGIONS      =
+# how far from the spine a context record may stand, in um
+export RECORD_REACH      = 250
 
 # density limits on global placement, AREA=PERCENT (see flow/density.tcl)
 # The intake and the back end gather in the spine beside rows 2 and 3 and in
@@ -96,19 +98,43 @@ export SRAM_ANTENNA_LEF = $(FLOW_DIR)/libs/$(SRAM_NAME).lef
 export SRAM_GATE_AREA   = 0.06
 export TIE_PADDING_CELLS = sky130_fd_sc_hd__conb_1
 
-# clock tree
+# clock tree (see flow/clock_tree.tcl)
+export CLOCK_TRUNK_CELL  = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TAP_CELL    = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS       = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ROOT_BUFFER   = sky130_fd_sc_hd__clkbuf_16
-export CTS_CLUSTER_SIZE  = 24
-export CTS_CLUSTER_DIAMETER = 60
-# 0.22 ns at the slow corner keeps register and gate clock pins near 0.15 ns at typical
-export CTS_MAX_SINK_SLEW = 0.22
+export CTS_CLUSTER_SIZE  = 32
+export CTS_CLUSTER_DIAMETER = 150
+# Slew at register and gate clock pins, slow corner. The SDC allows 0.75 ns
+# on every net, and sign-off holds clock pins to 150 ps at the typical
+# corner, which binds. The kit's clock buffers switch 2.4 to 2.5 times slower
+# at the slow corner than at typical, and slews that come mostly from the
+# wire about 1.7 times, so 0.25 ns at the slow corner is the limit here. The
+# tree aims 0.05 ns under it, for what routed wires add to the estimate that
+# it is built on, and a pin over the limit gets a buffer of its own after the
+# tree is built.
+export CTS_SLEW_AIM      = 0.2
+export CTS_MAX_SINK_SLEW = 0.25
 export CTS_MAX_SKEW      = 0.15
 export CTS_BALANCE_TOLERANCE = 0.1
 export CTS_DELAY_BUFFER  = sky130_fd_sc_hd__clkbuf_4
 export CTS_MACRO_BUFFER  = sky130_fd_sc_hd__clkbuf_2
+# Repair margins from the comparison of flow and sign-off timing on the routed
+# base (runs/flow_timing.rst). Global-route estimates never read a setup
+# endpoint better than sign-off, so setup needs little. They read the hold
+# of the paths from core_clk to axi_clk up to 0.124 ns better than sign-off
+# at the fast corner, so hold keeps 0.15 ns.
 export SETUP_SLACK_MARGIN = 0.05
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15
+# The ECO stage repairs hold on extracted wires, which read the worst hold
+# endpoints up to 0.035 ns worse than sign-off at the fast corner.
+export ECO_HOLD_MARGIN   = 0.05
+export ECO_ROUNDS        = 2
+# Sign-off read 0.769 ns on a signal net that design repair had left under
+# the SDC's 0.75 ns, so repair keeps 10% of the limit in hand.
+export REPAIR_SLEW_MARGIN = 10
+# the slew limit as the SDC sets it, for the ECO's own sizing
+export SLEW_LIMIT        = 0.75
 export PORT_BUFFER       = sky130_fd_sc_hd__buf_4
 
 # route

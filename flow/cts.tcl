@@ -9,20 +9,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters $::env(TIE_PADDING_CELLS) -left 1 -right 1
 
 # trees
-# The trunks get no wide-spacing rule, because the channels between the
-# macros have no tracks to spare.
-# A clock gate whose registers stand on both sides of a macro row drives a net
-# that is routed round the row, far longer than the tree builder reckons.
-# Where a layout shows that, the tree may copy clock gates to each group.
-set gate_copies {}
-if {[info exists ::env(CTS_CLONE_GATES)] && $::env(CTS_CLONE_GATES)} {
-  set gate_copies -clone_clock_gates
-}
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -max_sink_slew $::env(CTS_MAX_SINK_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none {*}$gate_copies
-report_cts -out_file $stage_dir/cts.rpt
-
+source $::env(FLOW_DIR_SCRIPTS)/clock_tree.tcl
 
 # port budgets against the built trees
 set ::clock_tree_built 1
@@ -93,6 +80,7 @@ proc balance_trees {} {
   }
 }
 
+balance_zones
 balance_trees
 
 # port buffers
@@ -104,12 +92,19 @@ foreach port {test_mode scan_en} {
     -buffer_name ${port}_port -net_name ${port}_port]
 }
 
+# The nets between the ports and their buffers stay as they are, so that no
+# repair hangs logic on a port ahead of its buffer (a hold repair once left
+# the first reset synchronizer stage on core_rst_n itself).
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+  set_dont_touch [get_nets -of_objects $port]
+}
+
 # repair at both corners
 # Repair sees no slew on a net that case analysis holds, and scan_en is held
 # in both modes, so its tree would go unrepaired. Design repair runs with
 # scan_en free, and the SDC is read again before timing repair.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -120,6 +115,10 @@ global_connect
 
 # checks that stop the flow
 check_placement -verbose
+set crossing [check_clock_crossings]
+if {$crossing} {
+  error "$crossing clock nets have pins on both sides of a macro row"
+}
 
 estimate_parasitics -placement
 set report $stage_dir/$::env(DESIGN_NAME)

@@ -10,6 +10,19 @@ source $::env(FLOW_DIR_SCRIPTS)/density.tcl
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# register groups into their bands
+source $::env(FLOW_DIR_SCRIPTS)/register_groups.tcl
+set register_groups [derive_register_groups]
+write_register_groups $register_groups $stage_dir/register_groups.txt
+set moved [move_register_groups $register_groups]
+foreach inst $moved {
+  $inst setPlacementStatus LOCKED
+}
+global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+foreach inst $moved {
+  $inst setPlacementStatus PLACED
+}
+
 # The density limits only steer global placement. They would hold the taps
 # under them illegal, so they go before legalization.
 foreach blockage $density_blockages {

@@ -37,7 +37,7 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 # scan_en is freed for design repair, as in the clock tree stage.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -48,7 +48,10 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # antennas
-repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN)
+# Diodes only: repeaters that antenna repair may put on long nets come after
+# design repair, and one left 2.8 ns of slew on an SRAM output in the final
+# revision.
+repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
 detailed_placement
 global_connect
 check_placement -verbose

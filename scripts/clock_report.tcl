@@ -144,7 +144,19 @@ foreach clock [all_clocks] {
       lappend registers $time
     }
   }
+  set buffers {}
+  foreach pin $pins {
+    if {[get_property $pin direction] eq "output"} {
+      set cell [get_cells -of_objects $pin]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      if {![get_property $lib_cell is_clock_gate] && ![get_property $lib_cell is_macro] \
+        && ![llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]]} {
+        dict set buffers [get_full_name $cell] [get_property $lib_cell area]
+      }
+    }
+  }
   puts "$name:"
+  puts [format "  buffers    %5d cells, %.0f um2" [dict size $buffers] [tcl::mathop::+ 0 {*}[dict values $buffers]]]
   puts [summary registers $registers]
   puts [summary macros $macros]
   puts [summary gates $gates]

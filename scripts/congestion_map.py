@@ -63,6 +63,8 @@ def main():
     parser.add_argument("--congestion", required=True)
     parser.add_argument("--png", required=True)
     parser.add_argument("--scale", type=float, default=2.0, help="um per pixel")
+    parser.add_argument("--label", default="congestion", help="first word of the summary line")
+    parser.add_argument("--report-only", action="store_true", help="sum up without failing on overflow")
     args = parser.parse_args()
 
     die, macros = read_def(args.def_file, args.macro)
@@ -92,9 +94,9 @@ def main():
 
     overflow = sum(excess for _, excess, _ in cells if excess > 0)
     worst = max((ratio for _, _, ratio in cells), default=0.0)
-    print(f"congestion: {len(cells)} gcell edges over capacity, overflow {overflow} tracks, "
+    print(f"{args.label}: {len(cells)} gcell edges over capacity, overflow {overflow} tracks, "
           f"worst {100 * worst:.0f}% of capacity")
-    return 1 if overflow > 0 else 0
+    return 1 if overflow > 0 and not args.report_only else 0
 
 
 if __name__ == "__main__":

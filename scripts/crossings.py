@@ -6,6 +6,10 @@ must run through the edge channels or the spine beside that row. A net leaves
 a channel half (west or east of the spine, between two rows) when it has pins
 both inside and outside it. Pins are taken at their instance's origin, or at
 the port's location.
+
+With --groups, each register group of the file that the placement stage
+writes (name, band, members) is also counted: a group straddles a row when it
+has members both below and above it.
 """
 
 import argparse
@@ -25,7 +29,7 @@ def parse_def(path):
         found = re.search(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \) (\S+)", entry, re.S)
         if found:
             name, master, x, y, orient = found.groups()
-            places[name] = (int(x) / units, int(y) / units)
+            places[name.replace("\\", "")] = (int(x) / units, int(y) / units)
             if "sram" in master:
                 macros.append((name, int(x) / units, int(y) / units))
 
@@ -49,11 +53,11 @@ def parse_def(path):
             if comp == "PIN":
                 if pin in ports:
                     points.append(ports[pin])
-            elif comp in places:
-                points.append(places[comp])
+            elif comp.replace("\\", "") in places:
+                points.append(places[comp.replace("\\", "")])
         if len(points) > 1:
             nets.append((found.group(1), points))
-    return die, macros, nets
+    return die, macros, nets, places
 
 
 def main():
@@ -61,9 +65,10 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--width", type=float, default=683.1, help="macro width as placed")
     parser.add_argument("--height", type=float, default=416.54, help="macro height as placed")
+    parser.add_argument("--groups", help="register groups written by the placement stage")
     args = parser.parse_args()
 
-    die, macros, nets = parse_def(args.def_file)
+    die, macros, nets, places = parse_def(args.def_file)
     if len(macros) != 10:
         sys.exit(f"crossings: expected ten macros, found {len(macros)}")
     bottoms = sorted({round(y, 3) for _, _, y in macros})
@@ -91,6 +96,22 @@ def main():
                 if any(flags) and not all(flags):
                     count += 1
             print(f"crossings: channel {channel}{channel + 1} {side} half left by {count} nets")
+
+    if args.groups:
+        straddling = 0
+        lines = [line.split() for line in open(args.groups) if line.strip()]
+        for name, band, *members in lines:
+            missing = [m for m in members if m not in places]
+            if missing:
+                sys.exit(f"crossings: group {name} has {len(missing)} registers not in the DEF, first {missing[0]}")
+            ys = [places[m][1] for m in members]
+            rows = [row for row, bottom in enumerate(bottoms, start=1)
+                    if min(ys) < bottom and max(ys) > bottom + args.height]
+            straddling += bool(rows)
+            spans = " ".join(str(row) for row in rows) or "none"
+            print(f"crossings: group {name} ({len(members)} registers, band {band}) "
+                  f"y {min(ys):.0f} to {max(ys):.0f}, rows straddled: {spans}")
+        print(f"crossings: {straddling} of {len(lines)} register groups straddle a macro row")
 
 
 if __name__ == "__main__":

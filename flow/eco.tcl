@@ -1,0 +1,155 @@
+# last repairs on the routed database, on extracted wires
+
+# The route stage repairs on global-route estimates, and detailed routing
+# then leaves a few nets over the slew limit and a few hold checks short at
+# the fast corner. Each round reads the routed wires as extracted with
+# sign-off's rules (one session a corner, flow/timing_routed.tcl), repairs
+# slew and timing on them, and routes the changed nets again. The Makefile
+# runs a second round on the first one's wires.
+
+source $::env(FLOW_DIR_SCRIPTS)/corners.tcl
+set from $::env(ECO_FROM)
+read_stage $from
+
+# The SDC picks the register nearest the mean clock arrival for the port
+# budgets, so the extracted wires are read before it and again after it.
+proc read_extracted {} {
+  foreach corner $::corners {
+    read_spef -corner $corner $::stage_dir/$::from.$corner.spef
+  }
+}
+read_extracted
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+read_extracted
+
+proc report_state {label} {
+  puts "eco $label:"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -violators -max_slew -max_capacitance > $::stage_dir/drv_$label.rpt
+  set count [llength [regexp -all -inline {VIOLATED} [read [open $::stage_dir/drv_$label.rpt]]]]
+  puts "eco $label: $count slew and capacitance violations"
+}
+report_state before
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repairs
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach adjustment $::env(GRT_ADJUST) {
+  set_global_routing_layer_adjustment {*}[split $adjustment :]
+}
+set_placement_padding -masters $::env(TIE_PADDING_CELLS) -left 1 -right 1
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+
+# A cell that drives a net near the slew limit on its extracted wire is sized
+# up in place to the strongest cell of its kind, so that the wire keeps its
+# route. New buffers are not added here: a buffer is placed on the net's
+# straight line, and in the final revision such pairs were routed round row 3
+# through the spine and made slower nets than before.
+set slew_target [expr {$::env(SLEW_LIMIT) * (1.0 - $::env(REPAIR_SLEW_MARGIN) / 100.0)}]
+set sized 0
+foreach cell [get_cells *] {
+  if {![regexp {^(.*)_(\d+)$} [get_property $cell ref_name] -> family size]
+      || [[sta::sta_to_db_inst $cell] isDoNotTouch] || [get_property $cell is_sequential]} {
+    continue
+  }
+  set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+  set net [get_nets -quiet -of_objects $output]
+  if {[llength $output] != 1 || [llength $net] != 1 || [sta::is_clock $output]} {
+    continue
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    foreach edge {rise fall} {
+      set slew [get_property $pin slew_max_$edge]
+      if {[string is double -strict $slew]} {
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+  }
+  if {$worst <= $slew_target} {
+    continue
+  }
+  set strongest $size
+  foreach lib_cell [get_lib_cells -quiet */[file tail $family]_*] {
+    if {[regexp {_(\d+)$} [get_name $lib_cell] -> other] && $other > $strongest
+        && ![get_property $lib_cell dont_use]} {
+      set strongest $other
+    }
+  }
+  if {$strongest > $size} {
+    replace_cell $cell ${family}_$strongest
+    incr sized
+  } else {
+    puts "eco: [get_full_name $output] drives $worst ns at its loads and has no stronger size"
+  }
+}
+puts "eco: $sized cells sized up for slew"
+
+read_constraints $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Only new and changed cells move while they are legalized.
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# wires of every net whose pins changed or moved
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets $net 1
+      }
+    }
+  }
+}
+foreach net [dict keys $nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $changed] new or resized cells, [dict size $nets] nets routed again"
+global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $stage_dir/drc.rpt -verbose 1
+set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
+save_stage
+
+# checks that stop the flow
+check_placement -verbose
+detailed_route -check_only -output_drc $stage_dir/drc_check.rpt -verbose 0
+set marker_count [llength [regexp -all -inline -line {^violation type} [read [open $stage_dir/drc_check.rpt]]]]
+puts "eco: $marker_count DRC markers, $antenna_count antenna violations"
+if {$marker_count > 0 || $antenna_count > 0} {
+  error "the ECO leaves $marker_count DRC markers and $antenna_count antenna violations"
+}
