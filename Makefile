@@ -206,6 +206,8 @@ early: scan-stitch
 
 # testbench, coverage and mutants; with --only the best verdict is PARTIAL
 SIGNOFF_CORES ?= 6
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 
 ci-function:
 	mkdir -p build/signoff
@@ -232,7 +234,7 @@ signoff: final
 	$(MAKE) scan-shift-sim SCAN_NETLIST=$(FLOW_DIR)/final/$(DESIGN_NAME).v
 	$(MAKE) xprop-sim XPROP_NETLIST=$(FLOW_DIR)/final/$(DESIGN_NAME).v
 	mkdir -p build/signoff
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME) 2>&1 \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME) 2>&1 \
 	  | tee build/signoff/$(DESIGN_NAME).log || true
 	$(MAKE) final-signoff
 	tail -n 1 build/signoff/$(DESIGN_NAME).log build/signoff/$(DESIGN_NAME)-final.log

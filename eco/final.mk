@@ -66,7 +66,7 @@ final-signoff: final-layout
 	$(FINAL_MAKE) scan-shift-sim SCAN_NETLIST=build/flow/final/final/$(DESIGN_NAME).v
 	$(FINAL_MAKE) xprop-sim XPROP_NETLIST=build/flow/final/final/$(DESIGN_NAME).v
 	mkdir -p build/signoff
-	signoff run $(FINAL_CONFIG) -j $(SIGNOFF_CORES) --out build/signoff/$(DESIGN_NAME)-final 2>&1 \
+	signoff run $(FINAL_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME)-final 2>&1 \
 	  | tee build/signoff/$(DESIGN_NAME)-final.log || true
 
 # hand-off views of the final revision
