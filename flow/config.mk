@@ -107,14 +107,13 @@ export CTS_CLUSTER_SIZE  = 32
 export CTS_CLUSTER_DIAMETER = 150
 # Slew at register and gate clock pins, slow corner. The SDC allows 0.75 ns
 # on every net, and sign-off holds clock pins to 150 ps at the typical
-# corner, which binds. The kit's clock buffers switch 2.4 to 2.5 times slower
-# at the slow corner than at typical, and slews that come mostly from the
-# wire about 1.7 times, so 0.25 ns at the slow corner is the limit here. The
-# tree aims 0.05 ns under it, for what routed wires add to the estimate that
-# it is built on, and a pin over the limit gets a buffer of its own after the
-# tree is built.
-export CTS_SLEW_AIM      = 0.2
-export CTS_MAX_SINK_SLEW = 0.25
+# corner, which binds. At equal load the kit's clock buffers switch 1.5 to
+# 1.7 times slower at the slow corner than at typical, so the limit here is
+# 0.23 ns. The tree aims 0.05 ns under it, for what routed wires add to the
+# estimate that it is built on, and a pin over the limit gets a buffer of its
+# own after the tree is built.
+export CTS_SLEW_AIM      = 0.18
+export CTS_MAX_SINK_SLEW = 0.23
 export CTS_MAX_SKEW      = 0.15
 export CTS_BALANCE_TOLERANCE = 0.1
 export CTS_DELAY_BUFFER  = sky130_fd_sc_hd__clkbuf_4
@@ -130,6 +129,9 @@ export HOLD_SLACK_MARGIN = 0.15
 # endpoints up to 0.035 ns worse than sign-off at the fast corner.
 export ECO_HOLD_MARGIN   = 0.05
 export ECO_ROUNDS        = 2
+# A gated group this much later than the register mean at the slow corner,
+# on routed wires, has its clock gate moved one level up the tap tree.
+export CLOCK_LATE_LIMIT  = 0.25
 # Sign-off read 0.769 ns on a signal net that design repair had left under
 # the SDC's 0.75 ns, so repair keeps 10% of the limit in hand.
 export REPAIR_SLEW_MARGIN = 10

@@ -53,6 +53,13 @@ proc read_stage {stage} {
   add_global_connection -net VSS -pin_pattern {^vssd1$}
 }
 
+# clock latency of a pin at the slow corner, midway between early and late
+proc slow_latency {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
+  regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  return [expr {($early + $late) / 2.0}]
+}
+
 proc save_stage {} {
   set base $::stage_dir/$::env(DESIGN_NAME)
   write_db $base.odb

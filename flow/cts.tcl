@@ -30,13 +30,6 @@ foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
 }
 estimate_parasitics -placement
 
-# latency at the slow corner, midway between early and late
-proc slow_latency {pin} {
-  with_output_to_variable text {report_arrival -scene slow -digits 4 $pin}
-  regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
-  return [expr {($early + $late) / 2.0}]
-}
-
 # The tree builder leaves axi_clk at its own depth, well short of core_clk's,
 # so a chain of buffers at its root brings its registers' mean up to
 # core_clk's. SRAM clock pins that the tree reaches early get buffers of

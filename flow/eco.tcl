@@ -40,6 +40,63 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# clock gates that routing made late
+# Routed clock wires in the crowded bands run longer than the tree builder's
+# estimate, and a gated tree there can reach its registers well after the
+# others. A clock gate whose registers' mean arrival at the slow corner is
+# more than CLOCK_LATE_LIMIT after the mean of all registers is moved one
+# level up its tap tree, onto the net that feeds its present driver, which
+# takes one buffer's delay off the group. A trunk net is never used, so no
+# clock net comes to cross a macro row.
+proc mean_latency {pins} {
+  set step [expr {max(1, [llength $pins] / 20)}]
+  set times {}
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend times [slow_latency [lindex $pins $index]]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set clock_nets_moved {}
+if {[lsearch -exact $corners slow] >= 0} {
+  set register_pins {}
+  foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend register_pins $pin
+    }
+  }
+  set all_mean [mean_latency $register_pins]
+  foreach gate [get_cells -quiet -filter "is_clock_gate == 1" *] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set group [get_fanout -from $output -endpoints_only]
+    set group [lsearch -all -inline -not -exact [lmap pin $group {
+      expr {[get_property $pin is_register_clock] ? $pin : ""}
+    }] ""]
+    if {![llength $group]} {
+      continue
+    }
+    set late [expr {[mean_latency $group] - $all_mean}]
+    if {$late <= $::env(CLOCK_LATE_LIMIT)} {
+      continue
+    }
+    set clock_pin [sta::sta_to_db_pin [get_pins -of_objects $gate -filter "name == CLK"]]
+    set net [$clock_pin getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    if {$parent eq "NULL" || [string match clock_trunk* [$parent getName]]} {
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    lappend clock_nets_moved $net $parent
+    puts [format "eco: clock gate %s %.3f ns late, moved from %s to %s" [get_full_name $gate] $late \
+      [$net getName] [$parent getName]]
+  }
+}
+
 # repairs
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -132,6 +189,9 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+foreach net $clock_nets_moved {
+  dict set nets $net 1
 }
 foreach net [dict keys $nets] {
   if {[$net getWire] ne "NULL"} {
