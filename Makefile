@@ -159,13 +159,17 @@ picture: $(FLOW_DIR)/groute/$(DESIGN_NAME).def
 
 picture-routed: $(FLOW_DIR)/final/$(DESIGN_NAME).def
 	$(MAKE) layout-picture PICTURE_STAGE=final
+	$(MAKE) layout-picture PICTURE_STAGE=final PICTURE_CLOCK=1
+
+PICTURE_CLOCK ?= 0
+PICTURE_NAME = $(PICTURE_STAGE)$(if $(filter 1,$(PICTURE_CLOCK)),_clock)
 
 layout-picture:
 	mkdir -p $(FLOW_DIR)/pictures
-	rm -f $(FLOW_DIR)/pictures/$(PICTURE_STAGE).png
-	PICTURE_STAGE=$(PICTURE_STAGE) QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl 2>&1 \
-	  | tee $(FLOW_DIR)/pictures/$(PICTURE_STAGE).log
-	test -s $(FLOW_DIR)/pictures/$(PICTURE_STAGE).png
+	rm -f $(FLOW_DIR)/pictures/$(PICTURE_NAME).png
+	PICTURE_STAGE=$(PICTURE_STAGE) PICTURE_CLOCK=$(PICTURE_CLOCK) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/layout_picture.tcl 2>&1 | tee $(FLOW_DIR)/pictures/$(PICTURE_NAME).log
+	test -s $(FLOW_DIR)/pictures/$(PICTURE_NAME).png
 
 # floorplan and scan targets on the placed design
 check-floorplan: scan-stitch
