@@ -352,7 +352,56 @@ register file and AXI context reads moved to port 1 of the context macros.
      - 0
      - 316,382 (sign-off's count)
 
-Run 40 is the current state of the base and run 41 that of the final revision. Its routed layout meets setup and hold at every
+   * - 42
+     - release 1.1 trial: register groups, planned tree with a 0.45 ns leaf aim (``runs/clock_tree.rst``, S1)
+     - sign-off slack, clocks, electrical
+     - placement stage +0.28
+     - -
+     - +0.125 (fast, sign-off)
+     - 0 on the full tracks
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - not recorded
+   * - 43
+     - release 1.1 trial: aim 0.20 ns, ECO stage, records within 250 um of the spine (S2, ``runs/eco_routed.rst``, E10)
+     - signed off, whole, both revisions
+     - +0.392 (base), +0.288 (final), sign-off
+     - -
+     - +0.140 (base), +0.138 (final), fast, sign-off
+     - 0 on the full tracks
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 282,241 (base), 304,129 (final), sign-off's count
+   * - 44
+     - release 1.1, base: aim 0.18 ns, limit 0.23 ns, late clock gates moved by the ECO (S3)
+     - signed off, whole
+     - +0.419 (sign-off)
+     - -
+     - +0.120 (fast, sign-off)
+     - 0 on the full tracks; 787 over the reserve at placement, 0 in the route stage
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 288,310 (sign-off's count)
+   * - 45
+     - release 1.1, final revision, same flow as run 44
+     - signed off, whole
+     - +0.418 (sign-off)
+     - -
+     - +0.113 (fast, sign-off)
+     - 0 on the full tracks; 7,389 over the reserve at placement, 0 in the route stage
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 306,060 (sign-off's count)
+
+Runs 44 and 45 are the layouts of release 1.1 (``runs/clock_tree.rst``,
+``runs/eco_routed.rst``, ``runs/signoff_release_1_1.rst``). The global-route
+stage now judges the placement on the full tracks and records the use of the
+reserve, which the route stage holds after the tree is built. At placement
+the clock nets are still single nets of up to 800 pins, and the records
+crowd the spine beside the top of row 2, which takes the reserve there
+(``runs/groute_reserve_base.png``, ``runs/groute_reserve_final.png``).
+
+Run 40 was the state of the base and run 41 that of the final revision in release 1.0. Its routed layout meets setup and hold at every
 corner in sign-off (setup +0.013 ns at the slow corner, hold +0.074 ns at the
 fast one), with no router violation, and passes DRC, LVS, antennas and the
 electrical checks; the run is open only on the die-area goal. Its global
