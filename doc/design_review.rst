@@ -2,7 +2,10 @@ Design review
 =============
 
 The plan was reviewed before design work by reading the requirements and the
-plan only, working concrete cases through it and recomputing its budgets. Each
+plan only, working concrete cases through it and recomputing its budgets.
+Rows R18 to R26 come from the same kind of review of the changed clock plan
+of release 1.1 (:doc:`floorplan`, Clock entry), on the requirements and the
+plan documents alone. Each
 finding below gives the failing case, its severity, what the design does about
 it, and the testbench run or flow run that covers it. Testbench runs are named
 by their ``+test=`` argument.
@@ -101,3 +104,48 @@ by their ``+test=`` argument.
      - moderate
      - :doc:`specification` derives the budget (Throughput budget): an engine takes its search time plus 4 cycles from one dispatch to the next, the back end 83 cycles a frame, and three engines give at most 213 cycles a frame at the step counters' bound.
      - ``workload``: ``FIGURE cycles_per_frame 88.5``, and the derivation in the specification
+   * - R18
+     - The clock plan took the slow corner's register clock slew limit as 0.25 ns, from a ratio of 1.7 between the corners. At equal load the kit's clock buffers give 1.5 to 1.7 times, so 0.25 ns at the slow corner can be 0.16 ns at typical, over sign-off's 150 ps.
+     - serious
+     - The limit is 0.23 ns at the slow corner and the aim 0.18 ns (:doc:`floorplan`, Slew aim).
+     - sign-off's clocks check (clock-pin slew at typical) on both revisions; ``runs/clock_tree.rst``, runs S1 to S3
+   * - R19
+     - The buffer target's reason counted 130 leaf buffers for 4,000 sinks in clusters of 32. At the slew aim a leaf reaches only 12 to 16 sinks.
+     - moderate
+     - The reason now counts from the built tree, about 7 sinks a leaf. The target of 1,000 stands.
+     - the project's clock report (buffer count) on both revisions
+   * - R20
+     - The plan said ``axi_clk`` is built from its pin and gave no balance against ``core_clk``, whose registers are about 2 ns later, so every path from the AXI domain to the core would need that much hold padding.
+     - moderate
+     - The plan now states the delay buffers at the ``axi_clk`` root that bring its mean to within 0.1 ns of ``core_clk``'s at the slow corner, with a target for the difference.
+     - the clock report's two means at every corner, and sign-off's arrival figures
+   * - R21
+     - The derate cost of the insertion delay was given as under 0.3 ns, but a path between the two branches shares only the root and loses about 0.37 ns at 4.2 ns.
+     - minor
+     - The reason is restated for paths between the branches.
+     - sign-off's slack check
+   * - R22
+     - A register spread of 0.6 ns does not keep port registers within 0.5 ns of the mean, and the reason had setup and hold the wrong way round.
+     - minor
+     - Port registers have a target of their own (sign-off's 0.5 ns), and the reason is corrected.
+     - sign-off's clocks check (port skew)
+   * - R23
+     - Moving a register into its band by its distance from the band lands outside the band when that distance is more than the band's height.
+     - moderate
+     - The distance is folded back into the band's height, so a member always lands inside, and the plan says so.
+     - ``scripts/crossings.py --groups`` on the placed layouts, 0 of 6 groups across a row
+   * - R24
+     - The plan kept the records near the spine where the engines stand, but placed the engines with ``table_port`` in the channel of rows 4 and 5.
+     - minor
+     - The reason now names the engines' registers in the spine beside rows 4 and 5, which the records' wires reach up the spine.
+     - ``runs/eco_routed.rst``, run E10
+   * - R25
+     - The trunk has no repeaters and the plan gave no figure for its slew.
+     - minor
+     - The plan gives it (up to 0.46 ns at the slow corner at the tap inputs, inside the SDC's 0.75 ns). No repeater was added.
+     - the clock report, which fails on any tree pin over the SDC's limit
+   * - R26
+     - The repair-margin table gave a sink slew limit of 0.22 ns and the clock section 0.25 ns.
+     - minor
+     - One pair of values, 0.18 and 0.23 ns, in both places.
+     - :doc:`floorplan`

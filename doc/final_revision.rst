@@ -269,9 +269,10 @@ The layout is the flow variant ``final`` (``make final-layout``,
 ``flow/variants/final.mk``). Its floorplan stage reads the die, the core, the
 macro places and every pin from the base's floorplan DEF, and drops the
 soft blockages that kept the stage's space free in the base; the power grid
-and every later stage run the base's scripts. Two settings differ from the
-base, both for one context record whose registers stand on both sides of
-row 3: the tree builder may copy clock gates, and the clock ECO stage
-(``flow/clock_eco.tcl``) rebuffers the tree net that was routed round the row.
+and every later stage run the base's scripts and settings, the planned clock
+tree and the register groups included. In release 1.0 one context record of
+this revision stood on both sides of row 3 and its clock branch ran round
+the row, which left a port skew of 1.01 ns. With the record held in one band
+and the tree planned by zones it is 0.182 ns (``runs/clock_tree.rst``).
 ``make final-signoff`` runs the project's checks and the whole sign-off on it,
 and ``make final-handoff`` writes its hand-off views.

@@ -209,6 +209,16 @@ the placer puts them made it worse every time. The channel between rows 2 and
 Spare height is shared out between the horizontal channels in proportion to
 their budgets before each top edge is snapped down to the routing grid.
 
+The global-route stage (``make groute``) judges a placement on the full
+tracks and fails on any overflow there. It then routes again at the standard
+reserve and records the edges over it, without failing on them. The route
+stage holds the standard reserve and stops on any overflow, after the clock
+tree is built and timing repaired. At placement the clock nets are still
+single nets of up to 800 pins, and in release 1.1 the context records
+gather in the spine beside the top of row 2, so the reserve is taken there:
+787 tracks over it on the base and 7,389 on the final revision, all on edges
+with free tracks, while the route stage of both routes with none over it.
+
 Pins
 ----
 
@@ -253,10 +263,137 @@ Clock entry
 
 ``core_clk`` and ``axi_clk`` enter side by side in the middle of the south
 group, at the foot of the spine (``core_clk`` at x = 831 um), with the resets
-next to them. The ``core_clk`` tree runs up the spine and out along the
-horizontal channels to the registers and the twenty macro clock pins. The
-``axi_clk`` tree serves only ``axi_regfile``, which sits at the foot of the
-spine. The trees are built after placement.
+next to them. ``axi_clk`` serves only ``axi_regfile`` at the foot of the
+spine. Its tree is built from its pin, and delay buffers at its root bring
+its registers' mean arrival to within 0.1 ns of ``core_clk``'s at the slow
+corner, because the two domains exchange data every cycle. The ``core_clk``
+tree is planned for the channels, so that no clock net but the trunk has pins
+on both sides of a macro row. Both trees are built after placement by
+``flow/clock_tree.tcl``.
+
+Zones
+~~~~~
+
+A band runs from the middle of one macro row to the middle of the next (the
+core's edge for the two outer ones), so it holds one horizontal channel and
+the spine beside it. A net whose pins all lie in one band can't reach past a
+whole macro row. The six bands are named after their channels, 01 (south edge)
+to 56 (north edge), and each is split at the spine's centre line into a west
+and an east zone, twelve in all (``flow/zones.tcl``).
+
+Registers that belong together are kept in one band. Each context record of
+the intake, and the registers that sample or drive each port, are derived
+from the netlist (``u_intake.gen_record[N]`` by name, the port registers as
+the register ends of each port's cone). After global placement every member
+outside its group's band is moved into it, by its distance from the band
+folded back into the band's height, so that it always lands inside. A record
+is also kept within 250 um of the spine, so that its wires to the engines, in
+the spine beside rows 4 and 5, run up the spine rather than up a side strip.
+The frame port and the records go to band 23, the symbol port to band 34 and
+AXI to band 01. The placer then spreads the other cells again with the
+members held.
+
+Trunk and taps
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Place
+     - Drives
+   * - root
+     - ``clkbuf_16``
+     - beside the ``core_clk`` pin
+     - the trunk up the spine on met4, with met3 across
+   * - branch, south and north
+     - ``clkbuf_16`` each
+     - spine centre, halfway between the outer taps
+     - the taps of bands 01 to 23, and of 34 to 56
+   * - tap, one a zone
+     - ``clkbuf_16``
+     - spine, 20 um either side of its centre line, at the height of the band's channel
+     - the zone's clock gates, ungated registers and SRAM clock pins
+   * - delay buffers
+     - ``clkbuf_4``
+     - ahead of a tap
+     - balance the zone to the latest one
+
+The trunk has no repeaters. The root drives about 1.3 mm to the branches and
+each branch about 1.3 mm to its taps, which leaves slews of up to 0.46 ns at
+the slow corner at the tap and delay-buffer inputs. That is inside the SDC's
+0.75 ns, and these pins are not register clock pins, to which the slew aim
+below applies.
+
+A clock gate whose registers lie in several zones is copied into each of
+them, with the same enable and test enable, and each copy takes the
+registers of its own zone. The tree builder builds the trees behind the
+gates first and then the trees under the taps, so that each tap tree is
+balanced against the gated trees below it. Its leaf clusters hold up to 32
+sinks within 150 um, and they are formed only from sinks on one tap net, so
+in one zone. The zones are then brought to a common mean arrival by delay
+buffers ahead of their taps, and each SRAM clock pin that the tree reaches
+early gets buffers of its own. The clock tree stage stops on any clock net
+outside the trunk that has pins on both sides of a macro row.
+
+Routed clock wires in the crowded bands run longer than the estimate that
+the tree is built on. After routing, the ECO stage (``flow/eco.tcl``) reads
+the extracted wires, and a clock gate whose registers arrive more than
+0.25 ns after the mean of all registers at the slow corner is moved one level
+up its tap tree, onto the net that feeds its present driver. On the base this
+took two record gates in band 23, each behind a buffer that the tree stage had
+added for slew, and the spread fell from 0.70 to 0.51 ns. A trunk net is
+never used for this, so no clock net comes to cross a macro row.
+
+The delay buffers balance the zones at the slow corner. They speed up by
+about 2.8 times at the fast corner, and the loaded stages of the tree by about
+2.4 times, so a zone balanced with many of them comes out early at the fast
+corner. Hold is repaired at the fast corner after the tree is built, and the
+clock report gives the spread at every corner.
+
+Slew aim
+~~~~~~~~
+
+The SDC allows 0.75 ns on every net. Sign-off holds the clock pins of
+registers to 150 ps at the typical corner, which binds. At equal load the
+kit's clock buffers give output slews 1.5 to 1.7 times slower at the slow
+corner than at typical (1.56 for ``clkbuf_8`` and ``clkbuf_16`` at about
+0.2 ns), and the worst register clock pin of a routed tree here read 0.258 ns
+at the slow corner against 0.162 ns at typical, 1.6 times. So the limit at
+the slow corner is 0.23 ns, which gives 0.147 ns at typical at a ratio of 1.56.
+The tree aims at 0.18 ns, which leaves 0.05 ns for what routed wires add to
+the estimate that the tree is built on, and any sink still over 0.23 ns gets
+a buffer of its own after the tree is built. The tree builder then makes
+leaves of about 7 sinks on average, well under the 32 allowed, because the
+slew aim binds before the count.
+
+Targets
+~~~~~~~
+
+At the slow corner, from the project's clock report of the routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Reason
+   * - Clock buffers, both trees
+     - at most 1,000
+     - About 4,000 sinks in leaves of about 7 at the slew aim need some 570 leaf buffers, and the 106 to 147 tree roots (taps, gate copies and ``axi_clk``) each add a root buffer and a level. With clusters held to 60 um, as in release 1.0, the tree builder made 1,236 buffers for this plan.
+   * - Mean insertion delay, ``core_clk`` registers
+     - at most 4.2 ns
+     - Ports are budgeted from the mean arrival, so the delay itself costs no port budget. It costs the 5% derates on the part of the clock paths that launch and capture do not share. A path between the two branches shares only the root, about 0.5 ns, and at 4.2 ns its derates cost about 0.37 ns, which the search loop's margin of about 1.4 ns over its logic covers.
+   * - Spread of register arrivals, ``core_clk``
+     - at most 0.6 ns
+     - A path from a late register to an early one needs hold padding for the spread, and one the other way loses it from setup. The search loop's margin covers 0.6 ns, and at 0.6 ns the hold repair at the fast corner (spread about a third of that) stays small.
+   * - Port registers from the mean arrival
+     - at most 0.5 ns
+     - Sign-off's limit for a block with macros. The frame and symbol registers are held in one band each, so they hang on one or two taps.
+   * - ``axi_clk`` mean against ``core_clk`` mean
+     - within 0.35 ns
+     - Paths between the domains carry 0.15 ns of pin skew in their uncertainty, and the difference of the means adds to their setup or hold.
 
 Power grid
 ----------
@@ -344,16 +481,22 @@ its reason.
      - Reason
    * - ``SETUP_SLACK_MARGIN``
      - 0.05 ns
-     - The flow's timer reads routed paths up to 0.45 ns worse than sign-off at the slow corner, since it gives the two clock edges of a path different latencies and no credit for their common part, so a small margin is enough and costs little area.
+     - On the routed base, global-route estimates never read a setup endpoint better than sign-off, so the margin only has to cover what changes after repair (``runs/flow_timing.rst``).
    * - ``HOLD_SLACK_MARGIN``
-     - 0.1 ns
-     - Hold at the fast corner moved by 0.03 to 0.06 ns between estimated and extracted wires, and a hold miss is not mended by a slower clock.
+     - 0.15 ns
+     - Global-route estimates read the hold of the paths from ``core_clk`` to ``axi_clk`` up to 0.124 ns better than sign-off at the fast corner, because the layer values of the estimates are the same at both corners.
+   * - ``ECO_HOLD_MARGIN``
+     - 0.05 ns
+     - The ECO stage repairs on extracted wires, which read the worst hold endpoints up to 0.035 ns worse than sign-off.
+   * - ``REPAIR_SLEW_MARGIN``
+     - 10%
+     - Sign-off read 0.769 ns on a signal net that design repair had left under the SDC's 0.75 ns.
    * - ``ANTENNA_MARGIN``
      - 30%
      - Detailed routing draws wires longer than the global route's guides, and the SRAM inputs have only the run-time gate area of 0.06 um2.
-   * - ``CTS_MAX_SINK_SLEW``
-     - 0.22 ns at the slow corner
-     - Keeps register and gate clock pins near 0.15 ns at the typical corner, well inside the SDC's 0.75 ns, so that routing detours leave room.
+   * - ``CTS_SLEW_AIM``, ``CTS_MAX_SINK_SLEW``
+     - 0.18 and 0.23 ns at the slow corner
+     - See `Slew aim`_.
 
 Floorplan check
 ---------------

@@ -72,14 +72,15 @@ derate of 10%. Every arc of the timing models that passes through an SRAM is
 therefore an estimate.
 
 The SPEF files come from the layout tool's own extraction, not from the one
-that sign-off runs, and timing with them comes out worse than sign-off's.
-Timed with them, the base layout has a worst setup slack of -0.318 ns at the
-slow corner (three endpoints, -0.419 ns in all), inside the warp from
-``u_back_end.u_warp.operand_a1[1]`` to ``product_1[27]``. Sign-off gives
-+0.013 ns on that same path. At the fast corner the worst hold slack is
-+0.039 ns against sign-off's +0.074 ns. A chip-level run with these files
-will therefore report that path as failing, although the block passes
-sign-off timing.
+that sign-off runs, with the same rules files. Timed with them one corner a
+session (``make timing-routed``), the base layout of release 1.1 has a worst
+setup slack of +0.148 ns at the slow corner, on the path from ``frame_call``
+to ``frame_ready``, and a worst hold slack of +0.122 ns at the fast corner;
+the final revision has +0.130 ns and +0.118 ns. The ``frame_ready`` path reads
+about 0.42 ns worse than sign-off in the layout tool's timer, which counts
+the two port budgets from different edges of their reference register
+(``runs/flow_timing.rst``), so a chip-level run in that timer will show it
+with less slack than the block's sign-off.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -128,16 +129,17 @@ at once. The file sources nothing, sets the clocks as propagated, and names
 the driving cell by cell alone, so that each corner takes it from its own
 library.
 
-On the base layout the references are
-``gen_engine[2].u_engine.high_offset[2]`` for the ``core_clk`` budgets and
-``u_axi_reset.stage[1]`` for the ``axi_clk`` budgets. Their clock arrivals
-lie within 3 ps (``core_clk``) and 6 ps (``axi_clk``) of the register means
-in the clock report at every corner.
+On the base layout of release 1.1 the references are
+``gen_engine[2].u_engine.quotient[7]`` for the ``core_clk`` budgets and
+``u_regfile.access_wdata[14]`` for the ``axi_clk`` budgets. Their clock
+arrivals lie within 7 ps (``core_clk``) and 8 ps (``axi_clk``) of the
+register means in the clock report at every corner.
 
 Because one register serves all three corners, the hand-off SDC is not
 exactly the sign-off's reading. Note that the committed SDC must be read
-after the parasitics. Read before them, that procedure picks the reference from
-arrivals without wires, and the worst input hold at the slow corner came out
+after the parasitics. The comparison that follows was made on the base
+layout of release 1.0 and not repeated for release 1.1. Read before them,
+that procedure picks the reference from arrivals without wires, and the worst input hold at the slow corner came out
 at +0.428 ns instead of +0.467 ns. With the SPEF read first, both files
 gave the same worst setup and hold slack at every corner in both modes, and
 on the worst input and output paths the slack differed by at most 6 ps
@@ -168,16 +170,20 @@ add this 0.15 ns to the setup and hold uncertainty of every path between the
 two clocks, so a chip that keeps the pins within it needs no further margin.
 In scan shift both pins carry the same 25 MHz shift clock.
 
-Inside the block the ``axi_clk`` tree is balanced to the ``core_clk`` tree,
-and the SRAM clock pins are balanced to the registers. The table gives the
-insertion delay from each clock pin to the register clock pins of its tree
-(midway between the early and late arrival), and the skew as the spread
-between the earliest and the latest register.
+Inside the block the ``core_clk`` tree runs as a trunk up the spine to one
+tap for each half of each horizontal channel (:doc:`floorplan`, Clock
+entry), the ``axi_clk`` tree is balanced to the ``core_clk`` registers' mean
+by delay buffers at its root, and the SRAM clock pins are balanced to the
+registers. The tables give the insertion delay from each clock pin to the
+register clock pins of its tree (midway between the early and late arrival),
+and the skew as the spread between the earliest and the latest register, from
+the project's clock report of each routed layout in the functional mode
+(``make clock-report``, release 1.1).
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Clock, base revision
      - Corner
      - Insertion delay, registers (ns)
      - Mean (ns)
@@ -185,87 +191,40 @@ between the earliest and the latest register.
      - SRAM clock pins (ns)
    * - ``core_clk``
      - slow
-     - 3.793 to 4.379
-     - 4.092
-     - 0.586
-     - 3.650 to 4.010
+     - 3.531 to 4.037
+     - 3.791
+     - 0.507
+     - 3.416 to 3.953
    * - ``core_clk``
      - typical
-     - 2.086 to 2.403
-     - 2.246
-     - 0.318
-     - 2.031 to 2.214
+     - 1.952 to 2.211
+     - 2.086
+     - 0.259
+     - 1.900 to 2.200
    * - ``core_clk``
      - fast
-     - 1.376 to 1.575
-     - 1.478
-     - 0.199
-     - 1.362 to 1.483
+     - 1.276 to 1.432
+     - 1.360
+     - 0.156
+     - 1.265 to 1.463
    * - ``axi_clk``
      - slow
-     - 3.953 to 4.093
-     - 3.989
-     - 0.141
+     - 3.807 to 3.907
+     - 3.813
+     - 0.100
      -
    * - ``axi_clk``
      - typical
-     - 2.113 to 2.252
-     - 2.148
-     - 0.139
+     - 2.032 to 2.145
+     - 2.046
+     - 0.113
      -
    * - ``axi_clk``
      - fast
-     - 1.387 to 1.496
-     - 1.415
-     - 0.109
+     - 1.334 to 1.426
+     - 1.346
+     - 0.092
      -
-
-The mean of the ``axi_clk`` registers lies 103 ps (slow), 98 ps (typical)
-and 63 ps (fast) before the mean of the ``core_clk`` registers. These figures
-come from the project's clock report of the base layout (see `Figures and
-their sources`_).
-
-Sign-off measures the same trees with its own extraction and timer. Its mean
-arrivals lie up to 82 ps later for ``core_clk`` and up to 31 ps earlier for
-``axi_clk`` than the clock report's, so there the ``axi_clk`` registers lead
-by 111 to 216 ps. Its skew figure for the design is 0.626 ns, against the
-clock report's 0.586 ns at the slow corner, and its worst clock slew at the
-register clock pins is 99.5 ps at the typical corner.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - ``core_clk`` mean arrival (ns)
-     - ``axi_clk`` mean arrival (ns)
-     - Port skew, ``core_clk`` (ns)
-     - Port skew, ``axi_clk`` (ns)
-   * - slow
-     - 4.174
-     - 3.958
-     - 0.250
-     - 0.035
-   * - typical
-     - 2.310
-     - 2.134
-     - 0.143
-     - 0.033
-   * - fast
-     - 1.518
-     - 1.407
-     - 0.093
-     - 0.027
-
-The port skew is sign-off's largest distance of a port register's clock
-arrival from the mean of its clock, over the 333 ``core_clk`` and 91
-``axi_clk`` port registers.
-
-The final revision's trees, from the project's clock report of its routed
-layout after the clock ECO (``make final-signoff``), differ where one context
-record's branch runs round row 3. That branch sets the top of the
-``core_clk`` range and the port skew, which sign-off gives as 1.01 ns at the
-slow corner and 0.60 ns at the typical one, over the 0.5 ns limit (listed as
-open).
 
 .. list-table::
    :header-rows: 1
@@ -278,40 +237,106 @@ open).
      - SRAM clock pins (ns)
    * - ``core_clk``
      - slow
-     - 4.124 to 5.295
-     - 4.330
-     - 1.172
-     - 4.035 to 4.237
+     - 3.341 to 3.747
+     - 3.526
+     - 0.406
+     - 3.143 to 3.632
    * - ``core_clk``
      - typical
-     - 2.278 to 2.938
-     - 2.382
-     - 0.660
-     - 2.255 to 2.369
+     - 1.822 to 2.063
+     - 1.941
+     - 0.241
+     - 1.745 to 2.012
    * - ``core_clk``
      - fast
-     - 1.495 to 1.925
-     - 1.564
-     - 0.429
-     - 1.499 to 1.586
+     - 1.188 to 1.346
+     - 1.263
+     - 0.158
+     - 1.160 to 1.333
    * - ``axi_clk``
      - slow
-     - 4.176 to 4.312
-     - 4.193
-     - 0.136
+     - 3.466 to 3.558
+     - 3.484
+     - 0.093
      -
    * - ``axi_clk``
      - typical
-     - 2.231 to 2.365
-     - 2.249
-     - 0.134
+     - 1.849 to 1.956
+     - 1.866
+     - 0.107
      -
    * - ``axi_clk``
      - fast
-     - 1.465 to 1.574
-     - 1.479
-     - 0.109
+     - 1.214 to 1.300
+     - 1.228
+     - 0.086
      -
+
+In the base the mean of the ``axi_clk`` registers lies 22 ps after the mean of
+the ``core_clk`` registers at the slow corner, and 40 ps before it at
+typical and 14 ps before it at fast. In the final revision it lies 42, 75 and
+35 ps before it.
+
+Sign-off measures the same trees with its own extraction and timer, and gives
+the mean arrivals and the port skew below: the largest distance of a port
+register's clock arrival from the mean of its clock, over the 333
+``core_clk`` and 91 ``axi_clk`` port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Corner
+     - ``core_clk`` mean arrival (ns)
+     - ``axi_clk`` mean arrival (ns)
+     - Port skew, ``core_clk`` (ns)
+     - Port skew, ``axi_clk`` (ns)
+   * - base
+     - slow
+     - 3.899
+     - 3.786
+     - 0.224
+     - 0.006
+   * - base
+     - typical
+     - 2.162
+     - 2.040
+     - 0.110
+     - 0.015
+   * - base
+     - fast
+     - 1.407
+     - 1.344
+     - 0.065
+     - 0.013
+   * - final
+     - slow
+     - 3.625
+     - 3.447
+     - 0.182
+     - 0.012
+   * - final
+     - typical
+     - 2.008
+     - 1.851
+     - 0.095
+     - 0.013
+   * - final
+     - fast
+     - 1.304
+     - 1.220
+     - 0.059
+     - 0.011
+
+Sign-off's skew figure for the design is 0.559 ns (base) and
+0.416 ns (final revision), and its worst clock slew at the
+register clock pins at the typical corner is 113.9 ps and
+110.3 ps. Its mean arrivals of ``core_clk`` lie up to
+0.11 ns later than the clock report's at the slow corner, and the ``axi_clk``
+registers lead the ``core_clk`` registers there by
+0.113 ns (base) and 0.178 ns (final revision), inside the
+0.35 ns that the plan allows. Release 1.0's final revision had a port skew
+of 1.01 ns at the slow corner, over the limit of 0.5 ns.
 
 Resets
 ------
@@ -547,10 +572,14 @@ models cover the functional mode only, and the shift mode is given by
 Figures and their sources
 -------------------------
 
-Every figure on this page that depends on the layout comes from the routed
-base database of commit f9ca0f6 (die 1,659.22 x 2,649.28 um), the layout of
-the whole sign-off run of the base revision. To renew them after a new
-layout, run the commands below and copy the lines named. The timing
+The clock trees, the sign-off clock figures, the reference registers of the
+hand-off SDC and the timing with the hand-off SPEF come from the routed
+layouts of release 1.1 and their whole sign-off runs. The other figures that
+depend on the layout (the LEF counts, the timing models and their port
+timing, and the comparison of the two SDCs) were measured on the base layout
+of release 1.0 (commit f9ca0f6, the same die of 1,659.22 x 2,649.28 um) and
+were not measured again. To renew them after a new layout, run the commands
+below and copy the lines named. The timing
 sessions below are OpenSTA runs on the hand-off files.
 
 .. list-table::

@@ -543,6 +543,11 @@ behaviour at the ports during and after each reset is in :doc:`interface`.
 
 Clock gates use ``clock_gate`` with ``scan_en`` on the test enable. They gate
 each engine, the back end, the output queue's storage and the register groups.
+The ``core_clk`` tree runs as a trunk up the spine to one tap for each half of
+each channel, and a gate whose registers lie in several of these zones is
+copied into each. The plan, the slew aim and the targets for the tree's
+buffers, insertion delay and spread are in the Clock entry section of
+:doc:`floorplan`.
 
 Scan uses four chains of equal length, stitched by location after global
 placement, with a lockup latch where a chain passes between the two clock
@@ -556,13 +561,11 @@ The outline is drawn from the measured base netlist. With three engines the
 synthesized netlist holds 180,915 um2 of standard cells (17,968 cells). At
 44.5% utilization of the core less the ten macros (2,845,385 um2), the rule
 gives a core of 1,425.6 x 2,281.0 um (3.25 mm2) at 1.6:1, and a die about
-11 um larger each way. That core is narrower than the two macro columns
-(1,366.2 um) with their edge channels and a spine, so the rule cannot be met
-with this netlist. The layout uses the smallest 1.6:1 core that holds the
-columns with channels sized from the wires that cross them
-(:doc:`floorplan`): core 1,714.42 x 2,744.48 um, die 1,725.46 x 2,755.36 um
-(4.754 mm2), at 9.7% utilization. The miss is listed as open, and the
-outline is fixed once the specification settles this rule.
+11 um larger each way. The rows of that outline cannot hold the placed
+netlist at a routable density, so the layout uses a widened outline whose
+spine and channels are set by the global route (:doc:`floorplan`): core
+1,648.18 x 2,638.40 um, die 1,659.22 x 2,649.28 um (4.396 mm2), at 12.4%
+utilization by the rule. The miss is listed as open.
 
 Precision measured
 ------------------
