@@ -14,56 +14,64 @@ adds in the same outline.
 The specification is in [doc/](doc/): the plan and algorithm
 ([specification](doc/specification.rst)), the ports and registers
 ([interface](doc/interface.rst)), the unit interfaces
-([units](doc/units.rst)), the floorplan ([floorplan](doc/floorplan.rst)), the
-integration notes ([integration](doc/integration.rst)) and the review table
+([units](doc/units.rst)), the floorplan and clock trees
+([floorplan](doc/floorplan.rst)), the integration notes
+([integration](doc/integration.rst)) and the review table
 ([design review](doc/design_review.rst)).
 
 ## Targets and results
 
-Both revisions are laid out in one outline. Figures of the base revision are
-from its whole sign-off run on the layout of commit f9ca0f6
-(`runs/signoff_base.rst`),
-and those of the final revision from its whole sign-off run on the layout of
-commit 84f1264 (`runs/signoff_final.rst`), unless the row names another run.
+Both revisions are laid out in one outline. The figures are from the whole
+sign-off runs of release 1.1 on the layouts of commit 2373e4e
+(`runs/signoff_release_1_1.rst`), and the clock-tree figures from the
+project's clock report of the same layouts, unless the row names another run.
 Every figure that rests on the SRAM's typical-only view is an estimate.
-`make signoff` on a clean clone of commit 51b24f1 rebuilt both layouts
-byte for byte and gave the same verdicts, except that the final revision's
-record check failed there, because `runs/signoff.csv` gained the final
-revision's rows in a later commit.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| Setup, core and AXI clocks | 82.5 and 41.25 MHz, 5% OCV, 3% uncertainty | +0.013 ns slow, +1.138 typical, +1.487 fast | +0.240 ns slow, +1.137 typical, +1.478 fast |
-| Hold | 50 ps, plus 0.15 ns between the clocks | +0.423 ns slow, +0.196 typical, +0.074 fast | +0.372 ns slow, +0.182 typical, +0.089 fast |
-| Scan shift | 25 MHz | setup +4.885 ns, hold +0.074 ns | setup +4.883 ns, hold +0.089 ns |
-| Clock trees | SRAM pins balanced to the register mean, slew under 0.75 ns | core_clk mean 4.09 ns, spread 0.59 ns (slow); SRAM pins 3.87 ns; axi_clk 3.99 ns; worst slew 0.40 ns | core_clk mean 4.33 ns, spread 1.17 ns (slow); SRAM pins 4.11 ns; worst slew 0.39 ns after the clock ECO |
-| Port skew at the port registers | at most 0.5 ns | 0.25 ns | 1.01 ns slow, 0.60 ns typical (open) |
+| Setup, core and AXI clocks | 82.5 and 41.25 MHz, 5% OCV, 3% uncertainty | +0.419 ns slow, +1.326 typical, +1.618 fast | +0.418 ns slow, +1.308 typical, +1.615 fast |
+| Hold | 50 ps, plus 0.15 ns between the clocks | +0.479 ns slow, +0.236 typical, +0.120 fast | +0.432 ns slow, +0.177 typical, +0.113 fast |
+| Scan shift | 25 MHz | setup +5.230 ns, hold +0.120 ns | setup +5.162 ns, hold +0.113 ns |
+| Clock tree, core_clk (slow corner) | at most 1,000 buffers, mean at most 4.2 ns, spread at most 0.6 ns (`doc/floorplan.rst`) | 805 buffers (26 for axi_clk), mean 3.79 ns, spread 0.51 ns | 877 buffers (25 for axi_clk), mean 3.53 ns, spread 0.41 ns |
+| Clock nets across a macro row | none but the trunk | none (checked by the clock tree stage) | none |
+| Register clock slew at typical | at most 150 ps (sign-off) | 113.9 ps | 110.3 ps |
+| Port skew at the port registers | at most 0.5 ns | 0.224 ns slow, 0.110 typical, 0.065 fast (0.25 ns in release 1.0) | 0.182 ns slow, 0.095 typical, 0.059 fast (1.01 ns in release 1.0) |
+| Register groups across a macro row | none | 0 of 6 (4 of 6 in release 1.0) | 0 of 6 |
 | Throughput, worst-case frames on all 512 calls | at most 320 cycles a frame | 88.5 cycles a frame | 88.5 cycles a frame |
 | Testbench | every run passes on RTL and netlists | 12 of 12 runs; 24 of 24 gate-level items | 12 of 12 runs; 24 of 24 gate-level items |
-| Coverage | 90% of lines and branches | 99.58% of lines, 98.57% of branches | 99.61%, 98.67% (`final-function`) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 (`final-function`) |
+| Coverage | 90% of lines and branches | 99.58% of lines, 98.57% of branches | 99.61%, 98.67% |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
 | Equivalence | final netlist equal to the synthesized one and the RTL | pass (194 of 12,725 compare points by random simulation) | pass (213 of 13,826 by random simulation) |
-| Size | about 37,000 cells, corrected to the measured base; final about 8% more | 18,159 cells at synthesis | 19,890 cells at synthesis (+9.5%) |
+| Size | about 37,000 cells, corrected to the measured base; final about 8% more | 18,159 cells at synthesis, 288,310 um2 after layout | 19,890 cells at synthesis (+9.5%), 306,060 um2 after layout |
 | Outline | 1.6:1 at 44.5% utilization, die at most 3,296,000 um2 | 1.6:1 at 12.4%, die 1,659.22 x 2,649.28 um, 4,395,738 um2 (open) | the base's outline, 13.7% (open) |
 | Pins | the final revision's pins where the base put them | | frozen check passes |
-| Routing | no overflow, signals on met1 to met4 | 0 router violations; global route over the reserve on edges that all have free tracks | 0 router violations |
+| Routing | no overflow, signals on met1 to met4 | 0 router violations; no overflow on the full tracks at placement, none at the standard reserve after the tree | the same |
 | DRC, LVS, antennas | clean | pass, pass, pass | pass, pass, pass |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | pass in both modes at every corner | pass after the clock ECO |
-| Static IR drop | 3% per rail with 8 mW in each SRAM | 0.50% worst (estimate) | 0.72% worst (estimate) |
-| Power on the workload | | 138.0 mW, 125.7 mW in the SRAMs (estimate) | 139.8 mW (estimate) |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | pass in both modes at every corner | pass in both modes at every corner |
+| Static IR drop | 3% per rail with 8 mW in each SRAM | 0.59% worst (estimate) | 0.40% worst (estimate) |
+| Power on the workload | | 138.8 mW, 125.7 mW in the SRAMs (estimate) | 138.9 mW (estimate) |
 | Scan | four chains, equal length, lockups between trees | 1,005, 1,004, 1,004, 1,004, one lockup latch; shift simulation passes | four chains of 1,096; shift simulation passes |
 
 ## Release
 
-Release 1.0 is the commit titled "Release 1.0", the last one to change this
-README. Neither revision is signed off: the base's whole run ends in SIGNOFF OPEN on the die-area goal,
-and the final revision's on the die-area goal and its port skew. Both are
-listed in `signoff/pending` with their figures and causes. The hand-off views
-are built by `make handoff` (base) and `make final-handoff` (final).
+Release 1.1 is the commit titled "Release 1.1", the last one to change this
+README. Neither revision is signed off: both whole runs end in SIGNOFF OPEN
+on the die-area goal alone, which is listed in `signoff/pending` with its
+figure and cause. Release 1.1 replaced the clock trees of release 1.0 with a
+tree planned for the channels (a trunk in the spine and one tap for each half
+of each channel), held each context record and each port's registers in one
+band between the macro rows, and added an ECO stage on the routed database
+that repairs on wires extracted with sign-off's rules. The final revision's
+port skew, which release 1.0 left at 1.01 ns, is now 0.182 ns at the slow corner. The
+hand-off views are built by `make handoff` (base) and `make final-handoff`
+(final).
 
-The table of layout runs is `runs/runs.rst`, the floorplan attempts are in
-`runs/floorplan_outline.rst`, and the routed layout of the base is
-`runs/routed.png`.
+The table of layout runs is `runs/runs.rst`. The clock work is recorded in
+`runs/clock_tree.rst`, the ECO stage in `runs/eco_routed.rst`, the
+comparison of flow and sign-off timing in `runs/flow_timing.rst`, and the
+floorplan attempts in `runs/floorplan_outline.rst`. The routed layouts are
+`runs/routed.png` and `runs/routed_final.png`, and their clock wires alone
+`runs/clock_tree_base.png` and `runs/clock_tree_final.png`.
 
 ## Open
 
@@ -77,35 +85,40 @@ These items stand in `signoff/pending`:
   the utilization by the rule is 12.4% (row `floorplan-utilization`). The
   wide orientation and an RTL change across a macro row were not tried, for
   the reasons in the record.
-- Port skew of the final revision. One context record's registers stand on
-  both sides of row 3, and the clock branch of its frame-port registers runs
-  round the row; three approaches left it at 0.81 to 1.01 ns against 0.5 ns
-  (row `smp_bank-final:clocks:port_skew/*`).
 
 Other weaknesses, not rows of their own:
 
-- Global route leaves edges over the reserved capacity, all with free tracks,
-  so `make groute` fails at placement, although detailed routing closes with
-  no marker.
-- The clock spread at the slow corner is 0.59 ns (base) and 1.17 ns (final)
-  and was not brought down.
-- The flow's own extraction reads the warp's multiplier path 0.33 ns worse
-  than sign-off at the slow corner (doc/integration.rst).
+- At placement, with the clock nets still unbuilt, global route takes part of
+  the standard reserve: 787 tracks over it on the base and 7,389 on the final
+  revision, all on edges with free tracks, most in the spine beside the top
+  of row 2 where the context records gather. `make groute` judges the
+  placement on the full tracks, where there is no overflow, and records the
+  reserve's use; the route stage holds the reserve with no overflow.
+- The trunk of the clock tree has no repeaters, and leaf buffers on the
+  longest nets of band 23 see up to 0.62 ns of slew at the slow corner,
+  inside the SDC's 0.75 ns. The clock gates that the ECO moved up the tree
+  see up to 0.43 ns at their clock pins.
+- The zones of the clock tree are balanced at the slow corner only.
+- The comparison of flow and sign-off timing was made on the routed base of
+  release 1.0 and not repeated on release 1.1.
 - Three mutants survive and are argued to change no port behaviour
   (`tb/mutants.rst`); this is an argument, not a proof.
 - The random-start runs pass Verilator's random start through their plusargs,
   so in gate-level simulation they take the bench's random start in place of
   sign-off's all-ones start.
+- Equivalence with the RTL rests on random simulation for about 200 of some
+  13,000 compare points in each revision.
 
 ## Building
 
 The test command is `.ci/run`, which installs what it needs and runs
 `make ci`. Stage targets: `make synth`, `floorplan`, `pdn`, `place`, `scan-stitch`,
-`groute`, `timing-placed`, `cts`, `route`, `final` (with the GDS),
-`clock-report`, `picture`, `picture-routed`, `check-floorplan`, `early`,
+`groute`, `timing-placed`, `cts`, `route`, `eco`, `final` (with the GDS),
+`clock-report`, `timing-routed`, `picture`, `picture-routed`, `check-floorplan`, `early`,
 `model-test`, `model-precision`. `make signoff` rebuilds both revisions,
 runs the project's own checks and the whole `signoff run` on each, and fails
-unless both give SIGNOFF PASS.
+unless both give SIGNOFF PASS; `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`.
 `make final-layout`, `make final-signoff` and `make final-handoff` build,
 judge and hand off the final revision, whose RTL is the patch in `eco/`.
 `make handoff` writes the hand-off views of a revision into
