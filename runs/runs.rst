@@ -628,13 +628,13 @@ Run 31 left 85 tracks of overflow where about 505 nets cross the top of the
 spine beside row 2, against about 490 tracks. At the measured 2.07 tracks per
 um that cut needs 244 um of spine plus the two strap pairs, so we set the
 budget to 255 um (run 32), and the overflow fell from 151 to 34 tracks. The
-router then reported (GRT-9010) that every edge still over its adjusted
-capacity has free tracks, so the rest is the reserve, not the metal. With the
+router then reported that every edge still over its adjusted capacity has
+free tracks, so the rest is the reserve, not the metal. With the
 reserve eased to 0.4 and 0.3 on met1 and met2 (the notes give 0.45 and 0.35
 for a flat block of six SRAMs) and the router's rip-up rounds no longer cut
-short, 13 tracks were left (run 33), and a 270 um spine left 10 (run 34)::
+short, 13 tracks were left (run 33), and a 270 um spine left 10 (run 34),
+on 9 edges by the router's count, all with free tracks::
 
-    [INFO GRT-9010] 9 gcell edges exceed the adjusted capacity by 10 tracks; all have free tracks.
     congestion: 8 gcell edges over capacity, overflow 10 tracks, worst 138% of capacity
 
 Eight of the ten edges lie at x 710 to 773 um, beside the east edges of the

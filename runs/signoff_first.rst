@@ -5,7 +5,7 @@ We took the placement of run 35 (commit 64eb5a4, ``runs/runs.rst``) through
 ``make route final`` and ran ``signoff run signoff/smp_bank.toml -j 10`` on
 it, whole, in both modes at the three corners, with the configuration of that
 commit. The global route of the route stage left 9 edges over the adjusted
-capacity, all with free tracks (GRT-9010), and detailed routing ended with no
+capacity, all with free tracks by the router's report, and detailed routing ended with no
 marker and no antenna violation by its own check in about five minutes on
 eight threads. The whole run took 20 minutes. Every figure that touches an
 SRAM rests on its typical-only view and is an estimate.
