@@ -26,6 +26,10 @@ sign-off runs of release 1.1 on the layouts of commit 2373e4e
 (`runs/signoff_release_1_1.rst`), and the clock-tree figures from the
 project's clock report of the same layouts, unless the row names another run.
 Every figure that rests on the SRAM's typical-only view is an estimate.
+`make signoff` on a clean clone of commit 76b5253, with an empty HOME,
+rebuilt both layouts byte for byte in 44 minutes and gave the same verdicts
+and figures, and the record check against `runs/signoff.csv` passed at both
+revisions.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
@@ -54,16 +58,16 @@ Every figure that rests on the SRAM's typical-only view is an estimate.
 
 ## Release
 
-Release 1.1 is the commit titled "Release 1.1", the last one to change this
-README. Neither revision is signed off: both whole runs end in SIGNOFF OPEN
+Release 1.1 is the last commit titled "Release 1.1", the last one to change
+this README. Neither revision is signed off: both whole runs end in SIGNOFF OPEN
 on the die-area goal alone, which is listed in `signoff/pending` with its
 figure and cause. Release 1.1 replaced the clock trees of release 1.0 with a
 tree planned for the channels (a trunk in the spine and one tap for each half
 of each channel), held each context record and each port's registers in one
 band between the macro rows, and added an ECO stage on the routed database
 that repairs on wires extracted with sign-off's rules. The final revision's
-port skew, which release 1.0 left at 1.01 ns, is now 0.182 ns at the slow corner. The
-hand-off views are built by `make handoff` (base) and `make final-handoff`
+port skew, which release 1.0 left at 1.01 ns, is now 0.182 ns at the slow
+corner. The hand-off views are built by `make handoff` (base) and `make final-handoff`
 (final).
 
 The table of layout runs is `runs/runs.rst`. The clock work is recorded in
@@ -90,8 +94,8 @@ Other weaknesses, not rows of their own:
 
 - At placement, with the clock nets still unbuilt, global route takes part of
   the standard reserve: 787 tracks over it on the base and 7,389 on the final
-  revision, all on edges with free tracks, most in the spine beside the top
-  of row 2 where the context records gather. `make groute` judges the
+  revision, most in the spine beside the top of row 2 where the context
+  records gather, while a route on the full tracks has no overflow. `make groute` judges the
   placement on the full tracks, where there is no overflow, and records the
   reserve's use; the route stage holds the reserve with no overflow.
 - The trunk of the clock tree has no repeaters, and leaf buffers on the
