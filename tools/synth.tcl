@@ -58,7 +58,12 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp*"]
 
 # build
-synthesize -effort high -stages $out/stages -removed $out/reports/removed.txt
+# SYNTH_GOAL, when set, names the goal (area for the outline trials).
+set goal {}
+if {[info exists env(SYNTH_GOAL)] && $env(SYNTH_GOAL) ne ""} {
+    set goal [list -goal $env(SYNTH_GOAL)]
+}
+synthesize -effort high {*}$goal -stages $out/stages -removed $out/reports/removed.txt
 
 # reports
 report_results > $out/reports/results.txt

@@ -1,7 +1,7 @@
 # Tool bindings of the smp_bank build, included by the top Makefile
 #
 # Defines: SYNTH_TOP SYNTH_SOURCES SYNTH_PARAMETERS SYNTH_THREADS SYNTH_DIR
-#   SYNTH_NETLIST SYNTH_LIBS SYNTH_LEFS PNR CTS_HOOK SIM SIM_GATE_FLAGS EQCHECK_NETLIST
+#   SYNTH_GOAL SYNTH_NETLIST SYNTH_LIBS SYNTH_LEFS PNR CTS_HOOK SIM SIM_GATE_FLAGS EQCHECK_NETLIST
 #   EQCHECK_DIR EQCHECK_WALL_SECONDS
 # Rules: $(SYNTH_NETLIST), synth, equiv-placed, equiv-synth, scan-shift-sim,
 #   xprop-sim, test-scan-shift-sim, test-xprop-sim, tool-versions
@@ -16,6 +16,7 @@ SYNTH_TOP        := $(shell python3 -c 'import json; print(json.load(open("desig
 SYNTH_SOURCES    := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SYNTH_PARAMETERS ?=
 SYNTH_THREADS    ?= 4
+SYNTH_GOAL       ?=
 SYNTH_DIR        ?= build/flow/$(FLOW_VARIANT)/synth
 SYNTH_NETLIST     = $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_LIBS        = $(LIB_SLOW) $(SRAM_LIB)
@@ -47,7 +48,7 @@ EQCHECK_WALL_SECONDS ?= 600
 $(SYNTH_NETLIST): $(SYNTH_SOURCES) design.json tools/synth.tcl $$(SDC_FUNC) $$(SRAM_LIB)
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(SYNTH_TOP) SYNTH_SOURCES="$(SYNTH_SOURCES)" \
-	  SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_GOAL=$(SYNTH_GOAL) \
 	  SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_SDC=$(SDC_FUNC) \
 	  gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
