@@ -38,9 +38,12 @@ between column and die edge (4.8 and 6.7 um of core plus 5.5 um of margin).
 Channels are 20 to 51 um high, the cell keep-out around the macros is 2 um.
 
 Placement could not be made routable. The rows of this outline hold
-326,293 um2, the halo and the strips beside the columns having no rows, and
-the placed cells with their taps fill 96.4% of them (legalizer's figure)
-before any clock tree or timing repair. The router found 101,204 tracks of
+326,293 um2, the halo and the strips beside the columns having no rows. The
+legalizer reported 96.4% utilization before any clock tree or timing repair.
+That figure divides every instance in the core, the ten macros included, by
+the whole core, and the rows themselves were 83.9% full, a quarter of it in
+the buffers that timing-driven placement added (see "Row fill at the outline
+and growth by stage"). The router found 101,204 tracks of
 overflow; its report lists only the first 20,000 edges, so the figure is a
 lower bound. Placed WNS was -0.97 ns.
 
@@ -55,8 +58,10 @@ that the regions leave them (GPL-0301). Regions move cells within the same
 326,293 um2 and cannot lower the row fill.
 
 An RTL change that narrows buses across a macro row (the third planned
-attempt) was not run at this outline for the same reason: with rows 96% full
-before routing, no reduction of crossing nets makes room.
+attempt) was not run at this outline, on the reading that the rows were 96%
+full. That reading was wrong (see above), and release 1.2 ran the change and
+two more attempts at this outline (see "Attempts at the outline with the
+changed data flow").
 
 Attempt 2: contexts in one column, tables in the other
 ------------------------------------------------------

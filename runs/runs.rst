@@ -310,7 +310,7 @@ register file and AXI context reads moved to port 1 of the context macros.
      - at least 101,204
      - 0.45, 0.35, 0.1, 0.1
      - not run
-     - rows 96.4% full
+     - rows 83.9% full (the legalizer's 96.4% counts the macros)
    * - 38
      - attempt 2 at the outline, contexts west and tables east
      - global route, overflow
