@@ -14,6 +14,7 @@
     "rtl/warp.sv",
     "rtl/back_end.sv",
     "rtl/output_queue.sv",
+    "rtl/context_port.sv",
     "rtl/smp_bank.sv"
   ],
   "inc": [],

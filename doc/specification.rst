@@ -4,11 +4,12 @@ smp_bank specification
 ``smp_bank`` is the V.34 shell-mapping and precoder transmit bank of a
 480-port remote-access concentrator. It serves 16 E1 spans from 512 call
 contexts. A mapping frame arrives on the west edge with its call number, the
-call's 192-bit context is read from six SRAMs, a shell-mapping engine turns
-the frame's shell bits into eight ring indices by searching count tables held
-in four more SRAMs, and a shared back end maps, precodes, trellis-encodes and
-warps the eight 2D symbols. The symbols leave on the east edge and the context
-is written back. Tables, contexts and settings are loaded over AXI4-Lite on
+first word of the call's 192-bit context is read from one of six SRAMs, a
+shell-mapping engine turns the frame's shell bits into eight ring indices by
+searching count tables held in four more SRAMs, and a shared back end reads
+the whole context, then maps, precodes, trellis-encodes and warps the eight
+2D symbols. The symbols leave on the east edge and the context is written
+back. Tables, contexts and settings are loaded over AXI4-Lite on
 the south edge.
 
 The block is built flat on sky130hd at 82.5 MHz in two revisions. The base
@@ -55,13 +56,15 @@ Units
    * - Unit
      - Job
    * - ``frame_intake``
-     - frame handshake, in-flight call check, context read, dispatch, hand-off to the back end, context write-back, AXI context window with its staging buffer
+     - frame handshake, in-flight call check, engine records, word-0 read request, dispatch, hand-off order, grant of context commits
+   * - ``context_port``
+     - ports of the six context macros: port-1 arbitration and read registers, AXI context window with its read multiplexer and staging buffer, port-0 write register for write-backs and commits
    * - ``shell_engine`` (x ``ENGINES``)
      - shell search over the table SRAMs, eight ring indices out
    * - ``table_port``
      - port slots of the four table macros, read registers, four-way bank select, write/read address compare, AXI table window and point reads
    * - ``back_end``
-     - sequencer of the symbol pipeline below, one frame at a time
+     - context read at hand-off and sequencer of the symbol pipeline below, one frame at a time
    * - ``point_mapper``
      - ring index and uncoded bits to a first-quadrant point, differential quadrant and rotation
    * - ``precoder``
@@ -82,7 +85,15 @@ can finish the search out of order. The back end takes finished frames in the
 order they finish (lowest engine first when two finish in the same cycle), one
 frame at a time. Symbols carry their call number, so calls can interleave at
 the east port, but the frames of one call stay in order because a call is
-busy from its context read until its write-back.
+busy from its acceptance until its write-back.
+
+The intake and its records stay beside the frame pins on the west edge. The
+records hold each engine's call, shell field, upper frame bits and descriptor,
+but no context. ``context_port`` and the back end sit among the context
+macros, so the 192-bit read and write buses stay there, and only about 16
+narrow signals run between them and the intake (the word-0 read request and
+its call, the word-0 bits, ``wb_valid``, the commit grant and the window's
+call, word and request flags).
 
 Frame format
 ------------
@@ -115,6 +126,19 @@ either the old context or the new one and never a mix. The commit is the
 only context write that meets frames, and the busy rules apply to it alone.
 The buffer holds five words and their byte strobes (180 flip-flops), and the port-0 write strobes widen from 4 to 24 bits. The
 rules that software follows are in :doc:`interface`.
+
+A frame reads its context in two parts, both on port 1. At acceptance only
+macro 0 is read, and bits [3:0] of word 0 (``valid`` and the profile code)
+decide the profile and whether the frame is an error frame. When the back end
+takes the finished frame, all six macros are read at the call's address and
+the six words are loaded into the back end's registers at one edge. The call
+is busy from acceptance to write-back, so no commit and no write-back can
+change its words between the two reads, and the frame works on the one context
+that the word-0 read saw. Port 1 serves the acceptance read first, then the
+hand-off read, then AXI context reads. Acceptances come at least two cycles
+apart, so a hand-off read waits at most one cycle. A port-1 read never meets a
+port-0 write of the same call in one cycle. Write-backs and commits are of
+other calls, or of the same call only while it is idle and no frame reads it.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +370,7 @@ last index.
    * - D: two halves, 23 values of j and 4 quotient bits each
      - 54
      - 108
-   * - Dispatch, context and hand-off
+   * - Dispatch, word-0 read and hand-off
      -
      - 20
    * - Total
@@ -368,17 +392,21 @@ loop at its longest at once would take 436.
 Throughput budget
 ~~~~~~~~~~~~~~~~~
 
-Each engine works on one frame from its dispatch until the back end takes
-the result, and is dispatched again four cycles after that: the engine shows
-as free one cycle after the hand-off, and acceptance, context read and
-dispatch take three more. With the back end free, an engine's cycle from one
-dispatch to the next is therefore its search time S plus 4. The back end
-takes one frame at a time and needs 82 cycles from hand-off to write-back
-with ``sym_ready`` high, whatever the frame, so it can take a new frame every
-83 cycles. Three engines feeding one back end give one frame every
-max((S + 4) / 3, 83) cycles. An engine that finishes while the back end is
-busy waits for at most two frames (166 cycles), which moves its later
-dispatches but not the long-run rate.
+Each engine works on one frame from its dispatch until the back end takes the
+result, and is dispatched again four cycles after that: the engine shows as
+free one cycle after the hand-off, and acceptance, word-0 read and dispatch
+take three more. With the back end free, an engine's cycle from one dispatch
+to the next is therefore its search time S plus 4. The back end takes one
+frame at a time. It asks for the context read in the hand-off cycle, and the
+symbols start after the six words arrive, two edges after the read is granted.
+With ``sym_ready`` high it needs 84 cycles from hand-off to write-back,
+whatever the frame, or 85 when a frame acceptance has port 1 in the hand-off
+cycle. It can therefore take a new frame every 85 cycles, or 86 when the read
+waits. Three engines feeding one back end give one frame every
+max((S + 4) / 3, 85) cycles, or max((S + 4) / 3, 86) if every hand-off read
+waits. An engine that finishes while the back end is busy waits for at most
+two frames (172 cycles), which moves its later dispatches but not the
+long-run rate.
 
 .. list-table::
    :header-rows: 1
@@ -408,29 +436,40 @@ dispatches but not the long-run rate.
      - 640
      - 213
 
-The back end's share is 83 cycles a frame in every row. It stays below the
-engines' share, so the engines set the rate, and even at the step counters'
-bound the bank sends a frame every 213 cycles, inside the 320 of the plan
-and the 375.9 that the 512 calls need. The back end would set the rate only
-for searches under 245 cycles.
+The back end's share is at most 86 cycles a frame in every row. It stays below
+the engines' share, so the engines set the rate, and even at the step
+counters' bound the bank sends a frame every 213 cycles, inside the 320 of the
+plan and the 375.9 that the 512 calls need. The back end would set the rate
+only for searches under 251 cycles, or 254 if every hand-off read waited,
+which leaves 6 to 9 cycles of margin below the measured 260.
 
 The first row was measured in the bench's ``workload`` run (``ENGINES`` = 3)
-with a probe on the engines' start and hand-off signals, which is not part of
-the bench: 259 to 260 cycles of search on every frame, 264 cycles from
-dispatch to dispatch, and 82 cycles from hand-off to write-back on all 512
-frames. The run itself prints ``FIGURE cycles_per_frame 88.5``, which is the
-engines' 88 cycles plus the filling and draining of the pipeline over 512
-frames. The rows for 304 and 436 cycles come from the engine's unit runs.
-The unit runs' 304 cycles for the worst frame were not traced against the 260
-measured in the bank, so the budget keeps both. The last two rows are
-bounds.
+with probes bound to the engines and the back end, which are not part of the
+bench, in a simulator build of the bench with assertions on: 260 cycles from
+dispatch to hand-off and 264 from dispatch to dispatch on every frame once the
+pipeline is full (the first frames of engines 1 and 2 wait for the back end),
+and 84 cycles from hand-off to write-back on all 512 frames. No hand-off read
+waited in that run, because the frame for the engine that a hand-off frees is
+accepted one cycle later at the earliest. The other bench runs with the same
+probe saw 85 cycles where an acceptance held port 1 in the hand-off cycle. The
+bench's own run (``signoff run signoff/smp_bank.toml --only design,bench``)
+prints ``FIGURE cycles_per_frame 88.5``, which is the engines' 88 cycles plus
+the filling and draining of the pipeline over 512 frames, as in release 1.1.
+The rows for 304 and 436 cycles come from the engine's unit runs. The unit
+runs' 304 cycles for the worst frame were not traced against the 260 measured
+in the bank, so the budget keeps both. The last two rows are bounds.
 
 Symbol pipeline
 ---------------
 
 The back end takes one finished frame, with its call, ring indices, frame bits
-above the shell field, context and descriptor, and produces eight symbols and
-the updated context. For each 2D symbol n = 0 to 7 in order:
+above the shell field and descriptor, and reads the call's six context words
+on port 1 of the context macros. They are loaded at one edge into the point
+mapper's z, the precoder's coefficients and history, the trellis state and the
+four head bits that are written back unchanged, and the first point read
+follows in the next cycle. An error frame waits for the read too, because it
+writes the six words back exactly as read. The back end then produces eight
+symbols and the updated context. For each 2D symbol n = 0 to 7 in order:
 
 1. Point. Index ``i = (r_n << q) | (u_n & (2^q - 1))``, where u_n is frame
    bits [32+3n+2 : 32+3n]. The point table word at 1536 + i gives the

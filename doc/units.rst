@@ -11,9 +11,10 @@ Top level
 ---------
 
 ``smp_bank`` (parameter ``ENGINES``, 2 or 3) holds the two ``reset_sync``
-instances, ``axi_regfile``, ``frame_intake``, ``ENGINES`` copies of
-``shell_engine``, ``table_port``, ``back_end`` and ``output_queue``, and the
-ten ``sram_512x32`` wrappers: ``u_ctx_ram0`` to ``u_ctx_ram5`` and
+instances, ``axi_regfile``, ``frame_intake`` (``u_intake``), ``ENGINES``
+copies of ``shell_engine``, ``table_port``, ``back_end``, ``output_queue``
+and ``context_port`` (``u_context_port``), and the ten ``sram_512x32``
+wrappers: ``u_ctx_ram0`` to ``u_ctx_ram5`` and
 ``u_tbl_ram0`` to ``u_tbl_ram3``.
 
 ``sram_512x32`` has the macro's two ports with the same names and widths
@@ -33,7 +34,7 @@ while it is low. The AXI reset has two stages and leaves ``early_rst_n``
 open.
 
 The units with assertions (``frame_intake``, ``shell_engine``,
-``table_port``, ``back_end`` and its ``point_mapper``) also take
+``table_port``, ``context_port``, ``back_end`` and its ``point_mapper``) also take
 ``rst_n_pin``, the core reset pin. It is read only by the assertions, which
 are off while either it or ``rst_n`` is low, so that they do not judge the
 random state of the first edges from power-up, before the synchronizer has
@@ -165,8 +166,8 @@ Port 0 of the table macros serves, in order of priority, engine 2 in its
 slots, the back end, then the AXI window. A port-0 write whose macro and word
 equal the port-1 read of that cycle is held (no grant) until they differ.
 
-Context port (axi_regfile to frame_intake)
-------------------------------------------
+Context window (axi_regfile to context_port and frame_intake)
+-------------------------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +183,11 @@ Context port (axi_regfile to frame_intake)
    * - ``cw_req``, ``cw_write``, ``cw_call``, ``cw_word``, ``cw_wdata``, ``cw_wmask``
      - from axi_regfile
      - 1, 1, 9, 3, 32, 4
-     - context window access, held until granted; ``cw_word`` is 0 to 5
+     - context window access, held until granted; ``cw_word`` is 0 to 5. ``frame_intake`` takes only the request, write flag, call and word
+   * - ``commit_grant``
+     - frame_intake to context_port
+     - 1
+     - the commit (write of word 5) lands at this edge
    * - ``cw_grant``
      - to axi_regfile
      - 1
@@ -192,25 +197,74 @@ Context port (axi_regfile to frame_intake)
      - 1, 32
      - read data, two edges after the grant
 
-``frame_intake`` decides frame acceptance and ``cw_grant`` in one stage.
-A write of words 0 to 4 is granted at once and only loads the staging
-buffer (five words and their strobes), so it needs no busy check. A write of
-word 5 is the commit: it gets no grant while its call is busy or is accepted
-in this cycle, and while it waits no frame of its call is accepted. Once
-granted, it writes all six macros on port 0 at the next edge, word 5 from
-``cw_wdata`` and ``cw_wmask`` and words 0 to 4 from the buffer with their
-staged strobes (zero for a word not staged), and empties the buffer. The
-write-back goes ahead of a commit. Reads use port 1, in
-cycles where no frame is accepted, and the six words of the call are read
-together with ``cw_word`` picking one of them. A read needs no busy check,
-but it gets no grant in a write-back cycle: the write-back writes all six
-words of its call on port 0 at the edge where port 1 would sample, and the
-macro returns undefined data for a word that is written and read together.
-The read then waits one cycle. A frame read never meets a port-0 write of its
-call, since the call is busy until its write-back and a waiting commit holds
-its frames back. Port 0 of the context macros is therefore only written, and
-``dout0`` is left open. ``cw_req`` can fall without a grant when the request
-is cancelled by a reset.
+``frame_intake`` decides frame acceptance and the commit grant in one stage,
+and ``context_port`` does the rest. A write of words 0 to 4 is granted at once
+and only loads the staging buffer (five words and their strobes), so it needs
+no busy check. A write of word 5 is the commit: it gets no grant while its
+call is busy or is accepted in this cycle, and while it waits no frame of its
+call is accepted. Once granted, it writes all six macros on port 0 at the next
+edge, word 5 from ``cw_wdata`` and ``cw_wmask`` and words 0 to 4 from the
+buffer with their staged strobes (zero for a word not staged), and empties
+the buffer. The write-back goes ahead of a commit. Reads use port 1 in cycles
+that neither a frame acceptance nor a hand-off read asks for, and the six
+words of the call are read together with ``cw_word`` picking one of them. A
+read needs no busy check, but it gets no grant in a write-back cycle: the
+write-back writes all six words of its call on port 0 at the edge where port
+1 would sample, and the macro returns undefined data for a word that is
+written and read together. The read then waits one cycle. Port 0 of the
+context macros is only written, and ``dout0`` is left open. ``cw_req`` can
+fall without a grant when the request is cancelled by a reset.
+
+Word-0 read (frame_intake to context_port)
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``accept``, ``accept_call``
+     - to context_port
+     - 1, 9
+     - a frame is accepted in this cycle, and its call (``frame_call``); the read has port 1 before any other
+   * - ``word0_valid``, ``word0_profile``
+     - to frame_intake
+     - 1, 3
+     - bits [0] and [3:1] of word 0, registered three edges after the acceptance, in the dispatch cycle
+
+Only macro 0 is selected for this read. The intake turns the two fields into
+the engine's ``profile`` and ``pre_error`` and sends ``word0_profile`` to the
+register file as ``profile_code``.
+
+Hand-off read (back_end to context_port)
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``handoff_req``, ``handoff_call``
+     - from back_end
+     - 1, 9
+     - read all six words of the call; high in the take cycle and held until granted
+   * - ``handoff_grant``
+     - to back_end
+     - 1
+     - the read is issued at this edge, unless a frame acceptance has port 1
+   * - ``handoff_rvalid``, ``handoff_rdata``
+     - to back_end
+     - 1, 192
+     - one cycle, two edges after the grant: the context, word n at bits [32n+31:32n], straight from the macros' port 1
+
+The back end loads the six words at the edge that ends the ``handoff_rvalid``
+cycle and starts its symbol pipeline in the next cycle. The call is busy from
+acceptance to write-back, so this read and the word-0 read see the same
+context, and no port-0 write of the call can meet it.
 
 Hand-off (frame_intake to back_end)
 -----------------------------------
@@ -242,21 +296,17 @@ Hand-off (frame_intake to back_end)
      - to back_end
      - 48
      - ``frame_bits[79:32]``
-   * - ``rec_context``
-     - to back_end
-     - 192
-     - the context as read, word n at bits [32n+31:32n]
    * - ``rec_descriptor``
      - to back_end
      - 32
      - the descriptor copy of dispatch
 
-``frame_intake`` keeps each engine's frame (call, frame bits, context,
-descriptor) beside the engine and raises ``take`` on the engine whose record
+``frame_intake`` keeps each engine's frame (call, frame bits, descriptor) in
+a record beside the frame pins and raises ``take`` on the engine whose record
 is handed off.
 
-Write-back (back_end to frame_intake)
--------------------------------------
+Write-back (back_end to context_port and frame_intake)
+------------------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -266,11 +316,11 @@ Write-back (back_end to frame_intake)
      - Width
      - Meaning
    * - ``wb_valid``
-     - to frame_intake
+     - to context_port, frame_intake
      - 1
      - one-cycle pulse; the six words are written at the coming edge, which always succeeds
    * - ``wb_call``, ``wb_context``
-     - to frame_intake
+     - to context_port
      - 9, 192
      - call and new context
    * - ``error_pulse``
@@ -279,7 +329,9 @@ Write-back (back_end to frame_intake)
      - one cycle for each error frame, with its write-back
 
 ``wb_valid`` comes after the frame's eighth symbol has entered the output
-queue. The call stops being busy at that edge.
+queue. The call stops being busy at that edge. ``context_port`` loads its
+port-0 write register from ``wb_call`` and ``wb_context`` at that edge, and
+the intake reads only ``wb_valid``.
 
 Symbols (back_end to output_queue)
 ----------------------------------
@@ -304,7 +356,7 @@ Registers (axi_regfile to the core units)
    * - ``profile_code``
      - from frame_intake
      - 3
-     - profile code of the frame being dispatched (``dispatch_profile``)
+     - profile code of the frame being dispatched (``word0_profile``)
    * - ``profile_descriptor``
      - to frame_intake
      - 32

@@ -267,7 +267,7 @@
          case (profile_code)
 --- a/rtl/smp_bank.sv
 +++ b/rtl/smp_bank.sv
-@@ -115,6 +115,18 @@
+@@ -123,6 +123,18 @@
      logic [15:0]           sq_i;
      logic [15:0]           sq_q;
  
@@ -286,7 +286,7 @@
      // context macros
      logic [5:0]            ctx_csb0;
      logic [5:0]            ctx_web0;
-@@ -194,7 +206,11 @@
+@@ -202,7 +214,11 @@
          .error_pulse(error_pulse),
          .engine_busy(eng_busy),
          .back_end_busy(back_end_busy),

@@ -1,10 +1,11 @@
 // Back end: symbol pipeline of one frame at a time.
-// A finished frame is taken from the intake, its context is spread over the
-// point mapper, precoder and trellis encoder, and the eight symbols leave
-// through the output register in order. The precoder and trellis recursion
-// runs one symbol at a time while the warp works on the symbol before, and the
-// context is written back once the eighth symbol has been handed to the
-// queue. An error frame skips the pipeline and sends eight (0, 0) symbols.
+// A finished frame is taken from the intake, its call's context is read from
+// the six context macros and loaded at one edge into the point mapper,
+// precoder and trellis encoder, and the eight symbols leave in order through
+// the output register. The precoder and trellis recursion runs one symbol at a
+// time while the warp works on the symbol before. The context is written back
+// once the eighth symbol has been handed to the queue. An error frame waits
+// for its context too, then skips the pipeline and sends eight (0, 0) symbols.
 module back_end (
     input  logic         clk,
     input  logic         rst_n,
@@ -16,8 +17,12 @@ module back_end (
     input  logic         rec_error,
     input  logic [31:0]  rec_rings,
     input  logic [47:0]  rec_bits,
-    input  logic [191:0] rec_context,
     input  logic [31:0]  rec_descriptor,
+    output logic         handoff_req,
+    output logic [8:0]   handoff_call,
+    input  logic         handoff_grant,
+    input  logic         handoff_rvalid,
+    input  logic [191:0] handoff_rdata,
     output logic         pt_req,
     output logic [8:0]   pt_addr,
     input  logic         pt_grant,
@@ -37,6 +42,9 @@ module back_end (
 
     logic               gated_clk;
     logic               take;
+    logic               read_pending;
+    logic               context_wait;
+    logic               load;
     logic               start;
     logic               error_frame;
     logic [8:0]         call;
@@ -81,7 +89,6 @@ module back_end (
     // hand-off
     assign rec_ready = !busy;
     assign take = rec_valid && rec_ready;
-    assign start = take && !rec_error;
 
     always_ff @(posedge gated_clk) begin
         if (take) begin
@@ -91,7 +98,34 @@ module back_end (
             q <= rec_descriptor[5:4];
             code <= rec_descriptor[7:6];
             gain <= rec_descriptor[23:16];
-            head <= rec_context[3:0];
+        end
+
+        if (load) begin
+            head <= handoff_rdata[3:0];
+        end
+    end
+
+    // context read
+    // The read is asked for in the take cycle already. If a frame acceptance
+    // has the port in that cycle, the request is held and the registered call
+    // is read in the next one.
+    assign handoff_req = take || read_pending;
+    assign handoff_call = take ? rec_call : call;
+    assign load = handoff_rvalid;
+    assign start = load && !error_frame;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pending <= 1'b0;
+            context_wait <= 1'b0;
+        end else begin
+            read_pending <= handoff_req && !handoff_grant;
+
+            if (take) begin
+                context_wait <= 1'b1;
+            end else if (load) begin
+                context_wait <= 1'b0;
+            end
         end
     end
 
@@ -100,9 +134,9 @@ module back_end (
         .clk       (gated_clk),
         .rst_n     (rst_n),
         .rst_n_pin (rst_n_pin),
-        .load      (take),
+        .load      (load),
         .start     (start),
-        .z_init    (rec_context[65:64]),
+        .z_init    (handoff_rdata[65:64]),
         .rings     (rings),
         .bits      (bits),
         .q         (q),
@@ -122,10 +156,10 @@ module back_end (
     precoder u_precoder (
         .clk               (gated_clk),
         .rst_n             (rst_n),
-        .load              (take),
+        .load              (load),
         .start             (start),
-        .coefficients_init ({rec_context[95:68], rec_context[63:36], rec_context[31:4]}),
-        .history_init      (rec_context[191:96]),
+        .coefficients_init ({handoff_rdata[95:68], handoff_rdata[63:36], handoff_rdata[31:4]}),
+        .history_init      (handoff_rdata[191:96]),
         .y_valid           (y_valid),
         .y_re              (y_re),
         .y_im              (y_im),
@@ -143,8 +177,8 @@ module back_end (
     trellis_encoder u_trellis_encoder (
         .clk        (gated_clk),
         .rst_n      (rst_n),
-        .load       (take),
-        .state_init ({rec_context[67:66], rec_context[35:32]}),
+        .load       (load),
+        .state_init ({handoff_rdata[67:66], handoff_rdata[35:32]}),
         .code       (code),
         .advance    (x_take),
         .label      ({x_im[1], x_re[1]}),
@@ -168,7 +202,7 @@ module back_end (
 
     // output register
     assign output_free = !sq_valid || sq_ready;
-    assign load_symbol = output_free && (error_frame ? !queued[3] : w_valid);
+    assign load_symbol = output_free && (error_frame ? !context_wait && !queued[3] : w_valid);
     assign last_sent = sq_valid && sq_ready && queued[3];
     assign sq_call = call;
 
@@ -218,9 +252,19 @@ module back_end (
     assign error_pulse = wb_valid && error_frame;
     assign wb_context = {history, coefficients[83:56], state[5:4], z, coefficients[55:28], state[3:0], coefficients[27:0], head};
 
-    // Exactly eight symbols per frame: the warp never offers a ninth. The
-    // check is off while the reset is low at the pin or inside the domain.
+    // checks, off while the reset is low at the pin or inside the domain
+
+    // Exactly eight symbols per frame: the warp never offers a ninth.
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_pin !== 1'b1)
         !(load_symbol && queued[3]));
+
+    // The context arrives only for the frame that waits for it, and a held
+    // request is granted at once, because acceptances come at least two
+    // cycles apart.
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_pin !== 1'b1)
+        !handoff_rvalid || (busy && context_wait));
+
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || rst_n_pin !== 1'b1)
+        !read_pending || handoff_grant);
 
 endmodule

@@ -73,6 +73,7 @@ module smp_bank #(
     logic                  cw_grant;
     logic                  cw_rvalid;
     logic [31:0]           cw_rdata;
+    logic                  commit_grant;
 
     // engines
     logic [ENGINES-1:0]    eng_start;
@@ -97,8 +98,15 @@ module smp_bank #(
     logic                  rec_error;
     logic [31:0]           rec_rings;
     logic [47:0]           rec_bits;
-    logic [191:0]          rec_context;
     logic [31:0]           rec_descriptor;
+    logic                  accept;
+    logic                  word0_valid;
+    logic [2:0]            word0_profile;
+    logic                  handoff_req;
+    logic [8:0]            handoff_call;
+    logic                  handoff_grant;
+    logic                  handoff_rvalid;
+    logic [191:0]          handoff_rdata;
     logic                  wb_valid;
     logic [8:0]            wb_call;
     logic [191:0]          wb_context;
@@ -245,29 +253,17 @@ module smp_bank #(
         .rec_error(rec_error),
         .rec_rings(rec_rings),
         .rec_bits(rec_bits),
-        .rec_context(rec_context),
         .rec_descriptor(rec_descriptor),
+        .accept(accept),
+        .word0_valid(word0_valid),
+        .word0_profile(word0_profile),
         .wb_valid(wb_valid),
         .wb_call(wb_call),
-        .wb_context(wb_context),
-        .cw_live(cw_live),
         .cw_req(cw_req),
         .cw_write(cw_write),
         .cw_call(cw_call),
         .cw_word(cw_word),
-        .cw_wdata(cw_wdata),
-        .cw_wmask(cw_wmask),
-        .cw_grant(cw_grant),
-        .cw_rvalid(cw_rvalid),
-        .cw_rdata(cw_rdata),
-        .ctx_csb0(ctx_csb0),
-        .ctx_web0(ctx_web0),
-        .ctx_wmask0(ctx_wmask0),
-        .ctx_addr0(ctx_addr0),
-        .ctx_din0(ctx_din0),
-        .ctx_csb1(ctx_csb1),
-        .ctx_addr1(ctx_addr1),
-        .ctx_dout1(ctx_dout1)
+        .commit_grant(commit_grant)
     );
 
     for (genvar e = 0; e < ENGINES; e++) begin : gen_engine
@@ -338,8 +334,12 @@ module smp_bank #(
         .rec_error(rec_error),
         .rec_rings(rec_rings),
         .rec_bits(rec_bits),
-        .rec_context(rec_context),
         .rec_descriptor(rec_descriptor),
+        .handoff_req(handoff_req),
+        .handoff_call(handoff_call),
+        .handoff_grant(handoff_grant),
+        .handoff_rvalid(handoff_rvalid),
+        .handoff_rdata(handoff_rdata),
         .pt_req(pt_req),
         .pt_addr(pt_addr),
         .pt_grant(pt_grant),
@@ -373,8 +373,47 @@ module smp_bank #(
         .sym_q(sym_q)
     );
 
+    context_port u_context_port (
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .rst_n_pin(core_rst_n),
+        .scan_en(scan_en),
+        .accept(accept),
+        .accept_call(frame_call),
+        .word0_valid(word0_valid),
+        .word0_profile(word0_profile),
+        .handoff_req(handoff_req),
+        .handoff_call(handoff_call),
+        .handoff_grant(handoff_grant),
+        .handoff_rvalid(handoff_rvalid),
+        .handoff_rdata(handoff_rdata),
+        .wb_valid(wb_valid),
+        .wb_call(wb_call),
+        .wb_context(wb_context),
+        .cw_live(cw_live),
+        .cw_req(cw_req),
+        .cw_write(cw_write),
+        .cw_call(cw_call),
+        .cw_word(cw_word),
+        .cw_wdata(cw_wdata),
+        .cw_wmask(cw_wmask),
+        .commit_grant(commit_grant),
+        .cw_grant(cw_grant),
+        .cw_rvalid(cw_rvalid),
+        .cw_rdata(cw_rdata),
+        .ctx_csb0(ctx_csb0),
+        .ctx_web0(ctx_web0),
+        .ctx_wmask0(ctx_wmask0),
+        .ctx_addr0(ctx_addr0),
+        .ctx_din0(ctx_din0),
+        .ctx_csb1(ctx_csb1),
+        .ctx_addr1(ctx_addr1),
+        .ctx_dout1(ctx_dout1)
+    );
+
     // context macros, word n in macro n
-    // Port 0 only writes. AXI context reads use port 1 beside the frame reads.
+    // Port 0 only writes. Port 1 serves the frame reads and the AXI context
+    // reads.
     sram_512x32 u_ctx_ram0 (
         .clk0(core_clk),
         .csb0(ctx_csb0[0]),
