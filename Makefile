@@ -33,7 +33,7 @@ $(SRAM_LIB): $(SRAM_LIB_SOURCE)
 
 # stage inputs by content
 floorplan_INPUTS = $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_SETTINGS) $(FLOORPLAN_BASE) flow/load.tcl flow/constraints.tcl flow/floorplan.tcl \
-  flow/pins.tcl flow/pin_order.txt flow/scan_swap.tcl flow/taps.tcl
+  flow/pins.tcl $(PIN_ORDER) flow/scan_swap.tcl flow/taps.tcl
 pdn_INPUTS = $(FLOW_DIR)/floorplan/$(DESIGN_NAME).def $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl flow/pdn.tcl
 place_INPUTS = $(FLOW_DIR)/pdn/$(DESIGN_NAME).def $(SDC_FUNC) $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl flow/place.tcl \
   flow/density.tcl flow/zones.tcl flow/register_groups.tcl

@@ -23,7 +23,9 @@ export PLACE_SITE        = unithd
 export MACRO_ROWS        = ctx_ram0:ctx_ram1 ctx_ram2:ctx_ram3 ctx_ram4:ctx_ram5 tbl_ram0:tbl_ram1 tbl_ram2:tbl_ram3
 export MACRO_ORIENT_WEST = R0 R0 R0 R0 MX
 export MACRO_ORIENT_EAST = MY MY MY MY R180
-export MACRO_HALO        = 2.0
+# Cells keep 1 um from the macros. Every SRAM signal pin is on met3 or met4,
+# above the cells, and the 2 um of release 1.1 cost a row beside each edge.
+export MACRO_HALO        = 1.0
 export MACRO_TOP_GRID    = 6.9
 export MACRO_TOP_OFFSET  = 0.8
 export MACRO_SIDE_OFFSET = 3.45
@@ -32,7 +34,7 @@ export MACRO_ROUTE_INSET = 1.5
 # least channel widths in um, from the track budget in the floorplan document
 export CHANNEL_WEST      = 0
 export CHANNEL_EAST      = 8
-export CHANNEL_SPINE     = 260
+export CHANNEL_SPINE     = 180
 export CHANNEL_ROWS      = 40 60 110 60 70 40
 
 # soft blockages as side:channel:depth, depth in um from the spine
@@ -74,6 +76,11 @@ export PDN_M5_PITCH      = 27.2
 
 # placement
 export PLACE_DENSITY     = 0.62
+# Timing-driven placement keeps none of the buffers of its trial repairs,
+# which took 16% of the rows at the specification's outline and 20% of the
+# placed area in release 1.1. Design repair after placement, with its
+# margins, buffers what the placed wires need (runs/outline_attempts.rst).
+export PLACE_KEEP_RESIZE = 0
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
@@ -135,8 +142,10 @@ export CLOCK_LATE_LIMIT  = 0.25
 # Sign-off read 0.769 ns on a signal net that design repair had left under
 # the SDC's 0.75 ns, so repair keeps 10% of the limit in hand.
 export REPAIR_SLEW_MARGIN = 10
-# the slew limit as the SDC sets it, for the ECO's own sizing
+# the slew limit as the SDC sets it, for the ECO's own sizing, and the buffer
+# that splits a net whose driver has no stronger size
 export SLEW_LIMIT        = 0.75
+export ECO_SPLIT_BUFFER  = sky130_fd_sc_hd__buf_8
 export PORT_BUFFER       = sky130_fd_sc_hd__buf_4
 
 # route

@@ -110,11 +110,12 @@ unset_case_analysis [get_ports scan_en]
 
 # A cell that drives a net near the slew limit on its extracted wire is sized
 # up in place to the strongest cell of its kind, so that the wire keeps its
-# route. New buffers are not added here: a buffer is placed on the net's
-# straight line, and in the final revision such pairs were routed round row 3
-# through the spine and made slower nets than before.
+# route. Sizing comes first because a buffer left to the repairs is placed on
+# the net's straight line, and in the final revision of release 1.1 such pairs
+# were routed round row 3 through the spine and made slower nets than before.
 set slew_target [expr {$::env(SLEW_LIMIT) * (1.0 - $::env(REPAIR_SLEW_MARGIN) / 100.0)}]
 set sized 0
+set unsized {}
 foreach cell [get_cells *] {
   if {![regexp {^(.*)_(\d+)$} [get_property $cell ref_name] -> family size]
       || [[sta::sta_to_db_inst $cell] isDoNotTouch] || [get_property $cell is_sequential]} {
@@ -148,10 +149,41 @@ foreach cell [get_cells *] {
     replace_cell $cell ${family}_$strongest
     incr sized
   } else {
-    puts "eco: [get_full_name $output] drives $worst ns at its loads and has no stronger size"
+    lappend unsized $net
   }
 }
 puts "eco: $sized cells sized up for slew"
+
+# A net whose driver has no stronger size is split: the loads farther from the
+# driver than the median get a buffer of their own, placed among them, so the
+# new wire does not follow the straight line from the driver.
+set dbu [$block getDbUnitsPerMicron]
+set split 0
+foreach net $unsized {
+  set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+  lassign [$driver getLocation] driver_x driver_y
+  set loads {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+  }
+  set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  if {[llength $far] < 2} {
+    puts "eco: [get_full_name $net] is over the slew limit with too few loads to split"
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $far {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  set location [list [expr {$sum_x / [llength $far] / $dbu}] [expr {$sum_y / [llength $far] / $dbu}]]
+  insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins [lmap load $far {lindex $load 3}] \
+    -location $location -buffer_name eco_split -net_name eco_split
+  incr split
+}
+puts "eco: $split nets split for slew"
 
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]

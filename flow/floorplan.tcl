@@ -49,6 +49,16 @@ foreach width $::env(CHANNEL_ROWS) {
 set core_width [expr {max($rule_width, $needed_width, $needed_height / $aspect)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
+
+# An outline frozen earlier (CORE_OUTLINE, width and height in um) stands
+# whatever the netlist now gives, as long as the macro grid fits in it.
+if {[info exists ::env(CORE_OUTLINE)] && $::env(CORE_OUTLINE) ne ""} {
+  lassign $::env(CORE_OUTLINE) core_width core_height
+  if {$core_width < $needed_width - 0.01 || $core_height < $needed_height - 0.01} {
+    error [format "outline %.2f x %.2f um is under the %.2f x %.2f um that the channel budgets need" \
+      $core_width $core_height $needed_width $needed_height]
+  }
+}
 set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
 set margin [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

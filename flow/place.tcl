@@ -8,7 +8,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(FLOW_DIR_SCRIPTS)/density.tcl
 
-global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+# With PLACE_KEEP_RESIZE at 0, timing-driven placement keeps none of the
+# buffers and sizes that its trial repairs make, and the design repair below,
+# with its margins, inserts only what the placed wires need.
+set keep_resize {}
+if {[info exists ::env(PLACE_KEEP_RESIZE)] && $::env(PLACE_KEEP_RESIZE) ne ""} {
+  set keep_resize [list -keep_resize_below_overflow $::env(PLACE_KEEP_RESIZE)]
+}
+
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) {*}$keep_resize
 
 # register groups into their bands
 source $::env(FLOW_DIR_SCRIPTS)/register_groups.tcl
@@ -18,7 +26,7 @@ set moved [move_register_groups $register_groups]
 foreach inst $moved {
   $inst setPlacementStatus LOCKED
 }
-global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY) {*}$keep_resize
 foreach inst $moved {
   $inst setPlacementStatus PLACED
 }

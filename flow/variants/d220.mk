@@ -1,0 +1,6 @@
+# Die search: the release 1.1 floorplan with a 220 um spine, and the area
+# that the flow adds taken back as in attempt b
+export CHANNEL_SPINE     = 220
+export SYNTH_GOAL        = area
+export PLACE_KEEP_RESIZE = 0
+export MACRO_HALO        = 1.0

@@ -1,0 +1,2 @@
+# oa on the release 1.1 RTL, for comparison with the changed data flow
+include flow/variants/oa.mk

@@ -1,0 +1,2 @@
+# ob on the release 1.1 RTL, for comparison with the changed data flow
+include flow/variants/ob.mk

@@ -1,0 +1,2 @@
+# oc on the release 1.1 RTL, for comparison with the changed data flow
+include flow/variants/oc.mk
