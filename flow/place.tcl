@@ -22,12 +22,20 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 source $::env(FLOW_DIR_SCRIPTS)/register_groups.tcl
 set register_groups [derive_register_groups]
 write_register_groups $register_groups $stage_dir/register_groups.txt
-set moved [move_register_groups $register_groups]
-foreach inst $moved {
+move_register_groups $register_groups
+
+# Every member is held while the rest is placed again, the ones that were in
+# their band already too: left free, one of the final revision's AXI
+# registers drifted from band 01 to the spine beside row 3.
+set held {}
+dict for {name group} $register_groups {
+  lappend held {*}[lindex $group 1]
+}
+foreach inst $held {
   $inst setPlacementStatus LOCKED
 }
 global_placement -incremental -timing_driven -routability_driven -density $::env(PLACE_DENSITY) {*}$keep_resize
-foreach inst $moved {
+foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 
