@@ -14,6 +14,11 @@ if {$::env(HANDOFF_VIEW) eq "timing"} {
   read_constraints $::env(HANDOFF_SDC)
   set_propagated_clock [all_clocks]
 
+  # The technology LEF gives the cut layers no resistance, so the kit's via
+  # values are set before extraction, as sign-off does.
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::env(RC_RULES_[string toupper $corner])
   write_spef ${view_base}_$corner.spef
   read_spef ${view_base}_$corner.spef
