@@ -152,17 +152,17 @@ by their ``+test=`` argument.
      - One pair of values, 0.18 and 0.23 ns, in both places.
      - :doc:`floorplan`
    * - R27
-     - Item 6 moves the records and the acceptance logic beside the table macros, but the frame pins stay on the channel of rows 2 and 3. Row 3 then carries the 78 frame nets that the netlist loads, the 92-net hand-off (after synthesis trims the unused bits), the 44 nets of the back end's point-table reads and about 16 nets of the word-0 read, port-1 address and ``wb_valid``. That is about 230 nets by construction, against the 124 tracks that the change counts beside a row and the 234 that the placement at the specification's outline (fp1) measured today.
+     - The first draft of the change moved the records and the acceptance logic beside the table macros, but left the frame pins on the channel of rows 2 and 3. Row 3 then carries the 78 frame nets that the netlist loads, the 92-net hand-off (after synthesis trims the unused bits), the 44 nets of the back end's point-table reads and about 16 nets of the word-0 read, port-1 address and ``wb_valid``. That is about 230 nets by construction, against about 124 free tracks beside a row at the specification's outline and the 234 that a placement there (fp1) measured.
      - serious
      - The records and the acceptance stay in band 23 beside the frame pins, as the Zones rule of :doc:`floorplan` places them (``u_intake.gen_record[N]``), and only the flip-flop saving is taken. The records no longer hold the context. The new ``context_port`` unit and the back end sit among the context macros, and besides the hand-off only about 16 narrow nets run between them and the intake: the word-0 read request and call, the four word-0 bits, ``wb_valid``, the commit grant and the window's request, write flag, call and word.
-     - The crossing table that ``make groute`` writes for this netlist, not yet run. The bench runs cover the function only.
+     - The crossing table of ``make groute`` on the release 1.2 base: rows 1 to 5 crossed by 76 to 192 nets, no register group across a row (``runs/outline_attempts.rst``). The bench runs cover the function.
    * - R28
-     - Item 3 keeps the write-back in the intake's write register, and the intake also holds the staging buffer, the port-0 selects and the window read multiplexer, but item 6 moves the intake beside the table macros and places none of these. Followed as written, the 192-bit write-back crosses row 3 into the intake, 231 port-0 data, strobe, address and select nets cross back to the context macros, and the window multiplexer pulls all 192 read-data nets up as well, about 615 more nets across row 3.
+     - The first draft kept the write-back in the intake's write register, and the intake also held the staging buffer, the port-0 selects and the window read multiplexer, while the draft moved the intake beside the table macros and placed none of these. Followed as written, the 192-bit write-back crosses row 3 into the intake, 231 port-0 data, strobe, address and select nets cross back to the context macros, and the window multiplexer pulls all 192 read-data nets up as well, about 615 more nets across row 3.
      - serious
      - The port-1 read registers, the window read multiplexer, the staging buffer and the port-0 write register with its selects and strobes are in ``context_port`` beside the context macros with the back end. The write-back goes from the back end to ``context_port`` directly, and the intake keeps only the busy check, which reads ``wb_valid`` and the window's call, word, request and write flag and returns the commit grant.
-     - ``context_atomic``, ``collisions`` and ``traffic`` for the function. No testbench run sees placement, and the crossing table of ``make groute`` on this netlist is not yet run.
+     - ``context_atomic``, ``collisions`` and ``traffic`` for the function. For placement, the crossing table of ``make groute`` on the release 1.2 base, where row 3, between ``context_port`` and the records, is crossed by 167 to 192 nets against the 653 that a row of that floorplan carries.
    * - R29
      - At the specification's outline (variant fp1), ``scripts/crossings.py --units`` charges only 53, 41 and 52 of the 228, 234 and 273 nets across rows 2 to 4 to the records, so removing every record net would still leave 175, 193 and 221 against about 124 tracks. Most of the rest comes from units spread over two macro rows (the output queue 66 and 62 nets on rows 3 and 4, the precoder 43 on row 2). The 576 flip-flops with their multiplexer, gates and scan growth free about 17,600 um2, which lowers the row fill from 82.8% (``scripts/row_fill.py``) to about 78%, while that outline overflowed by at least 101,204 tracks and the first widened one (s180) still by 15,602.
      - moderate
      - The change does not bring the specification's outline back and should not be argued from it. The die-area miss stays in ``signoff/pending``, and the change is judged by what it does in the built floorplan, whose last overflow is the output queue in the east strip.
-     - ``make groute timing-placed FLOW_VARIANT=fp1`` on the changed netlist, with ``scripts/row_fill.py`` and ``scripts/crossings.py``. Not run.
+     - The attempts at the outline with the changed netlist (variants ``oa``, ``ob``, ``oc``): at least 63,372 tracks of overflow in every one, rows 67% to 90% full (``runs/outline_attempts.rst``).

@@ -10,8 +10,8 @@ macros block, so every wire runs in a channel. Met4 and met5 carry the power
 grid.
 
 The layout scripts in ``flow/`` find every object by query and take their
-numbers from ``flow/config.mk``. The figures below are those of the base
-netlist with ``ENGINES`` = 3 (17,978 cells). Figures that rest on the SRAM's
+numbers from ``flow/config.mk``. The figures below are those of the release 1.2
+base netlist with ``ENGINES`` = 3 (17,432 cells) unless they name another. Figures that rest on the SRAM's
 timing are estimates, because the macro has only a typical view.
 
 Outline
@@ -23,18 +23,22 @@ core of 1,426.0 x 2,282.08 um, and the die is 1,437.04 x 2,292.96 um
 (3.295 mm2). The two columns then leave 59.8 um across and 199.4 um down for
 all the channels.
 
-We could not make that outline routable (``runs/floorplan_outline.rst``).
-With the columns against the core's sides its rows hold 326,293 um2, and the
-placed cells with their taps fill 96% of them before any clock tree or
-repair. Both arrangements tried there overflowed global route by more than
-100,000 tracks. The layout therefore takes the smallest outline found to
-route from the tall grid, widened only where the congestion reports showed
-overflow, at the same 1.6:1 aspect.
+We could not make that outline routable. Release 1.0 tried two
+arrangements (``runs/floorplan_outline.rst``), and release 1.2 three more
+with the changed data flow (``runs/outline_attempts.rst``): the tall grid,
+the same with the area that the flow adds taken back, and the table macros
+in rows 1 and 2. Every one overflowed global route by at least 63,000
+tracks. The rows are not what binds: with the flow's added area taken back
+they are 67% to 76% full, but each row can carry about 159 nets beside it
+and the attempts cross them with 140 to 456 (``runs/outline_budget.rst``).
+The layout therefore takes the smallest outline found to route, from the
+tall grid widened in the spine at the same 1.6:1 aspect.
 
 The floorplan script measures the netlist and applies the 44.5% rule first,
 checks the result against the smallest core that holds the two columns with
 their channel budgets (see `Track budget`_), and takes the larger of the two
-at the same aspect ratio.
+at the same aspect ratio. A trial can instead hold a given outline
+(``CORE_OUTLINE``) whatever the netlist measures.
 
 .. list-table::
    :header-rows: 1
@@ -43,22 +47,25 @@ at the same aspect ratio.
      - Value
    * - Standard-cell area of the base netlist at RTL freeze
      - 180,915 um2
+   * - Standard-cell area of the release 1.2 base netlist
+     - 172,897 um2
    * - Macro area, ten macros of 683.10 x 416.54 um
      - 2,845,385 um2
-   * - Core by the 44.5% rule
+   * - Core by the 44.5% rule at RTL freeze
      - 1,426.0 x 2,282.08 um
-   * - Width that the columns need (2 x 683.10 + 8 + 260, plus one routing cell of snap at each column)
-     - 1,647.95 um
+   * - Width that the columns need (2 x 683.10 + 8 + 180, plus one routing cell of snap at each column)
+     - 1,568.00 um
    * - Core built
-     - 1,648.18 x 2,638.40 um
+     - 1,568.14 x 2,510.56 um
    * - Die, with 5.52 um (x) and 5.44 um (y) between die and core
-     - 1,659.22 x 2,649.28 um (4.396 mm2)
+     - 1,579.18 x 2,521.44 um (3.982 mm2)
    * - Utilization by the rule
-     - 12.0% at RTL freeze, 12.4% with the review-case netlist (185,717 um2)
+     - 15.8% with the release 1.2 base netlist
 
-The die is 33% over the specification's goal of 3,296,000 um2, and 8% under
-the first layout's 4.754 mm2. The miss stands in ``signoff/pending``. The
-final revision's extra logic fits the same outline.
+The die is 20.8% over the specification's goal of 3,296,000 um2, 9.4% under
+release 1.1's 4.396 mm2 and 16% under the first layout's 4.754 mm2. The
+miss stands in ``signoff/pending``. The final revision's extra logic fits
+the same outline.
 
 Macros
 ------
@@ -133,7 +140,7 @@ boundary. The first global route, with the columns 1.9 um past a boundary,
 had its worst overflow at the side pins (see the placement run record).
 
 The columns stand against the core's sides. The strip between a column and
-the die edge (4.83 um of core and 5.52 um of margin on the west, 8.05 and
+the die edge (4.83 um of core and 5.52 um of margin on the west, 10.81 and
 5.52 um on the east) holds no row and carries only the wires to the port-0
 side pins and to the pins of that edge. This departs from the plan's 20 um
 edge channels (review case R7), because the outline leaves too little width
@@ -141,8 +148,9 @@ for them, and global route shows the side pins reached. The south and north
 edge channels stay, since the port-0 data edge of row 1 and of row 5 face
 them.
 
-Cells keep 2 um from every macro. Row pieces under 14 um are removed, because
-they could hold no tap. The SRAM's abstract obstructs met3 and met4 only where
+Cells keep 1 um from every macro, since every SRAM signal pin is on met3 or
+met4, above the cells (release 1.1 kept 2 um, which cost a row beside each
+edge). Row pieces under 14 um are removed, because they could hold no tap. The SRAM's abstract obstructs met3 and met4 only where
 its own wires run, so the floorplan blocks met3 and met4 over every macro,
 1.5 um short of its edges, and no signal crosses a macro.
 
@@ -157,54 +165,60 @@ holds about 2.9 tracks per um of height (met1 at 0.55 of 2.94, met3 at 0.9 of
 
 We count crossings on each placed layout with ``scripts/crossings.py``: a net
 crosses a macro row when it has pins below and above it, and leaves a channel
-half when it has pins inside and outside it. In the chosen floorplan 25 to
-147 nets cross a row, and 69 to 366 nets leave a channel half, most of them
-through its mouth at the spine.
+half when it has pins inside and outside it. With ``--units`` it also charges
+each net to the units at its two ends. ``scripts/track_budget.py`` counts the
+tracks beside each row and at each channel mouth, less straps and the
+reserve. In the release 1.2 base 77 to 187 nets cross a row, and 79 to 505
+nets leave a channel half, most of them through its mouth at the spine.
 
 .. list-table::
    :header-rows: 1
 
    * - Channel
-     - Nets counted (spine 260 run)
+     - Nets counted (release 1.2 base)
      - Budget (um)
      - Built (um)
    * - North edge
-     - 80 west, 82 east
+     - 94 west, 88 east
      - 40
-     - 63.10
+     - 58.80
    * - Rows 4 and 5
-     - 264 west, 214 east
+     - 253 west, 310 east
      - 70
-     - 100.96
+     - 73.36
    * - Rows 3 and 4
-     - 222 west, 263 east
+     - 220 west, 336 east
      - 60
-     - 87.16
+     - 66.46
    * - Rows 2 and 3
-     - 356 west, 366 east
+     - 505 west, 233 east
      - 110
-     - 142.36
+     - 121.66
    * - Rows 1 and 2
-     - 265 west, 243 east
+     - 300 west, 264 east
      - 60
-     - 87.16
+     - 66.46
    * - South edge
-     - 69 west, 72 east
+     - 79 west, 79 east
      - 40
-     - 54.92
+     - 41.12
    * - Spine
-     - 141 and 147 across rows 2 and 3, plus the wiring of the intake, back end and engines that sit in it
-     - 260
-     - 269.10
+     - 140 and 187 across rows 2 and 3, plus the wiring of the intake, back end and engines that sit in it
+     - 180
+     - 186.30
 
 The spine is set by the overflow rather than by the crossing count. Its
-cells, the intake, the back end and the engines, take most of its tracks,
-and the overflow followed its width: 15,602 tracks at 186 um, 2,769 at 248 um,
-then 241 at 248 um once the cluster beside rows 2 and 3 was held to 45% and
-the mouths of channels 23 and 45 got soft blockages, and 107 at 269 um.
-Moving the frame pins, the symbol pins or the output queue away from where
-the placer puts them made it worse every time. The channel between rows 2 and
-3 is the tallest because the intake, the warp and the frame pins meet there.
+cells, the intake, the back end and the engines, take most of its tracks.
+On the release 1.1 netlist the overflow followed its width: 15,602 tracks at
+186 um, 2,769 at 248 um, then 241 at 248 um once the cluster beside rows 2
+and 3 was held to 45% and the mouths of channels 23 and 45 got soft
+blockages, and 107 at 269 um. With the changed data flow of release 1.2 the
+same 186.3 um spine has no overflow on the full tracks, and narrower spines
+or channels overflow in the spine beside rows 2 and 3 and in the mouth of
+channel 23 (``runs/outline_attempts.rst``). Moving the frame pins, the
+symbol pins or the output queue away from where the placer puts them made it
+worse every time. The channel between rows 2 and 3 is the tallest because
+the intake, the warp and the frame pins meet there.
 
 Spare height is shared out between the horizontal channels in proportion to
 their budgets before each top edge is snapped down to the routing grid.
@@ -214,10 +228,10 @@ tracks and fails on any overflow there. It then routes again at the standard
 reserve and records the edges over it, without failing on them. The route
 stage holds the standard reserve and stops on any overflow, after the clock
 tree is built and timing repaired. At placement the clock nets are still
-single nets of up to 800 pins, and in release 1.1 the context records
-gather in the spine beside the top of row 2, so the reserve is taken there:
-787 tracks over it on the base and 7,389 on the final revision, all on edges
-with free tracks, while the route stage of both routes with none over it.
+single nets of up to 800 pins, and the intake and the back end gather in the
+spine beside rows 2 and 3, so the reserve is taken there: 5,383 tracks over
+it on the release 1.2 base and 9,252 on the final revision, all on edges with
+free tracks, while the route stage of both routes with none over it.
 
 Pins
 ----
@@ -262,11 +276,12 @@ Clock entry
 -----------
 
 ``core_clk`` and ``axi_clk`` enter side by side in the middle of the south
-group, at the foot of the spine (``core_clk`` at x = 831 um), with the resets
+group, at the foot of the spine (``core_clk`` at x = 790 um), with the resets
 next to them. ``axi_clk`` serves only ``axi_regfile`` at the foot of the
 spine. Its tree is built from its pin, and delay buffers at its root bring
-its registers' mean arrival to within 0.1 ns of ``core_clk``'s at the slow
-corner, because the two domains exchange data every cycle. The ``core_clk``
+its registers' mean arrival close to ``core_clk``'s at the slow corner
+(within the 0.35 ns of the targets below), because the two domains exchange
+data every cycle. The ``core_clk``
 tree is planned for the channels, so that no clock net but the trunk has pins
 on both sides of a macro row. Both trees are built after placement by
 ``flow/clock_tree.tcl``.
@@ -415,7 +430,7 @@ Power grid
      - VDD and VSS straps, vertical
      - 1.6
      - 27.2 per pair
-     - four pairs in the spine at 54.4 um, none in the side strips
+     - three pairs in the spine at 54.4 um and one in the east strip, none in the west strip
    * - met5
      - VDD and VSS straps, horizontal
      - 1.6
@@ -481,7 +496,7 @@ its reason.
      - Reason
    * - ``SETUP_SLACK_MARGIN``
      - 0.05 ns
-     - On the routed base, global-route estimates never read a setup endpoint better than sign-off, so the margin only has to cover what changes after repair (``runs/flow_timing.rst``).
+     - On the routed base of release 1.0, global-route estimates never read a setup endpoint better than sign-off. On release 1.2's base they read some up to 0.244 ns better, all with 0.48 ns of slack or more, and the ECO stage repairs setup last on extracted wires (``runs/flow_timing.rst``).
    * - ``HOLD_SLACK_MARGIN``
      - 0.15 ns
      - Global-route estimates read the hold of the paths from ``core_clk`` to ``axi_clk`` up to 0.124 ns better than sign-off at the fast corner, because the layer values of the estimates are the same at both corners.
@@ -494,6 +509,9 @@ its reason.
    * - ``ANTENNA_MARGIN``
      - 30%
      - Detailed routing draws wires longer than the global route's guides, and the SRAM inputs have only the run-time gate area of 0.06 um2.
+   * - ``ECO_ROUNDS``
+     - 2, and 3 in the final revision
+     - Each round measures what the round before it routed. In the final revision of release 1.2 the second round left a net of 74 um routed as 2.4 mm round the east mouth of channel 34, which only a third round sees (``runs/signoff_release_1_2.rst``).
    * - ``CTS_SLEW_AIM``, ``CTS_MAX_SINK_SLEW``
      - 0.18 and 0.23 ns at the slow corner
      - See `Slew aim`_.

@@ -128,8 +128,9 @@ quarter, and b's settings take the row fill from 82.5% to 69.9%, most of it
 the timing-driven placement buffers (16% of the rows in attempt 1). Still
 every attempt overflows by at least 63,000 tracks on the full tracks, and
 every row but one is crossed by more nets than its budget of 159. The
-congestion maps (``runs/outline_c_congestion.png`` for c, base) are red over
-the whole spine and every channel mouth. The rows are not what binds: at 67%
+congestion maps of the three bases (``runs/outline_a_congestion.png``,
+``runs/outline_b_congestion.png``, ``runs/outline_c_congestion.png``) are
+red over the whole spine and every channel mouth. The rows are not what binds: at 67%
 to 76% they are fuller than a routable layout of this kind wants, but the
 channels are too thin for the wiring of the units that sit in them, and
 timing-driven placement then spreads each unit over two or three rows to

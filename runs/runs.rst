@@ -392,6 +392,50 @@ register file and AXI context reads moved to port 1 of the context macros.
      - 0.45, 0.35, 0.1, 0.1
      - 0
      - 306,060 (sign-off's count)
+   * - 46
+     - release 1.2 attempt a at the specification's outline, changed data flow (``oa``, ``oa_final``; ``runs/outline_attempts.rst``)
+     - global route, overflow
+     - -1.45 base, -7.67 final
+     - -3.64, -3.80
+     - not judged
+     - at least 76,068 and 76,503 on the full tracks
+     - full tracks
+     - not run
+     - rows 82.5% and 89.9% full
+   * - 47
+     - attempt b: a with the flow's added area taken back (``ob``, ``ob_final``)
+     - global route, overflow
+     - -5.10 base, -15.70 final
+     - -4.97, -14.48
+     - not judged
+     - at least 67,597 and 83,424 on the full tracks
+     - full tracks
+     - not run
+     - rows 69.9% and 76.2% full
+   * - 48
+     - attempt c: tables in rows 1 and 2, contexts in rows 3 to 5 (``oc``, ``oc_final``)
+     - global route, overflow
+     - -2.43 base, -1.31 final
+     - -4.57, -3.38
+     - not judged
+     - at least 71,880 and 63,372 on the full tracks
+     - full tracks
+     - not run
+     - rows 67.2% and 72.5% full
+   * - 49
+     - die search with the changed data flow: spine 186.3 um, die 1,579.18 x 2,521.44 um (``d180``, ``d180_final``)
+     - routed, trial sign-off of slack and electrical checks
+     - +0.11 base, -0.13 final
+     - -0.30, -1.91
+     - +0.137 base, +0.134 final (fast, sign-off)
+     - 0 on the full tracks; 5,383 and 9,252 over the reserve at placement, 0 in the route stage
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 236,403 and 256,036 placed
+
+Runs 46 to 48 are the three attempts of release 1.2 at the specification's
+outline and run 49 the smallest die found to route with the same RTL
+(``runs/outline_attempts.rst``, which also lists the sizes that failed).
 
 Runs 44 and 45 are the layouts of release 1.1 (``runs/clock_tree.rst``,
 ``runs/eco_routed.rst``, ``runs/signoff_release_1_1.rst``). The global-route
