@@ -600,11 +600,13 @@ The outline is drawn from the measured base netlist. With three engines the
 synthesized netlist holds 180,915 um2 of standard cells (17,968 cells). At
 44.5% utilization of the core less the ten macros (2,845,385 um2), the rule
 gives a core of 1,425.6 x 2,281.0 um (3.25 mm2) at 1.6:1, and a die about
-11 um larger each way. The rows of that outline cannot hold the placed
-netlist at a routable density, so the layout uses a widened outline whose
-spine and channels are set by the global route (:doc:`floorplan`): core
-1,648.18 x 2,638.40 um, die 1,659.22 x 2,649.28 um (4.396 mm2), at 12.4%
-utilization by the rule. The miss is listed as open.
+11 um larger each way. No arrangement of that outline routes, since the
+wiring of the units that sit between the macro rows needs more tracks than
+the rows leave beside them, so the layout uses a widened outline whose spine
+and channels are set by the global route (:doc:`floorplan`). With the data
+flow of release 1.2 (172,897 um2 of standard cells) that is a core of
+1,568.14 x 2,510.56 um and a die of 1,579.18 x 2,521.44 um (3.982 mm2), at
+15.8% utilization by the rule. The miss is listed as open.
 
 Precision measured
 ------------------

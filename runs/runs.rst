@@ -432,10 +432,32 @@ register file and AXI context reads moved to port 1 of the context macros.
      - 0.45, 0.35, 0.1, 0.1
      - 0
      - 236,403 and 256,036 placed
+   * - 50
+     - release 1.2, base: the changed data flow on the d180 floorplan, placement holding every register-group member
+     - signed off, whole
+     - +0.280 (sign-off)
+     - -0.34
+     - +0.125 (fast, sign-off)
+     - 0 on the full tracks; 3,691 over the reserve at placement, 0 in the route stage
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 266,330 (sign-off's count)
+   * - 51
+     - release 1.2, final revision: three ECO rounds, channel 34 held to 50% in global placement
+     - whole sign-off, open on the die area and one slew pin
+     - +0.269 (sign-off)
+     - -
+     - +0.123 (fast, sign-off)
+     - 0 on the full tracks; 13,968 over the reserve at placement, 0 in the route stage
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 300,108 (sign-off's count)
 
 Runs 46 to 48 are the three attempts of release 1.2 at the specification's
 outline and run 49 the smallest die found to route with the same RTL
 (``runs/outline_attempts.rst``, which also lists the sizes that failed).
+Runs 50 and 51 are the layouts of release 1.2 (``runs/signoff_release_1_2.rst``,
+which also gives the trials of the final revision between them).
 
 Runs 44 and 45 are the layouts of release 1.1 (``runs/clock_tree.rst``,
 ``runs/eco_routed.rst``, ``runs/signoff_release_1_1.rst``). The global-route

@@ -22,96 +22,115 @@ The specification is in [doc/](doc/): the plan and algorithm
 ## Targets and results
 
 Both revisions are laid out in one outline. The figures are from the whole
-sign-off runs of release 1.1 on the layouts of commit 2373e4e
-(`runs/signoff_release_1_1.rst`), and the clock-tree figures from the
+sign-off runs of release 1.2 on the layouts of commit 66b5ed7
+(`runs/signoff_release_1_2.rst`), and the clock-tree figures from the
 project's clock report of the same layouts, unless the row names another run.
 Every figure that rests on the SRAM's typical-only view is an estimate.
-`make signoff` on a clean clone of commit 76b5253, with an empty HOME,
-rebuilt both layouts byte for byte in 44 minutes and gave the same verdicts
-and figures, and the record check against `runs/signoff.csv` passed at both
-revisions.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| Setup, core and AXI clocks | 82.5 and 41.25 MHz, 5% OCV, 3% uncertainty | +0.419 ns slow, +1.326 typical, +1.618 fast | +0.418 ns slow, +1.308 typical, +1.615 fast |
-| Hold | 50 ps, plus 0.15 ns between the clocks | +0.479 ns slow, +0.236 typical, +0.120 fast | +0.432 ns slow, +0.177 typical, +0.113 fast |
-| Scan shift | 25 MHz | setup +5.230 ns, hold +0.120 ns | setup +5.162 ns, hold +0.113 ns |
-| Clock tree, core_clk (slow corner) | at most 1,000 buffers, mean at most 4.2 ns, spread at most 0.6 ns (`doc/floorplan.rst`) | 805 buffers (26 for axi_clk), mean 3.79 ns, spread 0.51 ns | 877 buffers (25 for axi_clk), mean 3.53 ns, spread 0.41 ns |
+| Setup, core and AXI clocks | 82.5 and 41.25 MHz, 5% OCV, 3% uncertainty | +0.280 ns slow, +1.236 typical, +1.554 fast | +0.269 ns slow, +1.172 typical, +1.512 fast |
+| Hold | 50 ps, plus 0.15 ns between the clocks | +0.476 ns slow, +0.249 typical, +0.125 fast | +0.450 ns slow, +0.223 typical, +0.123 fast |
+| Scan shift | 25 MHz | setup +5.080 ns, hold +0.125 ns | setup +4.944 ns, hold +0.123 ns |
+| Clock tree, core_clk (slow corner) | at most 1,000 buffers, mean at most 4.2 ns, spread at most 0.6 ns (`doc/floorplan.rst`) | 733 buffers (24 for axi_clk), mean 3.86 ns, spread 0.46 ns | 893 buffers (29 for axi_clk), mean 3.79 ns, spread 0.59 ns |
 | Clock nets across a macro row | none but the trunk | none (checked by the clock tree stage) | none |
-| Register clock slew at typical | at most 150 ps (sign-off) | 113.9 ps | 110.3 ps |
-| Port skew at the port registers | at most 0.5 ns | 0.224 ns slow, 0.110 typical, 0.065 fast (0.25 ns in release 1.0) | 0.182 ns slow, 0.095 typical, 0.059 fast (1.01 ns in release 1.0) |
-| Register groups across a macro row | none | 0 of 6 (4 of 6 in release 1.0) | 0 of 6 |
+| Register clock slew at typical | at most 150 ps (sign-off) | 118.7 ps | 120.4 ps |
+| Port skew at the port registers | at most 0.5 ns | 0.267 ns slow, 0.138 typical, 0.074 fast | 0.333 ns slow, 0.198 typical, 0.119 fast |
+| Register groups across a macro row | none | 0 of 6 | 0 of 6 |
 | Throughput, worst-case frames on all 512 calls | at most 320 cycles a frame | 88.5 cycles a frame | 88.5 cycles a frame |
 | Testbench | every run passes on RTL and netlists | 12 of 12 runs; 24 of 24 gate-level items | 12 of 12 runs; 24 of 24 gate-level items |
-| Coverage | 90% of lines and branches | 99.58% of lines, 98.57% of branches | 99.61%, 98.67% |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 |
-| Equivalence | final netlist equal to the synthesized one and the RTL | pass (194 of 12,725 compare points by random simulation) | pass (213 of 13,826 by random simulation) |
-| Size | about 37,000 cells, corrected to the measured base; final about 8% more | 18,159 cells at synthesis, 288,310 um2 after layout | 19,890 cells at synthesis (+9.5%), 306,060 um2 after layout |
-| Outline | 1.6:1 at 44.5% utilization, die at most 3,296,000 um2 | 1.6:1 at 12.4%, die 1,659.22 x 2,649.28 um, 4,395,738 um2 (open) | the base's outline, 13.7% (open) |
+| Coverage | 90% of lines and branches | 99.60% of lines, 98.62% of branches | 99.62% of lines, 98.71% of branches |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 |
+| Equivalence | final netlist equal to the synthesized one and the RTL | pass (194 of 11,024 compare points by random simulation) | pass (213 of 12,125 compare points by random simulation) |
+| Size | about 37,000 cells, corrected to the measured base; final about 8% more | 17,422 cells at synthesis, 266,330 um2 after layout | 18,658 cells at synthesis, 300,108 um2 after layout |
+| Outline | 1.6:1 at 44.5% utilization, die at most 3,296,000 um2 | 1.6:1 at 15.8%, die 1,579.18 x 2,521.44 um, 3,981,808 um2 (open; 4,395,738 in release 1.1) | the base's outline, 17.4% (open) |
 | Pins | the final revision's pins where the base put them | | frozen check passes |
 | Routing | no overflow, signals on met1 to met4 | 0 router violations; no overflow on the full tracks at placement, none at the standard reserve after the tree | the same |
 | DRC, LVS, antennas | clean | pass, pass, pass | pass, pass, pass |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | pass in both modes at every corner | pass in both modes at every corner |
-| Static IR drop | 3% per rail with 8 mW in each SRAM | 0.59% worst (estimate) | 0.40% worst (estimate) |
-| Power on the workload | | 138.8 mW, 125.7 mW in the SRAMs (estimate) | 138.9 mW (estimate) |
-| Scan | four chains, equal length, lockups between trees | 1,005, 1,004, 1,004, 1,004, one lockup latch; shift simulation passes | four chains of 1,096; shift simulation passes |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | pass in both modes at every corner | one pin at 0.772 ns against 0.75 ns at the slow corner in both modes (open); the rest pass |
+| Static IR drop | 3% per rail with 8 mW in each SRAM | 0.62% worst (estimate) | 0.64% worst (estimate) |
+| Power on the workload | | 139.3 mW, 125.7 mW in the SRAMs (estimate) | 140.2 mW (estimate) |
+| Scan | four chains, equal length, lockups between trees | 863, 863, 862, 862, one lockup latch; shift simulation passes | 955, 954, 954, 954, one lockup latch; shift simulation passes |
 
 ## Release
 
-Release 1.1 is the last commit titled "Release 1.1", the last one to change
-this README. Neither revision is signed off: both whole runs end in SIGNOFF OPEN
-on the die-area goal alone, which is listed in `signoff/pending` with its
-figure and cause. Release 1.1 replaced the clock trees of release 1.0 with a
-tree planned for the channels (a trunk in the spine and one tap for each half
-of each channel), held each context record and each port's registers in one
-band between the macro rows, and added an ECO stage on the routed database
-that repairs on wires extracted with sign-off's rules. The final revision's
-port skew, which release 1.0 left at 1.01 ns, is now 0.182 ns at the slow
-corner. The hand-off views are built by `make handoff` (base) and `make final-handoff`
-(final).
+Release 1.2 is the last commit titled "Release 1.2", the last one to change
+this README. Neither revision is signed off. Both whole runs end in
+SIGNOFF OPEN: the base on the die-area goal alone, which is listed in
+`signoff/pending` with its figure, the three attempts and what limits it,
+and the final revision on the same goal and one pin over the slew limit by
+22 ps, also listed there.
 
-The table of layout runs is `runs/runs.rst`. The clock work is recorded in
-`runs/clock_tree.rst`, the ECO stage in `runs/eco_routed.rst`, the
-comparison of flow and sign-off timing in `runs/flow_timing.rst`, and the
-floorplan attempts in `runs/floorplan_outline.rst`. The routed layouts are
-`runs/routed.png` and `runs/routed_final.png`, and their clock wires alone
-`runs/clock_tree_base.png` and `runs/clock_tree_final.png`.
+Release 1.2 was an area job. It measured what fills the rows at the
+specification's outline (the placer's 96.4% counted the macros; the rows
+were 83.9% full, a fifth of it in timing-driven placement buffers) and what
+each row can carry (about 159 nets), changed the data flow so that the back
+end reads a call's context when it takes the frame and a new `context_port`
+unit holds the context macros' ports beside them (576 flip-flops fewer,
+-6.9% of cell area, the same 88.5 cycles a frame), and made three new
+attempts at the outline on both revisions. All three overflow global route
+by at least 63,000 tracks, so the release takes the smallest die found to
+route with the changed data flow: 3.98 mm2, 9.4% under release 1.1's
+4.40 mm2 and still 20.8% over the goal. Placement no longer keeps the
+buffers of its trial repairs, cells keep 1 um from the macros instead of 2,
+register groups are held whole while the rest is placed again, and the ECO
+stage splits a net whose driver has no stronger size. In the final revision
+the ECO stage runs three rounds and global placement keeps channel 34 at
+most half full, because the router had laid short nets round the crowded
+east mouth of that channel as 2.3 to 2.5 mm of wire. The hand-off views are
+built by `make handoff` (base) and `make final-handoff` (final).
+
+The table of layout runs is `runs/runs.rst`. This release's work is recorded
+in `runs/row_fill.rst`, `runs/outline_budget.rst`,
+`runs/outline_attempts.rst`, `runs/flow_timing.rst` (its last section) and
+`runs/signoff_release_1_2.rst`; earlier releases' in `runs/clock_tree.rst`,
+`runs/eco_routed.rst` and `runs/floorplan_outline.rst`. The routed layouts
+are `runs/routed.png` and `runs/routed_final.png`, and their clock wires
+alone `runs/clock_tree_base.png` and `runs/clock_tree_final.png`.
 
 ## Open
 
 These items stand in `signoff/pending`:
 
 - The outline. At the specification's outline (die 1,437.04 x 2,292.96 um)
-  the rows hold 326,293 um2 and the placed cells fill 96% of them, and global
-  route overflowed by over 100,000 tracks in both arrangements tried. Both
-  revisions take the widened outline of 4.396 mm2 (rows
+  every arrangement tried overflows global route: two in release 1.0 and
+  three in release 1.2 with the changed data flow (at least 76,068, 67,597
+  and 71,880 tracks on the base's full tracks). Both revisions take the
+  smallest die found to route, 3,981,808 um2 (rows
   `smp_bank:goals:die_area_um2`, `smp_bank-final:goals:die_area_um2`), and
-  the utilization by the rule is 12.4% (row `floorplan-utilization`). The
-  wide orientation and an RTL change across a macro row were not tried, for
-  the reasons in the record.
+  the utilization by the rule is 15.8% (row `floorplan-utilization`). The
+  spine beside rows 2 and 3 and the west mouth of channel 23 limit it. The
+  wide orientation (macros turned, five columns of two) and moving wide
+  transfers in beats between rows were not tried.
 
 Other weaknesses, not rows of their own:
 
-- At placement, with the clock nets still unbuilt, global route takes part of
-  the standard reserve: 787 tracks over it on the base and 7,389 on the final
-  revision, most in the spine beside the top of row 2 where the context
-  records gather, while a route on the full tracks has no overflow. `make groute` judges the
-  placement on the full tracks, where there is no overflow, and records the
-  reserve's use; the route stage holds the reserve with no overflow.
-- The trunk of the clock tree has no repeaters, and leaf buffers on the
-  longest nets of band 23 see up to 0.62 ns of slew at the slow corner,
-  inside the SDC's 0.75 ns. The clock gates that the ECO moved up the tree
-  see up to 0.43 ns at their clock pins.
-- The zones of the clock tree are balanced at the slow corner only.
-- The comparison of flow and sign-off timing was made on the routed base of
-  release 1.0 and not repeated on release 1.1.
-- Three mutants survive and are argued to change no port behaviour
-  (`tb/mutants.rst`); this is an argument, not a proof.
+- At placement, with the clock nets unbuilt, global route takes the reserve
+  on 3,691 tracks (base) and 13,968 (final), all on edges with free tracks,
+  most of them in the spine beside row 2 and the mouths of channels 23 and
+  34. The route stage holds the reserve with no overflow after the tree, but
+  detailed routing in those places can lay a short net as millimetres of
+  wire round a macro row, which the ECO stage then has to size for.
+- The final revision fails one slew item: one pin at 0.772 ns against
+  0.75 ns at the slow corner (rows in `signoff/pending`).
+- At the base, sign-off puts the `axi_clk` registers' mean 0.366 ns before
+  `core_clk`'s at the slow corner, over the plan's 0.35 ns (the clock report
+  reads 0.223 ns). Sign-off's port skew and clock checks pass.
+- The last ECO round's own reroutes are measured only by sign-off.
+- The trunk of the clock tree has no repeaters. The zones of the clock tree
+  are balanced at the slow corner only.
+- The flow's routed timing reads some paths several tenths of a nanosecond
+  worse than sign-off (`runs/flow_timing.rst`).
+- No testbench run sweeps a reset across the back end's context read at
+  hand-off (the write-back sweep starts after it).
+- Mutants survive (one of 30 and one of 20 in control at the base, two of
+  20 in control at the final revision) and are argued to change no port
+  behaviour (`tb/mutants.rst`); this is an argument, not a proof.
 - The random-start runs pass Verilator's random start through their plusargs,
   so in gate-level simulation they take the bench's random start in place of
   sign-off's all-ones start.
 - Equivalence with the RTL rests on random simulation for about 200 of some
-  13,000 compare points in each revision.
+  11,000 to 12,000 compare points in each revision.
 
 ## Building
 
