@@ -15,8 +15,8 @@ Views
 ``make handoff`` builds the views of one revision from its routed database
 (``build/flow/base/final`` for the base revision) into
 ``build/handoff/base``. The final revision is built the same way with
-``make handoff FLOW_VARIANT=final``. The views are build products and are not
-kept in the repository.
+``make final-handoff``, into ``build/handoff/final``. The views are build
+products and are not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ kept in the repository.
      - the merged GDS of the final stage, with the cells' and SRAMs' layouts and the pin shapes on both the pin and the drawing datatypes
    * - ``smp_bank.lef``
      - abstract
-     - a CLASS BLOCK macro of 1,659.22 x 2,649.28 um with the signal pins on their edges, VDD and VSS pins on every met4 and met5 strap, and met1 to met4 obstructed over the whole block
+     - a CLASS BLOCK macro of 1,579.18 x 2,521.44 um with the signal pins on their edges, VDD and VSS pins on every met4 and met5 strap, and li1, met1 to met4 and both wells obstructed over the whole block
    * - ``smp_bank_slow.lib``, ``smp_bank_typical.lib``, ``smp_bank_fast.lib``
      - timing model
      - one Liberty cell for the functional mode at each corner (see `Timing models`_)
@@ -72,15 +72,67 @@ derate of 10%. Every arc of the timing models that passes through an SRAM is
 therefore an estimate.
 
 The SPEF files come from the layout tool's own extraction, not from the one
-that sign-off runs, with the same rules files. Timed with them one corner a
-session (``make timing-routed``), the base layout of release 1.1 has a worst
-setup slack of +0.148 ns at the slow corner, on the path from ``frame_call``
-to ``frame_ready``, and a worst hold slack of +0.122 ns at the fast corner;
-the final revision has +0.130 ns and +0.118 ns. The ``frame_ready`` path reads
-about 0.42 ns worse than sign-off in the layout tool's timer, which counts
-the two port budgets from different edges of their reference register
-(``runs/flow_timing.rst``), so a chip-level run in that timer will show it
-with less slack than the block's sign-off.
+that sign-off runs, with the same rules files and the kit's via resistances,
+which ``make timing-routed`` and sign-off set as well. The table gives the
+worst slack of the release 1.2 layouts, one corner a session, in OpenSTA on
+the hand-off netlist and SPEF with the committed SDC, in the layout tool's
+timer on its own extraction (``make timing-routed``), and in sign-off. Setup
+is worst at the slow corner and hold at the fast corner in all three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Check
+     - Hand-off files in OpenSTA (ns)
+     - ``make timing-routed`` (ns)
+     - Sign-off (ns)
+   * - base
+     - setup, slow
+     - +0.030
+     - +0.029
+     - +0.280
+   * - base
+     - hold, fast
+     - +0.122
+     - +0.122
+     - +0.125
+   * - final
+     - setup, slow
+     - +0.006
+     - -0.103
+     - +0.269
+   * - final
+     - hold, fast
+     - +0.127
+     - +0.127
+     - +0.123
+
+On the base the worst setup path ends at ``u_back_end.u_warp.product_1[31]``
+with the hand-off files and in ``make timing-routed``, while sign-off's ends
+at ``gen_engine[0].u_engine.operand[28]``, which the other two put at +0.056
+and +0.055 ns. In the final revision the hand-off files end the worst path
+at ``u_regfile.response_data[25]``, and ``make timing-routed`` reads that
+register at +0.005 ns, though its worst endpoint is ``frame_ready`` (see
+below). Sign-off puts ``response_data[25]`` at +0.323 ns, and its worst path
+runs from a read of ``u_ctx_ram5`` to ``u_regfile.response_data[5]``, which
+``make timing-routed`` reads at +0.248 ns. That path starts at an SRAM, so
+its figure is an estimate.
+
+Sign-off of the final revision ends ``SIGNOFF OPEN``, so the final revision
+is not signed off. The slew check fails on one pin at the slow corner in
+both modes (``load_slew104011/A``, 0.772 ns against the limit of 0.75 ns),
+and the die area is over its goal, as on the base. Both misses stand as open
+items with their cause. Every other check passes, setup, hold and
+capacitance included.
+
+The ``frame_ready`` path reads about 0.4 ns worse than sign-off in the layout
+tool's timer, at +0.034 ns against +0.437 ns on the base and at -0.103 ns
+against +0.301 ns on the final revision. That timer counts the two port
+budgets from different edges of their reference register
+(``runs/flow_timing.rst``), so a chip-level run in it will show the path
+with less slack than the block's sign-off. OpenSTA on the hand-off files
+gives it +0.420 and +0.276 ns.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -97,20 +149,23 @@ the two outputs that are tied low (``s_axi_bresp[0]`` and
 
 Inputs have setup and hold arcs against their clock pin, outputs have
 clock-to-output arcs, and the clock pins carry the insertion delay of their
-trees as minimum and maximum clock-tree paths. One arc is combinational:
-``frame_ready`` depends on ``frame_call`` in the same cycle (see
-:doc:`interface`). The three models hold the same 521 timing groups, and
-every delay, clock-tree path and hold time in them is smaller at the fast
-corner than at the slow one. Most setup times are negative, because the
-clock tree inside the block is longer than the input paths, and they lie
-closer to zero at the fast corner. The port timing that the models give is
-listed under `Port timing`_.
+trees as minimum and maximum clock-tree paths. ``frame_ready`` has
+clock-to-output arcs from both clock pins, because the enable bit that gates
+it is an ``axi_clk`` register. One arc is combinational: ``frame_ready``
+depends on ``frame_call`` in the same cycle (see :doc:`interface`). In both
+revisions the three models hold the same 521 timing groups, and every delay,
+clock-tree path and hold time in them is smaller at the fast corner than at
+the slow one. Most setup times are negative, because the clock tree inside
+the block is longer than the input paths, and nearly all of them lie closer
+to zero at the fast corner. The port timing that the models give is listed
+under `Port timing`_.
 
 The block's own derates (5% on cells and nets, 10% on the SRAM) are in force
-when a model is written. In a typical model written without them, the setup
-and hold times moved by up to 0.19 ns (0.14 to 0.16 ns on
-``frame_bits[0]``), while the clock-to-output arcs, the combinational arcs
-and the clock-tree paths did not change.
+when a model is written. In a typical model of the base written without them,
+the setup and hold times moved by up to 0.22 ns (0.13 to 0.15 ns on
+``frame_bits[0]``), and so did the pulse-width and period checks of the
+clock pins, while the clock-to-output arcs, the combinational arcs and the
+clock-tree paths did not change.
 
 An input driver in the SDC is known to be counted into every arc of a model
 by some writers. On the base layout we wrote the slow and fast models with
@@ -129,22 +184,46 @@ at once. The file sources nothing, sets the clocks as propagated, and names
 the driving cell by cell alone, so that each corner takes it from its own
 library.
 
-On the base layout of release 1.1 the references are
-``gen_engine[2].u_engine.quotient[7]`` for the ``core_clk`` budgets and
-``u_regfile.access_wdata[14]`` for the ``axi_clk`` budgets. Their clock
-arrivals lie within 7 ps (``core_clk``) and 8 ps (``axi_clk``) of the
-register means in the clock report at every corner.
+The references of release 1.2 are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``core_clk`` budgets
+     - ``axi_clk`` budgets
+   * - base
+     - ``u_intake.gen_record[0].descriptor[5]``
+     - ``u_regfile.access_wdata[13]``
+   * - final
+     - ``u_regfile.gen_profile[3].descriptor[31]``
+     - ``u_regfile.s_axi_rdata[13]``
+
+Their clock arrivals lie within 6 ps of the register means in the clock
+report at every corner, with two exceptions. The base's ``axi_clk``
+reference arrives 17 ps after the mean at the slow corner, and the final
+revision's ``core_clk`` reference arrives 10 to 13 ps before the mean at
+every corner.
 
 Because one register serves all three corners, the hand-off SDC is not
 exactly the sign-off's reading. Note that the committed SDC must be read
-after the parasitics. The comparison that follows was made on the base
-layout of release 1.0 and not repeated for release 1.1. Read before them,
-that procedure picks the reference from arrivals without wires, and the worst input hold at the slow corner came out
-at +0.428 ns instead of +0.467 ns. With the SPEF read first, both files
-gave the same worst setup and hold slack at every corner in both modes, and
-on the worst input and output paths the slack differed by at most 6 ps
-either way. The worst input hold at the fast corner, for example, was
-+0.101 ns with the hand-off SDC against +0.106 ns with the committed one.
+after the parasitics. Read before them, that procedure picks the reference
+from arrivals without wires, and the worst input hold came out at +0.267 ns
+instead of +0.472 ns on the base at the slow corner, and at +0.085 ns
+instead of +0.129 ns on the final revision at the fast corner.
+
+We compared the two files on both revisions at every corner in both modes,
+with the hand-off SPEF read first. They gave the same worst setup slack
+everywhere. The worst hold slack was the same in the final revision and
+within 5 ps on the base, except the base at the slow corner, where the
+hand-off SDC gives +0.491 ns against +0.472 ns. On the worst input and
+output paths the slack differed by at most 5 ps on the base and 10 ps on the
+final revision, whose ``core_clk`` reference lies 10 to 13 ps before the
+mean. The exception is the ``axi_clk`` ports of the base at the slow corner,
+where the hand-off reference lies 17 ps after the mean and the slack
+differed by up to 33 ps. The worst input hold of the base at the fast
+corner, for example, was +0.135 ns with the hand-off SDC against +0.138 ns
+with the committed one.
 
 Clocks
 ------
@@ -172,13 +251,13 @@ In scan shift both pins carry the same 25 MHz shift clock.
 
 Inside the block the ``core_clk`` tree runs as a trunk up the spine to one
 tap for each half of each horizontal channel (:doc:`floorplan`, Clock
-entry), the ``axi_clk`` tree is balanced to the ``core_clk`` registers' mean
-by delay buffers at its root, and the SRAM clock pins are balanced to the
-registers. The tables give the insertion delay from each clock pin to the
-register clock pins of its tree (midway between the early and late arrival),
-and the skew as the spread between the earliest and the latest register, from
-the project's clock report of each routed layout in the functional mode
-(``make clock-report``, release 1.1).
+entry), the ``axi_clk`` tree has delay buffers at its root that bring its
+registers near the ``core_clk`` registers' mean, and the SRAM clock pins are
+balanced to the registers. The tables give the insertion delay from each
+clock pin to the register clock pins of its tree (midway between the early
+and late arrival), and the skew as the spread between the earliest and the
+latest register, from the project's clock report of each routed layout in
+the functional mode (``make clock-report``, release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -191,38 +270,38 @@ the project's clock report of each routed layout in the functional mode
      - SRAM clock pins (ns)
    * - ``core_clk``
      - slow
-     - 3.531 to 4.037
-     - 3.791
-     - 0.507
-     - 3.416 to 3.953
+     - 3.583 to 4.045
+     - 3.860
+     - 0.462
+     - 3.460 to 3.959
    * - ``core_clk``
      - typical
-     - 1.952 to 2.211
-     - 2.086
-     - 0.259
-     - 1.900 to 2.200
+     - 1.961 to 2.226
+     - 2.124
+     - 0.265
+     - 1.931 to 2.216
    * - ``core_clk``
      - fast
-     - 1.276 to 1.432
-     - 1.360
-     - 0.156
-     - 1.265 to 1.463
+     - 1.279 to 1.446
+     - 1.379
+     - 0.168
+     - 1.294 to 1.472
    * - ``axi_clk``
      - slow
-     - 3.807 to 3.907
-     - 3.813
-     - 0.100
+     - 3.604 to 3.762
+     - 3.637
+     - 0.159
      -
    * - ``axi_clk``
      - typical
-     - 2.032 to 2.145
-     - 2.046
-     - 0.113
+     - 1.934 to 2.059
+     - 1.944
+     - 0.125
      -
    * - ``axi_clk``
      - fast
-     - 1.334 to 1.426
-     - 1.346
+     - 1.273 to 1.365
+     - 1.278
      - 0.092
      -
 
@@ -237,50 +316,52 @@ the project's clock report of each routed layout in the functional mode
      - SRAM clock pins (ns)
    * - ``core_clk``
      - slow
-     - 3.341 to 3.747
-     - 3.526
-     - 0.406
-     - 3.143 to 3.632
+     - 3.512 to 4.105
+     - 3.790
+     - 0.592
+     - 3.394 to 3.792
    * - ``core_clk``
      - typical
-     - 1.822 to 2.063
-     - 1.941
-     - 0.241
-     - 1.745 to 2.012
+     - 1.939 to 2.274
+     - 2.090
+     - 0.336
+     - 1.896 to 2.121
    * - ``core_clk``
      - fast
-     - 1.188 to 1.346
-     - 1.263
-     - 0.158
-     - 1.160 to 1.333
+     - 1.262 to 1.467
+     - 1.355
+     - 0.205
+     - 1.268 to 1.408
    * - ``axi_clk``
      - slow
-     - 3.466 to 3.558
-     - 3.484
-     - 0.093
+     - 3.448 to 3.539
+     - 3.483
+     - 0.090
      -
    * - ``axi_clk``
      - typical
-     - 1.849 to 1.956
-     - 1.866
-     - 0.107
+     - 1.839 to 1.938
+     - 1.865
+     - 0.099
      -
    * - ``axi_clk``
      - fast
-     - 1.214 to 1.300
-     - 1.228
-     - 0.086
+     - 1.207 to 1.287
+     - 1.226
+     - 0.080
      -
 
-In the base the mean of the ``axi_clk`` registers lies 22 ps after the mean of
-the ``core_clk`` registers at the slow corner, and 40 ps before it at
-typical and 14 ps before it at fast. In the final revision it lies 42, 75 and
-35 ps before it.
+In the base the mean of the ``axi_clk`` registers lies 223 ps before the mean
+of the ``core_clk`` registers at the slow corner, 180 ps before it at
+typical and 101 ps before it at fast. In the final revision it lies 307, 225
+and 129 ps before it.
 
-Sign-off measures the same trees with its own extraction and timer, and gives
+Sign-off of release 1.2 measures the same trees with its own extraction and
+timer, and gives
 the mean arrivals and the port skew below: the largest distance of a port
-register's clock arrival from the mean of its clock, over the 333
-``core_clk`` and 91 ``axi_clk`` port registers.
+register's clock arrival from the mean of its clock, over the 340
+``core_clk`` port registers of the base (338 in the final revision) and the
+91 ``axi_clk`` port registers.
 
 .. list-table::
    :header-rows: 1
@@ -293,49 +374,50 @@ register's clock arrival from the mean of its clock, over the 333
      - Port skew, ``axi_clk`` (ns)
    * - base
      - slow
-     - 3.899
-     - 3.786
-     - 0.224
-     - 0.006
+     - 3.966
+     - 3.600
+     - 0.267
+     - 0.031
    * - base
      - typical
-     - 2.162
-     - 2.040
-     - 0.110
-     - 0.015
+     - 2.199
+     - 1.928
+     - 0.138
+     - 0.008
    * - base
      - fast
-     - 1.407
-     - 1.344
-     - 0.065
-     - 0.013
+     - 1.426
+     - 1.270
+     - 0.074
+     - 0.005
    * - final
      - slow
-     - 3.625
-     - 3.447
-     - 0.182
-     - 0.012
+     - 3.897
+     - 3.456
+     - 0.333
+     - 0.029
    * - final
      - typical
-     - 2.008
-     - 1.851
-     - 0.095
-     - 0.013
+     - 2.162
+     - 1.854
+     - 0.198
+     - 0.023
    * - final
      - fast
-     - 1.304
-     - 1.220
-     - 0.059
-     - 0.011
+     - 1.400
+     - 1.221
+     - 0.119
+     - 0.017
 
-Sign-off's skew figure for the design is 0.559 ns (base) and
-0.416 ns (final revision), and its worst clock slew at the
-register clock pins at the typical corner is 113.9 ps and
-110.3 ps. Its mean arrivals of ``core_clk`` lie up to
-0.11 ns later than the clock report's at the slow corner, and the ``axi_clk``
-registers lead the ``core_clk`` registers there by
-0.113 ns (base) and 0.178 ns (final revision), inside the
-0.35 ns that the plan allows. Release 1.0's final revision had a port skew
+Sign-off's skew figure for the design is 0.464 ns (base) and 0.646 ns
+(final revision), and its worst clock slew at the register clock pins at the
+typical corner is 118.7 ps and 120.4 ps. Its mean arrivals of ``core_clk``
+lie up to 0.11 ns later than the clock report's at the slow corner, and the
+``axi_clk`` registers lead the ``core_clk`` registers there by 0.366 ns
+(base) and 0.440 ns (final revision). The plan allows 0.35 ns, read from the
+clock report, where the leads are 0.223 and 0.307 ns, so sign-off's reading
+is 16 ps over it on the base and 90 ps over it on the final revision.
+Release 1.0's final revision had a port skew
 of 1.01 ns at the slow corner, over the limit of 0.5 ns.
 
 Resets
@@ -391,77 +473,134 @@ the clock-tree paths of ``core_clk`` and ``axi_clk``. Every output is
 timed from a clock edge, and ``frame_ready`` also from ``frame_call`` in the
 same cycle.
 
-The timing models give these times at the block's pins, counted from the
-clock edge at the clock pin, so the insertion delay is inside them. They
-were read with a transition of 0.05 ns at every input and the loads above,
-and each is the worst of its group. Hold times are large because the
-clock arrives at the registers some 4 ns after the pin at the slow corner.
+The timing models of release 1.2 give these times at the block's pins,
+counted from the clock edge at the clock pin, so the insertion delay is
+inside them. They were read with a transition of 0.05 ns at every input and
+the loads above, and each is the worst of its group. A port named in a row is the worst one
+at the slow corner. The ``frame_ready`` row spans its arcs from both clock
+pins, and its maximum comes from ``axi_clk``. Hold times are large because
+the clock arrives at the registers some 4 ns after the pin at the slow
+corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (ns)
+   * - Figure, base revision (ns)
      - Slow
      - Typical
      - Fast
    * - ``core_clk`` clock-tree path, minimum to maximum
-     - 3.633 to 4.219
-     - 2.009 to 2.327
-     - 1.330 to 1.529
+     - 3.523 to 4.050
+     - 1.936 to 2.255
+     - 1.265 to 1.468
    * - ``axi_clk`` clock-tree path, minimum to maximum
-     - 3.919 to 3.969
-     - 2.104 to 2.157
-     - 1.384 to 1.427
-   * - ``frame_*`` inputs, setup (``frame_call[7]``)
-     - 1.858
-     - 0.856
-     - 0.510
-   * - ``frame_*`` inputs, hold
-     - 3.246
-     - 1.784
-     - 1.192
-   * - ``frame_call`` to ``frame_ready`` (``frame_call[7]``)
-     - 1.807
-     - 0.963
-     - 0.637
+     - 3.577 to 3.640
+     - 1.914 to 1.944
+     - 1.257 to 1.280
+   * - ``frame_*`` inputs, setup (``frame_call[1]``)
+     - 2.438
+     - 0.953
+     - 0.519
+   * - ``frame_*`` inputs, hold (``frame_bits[48]``)
+     - 3.311
+     - 1.841
+     - 1.216
+   * - ``frame_call`` to ``frame_ready`` (``frame_call[6]``)
+     - 1.619
+     - 0.867
+     - 0.570
    * - ``frame_ready``, clock to output, minimum to maximum
-     - 5.830 to 9.648
-     - 3.146 to 5.021
-     - 2.049 to 3.228
+     - 5.506 to 9.549
+     - 2.992 to 5.046
+     - 1.941 to 3.260
    * - ``sym_ready``, setup and hold
-     - 1.162, 2.366
-     - 0.535, 1.356
-     - 0.335, 0.914
+     - 1.214, 2.298
+     - 0.512, 1.349
+     - 0.299, 0.911
    * - ``sym_*`` outputs, clock to output, minimum to maximum
-     - 5.109 to 6.655
-     - 2.774 to 3.593
-     - 1.816 to 2.330
+     - 4.821 to 6.324
+     - 2.633 to 3.432
+     - 1.701 to 2.199
    * - ``s_axi_*`` inputs, setup (``s_axi_awvalid``)
-     - -0.611
-     - -0.471
-     - -0.336
-   * - ``s_axi_*`` inputs, hold
-     - 3.260
-     - 1.777
-     - 1.189
+     - -0.173
+     - -0.198
+     - -0.181
+   * - ``s_axi_*`` inputs, hold (``s_axi_wdata[6]``)
+     - 2.909
+     - 1.518
+     - 1.013
    * - ``s_axi_*`` outputs, clock to output, minimum to maximum
-     - 4.981 to 5.640
-     - 2.640 to 3.025
-     - 1.729 to 1.989
+     - 4.604 to 4.987
+     - 2.438 to 2.646
+     - 1.599 to 1.729
 
-For example, at the slow corner an input of the frame port must settle
-1.858 ns before a ``core_clk`` edge at the pin and hold for 3.246 ns after
-it. The budget of 4.8 ns, counted from the mean register arrival of
-4.092 ns, lets it settle 8.892 ns after the edge, which is 1.371 ns before
-the setup time, and lets it change from 4.092 ns on, which is 0.846 ns after
-the hold time. The setup and hold uncertainty comes off these margins.
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, final revision (ns)
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` clock-tree path, minimum to maximum
+     - 3.452 to 4.043
+     - 1.913 to 2.252
+     - 1.248 to 1.457
+   * - ``axi_clk`` clock-tree path, minimum to maximum
+     - 3.364 to 3.471
+     - 1.811 to 1.868
+     - 1.194 to 1.231
+   * - ``frame_*`` inputs, setup (``frame_call[0]``)
+     - 2.489
+     - 1.115
+     - 0.604
+   * - ``frame_*`` inputs, hold (``frame_bits[46]``)
+     - 3.335
+     - 1.858
+     - 1.201
+   * - ``frame_call`` to ``frame_ready`` (``frame_call[0]``)
+     - 1.757
+     - 0.934
+     - 0.618
+   * - ``frame_ready``, clock to output, minimum to maximum
+     - 6.138 to 9.686
+     - 3.317 to 4.984
+     - 2.143 to 3.202
+   * - ``sym_ready``, setup and hold
+     - 0.820, 2.802
+     - 0.374, 1.562
+     - 0.232, 1.011
+   * - ``sym_*`` outputs, clock to output, minimum to maximum
+     - 4.924 to 6.722
+     - 2.665 to 3.605
+     - 1.715 to 2.290
+   * - ``s_axi_*`` inputs, setup (``s_axi_awvalid``)
+     - 0.280
+     - 0.080
+     - 0.000
+   * - ``s_axi_*`` inputs, hold (``s_axi_wdata[8]``)
+     - 2.731
+     - 1.468
+     - 0.984
+   * - ``s_axi_*`` outputs, clock to output, minimum to maximum
+     - 4.502 to 4.889
+     - 2.379 to 2.587
+     - 1.556 to 1.684
+
+For example, at the slow corner an input of the base's frame port must
+settle 2.438 ns before a ``core_clk`` edge at the pin and hold for 3.311 ns
+after it. Its budget of 4.8 ns counts from the clock arrival at the reference
+register, 3.858 ns in the clock report, which the 5% derates make 4.051 ns
+late and 3.665 ns early. The budget thus lets the input settle 8.851 ns
+after the edge, which is 0.832 ns before the setup time, and lets it change
+from 3.665 ns on, which is 0.354 ns after the hold time. The setup and hold
+uncertainty comes off these margins.
 
 Pins and the north edge
 -----------------------
 
 The pin order (``flow/pin_order.txt``) is part of the hand-off and holds for
 both revisions: the final revision keeps every pin where the base revision
-put it. The abstract has 262 signal pins. The span gives the first and last
+put it. The abstract of release 1.2 has 262 signal pins. The span gives the first and last
 pin centre along the edge, from the die's south-west corner.
 
 .. list-table::
@@ -475,17 +614,17 @@ pin centre along the edge, from the die's south-west corner.
    * - West
      - 91 (``frame_*``)
      - met3
-     - 997.22 to 1,119.62
+     - 945.54 to 1,067.94
      - 1.36
    * - East
      - 43 (``sym_*``)
      - met3
-     - 1,568.42 to 1,625.54
+     - 1,488.86 to 1,545.98
      - 1.36
    * - South
      - 128 (AXI4-Lite, clocks, resets, scan)
      - met2
-     - 769.81 to 886.65
+     - 728.41 to 845.25
      - 0.92
    * - North
      - none
@@ -493,8 +632,9 @@ pin centre along the edge, from the die's south-west corner.
      -
      -
 
-``core_clk`` is at x = 831.45 um and ``axi_clk`` next to it at
-x = 832.37 um.
+``core_clk`` is at x = 790.05 um and ``axi_clk`` next to it at
+x = 790.97 um. Both revisions' abstracts have every signal and supply pin
+shape in the same place.
 
 The receive bank abuts the north edge. No signal or supply pin reaches that
 edge, and no cell stands within the 5.44 um between the core and the die
@@ -508,8 +648,8 @@ Power
 
 The block's supply pins are ``VDD`` and ``VSS``. The standard cells' rails
 and the SRAMs' ``vccd1`` and ``vssd1`` join them inside the block. The grid
-has these straps, and in the abstract every strap is one pin shape of its
-net:
+of release 1.2 has these straps, and in the abstract every strap is one pin
+shape of its net:
 
 .. list-table::
    :header-rows: 1
@@ -523,20 +663,21 @@ net:
    * - met5
      - east-west
      - 1.6
-     - 97 and 97
+     - 92 and 92
      - over the whole block, macros included, one pair every 27.2 um
      - from the west edge to the east edge
    * - met4
      - north-south
      - 1.6
      - 4 and 4
-     - four pairs in the spine, 54.4 um apart (x = 731.2 to 923.2 um), none in the side strips
+     - three pairs in the spine, 54.4 um apart (x = 717.0 to 853.0 um), and one pair in the east strip (x = 1,563.05 and 1,570.26 um), none in the west strip
      - from the south edge to the top of the core
 
-The layout also has a supply pin of 1.6 x 1.6 um at both ends of every met5
-strap and at the south end of every met4 strap, and the abstract keeps
-these as further pin shapes. Each net thus has 291 pin shapes on met5 and
-8 on met4.
+The VSS strap of the east strip runs only in the six horizontal channels,
+so it is six pin shapes. The layout also has a supply pin of 1.6 x 1.6 um at
+both ends of every met5 strap and at the south end of every met4 strap, and
+the abstract keeps these as further pin shapes. Each net thus has 276 pin
+shapes on met5, and VDD has 8 on met4 and VSS 13.
 
 The chip grid joins the met5 straps at the west and east edges and the met4
 straps at the south edge. Nothing joins from the north. Met5 is not
@@ -545,15 +686,21 @@ the block's routing and are obstructed over the whole outline.
 
 The specification limits the static drop to 3% on each rail with 8 mW in each
 SRAM, and a drop in the chip's grid adds to the block's own. On the base
-layout the block's own drop is 0.50% on VDD (9.07 mV) and 0.37% on VSS
-(6.64 mV) at 1.8 V. Both are worst at the west end of the channel between
-rows 3 and 4 (see :doc:`floorplan`), beside ``clkbuf_leaf_25_core_clk`` at
-x = 10 um, where that channel's rails end some 720 um from the nearest met4
-strap in the spine. The chip's share, from the chip's supply to the block's
-met5 straps, is what remains, at most 2.49% (about 45 mV) on VDD and 2.63%
-(about 47 mV) on VSS. The block's figure was found with ideal supplies at
-both ends of every met5 strap (194 pin shapes a net) and none at the met4
-pins, so the chip must feed the straps at both the west and the east edge.
+layout of release 1.2 the block's own drop is 0.51% on VDD (9.24 mV) and 0.62% on VSS
+(11.2 mV) at 1.8 V, and on the final revision 0.64% (11.4 mV) and 0.49%
+(8.81 mV). On the base both are worst at the west end of a horizontal channel
+(see :doc:`floorplan`), VDD in the channel between rows 4 and 5 beside
+``load_slew79934`` (x = 6.9 um) and VSS in the channel between rows 3 and 4
+beside ``rebuffer77272`` (x = 10.35 um), where the rails end some 710 to
+740 um from the nearest strap of their net in the spine. On the final
+revision both are worst at the west end of the channel between rows 3 and 4,
+beside ``rebuffer77039`` (VDD, x = 7.13 um) and ``rebuffer77256`` (VSS,
+x = 7.59 um). The chip's share, from the chip's supply to the block's met5
+straps, is what remains after the larger drop of the two revisions, at most
+2.36% (about 42 mV) on VDD and 2.37% (about 43 mV) on VSS. The block's figures were found
+with ideal supplies at both ends of every met5 strap (184 pin shapes a net)
+and none at the met4 pins, so the chip must feed the straps at both the west
+and the east edge.
 A chip that feeds one edge only will see a larger drop inside the block.
 The figure rests on the assumed SRAM power and is an estimate.
 
@@ -572,15 +719,34 @@ models cover the functional mode only, and the shift mode is given by
 Figures and their sources
 -------------------------
 
-The clock trees, the sign-off clock figures, the reference registers of the
-hand-off SDC and the timing with the hand-off SPEF come from the routed
-layouts of release 1.1 and their whole sign-off runs. The other figures that
-depend on the layout (the LEF counts, the timing models and their port
-timing, and the comparison of the two SDCs) were measured on the base layout
-of release 1.0 (commit f9ca0f6, the same die of 1,659.22 x 2,649.28 um) and
-were not measured again. To renew them after a new layout, run the commands
-below and copy the lines named. The timing
-sessions below are OpenSTA runs on the hand-off files.
+The figures on this page that depend on the layout come from the routed
+layouts of release 1.2 (die 1,579.18 x 2,521.44 um), as follows.
+
+- The base revision's layout is the one built at commit db113ad. The build
+  at commit 66b5ed7 gave it again byte for byte, so its clock trees, its
+  sign-off figures, its static drop and its ``make timing-routed`` figures
+  stand from the db113ad run.
+- The final revision's layout is the one built at commit 66b5ed7, with three
+  ECO rounds and the density limits in channel 34. It replaced the db113ad
+  layout, which failed sign-off at -0.168 ns and on slew. Every figure of
+  the final revision on this page was measured on the 66b5ed7 layout, its
+  clock report, its ``make timing-routed`` run, its hand-off views and its
+  whole sign-off run.
+- The hand-off views of both revisions were built again once the hand-off
+  extraction set the kit's via resistances. Every figure that rests on them
+  was measured again for both revisions: the worst slack with the hand-off
+  files, the reference registers, the timing groups and port timing of the
+  models, and the comparison of the two SDCs. Both abstracts kept every pin,
+  strap and obstruction shape, so the LEF counts and pin spans stand.
+
+The effect of the derates and of the driving cell on the models was
+measured again on the base's new hand-off views, with the same results, and
+not on the final revision. The one figure of an earlier release is the port
+skew of release 1.0's final revision, which says so where it stands. To
+renew the figures after a new layout, run the commands below for each
+revision (``make final-handoff`` and ``build/flow/final`` for the final
+revision) and copy the lines named. The timing sessions below are OpenSTA
+runs on the hand-off files.
 
 .. list-table::
    :header-rows: 1
@@ -597,9 +763,9 @@ sessions below are OpenSTA runs on the hand-off files.
    * - Sign-off clock arrival, port skew, skew and clock slew
      - ``make signoff``
      - the ``clocks`` check of the sign-off report, figures ``clock_arrival_*`` and ``clock_skew_ns``, items ``port_skew/func/*`` and ``slew/func/*``
-   * - Worst slack with the hand-off SPEF, against sign-off's
-     - ``make handoff``, ``make signoff``
-     - a timing session on ``smp_bank.v`` with the SPEF of the corner, then the committed SDC, and the ``slack`` check of the sign-off report
+   * - Worst slack with the hand-off SPEF, against the layout tool's and sign-off's
+     - ``make handoff``, ``make timing-routed``, ``make signoff``
+     - a timing session on ``smp_bank.v`` with the SPEF of the corner, then the committed SDC, the last lines of ``build/flow/base/timing_routed/final.CORNER.log``, and the ``slack`` check of the sign-off report
    * - Static IR drop
      - ``make signoff``
      - the ``ir`` check of the sign-off report, items ``drop/VDD`` and ``drop/VSS`` and the note on the supplies

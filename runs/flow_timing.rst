@@ -356,3 +356,399 @@ Not run
   extractions.
 - Why the flow's extractor gives small nets more capacitance and large
   trunks less than sign-off's, with the same rules, was not traced.
+
+Release 1.2 layouts
+-------------------
+
+We repeated the comparison on the two routed layouts of release 1.2 as
+built from commit db113ad, the base (``build/flow/base/final``) and the
+final revision (``build/flow/final/final``). Both come out of two ECO
+rounds on extracted wires, so the last repair now reads the flow's own
+extraction and not global-route estimates. Sign-off ran on both layouts as
+they are, and its exported DEFs again equal the flow's in every component,
+net and wire, apart from the two supply pins and the blockage line noted
+above.
+
+The db113ad layout of the final revision failed sign-off and was replaced
+by the one built from commit 66b5ed7, with a third ECO round and channel 34
+held to half full in global placement. The base came out of that build byte
+for byte the same. The figures of the final revision below are those of
+the db113ad layout unless a row names 66b5ed7 (see `The rebuilt final
+revision`_).
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it gives
+   * - ``make timing-routed NUM_CORES=3``, then the same with
+       ``FLOW_VARIANT=final`` and the final revision's sources
+     - The flow's timer on the flow's extraction, one session a corner,
+       written to ``build/flow/VARIANT/timing_routed``.
+   * - Whole sign-off runs (``build/signoff/smp_bank`` and
+       ``build/signoff/smp_bank-final``)
+     - Sign-off's slacks and SPEF files. The base ends ``SIGNOFF OPEN``
+       (the die area goal only), the db113ad final revision ``SIGNOFF FAIL``
+       on slack and electrical checks. The final revision's folder now
+       holds the run of the 66b5ed7 layout.
+   * - Scratch sessions of the flow's timer on sign-off's SPEF, each
+       revision and corner
+     - The timer alone, with the wires held equal.
+   * - Scratch sessions on the route and final databases with
+       ``estimate_parasitics -global_routing``, slow and fast loaded
+     - What the route stage repairs on.
+   * - The flow's extraction and sign-off's SPEF on the d180 trial of the
+       final revision (``build/flow/d180_final``)
+     - The case of ``u_ctx_ram4`` and ``u_regfile.response_data`` below.
+
+A dry run of ``make timing-routed`` lists every layout stage, because the
+input hash of each stage is remade on every call. The stored hashes matched
+the present inputs for every stage of both revisions and each DEF was newer
+than its hash, so no stage ran, and the two make logs hold only the three
+timing sessions each. The slow and fast sessions of the base, then of the
+final revision:
+
+::
+
+    timing final slow, common clock path credit 1 (same_pin):
+    worst slack max 0.0293
+    worst slack min 0.4916
+    timing final fast, common clock path credit 1 (same_pin):
+    worst slack max 1.4174
+    worst slack min 0.1224
+
+    timing final slow, common clock path credit 1 (same_pin):
+    worst slack max -0.2679
+    tns max -0.3777
+    worst slack min 0.4896
+    timing final fast, common clock path credit 1 (same_pin):
+    worst slack max 1.3956
+    worst slack min 0.1279
+
+Worst slacks
+~~~~~~~~~~~~
+
+Worst slack over every endpoint in ns, flow (``make timing-routed``) against
+sign-off (``worst`` rows of ``sta.tsv``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, corner
+     - Setup, flow
+     - Setup, sign-off
+     - Hold, flow
+     - Hold, sign-off
+     - Cause of the setup gap
+   * - Base, slow
+     - +0.029
+     - +0.280
+     - +0.492
+     - +0.476
+     - A, 0.251 ns
+   * - Base, typical
+     - +1.022
+     - +1.236
+     - +0.234
+     - +0.249
+     - B, 0.214 ns
+   * - Base, fast
+     - +1.417
+     - +1.554
+     - +0.122
+     - +0.125
+     - B, 0.137 ns
+   * - Final db113ad, slow
+     - -0.268
+     - -0.168
+     - +0.490
+     - +0.469
+     - A, 0.100 ns
+   * - Final db113ad, typical
+     - +0.973
+     - +1.175
+     - +0.233
+     - +0.226
+     - B, 0.202 ns
+   * - Final db113ad, fast
+     - +1.396
+     - +1.525
+     - +0.128
+     - +0.128
+     - B, 0.129 ns
+   * - Final 66b5ed7, slow
+     - -0.103
+     - +0.269
+     - +0.470
+     - +0.450
+     - B, 0.372 ns
+   * - Final 66b5ed7, typical
+     - +0.953
+     - +1.172
+     - +0.222
+     - +0.223
+     - B, 0.219 ns
+   * - Final 66b5ed7, fast
+     - +1.372
+     - +1.512
+     - +0.127
+     - +0.123
+     - B, 0.140 ns
+
+No hold gap reaches 0.1 ns. At the slow corner the worst setup endpoints
+are the engines' ``operand`` and the warp's ``product_1`` in the base
+(sign-off's worst is ``gen_engine[0].u_engine.operand[28]``, flow +0.055)
+and ``u_table_port.port0_data[40]`` in the final revision. At the typical
+and fast corners ``frame_ready`` is the worst setup endpoint of both timers
+in both revisions, so the gap there is B alone. This settles the typical
+corner that release 1.0 left untraced. The hold endpoints that bind are
+scan inputs in the output queue and the context port and the frame
+registers of the intake, and the flow reads them within 0.025 ns of
+sign-off at the fast corner.
+
+Where the two part
+~~~~~~~~~~~~~~~~~~
+
+On sign-off's SPEF the flow's timer agrees with sign-off within 6 ps for
+setup and 1 ps for hold on every path between registers and macros that
+both lists hold (87 to 144 endpoints a check, of the 200 to 206 that
+both lists share), so apart from the ports every difference is again in
+the wires.
+
+**A, extraction.** The flow's extractor still gives small nets more
+capacitance and large clock nets less, by much the same amounts as in
+release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets, slow corner
+     - Base
+     - Final
+   * - Signal nets under 20 fF (about 20,000)
+     - +23%
+     - +23%
+   * - Clock nets over 50 fF (86 and 108)
+     - -6.2%
+     - -4.0%
+
+At the fast corner the same figures are +20% and -9.0% (base) and +20%
+and -5.9% (final). On the slow paths the flow's data path is longer and
+both clocks arrive earlier, and the earlier capture gives back only part of
+the data:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint (slow, flow minus sign-off, ns)
+     - Launch clock
+     - Data path
+     - Capture clock
+     - Credit
+     - Slack
+   * - ``gen_engine[0].u_engine.operand[28]`` (base)
+     - -0.088
+     - +0.220
+     - -0.084
+     - -0.007
+     - -0.225
+   * - ``u_back_end.u_warp.product_1[31]`` (base)
+     - -0.115
+     - +0.292
+     - -0.099
+     - -0.010
+     - -0.287
+   * - ``u_back_end.u_warp.product_1[28]`` (final)
+     - -0.123
+     - +0.224
+     - -0.117
+     - -0.011
+     - -0.227
+   * - ``u_table_port.port0_data[40]`` (final)
+     - -0.076
+     - +0.060
+     - -0.109
+     - -0.007
+     - -0.100
+
+Of sign-off's ten worst setup endpoints at the slow corner, those behind
+registers read 0.10 to 0.30 ns worse with the flow's extraction. Two clock
+gate enables are the exceptions. ``u_intake.gen_record[1].u_frame_gate``
+(base), fed from the frame port, reads the same, and
+``u_output_queue.gen_entry[6]`` (final) reads 0.039 ns better.
+``port0_data[40]`` differs in its make-up. Its data path crosses the
+detoured net described below, which the flow reads at 417 fF and 3.96 kOhm
+against sign-off's 388 fF and 4.02 kOhm, and most of its gap is the capture
+clock, whose branch leaves the launch branch at
+``clkbuf_0_clock_zone_34_east``.
+The path starts at a table SRAM, so its figures are estimates. A few AXI
+read-data registers on ``core_clk`` to ``axi_clk`` paths read up to
+0.17 ns better than sign-off at the slow corner, all with more than 6 ns of
+slack.
+
+**B, port budgets.** ``frame_ready`` reads 0.403 ns (base) and 0.387 ns
+(final) worse than sign-off at the slow corner, 0.214 and 0.202 ns at
+typical, and 0.137 and 0.129 ns at fast. The timer alone reads the same.
+On the base at the slow corner both timers count the input budget from a
+reference arrival of 4.163 ns, and for the output budget sign-off takes
+4.164 ns where the flow's timer takes the early arrival, 3.767 ns. The AXI
+outputs read 0.01 to 0.06 ns worse for the same reason, and the
+output holds of the symbol port up to 0.21 ns worse (``sym_q[7]``, base,
+typical). None of these is near failing at sign-off.
+
+The case of ``u_ctx_ram4`` and ``response_data``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the d180 trial of the final revision the flow read
+``u_ctx_ram4.u_macro/dout1[17]`` to ``u_regfile.response_data[17]`` at
+-0.682 ns at the slow corner, and that trial's sign-off gave +0.084 ns. The
+two figures belong to different databases and different endpoints. The
+-0.682 ns is from the ECO stage's second extraction, of the database after
+the first round (``build/flow/d180_final/eco/eco.slow.setup_ends.rpt``),
+where a slew buffer on that path drove 493 fF with a 1.45 ns transition.
+The second round buffered that net again (217 um of wire in the final
+database), and on the final database the flow reads the path at +1.169 ns
+and sign-off at +1.247 ns (+1.248 ns for the timer alone). The +0.084 ns
+of that sign-off run is ``gen_engine[1].u_engine.operand[26]``, which the
+flow reads at -0.165 ns and the timer alone at +0.082 ns, so it is A.
+
+On the release layouts the gap does not show. The worst path from
+``u_ctx_ram4`` to ``response_data`` reads at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, endpoint
+     - Flow
+     - Timer on sign-off's SPEF
+     - Sign-off
+   * - Base, ``response_data[8]``
+     - +1.124
+     - +1.156
+     - +1.157
+   * - Final, ``response_data[6]``
+     - +0.984
+     - +1.023
+     - +1.021
+
+The 0.03 to 0.04 ns that remain are A. The first-round database of the
+trial was replaced by the second round, so the -0.682 ns path was never
+timed on sign-off's wires.
+
+The final revision's failing path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off failed the db113ad layout of the final revision on the same path
+that the flow reads worst, and on slew and capacitance at its buffers::
+
+    fail setup/func/ss_100C_1v60: -0.16757 ns (at least 0), u_tbl_ram1.u_macro/dout0[8] to u_table_port.port0_data[40]$_DFF_P_/D; 1 of 8338 endpoints miss, by 0.1676 ns in all
+    fail slew/func/ss_100C_1v60: 13 pins over; worst load_slew99416/A 3.295 ns (at most 0.75), load_slew99415/X 2.933 ns (at most 0.75)
+    fail capacitance/func/ss_100C_1v60: 4 pins over; worst load_slew99415/X 389.6 fF (at most 198.7), load_slew99417/X 465.2 fF (at most 353.4)
+
+This is not a gap between the timers. The buffers ``load_slew99415`` to
+``load_slew99418`` were added by the second ECO round, and the router then
+took two of their nets far round in the east half of channel 34, between
+the context and table rows. ``load_slew99415`` and ``load_slew99416``
+are placed 74 um apart and the net between them is 2,419 um long
+(1,265 um on met1 and 811 um on met2). The net from ``load_slew99417`` to
+``load_slew99418``, 154 um apart, is 2,525 um long. In these layouts
+the second round was the last, so nothing timed its wires before sign-off,
+and the flow's own reading of -0.268 ns only shows in
+``make timing-routed``. No repair margin covers a detour of this size.
+
+The rebuilt final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 66b5ed7 layout of the final revision was timed with ``make
+timing-routed FLOW_VARIANT=final NUM_CORES=3`` and the final revision's
+sources, once the stored input hash of every layout stage of both revisions
+had been found equal to its present inputs, so no stage ran. Its whole
+sign-off run ends ``SIGNOFF OPEN`` and the revision is not signed off. Setup
+and hold pass, and two items miss::
+
+    fail slew/func/ss_100C_1v60: 1 pins over; worst load_slew104011/A 0.7722 ns (at most 0.75)
+    fail die_area_um2: 3.9818e+06 (at most 3.296e+06)
+
+The slew miss shows in the shift mode as well. The flow's worst setup
+endpoint is ``frame_ready`` at every corner, so each gap in the table above
+is B. The flow's worst register endpoint at the slow corner is
+``u_regfile.response_data[25]`` at +0.005 ns, which sign-off puts at
++0.323 ns. That gap of 0.318 ns is larger than any register gap of the
+db113ad layouts and was not traced. Sign-off's worst path, from
+``u_ctx_ram5.u_macro/dout1[5]`` to ``u_regfile.response_data[5]`` at
++0.269 ns, reads +0.248 ns in the flow. It starts at an SRAM, so both
+figures are estimates.
+
+The two detoured nets are gone. No cell from ``load_slew99415`` to
+``load_slew99418`` is left in ``build/flow/final/final/smp_bank.def``, the
+path from ``u_tbl_ram1.u_macro/dout0[8]`` to ``port0_data[40]`` now runs
+through two inverters on 6, 295 and 680 um of wire, and no net with all its
+cells in the east half of channel 34 is longer than 734 um. Placement
+changed as well, so this layout does not show whether the third round alone
+would have removed them. The slew pin that is left lies elsewhere, on the
+net from ``load_slew73017`` in the spine beside row 2 to ``load_slew104011``
+in channel 23, whose cells are 629 um apart and whose wire is 1,888 um long.
+
+The margins in 1.2
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - What release 1.2 shows
+     - Holds
+   * - ``SETUP_SLACK_MARGIN`` 0.05 ns
+     - The reason given for it no longer holds. On the final database,
+       global-route estimates read 22 of the base's 60 endpoints under 1 ns
+       at sign-off as better than sign-off, by up to 0.244 ns
+       (``u_context_port.read_call[4]``, +1.121 against +0.877), and 3 of
+       the final revision's 99 by up to 0.030 ns. On the route database the
+       most is 0.204 ns (base) and 0.078 ns (final). Every endpoint so read
+       has at least 0.48 ns at sign-off, and the last setup repair is now
+       the ECO on the flow's extraction, which reads no register endpoint
+       under 1 ns better than sign-off by more than 0.001 ns. The one
+       exception is the enable of clock gate
+       ``u_output_queue.gen_entry[6]``, 0.039 ns better (+0.335 against
+       +0.295, final), which the ECO's setup margin of 0 does not cover.
+     - Yes, through the ECO stage
+   * - ``HOLD_SLACK_MARGIN`` 0.15 ns
+     - Global-route estimates read fast-corner hold at most 0.021 ns (base,
+       ``u_regfile.axi_state[0]``) and 0.054 ns (final,
+       ``u_regfile.access_word[7]``, +0.237 against +0.183) better than
+       sign-off. The crossings into ``u_regfile`` that set the margin in
+       release 1.0 now have 0.24 to 0.44 ns of hold at sign-off. At the
+       slow corner the estimates read up to 0.172 ns better, where sign-off
+       gives at least 0.47 ns.
+     - Yes, 0.096 ns to spare
+   * - ``ECO_HOLD_MARGIN`` 0.05 ns
+     - The flow's extraction reads fast-corner hold at most 0.011 ns (base)
+       and 0.023 ns (final, the scan input of
+       ``u_context_port.gen_stage[4].word[31]``, +0.151 against +0.128,
+       sign-off's worst hold) better than sign-off. At the slow corner it
+       reads up to 0.061 ns better on the same pin, at +0.558 ns.
+     - Yes, 0.027 ns to spare
+
+The settings were left as they are.
+
+Not checked in 1.2
+~~~~~~~~~~~~~~~~~~
+
+- The shift mode was not compared.
+- The endpoint lists hold 100 endpoints a path group, so each comparison
+  covers about 200 endpoints, not all of them.
+- The estimates were read on the route and final databases after detailed
+  routing, not in the route stage before its repair, and the placement
+  estimates of the clock tree stage were not read at all.
+- The -0.682 ns path of the d180 trial could not be timed on sign-off's
+  wires, since its database no longer exists.
+- The cause of the two detoured nets in the router was not traced.
+- On the 66b5ed7 layout of the final revision only the worst slacks per
+  corner were compared. The endpoint lists, the timer on sign-off's SPEF,
+  the global-route estimates and the margins were not looked at again, and
+  the 0.318 ns gap on ``u_regfile.response_data[25]`` was not traced.
+- Why the flow's extractor differs from sign-off's with the same rules is
+  still not known.
