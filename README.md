@@ -80,6 +80,12 @@ most half full, because the router had laid short nets round the crowded
 east mouth of that channel as 2.3 to 2.5 mm of wire. The hand-off views are
 built by `make handoff` (base) and `make final-handoff` (final).
 
+CI (`.ci/run` on a clean clone of commit 97645cf, with an empty HOME)
+passed in 7 minutes 45 seconds. `make signoff` from a clean clone was not
+repeated for this release; the base's layout was rebuilt byte for byte after
+each later change, and the final revision's matched its trial build byte for
+byte.
+
 The table of layout runs is `runs/runs.rst`. This release's work is recorded
 in `runs/row_fill.rst`, `runs/outline_budget.rst`,
 `runs/outline_attempts.rst`, `runs/flow_timing.rst` (its last section) and
@@ -113,9 +119,10 @@ Other weaknesses, not rows of their own:
   wire round a macro row, which the ECO stage then has to size for.
 - The final revision fails one slew item: one pin at 0.772 ns against
   0.75 ns at the slow corner (rows in `signoff/pending`).
-- At the base, sign-off puts the `axi_clk` registers' mean 0.366 ns before
-  `core_clk`'s at the slow corner, over the plan's 0.35 ns (the clock report
-  reads 0.223 ns). Sign-off's port skew and clock checks pass.
+- Sign-off puts the `axi_clk` registers' mean 0.366 ns (base) and 0.440 ns
+  (final) before `core_clk`'s at the slow corner, over the plan's 0.35 ns
+  (the clock report reads 0.223 and 0.307 ns). Sign-off's port skew, hold
+  and clock checks pass.
 - The last ECO round's own reroutes are measured only by sign-off.
 - The trunk of the clock tree has no repeaters. The zones of the clock tree
   are balanced at the slow corner only.
