@@ -36,7 +36,7 @@ floorplan_INPUTS = $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_SETTINGS) $(FLOORPLAN_BAS
   flow/pins.tcl $(PIN_ORDER) flow/scan_swap.tcl flow/taps.tcl
 pdn_INPUTS = $(FLOW_DIR)/floorplan/$(DESIGN_NAME).def $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl flow/pdn.tcl
 place_INPUTS = $(FLOW_DIR)/pdn/$(DESIGN_NAME).def $(SDC_FUNC) $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl flow/place.tcl \
-  flow/density.tcl flow/zones.tcl flow/register_groups.tcl
+  flow/areas.tcl flow/density.tcl flow/zones.tcl flow/register_groups.tcl flow/spares.tcl
 scan_stitch_INPUTS = $(FLOW_DIR)/place/$(DESIGN_NAME).def $(SDC_FUNC) $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl \
   flow/scan_stitch.tcl
 groute_INPUTS = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def $(SDC_FUNC) $(FLOW_SETTINGS) flow/load.tcl flow/constraints.tcl flow/groute.tcl
@@ -89,12 +89,12 @@ $(SRAM_ANTENNA_LEF): $(SRAM_LEF) scripts/antenna_lef.py
 cts_INPUTS = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
   flow/corners.tcl flow/constraints.tcl flow/cts.tcl flow/zones.tcl flow/clock_tree.tcl $(CTS_HOOK)
 route_INPUTS = $(FLOW_DIR)/cts/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
-  flow/corners.tcl flow/constraints.tcl flow/route.tcl
+  flow/corners.tcl flow/constraints.tcl flow/areas.tcl flow/route.tcl
 # The ECO stage repairs the routed database on wires extracted one corner a
 # session, and the final stage starts from it.
 export FINAL_FROM = eco
 eco_INPUTS = $(FLOW_DIR)/route/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
-  flow/corners.tcl flow/constraints.tcl flow/timing_routed.tcl flow/eco.tcl
+  flow/corners.tcl flow/constraints.tcl flow/areas.tcl flow/timing_routed.tcl flow/eco.tcl
 final_INPUTS = $(FLOW_DIR)/$(FINAL_FROM)/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
   flow/corners.tcl flow/constraints.tcl flow/final.tcl
 

@@ -85,11 +85,29 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
+# spare cells (see flow/spares.tcl and the floorplan document)
+# One cluster an area, AREA as in DENSITY_LIMITS: two in each channel half
+# between the macro rows, clear of the mouths, two in each half of the south
+# edge channel, one in each half of the north one, and four in the spine
+# beside rows 1, 3, 4 and 5, away from its crowded stretch beside row 2.
+export SPARE_CELLS       = nand2_2:2 nor2_2:2 inv_2:2 buf_4:1 mux2_2:1 xor2_1:1 a21oi_2:1 dfrtp_1:2
+export SPARE_AREAS       = channel:1:west:120:400 channel:1:west:400:700 channel:1:east:120:400 channel:1:east:400:700 \
+  channel:2:west:120:400 channel:2:west:400:700 channel:2:east:120:400 channel:2:east:400:700 \
+  channel:3:west:120:400 channel:3:west:400:700 channel:3:east:120:400 channel:3:east:400:700 \
+  channel:4:west:120:400 channel:4:west:400:700 channel:4:east:120:400 channel:4:east:400:700 \
+  channel:5:west:120:400 channel:5:west:400:700 channel:5:east:120:400 channel:5:east:400:700 \
+  channel:6:west:150:600 channel:6:east:150:600 spine:1 spine:3 spine:4 spine:5
+export SPARE_BIN         = 20
+export SPARE_REACH       = 400
+
 # global route
 # The reserve is set in the global-route stage only. The placer reads it too,
 # and then swells every cell by it.
 export GRT_ITERATIONS    = 200
 export GRT_ADJUST        = met1:0.45 met2:0.35 met3:0.1 met4:0.1
+# extra reserve of the route and ECO stages in crowded places, AREA=FRACTION
+# (see flow/areas.tcl); empty for none
+export GRT_REGION_ADJUST =
 
 # timing reports
 export REPORT_PATHS      = 10
@@ -142,6 +160,9 @@ export CLOCK_LATE_LIMIT  = 0.25
 # Sign-off read 0.769 ns on a signal net that design repair had left under
 # the SDC's 0.75 ns, so repair keeps 10% of the limit in hand.
 export REPAIR_SLEW_MARGIN = 10
+# Longest wire that design repair leaves unbuffered, in um, at placement, after
+# the tree and on global-route wires; empty for none.
+export REPAIR_MAX_WIRE   =
 # the slew limit as the SDC sets it, for the ECO's own sizing, and the buffer
 # that splits a net whose driver has no stronger size
 export SLEW_LIMIT        = 0.75

@@ -31,3 +31,9 @@ proc read_constraints {sdc} {
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
+
+# design repair's longest unbuffered wire (REPAIR_MAX_WIRE), as options
+set max_wire {}
+if {[info exists ::env(REPAIR_MAX_WIRE)] && $::env(REPAIR_MAX_WIRE) ne ""} {
+  set max_wire [list -max_wire_length $::env(REPAIR_MAX_WIRE)]
+}

@@ -97,7 +97,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
 # in both modes, so its tree would go unrepaired. Design repair runs with
 # scan_en free, and the SDC is read again before timing repair.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) {*}$max_wire
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)

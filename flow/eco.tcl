@@ -104,6 +104,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach adjustment $::env(GRT_ADJUST) {
   set_global_routing_layer_adjustment {*}[split $adjustment :]
 }
+source $::env(FLOW_DIR_SCRIPTS)/areas.tcl
+adjust_crowded_areas
 set_placement_padding -masters $::env(TIE_PADDING_CELLS) -left 1 -right 1
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]

@@ -45,10 +45,16 @@ foreach blockage $density_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# spare cells, placed where the rows have room
+set db [ord::get_db]
+source $::env(FLOW_DIR_SCRIPTS)/spares.tcl
+
 estimate_parasitics -placement
-repair_design
+repair_design {*}$max_wire
+set_placement_padding -masters $::env(TIE_PADDING_CELLS) -left 1 -right 1
 detailed_placement
 global_connect
+check_spare_reach $register_groups
 
 # checks that stop the flow
 check_placement -verbose

@@ -24,6 +24,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach adjustment $::env(GRT_ADJUST) {
   set_global_routing_layer_adjustment {*}[split $adjustment :]
 }
+source $::env(FLOW_DIR_SCRIPTS)/areas.tcl
+adjust_crowded_areas
 set_placement_padding -masters $::env(TIE_PADDING_CELLS) -left 1 -right 1
 
 # global route, which stops on any overflow
@@ -37,7 +39,7 @@ report_worst_slack -min -digits 3
 global_route -start_incremental
 # scan_en is freed for design repair, as in the clock tree stage.
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN)
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) {*}$max_wire
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
