@@ -19,7 +19,7 @@ export SRAM_LIB = $(FLOW_DIR)/libs/$(SRAM_NAME).lib
 
 .PHONY: all floorplan pdn place groute timing-placed picture check-floorplan test-check-floorplan \
   check-macro-resets test-check-macro-resets ci ci-function early clean-flow signoff FORCE picture-routed layout-picture \
-  scan-stitch model-test model-precision
+  scan-stitch model-test model-precision test-detours
 
 all: groute timing-placed picture check-floorplan
 
@@ -104,10 +104,16 @@ $(FLOW_DIR)/eco/inputs.sha256: $(eco_INPUTS)
 $(FLOW_DIR)/final/inputs.sha256: $(final_INPUTS)
 
 cts: $(FLOW_DIR)/cts/$(DESIGN_NAME).def
-route: $(FLOW_DIR)/route/$(DESIGN_NAME).def
+route: $(FLOW_DIR)/route/$(DESIGN_NAME).def $(FLOW_DIR)/route/detours.txt
 eco: $(FLOW_DIR)/eco/$(DESIGN_NAME).def
 
-$(FLOW_DIR)/eco/$(DESIGN_NAME).def: $(FLOW_DIR)/eco/inputs.sha256 $(SRAM_LIB)
+# nets that the router took far round, after routing and after each ECO round
+DETOURS = python3 scripts/detours.py --lef $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
+
+$(FLOW_DIR)/route/detours.txt: $(FLOW_DIR)/route/$(DESIGN_NAME).def scripts/detours.py
+	$(DETOURS) --def $< | tee $@
+
+$(FLOW_DIR)/eco/$(DESIGN_NAME).def: $(FLOW_DIR)/eco/inputs.sha256 $(SRAM_LIB) | $(FLOW_DIR)/route/detours.txt
 	from=route; \
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  for corner in $(CORNERS); do \
@@ -115,6 +121,7 @@ $(FLOW_DIR)/eco/$(DESIGN_NAME).def: $(FLOW_DIR)/eco/inputs.sha256 $(SRAM_LIB)
 	      | tee $(FLOW_DIR)/eco/extract.$$round.$$corner.log; \
 	  done; \
 	  STAGE=eco ECO_FROM=$$from $(PNR) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco.$$round.log; \
+	  $(DETOURS) --def $@ | tee $(FLOW_DIR)/eco/detours.$$round.txt; \
 	  from=eco; \
 	done
 	test -s $@
@@ -193,6 +200,9 @@ model-test:
 model-precision:
 	python3 model/precision.py
 
+test-detours:
+	python3 tests/test_detours.py
+
 # registers behind the macro pins take a synchronized reset or none
 MACRO_RESET_LIBS = --liberty $(LIB_SLOW) --liberty $(SRAM_LIB)
 
@@ -222,7 +232,7 @@ ci-function:
 # landing check, step by step in this order
 ci:
 	$(MAKE) ci-function
-	$(MAKE) model-test
+	$(MAKE) model-test test-detours
 	$(MAKE) scan-stitch
 	$(MAKE) check-floorplan test-check-floorplan
 	$(MAKE) scan-shift-sim test-scan-shift-sim xprop-sim test-xprop-sim
