@@ -270,6 +270,10 @@ class Regions:
                 raise DefError("the two macro columns do not have the same rows")
         (west0, west1), (east0, east1) = columns
         self.spine = (west1, east0)
+        self.middles = [(y0 + y1) / 2 for y0, y1 in rows]
+        self.passages = [(low, high, name) for low, high, name in
+                         ((die[0], west0, "west strip"), (west1, east0, "spine"), (east1, die[2], "east strip"))
+                         if high > low]
         mouth = round(mouth * units)
         self.xs = [die[0], west0, max(west0, west1 - mouth), west1, east0, min(east1, east0 + mouth), east1]
         self.ys = [die[1]]
@@ -290,6 +294,19 @@ class Regions:
                         f"{channel} east mouth", f"{channel} east", f"{channel} east"]
             for xi, label in enumerate(band):
                 self.labels[(xi, yi)] = label
+
+    def way_round(self, box, hpwl, units):
+        """Rows between the pins, and the HPWL of a route that passes them in the nearest spine or strip.
+
+        The detour is exact for two pins and an estimate for more.
+        """
+        crossed = [row for row, middle in enumerate(self.middles, start=1)
+                   if box[1] * units < middle < box[3] * units]
+        if not crossed:
+            return crossed, hpwl, None
+        distance, name = min((max(0, low / units - box[2], box[0] - high / units), name)
+                             for low, high, name in self.passages)
+        return crossed, hpwl + 2 * distance, name
 
     def cell(self, x, y):
         # A wire on a macro's edge is counted outside the macro.
@@ -367,15 +384,24 @@ def main():
 
     found.sort(key=lambda net: net[4] - net[5], reverse=True)
     lines = []
+    round_about = 0
     for name, use, pins, segments, length, hpwl, box in found:
         drivers = [p for p in pins if p[5]]
         driver = ", ".join(f"{p[0]} {p[1]}" + (f" ({p[2]})" if p[2] else "") for p in drivers) or "none"
         ratio = f"{length / hpwl:.1f}" if hpwl > 0 else "inf"
         passes = ", ".join(f"{label} {value:.1f}" for label, value in regions.split(segments, units) if value >= 0.5)
+        crossed, way, passage = regions.way_round(box, hpwl, units)
+        if crossed:
+            rows = ", ".join(str(row) for row in crossed)
+            past = f"  crosses row{'s' if len(crossed) > 1 else ''} {rows}, {way:.1f} um at least by the {passage}"
+        else:
+            past = "  crosses no macro row"
+        round_about += length > args.ratio * way
         lines.append([f"{name}" + (" [clock]" if use == "CLOCK" else ""),
                       f"  length {length:.1f} um, HPWL {hpwl:.1f} um, ratio {ratio}, "
                       f"box ({box[0]:.1f} {box[1]:.1f}) ({box[2]:.1f} {box[3]:.1f})",
                       f"  driver {driver}, {len(pins) - len(drivers)} loads",
+                      past,
                       f"  passes {passes}"])
 
     west1, east0 = (v / units for v in regions.spine)
@@ -388,7 +414,8 @@ def main():
         head.append(f"detours: {diagonal} diagonal segments counted as their two legs")
     worst = ", ".join(f"{net[0]} {net[4]:.0f} um ({net[4] / net[5]:.1f} x)" if net[5] > 0 else f"{net[0]} {net[4]:.0f} um"
                       for net in found[:3])
-    summary = (f"detours: {len(found)} nets, {sum(net[4] for net in found):.1f} um of wire"
+    summary = (f"detours: {len(found)} nets, {sum(net[4] for net in found):.1f} um of wire, "
+               f"{round_about} of them also over {args.ratio:g} x their way past the macro rows"
                + (f", worst {worst}" if found else ""))
     print("\n".join(head))
     for block in lines[:args.top]:

@@ -62,8 +62,9 @@ END ram
 
 # Two columns of two 100 x 50 um macros with an 80 um spine. The net
 # long_way leaves channel 12 west through the spine into channel 23 (320 um
-# of wire for an HPWL of 140 um), the clock runs up the spine and back down
-# over the north-east macro, and short is a straight 50 um wire.
+# of wire for an HPWL of 140 um, or 160 um through the west strip), the clock
+# runs up the spine and back down over the north-east macro, and short is a
+# straight 50 um wire.
 GOOD_DEF = """\
 VERSION 5.8 ;
 DESIGN tiny ;
@@ -121,7 +122,7 @@ def run_report(def_text, directory, *options):
 def passes(text, net):
     """Length by region from the report's lines of one net."""
     lines = text.splitlines()
-    line = lines[lines.index(net) + 3]
+    line = lines[lines.index(net) + 4]
     lengths = {}
     for item in line.removeprefix("  passes ").split(", "):
         label, length = item.rsplit(" ", 1)
@@ -140,25 +141,25 @@ class Detours(unittest.TestCase):
         self.assertEqual(result.returncode, 0, result.stderr)
         text = result.stdout
         self.assertIn("long_way\n  length 320.0 um, HPWL 140.0 um, ratio 2.3", text)
-        self.assertIn("driver u1 X (buf), 1 loads", text)
+        self.assertIn("driver u1 X (buf), 1 loads\n  crosses row 2, 160.0 um at least by the west strip", text)
         self.assertEqual(passes(text, "long_way"), {
             "channel 12 west": 70.0, "channel 12 west mouth": 20.0, "spine at channel 12": 70.0,
             "spine beside row 2": 50.0, "spine at channel 23": 60.0, "channel 23 west mouth": 20.0,
             "channel 23 west": 30.0})
         self.assertIn("clk [clock]\n  length 390.0 um", text)
-        self.assertIn("driver PIN clk, 1 loads", text)
+        self.assertIn("driver PIN clk, 1 loads\n  crosses row 1, 189.9 um at least by the spine", text)
         self.assertEqual(passes(text, "clk [clock]")["over u_ram_e2"], 50.0)
         self.assertNotIn("short", text)
         self.assertNotIn("unrouted", text)
-        self.assertIn("detours: 2 nets, 710.0 um of wire, worst clk 390 um (2.1 x), long_way 320 um (2.3 x)",
-                      text.splitlines()[-1])
+        self.assertEqual(text.splitlines()[-1], "detours: 2 nets, 710.0 um of wire, 1 of them also over 2 x their "
+                         "way past the macro rows, worst clk 390 um (2.1 x), long_way 320 um (2.3 x)")
         with open(out) as listed:
             self.assertEqual(listed.read().splitlines()[-1], text.splitlines()[-1])
 
     def test_ratio_option(self):
         result = run_report(GOOD_DEF, self.directory.name, "--ratio", "2.2")
         self.assertEqual(result.returncode, 0, result.stderr)
-        self.assertIn("detours: 1 nets, 320.0 um of wire, worst long_way", result.stdout)
+        self.assertIn("detours: 1 nets, 320.0 um of wire, 0 of them", result.stdout)
 
     def test_broken_defs(self):
         cases = {
