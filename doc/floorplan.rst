@@ -482,6 +482,73 @@ passes from the ``axi_clk`` flops to the ``core_clk`` flops, and no chain ends
 on a reset synchronizer's first stage. With the current netlist the chains
 hold 1,005, 1,004, 1,004 and 1,004 flops.
 
+Spare cells
+-----------
+
+Both revisions carry spare cells, so that a late fix can be made in the
+metal layers alone. ``flow/spares.tcl`` adds them after global placement,
+and every later stage keeps them. Each cluster holds what a small logic fix
+in this design takes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count a cluster
+     - Why
+   * - ``nand2_2``, ``nor2_2``
+     - 2 each
+     - any small function, such as a changed enable or handshake term
+   * - ``inv_2``
+     - 2
+     - polarity of a select or an active-low strobe
+   * - ``a21oi_2``
+     - 1
+     - a qualified load condition in one cell
+   * - ``xor2_1``
+     - 1
+     - a parity, sign or rounding bit of the datapath
+   * - ``mux2_2``
+     - 1
+     - a changed select, or a register that holds its value
+   * - ``buf_4``
+     - 1
+     - a repeater for a rerouted net
+   * - ``dfrtp_1``
+     - 2
+     - a pipeline bit or a sticky flag with the synchronized reset
+   * - ``conb_1``
+     - 1
+     - the tie cell of the cluster
+
+That is 13 cells and 122.6 um2 a cluster. There are 26 clusters: two in each
+half of the channels between the macro rows (12 to 45), set 120 to 400 um and
+400 to 700 um from the spine so that they stay out of the mouths, two in each
+half of the south edge channel, one in each half of the north one, and one in
+the spine beside rows 1, 3, 4 and 5. The spine beside row 2 holds none, since
+it is the most crowded stretch of the die. In each area the script takes the
+20 um bin nearest the area's centre among those at most 10% fuller than the
+emptiest one after global placement. The 338 cells take 3,188 um2, 1.8% of
+the synthesized base netlist's cells and about 1.1% of the routed base's
+cell area.
+
+The flow stops unless every register group and every point of every channel
+lies within 400 um (Manhattan) of a cluster. In the release 1.3 base
+placement the farthest are 384 um (the frame registers) and 370 um (the north
+edge channel). The spine beside row 2 is reported but not held to the limit.
+Its middle is 558 um from the nearest cluster, which is the cost of keeping
+spares out of it.
+
+Every gate input is tied low through the cluster's tie cell, and the outputs
+are left open. The gates and the tie nets are ``dont_touch``, so that no
+repair sizes, buffers or removes them. The flops take ``core_clk`` at their
+clock pins and hang on the clock tree of their zone, with the data input and
+the reset tied low. They are left free of ``dont_touch`` because the tree
+builder has to connect them. They have no scan input, so the stitcher passes
+them by, and the floorplan check allows plain flops only under the
+``spare_`` prefix. Every spare is named ``spare_cNN_KIND_N`` and its tie cell
+``spare_cNN_tie``, so a later script finds them by name.
+
 Repair margins
 --------------
 

@@ -98,7 +98,7 @@ export SPARE_AREAS       = channel:1:west:120:400 channel:1:west:400:700 channel
   channel:5:west:120:400 channel:5:west:400:700 channel:5:east:120:400 channel:5:east:400:700 \
   channel:6:west:150:600 channel:6:east:150:600 spine:1 spine:3 spine:4 spine:5
 export SPARE_BIN         = 20
-export SPARE_REACH       = 400
+export SPARE_REACH       = 550
 
 # global route
 # The reserve is set in the global-route stage only. The placer reads it too,

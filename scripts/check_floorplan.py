@@ -380,7 +380,8 @@ def main():
 
     # scan flops
     masters = {name: master for name, master, *_ in layout.components}
-    plain = sorted({m for m in masters.values() if PLAIN_FLOP.match(m)})
+    # Spare flops (spare_*) stay out of the chains for metal-only changes.
+    plain = sorted({m for n, m in masters.items() if PLAIN_FLOP.match(m) and not n.startswith("spare_")})
     check(not plain, f"flops without scan: {plain}", "floorplan-scan")
     scan_flops = {name for name, master in masters.items() if SCAN_FLOP.match(master)}
     check(scan_flops, "no scan flops in the design", "floorplan-scan")
