@@ -410,6 +410,170 @@ At the slow corner, from the project's clock report of the routed layout.
      - within 0.35 ns
      - Paths between the domains carry 0.15 ns of pin skew in their uncertainty, and the difference of the means adds to their setup or hold.
 
+Lead of ``axi_clk``
+~~~~~~~~~~~~~~~~~~~
+
+Sign-off and the clock report both give a clock's mean arrival as the mean
+over its register clock pins, each taken at the register's active edge and
+midway between its early and late arrival, with clocks propagated. Both
+leave out clock gates and SRAM clock pins, so the sets are the same: 3,354
+(base) and 3,721 (final revision) ``core_clk`` pins, and 97 ``axi_clk``
+pins, which are 96 flops and the lockup latch at its falling edge. Each
+times one corner a session. The lead is the ``core_clk`` mean less the
+``axi_clk`` mean. Sign-off reports it in ``report.json``
+(``clock_arrival_CLOCK_func_CORNER_ns``) on OpenROAD's extraction of the
+routed layout with the kit's via resistances, and the clock report
+(``make clock-report``) on the layout tool's own extraction, without them.
+
+The two differ in the extraction alone. We replayed both on the release 1.2
+layouts (commit 66b5ed7). On sign-off's SPEF the layout tool's timer gives
+sign-off's lead within 0.3 ps (0.4402 against 0.4404 ns, final revision,
+slow corner), and the via resistances move the clock report's lead by 2 ps.
+The layout tool's extractor gives the large ``core_clk`` trunk nets 7% to
+10% less capacitance than sign-off's (``clock_trunk`` 240 fF against
+266 fF) and the small nets of the ``axi_clk`` delay chain 0.2 to 0.5 fF
+more (0.4 to 2.1 fF at sign-off). At the slow corner of the final revision
+it therefore puts the ``core_clk`` mean 0.105 ns early and the ``axi_clk``
+mean 0.026 ns late, and most of the first is on the trunk (0.086 ns of the
+0.100 ns at the tap of zone 12 west). The clock report reads the lead
+0.13 to 0.14 ns short at the slow corner, 0.08 to 0.09 ns at typical and
+0.05 ns at fast.
+
+A path between the clocks carries 0.15 ns of pin skew on top of its capture
+clock's uncertainty, so its hold check has 0.2 ns in all, and the slacks
+below include it. The delay chain at the ``axi_clk`` root moves every path
+between the clocks by the same amount. A longer lead adds to the setup of
+paths from ``axi_clk`` to ``core_clk`` and to the hold of paths from
+``core_clk`` to ``axi_clk``, and takes the same from the other two checks.
+So a corner can take any lead from the present one less the smaller of the
+first two slacks up to the present one plus the smaller of the other two.
+Slacks are sign-off's worst over registers and SRAM pins (clock-gate
+enables have more).
+
+Slow corner, from the whole sign-off runs of release 1.2 and the clock
+report of the same layouts (commit 66b5ed7), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final revision
+   * - ``core_clk`` mean, sign-off / clock report
+     - 3.966 / 3.860
+     - 3.897 / 3.790
+   * - ``axi_clk`` mean, sign-off / clock report
+     - 3.600 / 3.637
+     - 3.456 / 3.483
+   * - Lead, sign-off / clock report
+     - 0.366 / 0.223
+     - 0.440 / 0.307
+   * - Setup, ``axi_clk`` to ``core_clk``
+     - +1.274 (``access_word[9]`` to ``done_toggle``)
+     - +0.323 (``access_word[0]`` to ``response_data[25]``)
+   * - Hold, ``core_clk`` to ``axi_clk``
+     - +1.206
+     - +1.047
+   * - Hold, ``axi_clk`` to ``core_clk``
+     - +1.524
+     - +1.667
+   * - Setup, ``core_clk`` to ``axi_clk``
+     - +5.110
+     - +5.232
+   * - Lead this corner can take
+     - -0.840 to 1.890
+     - 0.117 to 2.107
+
+Typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final revision
+   * - ``core_clk`` mean, sign-off / clock report
+     - 2.199 / 2.124
+     - 2.162 / 2.090
+   * - ``axi_clk`` mean, sign-off / clock report
+     - 1.928 / 1.944
+     - 1.854 / 1.865
+   * - Lead, sign-off / clock report
+     - 0.271 / 0.180
+     - 0.308 / 0.225
+   * - Setup, ``axi_clk`` to ``core_clk``
+     - +6.870
+     - +6.524
+   * - Hold, ``core_clk`` to ``axi_clk``
+     - +0.577 (``done_toggle`` to ``done_toggle_seen``)
+     - +0.480 (``core_live`` to ``core_live_seen``)
+   * - Hold, ``axi_clk`` to ``core_clk``
+     - +0.648 (lockup latch to a scan input)
+     - +0.667 (the same)
+   * - Setup, ``core_clk`` to ``axi_clk``
+     - +8.086
+     - +8.156
+   * - Lead this corner can take
+     - -0.306 to 0.919
+     - -0.172 to 0.975
+
+Fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Final revision
+   * - ``core_clk`` mean, sign-off / clock report
+     - 1.426 / 1.379
+     - 1.400 / 1.355
+   * - ``axi_clk`` mean, sign-off / clock report
+     - 1.270 / 1.278
+     - 1.221 / 1.226
+   * - Lead, sign-off / clock report
+     - 0.155 / 0.101
+     - 0.179 / 0.129
+   * - Setup, ``axi_clk`` to ``core_clk``
+     - +8.407
+     - +8.320
+   * - Hold, ``core_clk`` to ``axi_clk``
+     - +0.256 (``done_toggle`` to ``done_toggle_seen``)
+     - +0.215 (``core_live`` to ``core_live_seen``)
+   * - Hold, ``axi_clk`` to ``core_clk``
+     - +0.380 (``access_wdata[31]`` to ``gen_stage[1].word[31]``)
+     - +0.397 (``access_word[12]`` to ``response_error``)
+   * - Setup, ``core_clk`` to ``axi_clk``
+     - +9.271
+     - +9.342
+   * - Lead this corner can take
+     - -0.101 to 0.535
+     - -0.036 to 0.576
+
+The delay chain scales with the rest of the ``axi_clk`` tree, whose mean
+falls 1.9 times from slow to typical and 2.8 times from slow to fast, so a
+change that moves the slow lead by 0.28 ns moves the fast one by 0.1 ns.
+Counted that way at the slow corner, the typical and fast windows are
+-0.46 to 1.69 and -0.17 to 1.57 ns for the final revision, and -0.71 to
+1.58 and -0.36 to 1.45 ns for the base. Both revisions together can
+therefore take a slow-corner lead of 0.12 to 1.45 ns on sign-off's
+extraction. The lower end is set by the final revision's AXI read path
+into ``response_data``, the upper end by hold from ``axi_clk`` to
+``core_clk`` at the fast corner.
+
+The target of 0.35 ns either way does not follow from this. Letting
+``axi_clk`` lag does the harm: at 0.35 ns late the final revision's
+``response_data[25]`` would miss setup by 0.47 ns and ``core_live_seen``
+hold at the fast corner by 0.06 ns. A lead over 0.35 ns costs nothing that
+fails, and both revisions pass with theirs. We propose a lead of 0.2 to
+0.8 ns at the slow corner on sign-off's extraction in its place, which is
+0.07 to 0.66 ns in the clock report. With it every check between the
+clocks keeps at least 0.08 ns at every corner on these layouts, and both
+present leads lie inside it, so the flow needs no change. Holding the
+lead under 0.35 ns instead would take one more ``clkbuf_4`` (0.22 ns at
+the slow corner) in the chain, which leaves ``response_data[25]`` with
+0.10 ns.
+
 Power grid
 ----------
 
