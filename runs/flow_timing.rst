@@ -677,7 +677,8 @@ endpoint is ``frame_ready`` at every corner, so each gap in the table above
 is B. The flow's worst register endpoint at the slow corner is
 ``u_regfile.response_data[25]`` at +0.005 ns, which sign-off puts at
 +0.323 ns. That gap of 0.318 ns is larger than any register gap of the
-db113ad layouts and was not traced. Sign-off's worst path, from
+db113ad layouts, and it is traced in
+`The gap on response_data[25]`_. Sign-off's worst path, from
 ``u_ctx_ram5.u_macro/dout1[5]`` to ``u_regfile.response_data[5]`` at
 +0.269 ns, reads +0.248 ns in the flow. It starts at an SRAM, so both
 figures are estimates.
@@ -734,21 +735,288 @@ The margins in 1.2
 
 The settings were left as they are.
 
+The gap on ``response_data[25]``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the 66b5ed7 layout of the final revision the flow reads
+``u_regfile.response_data[25]`` at +0.005 ns at the slow corner and
+sign-off at +0.323 ns. The endpoint is the data input of a ``core_clk``
+register (``sdfxtp_1``) of the register file, and its worst path starts
+at ``u_regfile.access_word[0]``, an ``axi_clk`` register, so it is a
+one-cycle path from ``axi_clk`` to ``core_clk`` with 0.514 ns of
+uncertainty. We timed it four ways on copies of the release databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Slack (ns)
+   * - Flow's timer on the flow's extraction (``flow/timing_routed.tcl`` replayed, cut resistances set)
+     - +0.0049
+   * - Flow's timer and extraction on sign-off's exported DEF
+     - +0.0049
+   * - Flow's timer on sign-off's SPEF
+     - +0.3217
+   * - OpenROAD replaying sign-off's timing session on sign-off's SPEF
+     - +0.3227
+
+The replay of sign-off gives its worst slacks to 0.1 ps (+0.2695 and
++0.4501 ns), so it stands for sign-off in what follows. Both sides read
+the same SDC, with the same 5% derates on cells and nets, 10% on the SRAM
+view and its checks, one corner a session, the slow Liberty, the typical
+SRAM view (the flow's copy lacks only the 0.04 ns transition limit), the
+kit's cut resistances and the SPEF before and after the SDC. Their timers
+agree given the same wires, and the flow's database and sign-off's DEF
+extract alike (every endpoint within 0.1 ps). The whole gap is the
+extraction.
+
+Stage by stage, flow against sign-off, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Flow
+     - Sign-off
+     - Difference
+   * - ``axi_clk`` pin and the eleven ``clkbuf_4`` of the root chain
+     - 2.464
+     - 2.438
+     - +0.026
+   * - ``axi_clk`` root buffer, ``u_access_gate`` and two buffers to the register
+     - 1.188
+     - 1.188
+     - +0.001
+   * - ``access_word[0]`` clock to output
+     - 0.660
+     - 0.656
+     - +0.004
+   * - Data path, 32 cells
+     - 10.320
+     - 10.123
+     - +0.197
+   * - Data path, 33 wires
+     - 0.132
+     - 0.143
+     - -0.011
+   * - Data arrival
+     - 14.763
+     - 14.548
+     - +0.216
+   * - ``core_clk`` pin and root buffer ``clock_trunk_root``
+     - 0.487
+     - 0.492
+     - -0.005
+   * - Trunk net ``clock_trunk`` to the south branch
+     - 0.044
+     - 0.066
+     - -0.023
+   * - South branch ``clock_trunk_south``
+     - 0.628
+     - 0.661
+     - -0.033
+   * - Net ``clock_trunk_south_taps`` to the tap
+     - 0.043
+     - 0.051
+     - -0.008
+   * - Tap ``clock_tap_12_west``
+     - 0.449
+     - 0.467
+     - -0.018
+   * - Below the tap (two tree levels, ``u_response_gate``, two leaves)
+     - 1.986
+     - 2.000
+     - -0.014
+   * - Capture clock at the register
+     - 3.637
+     - 3.737
+     - -0.100
+   * - Setup time
+     - 0.475
+     - 0.474
+     - +0.002
+   * - Slack
+     - +0.005
+     - +0.323
+     - -0.318
+
+The data path's cells are 6 ps slower on average (up to 12 ps), because
+the flow gives their nets more capacitance (794 fF against 772 fF over the 33 nets, median
++0.57 fF or +12%), while its wires are slightly faster (resistance 2% to
+3% lower). The launching tree reads 0.026 ns late for the same reason:
+its delay chain drives nets of 0.4 to 2.1 fF, and the flow adds 0.2 to
+0.5 fF to each. The capturing tree reads 0.100 ns early, 0.086 ns of it
+up to the tap, whose long nets get less capacitance in the flow. Some of
+the nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Flow, fF
+     - Sign-off, fF
+   * - ``clock_trunk``, root to branches
+     - 240.3
+     - 266.5
+   * - ``clock_trunk_south_taps``
+     - 282.7
+     - 303.5
+   * - ``clock_zone_12_west``
+     - 71.9
+     - 77.0
+   * - ``net76626``, the data path's largest
+     - 155.5
+     - 164.2
+   * - ``_15878_``, a data net of the read mux
+     - 0.77
+     - 0.53
+   * - ``axi_clk_delay73822``, in the root chain
+     - 0.84
+     - 0.50
+
+Over the whole layout at the slow corner the flow's totals run +32% on
+signal nets under 2 fF at sign-off, +18% from 2 to 5 fF, +10% from 5 to
+20 fF and +3% from 20 to 50 fF. Above 50 fF more ground capacitance and
+less coupling cancel. Clock nets over 150 fF come out 6%
+light, and resistance about 3% low throughout.
+
+This is cause A of release 1.0, and it applies broadly. Every path reads
+its data slower in the flow, so setup reads worse and hold better. Where
+launch and capture share the trunk, both clocks read early and the flow's
+timer credits the common part, as on
+``gen_engine[0].u_engine.operand[27]`` (+0.139 against +0.329 ns): data
++0.235 ns, launch clock -0.128 ns and capture clock -0.074 ns. A path from
+``axi_clk`` to ``core_clk`` shares nothing, so the early capture clock and
+the late launch add to the data, which makes these the largest gaps. The
+other direction gets the same credit on hold. Flow less sign-off, over
+the endpoints within 1.5 ns of failing setup at the slow corner and within
+0.6 ns of failing hold at the fast corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, launch to capture
+     - Base
+     - Final revision
+   * - Setup, ``core_clk`` to ``core_clk``
+     - 118 ends, -0.336 to -0.122
+     - 185 ends, -0.307 to -0.097
+   * - Setup, ``axi_clk`` to ``core_clk``
+     - 1 end, -0.124
+     - 13 ends, -0.338 to -0.196
+   * - Setup, SRAM to ``core_clk``
+     - 19 ends, -0.127 to -0.009
+     - 21 ends, -0.163 to -0.022
+   * - Setup, input port to register
+     - 15 ends, -0.117 to -0.018
+     - 16 ends, -0.062 to -0.028
+   * - Setup, input port to clock-gate enable
+     - 23 ends, -0.114 to +0.001
+     - 28 ends, -0.041 to +0.030
+   * - Hold, ``core_clk`` to ``core_clk``
+     - 5,556 ends, -0.035 to +0.042
+     - 6,153 ends, -0.057 to +0.035
+   * - Hold, ``axi_clk`` to ``core_clk``
+     - 144 ends, +0.019 to +0.070
+     - 130 ends, +0.022 to +0.085
+   * - Hold, ``core_clk`` to SRAM
+     - 284 ends, -0.025 to +0.034
+     - 272 ends, -0.029 to +0.027
+   * - Hold, ``core_clk`` to ``axi_clk``
+     - 2 ends, -0.038 to -0.034
+     - 3 ends, -0.050 to -0.033
+   * - Hold, input port to register
+     - 312 ends, -0.048 to +0.023
+     - 309 ends, -0.044 to +0.034
+
+No setup endpoint within 1.5 ns of failing lies at the typical or fast
+corner. The flow reads every register endpoint in the setup table worse
+than sign-off. Only the enables of clock gates fed from the frame and
+symbol ports read up to 0.030 ns better, and they have 0.48 ns or more at
+sign-off. On hold the flow is optimistic by up to 0.085 ns on paths from
+``axi_clk`` to ``core_clk``, and by up to 0.042 ns elsewhere. The ECO
+stage loads the slow and fast corners in one session, and there the
+register endpoints read within 5 ps of the one-corner sessions (the port
+budgets move by up to 0.19 ns, cause B).
+
+We tried the extractor's own settings for context depth, coupling reach
+and pricing, and its older engine versions. None matched sign-off, and the
+closest still read ``response_data[25]`` 0.236 ns low. The flow's timer
+on sign-off's SPEF reads every register endpoint's slow-corner setup
+within -0.023 to +0.003 ns of sign-off, so routed timing on sign-off's
+extraction would remove cause A. That was not tried in the flow.
+
+Slew is near. Of the pins over 0.6 ns at sign-off the flow reads between
+0.913 and 1.078 times sign-off's slew, so a pin that design repair leaves
+at 0.675 ns (10% under the limit) reads at most 0.739 ns at sign-off. The
+one pin over the limit, ``load_slew104011/A`` (0.772 ns at sign-off),
+reads 0.746 ns in the flow, over the ECO's target, on a net of one load
+that the ECO does not split.
+
+Proposed margins
+~~~~~~~~~~~~~~~~
+
+These are proposed only, and ``flow/config.mk`` is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Now
+     - Proposed
+     - Reason
+   * - ``SETUP_SLACK_MARGIN``
+     - 0.05 ns
+     - 0.05 ns
+     - The ECO's setup repair, with no margin, reads every register
+       endpoint near failing 0.01 to 0.34 ns worse than sign-off. The
+       clock-gate enables behind the ports read up to 0.030 ns better, and
+       this margin of the route stage keeps them clear. A negative margin
+       for the pessimism would not be safe, since it is as small as
+       0.009 ns on paths from the SRAMs.
+   * - ``HOLD_SLACK_MARGIN``
+     - 0.15 ns
+     - 0.15 ns
+     - Not measured again. The route stage repairs on global-route
+       estimates, which release 1.2 read at most 0.054 ns better than
+       sign-off, and the ECO repairs after it.
+   * - ``ECO_HOLD_MARGIN``
+     - 0.05 ns
+     - 0.10 ns
+     - The flow's extraction reads fast-corner hold from ``axi_clk`` to
+       ``core_clk`` up to 0.085 ns better than sign-off, the mirror of the
+       setup gap on ``response_data[25]``. A path repaired to 0.05 ns could
+       end at -0.035 ns at sign-off. The 0.023 ns found on the db113ad
+       layouts came from the 100 worst endpoints of each path group, and
+       over 5,000 endpoints hold less than these paths at the fast corner.
+       The least flow hold at the fast corner on these layouts is 0.122 ns
+       (base) and 0.127 ns (final), so 0.10 ns adds no buffer to them.
+   * - ``REPAIR_SLEW_MARGIN``
+     - 10%
+     - 10%
+     - The flow reads slews over 0.6 ns down to 0.913 times sign-off's,
+       which 10% covers. The pin over the limit needs a repeater on its
+       one-load net, not a margin.
+
 Not checked in 1.2
 ~~~~~~~~~~~~~~~~~~
 
 - The shift mode was not compared.
-- The endpoint lists hold 100 endpoints a path group, so each comparison
-  covers about 200 endpoints, not all of them.
+- The comparisons of the release 1.0 and db113ad layouts held 100
+  endpoints a path group, about 200 endpoints in all. That of the 66b5ed7
+  layouts above covers every endpoint.
 - The estimates were read on the route and final databases after detailed
   routing, not in the route stage before its repair, and the placement
   estimates of the clock tree stage were not read at all.
 - The -0.682 ns path of the d180 trial could not be timed on sign-off's
   wires, since its database no longer exists.
 - The cause of the two detoured nets in the router was not traced.
-- On the 66b5ed7 layout of the final revision only the worst slacks per
-  corner were compared. The endpoint lists, the timer on sign-off's SPEF,
-  the global-route estimates and the margins were not looked at again, and
-  the 0.318 ns gap on ``u_regfile.response_data[25]`` was not traced.
-- Why the flow's extractor differs from sign-off's with the same rules is
-  still not known.
+- On the 66b5ed7 layouts the global-route estimates were not read again,
+  and the ECO's margins were judged on the final databases, not on the
+  databases that each ECO round repaired.
+- Why the flow's extractor gives small nets more capacitance and long nets
+  less than sign-off's, with the same rules, is still not known. It was
+  measured, not explained.
+- On sign-off's own SPEF the flow's timer reads the slow-corner hold of
+  ``u_regfile.request_toggle`` 0.118 ns lower than sign-off, on the safe
+  side. That was not traced.
