@@ -434,8 +434,9 @@ The layout tool's extractor gives the large ``core_clk`` trunk nets 7% to
 266 fF) and the small nets of the ``axi_clk`` delay chain 0.2 to 0.5 fF
 more (0.4 to 2.1 fF at sign-off). At the slow corner of the final revision
 it therefore puts the ``core_clk`` mean 0.105 ns early and the ``axi_clk``
-mean 0.026 ns late, and most of the first is on the trunk (0.086 ns of the
-0.100 ns at the tap of zone 12 west). The clock report reads the lead
+mean 0.026 ns late, and most of the first is on the trunk. Of the
+0.100 ns by which the clock of ``response_data[25]`` (zone 12 west) reads
+early, 0.086 ns is there by its tap. The clock report reads the lead
 0.13 to 0.14 ns short at the slow corner, 0.08 to 0.09 ns at typical and
 0.05 ns at fast.
 
@@ -447,8 +448,11 @@ paths from ``axi_clk`` to ``core_clk`` and to the hold of paths from
 ``core_clk`` to ``axi_clk``, and takes the same from the other two checks.
 So a corner can take any lead from the present one less the smaller of the
 first two slacks up to the present one plus the smaller of the other two.
-Slacks are sign-off's worst over registers and SRAM pins (clock-gate
-enables have more).
+The slacks are the worst of all paths between the clocks, ports included,
+since a port budget counts from its clock's mean and moves with the tree.
+They come from a replay of sign-off's timing sessions in OpenROAD, which
+gives sign-off's worst slacks to 0.1 ps, with the paths chosen by their
+launch and capture clocks.
 
 Slow corner, from the whole sign-off runs of release 1.2 and the clock
 report of the same layouts (commit 66b5ed7), in ns:
@@ -469,19 +473,19 @@ report of the same layouts (commit 66b5ed7), in ns:
      - 0.366 / 0.223
      - 0.440 / 0.307
    * - Setup, ``axi_clk`` to ``core_clk``
-     - +1.274 (``access_word[9]`` to ``done_toggle``)
+     - +0.993 (``access_word[3]`` to ``frame_ready``)
      - +0.323 (``access_word[0]`` to ``response_data[25]``)
    * - Hold, ``core_clk`` to ``axi_clk``
-     - +1.206
-     - +1.047
+     - +1.003 (``scan_in[0]`` to ``access_word[5]``)
+     - +1.047 (``core_live`` to ``core_live_seen``)
    * - Hold, ``axi_clk`` to ``core_clk``
      - +1.524
      - +1.667
    * - Setup, ``core_clk`` to ``axi_clk``
-     - +5.110
-     - +5.232
+     - +3.915
+     - +3.795
    * - Lead this corner can take
-     - -0.840 to 1.890
+     - -0.627 to 1.890
      - 0.117 to 2.107
 
 Typical corner:
@@ -502,19 +506,19 @@ Typical corner:
      - 0.271 / 0.180
      - 0.308 / 0.225
    * - Setup, ``axi_clk`` to ``core_clk``
-     - +6.870
-     - +6.524
+     - +3.825
+     - +3.858
    * - Hold, ``core_clk`` to ``axi_clk``
-     - +0.577 (``done_toggle`` to ``done_toggle_seen``)
+     - +0.482 (``scan_in[0]`` to ``access_word[5]``)
      - +0.480 (``core_live`` to ``core_live_seen``)
    * - Hold, ``axi_clk`` to ``core_clk``
      - +0.648 (lockup latch to a scan input)
      - +0.667 (the same)
    * - Setup, ``core_clk`` to ``axi_clk``
-     - +8.086
-     - +8.156
+     - +5.075
+     - +5.024
    * - Lead this corner can take
-     - -0.306 to 0.919
+     - -0.211 to 0.919
      - -0.172 to 0.975
 
 Fast corner:
@@ -535,27 +539,27 @@ Fast corner:
      - 0.155 / 0.101
      - 0.179 / 0.129
    * - Setup, ``axi_clk`` to ``core_clk``
-     - +8.407
-     - +8.320
+     - +4.884
+     - +4.920
    * - Hold, ``core_clk`` to ``axi_clk``
-     - +0.256 (``done_toggle`` to ``done_toggle_seen``)
+     - +0.243 (``scan_in[0]`` to ``access_word[5]``)
      - +0.215 (``core_live`` to ``core_live_seen``)
    * - Hold, ``axi_clk`` to ``core_clk``
      - +0.380 (``access_wdata[31]`` to ``gen_stage[1].word[31]``)
      - +0.397 (``access_word[12]`` to ``response_error``)
    * - Setup, ``core_clk`` to ``axi_clk``
-     - +9.271
-     - +9.342
+     - +5.565
+     - +5.535
    * - Lead this corner can take
-     - -0.101 to 0.535
+     - -0.088 to 0.535
      - -0.036 to 0.576
 
 The delay chain scales with the rest of the ``axi_clk`` tree, whose mean
 falls 1.9 times from slow to typical and 2.8 times from slow to fast, so a
 change that moves the slow lead by 0.28 ns moves the fast one by 0.1 ns.
 Counted that way at the slow corner, the typical and fast windows are
--0.46 to 1.69 and -0.17 to 1.57 ns for the final revision, and -0.71 to
-1.58 and -0.36 to 1.45 ns for the base. Both revisions together can
+-0.46 to 1.69 and -0.17 to 1.57 ns for the final revision, and -0.54 to
+1.58 and -0.32 to 1.45 ns for the base. Both revisions together can
 therefore take a slow-corner lead of 0.12 to 1.45 ns on sign-off's
 extraction. The lower end is set by the final revision's AXI read path
 into ``response_data``, the upper end by hold from ``axi_clk`` to
@@ -567,9 +571,11 @@ The target of 0.35 ns either way does not follow from this. Letting
 hold at the fast corner by 0.06 ns. A lead over 0.35 ns costs nothing that
 fails, and both revisions pass with theirs. We propose a lead of 0.2 to
 0.8 ns at the slow corner on sign-off's extraction in its place, which is
-0.07 to 0.66 ns in the clock report. With it every check between the
-clocks keeps at least 0.08 ns at every corner on these layouts, and both
-present leads lie inside it, so the flow needs no change. Holding the
+0.07 to 0.66 ns in the clock report. We checked both ends in the replay,
+with the ``axi_clk`` tree moved by a source latency at each corner, and
+every path between the clocks kept at least +0.083 ns (the final
+revision's ``response_data[25]`` at a lead of 0.2 ns). Both present leads
+lie inside the range, so the flow needs no change. Holding the
 lead under 0.35 ns instead would take one more ``clkbuf_4`` (0.22 ns at
 the slow corner) in the chain, which leaves ``response_data[25]`` with
 0.10 ns.
