@@ -744,7 +744,7 @@ sign-off at +0.323 ns. The endpoint is the data input of a ``core_clk``
 register (``sdfxtp_1``) of the register file, and its worst path starts
 at ``u_regfile.access_word[0]``, an ``axi_clk`` register, so it is a
 one-cycle path from ``axi_clk`` to ``core_clk`` with 0.514 ns of
-uncertainty. We timed it four ways on copies of the release databases:
+uncertainty. We timed it four ways:
 
 .. list-table::
    :header-rows: 1
@@ -887,8 +887,9 @@ timer credits the common part, as on
 ``gen_engine[0].u_engine.operand[27]`` (+0.139 against +0.329 ns): data
 +0.235 ns, launch clock -0.128 ns and capture clock -0.074 ns. A path from
 ``axi_clk`` to ``core_clk`` shares nothing, so the early capture clock and
-the late launch add to the data, which makes these the largest gaps. The
-other direction gets the same credit on hold. Flow less sign-off, over
+the late launch add to the data, which makes these the largest gaps. On
+hold the same shifts work the other way, and these paths read hold more
+optimistically than any others. Flow less sign-off, over
 the endpoints within 1.5 ns of failing setup at the slow corner and within
 0.6 ns of failing hold at the fast corner:
 
