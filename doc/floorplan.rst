@@ -280,8 +280,8 @@ group, at the foot of the spine (``core_clk`` at x = 790 um), with the resets
 next to them. ``axi_clk`` serves only ``axi_regfile`` at the foot of the
 spine. Its tree is built from its pin, and delay buffers at its root bring
 its registers' mean arrival close to ``core_clk``'s at the slow corner
-(within the 0.35 ns of the targets below), because the two domains exchange
-data every cycle. The ``core_clk``
+(a lead of 0.2 to 0.8 ns, see `Lead of axi_clk`_), because the two domains
+exchange data every cycle. The ``core_clk``
 tree is planned for the channels, so that no clock net but the trunk has pins
 on both sides of a macro row. Both trees are built after placement by
 ``flow/clock_tree.tcl``.
@@ -407,8 +407,8 @@ At the slow corner, from the project's clock report of the routed layout.
      - at most 0.5 ns
      - Sign-off's limit for a block with macros. The frame and symbol registers are held in one band each, so they hang on one or two taps.
    * - ``axi_clk`` mean against ``core_clk`` mean
-     - within 0.35 ns
-     - Paths between the domains carry 0.15 ns of pin skew in their uncertainty, and the difference of the means adds to their setup or hold.
+     - a lead of 0.2 to 0.8 ns at the slow corner on sign-off's extraction (0.07 to 0.66 ns in the clock report)
+     - Paths between the domains carry 0.15 ns of pin skew in their uncertainty, and the difference of the means adds to their setup or hold. Release 1.2 planned 0.35 ns either way. The range is derived in `Lead of axi_clk`_.
 
 Lead of ``axi_clk``
 ~~~~~~~~~~~~~~~~~~~
@@ -569,9 +569,9 @@ The target of 0.35 ns either way does not follow from this. Letting
 ``axi_clk`` lag does the harm: at 0.35 ns late the final revision's
 ``response_data[25]`` would miss setup by 0.47 ns and ``core_live_seen``
 hold at the fast corner by 0.06 ns. A lead over 0.35 ns costs nothing that
-fails, and both revisions pass with theirs. We propose a lead of 0.2 to
-0.8 ns at the slow corner on sign-off's extraction in its place, which is
-0.07 to 0.66 ns in the clock report. We checked both ends in the replay,
+fails, and both revisions pass with theirs. The target is therefore a lead
+of 0.2 to 0.8 ns at the slow corner on sign-off's extraction, which is 0.07
+to 0.66 ns in the clock report. We checked both ends in the replay,
 with the ``axi_clk`` tree moved by a source latency at each corner, and
 every path between the clocks kept at least +0.083 ns (the final
 revision's ``response_data[25]`` at a lead of 0.2 ns). Both present leads
@@ -738,8 +738,8 @@ its reason.
      - 0.15 ns
      - Global-route estimates read the hold of the paths from ``core_clk`` to ``axi_clk`` up to 0.124 ns better than sign-off at the fast corner, because the layer values of the estimates are the same at both corners.
    * - ``ECO_HOLD_MARGIN``
-     - 0.05 ns
-     - The ECO stage repairs on extracted wires, which read the worst hold endpoints up to 0.035 ns worse than sign-off.
+     - 0.10 ns
+     - The ECO stage repairs on the flow's extracted wires, which read hold from ``axi_clk`` to ``core_clk`` up to 0.085 ns better than sign-off at the fast corner (``runs/flow_timing.rst``, release 1.2 layouts).
    * - ``REPAIR_SLEW_MARGIN``
      - 10%
      - Sign-off read 0.769 ns on a signal net that design repair had left under the SDC's 0.75 ns.

@@ -150,9 +150,10 @@ export CTS_MACRO_BUFFER  = sky130_fd_sc_hd__clkbuf_2
 # at the fast corner, so hold keeps 0.15 ns.
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.15
-# The ECO stage repairs hold on extracted wires, which read the worst hold
-# endpoints up to 0.035 ns worse than sign-off at the fast corner.
-export ECO_HOLD_MARGIN   = 0.05
+# The ECO stage repairs hold on the flow's extracted wires, which read hold
+# from axi_clk to core_clk up to 0.085 ns better than sign-off at the fast
+# corner (runs/flow_timing.rst).
+export ECO_HOLD_MARGIN   = 0.10
 export ECO_ROUNDS        = 2
 # A gated group this much later than the register mean at the slow corner,
 # on routed wires, has its clock gate moved one level up the tap tree.

@@ -314,8 +314,8 @@ comes from the flow's extraction.
    :header-rows: 1
 
    * - Setting
-     - Now
-     - Proposed
+     - Release 1.2
+     - Release 1.3
      - Reason
    * - ``SETUP_SLACK_MARGIN``
      - 0.05 ns
@@ -954,17 +954,18 @@ one pin over the limit, ``load_slew104011/A`` (0.772 ns at sign-off),
 reads 0.746 ns in the flow, over the ECO's target, on a net of one load
 that the ECO does not split.
 
-Proposed margins
-~~~~~~~~~~~~~~~~
+Margins
+~~~~~~~
 
-These are proposed only, and ``flow/config.mk`` is unchanged.
+Release 1.3 takes these margins into ``flow/config.mk``. Only the ECO's hold
+margin changes.
 
 .. list-table::
    :header-rows: 1
 
    * - Setting
-     - Now
-     - Proposed
+     - Release 1.2
+     - Release 1.3
      - Reason
    * - ``SETUP_SLACK_MARGIN``
      - 0.05 ns
