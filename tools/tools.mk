@@ -1,7 +1,7 @@
 # Tool bindings of the smp_bank build, included by the top Makefile
 #
 # Defines: SYNTH_TOP SYNTH_SOURCES SYNTH_PARAMETERS SYNTH_THREADS SYNTH_DIR
-#   SYNTH_GOAL SYNTH_NETLIST SYNTH_LIBS SYNTH_LEFS PNR CTS_HOOK SIM SIM_GATE_FLAGS EQCHECK_NETLIST
+#   SYNTH_GOAL SYNTH_NETLIST SYNTH_LIBS SYNTH_LEFS PNR CTS_HOOK ROUTE_HOOK SIM SIM_GATE_FLAGS EQCHECK_NETLIST
 #   EQCHECK_DIR EQCHECK_WALL_SECONDS
 # Rules: $(SYNTH_NETLIST), synth, equiv-placed, equiv-synth, scan-shift-sim,
 #   xprop-sim, test-scan-shift-sim, test-xprop-sim, tool-versions
@@ -26,6 +26,8 @@ SYNTH_LEFS        = $(TECH_LEF) $(SC_LEF) $(SRAM_LEF)
 PNR = laypnr -exit -no_init -no_splash -threads $(NUM_CORES)
 # the tree builder's own options (flow/clock_tree.tcl)
 export CTS_HOOK = tools/hooks/cts_options.tcl
+# length limits on long nets (flow/net_lengths.tcl)
+export ROUTE_HOOK = tools/hooks/net_lengths.tcl
 SIM = poppy sim
 
 # Netlists run on the kit's functional cell models without timing. Their
