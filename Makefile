@@ -89,12 +89,13 @@ $(SRAM_ANTENNA_LEF): $(SRAM_LEF) scripts/antenna_lef.py
 cts_INPUTS = $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
   flow/corners.tcl flow/constraints.tcl flow/cts.tcl flow/zones.tcl flow/clock_tree.tcl $(CTS_HOOK)
 route_INPUTS = $(FLOW_DIR)/cts/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
-  flow/corners.tcl flow/constraints.tcl flow/areas.tcl flow/route.tcl
+  flow/corners.tcl flow/constraints.tcl flow/areas.tcl flow/zones.tcl flow/net_lengths.tcl $(ROUTE_HOOK) flow/route.tcl
 # The ECO stage repairs the routed database on wires extracted one corner a
 # session, and the final stage starts from it.
 export FINAL_FROM = eco
 eco_INPUTS = $(FLOW_DIR)/route/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
-  flow/corners.tcl flow/constraints.tcl flow/areas.tcl flow/timing_routed.tcl flow/eco.tcl
+  flow/corners.tcl flow/constraints.tcl flow/areas.tcl flow/zones.tcl flow/net_lengths.tcl $(ROUTE_HOOK) \
+  flow/timing_routed.tcl flow/eco.tcl
 final_INPUTS = $(FLOW_DIR)/$(FINAL_FROM)/$(DESIGN_NAME).def $(SDC_FUNC) $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) \
   flow/corners.tcl flow/constraints.tcl flow/final.tcl
 

@@ -105,6 +105,10 @@ export SPARE_REACH       = 550
 # and then swells every cell by it.
 export GRT_ITERATIONS    = 200
 export GRT_ADJUST        = met1:0.45 met2:0.35 met3:0.1 met4:0.1
+# length limits on signal nets whose least route is NET_LENGTH_FROM um or
+# more (see flow/net_lengths.tcl); empty for none
+export NET_LENGTH_FROM   =
+export NET_LENGTH_FACTOR = 1.5
 # extra reserve of the route and ECO stages in crowded places, AREA=FRACTION
 # (see flow/areas.tcl); empty for none
 export GRT_REGION_ADJUST =

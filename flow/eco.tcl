@@ -106,6 +106,7 @@ foreach adjustment $::env(GRT_ADJUST) {
 }
 source $::env(FLOW_DIR_SCRIPTS)/areas.tcl
 adjust_crowded_areas
+source $::env(FLOW_DIR_SCRIPTS)/net_lengths.tcl
 set_placement_padding -masters $::env(TIE_PADDING_CELLS) -left 1 -right 1
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
