@@ -98,7 +98,7 @@ export SPARE_AREAS       = channel:1:west:120:400 channel:1:west:400:700 channel
   channel:5:west:120:400 channel:5:west:400:700 channel:5:east:120:400 channel:5:east:400:700 \
   channel:6:west:150:600 channel:6:east:150:600 spine:1 spine:3 spine:4 spine:5
 export SPARE_BIN         = 20
-export SPARE_REACH       = 550
+export SPARE_REACH       = 600
 
 # global route
 # The reserve is set in the global-route stage only. The placer reads it too,
@@ -165,6 +165,9 @@ export CLOCK_LATE_LIMIT  = 0.25
 # Sign-off read 0.769 ns on a signal net that design repair had left under
 # the SDC's 0.75 ns, so repair keeps 10% of the limit in hand.
 export REPAIR_SLEW_MARGIN = 10
+# The ECO sizes cells on extracted wires, which read slews within 10% of
+# sign-off (runs/flow_timing.rst).
+export ECO_SLEW_MARGIN   = 10
 # Longest wire that design repair leaves unbuffered, in um, at placement, after
 # the tree and on global-route wires; empty for none.
 export REPAIR_MAX_WIRE   =

@@ -116,7 +116,7 @@ unset_case_analysis [get_ports scan_en]
 # route. Sizing comes first because a buffer left to the repairs is placed on
 # the net's straight line, and in the final revision of release 1.1 such pairs
 # were routed round row 3 through the spine and made slower nets than before.
-set slew_target [expr {$::env(SLEW_LIMIT) * (1.0 - $::env(REPAIR_SLEW_MARGIN) / 100.0)}]
+set slew_target [expr {$::env(SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 set sized 0
 set unsized {}
 foreach cell [get_cells *] {

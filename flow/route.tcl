@@ -44,6 +44,10 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) {*}$max_wire
 read_constraints $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Timing repair makes long nets of its own, which the wire limit holds too.
+if {[llength $max_wire]} {
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) {*}$max_wire
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repair.rpt
 estimate_parasitics -global_routing

@@ -1,0 +1,173 @@
+Slew closure at placement and global route, release 1.3
+=======================================================
+
+Release 1.2 left one pin of the final revision over the slew limit (0.772 ns
+against 0.75 ns at the slow corner), behind a one-load net of 628 um that
+detailed routing laid as 1.9 mm round the spine beside row 2. Every earlier
+fix had come after routing (more ECO rounds, a repeater halfway along the
+net, reroutes on the full tracks, density limits) and had moved the detours
+to other nets. This record follows the fixes tried at placement and global
+route for release 1.3, on both revisions with the spare cells of release 1.3
+in place, and the die that came out of them.
+
+Each trial ran the layout flow from the floorplan to the final stage with its
+settings in a variant file (``flow/variants/s*.mk`` and ``w*.mk``), printed
+the detour report (``scripts/detours.py``) after the route stage and after
+each ECO round, and was judged by a sign-off run of its slack and electrical
+checks only. Placement was also judged by the congestion of a global route on
+the full tracks and at the standard reserve (``make groute``).
+
+What the detours are
+--------------------
+
+The detour report on the release 1.2 layouts (``runs/detours.rst``) and on
+the first trials shows three kinds of net that detailed routing takes far
+round:
+
+- nets that cross row 2 between channel 12 and channel 23, which the router
+  takes through a die-edge strip because the spine beside row 2 is full,
+- one-load nets that join repair buffers at the west ends of channels 45 and
+  56, which go along both channels and up the spine (about 2 mm) because the
+  west strip beside row 5 is full. The strip carries some 30 nets of 420 um
+  that timing repair laid past row 5 (rebuffered inputs of the row-5 west
+  macro's port 0), about 14.6 mm of wire beside a 416 um macro edge,
+- nets rerouted by an ECO round, which the incremental global route cannot
+  make room for and lays round the crowded places. Only the next round, or
+  sign-off after the last one, sees them.
+
+With the spare cells added and the settings of release 1.2 (trial ``s1``)
+the final revision got worse than release 1.2: 34 detoured nets (57.2 mm)
+after routing and 30 after the third ECO round, 23 pins over the slew limit
+up to 3.1 ns at sign-off and setup at -2.06 ns, all behind nets that the last
+ECO round rerouted (``net93830``, 3,538 um, 15.4 times its pins' box).
+
+Fixes at the release 1.2 die
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Global route of the placement, full tracks / reserve (overflow tracks)
+     - Detours after route, after the last ECO round (nets, mm)
+     - One-load nets the ECO could not split, last round
+     - Sign-off setup slow / hold (ns)
+     - Slew at the slow corner
+   * - ``s1_final``
+     - spare cells, release 1.2 settings
+     - 0 / 14,193
+     - 34 (57.2), 30 (50.4)
+     - 5
+     - -2.063 / +0.110
+     - 23 pins, up to 3.099 ns, and 6 capacitance misses
+   * - ``s2_final``
+     - F1: design repair buffers every wire over 500 um at placement, after the tree and on global-route wires
+     - 218 / 15,690
+     - 19 (31.6), 15 (22.1)
+     - 3
+     - +0.240 / +0.110
+     - 5 pins, up to 0.839 ns (``u_tbl_ram1`` ``addr0[6]``)
+   * - ``s3_final``
+     - F2: global-route reserve of at least 30% on every layer in the spine beside rows 2 and 4 and the mouths of channels 23 and 34
+     - as ``s1``
+     - route stage stopped with 237 DRC markers and 444 antenna violations, 43 detours (51.0)
+     - not reached
+     - not run
+     - not run
+   * - ``s4_final``
+     - F3: a length limit on each of 4,637 signal nets whose least route is 150 um or more (1.5 times that route plus 50 um), which the routers keep to as far as they can
+     - as ``s1``
+     - 29 (53.7), 20 (29.7)
+     - 11
+     - +0.055 / +0.100
+     - 25 pins, up to 1.615 ns (scan enables of the context port's clock gates)
+   * - ``s5_final``
+     - F1 and F3
+     - as ``s2``
+     - 12 (18.6), 11 (11.4)
+     - 5
+     - +0.280 / +0.067
+     - 1 pin, 0.851 ns (``_25360_/B2``, a net of 965 um from timing repair laid as 1.8 mm through the west strip beside row 2)
+   * - ``s5``
+     - base, F1 and F3
+     - not run
+     - 11 (18.5), 8 (15.1)
+     - 0
+     - +0.231 / +0.113
+     - 2 pins, up to 0.757 ns (``rebuffer78541/A``, west strip beside row 5)
+   * - ``s6_final``
+     - F1 also after the route stage's timing repair, and F3
+     - as ``s2``
+     - 20 (29.3), 15 (18.4)
+     - 5
+     - +0.264 / +0.044
+     - 2 pins, up to 0.785 ns
+   * - ``s6``
+     - base, as ``s6_final``
+     - 0 / 3,815
+     - 10 (17.0), 9 (16.1)
+     - 1
+     - +0.197 / +0.037
+     - 3 pins, up to 1.105 ns (``u_ctx_ram4`` ``addr1[6]``, measured at 1.48 ns by the last ECO round, which split it)
+   * - ``s7_final``
+     - ``s6`` and design repair aiming 30% under the limit instead of 10%
+     - as ``s2``
+     - 34 (57.4), 28 (40.8)
+     - 4
+     - see below
+     - see below
+   * - ``s7``
+     - base, as ``s7_final``
+     - not run
+     - 14 (24.1), 13 (22.3)
+     - 4
+     - see below
+     - see below
+
+F1 halved the detours and the misses of ``s1``, and F3 with it brought the
+final revision to one pin. F2 is the wrong tool for this router: it routes
+over an adjusted capacity where tracks are free, so the reserve of 30% only
+packed the rest of the die harder (59,292 tracks over the adjusted capacity
+against 19,648) and detailed routing did not close. F3 alone gave the long
+nets their way, and the scan enable tree of the context port's gates, whose
+nets are short, paid for it. The misses that remain in ``s5`` and ``s6`` are
+the first two kinds above, where a macro row has no room beside it for the
+nets that must pass it, and which net loses the place changes from run to
+run. Buffering harder (``s7``) added cells to the same places and made the
+detours worse.
+
+Three different fixes at placement and global route, alone and together,
+left one to three pins over the limit at the release 1.2 die in both
+revisions, so release 1.3 takes the smallest die found at which both pass.
+
+The die
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Floorplan change, with F1 and F3
+     - Die (um), area
+     - Global route of the base's placement
+     - Base at sign-off
+     - Final revision at sign-off
+   * - ``w1``
+     - both edge strips 10 um wider
+     - 1,599.42 x 2,554.08, 4,085,026 um2
+     - route stage stopped on global-route congestion: 155 nets to cross the east strip beside row 3 on 136 tracks
+     - not reached
+     - not reached
+   * - ``w3``
+     - spine 190 um
+     - 1,589.30 x 2,537.76, 4,033,297 um2
+     - not run
+     - 16 pins over the slew limit, up to 1.042 ns (``u_tbl_ram2`` ``din0``, west strip beside row 5)
+     - see below
+   * - ``w2``
+     - spine 200 um
+     - 1,599.42 x 2,554.08, 4,085,026 um2
+     - 0 / 1,693 (974 edges, against 3,815 on 2,285 edges at the release 1.2 die)
+     - pass: setup +0.222, hold +0.009 ns, no slew or capacitance miss, 1 detour (588 um) after routing and after the ECO
+     - see below
