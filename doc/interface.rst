@@ -397,6 +397,35 @@ AXI reset alone:
   land in part. Nothing else in the core domain changes: CTRL, descriptors,
   counters, tables and contexts keep their values, and frames go on flowing.
 
+Context of the frame in the back end:
+
+The back end reads the six context words of its frame in three core cycles
+from the hand-off (the hand-off cycle, the macro read and the load), or four
+when a frame acceptance has port 1 in the hand-off cycle. It writes the six
+words back at one core edge, all at the call's address. That edge is the
+second after the eighth symbol has left the back end, which with
+``sym_ready`` high and the output queue empty is the edge after that symbol
+is taken at the east port. A reset in either leaves the call's context as
+the table gives, never a mix of old and new words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - During the context read
+     - During the write-back
+   * - ``core_rst_n`` alone, or both resets
+     - The frame is dropped before any of its symbols is sent, and the call keeps the context from before the frame
+     - The call holds the written-back context if the write edge is core edge 4 of the reset or earlier, and the context from before the frame otherwise
+   * - ``axi_rst_n`` alone
+     - No effect. The frame sends its eight symbols and writes its context back
+     - No effect
+
+For example, a frame whose eighth symbol is taken at core edge 4 of a core
+reset has sent all its symbols, but its write edge is core edge 5, so its
+call keeps the context from before the frame. The next frame of that call
+runs on that context again.
+
 Accesses across resets:
 
 - An access is done at most once, and only if its handshake completed. An
