@@ -114,6 +114,7 @@ module smp_bank_tb;
   string test_name = "workload";
   int seed = 1;
   real period_ns = 12.121;
+  string then_name = "";
   longint cycle = 0;
   longint core_edges = 0;
   longint axi_edges = 0;
@@ -139,6 +140,7 @@ module smp_bank_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("failure_limit=%d", failure_limit));
     debug = $test$plusargs("debug");
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -645,11 +647,14 @@ module smp_bank_tb;
     axi_release();
   endtask
 
-  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output int response);
+  // With at_once set, the read is offered at the present drive point when it
+  // lies in the high half of axi_clk.
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output int response,
+                          input bit at_once = 0);
     int generation;
     int waited = 0;
     axi_acquire();
-    axi_step();
+    if (!at_once || axi_clk !== 1'b1) axi_step();
     generation = axi_reset_count;
     response = HUNG;
     data = 0;
@@ -2244,6 +2249,291 @@ module smp_bank_tb;
     final_checks(0, entries - 1);
   endtask
 
+  // resets across the back end's context read and write-back
+  // A group is four calls whose frames take one search time. The fourth
+  // frame waits at the port for an engine, so it is accepted at the edge
+  // after the target's hand-off edge. The read takes the hand-off cycle and
+  // the two after it, and the write edge follows the target's eighth symbol
+  // at the port by WRITE_LAG edges. The engines' table slots alternate from
+  // the core reset, so both marks depend on the parity of the target's
+  // acceptance against the last release of core_rst_n. Two groups without a
+  // reset measure them for each parity.
+  localparam int HANDOFF_CORE = 0;
+  localparam int HANDOFF_AXI = 1;
+  localparam int HANDOFF_BOTH = 2;
+  localparam int GROUP = 4;
+  localparam int READ_CYCLES = 3;
+  localparam int WRITE_CYCLES = 2;
+  localparam int WRITE_LAG = 1;
+  localparam int READ_FIRST = -2;
+  localparam int READ_LAST = 4;
+  localparam int WRITE_FIRST = -3;
+  localparam int WRITE_LAST = 2;
+  localparam longint NEVER = 64'd1 << 40;
+
+  int handoff_lead [2];
+  int symbol_lead [2];
+  longint core_release = 0;
+  int axi_rising_parity;
+  int read_hits [READ_CYCLES];
+  int write_hits [WRITE_CYCLES];
+  longint fourth_taken;
+  longint domain_entry;
+
+  always @(posedge core_rst_n) core_release = cycle;
+
+  // One core cycle, noting the fourth frame's acceptance before the reset
+  task automatic group_step(input int fourth);
+    core_step();
+    if (fourth_taken < 0 && next_step[fourth] > 0 && cycle < domain_entry) fourth_taken = cycle;
+  endtask
+
+  task automatic read_words(input int e, output logic [31:0] words [6]);
+    int response;
+    for (int w = 0; w < 6; w++) begin
+      axi_read(context_address(entry_call(e), w), words[w], response);
+      if (response != OKAY) fail($sformatf("context read of call %0d answered %0d", entry_call(e), response));
+    end
+  endtask
+
+  task automatic expect_context(input int e, input int k, input string where);
+    logic [31:0] words [6];
+    read_words(e, words);
+    for (int w = 0; w < 6; w++)
+      if (words[w] !== chain_word(e, k, w))
+        fail($sformatf("%s: call %0d word %0d reads 0x%08h, expected 0x%08h (chain context %0d)",
+                       where, entry_call(e), w, words[w], chain_word(e, k, w), k));
+  endtask
+
+  // A core reset between groups, released on the other parity
+  task automatic shift_slot_phase();
+    int length;
+    core_step();
+    length = (cycle + CORE_RESET_MIN) % 2 == core_release % 2 ? CORE_RESET_MIN + 1 : CORE_RESET_MIN;
+    core_rst_n = 0;
+    core_step(length);
+    core_rst_n = 1;
+    write_settings();
+  endtask
+
+  // One group. With a reset, its domain enters reset at the given number of
+  // edges after the hand-off (window 0) or after the write edge (window 1).
+  task automatic handoff_group(input int kind, input int group, input bit with_reset, input int window,
+                               input int offset, input string where);
+    int e = GROUP * group;
+    int fall_lead = kind == HANDOFF_AXI ? 2 * AXI_STAGES + 2 : CORE_STAGES + 1;
+    int core_length = kind == HANDOFF_AXI ? 0 : CORE_RESET_MIN;
+    int axi_length = kind == HANDOFF_CORE ? 0 : 2 * AXI_RESET_MIN;
+    int parity = -1;
+    int phase;
+    int entry;
+    bit landed;
+    longint accepted;
+    longint fall = -1;
+    longint last;
+    longint write_edge;
+    logic [31:0] data;
+    int response;
+
+    // The pin of an AXI reset changes in the high half of axi_clk only, so
+    // the target is accepted on the parity that puts the wanted edge there.
+    // The hand-off keeps to one slot phase, so half the edges need the slot
+    // phase moved against axi_clk first. A timing group takes the slot phase
+    // of its own number.
+    for (int attempt = 0; attempt < 2 && parity < 0; attempt++) begin
+      if (attempt > 0) shift_slot_phase();
+      for (int option = 0; option < 2 && parity < 0; option++) begin
+        int candidate = (group + option) % 2;
+        phase = int'((candidate - core_release % 2 + 2) % 2);
+        if (!with_reset) begin
+          if (phase == group) parity = candidate;
+        end else begin
+          entry = window == 0 ? handoff_lead[phase] - 1 + offset : symbol_lead[phase] + WRITE_LAG + offset;
+          if (kind == HANDOFF_CORE || (candidate + entry - fall_lead) % 2 == axi_rising_parity) parity = candidate;
+        end
+      end
+    end
+    if (parity < 0) fail($sformatf("%s: no acceptance parity reaches the wanted edge", where));
+
+    fourth_taken = -1;
+    domain_entry = NEVER;
+    @(posedge core_clk);
+    #1;
+    if (cycle % 2 != parity) begin
+      @(posedge core_clk);
+      #1;
+    end
+    for (int k = 0; k < GROUP; k++) directed.push_back(entry_first(e + k));
+    while (next_step[e] == 0) group_step(e + 3);
+    accepted = cycle;
+    if (accepted % 2 != parity) fail($sformatf("%s: target accepted on the wrong parity", where));
+
+    // reset
+    if (with_reset) begin
+      fall = accepted + entry - fall_lead;
+      domain_entry = kind == HANDOFF_AXI ? NEVER : fall + CORE_STAGES + 1;
+      if (fall <= cycle) fail($sformatf("%s: reset due before the target was seen", where));
+      while (cycle < fall) group_step(e + 3);
+      if (kind != HANDOFF_CORE && axi_clk !== 1'b1) fail($sformatf("%s: AXI pin would change in the low half", where));
+      write_edge = accepted + symbol_lead[phase] + WRITE_LAG;
+      landed = kind == HANDOFF_AXI || write_edge < domain_entry;
+      if (kind != HANDOFF_AXI) core_rst_n = 0;
+      if (kind != HANDOFF_CORE) begin
+        axi_rst_n = 0;
+        axi_reset_count++;
+        drop_axi_outputs();
+      end
+
+      // The next frame of the target is offered in the first cycle after
+      // the core reset ends, or of the AXI reset alone.
+      for (int i = 1; i <= (core_length > axi_length ? core_length : axi_length); i++) begin
+        if (i == (kind == HANDOFF_AXI ? axi_length : core_length)) begin
+          @(posedge core_clk);
+          #1;
+          directed.push_back(entry_first(e) + (landed ? 1 : 2));
+        end
+        group_step(e + 3);
+        if (i == core_length) core_rst_n = 1;
+        if (i == axi_length) axi_rst_n = 1;
+      end
+
+      // first AXI access, offered in the first AXI cycle after the last release
+      if (kind == HANDOFF_AXI) begin
+        axi_read(ADDR_PROFILE + 16, data, response, 1);
+        if (response != OKAY || data !== descriptors[4])
+          fail($sformatf("%s: first read after the reset answered %0d with 0x%08h", where, response, data));
+        while (next_step[e + 3] == 0 || last_done_cycle[e] < accepted) group_step(e + 3);
+      end else begin
+        logic [31:0] expected = chain_word(e, landed ? 1 : 0, 1);
+        axi_read(context_address(entry_call(e), 1), data, response, 1);
+        if (response != OKAY || data !== expected)
+          fail($sformatf("%s: first read after the reset answered %0d with 0x%08h, expected 0x%08h",
+                         where, response, data, expected));
+      end
+      last = last_done_cycle[e];
+    end else begin
+      while (next_step[e + 3] == 0 || last_done_cycle[e] < accepted) group_step(e + 3);
+      last = last_done_cycle[e];
+      landed = 1;
+      directed.push_back(entry_first(e) + 1);
+    end
+
+    // port marks against the timing groups
+    if (!with_reset) begin
+      handoff_lead[phase] = int'(fourth_taken - accepted);
+      symbol_lead[phase] = int'(last - accepted);
+      $display("%s: hand-off %0d edges and eighth symbol %0d edges after the target's acceptance",
+               where, handoff_lead[phase] - 1, symbol_lead[phase]);
+    end else begin
+      longint fourth_due = accepted + handoff_lead[phase];
+      longint last_due = accepted + symbol_lead[phase];
+      if (fourth_due < domain_entry && fourth_taken != fourth_due)
+        fail($sformatf("%s: fourth frame taken %0d edges after the target, %0d expected",
+                       where, fourth_taken - accepted, handoff_lead[phase]));
+      if (fourth_due >= domain_entry && fourth_taken >= 0)
+        fail($sformatf("%s: fourth frame taken while the core domain entered reset", where));
+      if (last_due < domain_entry && last != last_due)
+        fail($sformatf("%s: eighth symbol %0d edges after the target, %0d expected",
+                       where, last - accepted, symbol_lead[phase]));
+      if (last_due >= domain_entry && last >= accepted)
+        fail($sformatf("%s: eighth symbol taken while the core domain was in reset", where));
+    end
+
+    // cycles of the read and the write that the reset's first edge fell on
+    if (with_reset) begin
+      longint first_edge = kind == HANDOFF_AXI ? fall + 2 * AXI_STAGES + 2 : domain_entry;
+      longint read_edge = accepted + handoff_lead[phase] - 1;
+      if (first_edge >= read_edge && first_edge < read_edge + READ_CYCLES) read_hits[first_edge - read_edge]++;
+      if (first_edge <= write_edge && first_edge > write_edge - WRITE_CYCLES)
+        write_hits[first_edge - write_edge + WRITE_CYCLES - 1]++;
+      if (debug) $display("%0d: %s: first edge in reset %0d after the hand-off, %0d after the write, %s",
+                          cycle, where, first_edge - read_edge, first_edge - write_edge, landed ? "written" : "lost");
+    end
+
+    // contexts: the target as the rule says, the others untouched by a core reset
+    if (with_reset && kind != HANDOFF_AXI) begin
+      expect_context(e, landed ? 1 : 0, where);
+      for (int k = 1; k < GROUP; k++) expect_context(e + k, 0, where);
+      if (fourth_taken >= 0) directed.push_back(entry_first(e + 3));
+      write_settings();
+    end
+    drain();
+    expect_context(e, landed ? 2 : 3, where);
+    for (int k = 1; k < GROUP; k++) begin
+      if (with_reset && kind != HANDOFF_AXI && k < GROUP - 1) begin
+        next_step[e + k] = 0;
+        done_step[e + k] = 0;
+      end else begin
+        next_step[e + k] = 1;
+        done_step[e + k] = 1;
+      end
+      resync[e + k] = 0;
+      expect_context(e + k, done_step[e + k], where);
+    end
+    next_step[e] = entry_count(e);
+    done_step[e] = landed ? 2 : 3;
+    resync[e] = 0;
+  endtask
+
+  task automatic test_handoff(input int kind);
+    string kinds [3] = '{"core reset", "AXI reset", "both resets"};
+    int group = 2;
+    int points = (READ_LAST - READ_FIRST + 1) + (WRITE_LAST - WRITE_FIRST + 1);
+    ready_mode = READY_HIGH;
+    frame_mode = FRAMES_DIRECTED;
+    if (entries < GROUP * (points + 2)) begin
+      fail("case image has too few groups for the sweep");
+      return;
+    end
+    foreach (read_hits[k]) read_hits[k] = 0;
+    foreach (write_hits[k]) write_hits[k] = 0;
+    @(posedge axi_clk);
+    #1;
+    axi_rising_parity = int'(cycle % 2);
+
+    // timing groups, one for each slot phase
+    handoff_group(kind, 0, 0, 0, 0, "timing group 0");
+    handoff_group(kind, 1, 0, 0, 0, "timing group 1");
+
+    for (int d = READ_FIRST; d <= READ_LAST; d++) begin
+      handoff_group(kind, group, 1, 0, d, $sformatf("%s entering %0d edges after the hand-off", kinds[kind], d));
+      group++;
+    end
+    for (int d = WRITE_FIRST; d <= WRITE_LAST; d++) begin
+      handoff_group(kind, group, 1, 1, d, $sformatf("%s entering %0d edges after the write edge", kinds[kind], d));
+      group++;
+    end
+
+    $display("%s: first edges in reset per cycle of the context read %0d %0d %0d, of the write-back %0d %0d",
+             kinds[kind], read_hits[0], read_hits[1], read_hits[2], write_hits[0], write_hits[1]);
+    foreach (read_hits[k]) if (read_hits[k] == 0) fail($sformatf("no reset entered in cycle %0d of the context read", k));
+    foreach (write_hits[k]) if (write_hits[k] == 0) fail($sformatf("no reset entered in cycle %0d of the write-back", k));
+    for (int e = GROUP * group; e < entries; e++) begin
+      next_step[e] = entry_count(e);
+      done_step[e] = 0;
+    end
+    final_checks(0, entries - 1);
+  endtask
+
+  // A second test in the same run starts over on its own image, with both
+  // resets and the bench's per-image state cleared.
+  task automatic start_again(input string name);
+    stop_background();
+    frame_mode = FRAMES_DIRECTED;
+    ready_mode = READY_HIGH;
+    axi_skew = 0;
+    axi_ready_percent = 100;
+    check_error_latency = 0;
+    idle_calls_only = 0;
+    scratch.delete();
+    scratch_calls.delete();
+    table_expect.delete();
+    pending_resolve.delete();
+    pending_value.delete();
+    test_name = name;
+    start_up();
+  endtask
+
   // watchdog
   initial begin
     longint limit = 600000;
@@ -2257,9 +2547,7 @@ module smp_bank_tb;
     end
   end
 
-  initial begin
-    #1;
-    start_up();
+  task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "traffic": test_traffic();
@@ -2270,8 +2558,22 @@ module smp_bank_tb;
       "collisions": test_collisions();
       "context_atomic": test_context_atomic();
       "errors": test_errors();
+      "handoff_core": test_handoff(HANDOFF_CORE);
+      "handoff_axi": test_handoff(HANDOFF_AXI);
+      "handoff_both": test_handoff(HANDOFF_BOTH);
       default: fail({"unknown test ", test_name});
     endcase
+  endtask
+
+  initial begin
+    #1;
+    start_up();
+    run_test();
+    if (then_name != "") begin
+      $display("%s: %0d frames, %0d symbols, %0d cycles", test_name, frames_accepted, symbols_seen, cycle);
+      start_again(then_name);
+      run_test();
+    end
     $display("%s: %0d frames, %0d symbols, %0d cycles", test_name, frames_accepted, symbols_seen, cycle);
     $display("slowest AXI response: %0d AXI cycles after the access was taken", response_worst);
     finish_run();

@@ -38,6 +38,10 @@ LOAD_OFFSETS = 88
 # a race step's word field when the race is with a whole six-word load
 WHOLE_LOAD = 7
 
+# frame groups of each hand-off reset run: two timing passes and one group
+# for each reset offset of the sweep, with a spare
+HANDOFF_GROUPS = 16
+
 
 def shell_bits(M):
     return (M ** 8).bit_length() - 1
@@ -450,6 +454,45 @@ def collisions():
     return image
 
 
+def handoff(name, seed):
+    """Groups of four calls for resets across the back end's context read and
+    write-back. The first call of a group is the target. Its first frame
+    changes words 1 to 5, and its second frame, offered after the reset, is
+    given twice: on the written-back context and on the one from before. The
+    two give different symbols. One residue makes every frame take the same
+    time."""
+    rng = random.Random(seed)
+    profiles, descriptors = mixed_profiles()
+    profiles = {4: 2}
+    descriptors = [0, 0, 0, 0, descriptors[4], 0]
+    image = Image(name, profiles, descriptors, scratch=5)
+    residue = 200
+    image.parameter = residue
+    for group in range(HANDOFF_GROUPS):
+        calls = spread_calls(rng, 4, exclude=[chain.call for chain in image.calls])
+        chain = image.chain(calls[0], random_context(rng, 4))
+        before = list(chain.context)
+        while True:
+            first = random_bits(rng, residue)
+            _, after, error = image.process(before, first)
+            if not error and all(after[word] != before[word] for word in range(1, 6)):
+                break
+        while True:
+            second = random_bits(rng, residue)
+            written, _, _ = image.process(after, second)
+            kept, _, _ = image.process(before, second)
+            if written[0] != kept[0]:
+                break
+        chain.frame(first)
+        chain.frame(second)
+        chain.context = before
+        chain.frame(second)
+        for call in calls[1:]:
+            chain = image.chain(call, random_context(rng, 4))
+            chain.frame(random_bits(rng, residue))
+    return image
+
+
 def context_atomic():
     """Table words rewritten with their own values under traffic, then whole
     context loads, each racing one frame of its call at its own offset."""
@@ -564,7 +607,9 @@ def errors():
 def main():
     OUTPUT.mkdir(parents=True, exist_ok=True)
     for build in (workload, lambda: traffic_image("traffic", 2, 40, 6, 0.12),
-                  core_reset, axi_reset, reset_sweep, reset_random, collisions, context_atomic, errors):
+                  core_reset, axi_reset, reset_sweep, reset_random, collisions, context_atomic, errors,
+                  lambda: handoff("handoff_core", 11), lambda: handoff("handoff_axi", 12),
+                  lambda: handoff("handoff_both", 13)):
         build().write()
 
 
