@@ -32,7 +32,7 @@
     "timescale": "1ns/1ps",
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=traffic +seed=1", "+test=traffic +seed=2",
-                 "+test=core_reset", "+test=axi_reset", "+test=reset_sweep",
+                 "+test=core_reset +then=handoff_core", "+test=axi_reset +then=handoff_axi", "+test=reset_sweep +then=handoff_both",
                  "+test=reset_random +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
                  "+test=reset_random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
                  "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
