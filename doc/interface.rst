@@ -519,6 +519,12 @@ Gains and resets
   to their reset values, with CTRL and the descriptors. Every span then runs
   at unity until software loads the gains again.
 - An AXI reset alone changes no gain, and frames go on at the same levels.
+- The back end hands each symbol to the level stage, which holds it for
+  three core cycles, so a frame's write edge comes two edges before its
+  eighth symbol is taken at the east port (``sym_ready`` high and the output
+  queue empty). The rule of `Resets`_ for the context of the frame in the
+  back end still holds, so a core reset can keep a frame's written-back
+  context while it drops the frame's last symbols.
 - The gain registers are settings like CTRL and the descriptors, so the
   rules of `Resets`_ for setting writes hold for them. A gain write that
   meets a core or an AXI reset is answered, refused, cancelled or returned to

@@ -534,25 +534,23 @@
  
    localparam int ENGINES = 3;
    localparam int CORE_RESET_MIN = 8;
-@@ -114,6 +117,8 @@
+@@ -114,6 +117,7 @@
    string test_name = "workload";
    int seed = 1;
    real period_ns = 12.121;
 +  string cases_folder = "tests/cases";
-+  string then_name = "";
+   string then_name = "";
    longint cycle = 0;
    longint core_edges = 0;
-   longint axi_edges = 0;
-@@ -139,6 +144,8 @@
+@@ -140,6 +144,7 @@
    initial begin
      void'($value$plusargs("test=%s", test_name));
      void'($value$plusargs("seed=%d", seed));
 +    void'($value$plusargs("cases=%s", cases_folder));
-+    void'($value$plusargs("then=%s", then_name));
+     void'($value$plusargs("then=%s", then_name));
      void'($value$plusargs("failure_limit=%d", failure_limit));
      debug = $test$plusargs("debug");
-     void'($value$plusargs("period_ns=%f", period_ns));
-@@ -234,7 +241,7 @@
+@@ -236,7 +241,7 @@
  
    task automatic load_image();
      string path;
@@ -561,7 +559,7 @@
      for (int a = 0; a < 32; a++) image[a] = 0;
      $readmemh(path, image);
      if (image[0] !== TAG) begin
-@@ -275,10 +282,111 @@
+@@ -277,10 +282,111 @@
    int race_choice [];
    longint last_done_cycle [];
    int expect_steps [CALLS][$];
@@ -673,7 +671,7 @@
    int last_latency [];
    int pending_resolve [$];
    logic [31:0] pending_value [int];
-@@ -475,6 +583,7 @@
+@@ -477,6 +583,7 @@
      if (debug) $display("%0d: accepted call %0d step %0d", cycle, call, s - entry_first(e));
      expect_steps[call].push_back(s);
      expect_accept[call].push_back(cycle);
@@ -681,7 +679,7 @@
      if (next_step[e] <= s - entry_first(e)) next_step[e] = s - entry_first(e) + 1;
      locked[e] = 0;
      frame_taken = 1;
-@@ -505,20 +614,39 @@
+@@ -507,20 +614,39 @@
      if (open_call >= 0 && open_call != call)
        fail($sformatf("symbol of call %0d inside the eight symbols of call %0d", call, open_call));
      open_call = n == 7 ? -1 : call;
@@ -728,7 +726,7 @@
      symbols_seen++;
      last_symbol_cycle = cycle;
      symbol_count[call]++;
-@@ -529,6 +657,7 @@
+@@ -531,6 +657,7 @@
        symbol_count[call] = 0;
        void'(expect_steps[call].pop_front());
        void'(expect_accept[call].pop_front());
@@ -736,7 +734,7 @@
        if (step_kind(s) != RACE && step_kind(s) != ALTERNATE && done_step[e] <= s - entry_first(e))
          done_step[e] = s - entry_first(e) + 1;
        last_done_cycle[e] = cycle;
-@@ -554,6 +683,7 @@
+@@ -556,6 +683,7 @@
        end
        expect_steps[call].delete();
        expect_accept[call].delete();
@@ -744,7 +742,7 @@
        symbol_count[call] = 0;
      end
      frames_blocked = 1;
-@@ -562,6 +692,7 @@
+@@ -564,6 +692,7 @@
      frames_since_reset = 0;
      errors_since_reset = 0;
      frames_open = 0;
@@ -752,7 +750,7 @@
      core_reset_count++;
    endtask
  
-@@ -805,6 +936,12 @@
+@@ -810,6 +939,12 @@
        if (aw) begin
          writes_open++;
          aw_taken++;
@@ -765,7 +763,7 @@
          if (s_axi_awaddr[15:2] == ADDR_CTRL[15:2] && s_axi_wdata[0] && !core_in_reset()) frames_blocked = 0;
        end
        if (ar) reads_open++;
-@@ -924,6 +1061,7 @@
+@@ -929,6 +1064,7 @@
  
    task automatic write_settings();
      for (int p = 0; p < 6; p++) write_expect(ADDR_PROFILE + 4 * p, descriptors[p]);
@@ -773,7 +771,7 @@
      set_enable(1);
    endtask
  
-@@ -941,6 +1079,7 @@
+@@ -946,6 +1082,7 @@
      read_expect(ADDR_ERRORS, 0);
      read_expect(ADDR_FRAMES, 0);
      for (int p = 0; p < 6; p++) read_expect(ADDR_PROFILE + 4 * p, 0);
@@ -781,7 +779,7 @@
    endtask
  
    task automatic load_tables();
-@@ -1099,7 +1238,7 @@
+@@ -1104,7 +1241,7 @@
        end
        7: register_check();
        8: begin
@@ -790,7 +788,7 @@
          if (chance(40)) address = context_address($urandom_range(511), $urandom_range(7, 6));
          else address = unmapped[$urandom_range(7)];
          if (chance(50)) begin
-@@ -1112,13 +1251,20 @@
+@@ -1117,13 +1254,20 @@
          end
        end
        default: begin
@@ -815,7 +813,7 @@
          end
        end
      endcase
-@@ -1153,7 +1299,7 @@
+@@ -1158,7 +1302,7 @@
      case (which)
        0: begin
          axi_read(ADDR_ID, data, response);
@@ -824,7 +822,7 @@
        end
        1: begin
          axi_read(ADDR_CONFIG, data, response);
-@@ -1181,7 +1327,7 @@
+@@ -1186,7 +1330,7 @@
          if (response == OKAY && (data & ~32'h0001_0107) != 0) fail($sformatf("STATUS reads 0x%08h", data));
          if (chance(50)) begin
            axi_write(ADDR_ID, 32'hFFFF_FFFF, 4'hF, response);
@@ -833,7 +831,7 @@
          end
        end
      endcase
-@@ -1296,6 +1442,7 @@
+@@ -1301,6 +1445,7 @@
        last_done_cycle[e] = -100;
      end
      foreach (symbol_count[call]) symbol_count[call] = 0;
@@ -841,7 +839,7 @@
      if (test_name == "reset_random") begin
        random_start_release();
      end else begin
-@@ -1307,7 +1454,7 @@
+@@ -1312,7 +1457,7 @@
        axi_rst_n = 1;
        checks_on = 1;
      end
@@ -850,7 +848,7 @@
      read_expect(ADDR_CONFIG, ENGINES);
      check_reset_values();
      load_tables();
-@@ -1823,7 +1970,7 @@
+@@ -1828,7 +1973,7 @@
    int toggle_base = 0;
  
    task automatic last_write(input int toggle, input logic [15:0] address, input logic [31:0] data);
@@ -859,7 +857,7 @@
      write_expect(address, data);
    endtask
  
-@@ -1950,8 +2097,8 @@
+@@ -1955,8 +2100,8 @@
    endtask
  
    // Each target frame is stopped with its eighth symbol pending: two filler
@@ -870,7 +868,7 @@
    // sym_ready rises one core cycle later at each step, which lets the eighth
    // symbol in and so releases the write-back. Early releases must give the new
    // word and late ones the old. Both are required, so some step put the
-@@ -1987,10 +2134,10 @@
+@@ -1992,10 +2137,10 @@
        // seven symbols out, then one frame time for the back end to refill
        symbols = symbols_seen;
        sym_ready = 1;
@@ -883,8 +881,19 @@
  
        // read offered, sym_ready released k core cycles into the sweep window
        axi_step();
-@@ -2244,6 +2391,278 @@
-     final_checks(0, entries - 1);
+@@ -2264,7 +2409,9 @@
+   localparam int GROUP = 4;
+   localparam int READ_CYCLES = 3;
+   localparam int WRITE_CYCLES = 2;
+-  localparam int WRITE_LAG = 1;
++  // The level stage holds each symbol for three cycles after the back end,
++  // so the write edge comes before the eighth symbol reaches the port.
++  localparam int WRITE_LAG = -2;
+   localparam int READ_FIRST = -2;
+   localparam int READ_LAST = 4;
+   localparam int WRITE_FIRST = -3;
+@@ -2534,6 +2681,259 @@
+     start_up();
    endtask
  
 +  // level stage checks at the end of each frame at the port
@@ -1140,44 +1149,17 @@
 +    end
 +  endtask
 +
-+  // A second test in the same run starts over on its own image, with both
-+  // resets and the bench's per-image state cleared.
-+  task automatic start_again(input string name);
-+    stop_background();
-+    frame_mode = FRAMES_DIRECTED;
-+    ready_mode = READY_HIGH;
-+    axi_skew = 0;
-+    axi_ready_percent = 100;
-+    check_error_latency = 0;
-+    idle_calls_only = 0;
-+    scratch.delete();
-+    scratch_calls.delete();
-+    table_expect.delete();
-+    pending_resolve.delete();
-+    pending_value.delete();
-+    test_name = name;
-+    start_up();
-+  endtask
-+
    // watchdog
    initial begin
      longint limit = 600000;
-@@ -2270,8 +2689,15 @@
-       "collisions": test_collisions();
-       "context_atomic": test_context_atomic();
-       "errors": test_errors();
+@@ -2561,6 +2961,7 @@
+       "handoff_core": test_handoff(HANDOFF_CORE);
+       "handoff_axi": test_handoff(HANDOFF_AXI);
+       "handoff_both": test_handoff(HANDOFF_BOTH);
 +      "level": test_level();
        default: fail({"unknown test ", test_name});
      endcase
-+    if (then_name != "") begin
-+      $display("%s: %0d frames, %0d symbols, %0d cycles", test_name, frames_accepted, symbols_seen, cycle);
-+      start_again(then_name);
-+      if (test_name == "level") test_level();
-+      else fail({"unknown test ", test_name});
-+    end
-     $display("%s: %0d frames, %0d symbols, %0d cycles", test_name, frames_accepted, symbols_seen, cycle);
-     $display("slowest AXI response: %0d AXI cycles after the access was taken", response_worst);
-     finish_run();
+   endtask
 --- a/tests/cases/gen_level.py
 +++ b/tests/cases/gen_level.py
 @@ -0,0 +1,45 @@
