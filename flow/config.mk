@@ -34,7 +34,10 @@ export MACRO_ROUTE_INSET = 1.5
 # least channel widths in um, from the track budget in the floorplan document
 export CHANNEL_WEST      = 0
 export CHANNEL_EAST      = 8
-export CHANNEL_SPINE     = 180
+# At 180 um (release 1.2) the nets that must pass rows 2 and 5 found no room
+# beside them, and detailed routing laid some as 2 mm round a row, past what
+# any driver holds within the slew limit (runs/closure_1_3.rst).
+export CHANNEL_SPINE     = 200
 export CHANNEL_ROWS      = 40 60 110 60 70 40
 
 # soft blockages as side:channel:depth, depth in um from the spine
@@ -107,7 +110,9 @@ export GRT_ITERATIONS    = 200
 export GRT_ADJUST        = met1:0.45 met2:0.35 met3:0.1 met4:0.1
 # length limits on signal nets whose least route is NET_LENGTH_FROM um or
 # more (see flow/net_lengths.tcl); empty for none
-export NET_LENGTH_FROM   =
+# Nets of 150 um and more were the ones laid as millimetre detours
+# (runs/detours.rst), and the limits keep them first in line.
+export NET_LENGTH_FROM   = 150
 export NET_LENGTH_FACTOR = 1.5
 # extra reserve of the route and ECO stages in crowded places, AREA=FRACTION
 # (see flow/areas.tcl); empty for none
@@ -169,8 +174,11 @@ export REPAIR_SLEW_MARGIN = 10
 # sign-off (runs/flow_timing.rst).
 export ECO_SLEW_MARGIN   = 10
 # Longest wire that design repair leaves unbuffered, in um, at placement, after
-# the tree and on global-route wires; empty for none.
-export REPAIR_MAX_WIRE   =
+# the tree and on global-route wires; empty for none. A detour in a crowded
+# place makes a net up to four times as long, and the strongest buffer holds
+# the limit over about 1.8 mm at the slow corner, so no net leaves placement
+# over 500 um.
+export REPAIR_MAX_WIRE   = 500
 # the slew limit as the SDC sets it, for the ECO's own sizing, and the buffer
 # that splits a net whose driver has no stronger size
 export SLEW_LIMIT        = 0.75
