@@ -53,19 +53,23 @@ at the same aspect ratio. A trial can instead hold a given outline
      - 2,845,385 um2
    * - Core by the 44.5% rule at RTL freeze
      - 1,426.0 x 2,282.08 um
-   * - Width that the columns need (2 x 683.10 + 8 + 180, plus one routing cell of snap at each column)
-     - 1,568.00 um
+   * - Width that the columns need (2 x 683.10 + 8 + 200, plus one routing cell of snap at each column)
+     - 1,588.00 um
    * - Core built
-     - 1,568.14 x 2,510.56 um
+     - 1,588.38 x 2,543.20 um
    * - Die, with 5.52 um (x) and 5.44 um (y) between die and core
-     - 1,579.18 x 2,521.44 um (3.982 mm2)
+     - 1,599.42 x 2,554.08 um (4.085 mm2)
    * - Utilization by the rule
-     - 15.8% with the release 1.2 base netlist
+     - 14.5% with the release 1.3 base netlist
 
-The die is 20.8% over the specification's goal of 3,296,000 um2, 9.4% under
-release 1.1's 4.396 mm2 and 16% under the first layout's 4.754 mm2. The
-miss stands in ``signoff/pending``. The final revision's extra logic fits
-the same outline.
+The die is 23.9% over the specification's goal of 3,296,000 um2, 7.1% under
+release 1.1's 4.396 mm2 and 2.6% over release 1.2's 3.982 mm2. Release 1.2's
+die routed with a 180 um spine, but nets that must pass rows 2 and 5 found
+no room beside them there, and three fixes at placement and global route
+left pins of both revisions over the slew limit. A 190 um spine left 16, and
+the 200 um spine is the smallest found at which both revisions pass every
+check but the die goal (``runs/closure_1_3.rst``). The miss stands in
+``signoff/pending``. The final revision's extra logic fits the same outline.
 
 Macros
 ------
@@ -181,11 +185,11 @@ nets leave a channel half, most of them through its mouth at the spine.
    * - North edge
      - 94 west, 88 east
      - 40
-     - 58.80
+     - 70.74
    * - Rows 4 and 5
      - 253 west, 310 east
      - 70
-     - 73.36
+     - 80.26
    * - Rows 3 and 4
      - 220 west, 336 east
      - 60
@@ -193,7 +197,7 @@ nets leave a channel half, most of them through its mouth at the spine.
    * - Rows 2 and 3
      - 505 west, 233 east
      - 110
-     - 121.66
+     - 128.56
    * - Rows 1 and 2
      - 300 west, 264 east
      - 60
@@ -201,11 +205,11 @@ nets leave a channel half, most of them through its mouth at the spine.
    * - South edge
      - 79 west, 79 east
      - 40
-     - 41.12
+     - 48.02
    * - Spine
      - 140 and 187 across rows 2 and 3, plus the wiring of the intake, back end and engines that sit in it
-     - 180
-     - 186.30
+     - 200
+     - 207.00
 
 The spine is set by the overflow rather than by the crossing count. Its
 cells, the intake, the back end and the engines, take most of its tracks.
@@ -215,7 +219,12 @@ and 3 was held to 45% and the mouths of channels 23 and 45 got soft
 blockages, and 107 at 269 um. With the changed data flow of release 1.2 the
 same 186.3 um spine has no overflow on the full tracks, and narrower spines
 or channels overflow in the spine beside rows 2 and 3 and in the mouth of
-channel 23 (``runs/outline_attempts.rst``). Moving the frame pins, the
+channel 23 (``runs/outline_attempts.rst``). Routing without overflow was not
+enough, though. At 186.3 um detailed routing still laid nets that pass row 2
+or row 5 as millimetres of wire round the row, and release 1.3 widens the
+spine to 207 um, which halves the edges over the reserve at placement (974
+against 2,285) and leaves one detoured net in the routed base
+(``runs/closure_1_3.rst``). Moving the frame pins, the
 symbol pins or the output queue away from where the placer puts them made it
 worse every time. The channel between rows 2 and 3 is the tallest because
 the intake, the warp and the frame pins meet there.

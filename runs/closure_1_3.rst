@@ -115,15 +115,15 @@ Fixes at the release 1.2 die
      - as ``s2``
      - 34 (57.4), 28 (40.8)
      - 4
-     - see below
-     - see below
+     - +0.205 / +0.017
+     - 35 pins, up to 1.728 ns
    * - ``s7``
      - base, as ``s7_final``
      - not run
      - 14 (24.1), 13 (22.3)
      - 4
-     - see below
-     - see below
+     - +0.191 / +0.144
+     - 4 pins, up to 1.032 ns (``u_tbl_ram2`` ``din0[0]``, west strip beside row 5)
 
 F1 halved the detours and the misses of ``s1``, and F3 with it brought the
 final revision to one pin. F2 is the wrong tool for this router: it routes
@@ -164,10 +164,71 @@ The die
      - 1,589.30 x 2,537.76, 4,033,297 um2
      - not run
      - 16 pins over the slew limit, up to 1.042 ns (``u_tbl_ram2`` ``din0``, west strip beside row 5)
-     - see below
+     - 5 pins over the slew limit, up to 1.226 ns (``u_tbl_ram1`` ``din0[11]``)
    * - ``w2``
      - spine 200 um
      - 1,599.42 x 2,554.08, 4,085,026 um2
      - 0 / 1,693 (974 edges, against 3,815 on 2,285 edges at the release 1.2 die)
      - pass: setup +0.222, hold +0.009 ns, no slew or capacitance miss, 1 detour (588 um) after routing and after the ECO
-     - see below
+     - pass: setup +0.204, hold +0.061 ns, no slew or capacitance miss, 6 detours (11.2 mm) after routing and none after the first ECO round
+
+A 20 um wider spine takes the die from 3,981,808 to 4,085,047 um2 (+2.6%).
+It relieves exactly the places where the detours began: at placement the
+base's global route at the standard reserve is over it on 974 gcell edges by
+1,693 tracks, against 2,285 edges and 3,815 tracks at the release 1.2 die,
+and nothing is over the full tracks. The base then routes with one detoured
+net of 588 um, and the final revision's six detours after routing are all
+gone after the first ECO round. Widening the edge strips instead (``w1``)
+moved the rows, and the east strip beside row 3 could not take the 155 nets
+that had to pass it. The 190 um spine (``w3``) was not enough for the nets
+that pass row 5 on the west side.
+
+Release 1.3 therefore builds both revisions with the 200 um spine, the wire
+limit of 500 um on design repair (also after the route stage's timing
+repair) and the length limits on nets from 150 um (``flow/config.mk``). The
+release layouts were built from the committed settings in the base and
+final build folders, and their final DEFs are byte for byte those of ``w2``
+and ``w2_final``.
+
+ECO rounds
+----------
+
+The base keeps two ECO rounds and the final revision three, as in release
+1.2. What each round did in the release layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Base
+     - Final revision
+   * - 1
+     - 1 slew miss measured, 1 cell sized, 54 resized and 218 hold buffers for timing, 441 nets routed again
+     - 14 slew and capacitance misses measured, 9 cells sized and 5 nets split, 4 setup and 113 hold buffers, 316 nets routed again
+   * - 2
+     - no slew or capacitance miss measured, 433 setup and 64 hold buffers, 1,157 nets routed again
+     - no miss measured, 15 hold buffers, 43 nets routed again
+   * - 3
+     -
+     - no miss measured, 5 hold buffers, 14 nets routed again
+
+Each round's repairs change the wires that the next one measures, and the
+last round's are measured only by sign-off and by the detour report that the
+flow prints after it (``eco/detours.N.txt``): one net of 592 um in the base
+and none in the final revision. The second round of the base is its largest, with
+433 setup buffers. Why its first round left that much setup repair was not
+traced, and a third round on the base was not tried in this release.
+
+Not checked
+-----------
+
+- Each trial is one placement. The misses at the release 1.2 die move from
+  net to net between runs that differ only a little, so a trial that ends
+  with one pin says little about the next.
+- ``w1`` and ``w3`` were not run with other settings, and spines between 190
+  and 200 um were not tried, so 200 um is the smallest found, not the
+  smallest that could close.
+- Hold at the fast corner is +0.009 ns on the base's scan path from
+  ``coefficients[82]`` to a scan input of the context port. It passes, but
+  it is the least margin of the release. The flow's extraction read it
+  about 0.1 ns better.
