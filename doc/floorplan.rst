@@ -234,13 +234,20 @@ their budgets before each top edge is snapped down to the routing grid.
 
 The global-route stage (``make groute``) judges a placement on the full
 tracks and fails on any overflow there. It then routes again at the standard
-reserve and records the edges over it, without failing on them. The route
-stage holds the standard reserve and stops on any overflow, after the clock
-tree is built and timing repaired. At placement the clock nets are still
-single nets of up to 800 pins, and the intake and the back end gather in the
-spine beside rows 2 and 3, so the reserve is taken there: 5,383 tracks over
-it on the release 1.2 base and 9,252 on the final revision, all on edges with
-free tracks, while the route stage of both routes with none over it.
+reserve and records the edges over it, without failing on them. At placement
+the clock nets are still single nets of up to 800 pins, and the intake and
+the back end gather in the spine beside rows 2 and 3, so the reserve is taken
+there: 1,693 tracks over it on the release 1.3 base and 5,923 on the final
+revision, all on edges with free tracks.
+
+The route stage sets the same reserve after the clock tree is built. Its
+router stops where no track is left on an edge, but it goes past the reserve
+on edges that still have free tracks, and it reports them. The release 1.3
+base ends its global route 5,604 tracks over the reserve on 2,903 edges and
+the final revision 7,911 on 4,908 (release 1.2: 6,808 and 18,452), so
+the reserve is a target there, not a bound. Detailed routing then works
+with what is left, and the detour report after the route stage shows where
+it could not (``runs/detours.rst``).
 
 Pins
 ----

@@ -6,9 +6,9 @@ read_constraints $::env(SDC_FUNC)
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# The placement is judged on the tracks there are. The route stage holds the
-# standard reserve, and stops on any overflow, once the tree is built and
-# timing repaired. Before that the clock nets are single nets of up to 800
+# The placement is judged on the tracks there are. The route stage sets the
+# standard reserve once the tree is built and timing repaired, and stops only
+# where an edge has no track left. Before that the clock nets are single nets of up to 800
 # pins, and the router then takes part of the reserve at a few dozen edges
 # that still have free tracks. The route on the full tracks gives the
 # verdict, and a route at the reserve follows, so that the use of the reserve

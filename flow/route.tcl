@@ -29,7 +29,8 @@ adjust_crowded_areas
 source $::env(FLOW_DIR_SCRIPTS)/net_lengths.tcl
 set_placement_padding -masters $::env(TIE_PADDING_CELLS) -left 1 -right 1
 
-# global route, which stops on any overflow
+# Global route stops where an edge has no track left. It may go past the
+# reserve on edges that still have free tracks.
 global_route -congestion_iterations $::env(GRT_ITERATIONS) -congestion_report_file $stage_dir/congestion.rpt -guide_file $stage_dir/$::env(DESIGN_NAME).guide
 
 # repair on global-route wires

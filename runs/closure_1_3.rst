@@ -172,6 +172,12 @@ The die
      - pass: setup +0.222, hold +0.009 ns, no slew or capacitance miss, 1 detour (588 um) after routing and after the ECO
      - pass: setup +0.204, hold +0.061 ns, no slew or capacitance miss, 6 detours (11.2 mm) after routing and none after the first ECO round
 
+The congestion maps of the base's placement at the standard reserve, with
+the 180 um spine of release 1.2 (``s6``) and the 200 um spine (``w2``), are
+``runs/closure_spine180_congestion.png`` and
+``runs/closure_spine200_congestion.png``. Yellow to red marks gcell edges
+over the reserve.
+
 A 20 um wider spine takes the die from 3,981,808 to 4,085,047 um2 (+2.6%).
 It relieves exactly the places where the detours began: at placement the
 base's global route at the standard reserve is over it on 974 gcell edges by

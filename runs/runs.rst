@@ -452,6 +452,110 @@ register file and AXI context reads moved to port 1 of the context macros.
      - 0.45, 0.35, 0.1, 0.1
      - 0
      - 300,108 (sign-off's count)
+   * - 52
+     - release 1.3 trial s1, final revision: spare cells, release 1.2 settings
+     - trial sign-off, 23 slew pins
+     - -0.51 / -6.37
+     - -
+     - +0.110 (fast, sign-off)
+     - 0 on the full tracks; 14,193 over the reserve at placement
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 263,004
+   * - 53
+     - s2, final: design repair's wire limit of 500 um (F1)
+     - trial sign-off, 5 slew pins
+     - -0.77 / -12.35
+     - -
+     - +0.110
+     - 218 on the full tracks; 15,690 over the reserve
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 265,213
+   * - 54
+     - s3, final: 30% global-route reserve in six crowded areas (F2)
+     - route stage stopped
+     - -0.51 / -6.37
+     - -
+     - -
+     - 59,292 over the adjusted capacity in the route stage
+     - 0.45, 0.35, 0.1, 0.1 and 0.3 in the areas
+     - 237
+     - 263,004
+   * - 55
+     - s4, final: length limits on nets from 150 um (F3)
+     - trial sign-off, 25 slew pins
+     - -0.51 / -6.37
+     - -
+     - +0.100
+     - as run 52
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 263,004
+   * - 56
+     - s5, final and base: F1 and F3
+     - trial sign-off, 1 and 2 slew pins
+     - -0.77 / -12.35 (final), -0.32 / -0.32 (base)
+     - -
+     - +0.067, +0.113
+     - as run 53
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 265,213
+   * - 57
+     - s6, final and base: F1 also after the route stage's timing repair, F3
+     - trial sign-off, 2 and 3 slew pins
+     - as run 56
+     - -
+     - +0.044, +0.037
+     - base: 0 on the full tracks, 3,815 over the reserve
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 241,115
+   * - 58
+     - s7, final and base: run 57 with design repair 30% under the slew limit
+     - trial sign-off, 35 and 4 slew pins
+     - as run 56
+     - -
+     - +0.017, +0.144
+     - as run 57
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 241,115
+   * - 59
+     - w1, base: both edge strips 10 um wider, die 1,599.42 x 2,554.08 um
+     - route stage stopped
+     - -0.82 / -1.19
+     - -
+     - -
+     - 155 nets over 136 tracks at the east strip beside row 3
+     - 0.45, 0.35, 0.1, 0.1
+     - -
+     - 241,559
+   * - 60
+     - w3, base and final: 190 um spine, die 1,589.30 x 2,537.76 um
+     - trial sign-off, 16 and 5 slew pins
+     - -0.19 / -0.36 (base)
+     - -
+     - +0.020, +0.037
+     - -
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 241,510
+   * - 61
+     - w2, base and final: 200 um spine, die 1,599.42 x 2,554.08 um
+     - trial sign-off passes slack and electrical in both
+     - -0.37 / -1.87 (base), -0.45 / -3.82 (final)
+     - -
+     - +0.009, +0.061
+     - base: 0 on the full tracks, 1,693 over the reserve
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 242,522
+
+Runs 52 to 61 are the closure trials of release 1.3 at the release 1.2 die
+and on wider ones (``runs/closure_1_3.rst``). Their placed WNS is with ideal
+clocks, and their hold is sign-off's at the fast corner.
 
 Runs 46 to 48 are the three attempts of release 1.2 at the specification's
 outline and run 49 the smallest die found to route with the same RTL
