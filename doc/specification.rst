@@ -603,10 +603,11 @@ gives a core of 1,425.6 x 2,281.0 um (3.25 mm2) at 1.6:1, and a die about
 11 um larger each way. No arrangement of that outline routes, since the
 wiring of the units that sit between the macro rows needs more tracks than
 the rows leave beside them, so the layout uses a widened outline whose spine
-and channels are set by the global route (:doc:`floorplan`). With the data
-flow of release 1.2 (172,897 um2 of standard cells) that is a core of
-1,568.14 x 2,510.56 um and a die of 1,579.18 x 2,521.44 um (3.982 mm2), at
-15.8% utilization by the rule. The miss is listed as open.
+and channels are set by the global route and by detailed routing
+(:doc:`floorplan`). With the data flow of release 1.2 (172,897 um2 of
+standard cells) and the 200 um spine of release 1.3 that is a core of
+1,588.38 x 2,543.20 um and a die of 1,599.42 x 2,554.08 um (4.085 mm2), at
+14.5% utilization by the rule. The miss is listed as open.
 
 Precision measured
 ------------------
