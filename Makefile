@@ -19,7 +19,7 @@ export SRAM_LIB = $(FLOW_DIR)/libs/$(SRAM_NAME).lib
 
 .PHONY: all floorplan pdn place groute timing-placed picture check-floorplan test-check-floorplan \
   check-macro-resets test-check-macro-resets ci ci-function early clean-flow signoff FORCE picture-routed layout-picture \
-  scan-stitch model-test model-precision
+  scan-stitch model-test model-precision mutant-miters
 
 all: groute timing-placed picture check-floorplan
 
@@ -192,6 +192,18 @@ model-test:
 
 model-precision:
 	python3 model/precision.py
+
+# surviving mutants
+# Each proof in tests/mutants/proofs.toml compares the mutant with the RTL at
+# the ports of its unit. MUTANT_PROOFS names some of them, else all but the
+# bad example run. make mutant-proofs (tools/tools.mk) runs these miters and
+# the equivalence checker's proofs.
+MUTANT_PROOFS ?=
+MUTANT_PROOFS_DIR ?= build/mutant_proofs
+MUTANT_MITER_WALL_SECONDS ?= 1800
+
+mutant-miters:
+	python3 scripts/mutant_miter.py --out $(MUTANT_PROOFS_DIR)/miter --wall $(MUTANT_MITER_WALL_SECONDS) $(MUTANT_PROOFS)
 
 # registers behind the macro pins take a synchronized reset or none
 MACRO_RESET_LIBS = --liberty $(LIB_SLOW) --liberty $(SRAM_LIB)

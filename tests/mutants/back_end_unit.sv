@@ -1,0 +1,192 @@
+// Back end with the two ports that answer its reads, for the mutant proofs
+module back_end_unit #(
+    parameter int ENGINES = 3
+) (
+    input  logic                  clk,
+    input  logic                  rst_n,
+    input  logic                  rst_n_pin,
+    input  logic                  scan_en,
+
+    input  logic                  rec_valid,
+    output logic                  rec_ready,
+    input  logic [8:0]            rec_call,
+    input  logic                  rec_error,
+    input  logic [31:0]           rec_rings,
+    input  logic [47:0]           rec_bits,
+    input  logic [31:0]           rec_descriptor,
+    output logic                  sq_valid,
+    input  logic                  sq_ready,
+    output logic [8:0]            sq_call,
+    output logic [15:0]           sq_i,
+    output logic [15:0]           sq_q,
+    output logic                  wb_valid,
+    output logic [8:0]            wb_call,
+    output logic                  error_pulse,
+    output logic                  busy,
+
+    output logic [ENGINES-1:0]    eng_slot,
+    input  logic [ENGINES-1:0]    eng_rd_req,
+    input  logic [11*ENGINES-1:0] eng_rd_addr,
+    output logic [32*ENGINES-1:0] eng_rd_data,
+    input  logic                  tw_req,
+    input  logic                  tw_write,
+    input  logic [10:0]           tw_addr,
+    input  logic [31:0]           tw_wdata,
+    input  logic [3:0]            tw_wmask,
+    output logic                  tw_grant,
+    output logic                  tw_rvalid,
+    output logic [31:0]           tw_rdata,
+    output logic [3:0]            tbl_csb0,
+    output logic [3:0]            tbl_web0,
+    output logic [15:0]           tbl_wmask0,
+    output logic [35:0]           tbl_addr0,
+    output logic [127:0]          tbl_din0,
+    input  logic [127:0]          tbl_dout0,
+    output logic [3:0]            tbl_csb1,
+    output logic [35:0]           tbl_addr1,
+    input  logic [127:0]          tbl_dout1,
+
+    input  logic                  accept,
+    input  logic [8:0]            accept_call,
+    output logic                  word0_valid,
+    output logic [2:0]            word0_profile,
+    input  logic                  cw_live,
+    input  logic                  cw_req,
+    input  logic                  cw_write,
+    input  logic [8:0]            cw_call,
+    input  logic [2:0]            cw_word,
+    input  logic [31:0]           cw_wdata,
+    input  logic [3:0]            cw_wmask,
+    input  logic                  commit_grant,
+    output logic                  cw_grant,
+    output logic                  cw_rvalid,
+    output logic [31:0]           cw_rdata,
+    output logic [5:0]            ctx_csb0,
+    output logic [5:0]            ctx_web0,
+    output logic [23:0]           ctx_wmask0,
+    output logic [53:0]           ctx_addr0,
+    output logic [191:0]          ctx_din0,
+    output logic [5:0]            ctx_csb1,
+    output logic [53:0]           ctx_addr1,
+    input  logic [191:0]          ctx_dout1
+);
+
+    logic         handoff_req;
+    logic [8:0]   handoff_call;
+    logic         handoff_grant;
+    logic         handoff_rvalid;
+    logic [191:0] handoff_rdata;
+    logic         pt_req;
+    logic [8:0]   pt_addr;
+    logic         pt_grant;
+    logic         pt_rvalid;
+    logic [31:0]  pt_rdata;
+    logic [191:0] wb_context;
+
+    back_end u_back_end (
+        .clk(clk),
+        .rst_n(rst_n),
+        .rst_n_pin(rst_n_pin),
+        .scan_en(scan_en),
+        .rec_valid(rec_valid),
+        .rec_ready(rec_ready),
+        .rec_call(rec_call),
+        .rec_error(rec_error),
+        .rec_rings(rec_rings),
+        .rec_bits(rec_bits),
+        .rec_descriptor(rec_descriptor),
+        .handoff_req(handoff_req),
+        .handoff_call(handoff_call),
+        .handoff_grant(handoff_grant),
+        .handoff_rvalid(handoff_rvalid),
+        .handoff_rdata(handoff_rdata),
+        .pt_req(pt_req),
+        .pt_addr(pt_addr),
+        .pt_grant(pt_grant),
+        .pt_rvalid(pt_rvalid),
+        .pt_rdata(pt_rdata),
+        .sq_valid(sq_valid),
+        .sq_ready(sq_ready),
+        .sq_call(sq_call),
+        .sq_i(sq_i),
+        .sq_q(sq_q),
+        .wb_valid(wb_valid),
+        .wb_call(wb_call),
+        .wb_context(wb_context),
+        .error_pulse(error_pulse),
+        .busy(busy)
+    );
+
+    table_port #(
+        .ENGINES(ENGINES)
+    ) u_table_port (
+        .clk(clk),
+        .rst_n(rst_n),
+        .rst_n_pin(rst_n_pin),
+        .eng_slot(eng_slot),
+        .eng_rd_req(eng_rd_req),
+        .eng_rd_addr(eng_rd_addr),
+        .eng_rd_data(eng_rd_data),
+        .pt_req(pt_req),
+        .pt_addr(pt_addr),
+        .pt_grant(pt_grant),
+        .pt_rvalid(pt_rvalid),
+        .pt_rdata(pt_rdata),
+        .tw_req(tw_req),
+        .tw_write(tw_write),
+        .tw_addr(tw_addr),
+        .tw_wdata(tw_wdata),
+        .tw_wmask(tw_wmask),
+        .tw_grant(tw_grant),
+        .tw_rvalid(tw_rvalid),
+        .tw_rdata(tw_rdata),
+        .tbl_csb0(tbl_csb0),
+        .tbl_web0(tbl_web0),
+        .tbl_wmask0(tbl_wmask0),
+        .tbl_addr0(tbl_addr0),
+        .tbl_din0(tbl_din0),
+        .tbl_dout0(tbl_dout0),
+        .tbl_csb1(tbl_csb1),
+        .tbl_addr1(tbl_addr1),
+        .tbl_dout1(tbl_dout1)
+    );
+
+    context_port u_context_port (
+        .clk(clk),
+        .rst_n(rst_n),
+        .rst_n_pin(rst_n_pin),
+        .scan_en(scan_en),
+        .accept(accept),
+        .accept_call(accept_call),
+        .word0_valid(word0_valid),
+        .word0_profile(word0_profile),
+        .handoff_req(handoff_req),
+        .handoff_call(handoff_call),
+        .handoff_grant(handoff_grant),
+        .handoff_rvalid(handoff_rvalid),
+        .handoff_rdata(handoff_rdata),
+        .wb_valid(wb_valid),
+        .wb_call(wb_call),
+        .wb_context(wb_context),
+        .cw_live(cw_live),
+        .cw_req(cw_req),
+        .cw_write(cw_write),
+        .cw_call(cw_call),
+        .cw_word(cw_word),
+        .cw_wdata(cw_wdata),
+        .cw_wmask(cw_wmask),
+        .commit_grant(commit_grant),
+        .cw_grant(cw_grant),
+        .cw_rvalid(cw_rvalid),
+        .cw_rdata(cw_rdata),
+        .ctx_csb0(ctx_csb0),
+        .ctx_web0(ctx_web0),
+        .ctx_wmask0(ctx_wmask0),
+        .ctx_addr0(ctx_addr0),
+        .ctx_din0(ctx_din0),
+        .ctx_csb1(ctx_csb1),
+        .ctx_addr1(ctx_addr1),
+        .ctx_dout1(ctx_dout1)
+    );
+
+endmodule
