@@ -2,12 +2,13 @@
 #
 # Defines: SYNTH_TOP SYNTH_SOURCES SYNTH_PARAMETERS SYNTH_THREADS SYNTH_DIR
 #   SYNTH_GOAL SYNTH_NETLIST SYNTH_LIBS SYNTH_LEFS PNR CTS_HOOK SIM SIM_GATE_FLAGS EQCHECK_NETLIST
-#   EQCHECK_DIR EQCHECK_WALL_SECONDS
+#   EQCHECK_DIR EQCHECK_WALL_SECONDS MUTANT_PROOF_WALL_SECONDS
 # Rules: $(SYNTH_NETLIST), synth, equiv-placed, equiv-synth, scan-shift-sim,
-#   xprop-sim, test-scan-shift-sim, test-xprop-sim, tool-versions
+#   xprop-sim, test-scan-shift-sim, test-xprop-sim, mutant-proofs,
+#   test-mutant-proofs, tool-versions
 # Reads from the Makefile and flow/config.mk: FLOW_VARIANT, FLOW_DIR, NUM_CORES,
 #   LIB_SLOW, SRAM_LIB, SDC_FUNC, TECH_LEF, SC_LEF, SRAM_LEF, SIM_CELLS,
-#   SCAN_NETLIST, XPROP_NETLIST
+#   SCAN_NETLIST, XPROP_NETLIST, MUTANT_PROOFS, MUTANT_PROOFS_DIR
 
 FLOW_VARIANT ?= base
 
@@ -39,7 +40,7 @@ EQCHECK_DIR          ?= build/flow/$(FLOW_VARIANT)/eqcheck
 EQCHECK_WALL_SECONDS ?= 600
 
 .PHONY: synth equiv-placed equiv-synth scan-shift-sim xprop-sim test-scan-shift-sim test-xprop-sim \
-  tool-versions
+  mutant-proofs test-mutant-proofs tool-versions
 
 # The SRAM view and the SDC are named by the Makefile, which is read after
 # this file, so they are expanded only once all makefiles are in.
@@ -82,6 +83,27 @@ equiv-placed: $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
 
 equiv-synth: $(SYNTH_NETLIST)
 	$(call eqcheck_job,$<,synth)
+
+# surviving mutants
+# The checker holds a netlist of each mutant to the unmutated RTL and to the
+# mutated RTL of its unit, and only exit 0 of both passes. The miters of the
+# Makefile run as well, and the rule fails if either part fails.
+MUTANT_PROOF_WALL_SECONDS ?= 900
+
+mutant-proofs: $$(SRAM_LIB)
+	status=0; \
+	python3 tools/mutant_proofs.py --out $(MUTANT_PROOFS_DIR)/checker --lib $(LIB_SLOW) --lib $(SRAM_LIB) \
+	  --wall $(MUTANT_PROOF_WALL_SECONDS) --threads $(SYNTH_THREADS) $(MUTANT_PROOFS) || status=1; \
+	$(MAKE) --no-print-directory mutant-miters || status=1; \
+	exit $$status
+
+# A mutant that the ports show must end in a difference in both (exit 1 of
+# the checker, a failed assertion of the miter).
+test-mutant-proofs: $$(SRAM_LIB)
+	! $(MAKE) --no-print-directory mutant-proofs MUTANT_PROOFS=bad_gate_without_request \
+	  MUTANT_PROOFS_DIR=$(MUTANT_PROOFS_DIR)/test
+	grep -P '^bad_gate_without_request\tagainst_rtl\t1\t' $(MUTANT_PROOFS_DIR)/test/checker/summary.tsv
+	grep -P '^bad_gate_without_request\tmiter\t2\t.*DONE \(FAIL' $(MUTANT_PROOFS_DIR)/test/miter/summary.tsv
 
 # gate-level simulations
 scan-shift-sim: $$(SCAN_NETLIST)
