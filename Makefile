@@ -197,13 +197,16 @@ model-precision:
 # Each proof in tests/mutants/proofs.toml compares the mutant with the RTL at
 # the ports of its unit. MUTANT_PROOFS names some of them, else all but the
 # bad example run. make mutant-proofs (tools/tools.mk) runs these miters and
-# the equivalence checker's proofs.
+# the equivalence checker's proofs. MUTANT_ATTEMPTS=1 runs the methods listed
+# as attempts instead.
 MUTANT_PROOFS ?=
+MUTANT_ATTEMPTS ?=
 MUTANT_PROOFS_DIR ?= build/mutant_proofs
 MUTANT_MITER_WALL_SECONDS ?= 1800
 
 mutant-miters:
-	python3 scripts/mutant_miter.py --out $(MUTANT_PROOFS_DIR)/miter --wall $(MUTANT_MITER_WALL_SECONDS) $(MUTANT_PROOFS)
+	python3 scripts/mutant_miter.py --out $(MUTANT_PROOFS_DIR)/miter --wall $(MUTANT_MITER_WALL_SECONDS) \
+	  $(if $(MUTANT_ATTEMPTS),--attempts) $(MUTANT_PROOFS)
 
 # registers behind the macro pins take a synchronized reset or none
 MACRO_RESET_LIBS = --liberty $(LIB_SLOW) --liberty $(SRAM_LIB)

@@ -347,8 +347,9 @@ def prove_invariant(proof, sources, args, root):
         held = assert_hold(module, gate, *gates[gate])
     (folder / "invariant.json").write_text(json.dumps(netlist))
 
-    engine = proof.get("engine", "abc pdr")
-    text, status, seconds = run_sby(folder, "invariant.json", "mutant_invariant", engine, args.wall)
+    engine = proof.get("invariant_engine", "abc pdr")
+    depth = proof.get("invariant_depth")
+    text, status, seconds = run_sby(folder, "invariant.json", "mutant_invariant", engine, args.wall, depth)
     detail = f"{held} flops held" if held else "lemma " + proof.get("lemma", "")
     return name + "_invariant", f"{text} ({engine}, {detail})", status, seconds
 
@@ -441,10 +442,10 @@ def main():
     for proof in chosen:
         if "miter" in proof[key]:
             rows.append(("miter",) + prove(proof, sources, args, root))
-        if "induction" in proof[key]:
-            rows.append(("induction",) + prove(proof, sources, args, root, induction=True))
         if "invariant" in proof[key]:
             rows.append(("invariant",) + prove_invariant(proof, sources, args, root))
+        if "induction" in proof[key]:
+            rows.append(("induction",) + prove(proof, sources, args, root, induction=True))
     summary = ["proof\tjob\texit\tseconds\tverdict"]
     summary += [f"{name}\t{job}\t{status}\t{seconds:.1f}\t{text}" for job, name, text, status, seconds in rows]
     (args.out / "summary.tsv").write_text("\n".join(summary) + "\n")
