@@ -8,7 +8,7 @@
 #   test-mutant-proofs, tool-versions
 # Reads from the Makefile and flow/config.mk: FLOW_VARIANT, FLOW_DIR, NUM_CORES,
 #   LIB_SLOW, SRAM_LIB, SDC_FUNC, TECH_LEF, SC_LEF, SRAM_LEF, SIM_CELLS,
-#   SCAN_NETLIST, XPROP_NETLIST, MUTANT_PROOFS, MUTANT_PROOFS_DIR
+#   SCAN_NETLIST, XPROP_NETLIST, MUTANT_PROOFS, MUTANT_PROOFS_DIR, MUTANT_ATTEMPTS
 
 FLOW_VARIANT ?= base
 
@@ -93,7 +93,8 @@ MUTANT_PROOF_WALL_SECONDS ?= 900
 mutant-proofs: $$(SRAM_LIB)
 	status=0; \
 	python3 tools/mutant_proofs.py --out $(MUTANT_PROOFS_DIR)/checker --lib $(LIB_SLOW) --lib $(SRAM_LIB) \
-	  --wall $(MUTANT_PROOF_WALL_SECONDS) --threads $(SYNTH_THREADS) $(MUTANT_PROOFS) || status=1; \
+	  --wall $(MUTANT_PROOF_WALL_SECONDS) --threads $(SYNTH_THREADS) $(if $(MUTANT_ATTEMPTS),--attempts) \
+	  $(MUTANT_PROOFS) || status=1; \
 	$(MAKE) --no-print-directory mutant-miters || status=1; \
 	exit $$status
 
