@@ -1,5 +1,6 @@
     // symbol pipeline of the back end, by frame
-    // F counts the symbols that the precoder has finished in this frame.
+    // done_count is the number of symbols that the precoder has finished in
+    // this frame, and in_warp those queued, in the warp or waiting for it.
     logic       held;
     logic       waiting;
     logic       failed;
