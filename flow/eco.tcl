@@ -58,6 +58,7 @@ proc mean_latency {pins} {
 }
 
 set clock_nets_moved {}
+set parents_loaded [dict create]
 if {[lsearch -exact $corners slow] >= 0} {
   set register_pins {}
   foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
@@ -92,8 +93,23 @@ if {[lsearch -exact $corners slow] >= 0} {
     $clock_pin disconnect
     $clock_pin connect $parent
     lappend clock_nets_moved $net $parent
+    dict set parents_loaded $parent 1
     puts [format "eco: clock gate %s %.3f ns late, moved from %s to %s" [get_full_name $gate] $late \
       [$net getName] [$parent getName]]
+  }
+
+  # A moved gate loads its new net, whose other sinks then see the clock
+  # later: in the base of release 1.3 four gates moved onto one clkbuf_4 made
+  # the registers below it 0.37 ns late, past the port skew limit. The driver
+  # of each net that took gates is sized to the tap cell.
+  foreach parent [dict keys $parents_loaded] {
+    set driver [[$parent getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {$master ne $::env(CLOCK_TAP_CELL) && [regexp {__clkbuf_\d+$} $master]} {
+      unset_dont_touch [sta::db_inst_to_sta $driver]
+      replace_cell [sta::db_inst_to_sta $driver] $::env(CLOCK_TAP_CELL)
+      puts "eco: clock buffer [$driver getName] sized from $master to $::env(CLOCK_TAP_CELL) for the gates moved onto [$parent getName]"
+    }
   }
 }
 
