@@ -196,6 +196,27 @@ release layouts were built from the committed settings in the base and
 final build folders, and their final DEFs are byte for byte those of ``w2``
 and ``w2_final``.
 
+Port skew of the first release run
+----------------------------------
+
+The first whole sign-off run of the base at the 200 um spine failed one
+check that the trials had not run::
+
+    fail port_skew/func/ss_100C_1v60/core_clk: 0.60151 ns (at most 0.5), u_context_port.read_select_n[4]$_DFF_PP1_/CLK at 4.515, mean 3.913; 12 of 338 port registers over
+
+The clock report showed the same registers 0.26 ns after the mean after the
+route stage and 0.64 ns after it in the final layout, behind
+``clkbuf_leaf_0_clock_zone_23_west``, a ``clkbuf_4`` whose output slew had
+risen to 0.447 ns. The ECO's first round had moved nine late clock gates of
+band 23 one level up their tree, three of them onto that net, and the
+``clkbuf_4`` then drove 96 fF, so everything below it came later. The ECO now
+sizes the driver of every net that takes moved gates to the tap cell
+(``clkbuf_16``). In the rebuilt base three buffers were sized, the register
+spread in the clock report fell from 0.976 to 0.493 ns at the slow corner,
+and a sign-off run of the clocks, slack and electrical checks passed with a
+port skew of 0.282 ns, setup +0.208 ns and hold +0.106 ns. The final
+revision's ECO moves no gate, and its layout did not change.
+
 ECO rounds
 ----------
 
@@ -209,10 +230,10 @@ The base keeps two ECO rounds and the final revision three, as in release
      - Base
      - Final revision
    * - 1
-     - 1 slew miss measured, 1 cell sized, 54 resized and 218 hold buffers for timing, 441 nets routed again
+     - 1 slew miss measured, 1 cell sized, nine clock gates moved up their tree and three clock buffers sized for them, 77 resized and 188 hold buffers for timing, 432 nets routed again
      - 14 slew and capacitance misses measured, 9 cells sized and 5 nets split, 4 setup and 113 hold buffers, 316 nets routed again
    * - 2
-     - no slew or capacitance miss measured, 433 setup and 64 hold buffers, 1,157 nets routed again
+     - no slew or capacitance miss measured, 16 resized and 62 hold buffers, 119 nets routed again
      - no miss measured, 15 hold buffers, 43 nets routed again
    * - 3
      -
@@ -220,10 +241,8 @@ The base keeps two ECO rounds and the final revision three, as in release
 
 Each round's repairs change the wires that the next one measures, and the
 last round's are measured only by sign-off and by the detour report that the
-flow prints after it (``eco/detours.N.txt``): one net of 592 um in the base
-and none in the final revision. The second round of the base is its largest, with
-433 setup buffers. Why its first round left that much setup repair was not
-traced, and a third round on the base was not tried in this release.
+flow prints after it (``eco/detours.N.txt``): one net of 588 um in the base
+and none in the final revision. A third round on the base was not tried in this release.
 
 Not checked
 -----------
@@ -234,7 +253,6 @@ Not checked
 - ``w1`` and ``w3`` were not run with other settings, and spines between 190
   and 200 um were not tried, so 200 um is the smallest found, not the
   smallest that could close.
-- Hold at the fast corner is +0.009 ns on the base's scan path from
-  ``coefficients[82]`` to a scan input of the context port. It passes, but
-  it is the least margin of the release. The flow's extraction read it
-  about 0.1 ns better.
+- Before the clock fix, hold at the fast corner was +0.009 ns on the base's
+  scan path from ``coefficients[82]`` to a scan input of the context port,
+  which the flow's extraction read about 0.1 ns better.
