@@ -45,7 +45,7 @@ by their ``+test=`` argument.
      - An asynchronous reset clears the address registers of a write-back while the chip select and write enable are still active on a long net, so a call's words land at address 0.
      - moderate
      - Every register that drives a macro pin takes the synchronized reset, and the reset state idles the macros.
-     - CI script that traces the registers behind each macro pin in the synthesized netlist and fails on one reset from a raw reset pin (seen to fail on a patched netlist); ``core_reset``: core reset at every offset around a write-back, each context wholly old or new
+     - CI script that traces the registers behind each macro pin in the synthesized netlist and fails on one reset from a raw reset pin (seen to fail on a patched netlist); ``core_reset``: core reset at every offset around a write-back, each context wholly old or new; ``handoff_core``, ``handoff_axi``, ``handoff_both`` (second tests of ``core_reset``, ``axi_reset`` and ``reset_sweep``): each reset kind's first edge swept over every cycle of the back end's hand-off read and its write-back, with the context read back against the rule of :doc:`interface`
    * - R6
      - An AXI table write on port 0 to the word that an engine reads on port 1 in the same cycle returns undefined data, which ends up in the call's state.
      - moderate
