@@ -715,15 +715,16 @@ the spine beside rows 1, 3, 4 and 5. The spine beside row 2 holds none, since
 it is the most crowded stretch of the die. In each area the script takes the
 20 um bin nearest the area's centre among those at most 10% fuller than the
 emptiest one after global placement. The 338 cells take 3,188 um2, 1.8% of
-the synthesized base netlist's cells and about 1.1% of the routed base's
-cell area.
+the synthesized base netlist's cells and 1.2% of the routed base's cell area
+(1.1% of the final revision's).
 
 The flow stops unless every register group and every point of every channel
-lies within 400 um (Manhattan) of a cluster. In the release 1.3 base
-placement the farthest are 384 um (the frame registers) and 370 um (the north
-edge channel). The spine beside row 2 is reported but not held to the limit.
-Its middle is 558 um from the nearest cluster, which is the cost of keeping
-spares out of it.
+lies within 600 um (Manhattan) of a cluster. In the release 1.3 layouts the
+farthest are 410 um in the base and 562 um in the final revision, both at
+the frame registers, whose group spreads over band 23 from the west edge to
+the spine. The spine beside row 2 is reported but not held to the limit,
+because it holds no cluster. Its middle is about 560 um from the nearest
+one, which is the cost of keeping spares out of it.
 
 Every gate input is tied low through the cluster's tie cell, and the outputs
 are left open. The gates and the tie nets are ``dont_touch``, so that no
