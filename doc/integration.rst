@@ -29,7 +29,7 @@ products and are not kept in the repository.
      - the merged GDS of the final stage, with the cells' and SRAMs' layouts and the pin shapes on both the pin and the drawing datatypes
    * - ``smp_bank.lef``
      - abstract
-     - a CLASS BLOCK macro of 1,579.18 x 2,521.44 um with the signal pins on their edges, VDD and VSS pins on every met4 and met5 strap, and li1, met1 to met4 and both wells obstructed over the whole block
+     - a CLASS BLOCK macro of 1,599.42 x 2,554.08 um with the signal pins on their edges, VDD and VSS pins on every met4 and met5 strap, and li1, met1 to met4 and both wells obstructed over the whole block
    * - ``smp_bank_slow.lib``, ``smp_bank_typical.lib``, ``smp_bank_fast.lib``
      - timing model
      - one Liberty cell for the functional mode at each corner (see `Timing models`_)
@@ -73,11 +73,14 @@ therefore an estimate.
 
 The SPEF files come from the layout tool's own extraction, not from the one
 that sign-off runs, with the same rules files and the kit's via resistances,
-which ``make timing-routed`` and sign-off set as well. The table gives the
-worst slack of the release 1.2 layouts, one corner a session, in OpenSTA on
-the hand-off netlist and SPEF with the committed SDC, in the layout tool's
-timer on its own extraction (``make timing-routed``), and in sign-off. Setup
-is worst at the slow corner and hold at the fast corner in all three.
+which sign-off sets as well. The table gives the worst slack of the release
+1.3 layouts, one corner a session, in OpenSTA on the hand-off netlist and
+SPEF with the committed SDC, in the layout tool's timer on its own
+extraction as the clock report runs it (``make clock-report``), and in
+sign-off. The clock report's extraction leaves out the via resistances.
+``make timing-routed`` was not run on the release 1.3 layouts, so the
+figures of that target are not given here. Setup is worst at the slow corner
+and hold at the fast corner wherever they were measured.
 
 .. list-table::
    :header-rows: 1
@@ -85,54 +88,65 @@ is worst at the slow corner and hold at the fast corner in all three.
    * - Revision
      - Check
      - Hand-off files in OpenSTA (ns)
-     - ``make timing-routed`` (ns)
+     - Clock report (ns)
      - Sign-off (ns)
    * - base
      - setup, slow
-     - +0.030
-     - +0.029
-     - +0.280
+     - +0.024
+     - -0.133
+     - +0.208
    * - base
      - hold, fast
-     - +0.122
-     - +0.122
-     - +0.125
+     - +0.107
+     - +0.108
+     - +0.106
    * - final
      - setup, slow
-     - +0.006
-     - -0.103
-     - +0.269
+     - +0.034
+     - -0.154
+     - +0.204
    * - final
      - hold, fast
-     - +0.127
-     - +0.127
-     - +0.123
+     - +0.061
+     - +0.000
+     - +0.061
 
-On the base the worst setup path ends at ``u_back_end.u_warp.product_1[31]``
-with the hand-off files and in ``make timing-routed``, while sign-off's ends
-at ``gen_engine[0].u_engine.operand[28]``, which the other two put at +0.056
-and +0.055 ns. In the final revision the hand-off files end the worst path
-at ``u_regfile.response_data[25]``, and ``make timing-routed`` reads that
-register at +0.005 ns, though its worst endpoint is ``frame_ready`` (see
-below). Sign-off puts ``response_data[25]`` at +0.323 ns, and its worst path
-runs from a read of ``u_ctx_ram5`` to ``u_regfile.response_data[5]``, which
-``make timing-routed`` reads at +0.248 ns. That path starts at an SRAM, so
-its figure is an estimate.
+On the base the worst setup path ends at
+``u_back_end.u_precoder.product_a[26]`` with the hand-off files, while
+sign-off's runs from ``frame_call[3]`` to the enable of the clock gate
+``u_intake.gen_record[2].u_frame_gate.u_cell``. The worst hold path runs from a frame
+input to ``u_intake.gen_record[0].bits[19]`` with the hand-off files and in
+sign-off. In the final revision the worst setup path ends at the enable of
+the clock gate ``u_tx_level.gen_step[13].u_gate.u_cell`` with the hand-off
+files and in sign-off, which launches it from ``u_regfile.access_word[7]``.
+The worst hold path runs from a frame input to
+``u_intake.gen_record[2].bits[21]`` with the hand-off files and to
+``u_intake.gen_record[1].bits[21]`` in sign-off. The clock report's timer
+reads both revisions short of setup at the slow corner, by 0.133 ns (base)
+and 0.154 ns (final revision), where the hand-off files give +0.024 and
++0.034 ns. It names no path, and its extraction leaves out the via
+resistances. We did not trace the difference in this release.
 
-Sign-off of the final revision ends ``SIGNOFF OPEN``, so the final revision
-is not signed off. The slew check fails on one pin at the slow corner in
-both modes (``load_slew104011/A``, 0.772 ns against the limit of 0.75 ns),
-and the die area is over its goal, as on the base. Both misses stand as open
-items with their cause. Every other check passes, setup, hold and
-capacitance included.
+The whole sign-off run of the base ends ``SIGNOFF OPEN``. Every check
+passes but the die-area goal, which stands on the pending list as in release
+1.2, so the base is not signed off. The whole run of the final revision on
+its layout had not finished when this page was written, so its sign-off
+figures come from a run of the clocks, slack and electrical checks alone on
+the same layout, which passed all three. An earlier whole run of the final
+revision on that layout stopped after its DRC check without a report, and
+the checks it had finished passed, equivalence, the frozen pins and outline,
+antenna and DRC among them. The whole run of the first base layout of
+release 1.3 ended ``SIGNOFF FAIL`` on the port skew of ``core_clk`` (see
+`Clocks`_).
 
-The ``frame_ready`` path reads about 0.4 ns worse than sign-off in the layout
-tool's timer, at +0.034 ns against +0.437 ns on the base and at -0.103 ns
-against +0.301 ns on the final revision. That timer counts the two port
-budgets from different edges of their reference register
-(``runs/flow_timing.rst``), so a chip-level run in it will show the path
-with less slack than the block's sign-off. OpenSTA on the hand-off files
-gives it +0.420 and +0.276 ns.
+OpenSTA on the hand-off files gives ``frame_ready`` +0.378 ns on the base
+and +0.211 ns on the final revision at the slow corner, and sign-off gives
++0.389 ns and +0.224 ns. In release 1.2 the layout tool's timer read
+this path about 0.4 ns worse than sign-off, because it counts the two port budgets
+from different edges of their reference register (``runs/flow_timing.rst``),
+so a chip-level run in that timer will show the path with less slack than
+the block's sign-off. That timer's figure for the path was not measured on
+the release 1.3 layouts.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -153,24 +167,30 @@ trees as minimum and maximum clock-tree paths. ``frame_ready`` has
 clock-to-output arcs from both clock pins, because the enable bit that gates
 it is an ``axi_clk`` register. One arc is combinational: ``frame_ready``
 depends on ``frame_call`` in the same cycle (see :doc:`interface`). In both
-revisions the three models hold the same 521 timing groups, and every delay,
-clock-tree path and hold time in them is smaller at the fast corner than at
-the slow one. Most setup times are negative, because the clock tree inside
-the block is longer than the input paths, and nearly all of them lie closer
-to zero at the fast corner. The port timing that the models give is listed
-under `Port timing`_.
+revisions the three models hold the same 521 timing groups. Read at the
+transitions and loads given under `Port timing`_, every delay and
+clock-tree path in them is smaller at the fast corner than at the slow one,
+and so is every hold time, with one exception in the final revision. There
+the hold time of ``scan_in[2]`` against ``core_clk`` for a rising input is
++0.061 ns at the fast corner against -0.312 ns at the slow one. Most setup
+times are negative (284 of the 306 setup tables of the base at the slow
+corner, 279 of the final revision), because the clock tree inside the block
+is longer than the input paths, and nearly all of them lie closer to zero at
+the fast corner (every one on the base, 304 of 306 on the final revision).
+The port timing that the models give is listed under `Port timing`_.
 
 The block's own derates (5% on cells and nets, 10% on the SRAM) are in force
-when a model is written. In a typical model of the base written without them,
-the setup and hold times moved by up to 0.22 ns (0.13 to 0.15 ns on
-``frame_bits[0]``), and so did the pulse-width and period checks of the
-clock pins, while the clock-to-output arcs, the combinational arcs and the
-clock-tree paths did not change.
+when a model is written. On the base of release 1.2 we wrote a typical
+model without them, and the setup and hold times moved by up to 0.22 ns,
+and so did the pulse-width and period checks of the clock pins, while the
+clock-to-output arcs, the combinational arcs and the clock-tree paths did
+not change. This was not repeated on the release 1.3 models.
 
 An input driver in the SDC is known to be counted into every arc of a model
-by some writers. On the base layout we wrote the slow and fast models with
-and without ``set_driving_cell`` and got identical files, so the models are
-written from the committed SDC.
+by some writers. On the base layout of release 1.2 we wrote the slow and
+fast models with and without ``set_driving_cell`` and got identical files,
+so the models are written from the committed SDC. This was not repeated on
+the release 1.3 models either.
 
 Constraints
 ~~~~~~~~~~~
@@ -184,7 +204,7 @@ at once. The file sources nothing, sets the clocks as propagated, and names
 the driving cell by cell alone, so that each corner takes it from its own
 library.
 
-The references of release 1.2 are these:
+The references of release 1.3 are these:
 
 .. list-table::
    :header-rows: 1
@@ -193,37 +213,34 @@ The references of release 1.2 are these:
      - ``core_clk`` budgets
      - ``axi_clk`` budgets
    * - base
-     - ``u_intake.gen_record[0].descriptor[5]``
-     - ``u_regfile.access_wdata[13]``
+     - ``gen_engine[1].u_engine.rem[14]``
+     - ``u_regfile.access_word[8]``
    * - final
-     - ``u_regfile.gen_profile[3].descriptor[31]``
-     - ``u_regfile.s_axi_rdata[13]``
+     - ``u_tx_level.gen_span[12].select[2]``
+     - ``u_regfile.s_axi_rdata[23]``
 
-Their clock arrivals lie within 6 ps of the register means in the clock
-report at every corner, with two exceptions. The base's ``axi_clk``
-reference arrives 17 ps after the mean at the slow corner, and the final
-revision's ``core_clk`` reference arrives 10 to 13 ps before the mean at
-every corner.
+In the clock report the final revision's references arrive within 3 ps of
+their register mean at every corner. The base's arrive within 8 ps of it,
+the ``core_clk`` reference 6 to 7 ps before the mean at the slow and typical
+corners and 8 ps after it at the fast corner, and the ``axi_clk`` reference
+3 to 7 ps before it.
 
 Because one register serves all three corners, the hand-off SDC is not
 exactly the sign-off's reading. Note that the committed SDC must be read
 after the parasitics. Read before them, that procedure picks the reference
-from arrivals without wires, and the worst input hold came out at +0.267 ns
-instead of +0.472 ns on the base at the slow corner, and at +0.085 ns
-instead of +0.129 ns on the final revision at the fast corner.
+from arrivals without wires. The worst input hold then came out at
++0.214 ns instead of +0.378 ns on the base at the slow corner, and at
++0.002 ns instead of +0.061 ns on the final revision at the fast corner.
 
 We compared the two files on both revisions at every corner in both modes,
 with the hand-off SPEF read first. They gave the same worst setup slack
-everywhere. The worst hold slack was the same in the final revision and
-within 5 ps on the base, except the base at the slow corner, where the
-hand-off SDC gives +0.491 ns against +0.472 ns. On the worst input and
-output paths the slack differed by at most 5 ps on the base and 10 ps on the
-final revision, whose ``core_clk`` reference lies 10 to 13 ps before the
-mean. The exception is the ``axi_clk`` ports of the base at the slow corner,
-where the hand-off reference lies 17 ps after the mean and the slack
-differed by up to 33 ps. The worst input hold of the base at the fast
-corner, for example, was +0.135 ns with the hand-off SDC against +0.138 ns
-with the committed one.
+everywhere. The worst hold slack differed by at most 7 ps. On the base the
+hand-off SDC gives +0.372 ns against +0.378 ns at the slow corner and
++0.181 ns against +0.188 ns at typical, because its ``core_clk`` reference
+lies 6 to 7 ps before the mean there, and in the final revision it gives
++0.063 ns against +0.061 ns at the fast corner. On the worst path to each
+clock's registers and ports the slack differed by at most 10 ps on the base,
+at the ``axi_clk`` ports, and by at most 3 ps in the final revision.
 
 Clocks
 ------
@@ -255,9 +272,11 @@ entry), the ``axi_clk`` tree has delay buffers at its root that bring its
 registers near the ``core_clk`` registers' mean, and the SRAM clock pins are
 balanced to the registers. The tables give the insertion delay from each
 clock pin to the register clock pins of its tree (midway between the early
-and late arrival), and the skew as the spread between the earliest and the
-latest register, from the project's clock report of each routed layout in
-the functional mode (``make clock-report``, release 1.2).
+and late arrival), their mean and spread, and the SRAM clock pins, from the
+project's clock report of each routed layout of release 1.3 in the
+functional mode (``make clock-report``). The ``core_clk`` registers are
+3,406 clock pins on the base and 3,773 in the final revision, the 52 spare
+flops included, and the ``axi_clk`` registers are 97 in both.
 
 .. list-table::
    :header-rows: 1
@@ -266,43 +285,50 @@ the functional mode (``make clock-report``, release 1.2).
      - Corner
      - Insertion delay, registers (ns)
      - Mean (ns)
-     - Skew (ns)
+     - Spread (ns)
      - SRAM clock pins (ns)
+     - SRAM pins from the register mean (ns)
    * - ``core_clk``
      - slow
-     - 3.583 to 4.045
-     - 3.860
-     - 0.462
-     - 3.460 to 3.959
+     - 3.484 to 3.977
+     - 3.794
+     - 0.493
+     - 3.471 to 3.758
+     - -0.324 to -0.037
    * - ``core_clk``
      - typical
-     - 1.961 to 2.226
-     - 2.124
-     - 0.265
-     - 1.931 to 2.216
+     - 1.917 to 2.199
+     - 2.089
+     - 0.282
+     - 1.935 to 2.099
+     - -0.155 to +0.010
    * - ``core_clk``
      - fast
-     - 1.279 to 1.446
-     - 1.379
-     - 0.168
-     - 1.294 to 1.472
+     - 1.250 to 1.436
+     - 1.359
+     - 0.186
+     - 1.294 to 1.401
+     - -0.065 to +0.042
    * - ``axi_clk``
      - slow
-     - 3.604 to 3.762
-     - 3.637
-     - 0.159
+     - 3.651 to 3.757
+     - 3.702
+     - 0.106
+     -
      -
    * - ``axi_clk``
      - typical
-     - 1.934 to 2.059
-     - 1.944
-     - 0.125
+     - 1.943 to 2.062
+     - 1.983
+     - 0.119
+     -
      -
    * - ``axi_clk``
      - fast
-     - 1.273 to 1.365
-     - 1.278
-     - 0.092
+     - 1.270 to 1.369
+     - 1.304
+     - 0.100
+     -
      -
 
 .. list-table::
@@ -312,56 +338,104 @@ the functional mode (``make clock-report``, release 1.2).
      - Corner
      - Insertion delay, registers (ns)
      - Mean (ns)
-     - Skew (ns)
+     - Spread (ns)
      - SRAM clock pins (ns)
+     - SRAM pins from the register mean (ns)
    * - ``core_clk``
      - slow
-     - 3.512 to 4.105
-     - 3.790
-     - 0.592
-     - 3.394 to 3.792
+     - 3.146 to 3.773
+     - 3.543
+     - 0.627
+     - 3.136 to 3.503
+     - -0.407 to -0.041
    * - ``core_clk``
      - typical
-     - 1.939 to 2.274
-     - 2.090
-     - 0.336
-     - 1.896 to 2.121
+     - 1.760 to 2.076
+     - 1.949
+     - 0.316
+     - 1.765 to 1.958
+     - -0.185 to +0.008
    * - ``core_clk``
      - fast
-     - 1.262 to 1.467
-     - 1.355
-     - 0.205
-     - 1.268 to 1.408
+     - 1.152 to 1.340
+     - 1.265
+     - 0.188
+     - 1.185 to 1.305
+     - -0.079 to +0.041
    * - ``axi_clk``
      - slow
-     - 3.448 to 3.539
-     - 3.483
-     - 0.090
+     - 3.260 to 3.351
+     - 3.274
+     - 0.091
+     -
      -
    * - ``axi_clk``
      - typical
-     - 1.839 to 1.938
-     - 1.865
-     - 0.099
+     - 1.741 to 1.834
+     - 1.754
+     - 0.093
+     -
      -
    * - ``axi_clk``
      - fast
-     - 1.207 to 1.287
-     - 1.226
-     - 0.080
+     - 1.143 to 1.219
+     - 1.153
+     - 0.075
+     -
      -
 
-In the base the mean of the ``axi_clk`` registers lies 223 ps before the mean
-of the ``core_clk`` registers at the slow corner, 180 ps before it at
-typical and 101 ps before it at fast. In the final revision it lies 307, 225
-and 129 ps before it.
+The plan allows a spread of at most 0.6 ns for the ``core_clk`` registers at
+the slow corner (:doc:`floorplan`, Targets). The base meets it at 0.493 ns.
+The final revision misses it by 27 ps, at 0.627 ns, though its port
+registers stay within sign-off's port skew limit (see below). The first base
+layout of release 1.3 missed the spread by a wide margin, at 0.976 ns,
+because four clock gates that the ECO stage had moved onto one small buffer
+made the registers below it late, and it failed sign-off's port skew limit
+at 0.602 ns. The ECO stage now sizes such a buffer (commit 465a1d0), and the
+base layout on this page is the one built with that change. A chip that
+times the block from its models sees the spread in the clock-tree paths
+under `Port timing`_.
 
-Sign-off of release 1.2 measures the same trees with its own extraction and
-timer, and gives
-the mean arrivals and the port skew below: the largest distance of a port
-register's clock arrival from the mean of its clock, over the 340
-``core_clk`` port registers of the base (338 in the final revision) and the
-91 ``axi_clk`` port registers.
+In the clock report the mean of the ``axi_clk`` registers leads the mean of
+the ``core_clk`` registers by 0.092 ns at the slow corner on the base,
+0.106 ns at typical and 0.055 ns at fast. In the final revision the lead is
+0.269, 0.195 and 0.112 ns.
+
+The clock report also gives the worst slew at the pins of each tree, buffer
+inputs included, against the SDC's limit of 0.75 ns. No pin is over it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Clock pins
+     - Worst slew, slow (ns)
+     - Worst slew, typical (ns)
+     - Worst slew, fast (ns)
+     - Worst at a sink, slow / typical / fast (ns)
+   * - base
+     - 5,447
+     - 0.446
+     - 0.285
+     - 0.208
+     - 0.278 / 0.167 / 0.116
+   * - final
+     - 6,014
+     - 0.533
+     - 0.342
+     - 0.242
+     - 0.256 / 0.156 / 0.108
+
+In both revisions the worst pin at every corner is the input of a leaf
+buffer, and the worst sink is the clock pin of the clock gate
+``u_context_port.u_port0_gate.u_cell_23_east``.
+
+Sign-off of release 1.3 measures the same trees with its own extraction and
+timer, and gives the mean arrivals and the port skew below: the largest
+distance of a port register's clock arrival from the mean of its clock, over
+the 338 ``core_clk`` port registers and the 91 ``axi_clk`` port registers of
+each revision. The final revision's figures come from the run of the clocks,
+slack and electrical checks (see above).
 
 .. list-table::
    :header-rows: 1
@@ -370,55 +444,69 @@ register's clock arrival from the mean of its clock, over the 340
      - Corner
      - ``core_clk`` mean arrival (ns)
      - ``axi_clk`` mean arrival (ns)
+     - Lead of ``axi_clk`` (ns)
      - Port skew, ``core_clk`` (ns)
      - Port skew, ``axi_clk`` (ns)
    * - base
      - slow
-     - 3.966
-     - 3.600
-     - 0.267
-     - 0.031
+     - 3.884
+     - 3.668
+     - 0.216
+     - 0.282
+     - 0.052
    * - base
      - typical
-     - 2.199
-     - 1.928
-     - 0.138
-     - 0.008
+     - 2.153
+     - 1.969
+     - 0.183
+     - 0.169
+     - 0.041
    * - base
      - fast
-     - 1.426
-     - 1.270
-     - 0.074
-     - 0.005
+     - 1.398
+     - 1.297
+     - 0.101
+     - 0.108
+     - 0.035
    * - final
      - slow
-     - 3.897
-     - 3.456
-     - 0.333
-     - 0.029
+     - 3.627
+     - 3.249
+     - 0.378
+     - 0.344
+     - 0.044
    * - final
      - typical
-     - 2.162
-     - 1.854
-     - 0.198
-     - 0.023
+     - 2.006
+     - 1.745
+     - 0.262
+     - 0.170
+     - 0.027
    * - final
      - fast
-     - 1.400
-     - 1.221
-     - 0.119
-     - 0.017
+     - 1.300
+     - 1.149
+     - 0.151
+     - 0.103
+     - 0.014
 
-Sign-off's skew figure for the design is 0.464 ns (base) and 0.646 ns
-(final revision), and its worst clock slew at the register clock pins at the
-typical corner is 118.7 ps and 120.4 ps. Its mean arrivals of ``core_clk``
-lie up to 0.11 ns later than the clock report's at the slow corner, and the
-``axi_clk`` registers lead the ``core_clk`` registers there by 0.366 ns
-(base) and 0.440 ns (final revision). The plan allows 0.35 ns, read from the
-clock report, where the leads are 0.223 and 0.307 ns, so sign-off's reading
-is 16 ps over it on the base and 90 ps over it on the final revision.
-Release 1.0's final revision had a port skew
-of 1.01 ns at the slow corner, over the limit of 0.5 ns.
+The port registers of both revisions stay within sign-off's limit of 0.5 ns
+at every corner, the worst ``core_clk`` one at 0.282 ns (base) and 0.344 ns
+(final revision) from the mean at the slow corner, and the ``axi_clk`` ones
+within 0.052 ns. Sign-off's skew figure for the design is 0.531 ns (base)
+and 0.621 ns (final revision), and its worst clock slew at the register
+clock pins at the typical corner is 132.3 ps and 106.4 ps, against its limit
+of 150 ps.
+
+The plan asks for a lead of ``axi_clk`` of 0.2 to 0.8 ns at the slow corner
+on sign-off's extraction, which is 0.07 to 0.66 ns in the clock report
+(:doc:`floorplan`, Lead of axi_clk). Both revisions are inside it on both
+readings, the base at 0.216 ns in sign-off and 0.092 ns in the clock report,
+and the final revision at 0.378 ns and 0.269 ns. The base is 16 ps and
+22 ps above the lower ends, so it has little room left for a change that
+makes ``core_clk`` earlier. Sign-off's mean arrivals of ``core_clk`` lie
+0.090 ns (base) and 0.084 ns (final revision) later than the clock report's
+at the slow corner, and its means of ``axi_clk`` 0.034 and 0.025 ns earlier.
 
 Resets
 ------
@@ -473,13 +561,13 @@ the clock-tree paths of ``core_clk`` and ``axi_clk``. Every output is
 timed from a clock edge, and ``frame_ready`` also from ``frame_call`` in the
 same cycle.
 
-The timing models of release 1.2 give these times at the block's pins,
+The timing models of release 1.3 give these times at the block's pins,
 counted from the clock edge at the clock pin, so the insertion delay is
 inside them. They were read with a transition of 0.05 ns at every input and
 the loads above, and each is the worst of its group. A port named in a row is the worst one
 at the slow corner. The ``frame_ready`` row spans its arcs from both clock
 pins, and its maximum comes from ``axi_clk``. Hold times are large because
-the clock arrives at the registers some 4 ns after the pin at the slow
+the clock arrives at the registers some 3 to 4.5 ns after the pin at the slow
 corner.
 
 .. list-table::
@@ -490,49 +578,49 @@ corner.
      - Typical
      - Fast
    * - ``core_clk`` clock-tree path, minimum to maximum
-     - 3.523 to 4.050
-     - 1.936 to 2.255
-     - 1.265 to 1.468
+     - 3.420 to 3.914
+     - 1.891 to 2.173
+     - 1.236 to 1.422
    * - ``axi_clk`` clock-tree path, minimum to maximum
-     - 3.577 to 3.640
-     - 1.914 to 1.944
-     - 1.257 to 1.280
-   * - ``frame_*`` inputs, setup (``frame_call[1]``)
-     - 2.438
-     - 0.953
-     - 0.519
-   * - ``frame_*`` inputs, hold (``frame_bits[48]``)
-     - 3.311
-     - 1.841
-     - 1.216
-   * - ``frame_call`` to ``frame_ready`` (``frame_call[6]``)
-     - 1.619
-     - 0.867
-     - 0.570
+     - 3.618 to 3.684
+     - 1.933 to 1.985
+     - 1.267 to 1.310
+   * - ``frame_*`` inputs, setup (``frame_call[3]``)
+     - 2.809
+     - 1.220
+     - 0.703
+   * - ``frame_*`` inputs, hold (``frame_bits[65]``)
+     - 3.350
+     - 1.847
+     - 1.226
+   * - ``frame_call`` to ``frame_ready`` (``frame_call[3]``)
+     - 1.657
+     - 0.888
+     - 0.591
    * - ``frame_ready``, clock to output, minimum to maximum
-     - 5.506 to 9.549
-     - 2.992 to 5.046
-     - 1.941 to 3.260
+     - 5.645 to 9.864
+     - 3.082 to 5.157
+     - 2.002 to 3.306
    * - ``sym_ready``, setup and hold
-     - 1.214, 2.298
-     - 0.512, 1.349
-     - 0.299, 0.911
+     - 1.061, 2.330
+     - 0.471, 1.345
+     - 0.263, 0.893
    * - ``sym_*`` outputs, clock to output, minimum to maximum
-     - 4.821 to 6.324
-     - 2.633 to 3.432
-     - 1.701 to 2.199
+     - 4.840 to 6.186
+     - 2.644 to 3.361
+     - 1.715 to 2.158
    * - ``s_axi_*`` inputs, setup (``s_axi_awvalid``)
-     - -0.173
-     - -0.198
-     - -0.181
-   * - ``s_axi_*`` inputs, hold (``s_axi_wdata[6]``)
-     - 2.909
-     - 1.518
-     - 1.013
+     - -0.483
+     - -0.308
+     - -0.236
+   * - ``s_axi_*`` inputs, hold (``s_axi_wdata[22]``)
+     - 2.935
+     - 1.540
+     - 1.032
    * - ``s_axi_*`` outputs, clock to output, minimum to maximum
-     - 4.604 to 4.987
-     - 2.438 to 2.646
-     - 1.599 to 1.729
+     - 4.674 to 5.113
+     - 2.483 to 2.717
+     - 1.627 to 1.770
 
 .. list-table::
    :header-rows: 1
@@ -542,57 +630,57 @@ corner.
      - Typical
      - Fast
    * - ``core_clk`` clock-tree path, minimum to maximum
-     - 3.452 to 4.043
-     - 1.913 to 2.252
-     - 1.248 to 1.457
+     - 3.093 to 3.721
+     - 1.739 to 2.055
+     - 1.142 to 1.330
    * - ``axi_clk`` clock-tree path, minimum to maximum
-     - 3.364 to 3.471
-     - 1.811 to 1.868
-     - 1.194 to 1.231
-   * - ``frame_*`` inputs, setup (``frame_call[0]``)
-     - 2.489
-     - 1.115
-     - 0.604
-   * - ``frame_*`` inputs, hold (``frame_bits[46]``)
-     - 3.335
-     - 1.858
-     - 1.201
-   * - ``frame_call`` to ``frame_ready`` (``frame_call[0]``)
-     - 1.757
-     - 0.934
-     - 0.618
+     - 3.191 to 3.275
+     - 1.720 to 1.765
+     - 1.135 to 1.161
+   * - ``frame_*`` inputs, setup (``frame_call[1]``)
+     - 2.794
+     - 1.272
+     - 0.650
+   * - ``frame_*`` inputs, hold (``frame_bits[53]``)
+     - 3.288
+     - 1.818
+     - 1.190
+   * - ``frame_call`` to ``frame_ready`` (``frame_call[1]``)
+     - 1.810
+     - 0.956
+     - 0.629
    * - ``frame_ready``, clock to output, minimum to maximum
-     - 6.138 to 9.686
-     - 3.317 to 4.984
-     - 2.143 to 3.202
+     - 5.627 to 9.100
+     - 3.055 to 4.755
+     - 1.981 to 3.080
    * - ``sym_ready``, setup and hold
-     - 0.820, 2.802
-     - 0.374, 1.562
-     - 0.232, 1.011
+     - 0.914, 2.478
+     - 0.420, 1.423
+     - 0.261, 0.933
    * - ``sym_*`` outputs, clock to output, minimum to maximum
-     - 4.924 to 6.722
-     - 2.665 to 3.605
-     - 1.715 to 2.290
+     - 4.590 to 6.557
+     - 2.489 to 3.525
+     - 1.610 to 2.245
    * - ``s_axi_*`` inputs, setup (``s_axi_awvalid``)
-     - 0.280
-     - 0.080
-     - 0.000
-   * - ``s_axi_*`` inputs, hold (``s_axi_wdata[8]``)
-     - 2.731
-     - 1.468
-     - 0.984
+     - 0.252
+     - -0.026
+     - -0.068
+   * - ``s_axi_*`` inputs, hold (``s_axi_wdata[17]``)
+     - 2.522
+     - 1.322
+     - 0.893
    * - ``s_axi_*`` outputs, clock to output, minimum to maximum
-     - 4.502 to 4.889
-     - 2.379 to 2.587
-     - 1.556 to 1.684
+     - 4.290 to 4.656
+     - 2.268 to 2.468
+     - 1.485 to 1.611
 
 For example, at the slow corner an input of the base's frame port must
-settle 2.438 ns before a ``core_clk`` edge at the pin and hold for 3.311 ns
+settle 2.809 ns before a ``core_clk`` edge at the pin and hold for 3.350 ns
 after it. Its budget of 4.8 ns counts from the clock arrival at the reference
-register, 3.858 ns in the clock report, which the 5% derates make 4.051 ns
-late and 3.665 ns early. The budget thus lets the input settle 8.851 ns
-after the edge, which is 0.832 ns before the setup time, and lets it change
-from 3.665 ns on, which is 0.354 ns after the hold time. The setup and hold
+register, 3.787 ns in the clock report, which the 5% derates make 3.976 ns
+late and 3.598 ns early. The budget thus lets the input settle 8.776 ns
+after the edge, which is 0.536 ns before the setup time, and lets it change
+from 3.598 ns on, which is 0.248 ns after the hold time. The setup and hold
 uncertainty comes off these margins.
 
 Pins and the north edge
@@ -600,7 +688,8 @@ Pins and the north edge
 
 The pin order (``flow/pin_order.txt``) is part of the hand-off and holds for
 both revisions: the final revision keeps every pin where the base revision
-put it. The abstract of release 1.2 has 262 signal pins. The span gives the first and last
+put it. The abstract of release 1.3 has 262 signal pins, as before, and
+the pins moved with the wider die. The span gives the first and last
 pin centre along the edge, from the die's south-west corner.
 
 .. list-table::
@@ -614,17 +703,17 @@ pin centre along the edge, from the die's south-west corner.
    * - West
      - 91 (``frame_*``)
      - met3
-     - 945.54 to 1,067.94
+     - 956.42 to 1,078.82
      - 1.36
    * - East
      - 43 (``sym_*``)
      - met3
-     - 1,488.86 to 1,545.98
+     - 1,502.46 to 1,559.58
      - 1.36
    * - South
      - 128 (AXI4-Lite, clocks, resets, scan)
      - met2
-     - 728.41 to 845.25
+     - 738.53 to 855.37
      - 0.92
    * - North
      - none
@@ -632,8 +721,8 @@ pin centre along the edge, from the die's south-west corner.
      -
      -
 
-``core_clk`` is at x = 790.05 um and ``axi_clk`` next to it at
-x = 790.97 um. Both revisions' abstracts have every signal and supply pin
+``core_clk`` is at x = 800.17 um and ``axi_clk`` next to it at
+x = 801.09 um. Both revisions' abstracts have every signal and supply pin
 shape in the same place.
 
 The receive bank abuts the north edge. No signal or supply pin reaches that
@@ -648,7 +737,7 @@ Power
 
 The block's supply pins are ``VDD`` and ``VSS``. The standard cells' rails
 and the SRAMs' ``vccd1`` and ``vssd1`` join them inside the block. The grid
-of release 1.2 has these straps, and in the abstract every strap is one pin
+of release 1.3 has these straps, and in the abstract every strap is one pin
 shape of its net:
 
 .. list-table::
@@ -663,21 +752,21 @@ shape of its net:
    * - met5
      - east-west
      - 1.6
-     - 92 and 92
-     - over the whole block, macros included, one pair every 27.2 um
+     - 93 and 94
+     - over the whole block, macros included, a strap of each net every 27.2 um
      - from the west edge to the east edge
    * - met4
      - north-south
      - 1.6
      - 4 and 4
-     - three pairs in the spine, 54.4 um apart (x = 717.0 to 853.0 um), and one pair in the east strip (x = 1,563.05 and 1,570.26 um), none in the west strip
+     - three pairs in the spine, 54.4 um apart (x = 728.15 to 864.15 um), and one pair in the east strip (x = 1,584.55 for VSS and 1,591.30 um for VDD), none in the west strip
      - from the south edge to the top of the core
 
 The VSS strap of the east strip runs only in the six horizontal channels,
 so it is six pin shapes. The layout also has a supply pin of 1.6 x 1.6 um at
 both ends of every met5 strap and at the south end of every met4 strap, and
-the abstract keeps these as further pin shapes. Each net thus has 276 pin
-shapes on met5, and VDD has 8 on met4 and VSS 13.
+the abstract keeps these as further pin shapes. VDD thus has 279 pin shapes
+on met5 and VSS 282, and VDD has 8 on met4 and VSS 13.
 
 The chip grid joins the met5 straps at the west and east edges and the met4
 straps at the south edge. Nothing joins from the north. Met5 is not
@@ -686,23 +775,19 @@ the block's routing and are obstructed over the whole outline.
 
 The specification limits the static drop to 3% on each rail with 8 mW in each
 SRAM, and a drop in the chip's grid adds to the block's own. On the base
-layout of release 1.2 the block's own drop is 0.51% on VDD (9.24 mV) and 0.62% on VSS
-(11.2 mV) at 1.8 V, and on the final revision 0.64% (11.4 mV) and 0.49%
-(8.81 mV). On the base both are worst at the west end of a horizontal channel
-(see :doc:`floorplan`), VDD in the channel between rows 4 and 5 beside
-``load_slew79934`` (x = 6.9 um) and VSS in the channel between rows 3 and 4
-beside ``rebuffer77272`` (x = 10.35 um), where the rails end some 710 to
-740 um from the nearest strap of their net in the spine. On the final
-revision both are worst at the west end of the channel between rows 3 and 4,
-beside ``rebuffer77039`` (VDD, x = 7.13 um) and ``rebuffer77256`` (VSS,
-x = 7.59 um). The chip's share, from the chip's supply to the block's met5
-straps, is what remains after the larger drop of the two revisions, at most
-2.36% (about 42 mV) on VDD and 2.37% (about 43 mV) on VSS. The block's figures were found
-with ideal supplies at both ends of every met5 strap (184 pin shapes a net)
-and none at the met4 pins, so the chip must feed the straps at both the west
-and the east edge.
-A chip that feeds one edge only will see a larger drop inside the block.
-The figure rests on the assumed SRAM power and is an estimate.
+layout of release 1.3 the block's own drop is 0.66% on VDD (11.9 mV) and
+0.45% on VSS (8.12 mV) at 1.8 V. Both are worst beside ``ANTENNA_585`` at
+x = 168.82 um in the channel between rows 4 and 5 (see :doc:`floorplan`),
+some 560 to 590 um west of the nearest strap of each net in the spine. The
+final revision's drop has no figure of release 1.3, because its whole
+sign-off run had not reached the IR check. Taking the base alone, the
+chip's share, from the chip's supply to the block's met5 straps, is at most
+2.34% (about 42 mV) on VDD and 2.55% (about 46 mV) on VSS. The block's
+figures were found with ideal supplies at both ends of every met5 strap (186
+pin shapes on VDD and 188 on VSS) and none at the met4 pins, so the chip
+must feed the straps at both the west and the east edge. A chip that feeds
+one edge only will see a larger drop inside the block. The figure rests on
+the assumed SRAM power and is an estimate.
 
 Scan
 ----
@@ -720,33 +805,35 @@ Figures and their sources
 -------------------------
 
 The figures on this page that depend on the layout come from the routed
-layouts of release 1.2 (die 1,579.18 x 2,521.44 um), as follows.
+layouts of release 1.3 (die 1,599.42 x 2,554.08 um, with the 200 um spine
+and the spare cells), as follows.
 
-- The base revision's layout is the one built at commit db113ad. The build
-  at commit 66b5ed7 gave it again byte for byte, so its clock trees, its
-  sign-off figures, its static drop and its ``make timing-routed`` figures
-  stand from the db113ad run.
-- The final revision's layout is the one built at commit 66b5ed7, with three
-  ECO rounds and the density limits in channel 34. It replaced the db113ad
-  layout, which failed sign-off at -0.168 ns and on slew. Every figure of
-  the final revision on this page was measured on the 66b5ed7 layout, its
-  clock report, its ``make timing-routed`` run, its hand-off views and its
-  whole sign-off run.
-- The hand-off views of both revisions were built again once the hand-off
-  extraction set the kit's via resistances. Every figure that rests on them
-  was measured again for both revisions: the worst slack with the hand-off
-  files, the reference registers, the timing groups and port timing of the
-  models, and the comparison of the two SDCs. Both abstracts kept every pin,
-  strap and obstruction shape, so the LEF counts and pin spans stand.
+- The base layout was built from commit 465a1d0, whose ECO stage sizes a
+  clock buffer that takes clock gates moved up from below it. The final
+  revision's layout was built from the settings of commit 980233a, and the
+  ECO stage of 465a1d0 gives it again unchanged. Apart from that ECO change,
+  the commits after 980233a change only comments in the flow scripts, and
+  nothing in the RTL or the constraints. The final DEFs have the SHA-256
+  sums ca480b42... (base) and d0558b63... (final revision).
+- The clock reports and the hand-off views were made on those layouts, and
+  every figure of release 1.3 on this page was read from them or from the
+  sign-off runs below: the clock tables, the worst slack, the reference registers, the
+  timing groups and port timing of the models, the LEF counts and pin spans,
+  the comparison of the two SDCs and the sign-off figures.
+- The base's sign-off figures and static drop come from its whole sign-off
+  run on that layout. The whole run of the final revision had not finished
+  when this page was written, so its sign-off figures come from the run of
+  the clocks, slack and electrical checks alone, and its static drop has no
+  figure.
+- ``make timing-routed`` was not run on the release 1.3 layouts, so this page
+  gives no figure of it.
 
 The effect of the derates and of the driving cell on the models was
-measured again on the base's new hand-off views, with the same results, and
-not on the final revision. The one figure of an earlier release is the port
-skew of release 1.0's final revision, which says so where it stands. To
-renew the figures after a new layout, run the commands below for each
-revision (``make final-handoff`` and ``build/flow/final`` for the final
-revision) and copy the lines named. The timing sessions below are OpenSTA
-runs on the hand-off files.
+measured on the base of release 1.2 and not again, which the text says where
+it stands. To renew the figures after a new layout, run the commands below
+for each revision (``make final-handoff`` and ``build/flow/final`` for the
+final revision) and copy the lines named. The timing sessions below are
+OpenSTA runs on the hand-off files.
 
 .. list-table::
    :header-rows: 1
@@ -754,9 +841,9 @@ runs on the hand-off files.
    * - Figure
      - Command
      - Where it is read
-   * - Insertion delay, skew and SRAM clock pins
+   * - Insertion delay, mean, spread, SRAM clock pins and clock slew
      - ``make clock-report``
-     - ``build/flow/base/clock_report/final.func.CORNER.log``, the ``registers`` and ``macros`` lines of each clock
+     - ``build/flow/base/clock_report/final.func.CORNER.log``, the ``registers``, ``macros``, ``macro pins from the register mean`` and ``clock slew`` lines
    * - Reference registers of the hand-off SDC and their arrivals
      - ``make handoff``, ``make clock-report``
      - the ``-reference_pin`` options of ``smp_bank_func.sdc``, looked up in ``build/flow/base/clock_report/final.func.CORNER.rpt``
@@ -764,20 +851,20 @@ runs on the hand-off files.
      - ``make signoff``
      - the ``clocks`` check of the sign-off report, figures ``clock_arrival_*`` and ``clock_skew_ns``, items ``port_skew/func/*`` and ``slew/func/*``
    * - Worst slack with the hand-off SPEF, against the layout tool's and sign-off's
-     - ``make handoff``, ``make timing-routed``, ``make signoff``
-     - a timing session on ``smp_bank.v`` with the SPEF of the corner, then the committed SDC, the last lines of ``build/flow/base/timing_routed/final.CORNER.log``, and the ``slack`` check of the sign-off report
+     - ``make handoff``, ``make clock-report``, ``make signoff``
+     - a timing session on ``smp_bank.v`` with the SPEF of the corner, then the committed SDC, the ``worst slack`` lines at the end of ``build/flow/base/clock_report/final.func.CORNER.log``, and the ``slack`` check of the sign-off report
    * - Static IR drop
      - ``make signoff``
      - the ``ir`` check of the sign-off report, items ``drop/VDD`` and ``drop/VSS`` and the note on the supplies
    * - Pin, strap and obstruction counts, pin spans
      - ``make handoff``
-     - ``smp_bank.lef``, read back into the layout tool with the technology LEF
+     - ``smp_bank.lef``, read pin by pin and shape by shape
    * - Timing groups of the models and their order across corners
      - ``make handoff``
      - ``smp_bank_slow.lib``, ``smp_bank_typical.lib`` and ``smp_bank_fast.lib``, compared group by group
    * - Port timing of the models
      - ``make handoff``
-     - a timing session on each ``smp_bank_CORNER.lib`` alone, in a wrapper with the functional clocks, 0.05 ns input transitions, the SDC's loads and zero outside delays
+     - a timing session on each ``smp_bank_CORNER.lib`` alone, in a wrapper with the functional clocks, 0.05 ns input transitions, the SDC's loads and zero outside delays, and the clock-tree paths from the rising-edge tables of the Liberty files at 0.05 ns
    * - Effect of the derates and of the driving cell on the models
      - ``flow/handoff.tcl``, as ``make handoff`` runs it, with a copy of the functional SDC without the derates or without ``set_driving_cell``
      - the Liberty and SPEF files, compared with those of ``make handoff``
