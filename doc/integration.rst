@@ -130,12 +130,10 @@ resistances. We did not trace the difference in this release.
 The whole sign-off run of the base ends ``SIGNOFF OPEN``. Every check
 passes but the die-area goal, which stands on the pending list as in release
 1.2, so the base is not signed off. The whole run of the final revision on
-its layout had not finished when this page was written, so its sign-off
-figures come from a run of the clocks, slack and electrical checks alone on
-the same layout, which passed all three. An earlier whole run of the final
-revision on that layout stopped after its DRC check without a report, and
-the checks it had finished passed, equivalence, the frozen pins and outline,
-antenna and DRC among them. The whole run of the first base layout of
+its layout ends ``SIGNOFF OPEN`` on the same goal alone. Its figures on this
+page were first read from a run of the clocks, slack and electrical checks
+on the same layout, and the whole run gave the same slack, port skew and
+clock figures. The whole run of the first base layout of
 release 1.3 ended ``SIGNOFF FAIL`` on the port skew of ``core_clk`` (see
 `Clocks`_).
 
@@ -779,10 +777,11 @@ layout of release 1.3 the block's own drop is 0.66% on VDD (11.9 mV) and
 0.45% on VSS (8.12 mV) at 1.8 V. Both are worst beside ``ANTENNA_585`` at
 x = 168.82 um in the channel between rows 4 and 5 (see :doc:`floorplan`),
 some 560 to 590 um west of the nearest strap of each net in the spine. The
-final revision's drop has no figure of release 1.3, because its whole
-sign-off run had not reached the IR check. Taking the base alone, the
-chip's share, from the chip's supply to the block's met5 straps, is at most
-2.34% (about 42 mV) on VDD and 2.55% (about 46 mV) on VSS. The block's
+final revision's own drop is 0.68% on VDD (12.2 mV) and 0.57% on VSS
+(10.3 mV), worst at the west edge beside the south end of row 5 (x = 6.67
+um, y = 2,053.6 um). Taking the larger of the two revisions, the chip's
+share, from the chip's supply to the block's met5 straps, is at most 2.32%
+(about 42 mV) on VDD and 2.43% (about 44 mV) on VSS. The block's
 figures were found with ideal supplies at both ends of every met5 strap (186
 pin shapes on VDD and 188 on VSS) and none at the met4 pins, so the chip
 must feed the straps at both the west and the east edge. A chip that feeds
@@ -820,11 +819,10 @@ and the spare cells), as follows.
   sign-off runs below: the clock tables, the worst slack, the reference registers, the
   timing groups and port timing of the models, the LEF counts and pin spans,
   the comparison of the two SDCs and the sign-off figures.
-- The base's sign-off figures and static drop come from its whole sign-off
-  run on that layout. The whole run of the final revision had not finished
-  when this page was written, so its sign-off figures come from the run of
-  the clocks, slack and electrical checks alone, and its static drop has no
-  figure.
+- The sign-off figures and static drops come from the whole sign-off runs
+  of both revisions on those layouts (``runs/signoff_release_1_3.rst``). The
+  final revision's figures were first read from a run of its clocks, slack
+  and electrical checks, which the whole run matched.
 - ``make timing-routed`` was not run on the release 1.3 layouts, so this page
   gives no figure of it.
 
