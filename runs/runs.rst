@@ -552,9 +552,30 @@ register file and AXI context reads moved to port 1 of the context macros.
      - 0.45, 0.35, 0.1, 0.1
      - 0
      - 242,522
+   * - 62
+     - release 1.3, base: 200 um spine, spare cells, wire and length limits, ECO sizing the clock buffer that takes moved gates
+     - whole sign-off, open on the die area
+     - +0.208 (sign-off)
+     - -
+     - +0.106 (fast, sign-off)
+     - 0 on the full tracks; 1,693 over the reserve at placement, 5,604 past the reserve on edges with free tracks in the route stage
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 266,662 (sign-off's count)
+   * - 63
+     - release 1.3, final revision: as run 62, three ECO rounds, channel 34 held to 50%
+     - whole sign-off, open on the die area
+     - +0.204 (sign-off)
+     - -
+     - +0.061 (fast, sign-off)
+     - 0 on the full tracks; 5,923 over the reserve at placement, 7,911 past the reserve in the route stage
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 302,411 (sign-off's count)
 
 Runs 52 to 61 are the closure trials of release 1.3 at the release 1.2 die
-and on wider ones (``runs/closure_1_3.rst``). Their placed WNS is with ideal
+and on wider ones (``runs/closure_1_3.rst``), and runs 62 and 63 the
+release layouts (``runs/signoff_release_1_3.rst``). Their placed WNS is with ideal
 clocks, and their hold is sign-off's at the fast corner.
 
 Runs 46 to 48 are the three attempts of release 1.2 at the specification's
