@@ -22,74 +22,100 @@ The specification is in [doc/](doc/): the plan and algorithm
 ## Targets and results
 
 Both revisions are laid out in one outline. The figures are from the whole
-sign-off runs of release 1.2 on the layouts of commit 66b5ed7
-(`runs/signoff_release_1_2.rst`), and the clock-tree figures from the
-project's clock report of the same layouts, unless the row names another run.
-Every figure that rests on the SRAM's typical-only view is an estimate.
+sign-off runs of release 1.3 with `--record`, on the base layout of commit
+465a1d0 and the final revision's layout of commit 980233a
+(`runs/signoff_release_1_3.rst`), and the clock-tree figures from the
+project's clock report of the same layouts, unless the row names another
+source. Every figure that rests on the SRAM's typical-only view is an
+estimate.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| Setup, core and AXI clocks | 82.5 and 41.25 MHz, 5% OCV, 3% uncertainty | +0.280 ns slow, +1.236 typical, +1.554 fast | +0.269 ns slow, +1.172 typical, +1.512 fast |
-| Hold | 50 ps, plus 0.15 ns between the clocks | +0.476 ns slow, +0.249 typical, +0.125 fast | +0.450 ns slow, +0.223 typical, +0.123 fast |
-| Scan shift | 25 MHz | setup +5.080 ns, hold +0.125 ns | setup +4.944 ns, hold +0.123 ns |
-| Clock tree, core_clk (slow corner) | at most 1,000 buffers, mean at most 4.2 ns, spread at most 0.6 ns (`doc/floorplan.rst`) | 733 buffers (24 for axi_clk), mean 3.86 ns, spread 0.46 ns | 893 buffers (29 for axi_clk), mean 3.79 ns, spread 0.59 ns |
+| Setup, core and AXI clocks | 82.5 and 41.25 MHz, 5% OCV, 3% uncertainty | +0.208 ns slow, +1.209 typical, +1.530 fast | +0.204 ns slow, +1.136 typical, +1.492 fast |
+| Hold | 50 ps, plus 0.15 ns between the clocks | +0.350 ns slow, +0.186 typical, +0.106 fast | +0.264 ns slow, +0.126 typical, +0.061 fast |
+| Scan shift | 25 MHz | setup +5.032 ns, hold +0.106 ns | setup +4.867 ns, hold +0.061 ns |
+| Clock tree, core_clk (slow corner) | at most 1,000 buffers, mean at most 4.2 ns, spread at most 0.6 ns (`doc/floorplan.rst`) | 811 buffers (26 for axi_clk), mean 3.79 ns, spread 0.49 ns | 902 buffers (28 for axi_clk), mean 3.54 ns, spread 0.63 ns (27 ps over the plan) |
+| axi_clk lead at the slow corner | 0.2 to 0.8 ns on sign-off's extraction (`doc/floorplan.rst`) | 0.216 ns | 0.378 ns |
 | Clock nets across a macro row | none but the trunk | none (checked by the clock tree stage) | none |
-| Register clock slew at typical | at most 150 ps (sign-off) | 118.7 ps | 120.4 ps |
-| Port skew at the port registers | at most 0.5 ns | 0.267 ns slow, 0.138 typical, 0.074 fast | 0.333 ns slow, 0.198 typical, 0.119 fast |
+| Register clock slew at typical | at most 150 ps (sign-off) | 132.3 ps | 106.4 ps |
+| Port skew at the port registers | at most 0.5 ns | 0.282 ns slow, 0.169 typical, 0.108 fast | 0.344 ns slow, 0.170 typical, 0.103 fast |
 | Register groups across a macro row | none | 0 of 6 | 0 of 6 |
 | Throughput, worst-case frames on all 512 calls | at most 320 cycles a frame | 88.5 cycles a frame | 88.5 cycles a frame |
 | Testbench | every run passes on RTL and netlists | 12 of 12 runs; 24 of 24 gate-level items | 12 of 12 runs; 24 of 24 gate-level items |
 | Coverage | 90% of lines and branches | 99.60% of lines, 98.62% of branches | 99.62% of lines, 98.71% of branches |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 |
-| Equivalence | final netlist equal to the synthesized one and the RTL | pass (194 of 11,024 compare points by random simulation) | pass (213 of 12,125 compare points by random simulation) |
-| Size | about 37,000 cells, corrected to the measured base; final about 8% more | 17,422 cells at synthesis, 266,330 um2 after layout | 18,658 cells at synthesis, 300,108 um2 after layout |
-| Outline | 1.6:1 at 44.5% utilization, die at most 3,296,000 um2 | 1.6:1 at 15.8%, die 1,579.18 x 2,521.44 um, 3,981,808 um2 (open; 4,395,738 in release 1.1) | the base's outline, 17.4% (open) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the survivors proved to change nothing at the ports (`make mutant-proofs`) | 30 of 30, 18 of 20; the same |
+| Equivalence | final netlist equal to the synthesized one and the RTL | pass (3,256 of 3,450 registers proved equal to the RTL, the rest by random simulation) | pass (3,604 of 3,817 proved, the rest by random simulation) |
+| Size | about 37,000 cells, corrected to the measured base; final about 8% more | 17,422 cells at synthesis, 266,662 um2 after layout | 18,658 cells at synthesis, 302,411 um2 after layout |
+| Spare cells | | 26 clusters, 338 cells, 3,188 um2; every register group and channel within 410 um of one | the same cells; within 562 um |
+| Outline | 1.6:1 at 44.5% utilization, die at most 3,296,000 um2 | 1.6:1 at 14.5%, die 1,599.42 x 2,554.08 um, 4,085,047 um2 (open; 3,981,808 in release 1.2) | the base's outline, 15.9% (open) |
 | Pins | the final revision's pins where the base put them | | frozen check passes |
-| Routing | no overflow, signals on met1 to met4 | 0 router violations; no overflow on the full tracks at placement, none at the standard reserve after the tree | the same |
+| Routing | no overflow, signals on met1 to met4 | 0 router violations; no overflow on the full tracks at placement; one net of 588 um left as a detour | 0 router violations; no overflow on the full tracks; no detour after the ECO |
 | DRC, LVS, antennas | clean | pass, pass, pass | pass, pass, pass |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | pass in both modes at every corner | one pin at 0.772 ns against 0.75 ns at the slow corner in both modes (open); the rest pass |
-| Static IR drop | 3% per rail with 8 mW in each SRAM | 0.62% worst (estimate) | 0.64% worst (estimate) |
-| Power on the workload | | 139.3 mW, 125.7 mW in the SRAMs (estimate) | 140.2 mW (estimate) |
-| Scan | four chains, equal length, lockups between trees | 863, 863, 862, 862, one lockup latch; shift simulation passes | 955, 954, 954, 954, one lockup latch; shift simulation passes |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | pass in both modes at every corner | pass in both modes at every corner |
+| Static IR drop | 3% per rail with 8 mW in each SRAM | 0.66% worst (estimate) | 0.68% worst (estimate) |
+| Power on the workload | | 139.5 mW, 125.7 mW in the SRAMs (estimate) | 140.2 mW (estimate) |
+| Scan | four chains, equal length, lockups between trees | 863, 863, 862, 862, one lockup latch, spares left out; shift simulation passes | 955, 954, 954, 954, one lockup latch; shift simulation passes |
 
 ## Release
 
-Release 1.2 is the last commit titled "Release 1.2", the last one to change
+Release 1.3 is the last commit titled "Release 1.3", the last one to change
 this README. Neither revision is signed off. Both whole runs end in
-SIGNOFF OPEN: the base on the die-area goal alone, which is listed in
-`signoff/pending` with its figure, the three attempts and what limits it,
-and the final revision on the same goal and one pin over the slew limit by
-22 ps, also listed there.
+SIGNOFF OPEN on the die-area goal alone, which is listed in
+`signoff/pending` with its figure, the attempts and what limits it.
 
-Release 1.2 was an area job. It measured what fills the rows at the
-specification's outline (the placer's 96.4% counted the macros; the rows
-were 83.9% full, a fifth of it in timing-driven placement buffers) and what
-each row can carry (about 159 nets), changed the data flow so that the back
-end reads a call's context when it takes the frame and a new `context_port`
-unit holds the context macros' ports beside them (576 flip-flops fewer,
--6.9% of cell area, the same 88.5 cycles a frame), and made three new
-attempts at the outline on both revisions. All three overflow global route
-by at least 63,000 tracks, so the release takes the smallest die found to
-route with the changed data flow: 3.98 mm2, 9.4% under release 1.1's
-4.40 mm2 and still 20.8% over the goal. Placement no longer keeps the
-buffers of its trial repairs, cells keep 1 um from the macros instead of 2,
-register groups are held whole while the rest is placed again, and the ECO
-stage splits a net whose driver has no stronger size. In the final revision
-the ECO stage runs three rounds and global placement keeps channel 34 at
-most half full, because the router had laid short nets round the crowded
-east mouth of that channel as 2.3 to 2.5 mm of wire. The hand-off views are
-built by `make handoff` (base) and `make final-handoff` (final).
+Release 1.3 takes both revisions closer to tapeout. The final revision's slew
+miss of release 1.2 came from short nets that detailed routing laid as
+millimetres of wire round a macro row, where the spine beside row 2 and the
+west strip beside row 5 had no room for the nets that must pass. A detour
+report now runs after the route stage and after every ECO round
+(`scripts/detours.py`, `runs/detours.rst`). Three fixes at placement and
+global route were tried on both revisions at the release 1.2 die: a wire
+limit of 500 um on design repair, an extra global-route reserve in the
+crowded places, and length limits on long nets that the routers keep to.
+Alone and together they left one to three pins over the slew limit in each
+revision, and a 190 um spine left 16, so the release takes the smallest die
+found at which both revisions pass every other check: a 200 um spine, die
+1,599.42 x 2,554.08 um, 4,085,047 um2 (2.6% over release 1.2, 23.9% over
+the goal), with the wire limit and the length limits kept
+(`runs/closure_1_3.rst`). The first release run of the base then failed
+port skew (0.602 ns), because the ECO had moved late clock gates onto a weak
+clock buffer. The ECO now sizes such a buffer to the tap cell. Both
+revisions have 26 clusters of spare cells for metal-only changes, 338 cells
+and 3,188 um2 in each (`doc/floorplan.rst`, section Spare cells). New bench
+runs sweep each reset over every cycle of the back end's hand-off read and
+write-back (`doc/interface.rst` gives the rule), and the three mutants that
+survive the bench are proved to change nothing at the ports of their units
+(`make mutant-proofs`, `tb/mutants.rst`). The `axi_clk` lead target was
+derived again from the budget between the clocks at every corner (0.2 to
+0.8 ns at the slow corner), and the 0.318 ns gap between the flow's and
+sign-off's timing on `response_data[25]` was traced to the layout tool's
+own extraction (`runs/flow_timing.rst`), which set the ECO's hold margin to
+0.10 ns. The hand-off views are built by `make handoff` (base) and
+`make final-handoff` (final).
 
-CI (`.ci/run` on a clean clone of commit 97645cf, with an empty HOME)
-passed in 7 minutes 45 seconds. `make signoff` from a clean clone was not
-repeated for this release; the base's layout was rebuilt byte for byte after
-each later change, and the final revision's matched its trial build byte for
-byte.
+`make signoff` was run from a clean clone of commit 465a1d0 with an empty
+HOME, in 2 hours 41 minutes on a loaded machine. It rebuilt both layouts
+byte for byte the same as the release layouts (the final DEFs' SHA-256 sums
+begin ca480b42 for the base and d0558b63 for the final revision), and its
+whole runs gave the same figures as the table above, except that sign-off's
+own mutant proof settled one control mutant less at the base (90% against
+95%, both over the 70% bar). Both of its verdicts were SIGNOFF FAIL on the
+`record` check alone, besides the open die-area goal, because the clone
+predates the committed record of release 1.3 and compared its figures with
+release 1.2's die and wire length. So `make signoff` itself ends in an error,
+as it does until both revisions give SIGNOFF PASS. The `lock` check is not applicable outside the
+project's own checkout. CI (`.ci/run` on a clean clone of commit 98ca1ff,
+with an empty HOME) passed in 25 minutes 38 seconds while the clean-clone
+`make signoff` ran beside it. Its bench, coverage and mutant checks took 21
+of those minutes, because the hand-off reset tests made the bench's
+simulation build about seven times larger, and `.ci/run` now gives them
+every core.
 
 The table of layout runs is `runs/runs.rst`. This release's work is recorded
-in `runs/row_fill.rst`, `runs/outline_budget.rst`,
-`runs/outline_attempts.rst`, `runs/flow_timing.rst` (its last section) and
-`runs/signoff_release_1_2.rst`; earlier releases' in `runs/clock_tree.rst`,
+in `runs/detours.rst`, `runs/closure_1_3.rst`, `runs/flow_timing.rst` (its
+last sections) and `runs/signoff_release_1_3.rst`; earlier releases' in
+`runs/signoff_release_1_2.rst`, `runs/outline_attempts.rst`,
+`runs/outline_budget.rst`, `runs/row_fill.rst`, `runs/clock_tree.rst`,
 `runs/eco_routed.rst` and `runs/floorplan_outline.rst`. The routed layouts
 are `runs/routed.png` and `runs/routed_final.png`, and their clock wires
 alone `runs/clock_tree_base.png` and `runs/clock_tree_final.png`.
@@ -101,43 +127,51 @@ These items stand in `signoff/pending`:
 - The outline. At the specification's outline (die 1,437.04 x 2,292.96 um)
   every arrangement tried overflows global route: two in release 1.0 and
   three in release 1.2 with the changed data flow (at least 76,068, 67,597
-  and 71,880 tracks on the base's full tracks). Both revisions take the
-  smallest die found to route, 3,981,808 um2 (rows
+  and 71,880 tracks on the base's full tracks). Release 1.2's die of
+  3,981,808 um2 routes but leaves pins over the slew limit after three
+  fixes, so both revisions take a die of 4,085,047 um2 (rows
   `smp_bank:goals:die_area_um2`, `smp_bank-final:goals:die_area_um2`), and
-  the utilization by the rule is 15.8% (row `floorplan-utilization`). The
-  spine beside rows 2 and 3 and the west mouth of channel 23 limit it. The
+  the utilization by the rule is 14.5% (row `floorplan-utilization`). The
   wide orientation (macros turned, five columns of two) and moving wide
-  transfers in beats between rows were not tried.
+  transfers in beats between rows were not tried, nor spines between 190
+  and 200 um.
 
 Other weaknesses, not rows of their own:
 
-- At placement, with the clock nets unbuilt, global route takes the reserve
-  on 3,691 tracks (base) and 13,968 (final), all on edges with free tracks,
-  most of them in the spine beside row 2 and the mouths of channels 23 and
-  34. The route stage holds the reserve with no overflow after the tree, but
-  detailed routing in those places can lay a short net as millimetres of
-  wire round a macro row, which the ECO stage then has to size for.
-- The final revision fails one slew item: one pin at 0.772 ns against
-  0.75 ns at the slow corner (rows in `signoff/pending`).
-- Sign-off puts the `axi_clk` registers' mean 0.366 ns (base) and 0.440 ns
-  (final) before `core_clk`'s at the slow corner, over the plan's 0.35 ns
-  (the clock report reads 0.223 and 0.307 ns). Sign-off's port skew, hold
-  and clock checks pass.
-- The last ECO round's own reroutes are measured only by sign-off.
+- The final revision's `core_clk` registers spread over 0.63 ns at the slow
+  corner in the clock report, 27 ps over the plan's 0.6 ns. Sign-off's port
+  skew, hold and clock checks pass.
+- The route stage's global route goes past the standard reserve on edges
+  that still have free tracks (5,604 tracks on the base, 7,911 on the final
+  revision), which the router accepts. Detailed routing then closes with no
+  violation, and the detour report shows what it laid round.
+- At release 1.2's die, pins over the slew limit moved from net to net
+  between trials that differed only a little. The 200 um spine passed in one
+  layout of each revision, and its margin against such a miss was not
+  measured over several placements.
+- The last ECO round's reroutes are measured by the detour report that the
+  flow prints after it and by sign-off, not by another extraction.
+- The flow's own extraction reads some paths up to 0.34 ns worse than
+  sign-off and fast-corner hold up to 0.085 ns better
+  (`runs/flow_timing.rst`), so the clock report reads both revisions short
+  of setup at the slow corner where sign-off passes them.
 - The trunk of the clock tree has no repeaters. The zones of the clock tree
   are balanced at the slow corner only.
-- The flow's routed timing reads some paths several tenths of a nanosecond
-  worse than sign-off (`runs/flow_timing.rst`).
-- No testbench run sweeps a reset across the back end's context read at
-  hand-off (the write-back sweep starts after it).
-- Mutants survive (one of 30 and one of 20 in control at the base, two of
-  20 in control at the final revision) and are argued to change no port
-  behaviour (`tb/mutants.rst`); this is an argument, not a proof.
+- The spine beside row 2 holds no spare cells, and its middle is about
+  560 um from the nearest cluster.
+- Sign-off's mutant check does not see the project's proofs, so its report
+  still names the survivors. The proofs rest on invariants written for this
+  RTL, model clock gates as register enables and read an x as 0, and were
+  run on the base's RTL only (the final patch leaves those units as they
+  are).
+- The hand-off reset sweeps leave out the four-cycle context read where a
+  frame acceptance holds port 1, the write-back with `sym_ready` low, and
+  AXI traffic in the background.
 - The random-start runs pass Verilator's random start through their plusargs,
   so in gate-level simulation they take the bench's random start in place of
   sign-off's all-ones start.
-- Equivalence with the RTL rests on random simulation for about 200 of some
-  11,000 to 12,000 compare points in each revision.
+- Equivalence with the RTL rests on random simulation for about 200 of
+  3,450 registers (base) and 3,817 (final revision).
 
 ## Building
 
@@ -145,7 +179,11 @@ The test command is `.ci/run`, which installs what it needs and runs
 `make ci`. Stage targets: `make synth`, `floorplan`, `pdn`, `place`, `scan-stitch`,
 `groute`, `timing-placed`, `cts`, `route`, `eco`, `final` (with the GDS),
 `clock-report`, `timing-routed`, `picture`, `picture-routed`, `check-floorplan`, `early`,
-`model-test`, `model-precision`. `make signoff` rebuilds both revisions,
+`model-test`, `model-precision`, `test-detours`. `make mutant-proofs`
+proves that the mutants which survive the bench change nothing at the ports
+of their units (about 3 minutes, outside CI). The route and ECO stages print
+a detour report beside their DEF (`route/detours.txt`,
+`eco/detours.N.txt`). `make signoff` rebuilds both revisions,
 runs the project's own checks and the whole `signoff run` on each, and fails
 unless both give SIGNOFF PASS; `SIGNOFF_FLAGS=--record` renews
 `runs/signoff.csv`.
