@@ -104,12 +104,12 @@ own mutant proof settled one control mutant less at the base (90% against
 predates the committed record of release 1.3 and compared its figures with
 release 1.2's die and wire length. So `make signoff` itself ends in an error,
 as it does until both revisions give SIGNOFF PASS. The `lock` check is not applicable outside the
-project's own checkout. CI (`.ci/run` on a clean clone of commit 98ca1ff,
-with an empty HOME) passed in 25 minutes 38 seconds while the clean-clone
-`make signoff` ran beside it. Its bench, coverage and mutant checks took 21
-of those minutes, because the hand-off reset tests made the bench's
-simulation build about seven times larger, and `.ci/run` now gives them
-every core.
+project's own checkout. CI (`.ci/run` on a clean clone of commit 486ca86, with an empty HOME, the
+machine otherwise idle) passed in 14 minutes 21 seconds. Its bench,
+coverage and mutant checks take about 10 of them, because the hand-off
+reset tests made the bench's simulation build about seven times larger, and
+`.ci/run` gives them every core. On commit 98ca1ff, with the clean-clone
+`make signoff` running beside it, CI took 25 minutes 38 seconds.
 
 The table of layout runs is `runs/runs.rst`. This release's work is recorded
 in `runs/detours.rst`, `runs/closure_1_3.rst`, `runs/flow_timing.rst` (its
