@@ -11,7 +11,9 @@ route for release 1.3, on both revisions with the spare cells of release 1.3
 in place, and the die that came out of them.
 
 Each trial ran the layout flow from the floorplan to the final stage with its
-settings in a variant file (``flow/variants/s*.mk`` and ``w*.mk``), printed
+settings in a variant file (``flow/variants/s*.mk`` and ``w*.mk``, which
+name the 180 um spine of release 1.2 and switch off what the release flow
+turned on later), printed
 the detour report (``scripts/detours.py``) after the route stage and after
 each ECO round, and was judged by a sign-off run of its slack and electrical
 checks only. Placement was also judged by the congestion of a global route on
@@ -246,6 +248,11 @@ and none in the final revision. A third round on the base was not tried in this 
 
 Not checked
 -----------
+
+- The flow scripts changed between trials: the ECO's hold margin of 0.10 ns
+  from ``s4`` on, the wire limit after the route stage's timing repair from
+  ``s6`` on, and the ECO's clock-buffer sizing after ``w2``. The earlier
+  trials therefore do not rebuild byte for byte from the release commit.
 
 - Each trial is one placement. The misses at the release 1.2 die move from
   net to net between runs that differ only a little, so a trial that ends

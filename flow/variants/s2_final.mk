@@ -1,0 +1,5 @@
+# Final revision with spare cells, and design repair buffering every wire over 500 um
+include flow/variants/final.mk
+export REPAIR_MAX_WIRE   = 500
+export CHANNEL_SPINE     = 180
+export NET_LENGTH_FROM   =

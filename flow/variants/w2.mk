@@ -1,0 +1,4 @@
+# Base on a die with a 200 um spine, with the wire limit and length limits
+export CHANNEL_SPINE     = 200
+export REPAIR_MAX_WIRE   = 500
+export NET_LENGTH_FROM   = 150

@@ -1,0 +1,5 @@
+# Final revision of w3
+include flow/variants/final.mk
+export FLOORPLAN_BASE    = build/flow/w3/floorplan/smp_bank.def
+export REPAIR_MAX_WIRE   = 500
+export NET_LENGTH_FROM   = 150
