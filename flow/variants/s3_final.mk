@@ -4,3 +4,5 @@ export GRT_REGION_ADJUST = spine:2=0.3 spine:4=0.3 channel:3:west:0:250=0.3 chan
 export CHANNEL_SPINE     = 180
 export REPAIR_MAX_WIRE   =
 export NET_LENGTH_FROM   =
+# the floorplan of the 180 um spine, which make FLOW_VARIANT=s6 floorplan builds
+export FLOORPLAN_BASE    = build/flow/s6/floorplan/smp_bank.def
