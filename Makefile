@@ -278,3 +278,4 @@ clean-flow:
 include flow/handoff.mk
 include flow/timing_routed.mk
 include eco/final.mk
+include eco/eco1.mk

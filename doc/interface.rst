@@ -529,3 +529,53 @@ Gains and resets
   rules of `Resets`_ for setting writes hold for them. A gain write that
   meets a core or an AXI reset is answered, refused, cancelled or returned to
   its reset value exactly as a descriptor write at the same time.
+
+Revision ECO 1: lost error counts
+---------------------------------
+
+ECO 1 changes both revisions after their base layers are fixed. It lets
+software tell a saturated ERRORS count from an exact one, and it advances
+the minor revision in ID. Everything above holds, with the changes below.
+The release 1.3 layouts carry neither change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x0000
+     - ID
+     - RO
+     - 0x534D_0101 (base), 0x534D_0201 (final)
+     - block and revision (base revision 1.1, final revision 2.1)
+   * - 0x0008
+     - STATUS
+     - RO
+     - 0
+     - as before, and bit 24 ``errors_lost``
+   * - 0x000C
+     - ERRORS
+     - RO, write clears
+     - 0
+     - as before. A write also clears ``errors_lost``
+
+An error frame is counted at its write edge, the core edge at which its
+context is written back (see `Resets`_). ``errors_lost`` is set at the write
+edge of an error frame that finds ERRORS at 0xFFFF, and ERRORS stays at
+0xFFFF. It stays set until a write to ERRORS or a core reset. While ERRORS is
+below 0xFFFF, error frames only count, so the 65,535th error frame after a
+clear leaves ERRORS at 0xFFFF with ``errors_lost`` still 0, and the 65,536th
+sets it.
+
+A write to ERRORS lands at one core edge, before its write response, and
+clears ERRORS and ``errors_lost`` at that edge. When the write edge of an
+error frame is the same core edge, the write wins: ERRORS and
+``errors_lost`` both read 0 afterwards, whatever ERRORS held, and that frame
+is not counted. An error frame whose write edge comes one edge after the
+write is counted from 0, so ERRORS reads 1 and ``errors_lost`` 0.
+
+``errors_lost`` is a core-domain register like ERRORS. A core reset clears
+it, and an AXI reset alone leaves it and ERRORS as they were.
