@@ -16,7 +16,7 @@ design_files = $(shell test -f $(1) && python3 -c 'import json, sys; print(" ".j
 
 .PHONY: eco1-src eco1-patch-check eco1-model-test eco1-synth final-eco1-synth eco1-layout final-eco1-layout \
   eco1-function final-eco1-function eco1-checks final-eco1-checks eco1-signoff final-eco1-signoff \
-  eco1-handoff final-eco1-handoff eco1-stage
+  eco1-handoff final-eco1-handoff eco1-stage eco1-picture
 
 $(ECO1_DESIGN): $(ECO1_PATCH) $(FINAL_BASE_FILES) eco/eco1_design.py
 	rm -rf build/eco1/src
@@ -73,18 +73,44 @@ eco1_INPUTS = $(ECO1_START_DIR)/$(DESIGN_NAME).def $(ECO1_START_DIR)/$(DESIGN_NA
   flow/corners.tcl flow/constraints.tcl flow/eco1_edit.tcl flow/eco1_route.tcl flow/eco1_final.tcl
 $(ECO1_DIR)/inputs.sha256: $(eco1_INPUTS)
 
-$(ECO1_DIR)/$(DESIGN_NAME).def: $(ECO1_DIR)/inputs.sha256 $(SRAM_LIB)
-	python3 scripts/eco_patch.py --old $(ECO1_START_DIR)/$(DESIGN_NAME).v --new $(SYNTH_NETLIST) \
-	  --def $(ECO1_START_DIR)/$(DESIGN_NAME).def --liberty $(ECO1_LIBS) --hold scan_en=0 --ignore-port scan_out \
-	  --late-macro $(SRAM_NAME) --net-prefix eco1 --plan $(ECO1_DIR)/plan.json --connections $(ECO1_DIR)/connections.txt \
-	  --report $(ECO1_DIR)/patch.txt 2>&1 | tee $(ECO1_DIR)/patch.log
-	STAGE=eco1 ECO_START_DEF=$(ECO1_START_DIR)/$(DESIGN_NAME).def ECO_CONNECTIONS=$(ECO1_DIR)/connections.txt \
-	  ECO_EDIT_DEF=$(ECO1_DIR)/edit.def $(PNR) flow/eco1_edit.tcl 2>&1 | tee $(ECO1_DIR)/edit.log
-	python3 scripts/def_hold_nets.py hold --def $(ECO1_DIR)/edit.def --nets $(ECO1_DIR)/changed_nets.txt \
-	  --tech-lef $(TECH_LEF) --out $(ECO1_DIR)/scratch.def
-	STAGE=eco1 ECO_SCRATCH_DEF=$(ECO1_DIR)/scratch.def ECO_ROUTED_DEF=$(ECO1_DIR)/scratch_routed.def \
-	  ECO_BOTTOM_LAYER=$(ECO1_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO1_TOP_LAYER) \
-	  $(PNR) flow/eco1_route.tcl 2>&1 | tee $(ECO1_DIR)/route.log
+# slack and arrival of each net of the start layout, for the planner
+$(ECO1_DIR)/start_timing.txt: $(ECO1_START_DIR)/$(DESIGN_NAME).odb $(SDC_FUNC) flow/eco1_timing.tcl flow/corners.tcl \
+  $(SRAM_ANTENNA_LEF) $(SRAM_LIB)
+	mkdir -p $(ECO1_DIR)
+	STAGE=eco1 TIMING_CORNER=slow ECO_START_DB=$< ECO_TIMING=$@.new $(PNR) flow/eco1_timing.tcl 2>&1 \
+	  | tee $(ECO1_DIR)/start_timing.log
+	mv $@.new $@
+
+# A spare whose pin the held wiring covers has no access point for the
+# router. Such a spare is left out and the patch is planned again.
+#
+# The changed nets are routed by OpenROAD itself: the flow's router put an
+# antenna cell on a long ECO net of the final revision, and an ECO adds no
+# cell (runs/eco1.rst).
+ECO1_ROUTER = openroad -exit -no_init -threads $(NUM_CORES)
+ECO1_ROUTE_ITERATIONS = 12
+$(ECO1_DIR)/$(DESIGN_NAME).def: $(ECO1_DIR)/inputs.sha256 $(SRAM_LIB) $(ECO1_DIR)/start_timing.txt
+	rm -f $(ECO1_DIR)/excluded.txt
+	for attempt in 1 2 3 4 5; do \
+	  python3 scripts/eco_patch.py --old $(ECO1_START_DIR)/$(DESIGN_NAME).v --new $(SYNTH_NETLIST) \
+	    --def $(ECO1_START_DIR)/$(DESIGN_NAME).def --liberty $(ECO1_LIBS) --hold scan_en=0 --ignore-port scan_out \
+	    --late-macro $(SRAM_NAME) --timing $(ECO1_DIR)/start_timing.txt --net-prefix eco1 --exclude $(ECO1_DIR)/excluded.txt --plan $(ECO1_DIR)/plan.json \
+	    --connections $(ECO1_DIR)/connections.txt --report $(ECO1_DIR)/patch.txt 2>&1 | tee $(ECO1_DIR)/patch.log; \
+	  STAGE=eco1 ECO_START_DEF=$(ECO1_START_DIR)/$(DESIGN_NAME).def ECO_CONNECTIONS=$(ECO1_DIR)/connections.txt \
+	    ECO_EDIT_DEF=$(ECO1_DIR)/edit.def $(PNR) flow/eco1_edit.tcl 2>&1 | tee $(ECO1_DIR)/edit.log; \
+	  python3 scripts/def_hold_nets.py hold --def $(ECO1_DIR)/edit.def --nets $(ECO1_DIR)/changed_nets.txt \
+	    --tech-lef $(TECH_LEF) --out $(ECO1_DIR)/scratch.def; \
+	  status=0; \
+	  STAGE=eco1 ECO_SCRATCH_DEF=$(ECO1_DIR)/scratch.def ECO_ROUTED_DEF=$(ECO1_DIR)/scratch_routed.def \
+	    ECO_BOTTOM_LAYER=$(ECO1_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO1_TOP_LAYER) ECO_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
+	    $(ECO1_ROUTER) flow/eco1_route.tcl > $(ECO1_DIR)/route.log 2>&1 || status=$$?; \
+	  blocked=$$(sed -n 's/.*No access point for \([^/ ]*\)\/.*/\1/p' $(ECO1_DIR)/route.log); \
+	  if [ $$status -eq 0 ]; then break; fi; \
+	  if [ -z "$$blocked" ] || [ $$attempt -eq 5 ]; then tail -n 20 $(ECO1_DIR)/route.log; exit 1; fi; \
+	  echo "eco1: $$blocked has no access point; planned again without it" | tee -a $(ECO1_DIR)/patch.log; \
+	  echo $$blocked >> $(ECO1_DIR)/excluded.txt; \
+	done
+	grep -h "violations are left\|Complete detail routing" $(ECO1_DIR)/route.log
 	python3 scripts/def_hold_nets.py splice --def $(ECO1_DIR)/edit.def --nets $(ECO1_DIR)/changed_nets.txt \
 	  --routed $(ECO1_DIR)/scratch_routed.def --out $(ECO1_DIR)/spliced.def
 	STAGE=eco1 ECO_SPLICED_DEF=$(ECO1_DIR)/spliced.def $(PNR) flow/eco1_final.tcl 2>&1 | tee $(ECO1_DIR)/final.log
@@ -110,6 +136,14 @@ eco1-layout: $(ECO1_DESIGN)
 final-eco1-layout: $(FINAL_ECO1_DESIGN)
 	$(MAKE) final-eco1-synth
 	$(MAKE) eco1-stage FLOW_VARIANT=final_eco1 ECO1_START=final SYNTH_SOURCES="$(call design_files,$(FINAL_ECO1_DESIGN))"
+
+# the changed nets drawn over the layout
+$(ECO1_DIR)/eco1.png: $(ECO1_DIR)/$(DESIGN_NAME).def scripts/eco_picture.tcl
+	ECO_DEF=$< ECO_NETS=$(ECO1_DIR)/changed_nets.txt PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init scripts/eco_picture.tcl 2>&1 | tee $(ECO1_DIR)/picture.log
+	test -s $@
+
+eco1-picture: $(ECO1_DIR)/eco1.png
 
 # bench, coverage and mutants of the patched RTL; with --only the best verdict is PARTIAL
 eco1-function: $(ECO1_DESIGN)

@@ -14,7 +14,7 @@ import json
 import pathlib
 
 CARRIER = "+test=context_atomic"
-LOST = "+then=lost"
+LOST = "+then=errors_lost"
 
 
 def main():

@@ -33,6 +33,15 @@ import netlist_sim  # noqa: E402
 ALL_ONES = np.uint64(2**64 - 1)
 # a patch farther than this from the pin that it drives ends in a spare buffer
 BUFFER_REACH = 100
+# Delay that a new branch adds to a net, in ns per um of Manhattan distance
+# and per unit of the driver's drive, at the slow corner. Fitted on the
+# first ECO layouts, where branches of 300 to 400 um cost the nets of weak
+# gates 2.5 to 4.3 ns of slack and those of buf_8 and stronger 0.1 to 0.5.
+BRANCH_NS_PER_UM = 0.025
+# slack that every tapped net and every patched path must keep, in ns
+TAP_MARGIN = 0.3
+# time left for the patch's gates and its way back to the pin, in ns
+PATCH_NS = 1.0
 BIASES = [0.5, 0.5, 0.05, 0.95, 0.02, 0.98, 0.2, 0.8]
 CLOCK_PINS = {"CLK", "GATE_N", "clk0", "clk1"}
 SCAN_PINS = {"SCD", "SCE"}
@@ -220,13 +229,13 @@ def data_pins(netlist, instance):
 
 def changed_points(old, new, old_values, new_values, ignored_ports):
     points = []
-    for instance in sorted(new.instances):
-        if instance not in new.cells and not new.is_sequential(instance):
+    old_by_name = {old.base_name(name): name for name in old.instances}
+    for new_instance in sorted(new.instances):
+        instance = old_by_name.get(new.base_name(new_instance), new_instance)
+        if not new.is_sequential(new_instance):
             continue
-        if not new.is_sequential(instance):
-            continue
-        for pin in data_pins(new, instance):
-            new_net = new.pin_net(instance, pin)
+        for pin in data_pins(new, new_instance):
+            new_net = new.pin_net(new_instance, pin)
             if new_net is None:
                 continue
             if instance not in old.instances:
@@ -520,6 +529,10 @@ def main():
     parser.add_argument("--hold", nargs="*", default=[], help="PORT=0|1 held in functional mode")
     parser.add_argument("--ignore-port", nargs="*", default=[], help="output ports added after synthesis")
     parser.add_argument("--spare-prefix", default="spare_c")
+    parser.add_argument("--exclude", help="file of spare cells not to take, one a line (may be absent)")
+    parser.add_argument("--timing", help="net, latest arrival and least setup slack of the start layout, one a line")
+    parser.add_argument("--new-register-required", type=float, default=14.6,
+                        help="required time at a new register's data pin, in ns")
     parser.add_argument("--late-macro", nargs="*", default=[], help="macro cells whose outputs come late in the cycle")
     parser.add_argument("--net-prefix", default="eco")
     parser.add_argument("--words", type=int, default=512)
@@ -530,6 +543,12 @@ def main():
     args = parser.parse_args()
 
     cells = netlist_sim.read_liberty(args.liberty)
+    timing = {}
+    if args.timing:
+        for line in open(args.timing):
+            words = line.split()
+            if len(words) == 3 and "INF" not in words[1] + words[2]:
+                timing[words[0]] = (float(words[1]), float(words[2]))
     old = netlist_sim.Netlist(args.old, cells)
     new = netlist_sim.Netlist(args.new, cells)
     places, met4_nets = read_def_places(args.def_path)
@@ -563,6 +582,10 @@ def main():
         spares.setdefault(kind, []).append({"name": instance, "cell": cell, "cluster": args.spare_prefix + match.group(1),
                                             "place": places[instance]})
     taken = set()
+    if args.exclude and os.path.exists(args.exclude):
+        excluded = set(open(args.exclude).read().split())
+        taken |= excluded
+        say("spares excluded: %s" % " ".join(sorted(excluded)))
 
     def take_spare(kind, near):
         free = [spare for spare in spares.get(kind, []) if spare["name"] not in taken]
@@ -615,7 +638,7 @@ def main():
         # the flop in another cluster its output crossed the spine, and the
         # router found no room for it there.
         neighbours = set()
-        q_keys = {"%s/%s" % (instance, pin) for pin in cells[cell]["outputs"]}
+        q_keys = {"%s/%s" % (new.base_name(instance), pin) for pin in cells[cell]["outputs"]}
         for point in points:
             if point["instance"] != instance and point["instance"] != "port" \
                     and q_keys & new.support(point["new_net"]):
@@ -631,7 +654,7 @@ def main():
         spare = take_spare(kind, centre)
         flop_for[instance] = spare
         for pin in cells[cell]["outputs"]:
-            leaves.alias["%s/%s" % (spare["name"], pin)] = "%s/%s" % (instance, pin)
+            leaves.alias["%s/%s" % (spare["name"], pin)] = "%s/%s" % (new.base_name(instance), pin)
         say("new register %s takes %s (%s) at %.0f um from the centre of %d neighbours"
             % (instance, spare["name"], spare["cluster"], distance(spare["place"], centre), len(spots)))
 
@@ -647,9 +670,12 @@ def main():
         return not net.startswith("clknet")
 
     # nets that read a macro's output (late in the cycle)
-    macro_keys = {key for bit in old.driver for key in [old.leaf_key(bit)]
-                  if key and "/" in key and any(old.instances[key.split("/")[0]][0].startswith(prefix)
-                                                for prefix in args.late_macro)}
+    macro_keys = set()
+    for name, (cell, pins) in old.instances.items():
+        if any(cell.startswith(prefix) for prefix in args.late_macro):
+            for bit in old.driver:
+                if old.driver[bit][0] == name:
+                    macro_keys.add(old.leaf_key(bit))
     late_support = macro_keys
     late_cache = {}
 
@@ -673,7 +699,7 @@ def main():
         for pin in cells[new.instances[instance][0]]["outputs"]:
             if new.pin_net(instance, pin) is not None:
                 net = "%s_%s" % (args.net_prefix, re.sub(r"\W+", "_", instance.split("$")[0]).strip("_"))
-                output_of["%s/%s" % (instance, pin)] = net
+                output_of["%s/%s" % (new.base_name(instance), pin)] = net
                 plan["nets"].append(net)
                 plan["connect"].append({"instance": spare["name"], "pin": pin, "net": net})
 
@@ -705,6 +731,23 @@ def main():
             % (point["instance"], point["pin"], len(support), len(positions), args.words * 64))
         keys = {sanitize(key): key for key in support}
         patch_spot = nearest_spare_spot(at)
+
+        def tap_ok(net, required):
+            """The net's loads take the branch's delay, and it comes in time.
+            A register's output always may: it leaves at the clock edge, and
+            a patch that needs a register has no other net to read."""
+            source = old.driver.get(net)
+            if net not in timing or source is None or source[0] == "port" or old.is_sequential(source[0]):
+                return True
+            arrival, slack = timing[net]
+            spot = places.get(source[0], patch_spot) if source and source[0] != "port" else patch_spot
+            added = BRANCH_NS_PER_UM * distance(spot, patch_spot) / drive_strength(old, source)
+            return slack - added >= TAP_MARGIN and arrival + added + PATCH_NS <= required - TAP_MARGIN
+
+        if point["old_net"] and point["old_net"] in timing:
+            point_required = sum(timing[point["old_net"]])
+        else:
+            point_required = args.new_register_required
         examples = []
         for attempt in range(8):
             leaves.focus = (support, focused(leaves, positions, examples, args.words, 3 + attempt))
@@ -720,6 +763,8 @@ def main():
                 if net in ("1'b0", "1'b1") or not readable(net) or net not in shifted:
                     continue
                 if not np.array_equal(value, shifted[net]) or not value.any() or not (~value).any():
+                    continue
+                if net != point["old_net"] and not tap_ok(net, point_required):
                     continue
                 names.append(net)
                 values.append(np.concatenate([value, old_focus[net]]))
@@ -752,7 +797,9 @@ def main():
                     downstream = {bit for name in old.fanout(instance_name)
                                   for output in old.cells[old.instances[name][0]]["outputs"]
                                   for bit in old.instances[name][1].get(output, [])}
-                    keep = [i for i, name in enumerate(names) if name not in late_names and name not in downstream]
+                    pin_required = sum(timing[net]) if net in timing else point_required
+                    keep = [i for i, name in enumerate(names) if name not in late_names and name not in downstream
+                            and (name in output_of.values() or tap_ok(name, pin_required))]
                     sub = Pool([names[i] for i in keep], [values[i] for i in keep])
                     xor_index = sub.names.index(net) if net in sub.names else None
                     found = Solver(sub).solve(need, pin_care, xor_with=xor_index)

@@ -273,8 +273,14 @@ class Netlist:
         if instance == "port":
             return "port:" + pin
         if self.is_sequential(instance):
-            return "%s/%s" % (instance, pin)
+            return "%s/%s" % (self.base_name(instance), pin)
         return None
+
+    @staticmethod
+    def base_name(instance):
+        """A register's name without the suffix that synthesis gives its
+        flop type, which can change between two syntheses of one RTL."""
+        return instance.split("$_")[0]
 
     def order(self):
         """Combinational instances in evaluation order."""
