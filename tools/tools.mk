@@ -29,6 +29,8 @@ PNR = laypnr -exit -no_init -no_splash -threads $(NUM_CORES)
 export CTS_HOOK = tools/hooks/cts_options.tcl
 # length limits on long nets (flow/net_lengths.tcl)
 export ROUTE_HOOK = tools/hooks/net_lengths.tcl
+# detailed route of the ECO 1 nets (flow/eco1_route.tcl)
+ECO1_ROUTE_HOOK = tools/hooks/eco1_route.tcl
 SIM = poppy sim
 
 # Netlists run on the kit's functional cell models without timing. Their
