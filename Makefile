@@ -256,9 +256,9 @@ ci:
 	$(MAKE) equiv-placed
 	$(MAKE) early
 
-# Whole sign-off of both revisions with the project's own checks. Both are
-# built and judged before the verdicts are read, and anything short of
-# SIGNOFF PASS at either fails the target.
+# Whole sign-off of both revisions and of their ECO 1 levels, with the
+# project's own checks. All four are built and judged before the verdicts
+# are read, and anything short of SIGNOFF PASS at any fails the target.
 signoff: final
 	$(MAKE) clock-report check-floorplan
 	$(MAKE) scan-shift-sim SCAN_NETLIST=$(FLOW_DIR)/final/$(DESIGN_NAME).v
@@ -267,9 +267,14 @@ signoff: final
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME) 2>&1 \
 	  | tee build/signoff/$(DESIGN_NAME).log || true
 	$(MAKE) final-signoff
-	tail -n 1 build/signoff/$(DESIGN_NAME).log build/signoff/$(DESIGN_NAME)-final.log
+	$(MAKE) eco1-signoff
+	$(MAKE) final-eco1-signoff
+	tail -n 1 build/signoff/$(DESIGN_NAME).log build/signoff/$(DESIGN_NAME)-final.log \
+	  build/signoff/$(DESIGN_NAME)-eco1.log build/signoff/$(DESIGN_NAME)-final-eco1.log
 	tail -n 1 build/signoff/$(DESIGN_NAME).log | grep -q "^SIGNOFF PASS"
 	tail -n 1 build/signoff/$(DESIGN_NAME)-final.log | grep -q "^SIGNOFF PASS"
+	tail -n 1 build/signoff/$(DESIGN_NAME)-eco1.log | grep -q "^SIGNOFF PASS"
+	tail -n 1 build/signoff/$(DESIGN_NAME)-final-eco1.log | grep -q "^SIGNOFF PASS"
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/scan_stitch $(FLOW_DIR)/groute $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final \

@@ -70,31 +70,21 @@ ECO1_DIR = $(FLOW_DIR)/eco1
 ECO1_LIBS = $(LIB_SLOW) $(SRAM_LIB)
 eco1_INPUTS = $(ECO1_START_DIR)/$(DESIGN_NAME).def $(ECO1_START_DIR)/$(DESIGN_NAME).v $(SYNTH_NETLIST) \
   $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) eco/eco1.mk scripts/eco_patch.py scripts/netlist_sim.py scripts/def_hold_nets.py \
-  flow/corners.tcl flow/constraints.tcl flow/eco1_edit.tcl flow/eco1_route.tcl flow/eco1_final.tcl
+  flow/corners.tcl flow/constraints.tcl flow/eco1_edit.tcl flow/eco1_route.tcl $(ECO1_ROUTE_HOOK) flow/eco1_final.tcl
 $(ECO1_DIR)/inputs.sha256: $(eco1_INPUTS)
-
-# slack and arrival of each net of the start layout, for the planner
-$(ECO1_DIR)/start_timing.txt: $(ECO1_START_DIR)/$(DESIGN_NAME).odb $(SDC_FUNC) flow/eco1_timing.tcl flow/corners.tcl \
-  $(SRAM_ANTENNA_LEF) $(SRAM_LIB)
-	mkdir -p $(ECO1_DIR)
-	STAGE=eco1 TIMING_CORNER=slow ECO_START_DB=$< ECO_TIMING=$@.new $(PNR) flow/eco1_timing.tcl 2>&1 \
-	  | tee $(ECO1_DIR)/start_timing.log
-	mv $@.new $@
 
 # A spare whose pin the held wiring covers has no access point for the
 # router. Such a spare is left out and the patch is planned again.
 #
-# The changed nets are routed by OpenROAD itself: the flow's router put an
-# antenna cell on a long ECO net of the final revision, and an ECO adds no
-# cell (runs/eco1.rst).
-ECO1_ROUTER = openroad -exit -no_init -threads $(NUM_CORES)
-ECO1_ROUTE_ITERATIONS = 12
-$(ECO1_DIR)/$(DESIGN_NAME).def: $(ECO1_DIR)/inputs.sha256 $(SRAM_LIB) $(ECO1_DIR)/start_timing.txt
+# OpenROAD's own detailed router left shorts against the held wiring after
+# twelve rounds and took 40 minutes for 64, so the changed nets go through
+# the flow's router (runs/eco1.rst).
+$(ECO1_DIR)/$(DESIGN_NAME).def: $(ECO1_DIR)/inputs.sha256 $(SRAM_LIB)
 	rm -f $(ECO1_DIR)/excluded.txt
 	for attempt in 1 2 3 4 5; do \
 	  python3 scripts/eco_patch.py --old $(ECO1_START_DIR)/$(DESIGN_NAME).v --new $(SYNTH_NETLIST) \
 	    --def $(ECO1_START_DIR)/$(DESIGN_NAME).def --liberty $(ECO1_LIBS) --hold scan_en=0 --ignore-port scan_out \
-	    --late-macro $(SRAM_NAME) --timing $(ECO1_DIR)/start_timing.txt --net-prefix eco1 --exclude $(ECO1_DIR)/excluded.txt --plan $(ECO1_DIR)/plan.json \
+	    --late-macro $(SRAM_NAME) --net-prefix eco1 --exclude $(ECO1_DIR)/excluded.txt --plan $(ECO1_DIR)/plan.json \
 	    --connections $(ECO1_DIR)/connections.txt --report $(ECO1_DIR)/patch.txt 2>&1 | tee $(ECO1_DIR)/patch.log; \
 	  STAGE=eco1 ECO_START_DEF=$(ECO1_START_DIR)/$(DESIGN_NAME).def ECO_CONNECTIONS=$(ECO1_DIR)/connections.txt \
 	    ECO_EDIT_DEF=$(ECO1_DIR)/edit.def $(PNR) flow/eco1_edit.tcl 2>&1 | tee $(ECO1_DIR)/edit.log; \
@@ -102,8 +92,8 @@ $(ECO1_DIR)/$(DESIGN_NAME).def: $(ECO1_DIR)/inputs.sha256 $(SRAM_LIB) $(ECO1_DIR
 	    --tech-lef $(TECH_LEF) --out $(ECO1_DIR)/scratch.def; \
 	  status=0; \
 	  STAGE=eco1 ECO_SCRATCH_DEF=$(ECO1_DIR)/scratch.def ECO_ROUTED_DEF=$(ECO1_DIR)/scratch_routed.def \
-	    ECO_BOTTOM_LAYER=$(ECO1_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO1_TOP_LAYER) ECO_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) \
-	    $(ECO1_ROUTER) flow/eco1_route.tcl > $(ECO1_DIR)/route.log 2>&1 || status=$$?; \
+	    ECO_BOTTOM_LAYER=$(ECO1_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO1_TOP_LAYER) ECO_ROUTE_HOOK=$(ECO1_ROUTE_HOOK) \
+	    $(PNR) flow/eco1_route.tcl > $(ECO1_DIR)/route.log 2>&1 || status=$$?; \
 	  blocked=$$(sed -n 's/.*No access point for \([^/ ]*\)\/.*/\1/p' $(ECO1_DIR)/route.log); \
 	  if [ $$status -eq 0 ]; then break; fi; \
 	  if [ -z "$$blocked" ] || [ $$attempt -eq 5 ]; then tail -n 20 $(ECO1_DIR)/route.log; exit 1; fi; \

@@ -1,4 +1,4 @@
-# ECO 1: route the changed nets of the scratch DEF, below the held layers
+# ECO 1: route the changed nets of the scratch DEF
 #
 # Every other net is a special net of the scratch DEF, so the router sees
 # its wires as fixed shapes and routes the changed nets around them.
@@ -9,12 +9,27 @@ read_lef $::env(SRAM_ANTENNA_LEF)
 read_def $::env(ECO_SCRATCH_DEF)
 set_thread_count $::env(NUM_CORES)
 
+set block [ord::get_db_block]
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] 1
+}
+
 set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
 global_route -verbose
 
-# The held wires keep some spacing and width markers of their own, which no
-# iteration can cure, so the rounds are capped. The changed nets were clean
-# after the first few.
-detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
-  -output_drc [file rootname $::env(ECO_ROUTED_DEF)].drc.rpt -verbose 1
+# The global router may put an antenna cell on a long new net. An ECO adds
+# no cell, so such a cell is taken out again and the detailed router cures
+# the antenna with metal alone.
+foreach inst [$block getInsts] {
+  if {![dict exists $placed [$inst getName]]} {
+    puts "eco1: the global router added [$inst getName] ([[$inst getMaster] getName]); taken out"
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
+source $::env(ECO_ROUTE_HOOK)
 write_def $::env(ECO_ROUTED_DEF)

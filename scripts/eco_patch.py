@@ -33,15 +33,6 @@ import netlist_sim  # noqa: E402
 ALL_ONES = np.uint64(2**64 - 1)
 # a patch farther than this from the pin that it drives ends in a spare buffer
 BUFFER_REACH = 100
-# Delay that a new branch adds to a net, in ns per um of Manhattan distance
-# and per unit of the driver's drive, at the slow corner. Fitted on the
-# first ECO layouts, where branches of 300 to 400 um cost the nets of weak
-# gates 2.5 to 4.3 ns of slack and those of buf_8 and stronger 0.1 to 0.5.
-BRANCH_NS_PER_UM = 0.025
-# slack that every tapped net and every patched path must keep, in ns
-TAP_MARGIN = 0.3
-# time left for the patch's gates and its way back to the pin, in ns
-PATCH_NS = 1.0
 BIASES = [0.5, 0.5, 0.05, 0.95, 0.02, 0.98, 0.2, 0.8]
 CLOCK_PINS = {"CLK", "GATE_N", "clk0", "clk1"}
 SCAN_PINS = {"SCD", "SCE"}
@@ -530,9 +521,6 @@ def main():
     parser.add_argument("--ignore-port", nargs="*", default=[], help="output ports added after synthesis")
     parser.add_argument("--spare-prefix", default="spare_c")
     parser.add_argument("--exclude", help="file of spare cells not to take, one a line (may be absent)")
-    parser.add_argument("--timing", help="net, latest arrival and least setup slack of the start layout, one a line")
-    parser.add_argument("--new-register-required", type=float, default=14.6,
-                        help="required time at a new register's data pin, in ns")
     parser.add_argument("--late-macro", nargs="*", default=[], help="macro cells whose outputs come late in the cycle")
     parser.add_argument("--net-prefix", default="eco")
     parser.add_argument("--words", type=int, default=512)
@@ -543,12 +531,6 @@ def main():
     args = parser.parse_args()
 
     cells = netlist_sim.read_liberty(args.liberty)
-    timing = {}
-    if args.timing:
-        for line in open(args.timing):
-            words = line.split()
-            if len(words) == 3 and "INF" not in words[1] + words[2]:
-                timing[words[0]] = (float(words[1]), float(words[2]))
     old = netlist_sim.Netlist(args.old, cells)
     new = netlist_sim.Netlist(args.new, cells)
     places, met4_nets = read_def_places(args.def_path)
@@ -732,22 +714,6 @@ def main():
         keys = {sanitize(key): key for key in support}
         patch_spot = nearest_spare_spot(at)
 
-        def tap_ok(net, required):
-            """The net's loads take the branch's delay, and it comes in time.
-            A register's output always may: it leaves at the clock edge, and
-            a patch that needs a register has no other net to read."""
-            source = old.driver.get(net)
-            if net not in timing or source is None or source[0] == "port" or old.is_sequential(source[0]):
-                return True
-            arrival, slack = timing[net]
-            spot = places.get(source[0], patch_spot) if source and source[0] != "port" else patch_spot
-            added = BRANCH_NS_PER_UM * distance(spot, patch_spot) / drive_strength(old, source)
-            return slack - added >= TAP_MARGIN and arrival + added + PATCH_NS <= required - TAP_MARGIN
-
-        if point["old_net"] and point["old_net"] in timing:
-            point_required = sum(timing[point["old_net"]])
-        else:
-            point_required = args.new_register_required
         examples = []
         for attempt in range(8):
             leaves.focus = (support, focused(leaves, positions, examples, args.words, 3 + attempt))
@@ -763,8 +729,6 @@ def main():
                 if net in ("1'b0", "1'b1") or not readable(net) or net not in shifted:
                     continue
                 if not np.array_equal(value, shifted[net]) or not value.any() or not (~value).any():
-                    continue
-                if net != point["old_net"] and not tap_ok(net, point_required):
                     continue
                 names.append(net)
                 values.append(np.concatenate([value, old_focus[net]]))
@@ -797,9 +761,7 @@ def main():
                     downstream = {bit for name in old.fanout(instance_name)
                                   for output in old.cells[old.instances[name][0]]["outputs"]
                                   for bit in old.instances[name][1].get(output, [])}
-                    pin_required = sum(timing[net]) if net in timing else point_required
-                    keep = [i for i, name in enumerate(names) if name not in late_names and name not in downstream
-                            and (name in output_of.values() or tap_ok(name, pin_required))]
+                    keep = [i for i, name in enumerate(names) if name not in late_names and name not in downstream]
                     sub = Pool([names[i] for i in keep], [values[i] for i in keep])
                     xor_index = sub.names.index(net) if net in sub.names else None
                     found = Solver(sub).solve(need, pin_care, xor_with=xor_index)
