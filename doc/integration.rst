@@ -800,6 +800,91 @@ In functional use ``test_mode`` and ``scan_en`` must be tied to 0. The timing
 models cover the functional mode only, and the shift mode is given by
 ``smp_bank_shift.sdc``.
 
+ECO 1
+-----
+
+ECO 1 (lost error counts, see the revision ECO 1 section of
+``doc/interface.rst``) is delivered as a metal-only change of the release 1.3
+layouts of both revisions. Its views are built like those of the release,
+with ``make eco1-handoff`` into ``build/handoff/eco1`` and ``make
+final-eco1-handoff`` into ``build/handoff/final_eco1``. Outline, pins, pin
+order, cells and their places are those of release 1.3, and each ECO
+level's LEF holds the same lines as its release's, in another order
+(compared sorted), so the chip's floorplan needs no change.
+
+Software sees ID 0x534D_0101 (base) or 0x534D_0201 (final revision) and STATUS
+bit 24. Every other register and every port behaves as in release 1.3.
+
+Masks
+~~~~~
+
+The change is made in wires and vias alone: mcon, met1, via, met2, via2,
+met3, via3 and met4 change, and the base layers (wells, diffusion, poly,
+implants, li1 of the cells), met5 and via4 are those of release 1.3. The new
+contacts land on cell pins, so li1 takes no new shape outside the cells'
+own pins; this was read from the router's via definitions and not measured
+on the GDS. Met4 changes because the router could not close the changed nets
+on met1 to met3 (``runs/eco1.rst``).
+
+Spare cells after ECO 1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the 26 clusters held 13 spares: nand2 x2, nor2 x2, inv x2, a21oi,
+xor2, mux2, buf_4, dfrtp x2 and the tie cell. ECO 1 takes 14 of them in the
+base revision and 17 in the final revision. The clusters that it used keep
+the following, and every other cluster keeps all 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Cluster
+     - Free after ECO 1
+   * - base
+     - c10
+     - nand2 0, nor2 0, inv 1, a21oi 0, dfrtp 1 (xor2, mux2, buf_4 free)
+   * - base
+     - c11
+     - nor2 0 (all else free)
+   * - base
+     - c23
+     - nor2 1, inv 0, a21oi 0, buf_4 0 (nand2 x2, xor2, mux2, dfrtp x2 free)
+   * - final
+     - c00, c02
+     - nor2 1 (all else free)
+   * - final
+     - c04
+     - nor2 1, buf_4 0 (all else free)
+   * - final
+     - c10
+     - inv 0, a21oi 0 (all else free)
+   * - final
+     - c22
+     - nand2 0, nor2 0, inv 1, a21oi 0, dfrtp 1 (xor2, mux2, buf_4 free)
+   * - final
+     - c23
+     - nand2 1, inv 1, buf_4 0 (all else free)
+
+The clusters nearest the register file lie 380 to 550 um from it, and a
+branch of that length on a weak gate's net costs 2.5 to 4 ns at the slow
+corner. A later change in that area will meet the same limit.
+
+Test
+~~~~
+
+The spare flop that holds ``errors_lost`` (``spare_c10_dfrtp_1_0`` in the
+base revision, ``spare_c22_dfrtp_1_0`` in the final revision) stays out of
+the scan chains, which keep their release 1.3 order and lengths. The flop
+and the patch gates of its data input (eight in the base revision, ten in
+the final revision) can be neither set nor observed by scan, and the
+lost-count test of the bench tests them functionally. Counted as two
+stuck-at faults on each connected pin, that is 56 of the base netlist's
+181,950 standard-cell fault sites and 66 of the final revision's 196,562,
+read from the ECO netlists. The input of the STATUS patch that reads the
+flop cannot be set by scan either. No fault simulation was run. The scan
+shift simulation and the four-state reset simulation pass on both ECO
+netlists.
+
 Figures and their sources
 -------------------------
 

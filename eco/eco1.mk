@@ -62,7 +62,7 @@ final-eco1-synth: $(FINAL_ECO1_DESIGN)
 # The ECO stage of a variant, on the release layout named by ECO1_START.
 # Met5 and via4 carry the chip grid, and met4 and via3 are held as well, so
 # the changed nets route on met1 to met3.
-ECO1_START ?= base
+ECO1_START = $(if $(filter final_eco1,$(FLOW_VARIANT)),final,base)
 ECO1_BOTTOM_LAYER = met1
 ECO1_TOP_LAYER = met4
 ECO1_START_DIR = build/flow/$(ECO1_START)/final
@@ -121,17 +121,16 @@ eco1-stage: $(ECO1_DIR)/$(DESIGN_NAME).gds
 
 eco1-layout: $(ECO1_DESIGN)
 	$(MAKE) eco1-synth
-	$(MAKE) eco1-stage FLOW_VARIANT=eco1 ECO1_START=base SYNTH_SOURCES="$(call design_files,$(ECO1_DESIGN))"
+	$(MAKE) eco1-stage FLOW_VARIANT=eco1 SYNTH_SOURCES="$(call design_files,$(ECO1_DESIGN))"
 
 final-eco1-layout: $(FINAL_ECO1_DESIGN)
 	$(MAKE) final-eco1-synth
-	$(MAKE) eco1-stage FLOW_VARIANT=final_eco1 ECO1_START=final SYNTH_SOURCES="$(call design_files,$(FINAL_ECO1_DESIGN))"
+	$(MAKE) eco1-stage FLOW_VARIANT=final_eco1 SYNTH_SOURCES="$(call design_files,$(FINAL_ECO1_DESIGN))"
 
 # the changed nets drawn over the layout
-$(ECO1_DIR)/eco1.png: $(ECO1_DIR)/$(DESIGN_NAME).def scripts/eco_picture.tcl
-	ECO_DEF=$< ECO_NETS=$(ECO1_DIR)/changed_nets.txt PICTURE_OUT=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init scripts/eco_picture.tcl 2>&1 | tee $(ECO1_DIR)/picture.log
-	test -s $@
+$(ECO1_DIR)/eco1.png: $(ECO1_DIR)/$(DESIGN_NAME).def scripts/eco_map.py
+	python3 scripts/eco_map.py --def $< --lef $(SRAM_LEF) --macro $(SRAM_NAME) --nets $(ECO1_DIR)/changed_nets.txt \
+	  --plan $(ECO1_DIR)/plan.json --png $@
 
 eco1-picture: $(ECO1_DIR)/eco1.png
 
@@ -150,14 +149,19 @@ final-eco1-function: $(FINAL_ECO1_DESIGN)
 
 # the project's own checks on an ECO layout: clock trees, the scan shift and
 # the four-state reset simulations of its netlist
-ECO1_MAKE = $(MAKE) FLOW_VARIANT=$(1) CLOCK_REPORT_STAGE=eco1 SCAN_NETLIST=build/flow/$(1)/eco1/$(DESIGN_NAME).v \
-  XPROP_NETLIST=build/flow/$(1)/eco1/$(DESIGN_NAME).v
+ECO1_MAKE = $(MAKE) FLOW_VARIANT=$(1) CLOCK_REPORT_STAGE=eco1 SCAN_NETLIST=build/flow/$(1)/eco1/$(DESIGN_NAME).v
+
+# The four-state reset simulation reads ID, so it takes the patched copy's bench.
+ECO1_XPROP = python3 scripts/xprop_sim.py --sim "$(SIM) $(SIM_GATE_FLAGS)" --cells $(SIM_CELLS) \
+  --design build/flow/$(1)/eco1/$(DESIGN_NAME).v --bench build/$(1)/src/tests/xprop/xprop_tb.sv --out build/flow/$(1)/xprop_sim
 
 eco1-checks: eco1-layout
-	$(call ECO1_MAKE,eco1) clock-report scan-shift-sim xprop-sim
+	$(call ECO1_MAKE,eco1) clock-report scan-shift-sim
+	$(call ECO1_XPROP,eco1)
 
 final-eco1-checks: final-eco1-layout
-	$(call ECO1_MAKE,final_eco1) clock-report scan-shift-sim xprop-sim
+	$(call ECO1_MAKE,final_eco1) clock-report scan-shift-sim
+	$(call ECO1_XPROP,final_eco1)
 
 eco1-signoff: eco1-checks
 	mkdir -p build/signoff

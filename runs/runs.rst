@@ -572,6 +572,70 @@ register file and AXI context reads moved to port 1 of the context macros.
      - 0.45, 0.35, 0.1, 0.1
      - 0
      - 302,411 (sign-off's count)
+   * - 64
+     - ECO 1, base: patches at the register data pins, nearest taps (``runs/eco1.rst``)
+     - ECO 1 stage
+     - -4.424 / -24.513 (slow, flow's extraction)
+     - -
+     - +0.106 (fast, flow)
+     - -
+     - met1 to met4 for the changed nets, the rest held
+     - 0 on the changed nets
+     - release 1.3's, no cell added
+   * - 65
+     - ECO 1, base: taps by distance over drive, one cluster a patch, spare buffer back
+     - ECO 1 stage
+     - -2.333 (slow, flow)
+     - -
+     - +0.104 (fast, flow)
+     - -
+     - as run 64
+     - 0 on the changed nets
+     - release 1.3's
+   * - 66
+     - ECO 1, base: new flop beside its reader, patches inside the old cones from early nets (kept)
+     - whole sign-off, fails on setup, slew and capacitance
+     - -1.147 (slow, flow); -1.117, 21 endpoints (sign-off)
+     - -
+     - +0.103 (fast, flow)
+     - -
+     - as run 64
+     - 0
+     - release 1.3's
+   * - 67
+     - ECO 1, base: weak nets with three loads or more rebuilt from earlier nets
+     - ECO 1 stage
+     - -4.008 (slow, flow)
+     - -
+     - +0.105 (fast, flow)
+     - -
+     - as run 64
+     - 0 on the changed nets
+     - release 1.3's
+   * - 68
+     - ECO 1, base and final: taps held to the start layout's slack and arrival
+     - patch plan only (50 spares in the base; no plan in the final revision)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 69
+     - ECO 1, final revision: as run 66
+     - whole sign-off, fails on setup, slew and capacitance
+     - -6.587 (slow, flow)
+     - -
+     - +0.054 (fast, flow)
+     - -
+     - as run 64
+     - 0
+     - release 1.3's
+
+Runs 64 to 69 are the ECO 1 stages on the release 1.3 layouts
+(``runs/eco1.rst``). Their WNS is at the slow corner on the flow's
+extraction unless sign-off is named, and no cell is added, moved or resized.
 
 Runs 52 to 61 are the closure trials of release 1.3 at the release 1.2 die
 and on wider ones (``runs/closure_1_3.rst``), and runs 62 and 63 the
