@@ -178,6 +178,15 @@ route adds out again, and the detailed route cures antennas with metal
 alone. The first final-revision plan took ``spare_c10_buf_4_0``, whose output
 the held wiring shuts in; the stage left it out and planned again.
 
+The stage's own checks were seen to fail on the way: the SAT proof refused
+the first plan for the ``errors_lost`` data input in both revisions (a
+decomposition that random values had not told apart from the new cone; its
+counterexample then joined the values and the next plan was proved), the
+splice refused a layout in which a net had lost its only load to a patch and
+was left unrouted (such pins are no longer taken), and the flow's extraction
+refused a spliced layout with two shorts. The planner also checks the whole
+patched netlist against the new one by simulation before it writes a plan.
+
 The cause under all of it: the clusters nearest the register file lie 380 to
 440 um from it in the base revision and about 550 um in the final revision
 (the spare plan of release 1.3 held every register group within 410 um and
@@ -218,7 +227,15 @@ antennas, routing, the clocks, the bench on the patched RTL and on both
 netlists (gate level from three random starts and from all ones), coverage
 and mutants passed. The slack, electrical and die-area rows were added to
 ``signoff/pending`` while that run was going, and it had read the list at
-its start; the verdict of the run after it is given in the README.
+its start. The next whole run, without ``--record``, on the same layout:
+
+.. code-block:: text
+
+   OPEN  electrical   9 of 19 items passed
+   OPEN  slack        41 of 42 items passed
+   OPEN  goals        5 of 6 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF OPEN smp_bank-eco1 (not signed off): 28 passed; open: slack, electrical, goals
 
 .. list-table:: Base revision, release 1.3 against ECO 1 (sign-off)
    :header-rows: 1
