@@ -277,6 +277,76 @@ its start. The next whole run, without ``--record``, on the same layout:
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20 (the same two survivors)
 
+The final revision's level, one whole run with ``--record`` and its misses
+listed:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 19 items passed
+       fail slew/func/ss_100C_1v60: 59 pins over; worst spare_c22_nor2_2_1/B 7.32 ns (at most 0.75)
+       fail capacitance/func/ss_100C_1v60: 12 pins over; worst spare_c22_dfrtp_1_0/Q 341.5 fF (at most 111.7)
+   OPEN  slack        41 of 42 items passed
+       fail setup/func/ss_100C_1v60: -6.6639 ns (at least 0), u_regfile.access_word[7]$_DFF_P_/Q
+       to spare_c22_dfrtp_1_0/D; 10 of 8316 endpoints miss, by 18.13 ns in all
+   SIGNOFF OPEN smp_bank-final-eco1 (not signed off): 27 passed; open: slack, electrical, goals
+
+.. list-table:: Final revision, release 1.3 against ECO 1 (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - ECO 1
+   * - Setup, slow / typical / fast (ns)
+     - +0.204 / +1.136 / +1.492
+     - -6.664 / +1.136 / +1.492
+   * - Hold, fast (ns)
+     - +0.061
+     - +0.055
+   * - Port skew, slow (ns)
+     - 0.344
+     - 0.356
+   * - Register clock slew, typical (ps)
+     - 106.4
+     - 106.8
+   * - Power on the workload (mW, estimate)
+     - 140.16
+     - 140.19
+   * - Static IR drop (estimate)
+     - 0.68%
+     - 0.68%
+   * - Wire length (mm)
+     - 2,439.0
+     - 2,454.3
+   * - Cell area (um2)
+     - 302,411
+     - 302,411
+   * - Timed endpoints
+     - 17,844
+     - 17,847
+   * - Coverage of lines and branches
+     - 99.62%, 98.71%
+     - 99.62%, 98.72%
+   * - Mutants, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20 (the same two survivors)
+
+The worst new paths at each corner, on sign-off's extraction: in the base
+level the slow corner's worst path runs from ``done_toggle`` into the
+``errors_lost`` flop (-1.117 ns), and the worst slack of the typical and
+fast corners equals the release's (+1.209 and +1.530 ns), so no new path is
+worse than that there; hold at the fast corner is +0.103 ns. In the final level the slow corner's
+worst path runs from ``access_word[7]`` into the ``errors_lost`` flop
+(-6.664 ns), the worst slack of the typical and fast corners again equals
+the release's, and hold at the fast corner is +0.055 ns.
+
+Hand-off
+--------
+
+``make eco1-handoff`` and ``make final-eco1-handoff`` built the views of
+both ECO levels (GDS, LEF, Liberty and SPEF at three corners, netlists with
+and without supplies, the SDC of both modes, pin order). Each LEF holds the
+same lines as its release's, in another order (compared sorted).
+
 Bench
 -----
 

@@ -7,7 +7,8 @@ for the ring-count tables and the point table) and three shell-mapping
 engines. Frames come in on the west edge, symbols leave on the east edge, and
 tables and contexts are loaded over AXI4-Lite on the south edge. The base
 revision ships without the transmit-level stage that the final revision
-adds in the same outline.
+adds in the same outline. ECO 1 (lost error counts) is delivered on both as
+a metal-only change of their routed layouts, made with their spare cells.
 
 ![routed layout](runs/routed.png)
 
@@ -26,8 +27,9 @@ sign-off runs of release 1.3 with `--record`, on the base layout of commit
 465a1d0 and the final revision's layout of commit 980233a
 (`runs/signoff_release_1_3.rst`), and the clock-tree figures from the
 project's clock report of the same layouts, unless the row names another
-source. Every figure that rests on the SRAM's typical-only view is an
-estimate.
+source. The ECO 1 row is from the whole sign-off runs of the two ECO levels
+(`runs/eco1.rst`). Every figure that rests on the SRAM's typical-only view
+is an estimate.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
@@ -55,15 +57,63 @@ estimate.
 | Static IR drop | 3% per rail with 8 mW in each SRAM | 0.66% worst (estimate) | 0.68% worst (estimate) |
 | Power on the workload | | 139.5 mW, 125.7 mW in the SRAMs (estimate) | 140.2 mW (estimate) |
 | Scan | four chains, equal length, lockups between trees | 863, 863, 862, 862, one lockup latch, spares left out; shift simulation passes | 955, 954, 954, 954, one lockup latch; shift simulation passes |
+| ECO 1, a metal-only change with spare cells | no cell added, removed, moved or resized; met5 and via4 held; every target above | frozen check passes (0 changes in base layers, placement, clock tree, pins, met5, via4); 14 spares, 31 nets rerouted on met1 to met4; setup -1.117 ns at the slow corner (21 endpoints), 91 pins over slew and 6 over capacitance there; hold +0.103 ns fast; DRC, LVS, antennas, equivalence, bench (12 of 12 runs with the lost-count test) pass; not signed off | frozen check passes; 17 spares, 38 nets rerouted on met1 to met4; setup -6.664 ns at the slow corner (10 endpoints), 59 pins over slew and 12 over capacitance there; hold +0.055 ns fast; DRC, LVS, antennas, equivalence, bench pass; not signed off |
 
 ## Release
 
-Release 1.3 is the last commit titled "Release 1.3", the last one to change
-this README. Neither revision is signed off. Both whole runs end in
-SIGNOFF OPEN on the die-area goal alone, which is listed in
-`signoff/pending` with its figure, the attempts and what limits it.
+Release 1.4 is the last commit titled "Release 1.4", the last one to change
+this README. No level is signed off. The release 1.3 layouts of both
+revisions are unchanged, and their whole runs end in SIGNOFF OPEN on the
+die-area goal alone, as below. The two ECO 1 levels miss setup at the slow
+corner and the slew and capacitance limits, and are listed in
+`signoff/pending` with their figures.
 
-Release 1.3 takes both revisions closer to tapeout. The final revision's slew
+Release 1.4 makes ECO 1, a change of the specification after the base
+layers are fixed: STATUS bit 24 (`errors_lost`) tells a saturated ERRORS
+count from an exact one, and ID advances its minor revision (0x534D_0101 and
+0x534D_0201; `doc/interface.rst`, section Revision ECO 1). The RTL, model
+and bench change is `eco/eco1.patch`, and `eco/eco1_final.patch` on top of
+the final revision's patch; make applies them to copies, so the release 1.3
+sources and targets stay as they are. The bench's new test saturates ERRORS
+through the ports (65,535 and 65,536 error frames, at 13 core cycles each in
+the base), finds the write edge of an error frame by a sweep and lands an
+ERRORS write on it, and checks an AXI reset alone, a write and a core reset;
+the final revision runs two of its three rounds, within the bench's time.
+The ECO stage (`eco/eco1.mk`, `scripts/eco_patch.py`) works on each
+revision's release 1.3 routed DEF: it finds the changed register cones by
+simulating the old and new netlists from the same register values, builds
+each patch from nets that the layout already has and from spare cells, proves
+each patch equal to the new cone by SAT, and routes only the changed nets
+while every other wire is held. Both ECO levels pass the frozen check (no
+cell added, removed, moved or resized, base layers, clock tree, pins and
+met5 unchanged), DRC, LVS, antennas, equivalence with the patched RTL,
+the bench on the patched RTL and on both netlists, and the scan shift and
+four-state reset simulations. They miss setup and slew, because the spare
+clusters nearest the register file lie 380 to 550 um from it and the new
+branches on its weakly driven decode nets cost 2.5 to 4 ns at the slow
+corner; five patch plans were tried (`runs/eco1.rst`). Met4 and via3 left
+the held layers, since the router could not close the changed nets on met1
+to met3. The hand-off views of the ECO levels are built by `make
+eco1-handoff` and `make final-eco1-handoff`, and the integration notes list
+the masks that change and the spares still free.
+
+The ECO levels were judged by whole sign-off runs in this checkout, on the
+layouts of the ECO stage of commit d28702b (`runs/eco1.rst`; the base
+layout was made just before that commit, with the stage's settings file
+differing only in its picture rule). The base
+level's first run, with `--record`, ended in SIGNOFF FAIL on slack,
+electrical and the die-area goal, because its misses were added to
+`signoff/pending` while it ran; the next whole run on the same layout gave
+SIGNOFF OPEN (28 passed; open: slack, electrical, goals), with the recorded
+figures matched. The final revision's level was run once, with `--record`
+and its misses listed: SIGNOFF OPEN (27 passed; open: slack, electrical, goals). The release 1.3 levels were not run
+again: their RTL, scripts and layouts are unchanged (the final DEFs keep the
+SHA-256 sums ca480b42... and d0558b63...), and their figures in the table
+above are release 1.3's. A clean-clone `make signoff` of release 1.4 was not run. CI
+(`.ci/run` on a clean clone of commit 8e2d62c, with an empty HOME, beside
+the final revision's sign-off run) passed in 14 minutes 39 seconds.
+
+Release 1.3 took both revisions closer to tapeout. The final revision's slew
 miss of release 1.2 came from short nets that detailed routing laid as
 millimetres of wire round a macro row, where the spine beside row 2 and the
 west strip beside row 5 had no room for the nets that must pass. A detour
@@ -111,7 +161,9 @@ reset tests made the bench's simulation build about seven times larger, and
 `.ci/run` gives them every core. On commit 98ca1ff, with the clean-clone
 `make signoff` running beside it, CI took 25 minutes 38 seconds.
 
-The table of layout runs is `runs/runs.rst`. This release's work is recorded
+The table of layout runs is `runs/runs.rst`. ECO 1 is recorded in
+`runs/eco1.rst`, with its nets drawn over both layouts in
+`runs/eco1_base.png` and `runs/eco1_final.png`. Release 1.3's work is recorded
 in `runs/detours.rst`, `runs/closure_1_3.rst`, `runs/flow_timing.rst` (its
 last sections) and `runs/signoff_release_1_3.rst`; earlier releases' in
 `runs/signoff_release_1_2.rst`, `runs/outline_attempts.rst`,
@@ -123,6 +175,18 @@ alone `runs/clock_tree_base.png` and `runs/clock_tree_final.png`.
 ## Open
 
 These items stand in `signoff/pending`:
+
+- ECO 1 misses setup at the slow corner (base -1.117 ns on 21 endpoints,
+  final revision -6.664 ns on 10 endpoints), and the slew and capacitance limits on
+  the long branches of weak nets (rows `smp_bank-eco1:slack:*`,
+  `smp_bank-eco1:electrical:*` and the same for `smp_bank-final-eco1`). The
+  spare clusters nearest the register file are 380 to 550 um from it, and a
+  metal-only change has no cell near the weak drivers to buffer them. Five
+  patch plans were tried (`runs/eco1.rst`). A cluster inside the register
+  file, or a timing-driven planner that knows each net's wire, would be the
+  next step; either needs new base layers or more work than this release.
+- The ECO levels keep the release 1.3 outline (rows
+  `smp_bank-eco1:goals:die_area_um2`, `smp_bank-final-eco1:goals:die_area_um2`).
 
 - The outline. At the specification's outline (die 1,437.04 x 2,292.96 um)
   every arrangement tried overflows global route: two in release 1.0 and
@@ -137,6 +201,18 @@ These items stand in `signoff/pending`:
   and 200 um.
 
 Other weaknesses, not rows of their own:
+
+- ECO 1 uses met4, so met4 and via3 are not held; only met5 and via4 are.
+- The ECO planner finds changed cones by simulation on biased and focused
+  random values and proves each patch by SAT; a cone change that no value
+  reaches would be missed by the planner and caught only by sign-off's
+  equivalence check, which passed on both ECO levels.
+- The lost-count test runs two of its three rounds in the final revision
+  (saturation with an AXI reset and a write at the frame's write edge, and
+  a core reset); a plain write on a saturated count is tested in the base
+  revision only.
+- A clean-clone `make signoff` of release 1.4 was not run, so the verdicts
+  above rest on the runs in this checkout.
 
 - The final revision's `core_clk` registers spread over 0.63 ns at the slow
   corner in the clock report, 27 ps over the plan's 0.6 ns. Sign-off's port
@@ -183,10 +259,16 @@ The test command is `.ci/run`, which installs what it needs and runs
 proves that the mutants which survive the bench change nothing at the ports
 of their units (about 3 minutes, outside CI). The route and ECO stages print
 a detour report beside their DEF (`route/detours.txt`,
-`eco/detours.N.txt`). `make signoff` rebuilds both revisions,
-runs the project's own checks and the whole `signoff run` on each, and fails
-unless both give SIGNOFF PASS; `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`.
+`eco/detours.N.txt`). `make signoff` rebuilds both revisions and their
+ECO 1 levels, runs the project's own checks and the whole `signoff run` on
+each of the four, and fails unless all give SIGNOFF PASS;
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+`make eco1-layout` and `make final-eco1-layout` apply ECO 1 to the release
+1.3 layouts (`build/flow/eco1/eco1`, `build/flow/final_eco1/eco1`),
+`make eco1-function` runs the bench, coverage and mutants of the patched RTL,
+`make eco1-signoff` and `make final-eco1-signoff` judge the ECO levels, and
+`make eco1-handoff` and `make final-eco1-handoff` build their views. The ECO
+stage maps each patch onto the spare kinds and proves it with yosys.
 `make final-layout`, `make final-signoff` and `make final-handoff` build,
 judge and hand off the final revision, whose RTL is the patch in `eco/`.
 `make handoff` writes the hand-off views of a revision into
