@@ -89,19 +89,15 @@ export MAX_ROUTING_LAYER = met4
 export DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
 
 # spare cells (see flow/spares.tcl and the floorplan document)
-# One cluster an area, AREA as in DENSITY_LIMITS: two in each channel half
-# between the macro rows, clear of the mouths, two in each half of the south
-# edge channel, one in each half of the north one, and four in the spine
-# beside rows 1, 3, 4 and 5, away from its crowded stretch beside row 2.
-export SPARE_CELLS       = nand2_2:2 nor2_2:2 inv_2:2 buf_4:1 mux2_2:1 xor2_1:1 a21oi_2:1 dfrtp_1:2
-export SPARE_AREAS       = channel:1:west:120:400 channel:1:west:400:700 channel:1:east:120:400 channel:1:east:400:700 \
-  channel:2:west:120:400 channel:2:west:400:700 channel:2:east:120:400 channel:2:east:400:700 \
-  channel:3:west:120:400 channel:3:west:400:700 channel:3:east:120:400 channel:3:east:400:700 \
-  channel:4:west:120:400 channel:4:west:400:700 channel:4:east:120:400 channel:4:east:400:700 \
-  channel:5:west:120:400 channel:5:west:400:700 channel:5:east:120:400 channel:5:east:400:700 \
-  channel:6:west:150:600 channel:6:east:150:600 spine:1 spine:3 spine:4 spine:5
-export SPARE_BIN         = 20
-export SPARE_REACH       = 600
+# The kit holds what ECO 1 took for one sticky flag (four nor2, two nand2, an
+# inverter, an a21oi and a flop) with one of each gate to spare, and two
+# repeaters. Every point of the rows stands within SPARE_REACH of a whole kit.
+# The lattice is planned 20 um closer, for the members' spread after
+# legalization.
+export SPARE_CELLS       = nor2_2:4 nand2_2:3 inv_2:2 a21oi_2:2 xor2_1:1 mux2_2:1 buf_8:1 buf_4:1 dfrtp_1:1
+export SPARE_BUFFER      = buf_8
+export SPARE_REACH       = 150
+export SPARE_PLAN_REACH  = 130
 
 # global route
 # The reserve is set in the global-route stage only. The placer reads it too,

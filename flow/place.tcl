@@ -45,7 +45,7 @@ foreach blockage $density_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
-# spare cells, placed where the rows have room
+# spare cells on their lattice
 set db [ord::get_db]
 source $::env(FLOW_DIR_SCRIPTS)/spares.tcl
 
@@ -54,7 +54,8 @@ repair_design {*}$max_wire
 set_placement_padding -masters $::env(TIE_PADDING_CELLS) -left 1 -right 1
 detailed_placement
 global_connect
-check_spare_reach $register_groups
+check_spare_reach
+hold_spares
 
 # checks that stop the flow
 check_placement -verbose

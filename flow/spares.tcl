@@ -1,66 +1,57 @@
 # spare cell clusters for metal-only changes, from SPARE_* in flow/config.mk
 
-# Each cluster goes to the emptiest bin of its area after global placement,
-# and detailed placement legalizes it around that point. Gate inputs are tied
-# low through the cluster's own tie cell and outputs stay open. The gates are
-# dont_touch, so that no repair sizes, buffers or removes them. The flops are
-# left free, because the tree builder connects their clock pins, and they
-# hang on core_clk with the data input and the reset tied low, so they hold 0
-# and are never part of a scan chain (they have no scan input).
+# Every cluster holds the whole kit. The clusters stand on a lattice that
+# puts every point of the rows, in the spine and in every channel, within
+# SPARE_PLAN_REACH of a cluster's planned spot. The rest of SPARE_REACH is
+# left for the members' spread after legalization, and the check after it
+# holds every point of the rows to SPARE_REACH from each member of a cluster.
+# Any cell that is ever placed then has a whole kit, a spare flop and a spare
+# buffer within that reach.
+#
+# Gate inputs are tied low through the cluster's own tie cell and outputs
+# stay open. The gates are dont_touch, so that no repair sizes, buffers or
+# removes them. The flops are left free, because the tree builder connects
+# their clock pins. They hang on core_clk with the data input and the reset
+# tied low, so they hold 0 and are never part of a scan chain (they have no
+# scan input).
 
-set spare_bin [expr {round($::env(SPARE_BIN) * $dbu)}]
 set spare_lib sky130_fd_sc_hd__
+set plan_reach [expr {$::env(SPARE_PLAN_REACH) * $dbu}]
 
-# cell area in each bin of the core
-set bin_columns [expr {([$core xMax] - [$core xMin] + $spare_bin - 1) / $spare_bin}]
-set bin_rows [expr {([$core yMax] - [$core yMin] + $spare_bin - 1) / $spare_bin}]
-array set bin_area {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set column [expr {(([$box xMin] + [$box xMax]) / 2 - [$core xMin]) / $spare_bin}]
-  set row [expr {(([$box yMin] + [$box yMax]) / 2 - [$core yMin]) / $spare_bin}]
-  set key $column,$row
-  if {![info exists bin_area($key)]} {
-    set bin_area($key) 0
-  }
-  set bin_area($key) [expr {$bin_area($key) + double([$box getDX]) * [$box getDY]}]
+# spine: two columns in a zigzag
+# With the columns a in from the spine's sides and a step s between a
+# cluster and the next one in the other column, the farthest points are a
+# side at the height of the other column's cluster (a + s) and the middle of
+# the spine halfway between two clusters (w/2 - a + s/2). Both equal the
+# reach for a = (w - reach)/3 and s = reach - a.
+set spots {}
+set spine_width [expr {$spine_x1 - $spine_x0}]
+set inset [expr {max(0.0, ($spine_width - $plan_reach) / 3.0)}]
+set height [expr {[$core yMax] - [$core yMin]}]
+set steps [expr {int(ceil($height / ($plan_reach - $inset)))}]
+for {set index 0} {$index <= $steps} {incr index} {
+  set x [expr {$index % 2 ? $spine_x1 - $inset : $spine_x0 + $inset}]
+  set y [expr {[$core yMin] + $index * $height / $steps}]
+  lappend spots [list spine $x $y]
 }
 
-# The bin nearest the area's centre among those wholly inside it that are at
-# most 10% fuller than the emptiest one. Taken by fill alone, the clusters
-# went to the far ends of the areas, 550 um from the middle of the spine.
-proc spare_spot {x0 y0 x1 y1} {
-  global core spare_bin bin_area
-  set centre_x [expr {($x0 + $x1) / 2.0}]
-  set centre_y [expr {($y0 + $y1) / 2.0}]
-  set first_column [expr {($x0 - [$core xMin] + $spare_bin - 1) / $spare_bin}]
-  set last_column [expr {($x1 - [$core xMin]) / $spare_bin - 1}]
-  set first_row [expr {($y0 - [$core yMin] + $spare_bin - 1) / $spare_bin}]
-  set last_row [expr {($y1 - [$core yMin]) / $spare_bin - 1}]
-  set bins {}
-  for {set column $first_column} {$column <= $last_column} {incr column} {
-    for {set row $first_row} {$row <= $last_row} {incr row} {
-      set area [expr {[info exists bin_area($column,$row)] ? $bin_area($column,$row) : 0}]
-      set x [expr {[$core xMin] + ($column + 0.5) * $spare_bin}]
-      set y [expr {[$core yMin] + ($row + 0.5) * $spare_bin}]
-      lappend bins [list $area [expr {abs($x - $centre_x) + abs($y - $centre_y)}] [expr {round($x)}] [expr {round($y)}]]
+# channels: one line along each half's middle
+# A channel of height h leaves reach - h/2 along it, so its clusters stand
+# at most 2 reach - h apart.
+for {set above 1} {$above <= [llength $channel_bottoms]} {incr above} {
+  set y0 [lindex $channel_bottoms [expr {$above - 1}]]
+  set y1 [lindex $channel_tops [expr {$above - 1}]]
+  set pitch [expr {2 * $plan_reach - ($y1 - $y0)}]
+  if {$pitch <= 0} {
+    error "spares: channel $above is [expr {($y1 - $y0) / $dbu}] um high, beyond a line of clusters"
+  }
+  foreach {side x0 x1} [list west [$core xMin] $spine_x0 east $spine_x1 [$core xMax]] {
+    set count [expr {int(ceil(double($x1 - $x0) / $pitch))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set x [expr {$x0 + ($index + 0.5) * ($x1 - $x0) / $count}]
+      lappend spots [list channel:$above:$side $x [expr {($y0 + $y1) / 2.0}]]
     }
   }
-  if {![llength $bins]} {
-    error "spares: no whole bin in the area $x0 $y0 $x1 $y1"
-  }
-  set least [lindex [lsort -real -index 0 $bins] 0 0]
-  set room [expr {$least + 0.1 * $spare_bin * $spare_bin}]
-  set best {}
-  foreach bin $bins {
-    if {[lindex $bin 0] <= $room && ($best eq "" || [lindex $bin 1] < [lindex $best 1])} {
-      set best $bin
-    }
-  }
-  return $best
 }
 
 # clusters
@@ -68,11 +59,13 @@ set core_clock_net [[$block findBTerm core_clk] getNet]
 set spare_count 0
 set spare_area 0.0
 set spare_spots {}
+set spare_members [dict create]
 set cluster 0
-foreach spare_area_name $::env(SPARE_AREAS) {
+foreach spot $spots {
+  lassign $spot where x y
+  set x [expr {round($x)}]
+  set y [expr {round($y)}]
   set name [format spare_c%02d $cluster]
-  lassign [area_box $spare_area_name] x0 y0 x1 y1
-  lassign [spare_spot $x0 $y0 $x1 $y1] filled - x y
   lappend spare_spots [list $name $x $y]
 
   # cells and tie net, through the timer's netlist commands
@@ -104,6 +97,7 @@ foreach spare_area_name $::env(SPARE_AREAS) {
     }
   }
 
+  dict set spare_members $name $members
   set low_net [$block findNet ${name}_low]
   $low_net setDoNotTouch 1
   foreach inst $members {
@@ -116,66 +110,74 @@ foreach spare_area_name $::env(SPARE_AREAS) {
     incr spare_count
     set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   }
-  puts [format "spares: %s in %-18s at %.1f %.1f, bin %.0f%% full" $name $spare_area_name \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {100.0 * $filled / $spare_bin / $spare_bin}]]
+  puts [format "spares: %s in %-16s at %.1f %.1f" $name $where [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   incr cluster
 }
 puts [format "spares: %d cells in %d clusters, %.1f um2" $spare_count $cluster $spare_area]
 
-# Manhattan distance from a point to the nearest placed cluster, in um
-proc spare_distance {x y} {
-  global spare_spots block dbu
-  set best {}
+# After legalization every point of the rows must lie within SPARE_REACH of
+# every member of some cluster. A point takes the cluster whose farthest
+# member is nearest, found from the members' four corner sums. Clusters
+# planned farther off in height than twice the reach are passed over.
+proc check_spare_reach {} {
+  global spare_spots spare_members block dbu
+  set reach [expr {$::env(SPARE_REACH) * $dbu}]
+  set corners {}
   foreach spot $spare_spots {
-    set tie [$block findInst "[lindex $spot 0]_tie"]
-    lassign [inst_centre $tie] spot_x spot_y
-    set distance [expr {(abs($x - $spot_x) + abs($y - $spot_y)) / double($dbu)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
+    lassign $spot name
+    set sums {}
+    foreach inst [dict get $spare_members $name] {
+      lassign [inst_centre $inst] x y
+      lappend sums [list [expr {$x + $y}] [expr {$x - $y}] [expr {-$x + $y}] [expr {-$x - $y}]]
     }
+    lappend corners [list $name {*}[lmap index {0 1 2 3} {tcl::mathfunc::min {*}[lmap sum $sums {lindex $sum $index}]}] \
+      [lindex $spot 2]]
   }
-  return $best
-}
 
-# Every register group's farthest member and every point of every channel
-# must lie within SPARE_REACH of a cluster. The spine's stretches are
-# reported too. The one beside row 2 is the most crowded place of the die and
-# holds no cluster, so it is not held to the limit.
-proc check_spare_reach {register_groups} {
-  global dbu channel_bottoms row_bottoms core
-  set reach $::env(SPARE_REACH)
+  set step [expr {5 * $dbu}]
   set worst 0
-  dict for {group_name group} $register_groups {
-    set far 0
-    foreach inst [lindex $group 1] {
-      set far [expr {max($far, [spare_distance {*}[inst_centre $inst]])}]
-    }
-    puts [format "spares: register group %-14s within %.0f um" $group_name $far]
-    set worst [expr {max($worst, $far)}]
-  }
-  set areas {}
-  for {set above 1} {$above <= [llength $channel_bottoms]} {incr above} {
-    lappend areas channel:$above:west:0:100000 channel:$above:east:0:100000
-  }
-  for {set row 1} {$row <= [llength $row_bottoms]} {incr row} {
-    lappend areas spine:$row
-  }
-  set step [expr {20 * $dbu}]
-  foreach area $areas {
-    lassign [area_box $area] x0 y0 x1 y1
-    set far 0
-    for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
-      for {set y [expr {$y0 + $step / 2}]} {$y < $y1} {incr y $step} {
-        set far [expr {max($far, [spare_distance $x $y])}]
+  set worst_at {}
+  set points 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set near {}
+    foreach corner $corners {
+      if {abs([lindex $corner 5] - $y) < 2 * $reach} {
+        lappend near $corner
       }
     }
-    puts [format "spares: %-22s within %.0f um" $area $far]
-    if {[string match channel:* $area]} {
-      set worst [expr {max($worst, $far)}]
+    for {set x [expr {[$box xMin] + $step / 2}]} {$x < [$box xMax]} {incr x $step} {
+      set best {}
+      foreach corner $near {
+        lassign $corner name plus_plus plus_minus minus_plus minus_minus
+        set distance [expr {max($x + $y - $plus_plus, $x - $y - $plus_minus, -$x + $y - $minus_plus, -$x - $y - $minus_minus)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+        }
+      }
+      if {$best > $worst} {
+        set worst $best
+        set worst_at [list $x $y]
+      }
+      incr points
     }
   }
-  puts [format "spares: every register group and channel within %.0f um of a cluster (at most %s)" $worst $reach]
+  puts [format "spares: %d points of the rows, every one within %.1f um of a whole cluster (farthest at %.1f %.1f, limit %s)" \
+    $points [expr {$worst / double($dbu)}] {*}[lmap value $worst_at {expr {$value / double($dbu)}}] $::env(SPARE_REACH)]
   if {$worst > $reach} {
-    error "spares: a point lies [format %.0f $worst] um from the nearest cluster, more than $reach"
+    error "spares: a point of the rows lies [format %.1f [expr {$worst / double($dbu)}]] um from the nearest whole cluster"
+  }
+}
+
+# The spares keep their legalized places from here on. Left PLACED, the
+# legalizer of the tree stage pushed 1,199 of the 1,326 aside, one flop by
+# 123 um, and a cell at 185 um from a whole kit.
+proc hold_spares {} {
+  global spare_members
+  dict for {name members} $spare_members {
+    foreach inst $members {
+      $inst setPlacementStatus FIRM
+    }
   }
 }

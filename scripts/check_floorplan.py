@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed smp_bank DEF and the flow settings to the floorplan and scan targets."""
+"""Holds a placed or routed smp_bank DEF and the flow settings to the floorplan, spare cell and scan targets."""
 
 import argparse
 import re
@@ -20,6 +20,13 @@ ORIENTATIONS = {"west": ["N", "N", "N", "N", "FS"], "east": ["FN", "FN", "FN", "
 MACRO_KIND_BY_ROW = ["ctx", "ctx", "ctx", "tbl", "tbl"]
 METAL = {"li1": 0, "met1": 1, "met2": 2, "met3": 3, "met4": 4, "met5": 5}
 KEY_PREFIX = "floorplan-"
+
+# spare cells
+SPARE = re.compile(r"(spare_c\d+)_")
+PHYSICAL = re.compile(r"sky130_fd_sc_hd__(?:tapvpwrvgnd|fill|decap)")
+REGISTER = re.compile(r"sky130_fd_sc_hd__s?e?df")
+ROW_HEIGHT = 2.72
+ROW_SAMPLE = 5.0
 
 # scan structure
 CLOCK_PORTS = ("core_clk", "axi_clk")
@@ -249,13 +256,95 @@ class Connectivity:
         return members, inversions, fault
 
 
+def farthest(clusters):
+    """Each cluster as the four corner terms that give its farthest member from any point."""
+    terms = []
+    for members in clusters:
+        terms.append((min(x + y for x, y in members), min(x - y for x, y in members),
+                      min(-x + y for x, y in members), min(-x - y for x, y in members)))
+    return terms
+
+
+def reach(point, terms):
+    """Manhattan distance from a point to the farthest member of its nearest cluster."""
+    x, y = point
+    best = None
+    for plus_plus, plus_minus, minus_plus, minus_minus in terms:
+        distance = max(x + y - plus_plus, x - y - plus_minus, -x + y - minus_plus, -x - y - minus_minus)
+        if best is None or distance < best:
+            best = distance
+    return best
+
+
+def spare_reach(layout, sizes, config, check, notes):
+    """Every cell within SPARE_REACH of a whole kit, every register of a spare flop and
+    every point of the rows of a spare buffer."""
+    limit = float(config["SPARE_REACH"])
+    kit = {"sky130_fd_sc_hd__conb_1": 1}
+    for entry in config["SPARE_CELLS"].split():
+        kind, count = entry.split(":")
+        kit["sky130_fd_sc_hd__" + kind] = int(count)
+    buffer_master = "sky130_fd_sc_hd__" + config["SPARE_BUFFER"]
+    clusters = {}
+    cells = []
+    registers = []
+    for name, master, _, x, y, _ in layout.components:
+        if master not in sizes or master == config["SRAM_NAME"] or PHYSICAL.match(master):
+            continue
+        width, height = sizes[master]
+        centre = (x + width / 2, y + height / 2)
+        found = SPARE.match(name)
+        if found:
+            clusters.setdefault(found.group(1), []).append((master, centre))
+            continue
+        cells.append((name, centre))
+        if REGISTER.match(master):
+            registers.append((name, centre))
+    whole = []
+    for cluster, members in sorted(clusters.items()):
+        counts = {}
+        for master, _ in members:
+            counts[master] = counts.get(master, 0) + 1
+        short = sorted(master for master, count in kit.items() if counts.get(master, 0) < count)
+        check(not short, f"spare cluster {cluster} lacks {', '.join(short)}", "floorplan-spares")
+        if not short:
+            whole.append([centre for _, centre in members])
+    flops = [[centre] for members in clusters.values() for master, centre in members if REGISTER.match(master)]
+    buffers = [[centre] for members in clusters.values() for master, centre in members if master == buffer_master]
+    check(whole and flops and buffers, "no whole spare cluster, spare flop or spare buffer", "floorplan-spares")
+    if not (whole and flops and buffers):
+        return
+
+    points = []
+    for x, y, count in layout.rows:
+        steps = max(1, int(count * 0.46 // ROW_SAMPLE))
+        points += [(x + (index + 0.5) * count * 0.46 / steps, y + ROW_HEIGHT / 2) for index in range(steps)]
+    targets = [
+        ("cell", "a whole spare kit", cells, farthest(whole)),
+        ("register", "a spare flop", registers, farthest(flops)),
+        ("row point", "a spare buffer", [(f"({x:.1f}, {y:.1f})", (x, y)) for x, y in points], farthest(buffers)),
+    ]
+    for kind, what, items, terms in targets:
+        worst = (-1.0, None)
+        misses = 0
+        for name, centre in items:
+            distance = reach(centre, terms)
+            misses += distance > limit
+            if distance > worst[0]:
+                worst = (distance, name)
+        notes.append(f"every {kind} within {worst[0]:.1f} um of {what} ({len(items)} checked, farthest {worst[1]})")
+        check(not misses, f"{misses} of {len(items)} {kind}s lie more than {limit:g} um from {what}, "
+              f"farthest {worst[1]} at {worst[0]:.1f} um", "floorplan-spares")
+    notes.append(f"{len(whole)} whole spare clusters of {len(clusters)}")
+
+
 def clock_name(clock):
     return "no clock" if clock is None else clock[0] + (" falling" if clock[1] else "")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
+    parser.add_argument("--def", dest="def_file", required=True, help="placed or routed DEF")
     parser.add_argument("--config", required=True, help="flow settings")
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
@@ -371,6 +460,9 @@ def main():
                 continue
             expected = "west" if name.startswith("frame_") else "east" if name.startswith("sym_") else "south"
             check(side == expected, f"pin {name} is on the {side} edge, not {expected}", "floorplan-pins")
+
+    # spare cells
+    spare_reach(layout, sizes, config, check, notes)
 
     # signal routing layers
     for name, layers in layout.nets.items():

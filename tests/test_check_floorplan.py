@@ -143,6 +143,19 @@ class CheckFloorplan(unittest.TestCase):
         path = self.patched(r"(?s)(- sym_valid .*?\+ LAYER )met\d", r"\1met5")
         self.assert_fails(path, "pin sym_valid is on met5")
 
+    # spare cells
+    def test_spare_cluster_moved(self):
+        # Every member of a cluster in the spine moves onto the first one.
+        first = re.search(r"^\s*- spare_c00_tie \S+ .*?\+ (?:PLACED|FIRM|FIXED) \( (\S+) (\S+) \)", self.text, re.M)
+        self.assertTrue(first, "no spare cluster c00 in the DEF")
+        path = self.patched(r"^(\s*- spare_c13_\S+ \S+ .*?\+ (?:PLACED|FIRM|FIXED) \( )\S+ \S+ \)",
+                            r"\g<1>%s %s )" % first.groups(), count=0)
+        self.assert_fails(path, "from a whole spare kit")
+
+    def test_spare_buffer_swapped(self):
+        path = self.patched(r"^(\s*- spare_c13_buf_8_0) sky130_fd_sc_hd__buf_8 ", r"\1 sky130_fd_sc_hd__buf_2 ")
+        self.assert_fails(path, "spare cluster spare_c13 lacks sky130_fd_sc_hd__buf_8")
+
     # scan chains
     def test_broken_scan_link(self):
         nets = Nets(self.text)
