@@ -1,7 +1,8 @@
 # Tool bindings of the smp_bank build, included by the top Makefile
 #
 # Defines: SYNTH_TOP SYNTH_SOURCES SYNTH_PARAMETERS SYNTH_THREADS SYNTH_DIR
-#   SYNTH_GOAL SYNTH_NETLIST SYNTH_LIBS SYNTH_LEFS PNR CTS_HOOK ROUTE_HOOK SIM SIM_GATE_FLAGS EQCHECK_NETLIST
+#   SYNTH_GOAL SYNTH_NETLIST SYNTH_LIBS SYNTH_LEFS PNR CTS_HOOK ROUTE_HOOK SIM SIM_GATE_FLAGS SIM_PROGRAM
+#   SIM_PROGRAM_GATE_FLAGS SIM_PROGRAM_RUN EQCHECK_NETLIST
 #   EQCHECK_DIR EQCHECK_WALL_SECONDS MUTANT_PROOF_WALL_SECONDS
 # Rules: $(SYNTH_NETLIST), synth, equiv-placed, equiv-synth, scan-shift-sim,
 #   xprop-sim, test-scan-shift-sim, test-xprop-sim, mutant-proofs,
@@ -37,6 +38,14 @@ SIM = poppy sim
 # flops and latches switch one time unit after the clock, and the gates none,
 # so data never races a clock that passes a clock gate.
 SIM_GATE_FLAGS = --threads 4 -nospecify -DFUNCTIONAL -DUNIT_DELAY=\#1
+
+# Runs of millions of cycles take the bench compiled to a program, in two
+# states with a random start, as sign-off runs it. A netlist then runs on the
+# kit's functional models without delays.
+SIM_PROGRAM = poppy verilate --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+  --timescale 1ns/1ps --x-initial unique --x-assign unique
+SIM_PROGRAM_GATE_FLAGS = -DFUNCTIONAL -DUNIT_DELAY=
+SIM_PROGRAM_RUN = +verilator+rand+reset+2 +verilator+seed+1
 
 # equivalence
 EQCHECK_NETLIST      ?= build/flow/$(FLOW_VARIANT)/scan_stitch/$(SYNTH_TOP).v
