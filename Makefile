@@ -179,9 +179,11 @@ layout-picture:
 	  openroad -exit -no_init scripts/layout_picture.tcl 2>&1 | tee $(FLOW_DIR)/pictures/$(PICTURE_NAME).log
 	test -s $(FLOW_DIR)/pictures/$(PICTURE_NAME).png
 
-# floorplan and scan targets on the placed design
-check-floorplan: scan-stitch
-	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/scan_stitch/$(DESIGN_NAME).def \
+# floorplan, spare cell and scan targets on the placed design, or on the
+# routed one with CHECK_FLOORPLAN_STAGE=final
+CHECK_FLOORPLAN_STAGE ?= scan_stitch
+check-floorplan: $(FLOW_DIR)/$(CHECK_FLOORPLAN_STAGE)/$(DESIGN_NAME).def
+	python3 scripts/check_floorplan.py --def $< \
 	  --config flow/config.mk --netlist $(SYNTH_NETLIST) --lef $(SC_LEF) $(SRAM_LEF) \
 	  --pending signoff/pending
 
@@ -257,10 +259,12 @@ ci:
 	$(MAKE) early
 
 # Whole sign-off of both revisions and of their ECO 1 levels, with the
-# project's own checks. All four are built and judged before the verdicts
-# are read, and anything short of SIGNOFF PASS at any fails the target.
+# project's own checks and the lost-count runs of all three rounds. All four
+# are built and judged before the verdicts are read, and anything short of
+# SIGNOFF PASS at any, or a failed lost-count run, fails the target.
 signoff: final
 	$(MAKE) clock-report check-floorplan
+	$(MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=final
 	$(MAKE) scan-shift-sim SCAN_NETLIST=$(FLOW_DIR)/final/$(DESIGN_NAME).v
 	$(MAKE) xprop-sim XPROP_NETLIST=$(FLOW_DIR)/final/$(DESIGN_NAME).v
 	mkdir -p build/signoff
@@ -269,12 +273,15 @@ signoff: final
 	$(MAKE) final-signoff
 	$(MAKE) eco1-signoff
 	$(MAKE) final-eco1-signoff
+	rm -f build/lost_count/passed
+	$(MAKE) eco1-lost-count && touch build/lost_count/passed || true
 	tail -n 1 build/signoff/$(DESIGN_NAME).log build/signoff/$(DESIGN_NAME)-final.log \
 	  build/signoff/$(DESIGN_NAME)-eco1.log build/signoff/$(DESIGN_NAME)-final-eco1.log
 	tail -n 1 build/signoff/$(DESIGN_NAME).log | grep -q "^SIGNOFF PASS"
 	tail -n 1 build/signoff/$(DESIGN_NAME)-final.log | grep -q "^SIGNOFF PASS"
 	tail -n 1 build/signoff/$(DESIGN_NAME)-eco1.log | grep -q "^SIGNOFF PASS"
 	tail -n 1 build/signoff/$(DESIGN_NAME)-final-eco1.log | grep -q "^SIGNOFF PASS"
+	test -f build/lost_count/passed
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/scan_stitch $(FLOW_DIR)/groute $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final \

@@ -63,6 +63,7 @@ final-layout: $(FINAL_DESIGN) build/flow/base/floorplan/$(DESIGN_NAME).def
 # the project's own checks and the whole sign-off run of the final revision
 final-signoff: final-layout
 	$(FINAL_MAKE) clock-report check-floorplan
+	$(FINAL_MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=final
 	$(FINAL_MAKE) scan-shift-sim SCAN_NETLIST=build/flow/final/final/$(DESIGN_NAME).v
 	$(FINAL_MAKE) xprop-sim XPROP_NETLIST=build/flow/final/final/$(DESIGN_NAME).v
 	mkdir -p build/signoff

@@ -187,8 +187,22 @@ foreach net $unsized {
     lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
   }
   set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+
+  # With one or two loads, the farthest one gets a buffer halfway between it
+  # and the driver. Where that falls on a macro, legalization takes it to
+  # the nearest row, and the two nets then keep to the channel that it
+  # stands in. In release 1.5 such nets had gone round a macro by the far
+  # channel, 1.4 mm from the spine to an SRAM's chip select on the east edge.
   if {[llength $far] < 2} {
-    puts "eco: [get_full_name $net] is over the slew limit with too few loads to split"
+    set pin [lindex $far end 3]
+    set box [[lindex [sta::sta_to_db_pin $pin] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+    insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins [list $pin] \
+      -location $location -buffer_name eco_split -net_name eco_split
+    puts "eco: [get_full_name $net] split halfway, at [format {%.1f %.1f} {*}$location]"
+    incr split
     continue
   }
   set sum_x 0.0
