@@ -324,7 +324,7 @@ index 228550d..474af15 100644
      write_expect(address, data);
    endtask
  
-@@ -2515,6 +2527,246 @@ module smp_bank_tb;
+@@ -2515,6 +2527,247 @@ module smp_bank_tb;
      final_checks(0, entries - 1);
    endtask
  
@@ -337,12 +337,12 @@ index 228550d..474af15 100644
 +  // A round is 65,536 error frames or more, so the rounds take most of the
 +  // run. The first checks the count at saturation, the lost bit, an AXI reset
 +  // and the write at the write edge. The second ends in a plain write and the
-+  // third in a core reset.
-+  localparam int LOST_ROUNDS = 3;
++  // third in a core reset. +lost_rounds=N stops after round N.
++  int lost_rounds = 3;
 +  localparam int SATURATED = 16'hFFFF;
 +  localparam int LOST_BIT = 24;
 +  localparam int ERROR_FRAME_CYCLES = 40;
-+  localparam longint LOST_CYCLES = longint'(LOST_ROUNDS) * 65540 * ERROR_FRAME_CYCLES + 100000;
++  localparam longint ROUND_CYCLES = 65540 * ERROR_FRAME_CYCLES;
 +
 +  int lost_rotation = 1;
 +  int same_edge = 0;
@@ -515,7 +515,8 @@ index 228550d..474af15 100644
 +    int answer;
 +    ready_mode = READY_HIGH;
 +    frame_mode = FRAMES_DIRECTED;
-+    watchdog_limit += LOST_CYCLES;
++    void'($value$plusargs("lost_rounds=%d", lost_rounds));
++    watchdog_limit += longint'(lost_rounds) * ROUND_CYCLES + 100000;
 +
 +    // revision, and writes to ID and STATUS ignored
 +    read_expect(ADDR_ID, ID_VALUE);
@@ -547,7 +548,7 @@ index 228550d..474af15 100644
 +    check_count("first error frame after the write at the write edge");
 +
 +    // round 2: a plain write clears both
-+    if (LOST_ROUNDS >= 2) begin
++    if (lost_rounds >= 2) begin
 +      saturate(2);
 +      clear_errors();
 +      check_count("ERRORS written while saturated");
@@ -556,7 +557,7 @@ index 228550d..474af15 100644
 +    end
 +
 +    // round 3: a core reset clears both
-+    if (LOST_ROUNDS >= 3) begin
++    if (lost_rounds >= 3) begin
 +      saturate(3);
 +      core_reset_pulse(CORE_RESET_MIN);
 +      pause_frames = 0;

@@ -270,7 +270,7 @@ index 4188f82..ccf0551 100644
        end
        if (aw) begin
          writes_open++;
-@@ -2662,6 +2671,249 @@ module smp_bank_tb;
+@@ -2662,6 +2671,250 @@ module smp_bank_tb;
      final_checks(0, entries - 1);
    endtask
  
@@ -285,13 +285,13 @@ index 4188f82..ccf0551 100644
 +  // and the write at the write edge, which also clears a set bit. The second
 +  // ends in a core reset and the third in a plain write. The level stage
 +  // holds each symbol four cycles, so an error frame takes 34 cycles here
-+  // against 13 in the base revision, and only the first two rounds fit the
-+  // time that the runs are given.
-+  localparam int LOST_ROUNDS = 2;
++  // against 13 in the base revision, so the sign-off runs stop after two
++  // rounds to stay within their time. +lost_rounds=3 runs all three.
++  int lost_rounds = 2;
 +  localparam int SATURATED = 16'hFFFF;
 +  localparam int LOST_BIT = 24;
 +  localparam int ERROR_FRAME_CYCLES = 40;
-+  localparam longint LOST_CYCLES = longint'(LOST_ROUNDS) * 65540 * ERROR_FRAME_CYCLES + 100000;
++  localparam longint ROUND_CYCLES = 65540 * ERROR_FRAME_CYCLES;
 +
 +  int lost_rotation = 1;
 +  int same_edge = 0;
@@ -464,7 +464,8 @@ index 4188f82..ccf0551 100644
 +    int answer;
 +    ready_mode = READY_HIGH;
 +    frame_mode = FRAMES_DIRECTED;
-+    watchdog_limit += LOST_CYCLES;
++    void'($value$plusargs("lost_rounds=%d", lost_rounds));
++    watchdog_limit += longint'(lost_rounds) * ROUND_CYCLES + 100000;
 +
 +    // revision, and writes to ID and STATUS ignored
 +    read_expect(ADDR_ID, ID_VALUE);
@@ -496,7 +497,7 @@ index 4188f82..ccf0551 100644
 +    check_count("first error frame after the write at the write edge");
 +
 +    // round 2: a core reset clears both
-+    if (LOST_ROUNDS >= 2) begin
++    if (lost_rounds >= 2) begin
 +      saturate(2);
 +      core_reset_pulse(CORE_RESET_MIN);
 +      pause_frames = 0;
@@ -506,7 +507,7 @@ index 4188f82..ccf0551 100644
 +    end
 +
 +    // round 3: a plain write clears both
-+    if (LOST_ROUNDS >= 3) begin
++    if (lost_rounds >= 3) begin
 +      saturate(3);
 +      clear_errors();
 +      check_count("ERRORS written while saturated");
