@@ -1,9 +1,9 @@
-# ECO 1: lost error counts, a metal-only change of both release 1.3 layouts
+# ECO 1: lost error counts, a metal-only change of both release 1.5 layouts
 #
 # The release's rtl/, tb/, model/, tests/ and design.json stay as they are.
 # Each build copies them afresh and applies eco/eco1.patch (base), or
 # eco/final.patch and then eco/eco1_final.patch (final revision). The ECO
-# stage works on the release 1.3 routed DEF of its revision with spare cells
+# stage works on the release 1.5 routed DEF of its revision with spare cells
 # alone.
 
 ECO1_PATCH = eco/eco1.patch
@@ -61,17 +61,30 @@ final-eco1-synth: $(FINAL_ECO1_DESIGN)
 
 # The ECO stage of a variant, on the release layout named by ECO1_START.
 # Met5 and via4 carry the chip grid, and met4 and via3 are held as well, so
-# the changed nets route on met1 to met3.
+# the changed nets route on met1 to met3. Where the router leaves a short on
+# a changed net there, they are routed again with met4 (runs/eco1.rst).
 ECO1_START = $(if $(filter final_eco1,$(FLOW_VARIANT)),final,base)
 ECO1_BOTTOM_LAYER = met1
-ECO1_TOP_LAYER = met4
+ECO1_TOP_LAYER = met3
+ECO1_WIDE_LAYER = met4
+# Planner options. Release 1.5's plan 3 left out of a patch's reach the nets
+# of unit-size gates with no spare cluster within 40 um (--weak-reach 40),
+# and came out worse (runs/eco1.rst).
+ECO1_PLAN_FLAGS ?=
 ECO1_START_DIR = build/flow/$(ECO1_START)/final
 ECO1_DIR = $(FLOW_DIR)/eco1
 ECO1_LIBS = $(LIB_SLOW) $(SRAM_LIB)
 eco1_INPUTS = $(ECO1_START_DIR)/$(DESIGN_NAME).def $(ECO1_START_DIR)/$(DESIGN_NAME).v $(SYNTH_NETLIST) \
   $(SRAM_ANTENNA_LEF) $(FLOW_SETTINGS) eco/eco1.mk scripts/eco_patch.py scripts/netlist_sim.py scripts/def_hold_nets.py \
-  flow/corners.tcl flow/constraints.tcl flow/eco1_edit.tcl flow/eco1_route.tcl $(ECO1_ROUTE_HOOK) flow/eco1_final.tcl
+  flow/corners.tcl flow/constraints.tcl flow/eco1_edit.tcl flow/eco1_route.tcl $(ECO1_ROUTE_HOOK) flow/eco1_final.tcl \
+  flow/timing_routed.tcl $(ECO1_DIR)/plan_flags.txt
 $(ECO1_DIR)/inputs.sha256: $(eco1_INPUTS)
+
+# The planner's options count as an input of the stage too.
+$(ECO1_DIR)/plan_flags.txt: FORCE
+	mkdir -p $(@D)
+	echo '$(ECO1_PLAN_FLAGS)' > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # A spare whose pin the held wiring covers has no access point for the
 # router. Such a spare is left out and the patch is planned again.
@@ -84,7 +97,7 @@ $(ECO1_DIR)/$(DESIGN_NAME).def: $(ECO1_DIR)/inputs.sha256 $(SRAM_LIB)
 	for attempt in 1 2 3 4 5; do \
 	  python3 scripts/eco_patch.py --old $(ECO1_START_DIR)/$(DESIGN_NAME).v --new $(SYNTH_NETLIST) \
 	    --def $(ECO1_START_DIR)/$(DESIGN_NAME).def --liberty $(ECO1_LIBS) --hold scan_en=0 --ignore-port scan_out \
-	    --late-macro $(SRAM_NAME) --net-prefix eco1 --exclude $(ECO1_DIR)/excluded.txt --plan $(ECO1_DIR)/plan.json \
+	    --late-macro $(SRAM_NAME) --net-prefix eco1 $(ECO1_PLAN_FLAGS) --exclude $(ECO1_DIR)/excluded.txt --plan $(ECO1_DIR)/plan.json \
 	    --connections $(ECO1_DIR)/connections.txt --report $(ECO1_DIR)/patch.txt 2>&1 | tee $(ECO1_DIR)/patch.log; \
 	  STAGE=eco1 ECO_START_DEF=$(ECO1_START_DIR)/$(DESIGN_NAME).def ECO_CONNECTIONS=$(ECO1_DIR)/connections.txt \
 	    ECO_EDIT_DEF=$(ECO1_DIR)/edit.def $(PNR) flow/eco1_edit.tcl 2>&1 | tee $(ECO1_DIR)/edit.log; \
@@ -100,13 +113,26 @@ $(ECO1_DIR)/$(DESIGN_NAME).def: $(ECO1_DIR)/inputs.sha256 $(SRAM_LIB)
 	  echo "eco1: $$blocked has no access point; planned again without it" | tee -a $(ECO1_DIR)/patch.log; \
 	  echo $$blocked >> $(ECO1_DIR)/excluded.txt; \
 	done
+	if ! python3 scripts/def_hold_nets.py shorts --drc $(ECO1_DIR)/scratch_routed.drc.rpt \
+	    --nets $(ECO1_DIR)/changed_nets.txt > $(ECO1_DIR)/shorts.txt; then \
+	  cat $(ECO1_DIR)/shorts.txt; \
+	  echo "eco1: the changed nets short on $(ECO1_TOP_LAYER) and below; routed again up to $(ECO1_WIDE_LAYER)" \
+	    | tee -a $(ECO1_DIR)/patch.log; \
+	  mv $(ECO1_DIR)/route.log $(ECO1_DIR)/route_narrow.log; \
+	  STAGE=eco1 ECO_SCRATCH_DEF=$(ECO1_DIR)/scratch.def ECO_ROUTED_DEF=$(ECO1_DIR)/scratch_routed.def \
+	    ECO_BOTTOM_LAYER=$(ECO1_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO1_WIDE_LAYER) ECO_ROUTE_HOOK=$(ECO1_ROUTE_HOOK) \
+	    $(PNR) flow/eco1_route.tcl > $(ECO1_DIR)/route.log 2>&1; \
+	  python3 scripts/def_hold_nets.py shorts --drc $(ECO1_DIR)/scratch_routed.drc.rpt \
+	    --nets $(ECO1_DIR)/changed_nets.txt | tee $(ECO1_DIR)/shorts.txt; \
+	fi
 	grep -h "violations are left\|Complete detail routing" $(ECO1_DIR)/route.log
 	python3 scripts/def_hold_nets.py splice --def $(ECO1_DIR)/edit.def --nets $(ECO1_DIR)/changed_nets.txt \
 	  --routed $(ECO1_DIR)/scratch_routed.def --out $(ECO1_DIR)/spliced.def
 	STAGE=eco1 ECO_SPLICED_DEF=$(ECO1_DIR)/spliced.def $(PNR) flow/eco1_final.tcl 2>&1 | tee $(ECO1_DIR)/final.log
 	$(DETOURS) --def $@ | tee $(ECO1_DIR)/detours.txt
 	for corner in $(CORNERS); do \
-	  STAGE=eco1 TIMING_STAGE=eco1 TIMING_CORNER=$$corner $(PNR) flow/timing_routed.tcl 2>&1 \
+	  STAGE=eco1 TIMING_STAGE=eco1 TIMING_CORNER=$$corner TIMING_NETS_FILE=$(ECO1_DIR)/changed_nets.txt \
+	    $(PNR) flow/timing_routed.tcl 2>&1 \
 	    | tee $(ECO1_DIR)/timing.$$corner.log; \
 	done
 	test -s $@
@@ -127,10 +153,10 @@ final-eco1-layout: $(FINAL_ECO1_DESIGN)
 	$(MAKE) final-eco1-synth
 	$(MAKE) eco1-stage FLOW_VARIANT=final_eco1 SYNTH_SOURCES="$(call design_files,$(FINAL_ECO1_DESIGN))"
 
-# the changed nets drawn over the layout
+# the changed nets drawn over the layout, with the spares (taken ones in white)
 $(ECO1_DIR)/eco1.png: $(ECO1_DIR)/$(DESIGN_NAME).def scripts/eco_map.py
 	python3 scripts/eco_map.py --def $< --lef $(SRAM_LEF) --macro $(SRAM_NAME) --nets $(ECO1_DIR)/changed_nets.txt \
-	  --plan $(ECO1_DIR)/plan.json --png $@
+	  --plan $(ECO1_DIR)/plan.json --spares --png $@
 
 eco1-picture: $(ECO1_DIR)/eco1.png
 
@@ -179,3 +205,40 @@ eco1-handoff: eco1-layout
 
 final-eco1-handoff: final-eco1-layout
 	$(MAKE) handoff FLOW_VARIANT=final_eco1 HANDOFF_SOURCE=build/flow/final_eco1/eco1 HANDOFF_DIR=build/handoff/final_eco1
+
+# The lost-count test with all three rounds, on the patched RTL and on the
+# ECO netlist of each revision. Sign-off's bench stops the final revision's
+# test after two rounds to keep its runs short. make signoff runs this.
+LOST_COUNT_DIR = build/lost_count
+LOST_COUNT_FLAGS = +test=errors_lost +lost_rounds=3 +period_ns=12.121 $(SIM_PROGRAM_RUN)
+lost_count_rtl = $(call design_files,build/$(1)/design.json) $(SIM_CELLS)
+lost_count_gate = build/flow/$(1)/eco1/$(DESIGN_NAME).v $(SIM_CELLS)
+
+.PHONY: eco1-lost-count eco1-lost-count-rtl eco1-lost-count-netlists
+
+# one bench program and one run: variant, rtl or netlist, sources, extra flags
+# The RTL's clock gates are kit cells, so both kinds take the cell models.
+define lost_count_run
+	rm -rf $(LOST_COUNT_DIR)/$(1)_$(2)
+	mkdir -p $(LOST_COUNT_DIR)/$(1)_$(2)
+	$(SIM_PROGRAM) $(4) --Mdir $(LOST_COUNT_DIR)/$(1)_$(2)/obj -o bench --top-module smp_bank_tb \
+	  -Ibuild/$(1)/src/tb -Ibuild/$(1)/src/rtl $(3) build/$(1)/src/tb/smp_bank_tb.sv \
+	  > $(LOST_COUNT_DIR)/$(1)_$(2)/build.log 2>&1 || { tail -n 20 $(LOST_COUNT_DIR)/$(1)_$(2)/build.log; exit 1; }
+	$(LOST_COUNT_DIR)/$(1)_$(2)/obj/bench $(LOST_COUNT_FLAGS) +cases=build/$(1)/src/tests/cases \
+	  > $(LOST_COUNT_DIR)/$(1)_$(2)/run.log 2>&1 || true
+	grep "errors_lost:\|BENCH" $(LOST_COUNT_DIR)/$(1)_$(2)/run.log
+	grep -q "^BENCH PASS" $(LOST_COUNT_DIR)/$(1)_$(2)/run.log
+	! grep -q "BENCH FAIL" $(LOST_COUNT_DIR)/$(1)_$(2)/run.log
+endef
+
+eco1-lost-count-rtl: eco1-src
+	$(call lost_count_run,eco1,rtl,$(call lost_count_rtl,eco1),$(SIM_PROGRAM_GATE_FLAGS))
+	$(call lost_count_run,final_eco1,rtl,$(call lost_count_rtl,final_eco1),$(SIM_PROGRAM_GATE_FLAGS))
+
+eco1-lost-count-netlists: eco1-src
+	test -s build/flow/eco1/eco1/$(DESIGN_NAME).v
+	test -s build/flow/final_eco1/eco1/$(DESIGN_NAME).v
+	$(call lost_count_run,eco1,netlist,$(call lost_count_gate,eco1),$(SIM_PROGRAM_GATE_FLAGS))
+	$(call lost_count_run,final_eco1,netlist,$(call lost_count_gate,final_eco1),$(SIM_PROGRAM_GATE_FLAGS))
+
+eco1-lost-count: eco1-lost-count-rtl eco1-lost-count-netlists

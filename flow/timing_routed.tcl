@@ -40,3 +40,32 @@ report_worst_slack -max -digits 4
 report_tns -max -digits 4
 report_worst_slack -min -digits 4
 report_tns -min -digits 4
+
+# Every path through the nets that an ECO changed, with the slew and load of
+# their pins, when TIMING_NETS_FILE lists them.
+if {[info exists ::env(TIMING_NETS_FILE)] && $::env(TIMING_NETS_FILE) ne ""} {
+  set names [split [string trim [read [open $::env(TIMING_NETS_FILE)]]]]
+  set nets [get_nets $names]
+  if {[llength $nets] != [llength $names]} {
+    error "timing: [llength $names] changed nets listed, [llength $nets] found"
+  }
+  foreach {delay kind} {max setup min hold} {
+    report_checks -path_delay $delay -through $nets -group_path_count 10000 -endpoint_path_count 1 -sort_by_slack -format end \
+      -digits 4 > $report.changed_$kind.rpt
+    puts "timing $stage $corner, $kind at the endpoints of paths through the [llength $nets] changed nets:"
+    puts [string trimright [read [open $report.changed_$kind.rpt]]]
+  }
+  report_checks -path_delay max -through $nets -format full_clock_expanded -fields {slew capacitance fanout} \
+    -digits 4 > $report.changed_worst.rpt
+
+  report_check_types -max_slew -max_capacitance -violators > $report.electrical.rpt
+  set electrical [read [open $report.electrical.rpt]]
+  set misses 0
+  foreach pin [get_pins -of_objects $nets] {
+    if {[string first "[get_full_name $pin] " $electrical] >= 0} {
+      puts "timing $stage $corner: slew or capacitance over the limit at [get_full_name $pin]"
+      incr misses
+    }
+  }
+  puts "timing $stage $corner: $misses pins of the changed nets over slew or capacitance"
+}

@@ -7,6 +7,9 @@ so that a router routes the listed nets alone and moves nothing else.
 
 splice: copies the listed nets' wiring from the routed scratch DEF into the
 DEF that the scratch DEF was made from.
+
+shorts: lists the shorts of the router's violation report that touch a
+listed net, and fails if there is one.
 """
 
 import argparse
@@ -194,15 +197,38 @@ def splice(args):
     print("def_hold_nets: %d nets spliced" % len(routed))
 
 
+def shorts(args):
+    changed = set(open(args.nets).read().split())
+    found = []
+    kind = None
+    for line in open(args.drc):
+        words = line.split()
+        if line.startswith("violation type:"):
+            kind = line.split(":", 1)[1].strip()
+        elif words and words[0] == "srcs:" and kind and "Short" in kind:
+            nets = {word[4:] for word in words[1:] if word.startswith("net:")}
+            if nets & changed:
+                found.append("%s: %s" % (kind, " ".join(sorted(nets))))
+    for short in sorted(set(found)):
+        print("def_hold_nets: %s" % short)
+    print("def_hold_nets: %d shorts on the changed nets" % len(found))
+    return 1 if found else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("mode", choices=["hold", "splice"])
-    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("mode", choices=["hold", "splice", "shorts"])
+    parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--drc", help="shorts: the router's violation report")
     parser.add_argument("--nets", required=True, help="the nets to route, one a line")
     parser.add_argument("--tech-lef")
     parser.add_argument("--routed", help="splice: the routed scratch DEF")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
     args = parser.parse_args()
+    if args.mode == "shorts":
+        return shorts(args)
+    if not args.def_path or not args.out:
+        parser.error("hold and splice need --def and --out")
     if args.mode == "hold":
         hold(args)
     else:

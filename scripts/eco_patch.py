@@ -33,6 +33,15 @@ import netlist_sim  # noqa: E402
 ALL_ONES = np.uint64(2**64 - 1)
 # a patch farther than this from the pin that it drives ends in a spare buffer
 BUFFER_REACH = 100
+# A patch reads an existing net directly when the net has a pin within
+# LOCAL_REACH of the patch's cluster, or when the net's routed wire and the
+# new branch together stay within DRIVE_REACH um for each unit of its
+# driver's size (a nor2_2 drives 150 um at the slow corner within the slew
+# limit, and a buf_4 about 300). Otherwise it reads the net through a spare
+# buffer, taken where a free one stands nearest a pin of the net, so the
+# net carries only that stub and the buffer drives the way to the patch.
+LOCAL_REACH = 30
+DRIVE_REACH = 75
 BIASES = [0.5, 0.5, 0.05, 0.95, 0.02, 0.98, 0.2, 0.8]
 CLOCK_PINS = {"CLK", "GATE_N", "clk0", "clk1"}
 SCAN_PINS = {"SCD", "SCE"}
@@ -473,10 +482,11 @@ def drive_strength(netlist, source):
 
 
 def read_def_places(path):
-    """Instance -> (x, y) centre in um, and nets that have met4 or via3 wiring."""
+    """Instance -> (x, y) centre in um, nets that have met4 or via3 wiring, and each net's routed length in um."""
     places = {}
     units = 1000
     held = set()
+    lengths = {}
     section = None
     current = None
     with open(path) as handle:
@@ -504,7 +514,11 @@ def read_def_places(path):
                     current = stripped.split()[1].replace("\\", "")
                 if current and re.search(r"\bmet4\b|M3M4_PR|via4_\d", stripped):
                     held.add(current)
-    return places, held
+                for x0, y0, x1, y1 in re.findall(r"met\d \( (-?\d+) (-?\d+)(?: -?\d+)? \) \( (\S+) (\S+)", stripped):
+                    x1 = x0 if x1 == "*" else x1
+                    y1 = y0 if y1 == "*" else y1
+                    lengths[current] = lengths.get(current, 0.0) + (abs(int(x1) - int(x0)) + abs(int(y1) - int(y0))) / units
+    return places, held, lengths
 
 
 def distance(a, b):
@@ -522,6 +536,9 @@ def main():
     parser.add_argument("--spare-prefix", default="spare_c")
     parser.add_argument("--exclude", help="file of spare cells not to take, one a line (may be absent)")
     parser.add_argument("--late-macro", nargs="*", default=[], help="macro cells whose outputs come late in the cycle")
+    parser.add_argument("--weak-reach", type=float, default=0.0,
+                        help="leave out of a patch's reach the nets of unit-size drivers with no spare cluster "
+                             "within this many um of a pin (0 keeps them)")
     parser.add_argument("--net-prefix", default="eco")
     parser.add_argument("--words", type=int, default=512)
     parser.add_argument("--yosys", default="yosys")
@@ -533,7 +550,7 @@ def main():
     cells = netlist_sim.read_liberty(args.liberty)
     old = netlist_sim.Netlist(args.old, cells)
     new = netlist_sim.Netlist(args.new, cells)
-    places, met4_nets = read_def_places(args.def_path)
+    places, met4_nets, net_lengths = read_def_places(args.def_path)
     held = {}
     for item in args.hold:
         port, value = item.split("=")
@@ -577,12 +594,36 @@ def main():
         taken.add(spare["name"])
         return spare
 
+    def take_repeater(spots, cluster_place, longest=None):
+        """The free spare buffer nearest a pin of a net, and its stub in um, or None where every stub
+        would be longer than the longest given. Stubs within 20 um of each other count as equal, and
+        then a buffer that can drive the way to the patch (300 um for each 4 of its size) comes first,
+        then the nearer one to the patch."""
+        free = [spare for spare in spares.get("buf", []) if spare["name"] not in taken]
+        if longest is not None:
+            free = [spare for spare in free if min(distance(spare["place"], spot) for spot in spots) <= longest]
+        if not free:
+            if longest is not None:
+                return None, None
+            raise SystemExit("eco_patch: no free spare buffer")
+        options = []
+        for item in free:
+            stub = min(distance(item["place"], spot) for spot in spots)
+            way = distance(item["place"], cluster_place)
+            short = way > DRIVE_REACH * drive_strength(old, (item["name"], None))
+            options.append((round(stub / 20), short, way, stub, item["name"]))
+        _, _, _, stub, spare = min(options)
+        spare = next(item for item in free if item["name"] == spare)
+        taken.add(spare["name"])
+        return spare, stub
+
     def nearest_spare_spot(near):
         free = [spare for kind in spares for spare in spares[kind] if spare["name"] not in taken]
         return min(free, key=lambda item: distance(item["place"], near))["place"]
 
-    def take_gates(kinds, near):
-        """Spares of the given kinds from the nearest cluster that has them all, else one by one."""
+    def take_gates(kinds, near, order=None, cost=None):
+        """Spares of the given kinds from the cluster that has them all at the least cost (by default
+        the nearest), else one by one in the given order (nearest spares first)."""
         clusters = {}
         for kind in spares:
             for spare in spares[kind]:
@@ -599,15 +640,19 @@ def main():
                 pool.remove(match)
                 chosen.append(match)
             else:
-                options.append((distance(members[0]["place"], near), chosen))
+                place = members[0]["place"]
+                options.append((cost(place) if cost else distance(place, near), distance(place, near), chosen))
         nearest = distance(nearest_spare_spot(near), near)
         if options:
-            best = min(options, key=lambda item: item[0])
+            best = min(options, key=lambda item: item[0])[1:]
             if best[0] <= nearest + 150:
                 for spare in best[1]:
                     taken.add(spare["name"])
                 return best[1]
-        return [take_spare(kind, near) for kind in kinds]
+        chosen = {}
+        for index in order or range(len(kinds)):
+            chosen[index] = take_spare(kinds[index], near)
+        return [chosen[index] for index in range(len(kinds))]
 
     # new registers take spare flops near the median of their neighbours
     new_registers = sorted({point["instance"] for point in points if point["old_net"] is None})
@@ -641,6 +686,26 @@ def main():
             % (instance, spare["name"], spare["cluster"], distance(spare["place"], centre), len(spots)))
 
     # nets that a patch may read: no clock, tie, spare or scan-only nets
+    # A gate's net of unit size that no cluster stands near can take neither
+    # a branch nor a repeater's stub, so with --weak-reach a patch is built
+    # from other nets instead. Register outputs stay, since they are the
+    # leaves that every cone is cut down to.
+    cluster_centres = {}
+    for kind in spares:
+        for spare in spares[kind]:
+            cluster_centres.setdefault(spare["cluster"], []).append(spare["place"])
+    cluster_centres = [(float(np.median([x for x, _ in spots])), float(np.median([y for _, y in spots])))
+                       for spots in cluster_centres.values()]
+    weak_far = {}
+
+    def far_from_spares(net):
+        if net not in weak_far:
+            spots = [places[name] for name, _ in [old.driver.get(net, ("port", None))] + old.loads.get(net, [])
+                     if name in places]
+            weak_far[net] = bool(spots) and min(distance(spot, centre) for spot in spots
+                                                for centre in cluster_centres) > args.weak_reach
+        return weak_far[net]
+
     def readable(net):
         source = old.driver.get(net)
         if source is None or source[0] == "port":
@@ -648,6 +713,9 @@ def main():
         instance = source[0]
         if instance.startswith(args.spare_prefix) or "clkbuf" in old.instances[instance][0] \
                 or old.instances[instance][0].endswith(("conb_1", "sdlclkp_1", "sdlclkp_2", "sdlclkp_4")):
+            return False
+        if args.weak_reach > 0 and old.leaf_key(net) is None and drive_strength(old, source) <= 1 \
+                and far_from_spares(net):
             return False
         return not net.startswith("clknet")
 
@@ -677,11 +745,13 @@ def main():
         return "%s_n%d" % (args.net_prefix, net_number)
 
     output_of = {}
+    new_net_place = {}
     for instance, spare in flop_for.items():
         for pin in cells[new.instances[instance][0]]["outputs"]:
             if new.pin_net(instance, pin) is not None:
                 net = "%s_%s" % (args.net_prefix, re.sub(r"\W+", "_", instance.split("$")[0]).strip("_"))
                 output_of["%s/%s" % (new.base_name(instance), pin)] = net
+                new_net_place[net] = spare["place"]
                 plan["nets"].append(net)
                 plan["connect"].append({"instance": spare["name"], "pin": pin, "net": net})
 
@@ -841,21 +911,89 @@ def main():
         say("%s/%s: %d gates for %s" % (point["instance"], point["pin"], len(gates),
                                          verilog_expression(expression, {id(l): literal_nets[id(l)]
                                                                           for l in expression_literals(expression, [])})))
-        # a spare buffer drives the way back to a pin far from the cluster
-        spares_taken = take_gates([gate["kind"] for gate in gates], at)
-        free_buffers = [spare for spare in spares.get("buf", []) if spare["name"] not in taken
-                        and spare["cluster"] == spares_taken[-1]["cluster"]]
-        if distance(spares_taken[-1]["place"], at) > BUFFER_REACH and free_buffers:
+        # Where no cluster holds the whole patch, the gates nearest its output
+        # take the nearest spares, so that only the first gates go farther.
+        depth = {output_bit: 0}
+        changed = True
+        while changed:
+            changed = False
+            for gate in gates:
+                out = next(bit for gate_pin, bit in gate["pins"].items() if gate_pin in ("Y", "X"))
+                if out in depth:
+                    for gate_pin, bit in gate["pins"].items():
+                        if gate_pin not in ("Y", "X") and depth.get(bit, 1e9) > depth[out] + 1:
+                            depth[bit] = depth[out] + 1
+                            changed = True
+        order = sorted(range(len(gates)), key=lambda index: depth.get(
+            next(bit for gate_pin, bit in gates[index]["pins"].items() if gate_pin in ("Y", "X")), 1e9))
+        # The cluster is chosen by the wire that its gates hang on weak
+        # drivers: each input net's branch divided by its driver's size, and
+        # the way to the pin divided by the kit gate's size of 2.
+        def input_spots(net):
+            if net in new_net_place:
+                return [new_net_place[net]], 1.0
+            spots = [places[name] for name, _ in [old.driver.get(net, ("port", None))] + old.loads.get(net, [])
+                     if name in places]
+            return spots, drive_strength(old, old.driver.get(net))
+
+        def cluster_cost(place):
+            total = distance(place, at) / 2.0
+            for net in set(input_nets.values()):
+                spots, strength = input_spots(net)
+                if spots:
+                    total += min(distance(place, spot) for spot in spots) / strength
+            return total
+
+        spares_taken = take_gates([gate["kind"] for gate in gates], at, order, cluster_cost)
+
+        # A branch from far away is taken through a buffer beside the net,
+        # so that the net's driver sees a short stub and no long wire.
+        cluster_place = spares_taken[0]["place"]
+        repeated_nets = {}
+        for bit, net in list(input_nets.items()):
+            if net in repeated_nets:
+                bit_net[bit] = repeated_nets[net]
+                continue
+            spots, strength = input_spots(net)
+            if not spots:
+                continue
+            reach = min(distance(spot, cluster_place) for spot in spots)
+            wire = net_lengths.get(net, 0.0)
+            if reach <= LOCAL_REACH or (wire + reach <= DRIVE_REACH * strength and net not in new_net_place):
+                continue
+            repeater, stub = take_repeater(spots, cluster_place, reach - LOCAL_REACH)
+            if repeater is None:
+                say("  %s (drive %g, %.0f um routed) is read directly %.0f um away: no free spare buffer stands nearer"
+                    % (net, strength, wire, reach))
+                continue
+            repeated = new_net()
+            plan["nets"].append(repeated)
+            plan["cells"].append({"spare": repeater["name"], "cell": repeater["cell"], "cluster": repeater["cluster"],
+                                  "for": "%s/%s" % (point["instance"], point["pin"]),
+                                  "distance_um": round(stub, 1), "pins": {"A": net, "X": repeated}})
+            plan["connect"].append({"instance": repeater["name"], "pin": "A", "net": net})
+            plan["connect"].append({"instance": repeater["name"], "pin": "X", "net": repeated})
+            bit_net[bit] = repeated
+            repeated_nets[net] = repeated
+            say("  %s (%s) repeats %s (drive %g, %.0f um routed, nearest pin %.0f um from the patch), %.0f um from a pin of it"
+                % (repeater["name"], repeater["cluster"], net, strength, wire, reach, stub))
+
+        # a spare buffer beside the output gate drives the way back to a pin
+        # far from it
+        output_place = spares_taken[order[0]]["place"]
+        buffer = None
+        if distance(output_place, at) > BUFFER_REACH:
+            buffer, _ = take_repeater([output_place], output_place, 2 * LOCAL_REACH)
+        if buffer is not None:
             buffered = new_net()
             for gate in gates:
                 for gate_pin, bit in gate["pins"].items():
                     if bit == output_bit:
                         bit_net[bit] = buffered
-            buffer = take_gates(["buf"], spares_taken[-1]["place"])
             gates.append({"kind": "buf", "pins": {"A": "buffered_in", "X": "buffered_out"}})
             bit_net["buffered_in"] = buffered
             bit_net["buffered_out"] = output_net
-            spares_taken += buffer
+            spares_taken.append(buffer)
         for gate, spare in zip(gates, spares_taken):
             entry = {"spare": spare["name"], "cell": spare["cell"], "cluster": spare["cluster"],
                      "for": "%s/%s" % (point["instance"], point["pin"]),
