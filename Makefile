@@ -17,7 +17,7 @@ export FLOW_DIR_SCRIPTS = flow
 export SYNTH_NETLIST
 export SRAM_LIB = $(FLOW_DIR)/libs/$(SRAM_NAME).lib
 
-.PHONY: all floorplan pdn place groute timing-placed picture check-floorplan test-check-floorplan \
+.PHONY: all floorplan pdn place groute timing-placed picture picture-spares check-floorplan test-check-floorplan \
   check-macro-resets test-check-macro-resets ci ci-function early clean-flow signoff FORCE picture-routed layout-picture \
   scan-stitch model-test model-precision test-detours mutant-miters
 
@@ -168,6 +168,12 @@ picture: $(FLOW_DIR)/groute/$(DESIGN_NAME).def
 picture-routed: $(FLOW_DIR)/final/$(DESIGN_NAME).def
 	$(MAKE) layout-picture PICTURE_STAGE=final
 	$(MAKE) layout-picture PICTURE_STAGE=final PICTURE_CLOCK=1
+
+# spare cells over the routed layout: flops red, buffers cyan, gates green
+picture-spares: $(FLOW_DIR)/final/$(DESIGN_NAME).def scripts/eco_map.py
+	mkdir -p $(FLOW_DIR)/pictures
+	python3 scripts/eco_map.py --def $< --lef $(SRAM_LEF) --macro $(SRAM_NAME) --spares --scale 2.5 \
+	  --png $(FLOW_DIR)/pictures/spares.png
 
 PICTURE_CLOCK ?= 0
 PICTURE_NAME = $(PICTURE_STAGE)$(if $(filter 1,$(PICTURE_CLOCK)),_clock)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Picture of an ECO layout: cell density and macros, with the ECO's wires,
-spare cells and patched pins drawn over them."""
+"""Picture of a layout: cell density and macros, with the spare cells, and for
+an ECO its wires, the spares that it took and the patched pins drawn over them."""
 
 import argparse
 import json
@@ -20,7 +20,7 @@ def component_places(path):
         for line in handle:
             if line.startswith("UNITS DISTANCE MICRONS"):
                 units = int(line.split()[3])
-            match = re.match(r"\s+- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+            match = re.match(r"\s+- (\S+) (\S+) .*\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", line)
             if match:
                 places[match.group(1).replace("\\", "")] = (match.group(2), int(match.group(3)) / units,
                                                            int(match.group(4)) / units)
@@ -66,8 +66,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True, help="the SRAM LEF, for the macro size")
     parser.add_argument("--macro", default="sky130_sram_2kbyte_1rw1r_32x512_8")
-    parser.add_argument("--nets", required=True, help="changed nets, one a line")
-    parser.add_argument("--plan", required=True, help="the patch plan, for the spares and pins")
+    parser.add_argument("--nets", help="changed nets, one a line")
+    parser.add_argument("--plan", help="the patch plan, for the spares and pins")
+    parser.add_argument("--spares", action="store_true", help="mark every spare cell, flops and buffers apart")
     parser.add_argument("--png", required=True)
     parser.add_argument("--scale", type=float, default=2.0, help="um per pixel")
     args = parser.parse_args()
@@ -102,8 +103,23 @@ def main():
             for y in range(int(y0), int(y0 + macro_h), int(args.scale)):
                 put(x, y, (90, 25, 40))
 
+    def mark(x, y, colour, size):
+        for dx in range(-size, size + 1):
+            for dy in range(-size, size + 1):
+                put(x + dx * args.scale, y + dy * args.scale, colour)
+
+    # spare cells: flops red, buffers cyan, gates green
+    spare_count = 0
+    if args.spares:
+        spares = [(cell, x, y) for name, (cell, x, y) in places.items()
+                  if name.startswith("spare_c") and not cell.endswith("conb_1")]
+        for cell, x, y in sorted(spares, key=lambda spare: ("dfrtp" in spare[0], "__buf_" in spare[0])):
+            colour = (255, 60, 60) if "dfrtp" in cell else (0, 220, 255) if "__buf_" in cell else (80, 255, 80)
+            mark(x, y, colour, 2)
+            spare_count += 1
+
     # the ECO's wires, then its cells and pins, each a few pixels across
-    names = set(open(args.nets).read().split())
+    names = set(open(args.nets).read().split()) if args.nets else set()
     segments = net_segments(args.def_file, names, units)
     for layer, x0, y0, x1, y1 in segments:
         colour = LAYER_COLOURS.get(layer, (255, 255, 255))
@@ -114,17 +130,18 @@ def main():
             for dx in (-args.scale, 0, args.scale):
                 put(x + dx, y, colour)
                 put(x, y + dx, colour)
-    plan = json.load(open(args.plan))
-    marks = [(c["spare"], (255, 255, 255)) for c in plan["cells"]]
-    marks += [(c["instance"], (255, 0, 255)) for c in plan["connect"] if not c["instance"].startswith("spare_")]
+    marks = []
+    if args.plan:
+        plan = json.load(open(args.plan))
+        marks = [(c["spare"], (255, 255, 255)) for c in plan["cells"]]
+        marks += [(c["instance"], (255, 0, 255)) for c in plan["connect"] if not c["instance"].startswith("spare_")]
     for name, colour in marks:
         if name in places:
             _, x, y = places[name]
-            for dx in range(-4, 5):
-                for dy in range(-4, 5):
-                    put(x + dx * args.scale, y + dy * args.scale, colour)
+            mark(x, y, colour, 4)
     write_png(args.png, width, height, pixels)
-    print("eco map: %d nets, %d wire segments, %d marked cells, %s" % (len(names), len(segments), len(marks), args.png))
+    print("map: %d spare cells, %d nets, %d wire segments, %d marked cells, %s"
+          % (spare_count, len(names), len(segments), len(marks), args.png))
 
 
 if __name__ == "__main__":
