@@ -211,10 +211,21 @@ final-eco1-handoff: final-eco1-layout
 # test after two rounds to keep its runs short. make signoff runs this.
 LOST_COUNT_DIR = build/lost_count
 LOST_COUNT_FLAGS = +test=errors_lost +lost_rounds=3 +period_ns=12.121 $(SIM_PROGRAM_RUN)
-lost_count_rtl = $(call design_files,build/$(1)/design.json) $(SIM_CELLS)
-lost_count_gate = build/flow/$(1)/eco1/$(DESIGN_NAME).v $(SIM_CELLS)
 
-.PHONY: eco1-lost-count eco1-lost-count-rtl eco1-lost-count-netlists
+# Cell models from the Liberty view's functions, with the clock gates written
+# by hand. On the kit's own models the base netlist had run 20 minutes of
+# the 2.6 million cycles without an end in sight.
+LOST_COUNT_CELLS = $(LOST_COUNT_DIR)/cells.v
+LOST_COUNT_MODELS = $(LOST_COUNT_CELLS) tb/models/sky130_clock_gates.sv tb/models/$(SRAM_NAME).sv
+lost_count_rtl = $(call design_files,build/$(1)/design.json) $(LOST_COUNT_MODELS)
+lost_count_gate = build/flow/$(1)/eco1/$(DESIGN_NAME).v $(LOST_COUNT_MODELS)
+
+$(LOST_COUNT_CELLS): $(LIB_SLOW)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+LOST_COUNT_RUNS = eco1-rtl final_eco1-rtl eco1-netlist final_eco1-netlist
+.PHONY: eco1-lost-count $(addprefix lost-count-,$(LOST_COUNT_RUNS))
 
 # one bench program and one run: variant, rtl or netlist, sources, extra flags
 # The RTL's clock gates are kit cells, so both kinds take the cell models.
@@ -231,14 +242,20 @@ define lost_count_run
 	! grep -q "BENCH FAIL" $(LOST_COUNT_DIR)/$(1)_$(2)/run.log
 endef
 
-eco1-lost-count-rtl: eco1-src
-	$(call lost_count_run,eco1,rtl,$(call lost_count_rtl,eco1),$(SIM_PROGRAM_GATE_FLAGS))
-	$(call lost_count_run,final_eco1,rtl,$(call lost_count_rtl,final_eco1),$(SIM_PROGRAM_GATE_FLAGS))
+lost-count-eco1-rtl: eco1-src $(LOST_COUNT_CELLS)
+	$(call lost_count_run,eco1,rtl,$(call lost_count_rtl,eco1),)
 
-eco1-lost-count-netlists: eco1-src
+lost-count-final_eco1-rtl: eco1-src $(LOST_COUNT_CELLS)
+	$(call lost_count_run,final_eco1,rtl,$(call lost_count_rtl,final_eco1),)
+
+lost-count-eco1-netlist: eco1-src $(LOST_COUNT_CELLS)
 	test -s build/flow/eco1/eco1/$(DESIGN_NAME).v
-	test -s build/flow/final_eco1/eco1/$(DESIGN_NAME).v
-	$(call lost_count_run,eco1,netlist,$(call lost_count_gate,eco1),$(SIM_PROGRAM_GATE_FLAGS))
-	$(call lost_count_run,final_eco1,netlist,$(call lost_count_gate,final_eco1),$(SIM_PROGRAM_GATE_FLAGS))
+	$(call lost_count_run,eco1,netlist,$(call lost_count_gate,eco1),)
 
-eco1-lost-count: eco1-lost-count-rtl eco1-lost-count-netlists
+lost-count-final_eco1-netlist: eco1-src $(LOST_COUNT_CELLS)
+	test -s build/flow/final_eco1/eco1/$(DESIGN_NAME).v
+	$(call lost_count_run,final_eco1,netlist,$(call lost_count_gate,final_eco1),)
+
+# The four runs go side by side, each on one thread.
+eco1-lost-count: eco1-src $(LOST_COUNT_CELLS)
+	$(MAKE) -j4 -O $(addprefix lost-count-,$(LOST_COUNT_RUNS))
