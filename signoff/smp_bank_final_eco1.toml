@@ -13,9 +13,9 @@ def = "build/flow/final_eco1/eco1/smp_bank.def"
 gds = "build/flow/final_eco1/eco1/smp_bank.gds"
 
 # Base layers, placement and clock tree are those of the release 1.5 layout.
-# Met5 and via4 carry the chip grid. Met4 and via3 left the held layers: with
-# the changed nets on met1 to met3, the router left a short between two of
-# them in the spine beside row 3 after 50 rounds (runs/eco1.rst).
+# Met5 and via4 carry the chip grid. Met4 and via3 are not held: on met1 to
+# met3 the router left shorts between two repeated nets at one cluster's
+# buffers, and the changed nets were routed again with met4 (runs/eco1.rst).
 [frozen]
 start = "build/flow/final/final/smp_bank.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
