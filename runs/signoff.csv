@@ -1,18 +1,18 @@
 name,figure,value
 smp_bank-base,bench_cycles_per_frame,88.5
-smp_bank-base,cell_area_um2,266662
+smp_bank-base,cell_area_um2,276524
 smp_bank-base,core_area_um2,4.03957e+06
 smp_bank-base,die_area_um2,4.08505e+06
 smp_bank-base,excepted_endpoints,10
 smp_bank-base,exceptions,9
-smp_bank-base,hold_slack_ns,0.106155
+smp_bank-base,hold_slack_ns,0.122101
 smp_bank-base,max_delays_ns,36.363
 smp_bank-base,period_ns,12.121
-smp_bank-base,power_mw,139.55
-smp_bank-base,setup_slack_ns,0.208139
+smp_bank-base,power_mw,140.21
+smp_bank-base,setup_slack_ns,0.399021
 smp_bank-base,synth_cells,17422
 smp_bank-base,timed_endpoints,16063
-smp_bank-base,wire_length_um,2.21211e+06
+smp_bank-base,wire_length_um,2.23022e+06
 smp_bank-eco1,bench_cycles_per_frame,88.5
 smp_bank-eco1,cell_area_um2,266662
 smp_bank-eco1,core_area_um2,4.03957e+06
