@@ -673,8 +673,25 @@ Spare cells
 
 Both revisions carry spare cells, so that a late fix can be made in the
 metal layers alone. ``flow/spares.tcl`` adds them after global placement,
-and every later stage keeps them. Each cluster holds what a small logic fix
-in this design takes:
+and every later stage keeps them. The plan comes from ECO 1
+(``runs/eco1.rst``). In release 1.3 the clusters stood two to a channel half,
+and the ones nearest the register file lay 380 to 550 um from it. The
+branches to them on the file's weakly driven nets cost 2.5 to 7 ns at the
+slow corner, and no spare buffer stood near the drivers to repeat them. The
+plan is therefore set by distance, and every target holds on the placed and
+on the routed layout of both revisions:
+
+- every placed register lies within 150 um (Manhattan) of a spare flop,
+- every standard cell lies within 150 um of a cluster that holds the whole
+  kit, and
+- every point of the spine and the channels lies within 150 um of a spare
+  buffer that drives 300 um of wire at the slow corner within the slew limit.
+
+The reach of 150 um is what a kit gate drives on its own. At the slow corner
+150 um of met2 or met3 and one gate input make about 35 fF, which a
+``nor2_2`` drives with a rising slew of 0.64 ns and an ``a21oi_2`` with
+0.70 ns, inside the 0.75 ns limit. A patch whose load lies farther away takes
+the spare buffer.
 
 .. list-table::
    :header-rows: 1
@@ -682,49 +699,108 @@ in this design takes:
    * - Cell
      - Count a cluster
      - Why
-   * - ``nand2_2``, ``nor2_2``
-     - 2 each
-     - any small function, such as a changed enable or handshake term
+   * - ``nor2_2``
+     - 4
+     - ECO 1's sticky flag took four
+   * - ``nand2_2``
+     - 3
+     - ECO 1 took two
    * - ``inv_2``
      - 2
-     - polarity of a select or an active-low strobe
+     - ECO 1 took one, and a select or strobe may need its polarity turned
    * - ``a21oi_2``
-     - 1
-     - a qualified load condition in one cell
+     - 2
+     - ECO 1 took one for the flag's hold term
    * - ``xor2_1``
      - 1
      - a parity, sign or rounding bit of the datapath
    * - ``mux2_2``
      - 1
      - a changed select, or a register that holds its value
+   * - ``buf_8``
+     - 1
+     - repeater: 300 um of met2 or met3 (about 65 fF) and four gate inputs,
+       90 fF in all, with an output slew of 0.24 ns at the slow corner
    * - ``buf_4``
      - 1
-     - a repeater for a rerouted net
+     - a second repeater, 0.40 ns at the same load
    * - ``dfrtp_1``
-     - 2
-     - a pipeline bit or a sticky flag with the synchronized reset
+     - 1
+     - a sticky flag or a pipeline bit, with the synchronized reset
    * - ``conb_1``
      - 1
      - the tie cell of the cluster
 
-That is 13 cells and 122.6 um2 a cluster. There are 26 clusters: two in each
-half of the channels between the macro rows (12 to 45), set 120 to 400 um and
-400 to 700 um from the spine so that they stay out of the mouths, two in each
-half of the south edge channel, one in each half of the north one, and one in
-the spine beside rows 1, 3, 4 and 5. The spine beside row 2 holds none, since
-it is the most crowded stretch of the die. In each area the script takes the
-20 um bin nearest the area's centre among those at most 10% fuller than the
-emptiest one after global placement. The 338 cells take 3,188 um2, 1.8% of
-the synthesized base netlist's cells and 1.2% of the routed base's cell area
-(1.1% of the final revision's).
+That is 17 cells and 140.1 um2 a cluster, each of ECO 1's gates with one to
+spare. New clock and repair buffers can land anywhere on the rows, so the
+clusters cover every point of the rows, not only the cells of the placement
+at hand. They stand on a lattice that is planned at 130 um, which leaves
+20 um for the spread of a cluster's members after legalization:
 
-The flow stops unless every register group and every point of every channel
-lies within 600 um (Manhattan) of a cluster. In the release 1.3 layouts the
-farthest are 410 um in the base and 562 um in the final revision, both at
-the frame registers, whose group spreads over band 23 from the west edge to
-the spine. The spine beside row 2 is reported but not held to the limit,
-because it holds no cluster. Its middle is about 560 um from the nearest
-one, which is the cost of keeping spares out of it.
+- The spine is 207 um wide (w). Its clusters stand in two columns, a zigzag
+  with each column a in from its side and a step s in height between a
+  cluster and the next one in the other column. The farthest points are a
+  side at the height of the other column's cluster (a + s) and the middle of
+  the spine halfway between two clusters (w/2 - a + s/2). Both equal the
+  planned reach r for a = (w - r)/3 = 25.7 um and s = r - a = 104.3 um,
+  which gives 26 clusters over the core's height of 2,543 um.
+- Each half of a channel of height h has one line of clusters along its
+  middle. A cluster then reaches r - h/2 along the channel, so they stand at
+  most 2r - h apart. The halves are 688 to 694 um long, which takes four
+  clusters in each half of the edge channels and of the channels of 66 and
+  80 um, and six in each half of the 128 um channel between rows 2 and 3,
+  52 in all.
+
+The 78 clusters hold 1,326 cells and 10,930 um2, which is 6.3% of the
+synthesized base netlist's cell area and 4.0% of the routed base's
+(276,524 um2 in its release 1.5 sign-off run; 3.6% of the final revision's
+300,301 um2), against 1.2% in release 1.3. The share follows from
+the reach, not from the number of fixes that we expect: the rows cover
+1.19 mm2 in channels 48 to 207 um wide, and a 130 um diamond covers at most
+33,800 um2 even on open ground.
+
+The place stage measures every point of the rows, 5 um apart, against each
+member of its nearest cluster after legalization, and stops above 150 um.
+``scripts/check_floorplan.py`` holds the three targets exactly, on every
+cell, register and row point, for the placed DEF (``make check-floorplan``)
+and for the routed one (``make check-floorplan CHECK_FLOORPLAN_STAGE=final``,
+which ``make signoff`` runs for both revisions). The figures of release 1.5
+are in the table below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Cell to a whole kit (um)
+     - Register to a spare flop (um)
+     - Row point to a spare buffer (um)
+   * - Base, placed
+     - 139.4
+     - 132.9
+     - 138.3
+   * - Base, routed
+     - 139.4
+     - 133.1
+     - 138.3
+   * - Final, placed
+     - 140.2
+     - 132.5
+     - 138.1
+   * - Final, routed
+     - 140.2
+     - 132.1
+     - 138.1
+
+A placed spare keeps its place through every later stage. Left free in a
+first run, the legalizer of the clock tree stage pushed 1,199 of the 1,326
+aside, one flop by 123 um, and on the routed base a cell then stood 185 um
+from a whole kit. The place stage therefore holds them in place once they
+are legalized.
+
+The lattice leaves the middle of the spine 80 to 100 um from the nearest
+cluster, since the two columns stand 25.7 um in from its sides. That is
+inside the reach, but a branch of that length on a gate of unit size goes
+over the slew limit, which ECO 1 met on two such nets (``runs/eco1.rst``).
 
 Every gate input is tied low through the cluster's tie cell, and the outputs
 are left open. The gates and the tie nets are ``dont_touch``, so that no
