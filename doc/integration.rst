@@ -804,35 +804,38 @@ ECO 1
 -----
 
 ECO 1 (lost error counts, see the revision ECO 1 section of
-``doc/interface.rst``) is delivered as a metal-only change of the release 1.3
+``doc/interface.rst``) is delivered as a metal-only change of the release 1.5
 layouts of both revisions. Its views are built like those of the release,
 with ``make eco1-handoff`` into ``build/handoff/eco1`` and ``make
 final-eco1-handoff`` into ``build/handoff/final_eco1``. Outline, pins, pin
-order, cells and their places are those of release 1.3, and each ECO
-level's LEF holds the same lines as its release's, in another order
-(compared sorted), so the chip's floorplan needs no change.
+order, cells and their places are those of release 1.5, so the chip's
+floorplan needs no change for it.
 
 Software sees ID 0x534D_0101 (base) or 0x534D_0201 (final revision) and STATUS
-bit 24. Every other register and every port behaves as in release 1.3.
+bit 24. Every other register and every port behaves as in release 1.5.
 
 Masks
 ~~~~~
 
-The change is made in wires and vias alone: mcon, met1, via, met2, via2,
-met3, via3 and met4 change, and the base layers (wells, diffusion, poly,
-implants, li1 of the cells), met5 and via4 are those of release 1.3. The new
-contacts land on cell pins, so li1 takes no new shape outside the cells'
-own pins; this was read from the router's via definitions and not measured
-on the GDS. Met4 changes because the router could not close the changed nets
-on met1 to met3 (``runs/eco1.rst``).
+The change is made in wires and vias alone, and the base layers (wells,
+diffusion, poly, implants, li1 of the cells), met5 and via4 are those of
+release 1.5. In the base revision the changed nets route on met1 to met3, so
+mcon, met1, via, met2, via2 and met3 change and met4 and via3 do not. In the
+final revision the router left shorts on met1 and met2 between two repeated
+nets at one cluster's buffers, and the changed nets were routed again with
+met4, so via3 and met4 change as well (``runs/eco1.rst``). The new contacts
+land on cell pins, so li1 takes no new shape outside the cells' own pins;
+this was read from the router's via definitions and not measured on the
+GDS.
 
 Spare cells after ECO 1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Each of the 26 clusters held 13 spares: nand2 x2, nor2 x2, inv x2, a21oi,
-xor2, mux2, buf_4, dfrtp x2 and the tie cell. ECO 1 takes 14 of them in the
-base revision and 17 in the final revision. The clusters that it used keep
-the following, and every other cluster keeps all 13.
+Each of the 78 clusters holds 17 cells: nor2 x4, nand2 x3, inv x2, a21oi x2,
+xor2, mux2, buf_8, buf_4, a flop (``dfrtp_1``) and the tie cell
+(``doc/floorplan.rst``, section Spare cells). ECO 1 takes 22 of them in the
+base revision and 25 in the final revision. The clusters that it used keep
+the following, and every other cluster keeps its whole kit.
 
 .. list-table::
    :header-rows: 1
@@ -841,52 +844,72 @@ the following, and every other cluster keeps all 13.
      - Cluster
      - Free after ECO 1
    * - base
+     - c08, c12
+     - buf_8 0 (all else free)
+   * - base
+     - c09
+     - nor2 0, nand2 1, inv 1, a21oi 1, buf_4 0, dfrtp 0 (all else free)
+   * - base
      - c10
-     - nand2 0, nor2 0, inv 1, a21oi 0, dfrtp 1 (xor2, mux2, buf_4 free)
+     - inv 1, a21oi 1, buf_4 0 (all else free)
    * - base
      - c11
-     - nor2 0 (all else free)
+     - nor2 3, inv 1, buf_8 0, buf_4 0 (all else free)
    * - base
-     - c23
-     - nor2 1, inv 0, a21oi 0, buf_4 0 (nand2 x2, xor2, mux2, dfrtp x2 free)
+     - c13
+     - buf_8 0, buf_4 0 (all else free)
+   * - base
+     - c37
+     - buf_4 0 (all else free)
    * - final
-     - c00, c02
-     - nor2 1 (all else free)
+     - c07
+     - nor2 0, nand2 1, inv 1, a21oi 1, buf_8 0, dfrtp 0 (all else free)
    * - final
-     - c04
-     - nor2 1, buf_4 0 (all else free)
+     - c08
+     - inv 0, a21oi 1, buf_8 0, buf_4 0 (all else free)
+   * - final
+     - c09
+     - nor2 3, buf_8 0 (all else free)
    * - final
      - c10
-     - inv 0, a21oi 0 (all else free)
+     - nand2 2, inv 1, buf_8 0, buf_4 0 (all else free)
    * - final
-     - c22
-     - nand2 0, nor2 0, inv 1, a21oi 0, dfrtp 1 (xor2, mux2, buf_4 free)
+     - c11
+     - buf_8 0, buf_4 0 (all else free)
    * - final
-     - c23
-     - nand2 1, inv 1, buf_4 0 (all else free)
+     - c12, c17
+     - buf_8 0 (all else free)
 
-The clusters nearest the register file lie 380 to 550 um from it, and a
-branch of that length on a weak gate's net costs 2.5 to 4 ns at the slow
-corner. A later change in that area will meet the same limit.
+The clusters c07 to c13 stand in the spine beside rows 2 and 3, around the
+register file. A later change there finds the gates it needs, but few spare
+buffers: in the final revision the five clusters nearest the register file
+have none left.
 
 Test
 ~~~~
 
-The spare flop that holds ``errors_lost`` (``spare_c10_dfrtp_1_0`` in the
-base revision, ``spare_c22_dfrtp_1_0`` in the final revision) stays out of
-the scan chains, which keep their release 1.3 order and lengths. The flop
-and the patch gates of its data input (eight in the base revision, ten in
-the final revision) can be neither set nor observed by scan, and the
-lost-count test of the bench tests them functionally. Counted as two
-stuck-at faults on each connected pin, that is 56 of the base netlist's
-181,950 standard-cell fault sites and 66 of the final revision's 196,562,
-read from the ECO netlists. The input of the STATUS patch that reads the
-flop cannot be set by scan either. No fault simulation was run. The scan
-shift simulation and the four-state reset simulation pass on both ECO
-netlists.
+The spare flop that holds ``errors_lost`` (``spare_c09_dfrtp_1_0`` in the
+base revision, ``spare_c07_dfrtp_1_0`` in the final revision) stays out of
+the scan chains, which keep their release 1.5 order and lengths. The flop,
+the gates of its data input (eight in the base revision, nine in the final
+revision) and the spare buffers that repeat their inputs (six and eight) can
+be neither set nor observed by scan, and the lost-count test of the bench
+tests them functionally. Counted as two stuck-at faults on each connected
+pin, that is 80 of the base ECO netlist's 185,706 standard-cell fault sites
+and 94 of the final revision's 199,712. The input of the STATUS patch that
+reads the flop cannot be set by scan either. No fault simulation was run.
 
 Figures and their sources
 -------------------------
+
+Release 1.5 rebuilt both revisions on a new spare plan (78 clusters of 17
+cells, ``doc/floorplan.rst``). The ECO 1 section above and the hand-off
+views in ``build/handoff`` come from the release 1.5 layouts. The other
+layout figures on this page (clock tables, pin and clock-pin counts, model
+timing and the like) were read from the release 1.3 layouts and were not
+renewed for release 1.5. The release 1.5 sign-off figures are in the README
+and in ``runs/signoff.csv``. The spares add 78 flops to the clock tree,
+against 52 in release 1.3.
 
 The figures on this page that depend on the layout come from the routed
 layouts of release 1.3 (die 1,599.42 x 2,554.08 um, with the 200 um spine

@@ -632,6 +632,102 @@ register file and AXI context reads moved to port 1 of the context macros.
      - as run 64
      - 0
      - release 1.3's
+   * - 70
+     - base: spares on the 150 um lattice, left free after legalization
+     - final, floorplan check on the routed DEF fails (a cell 185 um from a whole kit)
+     - -0.37 / -1.88
+     - -1.39
+     - -
+     - 0 (5,232 over the reserve)
+     - 0.45, 0.35, 0.1, 0.1
+     - -
+     - 250,290
+   * - 71
+     - base: spares held in place after legalization
+     - final; sign-off slack passes, one SRAM chip-select pin over slew (its net routed 1.5 mm round row 4)
+     - as run 70
+     - as run 70
+     - +0.122
+     - as run 70
+     - as run 70
+     - 0
+     - as run 70
+   * - 72
+     - base: the routed ECO splits a slow net of one or two loads halfway (release 1.5)
+     - whole sign-off, open on the die-area goal alone; setup +0.399 (slow)
+     - as run 70
+     - as run 70
+     - +0.122
+     - as run 70
+     - as run 70
+     - 0
+     - as run 70
+   * - 73
+     - final revision on the release 1.5 spares and ECO (release 1.5)
+     - whole sign-off, open on the die-area goal alone; setup +0.349 (slow)
+     - -0.45 / -3.87
+     - -2.51
+     - +0.092
+     - 0 (5,923 over the reserve)
+     - 0.45, 0.35, 0.1, 0.1
+     - 0
+     - 271,921
+   * - 74
+     - ECO 1, base, plan 1: branches over 150 um on drivers of size 2 or less repeated
+     - ECO 1 stage
+     - 46 changed-net pins over slew (slow, flow)
+     - -
+     - -
+     - -
+     - met1 to met3 for the changed nets, the rest held
+     - 0 on the changed nets
+     - release 1.5's, no cell added
+   * - 75
+     - ECO 1, final, plan 1
+     - ECO 1 stage, stopped: shorts between two repeated nets on met1 and met2
+     - -
+     - -
+     - -
+     - -
+     - met1 to met3
+     - 13 shorts on the changed nets
+     - release 1.5's
+   * - 76
+     - ECO 1, base, plan 2: drive-aware repeaters, cluster by weak wire (kept)
+     - whole sign-off, open on 7 slew pins (slow) and the die-area goal
+     - +0.590 on new paths (slow, sign-off quick check)
+     - -
+     - +0.262 on new paths (fast)
+     - -
+     - met1 to met3
+     - 0 on the changed nets
+     - release 1.5's
+   * - 77
+     - ECO 1, final, plan 2 (kept)
+     - whole sign-off
+     - +0.664 on new paths (slow, sign-off quick check)
+     - -
+     - +0.304 on new paths (fast)
+     - -
+     - met1 to met4 after shorts on met1 to met3
+     - 0 on the changed nets
+     - release 1.5's
+   * - 78
+     - ECO 1, base, plan 3: weak nets far from spares left out of a patch's reach
+     - ECO 1 stage and sign-off quick check
+     - -0.003 (slow, sign-off)
+     - -
+     - +0.119 (fast, sign-off)
+     - -
+     - met1 to met4 after shorts on met1 to met3
+     - 0 on the changed nets
+     - release 1.5's
+
+Runs 70 to 73 are the layouts of release 1.5 on the new spare plan
+(``doc/floorplan.rst``, section Spare cells). Their placed and global-route
+WNS are with ideal clocks before the tree, as in earlier rows, and the area
+is the placed standard-cell area. Runs 74 to 78 are ECO 1 on them
+(``runs/eco1.rst``, section Release 1.5).
 
 Runs 64 to 69 are the ECO 1 stages on the release 1.3 layouts
 (``runs/eco1.rst``). Their WNS is at the slow corner on the flow's
