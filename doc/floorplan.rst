@@ -731,8 +731,10 @@ the spare buffer.
      - 1
      - the tie cell of the cluster
 
-That is 17 cells and 140.1 um2 a cluster, each of ECO 1's gates with one to
-spare. New clock and repair buffers can land anywhere on the rows, so the
+That is 17 cells and 140.1 um2 a cluster. It holds the base revision's
+lost-count patch of ECO 1 in one cluster, with one more nand2, inv and a21oi.
+The final revision's patch maps onto five nor2, so its fifth came from the
+next cluster, 200 um away (``runs/eco1.rst``). New clock and repair buffers can land anywhere on the rows, so the
 clusters cover every point of the rows, not only the cells of the placement
 at hand. They stand on a lattice that is planned at 130 um, which leaves
 20 um for the spread of a cluster's members after legalization:
