@@ -42,16 +42,16 @@ smp_bank-final,synth_cells,18658
 smp_bank-final,timed_endpoints,17844
 smp_bank-final,wire_length_um,2.39992e+06
 smp_bank-final-eco1,bench_cycles_per_frame,88.5
-smp_bank-final-eco1,cell_area_um2,302411
+smp_bank-final-eco1,cell_area_um2,300301
 smp_bank-final-eco1,core_area_um2,4.03957e+06
 smp_bank-final-eco1,die_area_um2,4.08505e+06
 smp_bank-final-eco1,excepted_endpoints,10
 smp_bank-final-eco1,exceptions,9
-smp_bank-final-eco1,hold_slack_ns,0.054985
+smp_bank-final-eco1,hold_slack_ns,0.091057
 smp_bank-final-eco1,max_delays_ns,36.363
 smp_bank-final-eco1,period_ns,12.121
-smp_bank-final-eco1,power_mw,140.186
-smp_bank-final-eco1,setup_slack_ns,-6.66395
+smp_bank-final-eco1,power_mw,140.415
+smp_bank-final-eco1,setup_slack_ns,0.34905
 smp_bank-final-eco1,synth_cells,18815
 smp_bank-final-eco1,timed_endpoints,17847
-smp_bank-final-eco1,wire_length_um,2.45427e+06
+smp_bank-final-eco1,wire_length_um,2.40688e+06
