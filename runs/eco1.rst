@@ -364,3 +364,419 @@ core-reset round alone, so that its twelve runs stay near the bench's time.
 Each planted fault of the ECO logic (the bit never set, set one count early,
 not cleared by a write, the frame winning at the same edge, no core reset)
 made a check fail at RTL.
+
+Release 1.5: ECO 1 on the new spare plan
+========================================
+
+The record above is release 1.4's attempt, on the release 1.3 layouts. It
+missed setup and slew because the spare clusters stood 380 to 550 um from
+the register file. Release 1.5 rebuilt both revisions on a spare plan set by
+distance (``doc/floorplan.rst``, section Spare cells): 78 clusters of 17
+cells, with every cell, register and point of the rows within 150 um of a
+whole kit, a spare flop and a spare buffer. ECO 1 was then made again on the
+new routed layouts with the release 1.4 patches and stage, and the planner
+changes below. No cell is added, removed, moved or resized, and met5 and
+via4 are held.
+
+Planner changes
+---------------
+
+The 1.4 record shows where the planner failed: gates taken from clusters
+570 to 590 um apart when the nearest one ran short, long branches on weak
+decode nets, and no buffer near a driver. ``scripts/eco_patch.py`` now
+
+- takes a patch's gates from one cluster where one holds them all, chosen
+  by the wire that it hangs on weak drivers (each input net's branch divided
+  by its driver's size, plus the way to the pin divided by the kit gate's
+  size of 2), and where none does, gives the gates nearest the output the
+  nearest spares,
+- reads a net through a spare buffer taken beside the net (the free one
+  nearest a pin of it) unless the net has a pin within 30 um of the
+  cluster, or its routed wire and the new branch stay within 75 um for each
+  unit of its driver's size (a ``nor2_2`` drives 150 um within the slew
+  limit at the slow corner, and a ``buf_4`` about 300), and
+- ends a patch whose output pin is over 100 um away in a spare buffer beside
+  its output gate.
+
+Before the stage writes its layout it reports every path through the
+changed nets at the slow and fast corners on sign-off's extraction
+(``flow/timing_routed.tcl``, files ``eco1.CORNER.changed_*.rpt``). The
+changed nets route on met1 to met3 with met4 and via3 held. Where the
+router leaves a short on a changed net, they are routed again with met4
+(``scripts/def_hold_nets.py shorts``), which the record must name.
+
+Plans
+-----
+
+Three plans were tried on the new spares. Figures are from the quick
+sign-off check (``--only slack,electrical``) unless named otherwise.
+
+1. The rule as first asked: a branch over 150 um on a driver of size 2 or
+   less is repeated by the spare buffer nearest the net's pin, and gates
+   come from the nearest cluster that holds them all. Base: 17 spares,
+   46 changed-net pins over the slew limit at the slow corner on the flow's
+   extraction, worst 1.25 ns at the new flop's output, which drove 336 um to
+   two clusters. Final revision: the router left shorts between two repeated
+   nets at the pins of one cluster's two buffers on met1 and met2, and the
+   stage stopped at extraction. This led to the met4 retry.
+2. The planner as described above. Base: 22 spares, setup and capacitance
+   pass, worst new path +0.590 ns at the slow corner, hold +0.262 ns at the
+   fast corner, 7 pins over the slew limit at the slow corner (worst
+   1.101 ns) and none at typical or fast. Final revision: 25 spares, setup
+   and capacitance pass, worst new path +0.664 ns slow, hold +0.304 ns fast,
+   24 pins over at the slow corner (worst 1.256 ns) and none at typical or
+   fast. This plan is kept.
+3. Plan 2 with the nets of unit-size gates that no cluster stands within
+   40 um of left out of what a patch may read (``--weak-reach 40``), so
+   that such a net is rebuilt from earlier ones. Base: the saturation term
+   was rebuilt from the 16 ERRORS register outputs, themselves of unit size,
+   which took 45 spares and reads of 310 to 364 um; setup -0.003 ns, 105
+   slew pins at the slow corner (worst 2.12 ns), 68 at typical, 7 at fast,
+   and 4 capacitance pins. Not tried on the final revision.
+
+A trial of plan 2 on the final revision that planned the read-path patches
+before the new flag (planner only, not routed) moved the shortage of
+buffers onto the flag: two of its nets were read directly 305 um away and
+its repeaters' stubs grew to 137 to 204 um. It was dropped.
+
+The misses left by plan 2 are all slew at the slow corner, on nets of
+unit-size gates. In the base revision the ID decode net (an ``o2111ai_1``
+in the middle of the spine) and a saturation term (a ``nand3_1``) take
+branches of about 100 um: the lattice's two columns stand 25.7 um in from
+the spine's sides, so the middle of the spine is 80 to 100 um from every
+cluster, inside the 150 um reach but past what a unit-size gate drives
+within the slew limit. In the final revision the flag's eight repeaters
+took both buffers of the five clusters nearest the register file, so three
+read-path nets of unit-size gates are read directly 92 to 172 um away. Both
+are listed in ``signoff/pending`` with these figures. A third column of
+small repeater clusters in the middle of the spine, or more than two
+buffers a cluster, would change the base layers again.
+
+Spares taken by plan 2
+----------------------
+
+A repeater's distance is its stub, from the nearest pin of the net that it
+reads. A gate's distance is to the register pin that its patch drives.
+
+.. list-table:: Base revision (22 cells)
+   :header-rows: 1
+
+   * - Spares
+     - Cluster
+     - Distance (um)
+     - For
+   * - ``spare_c09_dfrtp_1_0``
+     - c09
+     - 93 from the registers that it feeds
+     - ``errors_lost``
+   * - nand2 x2, nor2 x4, inv, a21oi
+     - c09
+     - 6 to 18
+     - ``errors_lost`` data
+   * - repeaters: buf_4 (c10, c13, c37), buf_8 (c08, c12, c13)
+     - c08, c10, c12, c13, c37
+     - stubs 20 to 104
+     - ``errors_lost`` data
+   * - nor2, inv, buf_4
+     - c11
+     - 110 to 118
+     - ``response_data[0]``
+   * - a21oi, inv
+     - c10
+     - 98, 99
+     - ``response_data[24]``
+   * - repeaters: buf_4 (c09), buf_8 (c11)
+     - c09, c11
+     - stubs 10, 47
+     - ``response_data[24]``
+
+.. list-table:: Final revision (25 cells)
+   :header-rows: 1
+
+   * - Spares
+     - Cluster
+     - Distance (um)
+     - For
+   * - ``spare_c07_dfrtp_1_0``
+     - c07
+     - 79 from the registers that it feeds
+     - ``errors_lost``
+   * - nand2 x2, nor2 x4, inv, a21oi
+     - c07
+     - 3 to 15
+     - ``errors_lost`` data
+   * - nor2
+     - c09
+     - 200
+     - ``errors_lost`` data (c07 holds four)
+   * - repeaters: buf_8 (c08, c09, c10, c11, c17), buf_4 (c08, c10, c11)
+     - c08 to c11, c17
+     - stubs 55 to 129
+     - ``errors_lost`` data
+   * - nand2, inv
+     - c10
+     - 162, 172
+     - ``response_data[0]``
+   * - inv x2, a21oi
+     - c08
+     - 98 to 103
+     - ``response_data[24]``
+   * - repeaters: buf_8 (c07, c12)
+     - c07, c12
+     - stubs 9, 98
+     - ``response_data[24]``
+
+Against release 1.4, the flag's gates now sit within 18 um of each other in
+one cluster in both revisions, and the flag's flop stands 79 to 93 um from
+the registers that read it, against 392 and 530 um.
+
+Nets rerouted
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Nets
+     - New
+     - Tie nets of the spares
+     - Existing nets that gained or lost a pin
+     - Wire of the changed nets (um)
+   * - Base
+     - 43
+     - 22
+     - 7
+     - 14
+     - 7,136: met1 1,093, met2 3,953, met3 2,089, met4 0
+   * - Final
+     - 46
+     - 25
+     - 7
+     - 14
+     - 8,385: met1 326, met2 294, met3 2,718, met4 5,045
+
+In the base revision the changed nets route on met1 to met3. In the final
+revision the first route on met1 to met3 left 13 shorts on the changed
+nets, between ``eco1_n13`` and ``eco1_n14`` (the outputs of
+``spare_c10_buf_8_0`` and ``spare_c10_buf_4_0``) and the nets that the two
+buffers read, on met1 and met2 beside the two buffers, after 62 rounds. The
+second route with met4 closed them (``shorts.txt`` of the stage: 0 shorts on
+the changed nets), and 31 of the 46 nets use met4. As in release 1.4, the
+router's own report keeps 60 (base) and 74 (final) width and spacing markers
+that come from the held shapes alone, and sign-off's routing and DRC checks
+judge the spliced layout.
+
+Whole sign-off runs
+-------------------
+
+Both ECO levels were judged by whole ``signoff run --record`` runs on the
+layouts of the stage of commit d07ba5c (plan 2). The base level's run:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+   OPEN  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 7 pins over; worst spare_c11_nor2_2_0/B 1.101 ns (at most 0.75), _23828_/Y 1.101 ns (at most 0.75)
+   PASS  slack        42 of 42 items passed
+   OPEN  goals        5 of 6 items passed
+   SIGNOFF OPEN smp_bank-eco1 (not signed off): 28 passed; open: electrical, goals
+
+Its frozen items (base layers, placement, clock tree, ports, pins, pin
+order, outline, met5, via4) each report 0 changes, and ``cells_added``,
+``cells_removed``, ``cells_moved`` and ``cells_resized`` are 0. With met4 and
+via3 added to the base level's frozen layers afterwards, a run of the
+frozen check alone passed 11 of 11 items.
+
+The final revision's level:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+   OPEN  electrical   17 of 19 items passed
+           fail slew/func/ss_100C_1v60: 24 pins over; worst spare_c08_inv_2_1/A 1.256 ns (at most 0.75), _30615_/A 1.256 ns (at most 0.75)
+   PASS  slack        42 of 42 items passed
+   OPEN  goals        5 of 6 items passed
+   SIGNOFF OPEN smp_bank-final-eco1 (not signed off): 28 passed; open: electrical, goals
+
+Its frozen items (base layers, placement, clock tree, ports, pins, pin
+order, outline, met5, via4) each report 0 changes, and no cell is added,
+removed, moved or resized. Met4 and via3 are not held in this level, since
+its changed nets use met4.
+
+.. list-table:: Base revision, release 1.4's ECO 1 against release 1.5's (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1 of release 1.4
+     - Release 1.5 base
+     - ECO 1 of release 1.5
+   * - Setup, slow / typical / fast (ns)
+     - -1.117 / +1.209 / +1.530
+     - +0.399 / +1.216 / +1.529
+     - +0.399 / +1.216 / +1.529
+   * - Worst new path, setup at slow / hold at fast (ns)
+     - -1.117 / not read
+     - -
+     - +0.590 / +0.262
+   * - Hold, fast (ns)
+     - +0.103
+     - +0.122
+     - +0.122
+   * - Pins over slew, slow / typical / fast
+     - 91 / 40 / 20
+     - 0 / 0 / 0
+     - 7 / 0 / 0
+   * - Pins over capacitance, slow
+     - 6
+     - 0
+     - 0
+   * - Spares taken
+     - 14
+     - -
+     - 22
+   * - Nets rerouted, layers
+     - 31, met1 to met4 (21 on met4)
+     - -
+     - 43, met1 to met3
+   * - Frozen check
+     - 9 of 9 (met5, via4 held)
+     - -
+     - 9 of 9; 11 of 11 with met4 and via3
+   * - Port skew, slow (ns)
+     - 0.286
+     - 0.232
+     - 0.233
+   * - Power on the workload (mW, estimate)
+     - 139.56
+     - 140.21
+     - 140.21
+   * - Wire length (mm)
+     - 2,223.3
+     - 2,230.2
+     - 2,235.1
+   * - Cell area (um2)
+     - 266,662
+     - 276,524
+     - 276,524
+   * - Coverage of lines and branches
+     - 99.60%, 98.64%
+     - 99.60%, 98.62%
+     - 99.60%, 98.64%
+   * - Mutants, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 18 of 20
+     - 29 of 30, 19 of 20
+
+.. list-table:: Final revision, release 1.4's ECO 1 against release 1.5's (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1 of release 1.4
+     - Release 1.5 final
+     - ECO 1 of release 1.5
+   * - Setup, slow / typical / fast (ns)
+     - -6.664 / +1.136 / +1.492
+     - +0.349 / +1.201 / +1.534
+     - +0.349 / +1.201 / +1.534
+   * - Worst new path, setup at slow / hold at fast (ns)
+     - -6.664 / not read
+     - -
+     - +0.664 / +0.304
+   * - Hold, fast (ns)
+     - +0.055
+     - +0.092
+     - +0.091
+   * - Pins over slew, slow / typical / fast
+     - 59 / 45 / 35
+     - 0 / 0 / 0
+     - 24 / 0 / 0
+   * - Pins over capacitance, slow
+     - 12
+     - 0
+     - 0
+   * - Spares taken
+     - 17
+     - -
+     - 25
+   * - Nets rerouted, layers
+     - 38, met1 to met4 (24 on met4)
+     - -
+     - 46, met1 to met4 (31 on met4)
+   * - Frozen check
+     - 9 of 9 (met5, via4 held)
+     - -
+     - 9 of 9 (met5, via4 held)
+   * - Port skew, slow (ns)
+     - 0.356
+     - 0.174
+     - 0.185
+   * - Power on the workload (mW, estimate)
+     - 140.19
+     - 140.41
+     - 140.42
+   * - Wire length (mm)
+     - 2,454.3
+     - 2,399.9
+     - 2,406.9
+   * - Cell area (um2)
+     - 302,411
+     - 300,301
+     - 300,301
+   * - Coverage of lines and branches
+     - 99.62%, 98.72%
+     - 99.62%, 98.71%
+     - 99.62%, 98.72%
+   * - Mutants, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+     - 30 of 30, 18 of 20
+
+The typical and fast corners' worst slack equals the release's at both
+levels, so no new path is the worst there.
+
+Lost-count runs
+---------------
+
+``make eco1-lost-count`` builds the bench as a program four times, on the
+patched RTL and on the ECO netlist of each revision, and runs the
+lost-count test with all three rounds (``+lost_rounds=3``). The netlists run
+on cell models that yosys writes from the Liberty view's functions, with the
+clock gates from ``tb/models/sky130_clock_gates.sv``; on the kit's own
+models the base netlist had run 20 minutes without an end. The four runs
+went side by side in 52 minutes, most of it the final netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Error frames
+     - Core cycles
+     - Result
+   * - Base, patched RTL
+     - 196,630
+     - 2,569,717
+     - BENCH PASS
+   * - Final, patched RTL
+     - 196,630
+     - 6,699,777
+     - BENCH PASS
+   * - Base, ECO netlist
+     - 196,630
+     - 2,569,717
+     - BENCH PASS
+   * - Final, ECO netlist
+     - 196,630
+     - 6,699,777
+     - BENCH PASS
+
+Sign-off's own bench still stops the final revision's test after two
+rounds, to keep its runs short.
+
+Hand-off
+~~~~~~~~
+
+``make handoff``, ``make final-handoff``, ``make eco1-handoff`` and ``make
+final-eco1-handoff`` built the views of all four levels on the release 1.5
+layouts. Each ECO level's LEF holds the same lines as its release's, in
+another order (compared sorted). The scan shift and four-state reset
+simulations pass on all four final netlists.
