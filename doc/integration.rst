@@ -882,8 +882,8 @@ the following, and every other cluster keeps its whole kit.
 
 The clusters c07 to c13 stand in the spine beside rows 2 and 3, around the
 register file. A later change there finds the gates it needs, but few spare
-buffers: in the final revision the five clusters nearest the register file
-have none left.
+buffers: in the final revision c08, c10 and c11 have none left, and c07,
+c09 and c12 one buf_4 each.
 
 Test
 ~~~~

@@ -446,8 +446,8 @@ branches of about 100 um: the lattice's two columns stand 25.7 um in from
 the spine's sides, so the middle of the spine is 80 to 100 um from every
 cluster, inside the 150 um reach but past what a unit-size gate drives
 within the slew limit. In the final revision the flag's eight repeaters
-took both buffers of the five clusters nearest the register file, so three
-read-path nets of unit-size gates are read directly 92 to 172 um away. Both
+took the spare buffers nearest three read-path nets of unit-size gates,
+which are then read directly 92 to 172 um away. Both
 are listed in ``signoff/pending`` with these figures. A third column of
 small repeater clusters in the middle of the spine, or more than two
 buffers a cluster, would change the base layers again.
