@@ -112,4 +112,9 @@ not pursued further.
 A clean-clone ``make signoff`` of commit 9babfe3 with an empty HOME rebuilt
 the base layout byte for byte (SHA-256 of the final DEF 9d7686f8...) and
 gave the same verdict and the same 86 figures, all but the RTL simulation's
-run time.
+run time. It did the same for the final revision (final DEF 28e373e5...,
+SIGNOFF OPEN with 29 passed, 91 figures equal but that run time) and rebuilt
+the base's ECO 1 layout byte for byte, whose level it judged as in
+``runs/eco1.rst`` but for the record check, which compared with release
+1.4's record of that level. It was stopped before the final revision's ECO
+level.

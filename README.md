@@ -23,95 +23,127 @@ The specification is in [doc/](doc/): the plan and algorithm
 ## Targets and results
 
 Both revisions are laid out in one outline. The figures are from the whole
-sign-off runs of release 1.3 with `--record`, on the base layout of commit
-465a1d0 and the final revision's layout of commit 980233a
-(`runs/signoff_release_1_3.rst`), and the clock-tree figures from the
-project's clock report of the same layouts, unless the row names another
-source. The ECO 1 row is from the whole sign-off runs of the two ECO levels
-(`runs/eco1.rst`). Every figure that rests on the SRAM's typical-only view
-is an estimate.
+sign-off runs of release 1.5 with `--record`, on the layouts that the flow of
+commit df6c251 builds (base and final revision) and on the ECO 1 layouts of
+the stage of commit d07ba5c, and the clock-tree figures from the project's
+clock report of the same layouts, unless the row names another source. Every
+figure that rests on the SRAM's typical-only view is an estimate.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| Setup, core and AXI clocks | 82.5 and 41.25 MHz, 5% OCV, 3% uncertainty | +0.208 ns slow, +1.209 typical, +1.530 fast | +0.204 ns slow, +1.136 typical, +1.492 fast |
-| Hold | 50 ps, plus 0.15 ns between the clocks | +0.350 ns slow, +0.186 typical, +0.106 fast | +0.264 ns slow, +0.126 typical, +0.061 fast |
-| Scan shift | 25 MHz | setup +5.032 ns, hold +0.106 ns | setup +4.867 ns, hold +0.061 ns |
-| Clock tree, core_clk (slow corner) | at most 1,000 buffers, mean at most 4.2 ns, spread at most 0.6 ns (`doc/floorplan.rst`) | 811 buffers (26 for axi_clk), mean 3.79 ns, spread 0.49 ns | 902 buffers (28 for axi_clk), mean 3.54 ns, spread 0.63 ns (27 ps over the plan) |
-| axi_clk lead at the slow corner | 0.2 to 0.8 ns on sign-off's extraction (`doc/floorplan.rst`) | 0.216 ns | 0.378 ns |
+| Setup, core and AXI clocks | 82.5 and 41.25 MHz, 5% OCV, 3% uncertainty | +0.399 ns slow, +1.216 typical, +1.529 fast | +0.349 ns slow, +1.201 typical, +1.534 fast |
+| Hold | 50 ps, plus 0.15 ns between the clocks | +0.427 ns slow, +0.220 typical, +0.122 fast | +0.307 ns slow, +0.162 typical, +0.092 fast |
+| Scan shift | 25 MHz | setup +5.042 ns, hold +0.122 ns | setup +4.992 ns, hold +0.092 ns |
+| Clock tree, core_clk (slow corner) | at most 1,000 buffers, mean at most 4.2 ns, spread at most 0.6 ns (`doc/floorplan.rst`) | 860 buffers (27 for axi_clk), mean 3.98 ns, spread 0.65 ns (51 ps over the plan, open) | 912 buffers (28 for axi_clk), mean 3.72 ns, spread 0.46 ns (0.63 ns in release 1.3) |
+| axi_clk lead at the slow corner | 0.2 to 0.8 ns on sign-off's extraction (`doc/floorplan.rst`) | 0.215 ns | 0.393 ns |
 | Clock nets across a macro row | none but the trunk | none (checked by the clock tree stage) | none |
-| Register clock slew at typical | at most 150 ps (sign-off) | 132.3 ps | 106.4 ps |
-| Port skew at the port registers | at most 0.5 ns | 0.282 ns slow, 0.169 typical, 0.108 fast | 0.344 ns slow, 0.170 typical, 0.103 fast |
+| Register clock slew at typical | at most 150 ps (sign-off) | 120.3 ps | 115.6 ps |
+| Port skew at the port registers | at most 0.5 ns | 0.232 ns slow, 0.136 typical, 0.084 fast | 0.174 ns slow, 0.113 typical, 0.075 fast |
 | Register groups across a macro row | none | 0 of 6 | 0 of 6 |
 | Throughput, worst-case frames on all 512 calls | at most 320 cycles a frame | 88.5 cycles a frame | 88.5 cycles a frame |
 | Testbench | every run passes on RTL and netlists | 12 of 12 runs; 24 of 24 gate-level items | 12 of 12 runs; 24 of 24 gate-level items |
 | Coverage | 90% of lines and branches | 99.60% of lines, 98.62% of branches | 99.62% of lines, 98.71% of branches |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; the survivors proved to change nothing at the ports (`make mutant-proofs`) | 30 of 30, 18 of 20; the same |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the survivors proved to change nothing at the ports (`make mutant-proofs`, release 1.3) | 30 of 30, 18 of 20; the same |
 | Equivalence | final netlist equal to the synthesized one and the RTL | pass (3,256 of 3,450 registers proved equal to the RTL, the rest by random simulation) | pass (3,604 of 3,817 proved, the rest by random simulation) |
-| Size | about 37,000 cells, corrected to the measured base; final about 8% more | 17,422 cells at synthesis, 266,662 um2 after layout | 18,658 cells at synthesis, 302,411 um2 after layout |
-| Spare cells | | 26 clusters, 338 cells, 3,188 um2; every register group and channel within 410 um of one | the same cells; within 562 um |
-| Outline | 1.6:1 at 44.5% utilization, die at most 3,296,000 um2 | 1.6:1 at 14.5%, die 1,599.42 x 2,554.08 um, 4,085,047 um2 (open; 3,981,808 in release 1.2) | the base's outline, 15.9% (open) |
+| Size | about 37,000 cells, corrected to the measured base; final about 8% more | 17,422 cells at synthesis, 276,524 um2 after layout | 18,658 cells at synthesis, 300,301 um2 after layout |
+| Spare cells | every register within 150 um of a spare flop, every cell of a whole kit, every point of the rows of a spare buffer (`doc/floorplan.rst`, section Spare cells) | 78 clusters, 1,326 cells, 10,930 um2 (4.0% of the cell area); farthest 139.4, 133.1 and 138.3 um on the routed layout | the same plan; 140.2, 132.1 and 138.1 um |
+| Outline | 1.6:1 at 44.5% utilization, die at most 3,296,000 um2 | 1.6:1 at 14.5%, die 1,599.42 x 2,554.08 um, 4,085,047 um2 (open) | the base's outline, 15.9% (open) |
 | Pins | the final revision's pins where the base put them | | frozen check passes |
-| Routing | no overflow, signals on met1 to met4 | 0 router violations; no overflow on the full tracks at placement; one net of 588 um left as a detour | 0 router violations; no overflow on the full tracks; no detour after the ECO |
+| Routing | no overflow, signals on met1 to met4 | 0 router violations; no overflow on the full tracks at placement; the detour report after the ECO lists 2 nets (worst 1,450 um, 3.3 times its way), within the slew limit | 0 router violations; no overflow on the full tracks; 3 detours (worst 1,847 um), within the slew limit |
 | DRC, LVS, antennas | clean | pass, pass, pass | pass, pass, pass |
 | Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | pass in both modes at every corner | pass in both modes at every corner |
-| Static IR drop | 3% per rail with 8 mW in each SRAM | 0.66% worst (estimate) | 0.68% worst (estimate) |
-| Power on the workload | | 139.5 mW, 125.7 mW in the SRAMs (estimate) | 140.2 mW (estimate) |
+| Static IR drop | 3% per rail with 8 mW in each SRAM | 0.68% worst (estimate) | 0.56% worst (estimate) |
+| Power on the workload | | 140.2 mW, 125.7 mW in the SRAMs (estimate) | 140.4 mW (estimate) |
 | Scan | four chains, equal length, lockups between trees | 863, 863, 862, 862, one lockup latch, spares left out; shift simulation passes | 955, 954, 954, 954, one lockup latch; shift simulation passes |
-| ECO 1, a metal-only change with spare cells | no cell added, removed, moved or resized; met5 and via4 held; every target above | frozen check passes (0 changes in base layers, placement, clock tree, pins, met5, via4); 14 spares, 31 nets rerouted on met1 to met4; setup -1.117 ns at the slow corner (21 endpoints), 91 pins over slew and 6 over capacitance there; hold +0.103 ns fast; DRC, LVS, antennas, equivalence, bench (12 of 12 runs with the lost-count test) pass; not signed off | frozen check passes; 17 spares, 38 nets rerouted on met1 to met4; setup -6.664 ns at the slow corner (10 endpoints), 59 pins over slew and 12 over capacitance there; hold +0.055 ns fast; DRC, LVS, antennas, equivalence, bench pass; not signed off |
+| ECO 1, a metal-only change with spare cells | no cell added, removed, moved or resized; met5 and via4 held; every target above | frozen check passes (0 changes in base layers, placement, clock tree, pins, met5 and via4, and met4 and via3 in a run of that check alone); 22 spares, 43 nets rerouted on met1 to met3; setup +0.399 ns slow (new paths +0.590 ns), hold +0.122 ns fast (new paths +0.262 ns); 7 pins over slew at the slow corner (worst 1.101 ns), none at typical or fast; capacitance, DRC, LVS, antennas, equivalence and bench pass; lost-count test of all three rounds passes on the patched RTL and the ECO netlist; not signed off | frozen check passes (0 changes in base layers, placement, clock tree, pins, met5 and via4); 25 spares, 46 nets rerouted on met1 to met4; setup +0.349 ns slow (new paths +0.664 ns), hold +0.091 ns fast (new paths +0.304 ns); 24 pins over slew at the slow corner (worst 1.256 ns), none at typical or fast; capacitance, DRC, LVS, antennas, equivalence and bench pass; lost-count test of all three rounds passes on the patched RTL and the ECO netlist; not signed off |
 
 ## Release
 
-Release 1.4 is the last commit titled "Release 1.4", the last one to change
-this README. No level is signed off. The release 1.3 layouts of both
-revisions are unchanged, and their whole runs end in SIGNOFF OPEN on the
-die-area goal alone, as below. The two ECO 1 levels miss setup at the slow
-corner and the slew and capacitance limits, and are listed in
-`signoff/pending` with their figures.
+Release 1.5 is the last commit titled "Release 1.5", the last one to change
+this README. No level is signed off. Both revisions end their whole sign-off
+runs in SIGNOFF OPEN on the die-area goal alone. The two ECO 1 levels end in
+SIGNOFF OPEN on the die-area goal and on slew at the slow corner (7 and 24 pins),
+which `signoff/pending` lists with their figures and cause.
 
-Release 1.4 makes ECO 1, a change of the specification after the base
-layers are fixed: STATUS bit 24 (`errors_lost`) tells a saturated ERRORS
-count from an exact one, and ID advances its minor revision (0x534D_0101 and
-0x534D_0201; `doc/interface.rst`, section Revision ECO 1). The RTL, model
-and bench change is `eco/eco1.patch`, and `eco/eco1_final.patch` on top of
-the final revision's patch; make applies them to copies, so the release 1.3
-sources and targets stay as they are. The bench's new test saturates ERRORS
-through the ports (65,535 and 65,536 error frames, at 13 core cycles each in
-the base), finds the write edge of an error frame by a sweep and lands an
-ERRORS write on it, and checks an AXI reset alone, a write and a core reset;
-the final revision runs two of its three rounds, within the bench's time.
-The ECO stage (`eco/eco1.mk`, `scripts/eco_patch.py`) works on each
-revision's release 1.3 routed DEF: it finds the changed register cones by
-simulating the old and new netlists from the same register values, builds
-each patch from nets that the layout already has and from spare cells, proves
-each patch equal to the new cone by SAT, and routes only the changed nets
-while every other wire is held. Both ECO levels pass the frozen check (no
-cell added, removed, moved or resized, base layers, clock tree, pins and
-met5 unchanged), DRC, LVS, antennas, equivalence with the patched RTL,
-the bench on the patched RTL and on both netlists, and the scan shift and
-four-state reset simulations. They miss setup and slew, because the spare
-clusters nearest the register file lie 380 to 550 um from it and the new
-branches on its weakly driven decode nets cost 2.5 to 4 ns at the slow
-corner; five patch plans were tried (`runs/eco1.rst`). Met4 and via3 left
-the held layers, since the router could not close the changed nets on met1
-to met3. The hand-off views of the ECO levels are built by `make
-eco1-handoff` and `make final-eco1-handoff`, and the integration notes list
-the masks that change and the spares still free.
+Release 1.5 rebuilds both revisions on a spare plan drawn from ECO 1's
+record (`doc/floorplan.rst`, section Spare cells). ECO 1 had found the
+release 1.3 clusters 380 to 550 um from the register file, with no buffer
+near the weak drivers. The spares now stand on a lattice derived from the
+spine and channel sizes, so that every register lies within 150 um of a
+spare flop, every cell within 150 um of a cluster that holds the whole kit
+(four nor2, three nand2, two inv, two a21oi, xor2, mux2, buf_8, buf_4, a
+flop and a tie cell), and every point of the rows within 150 um of a buffer
+that drives 300 um within the slew limit at the slow corner. The 78
+clusters hold 1,326 cells and 10,930 um2, 4.0% of the base's cell area and
+3.6% of the final revision's, against 1.2% in release 1.3,
+because the reach and the thin channels set their number. The place stage
+holds them in place once legalized (left free, the tree stage's legalizer had
+moved a flop 123 um), and `scripts/check_floorplan.py` holds the three
+distances on the placed and the routed DEF of both revisions; its tests
+move a cluster and swap a buffer and see it fail. The routed-layout ECO now
+splits a slow net of one or two loads halfway between driver and far load,
+which cleared an SRAM chip-select net that detailed routing had laid 1.5 mm
+round row 4. The final revision's `core_clk` spread is now 0.46 ns at the
+slow corner (0.63 ns in release 1.3). The base's is 0.65 ns, 51 ps over the
+plan: the registers of output-queue entry 13, behind the copy of its clock
+gate in zone 45 east, arrive 0.31 ns after the mean, and the ECO stage's
+move of late gates did not take that one. Sign-off's port skew, hold and
+clock checks pass on both.
 
-The ECO levels were judged by whole sign-off runs in this checkout, on the
-layouts of the ECO stage of commit d28702b (`runs/eco1.rst`; the base
-layout was made just before that commit, with the stage's settings file
-differing only in its picture rule). The base
-level's first run, with `--record`, ended in SIGNOFF FAIL on slack,
-electrical and the die-area goal, because its misses were added to
-`signoff/pending` while it ran; the next whole run on the same layout gave
-SIGNOFF OPEN (28 passed; open: slack, electrical, goals), with the recorded
-figures matched. The final revision's level was run once, with `--record`
-and its misses listed: SIGNOFF OPEN (27 passed; open: slack, electrical, goals). The release 1.3 levels were not run
-again: their RTL, scripts and layouts are unchanged (the final DEFs keep the
-SHA-256 sums ca480b42... and d0558b63...), and their figures in the table
-above are release 1.3's. A clean-clone `make signoff` of release 1.4 was not run. CI
-(`.ci/run` on a clean clone of commit 8e2d62c, with an empty HOME, beside
-the final revision's sign-off run) passed in 14 minutes 39 seconds.
+ECO 1 is made again on the release 1.5 layouts with the release 1.4 patches
+and stage (`runs/eco1.rst`, section Release 1.5). The planner now takes a
+patch's gates from one cluster chosen by the wire that they hang on weak
+drivers, reads a far net through a spare buffer beside it unless its driver
+holds the branch (75 um of wire for each unit of its size), fills the gates
+nearest the output first, and buffers an output over 100 um from its pin.
+The stage reports every path through the changed nets at both corners on
+sign-off's extraction before it writes its layout. Three plans were tried;
+the kept one passes setup, hold and capacitance at both levels (worst new
+path +0.590 ns base and +0.664 ns final at the slow corner, hold +0.262 and
++0.304 ns at the fast corner) and leaves 7 and 24 pins over the slew limit at
+the slow corner, on nets of unit-size gates that take branches of about
+100 um in the middle of the spine (base) or are read directly because the
+flag's repeaters had taken the buffers nearest them (final). In the base the
+changed nets route on met1 to met3, and the frozen check holds met4 and
+via3 as well as met5 and via4. In the final revision the router left shorts
+on met1 and met2 between two repeated nets, so its changed nets took met4
+(31 of 46 nets). The lost-count test now runs all three rounds in both
+revisions with `make eco1-lost-count` (run by `make signoff`): the patched
+RTL and the ECO netlist of each revision, 196,630 error frames each, all passing (the four runs took 52 minutes side by side).
+The hand-off views of all four levels were built again, and the integration
+notes give the masks that change and the spares still free.
+
+A clean-clone `make signoff` of commit 9babfe3 (this release's scripts, with
+the base's record), with an empty HOME, was started while the whole runs
+above went on. Its base level rebuilt the layout byte for byte (SHA-256 of
+the final DEF 9d7686f8...) and gave the same verdict, SIGNOFF OPEN with 28
+checks passed and the die-area goal open, and the same 86 figures but the
+RTL simulation's run time. Its final level did the same: the final DEF
+byte for byte (28e373e5...), SIGNOFF OPEN with 29 checks passed and the
+die-area goal open, and 91 figures equal but the RTL simulation's run time.
+Its record check there compared with release 1.3's record of the final
+revision, which the clone still held, and passed within its 2%. Its ECO
+stage rebuilt the base level's ECO layout byte for byte (c6984549...).
+Its base ECO level did the same but for the record check: SIGNOFF FAIL on
+`record` alone besides the open slew and die-area items, because the clone
+still held release 1.4's record of that level (setup -1.117 ns and
+266,662 um2); its 91 figures equal this checkout's but the RTL simulation's
+run time, and its frozen check, with met4 and via3 held, passed 11 of 11
+items. The run was stopped before the final revision's ECO level and the
+lost-count runs, so their verdicts rest on the runs in this checkout. The `lock` check is not applicable
+outside the project's own checkout. CI (`.ci/run` on a clean clone of
+commit 414d505, with an empty HOME, beside the clean-clone run and three
+whole sign-off runs) passed in 14 minutes 9 seconds.
+
+Release 1.4 made ECO 1 on the release 1.3 layouts (`runs/eco1.rst`, first
+part). Both levels missed setup (-1.117 and -6.664 ns at the slow corner),
+slew and capacitance, because of the spare plan that release 1.5 replaced. A
+clean-clone `make signoff` of release 1.4 (commit fa885eb, empty HOME) was
+started at the beginning of this release's work: its base level gave SIGNOFF
+OPEN with 28 checks passed and the die-area goal open, and the same figures
+as release 1.4's base (setup +0.208 ns, hold +0.106 ns, 266,662 um2, port
+skew 0.282 ns, IR drop 0.66%, 139.5 mW). It was stopped in the final level's
+sign-off to free the machine for release 1.5.
 
 Release 1.3 took both revisions closer to tapeout. The final revision's slew
 miss of release 1.2 came from short nets that detailed routing laid as
@@ -161,80 +193,75 @@ reset tests made the bench's simulation build about seven times larger, and
 `.ci/run` gives them every core. On commit 98ca1ff, with the clean-clone
 `make signoff` running beside it, CI took 25 minutes 38 seconds.
 
-The table of layout runs is `runs/runs.rst`. ECO 1 is recorded in
-`runs/eco1.rst`, with its nets drawn over both layouts in
-`runs/eco1_base.png` and `runs/eco1_final.png`. Release 1.3's work is recorded
+The table of layout runs is `runs/runs.rst`. Release 1.5's layouts are
+recorded in `runs/signoff_release_1_5.rst`, with their spares drawn in
+`runs/spares_base.png` and `runs/spares_final.png`. ECO 1 is recorded in
+`runs/eco1.rst` (release 1.4's attempt first, then release 1.5's), with its
+nets drawn over the layouts in `runs/eco1_1_5_base.png` and
+`runs/eco1_1_5_final.png` (release 1.4's in `runs/eco1_base.png` and
+`runs/eco1_final.png`). Release 1.3's work is recorded
 in `runs/detours.rst`, `runs/closure_1_3.rst`, `runs/flow_timing.rst` (its
 last sections) and `runs/signoff_release_1_3.rst`; earlier releases' in
 `runs/signoff_release_1_2.rst`, `runs/outline_attempts.rst`,
 `runs/outline_budget.rst`, `runs/row_fill.rst`, `runs/clock_tree.rst`,
-`runs/eco_routed.rst` and `runs/floorplan_outline.rst`. The routed layouts
-are `runs/routed.png` and `runs/routed_final.png`, and their clock wires
-alone `runs/clock_tree_base.png` and `runs/clock_tree_final.png`.
+`runs/eco_routed.rst` and `runs/floorplan_outline.rst`. The routed layouts of
+release 1.5 are `runs/routed.png` and `runs/routed_final.png`, and their
+clock wires alone `runs/clock_tree_base.png` and `runs/clock_tree_final.png`.
 
 ## Open
 
 These items stand in `signoff/pending`:
 
-- ECO 1 misses setup at the slow corner (base -1.117 ns on 21 endpoints,
-  final revision -6.664 ns on 10 endpoints), and the slew and capacitance limits on
-  the long branches of weak nets (rows `smp_bank-eco1:slack:*`,
-  `smp_bank-eco1:electrical:*` and the same for `smp_bank-final-eco1`). The
-  spare clusters nearest the register file are 380 to 550 um from it, and a
-  metal-only change has no cell near the weak drivers to buffer them. Five
-  patch plans were tried (`runs/eco1.rst`). A cluster inside the register
-  file, or a timing-driven planner that knows each net's wire, would be the
-  next step; either needs new base layers or more work than this release.
-- The ECO levels keep the release 1.3 outline (rows
-  `smp_bank-eco1:goals:die_area_um2`, `smp_bank-final-eco1:goals:die_area_um2`).
-
+- ECO 1 leaves pins over the slew limit at the slow corner, none at typical
+  or fast (rows `smp_bank-eco1:electrical:slew/*` and
+  `smp_bank-final-eco1:electrical:slew/*`). In the base, two nets of
+  unit-size gates in the middle of the spine (an `o2111ai_1` and a
+  `nand3_1`) take branches of about 100 um, since the lattice's two columns
+  stand 25.7 um in from the spine's sides and leave its middle 80 to 100 um
+  from every cluster. In the final revision the lost-count flag's eight
+  repeaters took the spare buffers nearest three read-path nets of
+  unit-size gates, which are then read directly 92 to 172 um away. Three
+  patch plans were tried on the release 1.5 spares (`runs/eco1.rst`). A third column of small repeater clusters in the middle
+  of the spine, or more buffers a cluster, would need new base layers again.
 - The outline. At the specification's outline (die 1,437.04 x 2,292.96 um)
   every arrangement tried overflows global route: two in release 1.0 and
   three in release 1.2 with the changed data flow (at least 76,068, 67,597
   and 71,880 tracks on the base's full tracks). Release 1.2's die of
   3,981,808 um2 routes but leaves pins over the slew limit after three
-  fixes, so both revisions take a die of 4,085,047 um2 (rows
-  `smp_bank:goals:die_area_um2`, `smp_bank-final:goals:die_area_um2`), and
-  the utilization by the rule is 14.5% (row `floorplan-utilization`). The
-  wide orientation (macros turned, five columns of two) and moving wide
-  transfers in beats between rows were not tried, nor spines between 190
-  and 200 um.
+  fixes, so both revisions and their ECO levels take a die of
+  4,085,047 um2 (rows `*:goals:die_area_um2`), and the utilization by the
+  rule is 14.5% (row `floorplan-utilization`). The spares of release 1.5
+  fit that outline. The wide orientation (macros turned, five columns of
+  two) and moving wide transfers in beats between rows were not tried, nor
+  spines between 190 and 200 um.
 
 Other weaknesses, not rows of their own:
 
-- ECO 1 uses met4, so met4 and via3 are not held; only met5 and via4 are.
+- The base's `core_clk` registers spread over 0.65 ns at the slow corner in
+  the clock report, 51 ps over the plan's 0.6 ns (output-queue entry 13
+  behind its gate copy in zone 45 east). Sign-off's port skew, hold and
+  clock checks pass.
+- ECO 1 in the final revision uses met4, so met4 and via3 are held only in
+  the base level's frozen check.
 - The ECO planner finds changed cones by simulation on biased and focused
   random values and proves each patch by SAT; a cone change that no value
   reaches would be missed by the planner and caught only by sign-off's
   equivalence check, which passed on both ECO levels.
-- The lost-count test runs two of its three rounds in the final revision
-  (saturation with an AXI reset and a write at the frame's write edge, and
-  a core reset); a plain write on a saturated count is tested in the base
-  revision only.
-- A clean-clone `make signoff` of release 1.4 was not run, so the verdicts
-  above rest on the runs in this checkout.
-
-- The final revision's `core_clk` registers spread over 0.63 ns at the slow
-  corner in the clock report, 27 ps over the plan's 0.6 ns. Sign-off's port
-  skew, hold and clock checks pass.
+- Sign-off's own bench runs the final revision's lost-count test for two
+  of its three rounds; all three run in `make eco1-lost-count`, which uses
+  cell models made from the Liberty view's functions and hand-written clock
+  gates, not the kit's models.
 - The route stage's global route goes past the standard reserve on edges
-  that still have free tracks (5,604 tracks on the base, 7,911 on the final
-  revision), which the router accepts. Detailed routing then closes with no
-  violation, and the detour report shows what it laid round.
-- At release 1.2's die, pins over the slew limit moved from net to net
-  between trials that differed only a little. The 200 um spine passed in one
-  layout of each revision, and its margin against such a miss was not
-  measured over several placements.
+  that still have free tracks, which the router accepts. Detailed routing
+  then closes with no violation, and the detour report shows what it laid
+  round.
 - The last ECO round's reroutes are measured by the detour report that the
   flow prints after it and by sign-off, not by another extraction.
 - The flow's own extraction reads some paths up to 0.34 ns worse than
   sign-off and fast-corner hold up to 0.085 ns better
-  (`runs/flow_timing.rst`), so the clock report reads both revisions short
-  of setup at the slow corner where sign-off passes them.
+  (`runs/flow_timing.rst`).
 - The trunk of the clock tree has no repeaters. The zones of the clock tree
   are balanced at the slow corner only.
-- The spine beside row 2 holds no spare cells, and its middle is about
-  560 um from the nearest cluster.
 - Sign-off's mutant check does not see the project's proofs, so its report
   still names the survivors. The proofs rest on invariants written for this
   RTL, model clock gates as register enables and read an x as 0, and were
@@ -248,6 +275,12 @@ Other weaknesses, not rows of their own:
   sign-off's all-ones start.
 - Equivalence with the RTL rests on random simulation for about 200 of
   3,450 registers (base) and 3,817 (final revision).
+- The layout figures of `doc/integration.rst` outside its ECO 1 section
+  are release 1.3's and were not renewed.
+- The clean-clone `make signoff` of this release did not reach every level
+  before the release was cut (see Release), so the ECO levels' verdicts
+  that it did not reach, and the lost-count runs, rest on the runs in this
+  checkout.
 
 ## Building
 
@@ -260,15 +293,21 @@ proves that the mutants which survive the bench change nothing at the ports
 of their units (about 3 minutes, outside CI). The route and ECO stages print
 a detour report beside their DEF (`route/detours.txt`,
 `eco/detours.N.txt`). `make signoff` rebuilds both revisions and their
-ECO 1 levels, runs the project's own checks and the whole `signoff run` on
-each of the four, and fails unless all give SIGNOFF PASS;
+ECO 1 levels, runs the project's own checks, the whole `signoff run` on
+each of the four and the lost-count runs, and fails unless all give SIGNOFF
+PASS and the lost-count runs pass;
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 `make eco1-layout` and `make final-eco1-layout` apply ECO 1 to the release
-1.3 layouts (`build/flow/eco1/eco1`, `build/flow/final_eco1/eco1`),
-`make eco1-function` runs the bench, coverage and mutants of the patched RTL,
-`make eco1-signoff` and `make final-eco1-signoff` judge the ECO levels, and
-`make eco1-handoff` and `make final-eco1-handoff` build their views. The ECO
-stage maps each patch onto the spare kinds and proves it with yosys.
+1.5 layouts (`build/flow/eco1/eco1`, `build/flow/final_eco1/eco1`; planner
+options in `ECO1_PLAN_FLAGS`), `make eco1-function` runs the bench,
+coverage and mutants of the patched RTL, `make eco1-lost-count` runs the
+lost-count test with all three rounds on the patched RTL and the ECO netlist
+of both revisions, `make eco1-signoff` and `make final-eco1-signoff` judge
+the ECO levels, and `make eco1-handoff` and `make final-eco1-handoff` build
+their views. The ECO stage maps each patch onto the spare kinds and proves
+it with yosys. `make check-floorplan CHECK_FLOORPLAN_STAGE=final` holds the
+routed layout to the floorplan, spare and scan targets, and `make
+picture-spares` draws the spares over it.
 `make final-layout`, `make final-signoff` and `make final-handoff` build,
 judge and hand off the final revision, whose RTL is the patch in `eco/`.
 `make handoff` writes the hand-off views of a revision into
