@@ -74,11 +74,11 @@ therefore an estimate.
 The SPEF files come from the layout tool's own extraction, not from the one
 that sign-off runs, with the same rules files and the kit's via resistances,
 which sign-off sets as well. The table gives the worst slack of the release
-1.3 layouts, one corner a session, in OpenSTA on the hand-off netlist and
+1.5 layouts, one corner a session, in OpenSTA on the hand-off netlist and
 SPEF with the committed SDC, in the layout tool's timer on its own
 extraction as the clock report runs it (``make clock-report``), and in
 sign-off. The clock report's extraction leaves out the via resistances.
-``make timing-routed`` was not run on the release 1.3 layouts, so the
+``make timing-routed`` was not run on the release 1.5 layouts, so the
 figures of that target are not given here. Setup is worst at the slow corner
 and hold at the fast corner wherever they were measured.
 
@@ -92,59 +92,60 @@ and hold at the fast corner wherever they were measured.
      - Sign-off (ns)
    * - base
      - setup, slow
-     - +0.024
-     - -0.133
-     - +0.208
+     - +0.388
+     - +0.001
+     - +0.399
    * - base
      - hold, fast
-     - +0.107
-     - +0.108
-     - +0.106
+     - +0.118
+     - +0.080
+     - +0.122
    * - final
      - setup, slow
-     - +0.034
-     - -0.154
-     - +0.204
+     - +0.232
+     - -0.051
+     - +0.349
    * - final
      - hold, fast
-     - +0.061
-     - +0.000
-     - +0.061
+     - +0.087
+     - +0.119
+     - +0.092
 
-On the base the worst setup path ends at
-``u_back_end.u_precoder.product_a[26]`` with the hand-off files, while
-sign-off's runs from ``frame_call[3]`` to the enable of the clock gate
-``u_intake.gen_record[2].u_frame_gate.u_cell``. The worst hold path runs from a frame
-input to ``u_intake.gen_record[0].bits[19]`` with the hand-off files and in
-sign-off. In the final revision the worst setup path ends at the enable of
-the clock gate ``u_tx_level.gen_step[13].u_gate.u_cell`` with the hand-off
-files and in sign-off, which launches it from ``u_regfile.access_word[7]``.
-The worst hold path runs from a frame input to
-``u_intake.gen_record[2].bits[21]`` with the hand-off files and to
-``u_intake.gen_record[1].bits[21]`` in sign-off. The clock report's timer
-reads both revisions short of setup at the slow corner, by 0.133 ns (base)
-and 0.154 ns (final revision), where the hand-off files give +0.024 and
-+0.034 ns. It names no path, and its extraction leaves out the via
-resistances. We did not trace the difference in this release.
+On the base the worst setup path is the combinational one from
+``frame_call`` to ``frame_ready``, from ``frame_call[2]`` with the hand-off
+files and from ``frame_call[4]`` in sign-off. The worst hold path runs from
+``frame_bits[21]`` to ``u_intake.gen_record[0].shell[21]`` with the hand-off
+files. Sign-off gives that path +0.122 ns. Its worst hold figure is the
+same to the picosecond, on the scan data input of
+``u_output_queue.gen_entry[7].value[17]``. In the final revision the worst
+setup path with the hand-off files runs inside an engine, from
+``gen_engine[1].u_engine.g_low[2]`` to
+``gen_engine[1].u_engine.operand[29]``. Sign-off reads that path at
++0.397 ns and puts ``frame_call[1]`` to ``frame_ready`` first. The worst
+hold path runs from ``frame_bits[37]`` to ``u_intake.gen_record[0].bits[5]``
+with the hand-off files and in sign-off.
 
-The whole sign-off run of the base ends ``SIGNOFF OPEN``. Every check
-passes but the die-area goal, which stands on the pending list as in release
-1.2, so the base is not signed off. The whole run of the final revision on
-its layout ends ``SIGNOFF OPEN`` on the same goal alone. Its figures on this
-page were first read from a run of the clocks, slack and electrical checks
-on the same layout, and the whole run gave the same slack, port skew and
-clock figures. The whole run of the first base layout of
-release 1.3 ended ``SIGNOFF FAIL`` on the port skew of ``core_clk`` (see
-`Clocks`_).
+The clock report's worst setup figure is the ``frame_ready`` path in both
+revisions (see below). Its hold figures at the fast corner come close to
+those of an OpenSTA session on the hand-off files that reads the committed
+SDC before the parasitics (+0.079 ns on the base, +0.131 ns in the final
+revision), because the clock report reads the SDC before its extraction too
+(see `Constraints`_).
 
-OpenSTA on the hand-off files gives ``frame_ready`` +0.378 ns on the base
-and +0.211 ns on the final revision at the slow corner, and sign-off gives
-+0.389 ns and +0.224 ns. In release 1.2 the layout tool's timer read
-this path about 0.4 ns worse than sign-off, because it counts the two port budgets
-from different edges of their reference register (``runs/flow_timing.rst``),
-so a chip-level run in that timer will show the path with less slack than
-the block's sign-off. That timer's figure for the path was not measured on
-the release 1.3 layouts.
+The whole sign-off runs of both revisions end ``SIGNOFF OPEN``. Every check
+passes but the die-area goal, which stands on the pending list, so neither
+revision is signed off.
+
+OpenSTA on the hand-off files gives ``frame_ready`` +0.388 ns on the base
+and +0.332 ns in the final revision at the slow corner, and sign-off gives
++0.399 ns and +0.349 ns. The layout tool's timer, set up as the clock report
+runs it, reads the path at +0.001 ns and -0.051 ns, which are the clock
+report's worst setup figures. That is about 0.4 ns worse than sign-off, as
+in release 1.2, because that timer counts the input budget from the late
+arrival of the reference register and the output budget from the early one,
+with no common-path credit between them (``runs/flow_timing.rst``). A
+chip-level run in that timer will therefore show the path with less slack
+than the block's sign-off.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -166,29 +167,32 @@ clock-to-output arcs from both clock pins, because the enable bit that gates
 it is an ``axi_clk`` register. One arc is combinational: ``frame_ready``
 depends on ``frame_call`` in the same cycle (see :doc:`interface`). In both
 revisions the three models hold the same 521 timing groups. Read at the
-transitions and loads given under `Port timing`_, every delay and
-clock-tree path in them is smaller at the fast corner than at the slow one,
-and so is every hold time, with one exception in the final revision. There
-the hold time of ``scan_in[2]`` against ``core_clk`` for a rising input is
-+0.061 ns at the fast corner against -0.312 ns at the slow one. Most setup
-times are negative (284 of the 306 setup tables of the base at the slow
-corner, 279 of the final revision), because the clock tree inside the block
-is longer than the input paths, and nearly all of them lie closer to zero at
-the fast corner (every one on the base, 304 of 306 on the final revision).
-The port timing that the models give is listed under `Port timing`_.
+transitions and loads given under `Port timing`_, every delay, clock-tree
+path and hold time in them is smaller at the fast corner than at the slow
+one, with the typical corner between the two. Most setup times are negative
+(284 of the 306 setup tables of the base at the slow corner, 280 of the
+final revision), because the clock tree inside the block is longer than the
+input paths, and nearly all of them lie closer to zero at the fast corner
+(305 of 306 on the base, 301 of 306 in the final revision). The port timing
+that the models give is listed under `Port timing`_.
 
 The block's own derates (5% on cells and nets, 10% on the SRAM) are in force
-when a model is written. On the base of release 1.2 we wrote a typical
-model without them, and the setup and hold times moved by up to 0.22 ns,
-and so did the pulse-width and period checks of the clock pins, while the
-clock-to-output arcs, the combinational arcs and the clock-tree paths did
-not change. This was not repeated on the release 1.3 models.
+when a model is written. On both revisions of release 1.5 we wrote the
+models again from a copy of the functional SDC without them. At the typical
+corner the setup times became smaller by up to 0.26 ns in both revisions,
+the hold times by up to 0.18 ns (base) and 0.20 ns (final revision), the
+pulse-width checks of the clock pins by up to 0.24 ns and 0.22 ns, and the
+period check of ``core_clk`` by 0.52 ns and 0.50 ns. The clock-to-output
+arcs, the combinational arcs and the clock-tree paths did not change, at any
+corner. The SPEF files did not change either.
 
 An input driver in the SDC is known to be counted into every arc of a model
-by some writers. On the base layout of release 1.2 we wrote the slow and
-fast models with and without ``set_driving_cell`` and got identical files,
-so the models are written from the committed SDC. This was not repeated on
-the release 1.3 models either.
+by some writers. On the base layout of release 1.5 we wrote the slow and
+fast models (and the typical one) with and without ``set_driving_cell`` and
+got identical Liberty and SPEF files, and the same held in the final
+revision, so the models are written from the committed SDC. The same
+sessions with an unchanged copy of the SDC gave the hand-off files byte for
+byte.
 
 Constraints
 ~~~~~~~~~~~
@@ -202,7 +206,7 @@ at once. The file sources nothing, sets the clocks as propagated, and names
 the driving cell by cell alone, so that each corner takes it from its own
 library.
 
-The references of release 1.3 are these:
+The references of release 1.5 are these:
 
 .. list-table::
    :header-rows: 1
@@ -211,34 +215,37 @@ The references of release 1.3 are these:
      - ``core_clk`` budgets
      - ``axi_clk`` budgets
    * - base
-     - ``gen_engine[1].u_engine.rem[14]``
-     - ``u_regfile.access_word[8]``
+     - ``u_back_end.head[2]``
+     - ``u_regfile.s_axi_rdata[6]``
    * - final
-     - ``u_tx_level.gen_span[12].select[2]``
-     - ``u_regfile.s_axi_rdata[23]``
+     - ``u_tx_level.gen_span[7].select[1]``
+     - ``u_regfile.axi_live``
 
-In the clock report the final revision's references arrive within 3 ps of
-their register mean at every corner. The base's arrive within 8 ps of it,
-the ``core_clk`` reference 6 to 7 ps before the mean at the slow and typical
-corners and 8 ps after it at the fast corner, and the ``axi_clk`` reference
-3 to 7 ps before it.
+In the clock report the base's references arrive within 4 ps of their
+register mean at every corner, the ``core_clk`` reference 3 ps before the
+mean at all three corners and the ``axi_clk`` reference 2 to 4 ps after it.
+The final revision's arrive within 6 ps, the ``core_clk`` reference 1 to
+6 ps after the mean (6 ps at the fast corner) and the ``axi_clk`` reference
+within 2 ps of it.
 
 Because one register serves all three corners, the hand-off SDC is not
 exactly the sign-off's reading. Note that the committed SDC must be read
 after the parasitics. Read before them, that procedure picks the reference
 from arrivals without wires. The worst input hold then came out at
-+0.214 ns instead of +0.378 ns on the base at the slow corner, and at
-+0.002 ns instead of +0.061 ns on the final revision at the fast corner.
++0.328 ns instead of +0.427 ns on the base at the slow corner, and at
++0.131 ns instead of +0.087 ns on the final revision at the fast corner,
+which is 44 ps better than the reading with wires.
 
 We compared the two files on both revisions at every corner in both modes,
 with the hand-off SPEF read first. They gave the same worst setup slack
-everywhere. The worst hold slack differed by at most 7 ps. On the base the
-hand-off SDC gives +0.372 ns against +0.378 ns at the slow corner and
-+0.181 ns against +0.188 ns at typical, because its ``core_clk`` reference
-lies 6 to 7 ps before the mean there, and in the final revision it gives
-+0.063 ns against +0.061 ns at the fast corner. On the worst path to each
-clock's registers and ports the slack differed by at most 10 ps on the base,
-at the ``axi_clk`` ports, and by at most 3 ps in the final revision.
+everywhere. The worst hold slack differed by at most 5.5 ps. On the base the
+hand-off SDC gives +0.115 ns against +0.118 ns at the fast corner, because
+its ``core_clk`` reference lies 3 ps before the mean, and in the final
+revision it gives +0.093 ns against +0.087 ns at the fast corner, where its
+reference lies 6 ps after the mean. On the worst path to each clock's
+registers and ports the slack differed by at most 3 ps on the base and by
+at most 6 ps in the final revision, in both at the ``axi_clk`` registers at
+the fast corner.
 
 Clocks
 ------
@@ -271,9 +278,9 @@ registers near the ``core_clk`` registers' mean, and the SRAM clock pins are
 balanced to the registers. The tables give the insertion delay from each
 clock pin to the register clock pins of its tree (midway between the early
 and late arrival), their mean and spread, and the SRAM clock pins, from the
-project's clock report of each routed layout of release 1.3 in the
+project's clock report of each routed layout of release 1.5 in the
 functional mode (``make clock-report``). The ``core_clk`` registers are
-3,406 clock pins on the base and 3,773 in the final revision, the 52 spare
+3,432 clock pins on the base and 3,799 in the final revision, the 78 spare
 flops included, and the ``axi_clk`` registers are 97 in both.
 
 .. list-table::
@@ -288,44 +295,44 @@ flops included, and the ``axi_clk`` registers are 97 in both.
      - SRAM pins from the register mean (ns)
    * - ``core_clk``
      - slow
-     - 3.484 to 3.977
-     - 3.794
-     - 0.493
-     - 3.471 to 3.758
-     - -0.324 to -0.037
+     - 3.638 to 4.289
+     - 3.981
+     - 0.651
+     - 3.493 to 3.946
+     - -0.488 to -0.035
    * - ``core_clk``
      - typical
-     - 1.917 to 2.199
-     - 2.089
-     - 0.282
-     - 1.935 to 2.099
-     - -0.155 to +0.010
+     - 2.005 to 2.361
+     - 2.194
+     - 0.356
+     - 1.944 to 2.204
+     - -0.250 to +0.010
    * - ``core_clk``
      - fast
-     - 1.250 to 1.436
-     - 1.359
-     - 0.186
-     - 1.294 to 1.401
-     - -0.065 to +0.042
+     - 1.304 to 1.515
+     - 1.425
+     - 0.211
+     - 1.294 to 1.464
+     - -0.131 to +0.039
    * - ``axi_clk``
      - slow
-     - 3.651 to 3.757
-     - 3.702
-     - 0.106
+     - 3.827 to 3.953
+     - 3.879
+     - 0.126
      -
      -
    * - ``axi_clk``
      - typical
-     - 1.943 to 2.062
-     - 1.983
-     - 0.119
+     - 2.038 to 2.169
+     - 2.079
+     - 0.131
      -
      -
    * - ``axi_clk``
      - fast
-     - 1.270 to 1.369
-     - 1.304
-     - 0.100
+     - 1.333 to 1.440
+     - 1.368
+     - 0.108
      -
      -
 
@@ -341,63 +348,63 @@ flops included, and the ``axi_clk`` registers are 97 in both.
      - SRAM pins from the register mean (ns)
    * - ``core_clk``
      - slow
-     - 3.146 to 3.773
-     - 3.543
-     - 0.627
-     - 3.136 to 3.503
-     - -0.407 to -0.041
+     - 3.427 to 3.890
+     - 3.721
+     - 0.463
+     - 3.255 to 3.638
+     - -0.466 to -0.082
    * - ``core_clk``
      - typical
-     - 1.760 to 2.076
-     - 1.949
-     - 0.316
-     - 1.765 to 1.958
-     - -0.185 to +0.008
+     - 1.890 to 2.159
+     - 2.049
+     - 0.268
+     - 1.815 to 2.025
+     - -0.234 to -0.024
    * - ``core_clk``
      - fast
-     - 1.152 to 1.340
-     - 1.265
-     - 0.188
-     - 1.185 to 1.305
-     - -0.079 to +0.041
+     - 1.230 to 1.405
+     - 1.331
+     - 0.175
+     - 1.211 to 1.353
+     - -0.120 to +0.022
    * - ``axi_clk``
      - slow
-     - 3.260 to 3.351
-     - 3.274
-     - 0.091
+     - 3.412 to 3.534
+     - 3.453
+     - 0.122
      -
      -
    * - ``axi_clk``
      - typical
-     - 1.741 to 1.834
-     - 1.754
-     - 0.093
+     - 1.815 to 1.925
+     - 1.843
+     - 0.109
      -
      -
    * - ``axi_clk``
      - fast
-     - 1.143 to 1.219
-     - 1.153
-     - 0.075
+     - 1.189 to 1.277
+     - 1.209
+     - 0.088
      -
      -
 
 The plan allows a spread of at most 0.6 ns for the ``core_clk`` registers at
-the slow corner (:doc:`floorplan`, Targets). The base meets it at 0.493 ns.
-The final revision misses it by 27 ps, at 0.627 ns, though its port
-registers stay within sign-off's port skew limit (see below). The first base
-layout of release 1.3 missed the spread by a wide margin, at 0.976 ns,
-because four clock gates that the ECO stage had moved onto one small buffer
-made the registers below it late, and it failed sign-off's port skew limit
-at 0.602 ns. The ECO stage now sizes such a buffer (commit 465a1d0), and the
-base layout on this page is the one built with that change. A chip that
-times the block from its models sees the spread in the clock-tree paths
-under `Port timing`_.
+the slow corner (:doc:`floorplan`, Targets). The final revision meets it at
+0.463 ns. The base misses it by 51 ps, at 0.651 ns. Its latest registers
+are 39 of the 41 registers of output-queue entry 13, 0.290 to 0.308 ns
+after the mean, which hang below the entry's clock gate
+``u_output_queue.gen_entry[13].u_gate.u_cell`` in zone 34 east. The routed
+ECO moves a late clock gate one level up its tap tree. On this layout its
+logs list eight gates of the output queue in that zone, but not this one.
+The base's port registers stay within sign-off's port skew limit (see
+below). A chip that times the block from its models sees the spread in the
+clock-tree paths under `Port timing`_.
 
 In the clock report the mean of the ``axi_clk`` registers leads the mean of
-the ``core_clk`` registers by 0.092 ns at the slow corner on the base,
-0.106 ns at typical and 0.055 ns at fast. In the final revision the lead is
-0.269, 0.195 and 0.112 ns.
+the ``core_clk`` registers by 0.102 ns at the slow corner on the base,
+0.115 ns at typical and 0.057 ns at fast. In the final revision the lead is
+0.268, 0.206 and 0.122 ns.
 
 The clock report also gives the worst slew at the pins of each tree, buffer
 inputs included, against the SDC's limit of 0.75 ns. No pin is over it.
@@ -412,28 +419,31 @@ inputs included, against the SDC's limit of 0.75 ns. No pin is over it.
      - Worst slew, fast (ns)
      - Worst at a sink, slow / typical / fast (ns)
    * - base
-     - 5,447
-     - 0.446
-     - 0.285
-     - 0.208
-     - 0.278 / 0.167 / 0.116
+     - 5,578
+     - 0.465
+     - 0.301
+     - 0.212
+     - 0.245 / 0.153 / 0.104
    * - final
-     - 6,014
-     - 0.533
-     - 0.342
-     - 0.242
-     - 0.256 / 0.156 / 0.108
+     - 6,064
+     - 0.510
+     - 0.326
+     - 0.231
+     - 0.253 / 0.154 / 0.112
 
 In both revisions the worst pin at every corner is the input of a leaf
-buffer, and the worst sink is the clock pin of the clock gate
-``u_context_port.u_port0_gate.u_cell_23_east``.
+buffer. The worst sink of the base is the SRAM clock pin ``clk0`` of
+``u_tbl_ram1`` at every corner. In the final revision it is the clock pin of
+the clock gate ``u_context_port.gen_stage[1].u_stage_gate.u_cell`` at the
+slow and typical corners and that of ``u_output_queue.u_head_gate.u_cell``
+at the fast corner.
 
-Sign-off of release 1.3 measures the same trees with its own extraction and
+Sign-off of release 1.5 measures the same trees with its own extraction and
 timer, and gives the mean arrivals and the port skew below: the largest
 distance of a port register's clock arrival from the mean of its clock, over
-the 338 ``core_clk`` port registers and the 91 ``axi_clk`` port registers of
-each revision. The final revision's figures come from the run of the clocks,
-slack and electrical checks (see above).
+the ``core_clk`` port registers (338 on the base, 340 in the final revision)
+and the 91 ``axi_clk`` port registers of each revision. The figures come from
+the whole sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -447,64 +457,64 @@ slack and electrical checks (see above).
      - Port skew, ``axi_clk`` (ns)
    * - base
      - slow
-     - 3.884
-     - 3.668
-     - 0.216
-     - 0.282
+     - 4.066
+     - 3.851
+     - 0.215
+     - 0.232
      - 0.052
    * - base
      - typical
-     - 2.153
-     - 1.969
-     - 0.183
-     - 0.169
+     - 2.255
+     - 2.068
+     - 0.187
+     - 0.136
      - 0.041
    * - base
      - fast
-     - 1.398
-     - 1.297
-     - 0.101
-     - 0.108
+     - 1.463
+     - 1.363
+     - 0.100
+     - 0.084
      - 0.035
    * - final
      - slow
-     - 3.627
-     - 3.249
-     - 0.378
-     - 0.344
-     - 0.044
+     - 3.805
+     - 3.412
+     - 0.393
+     - 0.174
+     - 0.039
    * - final
      - typical
-     - 2.006
-     - 1.745
-     - 0.262
-     - 0.170
+     - 2.105
+     - 1.828
+     - 0.276
+     - 0.113
      - 0.027
    * - final
      - fast
-     - 1.300
-     - 1.149
-     - 0.151
-     - 0.103
-     - 0.014
+     - 1.365
+     - 1.201
+     - 0.164
+     - 0.075
+     - 0.020
 
-The port registers of both revisions stay within sign-off's limit of 0.5 ns
-at every corner, the worst ``core_clk`` one at 0.282 ns (base) and 0.344 ns
-(final revision) from the mean at the slow corner, and the ``axi_clk`` ones
-within 0.052 ns. Sign-off's skew figure for the design is 0.531 ns (base)
-and 0.621 ns (final revision), and its worst clock slew at the register
-clock pins at the typical corner is 132.3 ps and 106.4 ps, against its limit
-of 150 ps.
+The port registers of both revisions stay within sign-off's limits at every
+corner (0.5 ns for ``core_clk`` and 0.727 ns for ``axi_clk``), the worst
+``core_clk`` one at 0.232 ns (base) and 0.174 ns (final revision) from the
+mean at the slow corner, and the ``axi_clk`` ones within 0.052 ns.
+Sign-off's skew figure for the design is 0.699 ns (base) and 0.494 ns (final
+revision), and its worst clock slew at the register clock pins at the
+typical corner is 120.3 ps and 115.6 ps, against its limit of 150 ps.
 
 The plan asks for a lead of ``axi_clk`` of 0.2 to 0.8 ns at the slow corner
 on sign-off's extraction, which is 0.07 to 0.66 ns in the clock report
 (:doc:`floorplan`, Lead of axi_clk). Both revisions are inside it on both
-readings, the base at 0.216 ns in sign-off and 0.092 ns in the clock report,
-and the final revision at 0.378 ns and 0.269 ns. The base is 16 ps and
-22 ps above the lower ends, so it has little room left for a change that
+readings, the base at 0.215 ns in sign-off and 0.102 ns in the clock report,
+and the final revision at 0.393 ns and 0.268 ns. The base is 15 ps and
+32 ps above the lower ends, so it has little room left for a change that
 makes ``core_clk`` earlier. Sign-off's mean arrivals of ``core_clk`` lie
-0.090 ns (base) and 0.084 ns (final revision) later than the clock report's
-at the slow corner, and its means of ``axi_clk`` 0.034 and 0.025 ns earlier.
+0.085 ns (base) and 0.084 ns (final revision) later than the clock report's
+at the slow corner, and its means of ``axi_clk`` 0.028 and 0.041 ns earlier.
 
 Resets
 ------
@@ -559,14 +569,14 @@ the clock-tree paths of ``core_clk`` and ``axi_clk``. Every output is
 timed from a clock edge, and ``frame_ready`` also from ``frame_call`` in the
 same cycle.
 
-The timing models of release 1.3 give these times at the block's pins,
+The timing models of release 1.5 give these times at the block's pins,
 counted from the clock edge at the clock pin, so the insertion delay is
 inside them. They were read with a transition of 0.05 ns at every input and
 the loads above, and each is the worst of its group. A port named in a row is the worst one
 at the slow corner. The ``frame_ready`` row spans its arcs from both clock
 pins, and its maximum comes from ``axi_clk``. Hold times are large because
-the clock arrives at the registers some 3 to 4.5 ns after the pin at the slow
-corner.
+the clock arrives at the registers some 3.4 to 4.3 ns after the pin at the
+slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -576,49 +586,49 @@ corner.
      - Typical
      - Fast
    * - ``core_clk`` clock-tree path, minimum to maximum
-     - 3.420 to 3.914
-     - 1.891 to 2.173
-     - 1.236 to 1.422
+     - 3.578 to 4.236
+     - 1.981 to 2.342
+     - 1.291 to 1.507
    * - ``axi_clk`` clock-tree path, minimum to maximum
-     - 3.618 to 3.684
-     - 1.933 to 1.985
-     - 1.267 to 1.310
-   * - ``frame_*`` inputs, setup (``frame_call[3]``)
-     - 2.809
-     - 1.220
-     - 0.703
-   * - ``frame_*`` inputs, hold (``frame_bits[65]``)
-     - 3.350
-     - 1.847
-     - 1.226
-   * - ``frame_call`` to ``frame_ready`` (``frame_call[3]``)
-     - 1.657
-     - 0.888
+     - 3.799 to 3.855
+     - 2.031 to 2.084
+     - 1.332 to 1.376
+   * - ``frame_*`` inputs, setup (``frame_call[2]``)
+     - 2.304
+     - 0.924
+     - 0.287
+   * - ``frame_*`` inputs, hold (``frame_bits[48]``)
+     - 3.414
+     - 1.895
+     - 1.256
+   * - ``frame_call`` to ``frame_ready`` (``frame_call[2]``)
+     - 1.646
+     - 0.880
      - 0.591
    * - ``frame_ready``, clock to output, minimum to maximum
-     - 5.645 to 9.864
-     - 3.082 to 5.157
-     - 2.002 to 3.306
+     - 5.733 to 9.584
+     - 3.119 to 4.994
+     - 2.027 to 3.184
    * - ``sym_ready``, setup and hold
-     - 1.061, 2.330
-     - 0.471, 1.345
-     - 0.263, 0.893
+     - 0.309, 2.918
+     - 0.116, 1.621
+     - 0.066, 1.072
    * - ``sym_*`` outputs, clock to output, minimum to maximum
-     - 4.840 to 6.186
-     - 2.644 to 3.361
-     - 1.715 to 2.158
+     - 5.073 to 6.491
+     - 2.759 to 3.535
+     - 1.781 to 2.274
    * - ``s_axi_*`` inputs, setup (``s_axi_awvalid``)
-     - -0.483
-     - -0.308
-     - -0.236
-   * - ``s_axi_*`` inputs, hold (``s_axi_wdata[22]``)
-     - 2.935
-     - 1.540
-     - 1.032
+     - -0.145
+     - -0.196
+     - -0.177
+   * - ``s_axi_*`` inputs, hold (``s_axi_wdata[11]``)
+     - 3.127
+     - 1.644
+     - 1.102
    * - ``s_axi_*`` outputs, clock to output, minimum to maximum
-     - 4.674 to 5.113
-     - 2.483 to 2.717
-     - 1.627 to 1.770
+     - 4.916 to 5.287
+     - 2.601 to 2.811
+     - 1.708 to 1.832
 
 .. list-table::
    :header-rows: 1
@@ -628,57 +638,57 @@ corner.
      - Typical
      - Fast
    * - ``core_clk`` clock-tree path, minimum to maximum
-     - 3.093 to 3.721
-     - 1.739 to 2.055
-     - 1.142 to 1.330
+     - 3.378 to 3.840
+     - 1.872 to 2.139
+     - 1.221 to 1.395
    * - ``axi_clk`` clock-tree path, minimum to maximum
-     - 3.191 to 3.275
-     - 1.720 to 1.765
-     - 1.135 to 1.161
+     - 3.396 to 3.459
+     - 1.814 to 1.858
+     - 1.191 to 1.223
    * - ``frame_*`` inputs, setup (``frame_call[1]``)
-     - 2.794
-     - 1.272
-     - 0.650
-   * - ``frame_*`` inputs, hold (``frame_bits[53]``)
-     - 3.288
-     - 1.818
-     - 1.190
+     - 2.499
+     - 1.082
+     - 0.164
+   * - ``frame_*`` inputs, hold (``frame_bits[37]``)
+     - 3.404
+     - 1.881
+     - 1.227
    * - ``frame_call`` to ``frame_ready`` (``frame_call[1]``)
-     - 1.810
-     - 0.956
-     - 0.629
+     - 1.701
+     - 0.901
+     - 0.590
    * - ``frame_ready``, clock to output, minimum to maximum
-     - 5.627 to 9.100
-     - 3.055 to 4.755
-     - 1.981 to 3.080
+     - 5.476 to 9.173
+     - 2.975 to 4.776
+     - 1.925 to 3.084
    * - ``sym_ready``, setup and hold
-     - 0.914, 2.478
-     - 0.420, 1.423
-     - 0.261, 0.933
+     - 0.810, 2.567
+     - 0.379, 1.450
+     - 0.236, 0.975
    * - ``sym_*`` outputs, clock to output, minimum to maximum
-     - 4.590 to 6.557
-     - 2.489 to 3.525
-     - 1.610 to 2.245
+     - 4.758 to 6.705
+     - 2.591 to 3.621
+     - 1.682 to 2.322
    * - ``s_axi_*`` inputs, setup (``s_axi_awvalid``)
-     - 0.252
-     - -0.026
-     - -0.068
+     - 0.194
+     - -0.053
+     - -0.092
    * - ``s_axi_*`` inputs, hold (``s_axi_wdata[17]``)
-     - 2.522
-     - 1.322
-     - 0.893
+     - 2.709
+     - 1.423
+     - 0.941
    * - ``s_axi_*`` outputs, clock to output, minimum to maximum
-     - 4.290 to 4.656
-     - 2.268 to 2.468
-     - 1.485 to 1.611
+     - 4.475 to 4.886
+     - 2.360 to 2.586
+     - 1.541 to 1.681
 
 For example, at the slow corner an input of the base's frame port must
-settle 2.809 ns before a ``core_clk`` edge at the pin and hold for 3.350 ns
+settle 2.304 ns before a ``core_clk`` edge at the pin and hold for 3.414 ns
 after it. Its budget of 4.8 ns counts from the clock arrival at the reference
-register, 3.787 ns in the clock report, which the 5% derates make 3.976 ns
-late and 3.598 ns early. The budget thus lets the input settle 8.776 ns
-after the edge, which is 0.536 ns before the setup time, and lets it change
-from 3.598 ns on, which is 0.248 ns after the hold time. The setup and hold
+register, 3.978 ns in the clock report, which the 5% derates make 4.177 ns
+late and 3.779 ns early. The budget thus lets the input settle 8.977 ns
+after the edge, which is 0.840 ns before the setup time, and lets it change
+from 3.779 ns on, which is 0.365 ns after the hold time. The setup and hold
 uncertainty comes off these margins.
 
 Pins and the north edge
@@ -686,9 +696,9 @@ Pins and the north edge
 
 The pin order (``flow/pin_order.txt``) is part of the hand-off and holds for
 both revisions: the final revision keeps every pin where the base revision
-put it. The abstract of release 1.3 has 262 signal pins, as before, and
-the pins moved with the wider die. The span gives the first and last
-pin centre along the edge, from the die's south-west corner.
+put it. The abstracts of release 1.5 have 262 signal pins, at the same
+places as in release 1.3. The span gives the first and last pin centre
+along the edge, from the die's south-west corner.
 
 .. list-table::
    :header-rows: 1
@@ -735,7 +745,7 @@ Power
 
 The block's supply pins are ``VDD`` and ``VSS``. The standard cells' rails
 and the SRAMs' ``vccd1`` and ``vssd1`` join them inside the block. The grid
-of release 1.3 has these straps, and in the abstract every strap is one pin
+of release 1.5 has these straps, and in the abstract every strap is one pin
 shape of its net:
 
 .. list-table::
@@ -773,15 +783,16 @@ the block's routing and are obstructed over the whole outline.
 
 The specification limits the static drop to 3% on each rail with 8 mW in each
 SRAM, and a drop in the chip's grid adds to the block's own. On the base
-layout of release 1.3 the block's own drop is 0.66% on VDD (11.9 mV) and
-0.45% on VSS (8.12 mV) at 1.8 V. Both are worst beside ``ANTENNA_585`` at
-x = 168.82 um in the channel between rows 4 and 5 (see :doc:`floorplan`),
+layout of release 1.5 the block's own drop is 0.68% on VDD (12.2 mV) and
+0.54% on VSS (9.78 mV) at 1.8 V. Both are worst beside ``ANTENNA_615`` at
+x = 169.74 um in the channel between rows 4 and 5 (see :doc:`floorplan`),
 some 560 to 590 um west of the nearest strap of each net in the spine. The
-final revision's own drop is 0.68% on VDD (12.2 mV) and 0.57% on VSS
-(10.3 mV), worst at the west edge beside the south end of row 5 (x = 6.67
-um, y = 2,053.6 um). Taking the larger of the two revisions, the chip's
-share, from the chip's supply to the block's met5 straps, is at most 2.32%
-(about 42 mV) on VDD and 2.43% (about 44 mV) on VSS. The block's
+final revision's own drop is 0.56% on VDD (10.1 mV) and 0.53% on VSS
+(9.45 mV), worst at the west edge in the same channel (x = 11.27 um on VDD
+and 14.49 um on VSS, y = 2,053.6 and 2,056.32 um). Taking the larger of the
+two revisions, the chip's share, from the chip's supply to the block's met5
+straps, is at most 2.32% (about 42 mV) on VDD and 2.46% (about 44 mV) on
+VSS. The block's
 figures were found with ideal supplies at both ends of every met5 strap (186
 pin shapes on VDD and 188 on VSS) and none at the met4 pins, so the chip
 must feed the straps at both the west and the east edge. A chip that feeds
@@ -903,43 +914,49 @@ Figures and their sources
 -------------------------
 
 Release 1.5 rebuilt both revisions on a new spare plan (78 clusters of 17
-cells, ``doc/floorplan.rst``). The ECO 1 section above and the hand-off
-views in ``build/handoff`` come from the release 1.5 layouts. The other
-layout figures on this page (clock tables, pin and clock-pin counts, model
-timing and the like) were read from the release 1.3 layouts and were not
-renewed for release 1.5. The release 1.5 sign-off figures are in the README
-and in ``runs/signoff.csv``. The spares add 78 flops to the clock tree,
-against 52 in release 1.3.
+cells, ``doc/floorplan.rst``). Every layout figure on this page comes from
+the routed layouts of release 1.5 at commit 23c3f1b (die 1,599.42 x
+2,554.08 um, with the 200 um spine and the spare clusters), or from the
+views, clock reports and sign-off runs made from them, as follows. The
+release 1.5 sign-off figures are also in the README and in
+``runs/signoff.csv``.
 
-The figures on this page that depend on the layout come from the routed
-layouts of release 1.3 (die 1,599.42 x 2,554.08 um, with the 200 um spine
-and the spare cells), as follows.
-
-- The base layout was built from commit 465a1d0, whose ECO stage sizes a
-  clock buffer that takes clock gates moved up from below it. The final
-  revision's layout was built from the settings of commit 980233a, and the
-  ECO stage of 465a1d0 gives it again unchanged. Apart from that ECO change,
-  the commits after 980233a change only comments in the flow scripts, and
-  nothing in the RTL or the constraints. The final DEFs have the SHA-256
-  sums ca480b42... (base) and d0558b63... (final revision).
-- The clock reports and the hand-off views were made on those layouts, and
-  every figure of release 1.3 on this page was read from them or from the
-  sign-off runs below: the clock tables, the worst slack, the reference registers, the
-  timing groups and port timing of the models, the LEF counts and pin spans,
-  the comparison of the two SDCs and the sign-off figures.
+- The final DEFs, ``build/flow/base/final/smp_bank.def`` and
+  ``build/flow/final/final/smp_bank.def``, have the SHA-256 sums
+  9d7686f8... (base) and 28e373e5... (final revision). The whole sign-off
+  runs name these two files as their inputs, and the hand-off netlists and
+  GDS are the final stage's files unchanged. The layout stages and their
+  inputs at commit 23c3f1b are those of commit df6c251, which built these
+  layouts. The later commits leave the RTL, the constraints and the layout
+  stages as they were, apart from a report that only the ECO 1 levels ask
+  for.
+- The clock reports (``make clock-report``) and the hand-off views
+  (``make handoff`` and ``make final-handoff``) were made on those layouts,
+  and the clock tables, the worst slack, the worst paths, the reference
+  registers, the timing groups and port timing of the models, the LEF counts
+  and pin spans and the comparison of the two SDCs were read from them or
+  from the sign-off runs below.
 - The sign-off figures and static drops come from the whole sign-off runs
-  of both revisions on those layouts (``runs/signoff_release_1_3.rst``). The
-  final revision's figures were first read from a run of its clocks, slack
-  and electrical checks, which the whole run matched.
-- ``make timing-routed`` was not run on the release 1.3 layouts, so this page
-  gives no figure of it.
+  of both revisions on those layouts (``runs/signoff_release_1_5.rst``).
+- The effect of the derates and of the driving cell on the models was
+  measured on both revisions of release 1.5, and so was the layout tool's
+  figure for ``frame_ready``.
 
-The effect of the derates and of the driving cell on the models was
-measured on the base of release 1.2 and not again, which the text says where
-it stands. To renew the figures after a new layout, run the commands below
-for each revision (``make final-handoff`` and ``build/flow/final`` for the
-final revision) and copy the lines named. The timing sessions below are
-OpenSTA runs on the hand-off files.
+Some figures were not renewed:
+
+- ``make timing-routed`` was not run on the release 1.5 layouts. The reports
+  in ``build/flow/*/timing_routed`` are older than the final DEFs, so this
+  page gives no figure of that target.
+- The sections ECO 1, Masks, Spare cells after ECO 1 and Test describe the
+  ECO 1 levels on the release 1.5 layouts and were not measured again here.
+
+To renew the figures after a new layout, run the commands below for each
+revision (``make final-handoff`` and ``build/flow/final`` for the final
+revision) and copy the lines named. The timing sessions below are OpenSTA
+runs on the hand-off files unless the row names the layout tool's timer.
+Before the committed SDC is read in such a session, ``clock_tree_built``
+must be set to 1 as the flow scripts do, or the port budgets count from the
+clock edge at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -959,6 +976,9 @@ OpenSTA runs on the hand-off files.
    * - Worst slack with the hand-off SPEF, against the layout tool's and sign-off's
      - ``make handoff``, ``make clock-report``, ``make signoff``
      - a timing session on ``smp_bank.v`` with the SPEF of the corner, then the committed SDC, the ``worst slack`` lines at the end of ``build/flow/base/clock_report/final.func.CORNER.log``, and the ``slack`` check of the sign-off report
+   * - ``frame_ready`` in the layout tool's timer
+     - ``make clock-report``
+     - a session of the layout tool's timer on ``build/flow/base/final/smp_bank.odb`` with the committed SDC and then ``build/flow/base/clock_report/final.func.slow.spef``, as the clock report reads them, and ``report_checks -to frame_ready``
    * - Static IR drop
      - ``make signoff``
      - the ``ir`` check of the sign-off report, items ``drop/VDD`` and ``drop/VSS`` and the note on the supplies
@@ -970,10 +990,10 @@ OpenSTA runs on the hand-off files.
      - ``smp_bank_slow.lib``, ``smp_bank_typical.lib`` and ``smp_bank_fast.lib``, compared group by group
    * - Port timing of the models
      - ``make handoff``
-     - a timing session on each ``smp_bank_CORNER.lib`` alone, in a wrapper with the functional clocks, 0.05 ns input transitions, the SDC's loads and zero outside delays, and the clock-tree paths from the rising-edge tables of the Liberty files at 0.05 ns
+     - a timing session on each ``smp_bank_CORNER.lib`` alone, in a wrapper with the functional clocks propagated, 0.05 ns input transitions, the SDC's loads and zero outside delays, and the clock-tree paths from the rising-edge tables of the Liberty files at 0.05 ns (with ideal clocks OpenSTA takes the model's clock-tree path off every check and clock-to-output arc, so the arcs no longer read as they stand)
    * - Effect of the derates and of the driving cell on the models
-     - ``flow/handoff.tcl``, as ``make handoff`` runs it, with a copy of the functional SDC without the derates or without ``set_driving_cell``
+     - ``flow/handoff.tcl``, as ``make handoff`` runs it, with ``HANDOFF_DIR`` outside ``build/handoff`` and ``HANDOFF_SDC`` naming a copy of the functional SDC without the derates or without ``set_driving_cell``
      - the Liberty and SPEF files, compared with those of ``make handoff``
    * - Slack with the hand-off SDC against the committed SDC
      - ``make handoff``
-     - a timing session on ``smp_bank.v`` with the SPEF of the corner read first and each SDC in turn
+     - a timing session on ``smp_bank.v`` with the SPEF of the corner read first and each SDC in turn, and one with the committed SDC read before the SPEF
