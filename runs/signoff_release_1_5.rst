@@ -103,11 +103,15 @@ fell by 2,110 um2, since its repairs took less than in release 1.3.
 The clock report of the same layouts gives, at the slow corner, a
 ``core_clk`` spread of 0.46 ns in the final revision (0.63 ns in release
 1.3) and 0.65 ns in the base (0.49 ns in release 1.3), 51 ps over the plan's
-0.6 ns. The base's latest registers are those of output-queue entry 13
-behind the copy of its clock gate in zone 45 east, 0.31 ns after the mean,
-and the routed ECO's rule that moves a late gate one level up its tap tree
-did not take that gate (its logs list only gates of zone 34 east). This was
-not pursued further.
+0.6 ns. The base's latest registers are 39 of the 41 registers of
+output-queue entry 13, 0.29 to 0.31 ns after the mean. They hang below the
+entry's clock gate on a leaf of zone 34 east (the other two below its copy
+in zone 45 east). The routed ECO's rule that moves a gate more than 0.25 ns
+late one level up its tap tree moved eight other output-queue gates of that
+zone, but not this one, which read under the limit on the flow's extraction
+at that stage. This was not pursued further. (An earlier version of this
+record put the late registers below the zone 45 east copy. Tracing the
+routed netlist's clock pins shows the gate named here.)
 
 A clean-clone ``make signoff`` of commit 9babfe3 with an empty HOME rebuilt
 the base layout byte for byte (SHA-256 of the final DEF 9d7686f8...) and
