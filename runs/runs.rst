@@ -722,12 +722,23 @@ register file and AXI context reads moved to port 1 of the context macros.
      - met1 to met4 after shorts on met1 to met3
      - 0 on the changed nets
      - release 1.5's
+   * - 79
+     - clean-clone ``make signoff`` of commit 23c3f1b, all four levels and the lost-count runs
+     - whole sign-off of each level; every DEF byte for byte as runs 72, 73, 76 and 77, the same verdicts and figures
+     - as runs 72, 73, 76 and 77
+     - -
+     - as runs 72, 73, 76 and 77
+     - as runs 72 and 73
+     - as runs 72 and 73
+     - 0
+     - as runs 72 and 73
 
 Runs 70 to 73 are the layouts of release 1.5 on the new spare plan
 (``doc/floorplan.rst``, section Spare cells). Their placed and global-route
 WNS are with ideal clocks before the tree, as in earlier rows, and the area
 is the placed standard-cell area. Runs 74 to 78 are ECO 1 on them
-(``runs/eco1.rst``, section Release 1.5).
+(``runs/eco1.rst``, section Release 1.5). Run 79 rebuilt all of them from a clean
+clone (``runs/signoff_release_1_5.rst``).
 
 Runs 64 to 69 are the ECO 1 stages on the release 1.3 layouts
 (``runs/eco1.rst``). Their WNS is at the slow corner on the flow's

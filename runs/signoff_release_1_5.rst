@@ -122,3 +122,45 @@ the base's ECO 1 layout byte for byte, whose level it judged as in
 ``runs/eco1.rst`` but for the record check, which compared with release
 1.4's record of that level. It was stopped before the final revision's ECO
 level.
+
+A second clean-clone ``make signoff``, of the release commit 23c3f1b with an
+empty HOME, went through all four levels, the project's own checks and the
+lost-count runs in 5 hours 15 minutes, beside one CI run and a few timing
+sessions on the hand-off files. Each level's layout came out byte for byte as
+in this checkout (final DEFs 9d7686f8... base, 28e373e5... final revision,
+c6984549... base ECO 1, b906b37a... final ECO 1), and each verdict and every
+figure but the RTL simulation's run time equal those of the record runs.
+Only the GDS files differ, in their header's time stamp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Figures equal
+     - Record check
+   * - ``smp_bank``
+     - SIGNOFF OPEN, 28 passed, open on the die-area goal
+     - 85 of 86
+     - pass, 16 of 16
+   * - ``smp_bank-final``
+     - SIGNOFF OPEN, 29 passed, open on the die-area goal
+     - 90 of 91
+     - pass, 16 of 16
+   * - ``smp_bank-eco1``
+     - SIGNOFF OPEN, 28 passed, open on slew (7 pins) and the die-area goal
+     - 90 of 91
+     - pass, 16 of 16
+   * - ``smp_bank-final-eco1``
+     - SIGNOFF OPEN, 28 passed, open on slew (24 pins) and the die-area goal
+     - 90 of 91
+     - pass, 16 of 16
+
+The base ECO level's frozen check, with met4 and via3 held, passed 11 of 11
+items, and the final ECO level's 9 of 9. The floorplan check passed on the
+placed and routed DEFs of both revisions with the spare distances above,
+the scan shift and four-state simulations passed on both routed netlists,
+and the four lost-count runs of all three rounds (``make eco1-lost-count``)
+gave BENCH PASS with 196,630 error frames each, in 48 minutes side by side.
+``make signoff`` then ended in an error, as it must while no level gives
+SIGNOFF PASS.
