@@ -85,9 +85,10 @@ splits a slow net of one or two loads halfway between driver and far load,
 which cleared an SRAM chip-select net that detailed routing had laid 1.5 mm
 round row 4. The final revision's `core_clk` spread is now 0.46 ns at the
 slow corner (0.63 ns in release 1.3). The base's is 0.65 ns, 51 ps over the
-plan: the registers of output-queue entry 13, behind the copy of its clock
-gate in zone 45 east, arrive 0.31 ns after the mean, and the ECO stage's
-move of late gates did not take that one. Sign-off's port skew, hold and
+plan: 39 registers of output-queue entry 13, below the entry's clock gate on
+a leaf of zone 34 east, arrive 0.29 to 0.31 ns after the mean, and the ECO
+stage's move of late gates, which took eight other gates of that zone, read
+this one under its 0.25 ns limit. Sign-off's port skew, hold and
 clock checks pass on both.
 
 ECO 1 is made again on the release 1.5 layouts with the release 1.4 patches
@@ -111,29 +112,30 @@ on met1 and met2 between two repeated nets, so its changed nets took met4
 revisions with `make eco1-lost-count` (run by `make signoff`): the patched
 RTL and the ECO netlist of each revision, 196,630 error frames each, all passing (the four runs took 52 minutes side by side).
 The hand-off views of all four levels were built again, and the integration
-notes give the masks that change and the spares still free.
+notes give the masks that change and the spares still free. Every other
+layout figure of the integration notes was read again on the release 1.5
+layouts, and the models were written once more without the derates and
+without the driving cell (`doc/integration.rst`).
 
-A clean-clone `make signoff` of commit 9babfe3 (this release's scripts, with
-the base's record), with an empty HOME, was started while the whole runs
-above went on. Its base level rebuilt the layout byte for byte (SHA-256 of
-the final DEF 9d7686f8...) and gave the same verdict, SIGNOFF OPEN with 28
-checks passed and the die-area goal open, and the same 86 figures but the
-RTL simulation's run time. Its final level did the same: the final DEF
-byte for byte (28e373e5...), SIGNOFF OPEN with 29 checks passed and the
-die-area goal open, and 91 figures equal but the RTL simulation's run time.
-Its record check there compared with release 1.3's record of the final
-revision, which the clone still held, and passed within its 2%. Its ECO
-stage rebuilt the base level's ECO layout byte for byte (c6984549...).
-Its base ECO level did the same but for the record check: SIGNOFF FAIL on
-`record` alone besides the open slew and die-area items, because the clone
-still held release 1.4's record of that level (setup -1.117 ns and
-266,662 um2); its 91 figures equal this checkout's but the RTL simulation's
-run time, and its frozen check, with met4 and via3 held, passed 11 of 11
-items. The run was stopped before the final revision's ECO level and the
-lost-count runs, so their verdicts rest on the runs in this checkout. The `lock` check is not applicable
-outside the project's own checkout. CI (`.ci/run` on a clean clone of
-commit 414d505, with an empty HOME, beside the clean-clone run and three
-whole sign-off runs) passed in 14 minutes 9 seconds.
+A clean-clone `make signoff` of the release commit 23c3f1b, with an empty
+HOME, rebuilt and judged all four levels and ran the lost-count runs
+(`runs/signoff_release_1_5.rst`). Every layout came out byte for byte as
+in this checkout (final DEFs 9d7686f8... base, 28e373e5... final revision,
+c6984549... base ECO 1, b906b37a... final ECO 1), and every verdict above
+was given again: SIGNOFF OPEN at all four levels, the two revisions on the
+die-area goal alone and the ECO levels on that goal and the same 7 and 24
+slew pins. Every figure but the RTL simulation's run time equals those of
+the record runs, the record check passed at each level, and the base ECO
+level's frozen check, with met4 and via3 held, passed 11 of 11 items.
+The four lost-count runs of all three rounds passed, 196,630 error frames
+each, and the whole run took 5 hours 15 minutes. So `make signoff` itself
+ends in an error, as it does until every
+level gives SIGNOFF PASS. The `lock` check is not applicable outside the
+project's own checkout. An earlier clean-clone run of commit 9babfe3 had
+reproduced the base, final and base ECO levels and was stopped before the
+rest. The commits after 23c3f1b change only documents and run records. CI
+(`.ci/run` on a clean clone of commit dc1226c, with an empty HOME, beside
+the clean-clone run) passed in 14 minutes 18 seconds.
 
 Release 1.4 made ECO 1 on the release 1.3 layouts (`runs/eco1.rst`, first
 part). Both levels missed setup (-1.117 and -6.664 ns at the slow corner),
@@ -239,7 +241,7 @@ Other weaknesses, not rows of their own:
 
 - The base's `core_clk` registers spread over 0.65 ns at the slow corner in
   the clock report, 51 ps over the plan's 0.6 ns (output-queue entry 13
-  behind its gate copy in zone 45 east). Sign-off's port skew, hold and
+  below its clock gate in zone 34 east). Sign-off's port skew, hold and
   clock checks pass.
 - ECO 1 in the final revision uses met4, so met4 and via3 are held only in
   the base level's frozen check.
@@ -275,12 +277,6 @@ Other weaknesses, not rows of their own:
   sign-off's all-ones start.
 - Equivalence with the RTL rests on random simulation for about 200 of
   3,450 registers (base) and 3,817 (final revision).
-- The layout figures of `doc/integration.rst` outside its ECO 1 section
-  are release 1.3's and were not renewed.
-- The clean-clone `make signoff` of this release did not reach every level
-  before the release was cut (see Release), so the ECO levels' verdicts
-  that it did not reach, and the lost-count runs, rest on the runs in this
-  checkout.
 
 ## Building
 
