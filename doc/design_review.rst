@@ -7,7 +7,10 @@ Rows R18 to R26 come from the same kind of review of the changed clock plan
 of release 1.1 (:doc:`floorplan`, Clock entry), on the requirements and the
 plan documents alone. Rows R27 to R29 come from the same review of the
 changed data flow of release 1.2, in which the back end reads the context at
-hand-off. Each
+hand-off. Rows R30 to R38 come from the same review of release 1.6's
+gating of the SRAM port clocks and of the table port's read registers
+(:doc:`specification`, SRAM clocks), on the requirements, the change and the
+SRAM's locked simulation model alone. Each
 finding below gives the failing case, its severity, what the design does about
 it, and the testbench run or flow run that covers it. Testbench runs are named
 by their ``+test=`` argument.
@@ -166,3 +169,48 @@ by their ``+test=`` argument.
      - moderate
      - The change does not bring the specification's outline back and should not be argued from it. The die-area miss stays in ``signoff/pending``, and the change is judged by what it does in the built floorplan, whose last overflow is the output queue in the east strip.
      - The attempts at the outline with the changed netlist (variants ``oa``, ``ob``, ``oc``): at least 63,372 tracks of overflow in every one, rows 67% to 90% full (``runs/outline_attempts.rst``).
+   * - R30
+     - If the tree balanced a port's clock gate as a plain sink, each macro pin would arrive a gate delay late, 0.36 to 0.41 ns at the slow corner and 0.12 ns at the fast one. Hold at the macro inputs would fall (``u_ctx_ram4`` ``din0`` from +0.165 to about +0.045 ns fast, and 174 of 570 macro inputs under 0.27 ns today, so hold repair would pad them in the crowded channels), and reads launched from the macro's falling edge would lose about 0.4 ns (``dout1`` to ``response_data`` from +1.02 to about +0.6 ns in the final revision).
+     - moderate
+     - The macro pin is the point the tree balances: the tree builder builds the trees behind the gates first, an early macro pin gets delay buffers behind its gate, and a gate that routing makes late moves up its tap tree with the ECO stage's rule for late gates. The specification states the enable's budget against the gate's earlier edge (0.6 to 0.8 ns of the selects' 1.5 ns and more).
+     - The clock report's SRAM pins from the register mean and sign-off's hold at the fast corner and setup at the slow corner on both release 1.6 layouts (``runs/power.rst``, section Layouts)
+   * - R31
+     - The change gave 45.6 mW as the macros' power in release 1.5's report; the report gives 125.7 mW in the macros and 140.2 mW in all, 80 mW of which is the 8 mW a macro that sign-off adds and no gating changes.
+     - moderate
+     - The specification gives both figures and predicts the fall against each.
+     - ``runs/power.rst``: the prediction from the access rates against sign-off's power check on the unchanged workload, both revisions
+   * - R32
+     - The change put each gate beside ``clk0`` on the macro's west side; the strip between a macro column and the die edge has no rows, ``clk0`` sits 41.5 um from the macro's corner, and the mirrored macros have the pins on other sides.
+     - minor
+     - Each gate stands in the channel row nearest its pin, in that pin's zone.
+     - The clock tree stage's check that no clock net but the trunk has pins on both sides of a macro row, which stops the flow
+   * - R33
+     - The AXI-reset row said the selects stay idle; the core domain goes on with its frames, and one window access granted before the core side sees the reset completes.
+     - minor
+     - The row now says that the clocks follow the selects as in functional mode.
+     - ``axi_reset`` and ``reset_sweep`` on the RTL and both netlists
+   * - R34
+     - The prediction counted a deselect edge after every table write on all four banks, since they share one write enable; about 0.005 mW too much.
+     - minor
+     - A bank counts no more write bursts than it has selects (``scripts/sram_clock_power.py``).
+     - ``runs/power.rst``, prediction table
+   * - R35
+     - With a reset on the read registers' enables, a core reset that begins at the edge that samples a read clears the enable, and the register keeps the older word until the next read of that bank, up to 10 cycles after the reset in the review's simulation; the ungated register took the new word. No consumer takes it, since the engines, back end and window all reset at that edge.
+     - moderate
+     - The enables take no reset: the selects are idle in reset, so the enables clear at its first edge, and a read sampled as a reset begins still reaches its register.
+     - The review's side-by-side simulation of the gated and ungated table port, 78 random resets with no differing cycle; in the project, ``core_reset``, ``reset_sweep`` and ``reset_random`` on the RTL and both netlists, which check what the consumers take, not the register itself
+   * - R36
+     - A mutant that holds a gate's enable high, or drops a term that only stops clock edges (``web0`` in a read register's enable, ``wrote`` or the reset in a port's enable), changes only power: no run of the bench can fail on it, and the equivalence check proves the netlist equal to the gated RTL, not to the ungated one.
+     - moderate
+     - None in the design. Such a mutant is listed in ``tb/mutants.rst`` as equivalent wherever sign-off draws one; the bench is locked for this release, so no power-aware check is added to it.
+     - Not covered by a test: listed as open in ``tb/mutants.rst``
+   * - R37
+     - The specification said the search loop is not changed; its read registers are behind gates too, and the loop's clocks now part at the gates, about 0.04 to 0.07 ns of added derate on a path that was the final revision's worst in release 1.2.
+     - minor
+     - The specification says so, and sign-off times the loop at the slow corner.
+     - Sign-off's setup at the slow corner on both release 1.6 layouts
+   * - R38
+     - Cases worked through with no fault found: the enables' setup (table port-1 selects about 6.9 to 7.4 ns, port-0 selects about 0.65 to 1.26 ns) and hold (0.17 ns and more at the fast corner); read data held while a port's clock stops; the search loop; write then stop, a port-1 read of the written word 1, 2 and 10 cycles later, a port-0 read then stop, back-to-back writes, a write in the last cycle before a reset; the model's ``checked`` flag and unknown values before each port's first edge; scan shift, core and AXI resets alone and together, power-up in reset and ``test_mode``; two engines on one bank in consecutive slots, engine 2 beside a point read, a window read right after a window write of the same word.
+     - none
+     - None needed.
+     - ``workload``, ``collisions``, ``core_reset``, ``axi_reset``, ``reset_sweep`` and ``reset_random`` on the RTL and both netlists; the scan shift and four-state simulations; sign-off's setup, hold and clock-gate checks at the slow and fast corners

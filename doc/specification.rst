@@ -581,7 +581,8 @@ selects are idle. SRAM contents survive both resets. The
 behaviour at the ports during and after each reset is in :doc:`interface`.
 
 Clock gates use ``clock_gate`` with ``scan_en`` on the test enable. They gate
-each engine, the back end, the output queue's storage and the register groups.
+each engine, the back end, the output queue's storage, the register groups
+and each SRAM port (below).
 The ``core_clk`` tree runs as a trunk up the spine to one tap for each half of
 each channel, and a gate whose registers lie in several of these zones is
 copied into each. The plan, the slew aim and the targets for the tree's
@@ -592,6 +593,112 @@ Scan uses four chains of equal length, stitched by location after global
 placement, with a lockup latch where a chain passes between the two clock
 trees. The scan ports stand in the RTL with the outputs tied low until
 stitching.
+
+SRAM clocks
+~~~~~~~~~~~
+
+The SRAM view charges the same energy on every edge of ``clk0`` and ``clk1``,
+selected or not: 13.8 pJ an edge, 2.28 mW a port and 4.56 mW a macro at
+82.5 MHz, which is 45.6 mW for the ten macros. Release 1.5's power report on
+the workload gives 140.2 mW in all and 125.7 mW in the macros, of which
+80 mW is the 8 mW a macro that sign-off adds for the IR-drop rule, which no
+gating changes, and 45.6 mW is the clock pins' own power. The context macros are read and written a few cycles a frame,
+and the table macros' port 0 serves engine 2, the point reads and the table
+window, so each port's clock runs only in the cycles that need it. Each
+``sram_512x32`` wrapper gates its two ports through ``clock_gate`` cells of
+its own, on ``core_clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Port 0 (``clk0``)
+     - Port 1 (``clk1``)
+   * - Functional mode
+     - runs in a cycle whose edge samples ``csb0`` low, and in the cycle after
+       a write (``csb0`` and ``web0`` low), whose edge registers the deselect
+     - runs in a cycle whose edge samples ``csb1`` low
+   * - Scan shift (``scan_en`` high)
+     - runs every cycle, through the gate's test enable
+     - runs every cycle, through the gate's test enable
+   * - Core reset (``core_reset_n`` low, and the pin in ``test_mode``)
+     - runs every cycle, so that the macro registers the idle select that the
+       reset sets
+     - the same
+   * - AXI reset alone
+     - follows the selects as in functional mode: the core domain goes on
+       with its frames (engine, point and context reads, write-backs), and a
+       window access already granted before the core side sees the AXI
+       domain in reset completes
+     - the same
+   * - AXI table window
+     - a window read or write selects the bank's port 0, and a write is
+       followed by the deselect cycle
+     - a window write to the word that port 1 reads in the same cycle waits,
+       as before; port 1 runs for the engines' reads alone
+   * - AXI context window
+     - a commit selects all six port-0s together (one write and its deselect
+       cycle); the staging of words 0 to 4 does not touch the macros
+     - a window read selects all six port-1s for one cycle
+
+The enable of each gate is the select itself (``!csb0``, ``!csb1``), a
+register of the last edge's write (``wrote``, reset low), and the inverted
+core reset. Every select comes from registers through a few gates (the
+context port's select registers; the table port's slot parity, the engines'
+issue registers and the port-0 grant), so the enable settles well ahead of
+the gate's own clock edge, which comes ahead of the macro's pin by the gate's
+delay. Each gate stands in the channel row nearest its macro pin (the strip
+between a macro column and the die edge has no rows), and is a sink of the
+tree in that pin's zone. The macro pin, not the gate, is what the tree
+balances: the tree builder builds the trees behind the gates first, so each
+tap tree takes the gate's own delay into account, a macro pin that still
+arrives early gets delay buffers behind its gate, and one that routing makes
+late moves up the tree with its gate by the ECO stage's rule for late gates
+(:doc:`floorplan`, section Clock entry). The gate's enable is then timed
+against a clock edge one gate delay (0.34 to 0.40 ns at the slow corner)
+ahead of the macro pin, and with the gate's setup of 0.31 to 0.48 ns at the
+slow corner against the macro's 0.10 ns, the selects lose some 0.6 to
+0.8 ns of their slack of 1.5 ns and more.
+
+Read data. The design takes a macro's read data at the rising edge after the
+read (the table read registers, the word-0 register, the hand-off and window
+read paths), and a stopped clock changes nothing in the macro, as a
+deselected edge does not: its data outputs keep the last read's word.
+
+The deselect cycle after a write keeps the macro's registered select and
+write enable in step with the pins. Without it, a port-0 clock that stops
+right after a write leaves the write registered, and a port-1 read of that
+word later would meet it in the SRAM view's collision check.
+
+Read registers. The table port's read registers (256 flops, four banks of
+two ports) took the macros' data outputs at every edge, 0.92 mW on the
+workload in release 1.5's power report, the largest share of the flops
+that run on the ungated clock. Since a data output holds between reads of
+its port, each bank's register of a port now takes it only at the edge
+after that port read the bank (``csb`` low and, for port 0, ``web0`` high at
+the last edge), through a ``clock_gate`` of its own. Its contents in every
+cycle are those of the ungated register: the last read's word. The
+enables take no reset, since the selects are idle in reset and clear them
+at its first edge, so a read sampled at the edge where a core reset begins
+still reaches its register. The saving is about 0.8 mW on the workload
+(an estimate before the run: 0.92 mW less the 42% of the clock edges
+that bank 0 and bank 3 still take, the eight gates and their eight enable
+flops).
+
+The shell search loop keeps its registers: its address path (issue
+register, slot multiplexer, macro pins) and its data path (read register,
+bank select, compare-subtract). Its clocks change: the macro's clock pins
+and the read registers now hang behind gates, so the launch and capture
+clocks of the loop and of the half-cycle path from the macro to the read
+register part at the gates, which adds some 0.04 to 0.07 ns of derate
+(5% of 0.7 to 1.4 ns of clock path that they no longer share). Sign-off
+times these paths at the slow corner as any other.
+
+Neither kind of gate changes what any output shows, so a mutant that holds a
+gate's enable high, or that drops a term that only stops clock edges
+(``web0`` in a read register's enable, ``wrote`` or the reset in a port's),
+changes only power and no test can catch it. Such mutants are listed as
+equivalent where sign-off draws them.
 
 Outline
 -------

@@ -17,10 +17,13 @@ and ``context_port`` (``u_context_port``), and the ten ``sram_512x32``
 wrappers: ``u_ctx_ram0`` to ``u_ctx_ram5`` and
 ``u_tbl_ram0`` to ``u_tbl_ram3``.
 
-``sram_512x32`` has the macro's two ports with the same names and widths
-(``clk0, csb0, web0, wmask0[3:0], addr0[8:0], din0[31:0], dout0[31:0],
-clk1, csb1, addr1[8:0], dout1[31:0]``, chip selects and write enable active
-low). Read data comes after the falling edge that follows the sampling edge
+``sram_512x32`` has ``clk`` (``core_clk``), ``rst_n`` (the core domain's
+reset), ``scan_en``, and the macro's two ports with the same names and widths
+but for the clocks (``csb0, web0, wmask0[3:0], addr0[8:0], din0[31:0],
+dout0[31:0], csb1, addr1[8:0], dout1[31:0]``, chip selects and write enable
+active low). It gates each port's clock through a ``clock_gate`` of its own
+(``u_port0_gate``, ``u_port1_gate``) by that port's select, as the SRAM clocks
+section of the specification gives. Read data comes after the falling edge that follows the sampling edge
 and is held until the next read on that port, so it is captured at the next
 rising edge. A port-0 write and a port-1 read of the same word in one cycle
 give undefined read data.
