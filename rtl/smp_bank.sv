@@ -295,6 +295,7 @@ module smp_bank #(
         .clk(core_clk),
         .rst_n(core_reset_n),
         .rst_n_pin(core_rst_n),
+        .scan_en(scan_en),
         .eng_slot(eng_slot),
         .eng_rd_req(eng_rd_req),
         .eng_rd_addr(eng_rd_addr),
@@ -415,84 +416,90 @@ module smp_bank #(
     // Port 0 only writes. Port 1 serves the frame reads and the AXI context
     // reads.
     sram_512x32 u_ctx_ram0 (
-        .clk0(core_clk),
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .csb0(ctx_csb0[0]),
         .web0(ctx_web0[0]),
         .wmask0(ctx_wmask0[3:0]),
         .addr0(ctx_addr0[8:0]),
         .din0(ctx_din0[31:0]),
         .dout0(),
-        .clk1(core_clk),
         .csb1(ctx_csb1[0]),
         .addr1(ctx_addr1[8:0]),
         .dout1(ctx_dout1[31:0])
     );
 
     sram_512x32 u_ctx_ram1 (
-        .clk0(core_clk),
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .csb0(ctx_csb0[1]),
         .web0(ctx_web0[1]),
         .wmask0(ctx_wmask0[7:4]),
         .addr0(ctx_addr0[17:9]),
         .din0(ctx_din0[63:32]),
         .dout0(),
-        .clk1(core_clk),
         .csb1(ctx_csb1[1]),
         .addr1(ctx_addr1[17:9]),
         .dout1(ctx_dout1[63:32])
     );
 
     sram_512x32 u_ctx_ram2 (
-        .clk0(core_clk),
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .csb0(ctx_csb0[2]),
         .web0(ctx_web0[2]),
         .wmask0(ctx_wmask0[11:8]),
         .addr0(ctx_addr0[26:18]),
         .din0(ctx_din0[95:64]),
         .dout0(),
-        .clk1(core_clk),
         .csb1(ctx_csb1[2]),
         .addr1(ctx_addr1[26:18]),
         .dout1(ctx_dout1[95:64])
     );
 
     sram_512x32 u_ctx_ram3 (
-        .clk0(core_clk),
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .csb0(ctx_csb0[3]),
         .web0(ctx_web0[3]),
         .wmask0(ctx_wmask0[15:12]),
         .addr0(ctx_addr0[35:27]),
         .din0(ctx_din0[127:96]),
         .dout0(),
-        .clk1(core_clk),
         .csb1(ctx_csb1[3]),
         .addr1(ctx_addr1[35:27]),
         .dout1(ctx_dout1[127:96])
     );
 
     sram_512x32 u_ctx_ram4 (
-        .clk0(core_clk),
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .csb0(ctx_csb0[4]),
         .web0(ctx_web0[4]),
         .wmask0(ctx_wmask0[19:16]),
         .addr0(ctx_addr0[44:36]),
         .din0(ctx_din0[159:128]),
         .dout0(),
-        .clk1(core_clk),
         .csb1(ctx_csb1[4]),
         .addr1(ctx_addr1[44:36]),
         .dout1(ctx_dout1[159:128])
     );
 
     sram_512x32 u_ctx_ram5 (
-        .clk0(core_clk),
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .csb0(ctx_csb0[5]),
         .web0(ctx_web0[5]),
         .wmask0(ctx_wmask0[23:20]),
         .addr0(ctx_addr0[53:45]),
         .din0(ctx_din0[191:160]),
         .dout0(),
-        .clk1(core_clk),
         .csb1(ctx_csb1[5]),
         .addr1(ctx_addr1[53:45]),
         .dout1(ctx_dout1[191:160])
@@ -500,56 +507,60 @@ module smp_bank #(
 
     // table macros, bank b in macro b
     sram_512x32 u_tbl_ram0 (
-        .clk0(core_clk),
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .csb0(tbl_csb0[0]),
         .web0(tbl_web0[0]),
         .wmask0(tbl_wmask0[3:0]),
         .addr0(tbl_addr0[8:0]),
         .din0(tbl_din0[31:0]),
         .dout0(tbl_dout0[31:0]),
-        .clk1(core_clk),
         .csb1(tbl_csb1[0]),
         .addr1(tbl_addr1[8:0]),
         .dout1(tbl_dout1[31:0])
     );
 
     sram_512x32 u_tbl_ram1 (
-        .clk0(core_clk),
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .csb0(tbl_csb0[1]),
         .web0(tbl_web0[1]),
         .wmask0(tbl_wmask0[7:4]),
         .addr0(tbl_addr0[17:9]),
         .din0(tbl_din0[63:32]),
         .dout0(tbl_dout0[63:32]),
-        .clk1(core_clk),
         .csb1(tbl_csb1[1]),
         .addr1(tbl_addr1[17:9]),
         .dout1(tbl_dout1[63:32])
     );
 
     sram_512x32 u_tbl_ram2 (
-        .clk0(core_clk),
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .csb0(tbl_csb0[2]),
         .web0(tbl_web0[2]),
         .wmask0(tbl_wmask0[11:8]),
         .addr0(tbl_addr0[26:18]),
         .din0(tbl_din0[95:64]),
         .dout0(tbl_dout0[95:64]),
-        .clk1(core_clk),
         .csb1(tbl_csb1[2]),
         .addr1(tbl_addr1[26:18]),
         .dout1(tbl_dout1[95:64])
     );
 
     sram_512x32 u_tbl_ram3 (
-        .clk0(core_clk),
+        .clk(core_clk),
+        .rst_n(core_reset_n),
+        .scan_en(scan_en),
         .csb0(tbl_csb0[3]),
         .web0(tbl_web0[3]),
         .wmask0(tbl_wmask0[15:12]),
         .addr0(tbl_addr0[35:27]),
         .din0(tbl_din0[127:96]),
         .dout0(tbl_dout0[127:96]),
-        .clk1(core_clk),
         .csb1(tbl_csb1[3]),
         .addr1(tbl_addr1[35:27]),
         .dout1(tbl_dout1[127:96])
