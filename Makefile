@@ -19,7 +19,7 @@ export SRAM_LIB = $(FLOW_DIR)/libs/$(SRAM_NAME).lib
 
 .PHONY: all floorplan pdn place groute timing-placed picture picture-spares check-floorplan test-check-floorplan \
   check-macro-resets test-check-macro-resets ci ci-function early clean-flow signoff FORCE picture-routed layout-picture \
-  scan-stitch model-test model-precision test-detours mutant-miters
+  scan-stitch model-test model-precision test-detours mutant-miters power-window
 
 all: groute timing-placed picture check-floorplan
 
@@ -268,7 +268,16 @@ ci:
 # project's own checks and the lost-count runs of all three rounds. All four
 # are built and judged before the verdicts are read, and anything short of
 # SIGNOFF PASS at any, or a failed lost-count run, fails the target.
-signoff: final
+#
+# The base floorplan comes first, since the final revision starts from it.
+# Then the two revisions are laid out side by side, and the four levels are
+# judged side by side (SIGNOFF_LEVELS at a time), each ECO level on its own
+# revision's routed layout. The lost-count runs take the ECO netlists last.
+SIGNOFF_LEVELS ?= 4
+
+.PHONY: signoff-base signoff-layouts
+
+signoff-base: final
 	$(MAKE) clock-report check-floorplan
 	$(MAKE) check-floorplan CHECK_FLOORPLAN_STAGE=final
 	$(MAKE) scan-shift-sim SCAN_NETLIST=$(FLOW_DIR)/final/$(DESIGN_NAME).v
@@ -276,9 +285,13 @@ signoff: final
 	mkdir -p build/signoff
 	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$(DESIGN_NAME) 2>&1 \
 	  | tee build/signoff/$(DESIGN_NAME).log || true
-	$(MAKE) final-signoff
-	$(MAKE) eco1-signoff
-	$(MAKE) final-eco1-signoff
+
+signoff-layouts:
+	$(MAKE) floorplan
+	$(MAKE) -j2 -O final final-layout
+
+signoff: signoff-layouts
+	$(MAKE) -j$(SIGNOFF_LEVELS) -O signoff-base final-signoff eco1-signoff final-eco1-signoff
 	rm -f build/lost_count/passed
 	$(MAKE) eco1-lost-count && touch build/lost_count/passed || true
 	tail -n 1 build/signoff/$(DESIGN_NAME).log build/signoff/$(DESIGN_NAME)-final.log \
@@ -288,6 +301,26 @@ signoff: final
 	tail -n 1 build/signoff/$(DESIGN_NAME)-eco1.log | grep -q "^SIGNOFF PASS"
 	tail -n 1 build/signoff/$(DESIGN_NAME)-final-eco1.log | grep -q "^SIGNOFF PASS"
 	test -f build/lost_count/passed
+
+# Times of the workload run's phases, for the power windows (runs/power.rst):
+# the bench unchanged, inside a probe that watches its ports. The final
+# revision's target (eco/final.mk) runs it on the patched copy.
+POWER_WINDOW_DIR ?= build/power_window
+POWER_WINDOW_SOURCES ?= $(SYNTH_SOURCES)
+POWER_WINDOW_SRC ?= .
+.PHONY: power-window
+power-window:
+	rm -rf $(POWER_WINDOW_DIR)
+	mkdir -p $(POWER_WINDOW_DIR)
+	$(SIM_PROGRAM) --Mdir $(POWER_WINDOW_DIR)/obj -o probe --top-module window_probe \
+	  -I$(POWER_WINDOW_SRC)/tb -I$(POWER_WINDOW_SRC)/rtl $(POWER_WINDOW_SOURCES) \
+	  tb/models/sky130_clock_gates.sv tb/models/$(SRAM_NAME).sv $(POWER_WINDOW_SRC)/tb/smp_bank_tb.sv tests/power/window_probe.sv \
+	  > $(POWER_WINDOW_DIR)/build.log 2>&1 || { tail -n 20 $(POWER_WINDOW_DIR)/build.log; exit 1; }
+	$(POWER_WINDOW_DIR)/obj/probe +test=workload +cases=$(POWER_WINDOW_SRC)/tests/cases $(SIM_PROGRAM_RUN) \
+	  > $(POWER_WINDOW_DIR)/run.log 2>&1 || true
+	grep "^WINDOW\|^FIGURE\|^BENCH" $(POWER_WINDOW_DIR)/run.log
+	grep -q "^BENCH PASS" $(POWER_WINDOW_DIR)/run.log
+	test $$(grep -c "^WINDOW" $(POWER_WINDOW_DIR)/run.log) -eq 5
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/floorplan $(FLOW_DIR)/pdn $(FLOW_DIR)/place $(FLOW_DIR)/scan_stitch $(FLOW_DIR)/groute $(FLOW_DIR)/cts $(FLOW_DIR)/route $(FLOW_DIR)/final \

@@ -55,6 +55,12 @@ final-synth: $(FINAL_DESIGN)
 FINAL_SOURCES = $(shell test -f $(FINAL_DESIGN) && python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FINAL_DESIGN))
 FINAL_MAKE = $(MAKE) FLOW_VARIANT=final SYNTH_SOURCES="$(FINAL_SOURCES)"
 
+# phases of the final revision's workload run, for its power windows
+.PHONY: final-power-window
+final-power-window: $(FINAL_DESIGN)
+	$(MAKE) power-window POWER_WINDOW_DIR=build/power_window_final POWER_WINDOW_SRC=$(FINAL_SRC) \
+	  POWER_WINDOW_SOURCES="$(FINAL_SOURCES)"
+
 .PHONY: final-layout final-signoff
 
 final-layout: $(FINAL_DESIGN) build/flow/base/floorplan/$(DESIGN_NAME).def
