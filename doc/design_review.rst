@@ -197,15 +197,15 @@ by their ``+test=`` argument.
    * - R35
      - With a reset on the read registers' enables, a core reset that begins at the edge that samples a read clears the enable, and the register keeps the older word until the next read of that bank, up to 10 cycles after the reset in the review's simulation; the ungated register took the new word. No consumer takes it, since the engines, back end and window all reset at that edge.
      - moderate
-     - The enables take no reset: the selects are idle in reset, so the enables clear at its first edge, and a read sampled as a reset begins still reaches its register.
-     - The review's side-by-side simulation of the gated and ungated table port, 78 random resets with no differing cycle; in the project, ``core_reset``, ``reset_sweep`` and ``reset_random`` on the RTL and both netlists, which check what the consumers take, not the register itself
+     - The enables were to take no reset. The read-register gates were then withdrawn for this release, because the first base netlist with them placed the output queue below its pins and overflowed the east strip (:doc:`specification`, SRAM clocks), so the read registers stay on the ungated clock as in release 1.5.
+     - Nothing left to cover: the registers are as in release 1.5, which ``core_reset``, ``reset_sweep`` and ``reset_random`` run on the RTL and both netlists
    * - R36
-     - A mutant that holds a gate's enable high, or drops a term that only stops clock edges (``web0`` in a read register's enable, ``wrote`` or the reset in a port's enable), changes only power: no run of the bench can fail on it, and the equivalence check proves the netlist equal to the gated RTL, not to the ungated one.
+     - A mutant that holds an SRAM port gate's enable high, or drops a term that only stops clock edges (``wrote`` or the reset in a port's enable), changes only power: no run of the bench can fail on it, and the equivalence check proves the netlist equal to the gated RTL, not to an ungated one. The same held for the withdrawn read-register gates (``web0`` in their enable).
      - moderate
      - None in the design. Such a mutant is listed in ``tb/mutants.rst`` as equivalent wherever sign-off draws one; the bench is locked for this release, so no power-aware check is added to it.
      - Not covered by a test: listed as open in ``tb/mutants.rst``
    * - R37
-     - The specification said the search loop is not changed; its read registers are behind gates too, and the loop's clocks now part at the gates, about 0.04 to 0.07 ns of added derate on a path that was the final revision's worst in release 1.2.
+     - The change said the search loop is not changed; its macro's clock pins are behind gates, so the clocks of the macro and of the registers on either side of it part at the gates and take some 0.02 to 0.04 ns more derate (about 0.04 to 0.07 ns with the withdrawn read-register gates as well), on a path that was the final revision's worst in release 1.2.
      - minor
      - The specification says so, and sign-off times the loop at the slow corner.
      - Sign-off's setup at the slow corner on both release 1.6 layouts

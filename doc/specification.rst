@@ -671,34 +671,29 @@ right after a write leaves the write registered, and a port-1 read of that
 word later would meet it in the SRAM view's collision check.
 
 Read registers. The table port's read registers (256 flops, four banks of
-two ports) took the macros' data outputs at every edge, 0.92 mW on the
-workload in release 1.5's power report, the largest share of the flops
-that run on the ungated clock. Since a data output holds between reads of
-its port, each bank's register of a port now takes it only at the edge
-after that port read the bank (``csb`` low and, for port 0, ``web0`` high at
-the last edge), through a ``clock_gate`` of its own. Its contents in every
-cycle are those of the ungated register: the last read's word. The
-enables take no reset, since the selects are idle in reset and clear them
-at its first edge, so a read sampled at the edge where a core reset begins
-still reaches its register. The saving is about 0.8 mW on the workload
-(an estimate before the run: 0.92 mW less the 42% of the clock edges
-that bank 0 and bank 3 still take, the eight gates and their eight enable
-flops).
+two ports) take the macros' data outputs at every edge on the ungated clock,
+0.92 mW on the workload in release 1.5's power report, the largest share of
+the flops that run on the ungated clock. Gating each bank's register of a
+port by the read of that bank would save about 0.8 mW, and keeps their
+contents, since a data output holds between reads. The first base netlist
+of release 1.6 with those gates placed the output queue in the channel
+below its pins, beside row 3, and overflowed the east strip's full tracks by
+up to 215% at placement, where the same netlist without them routes; so the
+read registers stay on the ungated clock in this release
+(``runs/power.rst``).
 
 The shell search loop keeps its registers: its address path (issue
 register, slot multiplexer, macro pins) and its data path (read register,
-bank select, compare-subtract). Its clocks change: the macro's clock pins
-and the read registers now hang behind gates, so the launch and capture
-clocks of the loop and of the half-cycle path from the macro to the read
-register part at the gates, which adds some 0.04 to 0.07 ns of derate
-(5% of 0.7 to 1.4 ns of clock path that they no longer share). Sign-off
-times these paths at the slow corner as any other.
+bank select, compare-subtract). The macro's clock pins now hang behind
+gates, so the clocks of the macro and of the registers on either side of it
+part at the gates, which adds some 0.02 to 0.04 ns of derate (5% of the
+gate's 0.34 to 0.40 ns and its wire at the slow corner). Sign-off times
+these paths at the slow corner as any other.
 
-Neither kind of gate changes what any output shows, so a mutant that holds a
-gate's enable high, or that drops a term that only stops clock edges
-(``web0`` in a read register's enable, ``wrote`` or the reset in a port's),
-changes only power and no test can catch it. Such mutants are listed as
-equivalent where sign-off draws them.
+A port's gate changes nothing that any output shows, so a mutant that holds
+its enable high, or drops a term that only stops clock edges (``wrote`` or
+the reset), changes only power and no test can catch it. Such mutants are
+listed as equivalent where sign-off draws them.
 
 Outline
 -------

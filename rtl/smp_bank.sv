@@ -295,7 +295,6 @@ module smp_bank #(
         .clk(core_clk),
         .rst_n(core_reset_n),
         .rst_n_pin(core_rst_n),
-        .scan_en(scan_en),
         .eng_slot(eng_slot),
         .eng_rd_req(eng_rd_req),
         .eng_rd_addr(eng_rd_addr),

@@ -9,7 +9,6 @@ module table_port #(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  rst_n_pin,
-  input  logic                  scan_en,
 
   output logic [ENGINES-1:0]    eng_slot,
   input  logic [ENGINES-1:0]    eng_rd_req,
@@ -112,47 +111,12 @@ module table_port #(
   end
 
   // read registers
-  // A macro's data output holds between reads of its port, so each bank's
-  // register of a port takes it only at the edge after that port read the
-  // bank, through a clock gate of its own. A port-0 write leaves the data
-  // output as it was and opens no gate.
   logic [127:0] port1_data;
   logic [127:0] port0_data;
-  logic [3:0]   port1_read;
-  logic [3:0]   port0_read;
-  logic [3:0]   port1_clk;
-  logic [3:0]   port0_clk;
 
-  // The enables take no reset: the selects are idle in reset, so they clear
-  // at its first edge, and a read sampled at the edge where a reset begins
-  // still reaches its register, as it would without the gates.
   always_ff @(posedge clk) begin
-    port1_read <= ~tbl_csb1;
-    port0_read <= ~tbl_csb0 & tbl_web0;
-  end
-
-  for (genvar b = 0; b < 4; b++) begin : gen_read
-    clock_gate u_port1_gate (
-      .clk(clk),
-      .enable(port1_read[b]),
-      .test_enable(scan_en),
-      .gated_clk(port1_clk[b])
-    );
-
-    clock_gate u_port0_gate (
-      .clk(clk),
-      .enable(port0_read[b]),
-      .test_enable(scan_en),
-      .gated_clk(port0_clk[b])
-    );
-
-    always_ff @(posedge port1_clk[b]) begin
-      port1_data[32*b +: 32] <= tbl_dout1[32*b +: 32];
-    end
-
-    always_ff @(posedge port0_clk[b]) begin
-      port0_data[32*b +: 32] <= tbl_dout0[32*b +: 32];
-    end
+    port1_data <= tbl_dout1;
+    port0_data <= tbl_dout0;
   end
 
   // engine read data
