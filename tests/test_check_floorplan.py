@@ -156,6 +156,83 @@ class CheckFloorplan(unittest.TestCase):
         path = self.patched(r"^(\s*- spare_c13_buf_8_0) sky130_fd_sc_hd__buf_8 ", r"\1 sky130_fd_sc_hd__buf_2 ")
         self.assert_fails(path, "spare cluster spare_c13 lacks sky130_fd_sc_hd__buf_8")
 
+    def spares(self):
+        """Each spare cell's master, cluster and place in um, from the DEF."""
+        found = re.findall(r"^\s*- ((spare_c\d+)_\S+) (\S+) .*?\+ (?:PLACED|FIRM|FIXED) \( (\S+) (\S+) \)",
+                           self.text, re.M)
+        return [(name, cluster, master, int(x) / 1000, int(y) / 1000) for name, cluster, master, x, y in found]
+
+    def moved_to(self, names, target):
+        text = self.text
+        for name in names:
+            text = re.sub(r"^(\s*- %s \S+ .*?\+ (?:PLACED|FIRM|FIXED) \( )\S+ \S+ \)" % re.escape(name),
+                          r"\g<1>%s %s )" % target, text, count=1, flags=re.M)
+        return self.written(text)
+
+    def corner_spot(self):
+        # the tie of the kit cluster farthest north-east, as a DEF location
+        found = re.findall(r"^\s*- spare_c\d+_tie \S+ .*?\+ (?:PLACED|FIRM|FIXED) \( (\S+) (\S+) \)", self.text, re.M)
+        return max(found, key=lambda place: int(place[0]) + int(place[1]))
+
+    def test_spine_repeater_moved(self):
+        # The repeater of a buffer-only group that stands farthest from every
+        # other spare buf_4 moves to the far corner of the core.
+        spares = self.spares()
+        kinds = {}
+        for _, cluster, master, _, _ in spares:
+            kinds.setdefault(cluster, set()).add(master.split("__")[1])
+        repeaters = [(name, x, y) for name, cluster, master, x, y in spares
+                     if master.endswith("__buf_4") and kinds[cluster] == {"conb_1", "buf_4"}]
+        self.assertTrue(repeaters, "no spine repeater group in the DEF")
+        others = [(x, y) for _, _, master, x, y in spares if master.endswith("__buf_4")]
+
+        def isolation(repeater):
+            _, x, y = repeater
+            return min(abs(x - ox) + abs(y - oy) for ox, oy in others if (ox, oy) != (x, y))
+
+        name, _, _ = max(repeaters, key=isolation)
+        path = self.moved_to([name], self.corner_spot())
+        self.assert_fails(path, "spine points lie more than 50 um from a spare repeater")
+
+    def test_register_file_buffers_moved(self):
+        # Every spare buffer within 150 um of the northmost register of the
+        # register file moves to the far corner of the core.
+        registers = re.findall(r"^\s*- (u_regfile\.\S+) sky130_fd_sc_hd__s?e?df\S* .*?\( (\S+) (\S+) \)",
+                               self.text, re.M)
+        self.assertTrue(registers, "no register of u_regfile in the DEF")
+        _, x, y = max(registers, key=lambda register: int(register[2]))
+        x, y = int(x) / 1000, int(y) / 1000
+        names = [name for name, _, master, bx, by in self.spares()
+                 if master.endswith(("__buf_4", "__buf_8")) and abs(bx - x) + abs(by - y) <= 160]
+        path = self.moved_to(names, self.corner_spot())
+        self.assert_fails(path, "registers of u_regfile have fewer than 16 spare buffers within 150 um")
+
+    def test_spare_members_abut(self):
+        # The left one of two members of a cluster that stand side by side in a
+        # row moves against the right one.
+        widths = {}
+        macro = None
+        for line in open(os.environ["SC_LEF"]):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                widths[macro] = float(words[1])
+                macro = None
+        rows = {}
+        for name, cluster, master, x, y in self.spares():
+            rows.setdefault((cluster, y), []).append((x, name, master))
+        pairs = []
+        for (_, y), members in rows.items():
+            members.sort()
+            for (x, left, master), (right_x, _, _) in zip(members, members[1:]):
+                pairs.append((right_x - x - widths[master], left, right_x - widths[master], y))
+        self.assertTrue(pairs, "no two members of a spare cluster in one row")
+        _, left, x, y = min(pairs)
+        target = (str(round(x * 1000)), str(round(y * 1000)))
+        path = self.moved_to([left], target)
+        self.assert_fails(path, "pairs of spare cluster members stand closer than 0.92 um")
+
     # scan chains
     def test_broken_scan_link(self):
         nets = Nets(self.text)
