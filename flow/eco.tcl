@@ -268,6 +268,23 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $stage_dir/drc.rpt -verbose 1
 set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
+
+# A round whose route ends with markers or antenna violations gets diodes
+# where the antennas need them, as the route stage gives them, and one more
+# call of the router, which goes on from its wires. In the first base of
+# release 1.6 the second round's route left two shorts in the spine and 38
+# nets over the antenna ratio.
+set marker_count [llength [regexp -all -inline -line {^violation type} [read [open $stage_dir/drc.rpt]]]]
+if {$marker_count > 0 || $antenna_count > 0} {
+  puts "eco: the route left $marker_count markers and $antenna_count antenna violations; diodes and one more route"
+  if {$antenna_count > 0} {
+    repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
+    global_connect
+  }
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $stage_dir/drc.rpt -verbose 1
+  set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
+}
 save_stage
 
 # checks that stop the flow
