@@ -168,6 +168,46 @@ foreach clock [all_clocks] {
   }
 }
 
+# enables of the gates in front of the SRAM clock pins and of the table
+# read registers: the worst setup and hold slack at their GATE pins
+set enable_pins {}
+foreach gate [get_cells -hierarchical -filter "is_clock_gate == 1" *] {
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  set sram 0
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $load]]
+    if {[get_property $lib_cell is_macro] || [get_property $lib_cell is_memory]} {
+      set sram 1
+    }
+  }
+  if {$sram || [string match {u_table_port.gen_read*} [get_full_name $gate]]} {
+    lappend enable_pins [get_pins -of_objects $gate -filter "name == GATE"]
+  }
+}
+if {![llength $enable_pins]} {
+  error "no clock gate in front of an SRAM clock pin or a table read register"
+}
+foreach check {max min} label {setup hold} {
+  set worst_slack ""
+  set worst_gate ""
+  foreach pin $enable_pins {
+    set slack [get_property $pin slack_$check]
+    if {$slack eq "" || [string match *INF* $slack]} {
+      continue
+    }
+    if {$worst_slack eq "" || $slack < $worst_slack} {
+      set worst_slack $slack
+      set worst_gate [get_full_name $pin]
+    }
+  }
+  if {$worst_slack eq ""} {
+    puts [format "SRAM and read-register gate enables: %d gates, %s not timed" [llength $enable_pins] $label]
+  } else {
+    puts [format "SRAM and read-register gate enables: %d gates, worst %s slack %+.3f ns at %s" \
+      [llength $enable_pins] $label $worst_slack $worst_gate]
+  }
+}
+
 set over {}
 set worst 0.0
 set worst_pin ""
