@@ -62,7 +62,8 @@ final-eco1-synth: $(FINAL_ECO1_DESIGN)
 # The ECO stage of a variant, on the release layout named by ECO1_START.
 # Met5 and via4 carry the chip grid, and met4 and via3 are held as well, so
 # the changed nets route on met1 to met3. Where the router leaves a short on
-# a changed net there, they are routed again with met4 (runs/eco1.rst).
+# a changed net there, they are routed again with met4 (runs/eco1.rst),
+# which both levels' frozen checks then report, since both hold met4.
 ECO1_START = $(if $(filter final_eco1,$(FLOW_VARIANT)),final,base)
 ECO1_BOTTOM_LAYER = met1
 ECO1_TOP_LAYER = met3

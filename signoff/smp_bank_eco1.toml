@@ -1,5 +1,5 @@
 # smp_bank, base revision with ECO 1 (eco/eco1.mk): a metal-only change on the
-# release 1.5 layout, made with its spare cells
+# release 1.6 layout, made with its spare cells
 include = "signoff/smp_bank.limits.toml"
 name = "smp_bank-$variant"
 design = "build/eco1/design.json"
@@ -12,14 +12,14 @@ synth = "build/flow/eco1/synth/smp_bank.v"
 def = "build/flow/eco1/eco1/smp_bank.def"
 gds = "build/flow/eco1/eco1/smp_bank.gds"
 
-# Base layers, placement and clock tree are those of the release 1.5 layout.
+# Base layers, placement and clock tree are those of the release 1.6 layout.
 # Met5 and via4 carry the chip grid, and the changed nets route on met1 to
 # met3, so met4 and via3 stay as they were too.
 [frozen]
 start = "build/flow/base/final/smp_bank.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["met4", "via3", "met5", "via4"]
-reason = "ECO 1 is a metal-only change of the release 1.5 layout: no cell is added, removed, moved or resized, met4 and the grid on met5 stay, and every pin stays where the release put it."
+reason = "ECO 1 is a metal-only change of the release 1.6 layout: no cell is added, removed, moved or resized, met4 and the grid on met5 stay, and every pin stays where the release put it."
 
 # ECO 1 takes spare cells alone.
 [[goal]]
