@@ -673,31 +673,25 @@ Spare cells
 
 Both revisions carry spare cells, so that a late fix can be made in the
 metal layers alone. ``flow/spares.tcl`` adds them after global placement,
-and every later stage keeps them. The plan comes from ECO 1 (the run record
-"ECO 1: lost error counts on the release 1.3 layouts"). In release 1.3 the
-clusters stood two to a channel half, and the ones nearest the register file
-lay 380 to 550 um from it. The branches to them on the file's weakly driven
-nets cost 2.5 to 7 ns at the slow corner, and no spare buffer stood near the
-drivers to repeat them. The plan is therefore set by distance, and every
-target holds on the placed and on the routed layout of both revisions:
+and every later stage keeps them. The plan comes from ECO 1
+(``runs/eco1.rst``). In release 1.3 the clusters stood two to a channel half,
+and the ones nearest the register file lay 380 to 550 um from it. The
+branches to them on the file's weakly driven nets cost 2.5 to 7 ns at the
+slow corner, and no spare buffer stood near the drivers to repeat them. The
+plan is therefore set by distance, and every target holds on the placed and
+on the routed layout of both revisions:
 
 - every placed register lies within 150 um (Manhattan) of a spare flop,
 - every standard cell lies within 150 um of a cluster that holds the whole
-  kit,
+  kit, and
 - every point of the spine and the channels lies within 150 um of a spare
-  buffer that drives 300 um of wire at the slow corner within the slew limit,
-- every point of the spine lies within 50 um of a spare ``buf_4``,
-- every register of the register file (``u_regfile``) has at least 16 spare
-  buffers (``buf_4`` or ``buf_8``) within 150 um, and
-- two members of one cluster that stand side by side in a row keep two free
-  sites (0.92 um) between them.
+  buffer that drives 300 um of wire at the slow corner within the slew limit.
 
 The reach of 150 um is what a kit gate drives on its own. At the slow corner
 150 um of met2 or met3 and one gate input make about 35 fF, which a
 ``nor2_2`` drives with a rising slew of 0.64 ns and an ``a21oi_2`` with
 0.70 ns, inside the 0.75 ns limit. A patch whose load lies farther away takes
-the spare buffer. The last three targets come from the slew misses that
-ECO 1 left on the release 1.5 layouts (same record, section "Plans").
+the spare buffer.
 
 .. list-table::
    :header-rows: 1
@@ -740,11 +734,10 @@ ECO 1 left on the release 1.5 layouts (same record, section "Plans").
 That is 17 cells and 140.1 um2 a cluster. It holds the base revision's
 lost-count patch of ECO 1 in one cluster, with one more nand2, inv and a21oi.
 The final revision's patch maps onto five nor2, so its fifth came from the
-next cluster, 200 um away. New clock and repair buffers can land anywhere
-on the rows, so the clusters cover every point of the rows, not only the
-cells of the placement at hand. They stand on a lattice that is planned at
-130 um, which leaves 20 um for the spread of a cluster's members after
-legalization:
+next cluster, 200 um away (``runs/eco1.rst``). New clock and repair buffers can land anywhere on the rows, so the
+clusters cover every point of the rows, not only the cells of the placement
+at hand. They stand on a lattice that is planned at 130 um, which leaves
+20 um for the spread of a cluster's members after legalization:
 
 - The spine is 207 um wide (w). Its clusters stand in two columns, a zigzag
   with each column a in from its side and a step s in height between a
@@ -760,92 +753,21 @@ legalization:
   80 um, and six in each half of the 128 um channel between rows 2 and 3,
   52 in all.
 
-Spine repeaters
-~~~~~~~~~~~~~~~
-
-The kit lattice leaves the middle of the spine 80 to 100 um from the
-nearest cluster, and the sides up to 130 um between two clusters of one
-column (136 um to a spare ``buf_4`` on the release 1.5 routed base). That is
-inside the reach of a kit gate but far past what a gate of unit size
-drives. On the release 1.5 base, ECO 1 read the ID decode net of an
-``o2111ai_1`` from about 100 um away, and the net reached 1.10 ns at the
-slow corner.
-
-We size the repeater lattice by that gate. From the slow Liberty tables (at
-an input slew of 0.3 ns) an ``o2111ai_1`` reaches 0.75 ns at 18.6 fF, and
-0.675 ns, the limit less the 10% that the ECO keeps in hand, at 16.2 fF.
-Its own load in that layout was one ``clkbuf_1`` input on 0.7 fF of wire
-(2.8 fF), and a ``buf_4`` input adds 2.4 fF. That leaves 11 fF, or 50 um at
-0.22 fF/um, so every point of the spine must have a spare ``buf_4`` within
-50 um. The common unit-size gates drive more (at 0.675 ns an ``a21oi_1``
-18.9 fF, a ``nor2_1`` 22.3 fF, a ``nand3_1`` 27.4 fF), and the weakest ones
-(``nor4_1``, ``a2111oi_0``) can drive a repeater only from beside it. The
-repeater is a ``buf_4`` because its input is small (2.4 fF against 6.9 fF
-for a ``buf_8``), and it drives 173 fF, about 700 um, within the limit.
-
-Each repeater group is one ``buf_4`` and its tie cell (11.3 um2). The groups
-stand in n columns, e in from the spine's sides and c apart, with spots 2h
-apart in a column and every other column shifted by h. The farthest points
-are a side between two spots (e + h) and the middle between two columns
-halfway between their spots ((c + h)/2). Both equal the planned reach r for
-h = r - e and c = r + e, so w = 2e + (n - 1)(r + e). Planned at r = 46 um,
-which leaves 4 um for the spread after legalization, five columns need the
-fewest groups: e = 3.8 um, c = 49.8 um and 82.0 um between spots, 158 groups.
-Four columns would take 162 and three 243.
-
-Register file
-~~~~~~~~~~~~~
-
-In the final revision's ECO 1 the lost-count flag took eight spare buffers
-as repeaters and the read path two, and three more read-path nets of
-unit-size gates were read directly from 92 to 172 um away because no free
-buffer stood nearer. One change in the register file thus wanted 13
-buffers. We hold 16, three to spare, within 150 um of every register of
-``u_regfile``, the reach of a kit gate, inside which the flag's repeaters
-stood (stubs of 55 to 129 um). On the placed base the register file has 369
-of its 375 registers in the spine, 91 near the south edge (the AXI side) and
-273 beside rows 3 and 4, and the kit clusters and repeaters give each
-register 7 to 18 buffers within that reach. While a register is short, the
-place stage adds a group of two ``buf_4``, two ``buf_8`` and a tie cell
-(48.8 um2) on the register where it covers the most of what the short ones
-lack, planned at 130 um like the kit lattice. The placed base took 21
-groups.
-
-Pin access
-~~~~~~~~~~
-
-In the final revision's ECO 1 the router left shorts on met1 and met2 at the
-pins of two buffers of one cluster, whose cells abutted after legalization,
-and 31 of the 46 changed nets then went up to met4. The place stage
-therefore pads every spare by one site on each side while it legalizes
-(``SPARE_PADDING``), so that two members side by side keep two free sites
-between them, room for two more met2 tracks and the met1 pin stubs. Two
-sites is also the widest gap that no logic cell fits into (the narrowest
-ones are three sites wide), so the legalizers of the later stages, which
-do not know the padding, cannot close it again. Only fill, tap and antenna
-diode cells fit there. The outer sides of a cluster are padded in the place
-stage alone, and a later stage can set a new cell against them.
-
-Checks and figures
-~~~~~~~~~~~~~~~~~~
+The 78 clusters hold 1,326 cells and 10,930 um2, which is 6.3% of the
+synthesized base netlist's cell area and 4.0% of the routed base's
+(276,524 um2 in its release 1.5 sign-off run; 3.6% of the final revision's
+300,301 um2), against 1.2% in release 1.3. The share follows from
+the reach, not from the number of fixes that we expect: the rows cover
+1.19 mm2 in channels 48 to 207 um wide, and a 130 um diamond covers at most
+33,800 um2 even on open ground.
 
 The place stage measures every point of the rows, 5 um apart, against each
-member of its nearest cluster after legalization, every point of the spine
-against the repeaters and every register of the register file against the
-spare buffers, and stops on a miss. ``scripts/check_floorplan.py`` holds
-all six targets exactly on the placed DEF (``make check-floorplan``) and on
-the routed one (``make check-floorplan CHECK_FLOORPLAN_STAGE=final``, which
-``make signoff`` runs for both revisions). Its test moves a spine repeater,
-the buffers near a register of the file, and one member of a cluster
-against its neighbour, and sees the check fail on each.
-
-The plan was run on the base revision through placement and scan stitching
-only, from the synthesized base netlist of the present RTL. The final
-revision, the clock tree, routing and ECO 1 have not been run on it, so its
-routed figures and the ECO's slew are still open. For comparison the same
-check was run on the release 1.5 routed base, and on the same netlist
-placed with the release 1.5 plan (place stage only, before scan
-stitching).
+member of its nearest cluster after legalization, and stops above 150 um.
+``scripts/check_floorplan.py`` holds the three targets exactly, on every
+cell, register and row point, for the placed DEF (``make check-floorplan``)
+and for the routed one (``make check-floorplan CHECK_FLOORPLAN_STAGE=final``,
+which ``make signoff`` runs for both revisions). The figures of release 1.5
+are in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -854,73 +776,59 @@ stitching).
      - Cell to a whole kit (um)
      - Register to a spare flop (um)
      - Row point to a spare buffer (um)
-     - Spine point to a spare ``buf_4`` (um)
-     - Fewest buffers within 150 um of a register-file register
-     - Least gap between members (um)
-   * - Release 1.5 base, routed
+   * - Base, placed
+     - 139.4
+     - 132.9
+     - 138.3
+   * - Base, routed
      - 139.4
      - 133.1
      - 138.3
-     - 135.7
-     - 2
-     - 0.00
-   * - Base, placed, release 1.5 plan
-     - 140.1
-     - 133.2
-     - 137.8
+   * - Final, placed
+     - 140.2
+     - 132.5
      - 138.1
-     - 2
-     - 0.00
-   * - Base, placed, this plan
-     - 141.5
-     - 131.9
-     - 136.1
-     - 48.7
-     - 16
-     - 0.92
-
-The final revision of release 1.5 gave 140.2, 132.5 and 138.1 um placed and
-140.2, 132.1 and 138.1 um routed for the first three targets.
-
-.. list-table:: Spare cells of the placed base
-   :header-rows: 1
-
-   * - Part
-     - Count
-     - Cells
-     - Area (um2)
-   * - Kit clusters
-     - 78
-     - 1,326
-     - 10,930.5
-   * - Spine repeater groups
-     - 158
-     - 316
-     - 1,779.0
-   * - Register-file groups
-     - 21
-     - 105
-     - 1,024.8
-   * - All
-     - 257
-     - 1,747
-     - 13,734.4
-
-That is 7.9% of the synthesized base netlist's cell area (172,993 um2) and
-5.8% of the placed base's standard cells without taps and fill
-(235,695 um2), against 6.3% and 4.7% for the release 1.5 plan on the same
-netlist (4.0% of the routed base's 276,524 um2 in release 1.5). At
-placement the worst setup slack moved from -0.58 to -0.57 ns and the total
-from -2.19 to -2.12 ns on the flow's estimate. The share follows from the reach, not from the number of fixes
-that we expect: the rows cover 1.19 mm2 in channels 48 to 207 um wide, a
-130 um diamond covers at most 33,800 um2 even on open ground, and a 46 um
-one 4,200 um2.
+   * - Final, routed
+     - 140.2
+     - 132.1
+     - 138.1
 
 A placed spare keeps its place through every later stage. Left free in a
 first run, the legalizer of the clock tree stage pushed 1,199 of the 1,326
 aside, one flop by 123 um, and on the routed base a cell then stood 185 um
 from a whole kit. The place stage therefore holds them in place once they
 are legalized.
+
+The lattice leaves the middle of the spine 80 to 100 um from the nearest
+cluster, since the two columns stand 25.7 um in from its sides. That is
+inside the reach, but a branch of that length on a gate of unit size goes
+over the slew limit, which ECO 1 met on two such nets (``runs/eco1.rst``).
+
+Release 1.6 tried to close that gap and the two others that ECO 1 named,
+and kept none of it. The attempt added a lattice of spare ``buf_4``
+repeaters that held every point of the spine within 50 um of one (what a
+unit-size ``o2111ai_1`` drives at the slow corner within the slew limit less
+the ECO's 10% margin, less its own load and the repeater's input), groups of
+two ``buf_4`` and two ``buf_8`` until every register of the register file
+had 16 spare buffers within 150 um (the lost-count flag's eight repeaters and
+the read path's five, and three to spare), and a free site on each side of
+every spare while legalizing, for pin access on met1 to met3. On the base it
+came to 1,767 spares and 13,847 um2, 8.0% of the synthesized netlist's cell
+area against 6.3%, with 158 to 178 repeater groups in four or five columns
+of the spine. The floorplan check held all three targets on the placed
+layouts of both revisions. But the spine beside row 3, the most crowded part
+of the floorplan, then went 5,475 gcell edges over the global-route reserve
+(4,443 with the release 1.5 plan on the same netlist), the route stage's
+detailed route took 937 s against 262 s, and the base's ECO round, whose
+repairs touch that part of the spine, left 20 to 25 markers at the corners
+where row 3's macros meet the spine after four further calls of the router,
+so the base did not finish. On the final revision ECO 1 on that plan still
+left 14 pins over the slew limit (worst 1.53 ns), and its changed nets
+shorted on met3 and below and took met4 again. Release 1.6 therefore keeps
+the release 1.5 plan, and the three gaps stay open (``signoff/pending``,
+``runs/power.rst``, section Layouts). A repeater lattice that leaves the
+crowded part of the spine alone, or spine clusters that stand where the
+routing has room, would be the next thing to try.
 
 Every gate input is tied low through the cluster's tie cell, and the outputs
 are left open. The gates and the tie nets are ``dont_touch``, so that no
@@ -930,9 +838,7 @@ the reset tied low. They are left free of ``dont_touch`` because the tree
 builder has to connect them. They have no scan input, so the stitcher passes
 them by, and the floorplan check allows plain flops only under the
 ``spare_`` prefix. Every spare is named ``spare_cNN_KIND_N`` and its tie cell
-``spare_cNN_tie``, the repeater and register-file groups too, so a later
-script finds them by name. A group holds buffers alone, and the kit target
-passes it by.
+``spare_cNN_tie``, so a later script finds them by name.
 
 Repair margins
 --------------

@@ -98,34 +98,6 @@ export SPARE_CELLS       = nor2_2:4 nand2_2:3 inv_2:2 a21oi_2:2 xor2_1:1 mux2_2:
 export SPARE_BUFFER      = buf_8
 export SPARE_REACH       = 150
 export SPARE_PLAN_REACH  = 130
-# A unit-size gate drives a short branch only. At the slow corner an
-# o2111ai_1 reaches the slew limit at 18.6 fF, and 0.675 ns (the limit less
-# the ECO's 10% margin) at 16.2 fF. Less its own load in ECO 1 (2.8 fF) and
-# a buf_4 input (2.4 fF), 11 fF is left, or 50 um at 0.22 fF/um. Every point
-# of the spine has a spare buf_4 within that reach, on a lattice planned
-# 6 um closer for the spread after legalization (4 um left one point at
-# 50.6 um on the base of release 1.6).
-export SPARE_REPEATER    = buf_4
-export SPARE_REPEATER_CELLS = buf_4:1
-export SPARE_REPEATER_REACH = 50
-export SPARE_REPEATER_PLAN_REACH = 44
-# In the final revision's ECO 1 the lost-count flag took eight repeaters and
-# the register-file read path wanted five more, three of which it did not
-# find. Every register of the file therefore has those 13 spare buffers and
-# three to spare within SPARE_REACH, where the flag's repeaters stood (stubs
-# of 55 to 129 um). Where the lattices leave a register short, a group of
-# two buf_4 and two buf_8 is added.
-export SPARE_REGFILE     = u_regfile
-export SPARE_REGFILE_KINDS = buf_4 buf_8
-export SPARE_REGFILE_BUFFERS = 16
-export SPARE_REGFILE_REACH = 150
-export SPARE_REGFILE_CELLS = buf_4:2 buf_8:2
-# Free sites on each side of every spare, for pin access on met1 to met3.
-# The members of a cluster abutted after legalization, and the router left
-# shorts at two buffers' pins on met1 and met2 in the final revision's ECO 1.
-# One site a side leaves two between members, where no logic cell fits, so
-# that no later stage's legalizer fills the gap again.
-export SPARE_PADDING     = 1
 
 # global route
 # The reserve is set in the global-route stage only. The placer reads it too,
@@ -188,6 +160,8 @@ export HOLD_SLACK_MARGIN = 0.15
 # corner (runs/flow_timing.rst).
 export ECO_HOLD_MARGIN   = 0.10
 export ECO_ROUNDS        = 2
+# further router calls in an ECO round whose route left markers or antennas
+export ECO_MORE_ROUTES   = 4
 # A gated group this much later than the register mean at the slow corner,
 # on routed wires, has its clock gate moved one level up the tap tree.
 export CLOCK_LATE_LIMIT  = 0.25

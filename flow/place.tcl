@@ -52,11 +52,9 @@ source $::env(FLOW_DIR_SCRIPTS)/spares.tcl
 estimate_parasitics -placement
 repair_design {*}$max_wire
 set_placement_padding -masters $::env(TIE_PADDING_CELLS) -left 1 -right 1
-set_placement_padding -instances [get_cells $spare_instances] -left $::env(SPARE_PADDING) -right $::env(SPARE_PADDING)
 detailed_placement
 global_connect
 check_spare_reach
-check_spare_groups
 hold_spares
 
 # checks that stop the flow

@@ -26,7 +26,6 @@ SPARE = re.compile(r"(spare_c\d+)_")
 PHYSICAL = re.compile(r"sky130_fd_sc_hd__(?:tapvpwrvgnd|fill|decap)")
 REGISTER = re.compile(r"sky130_fd_sc_hd__s?e?df")
 ROW_HEIGHT = 2.72
-SITE_WIDTH = 0.46
 ROW_SAMPLE = 5.0
 
 # scan structure
@@ -277,26 +276,18 @@ def reach(point, terms):
     return best
 
 
-def spare_reach(layout, sizes, config, spine, check, notes):
+def spare_reach(layout, sizes, config, check, notes):
     """Every cell within SPARE_REACH of a whole kit, every register of a spare flop and
-    every point of the rows of a spare buffer; every point of the spine within
-    SPARE_REPEATER_REACH of a spare repeater; every register of the register file with
-    SPARE_REGFILE_BUFFERS spare buffers within SPARE_REGFILE_REACH; free sites beside
-    every spare. Gives the spares' count and area."""
+    every point of the rows of a spare buffer."""
     limit = float(config["SPARE_REACH"])
     kit = {"sky130_fd_sc_hd__conb_1": 1}
     for entry in config["SPARE_CELLS"].split():
         kind, count = entry.split(":")
         kit["sky130_fd_sc_hd__" + kind] = int(count)
     buffer_master = "sky130_fd_sc_hd__" + config["SPARE_BUFFER"]
-    repeater_master = "sky130_fd_sc_hd__" + config["SPARE_REPEATER"]
-    region_masters = {"sky130_fd_sc_hd__" + kind for kind in config["SPARE_REGFILE_KINDS"].split()}
-    regfile = config["SPARE_REGFILE"] + "."
     clusters = {}
     cells = []
     registers = []
-    regfile_registers = []
-    spare_area = 0.0
     for name, master, _, x, y, _ in layout.components:
         if master not in sizes or master == config["SRAM_NAME"] or PHYSICAL.match(master):
             continue
@@ -305,23 +296,12 @@ def spare_reach(layout, sizes, config, spine, check, notes):
         found = SPARE.match(name)
         if found:
             clusters.setdefault(found.group(1), []).append((master, centre))
-            spare_area += width * height
             continue
         cells.append((name, centre))
         if REGISTER.match(master):
             registers.append((name, centre))
-            if name.startswith(regfile):
-                regfile_registers.append((name, centre))
-
-    # A cluster of buffers and its tie alone is a repeater or register-file
-    # group. Any other cluster holds the whole kit.
-    group_masters = region_masters | {repeater_master, "sky130_fd_sc_hd__conb_1"}
     whole = []
-    groups = 0
     for cluster, members in sorted(clusters.items()):
-        if all(master in group_masters for master, _ in members):
-            groups += 1
-            continue
         counts = {}
         for master, _ in members:
             counts[master] = counts.get(master, 0) + 1
@@ -329,90 +309,33 @@ def spare_reach(layout, sizes, config, spine, check, notes):
         check(not short, f"spare cluster {cluster} lacks {', '.join(short)}", "floorplan-spares")
         if not short:
             whole.append([centre for _, centre in members])
-    spares = [(master, centre) for members in clusters.values() for master, centre in members]
-    flops = [[centre] for master, centre in spares if REGISTER.match(master)]
-    buffers = [[centre] for master, centre in spares if master == buffer_master]
-    repeaters = [[centre] for master, centre in spares if master == repeater_master]
-    region_buffers = [centre for master, centre in spares if master in region_masters]
-    check(whole and flops and buffers and repeaters,
-          "no whole spare cluster, spare flop, spare buffer or spare repeater", "floorplan-spares")
-    check(spine is not None, "no spine between the macro columns to hold the repeaters to", "floorplan-spares")
-    check(regfile_registers, f"no register of {config['SPARE_REGFILE']} in the DEF", "floorplan-spares")
-    if not (whole and flops and buffers and repeaters and spine and regfile_registers):
-        return len(spares), spare_area
+    flops = [[centre] for members in clusters.values() for master, centre in members if REGISTER.match(master)]
+    buffers = [[centre] for members in clusters.values() for master, centre in members if master == buffer_master]
+    check(whole and flops and buffers, "no whole spare cluster, spare flop or spare buffer", "floorplan-spares")
+    if not (whole and flops and buffers):
+        return
 
     points = []
     for x, y, count in layout.rows:
         steps = max(1, int(count * 0.46 // ROW_SAMPLE))
         points += [(x + (index + 0.5) * count * 0.46 / steps, y + ROW_HEIGHT / 2) for index in range(steps)]
-    spine_points = [(x, y) for x, y in points if spine[0] <= x <= spine[1]]
-    check(spine_points, "no row point in the spine", "floorplan-spares")
-    repeater_limit = float(config["SPARE_REPEATER_REACH"])
     targets = [
-        ("cell", "a whole spare kit", cells, farthest(whole), limit),
-        ("register", "a spare flop", registers, farthest(flops), limit),
-        ("row point", "a spare buffer", [(f"({x:.1f}, {y:.1f})", (x, y)) for x, y in points], farthest(buffers), limit),
-        ("spine point", "a spare repeater", [(f"({x:.1f}, {y:.1f})", (x, y)) for x, y in spine_points],
-         farthest(repeaters), repeater_limit),
+        ("cell", "a whole spare kit", cells, farthest(whole)),
+        ("register", "a spare flop", registers, farthest(flops)),
+        ("row point", "a spare buffer", [(f"({x:.1f}, {y:.1f})", (x, y)) for x, y in points], farthest(buffers)),
     ]
-    for kind, what, items, terms, reach_limit in targets:
+    for kind, what, items, terms in targets:
         worst = (-1.0, None)
         misses = 0
         for name, centre in items:
             distance = reach(centre, terms)
-            misses += distance > reach_limit
+            misses += distance > limit
             if distance > worst[0]:
                 worst = (distance, name)
         notes.append(f"every {kind} within {worst[0]:.1f} um of {what} ({len(items)} checked, farthest {worst[1]})")
-        check(not misses, f"{misses} of {len(items)} {kind}s lie more than {reach_limit:g} um from {what}, "
+        check(not misses, f"{misses} of {len(items)} {kind}s lie more than {limit:g} um from {what}, "
               f"farthest {worst[1]} at {worst[0]:.1f} um", "floorplan-spares")
-
-    # buffers near the register file
-    region_limit = float(config["SPARE_REGFILE_REACH"])
-    wanted = int(config["SPARE_REGFILE_BUFFERS"])
-    fewest = None
-    short = 0
-    for name, (x, y) in regfile_registers:
-        count = sum(abs(bx - x) + abs(by - y) <= region_limit for bx, by in region_buffers)
-        short += count < wanted
-        if fewest is None or count < fewest[0]:
-            fewest = (count, name)
-    notes.append(f"every register of {config['SPARE_REGFILE']} has {fewest[0]} spare buffers or more within "
-                 f"{region_limit:g} um ({len(regfile_registers)} checked, fewest at {fewest[1]})")
-    check(not short, f"{short} of {len(regfile_registers)} registers of {config['SPARE_REGFILE']} have fewer than "
-          f"{wanted} spare buffers within {region_limit:g} um, fewest {fewest[0]} at {fewest[1]}", "floorplan-spares")
-
-    # free sites between the members of a cluster that stand side by side in a
-    # row; cells without signal pins (fill, taps) do not count
-    padding = 2 * int(config["SPARE_PADDING"]) * SITE_WIDTH
-    rows = {}
-    for name, master, _, x, y, _ in layout.components:
-        if master in sizes and master != config["SRAM_NAME"] and not PHYSICAL.match(master):
-            rows.setdefault(round(y, 3), []).append((x, x + sizes[master][0], name))
-    tight = []
-    member_gaps = []
-    other_gap = None
-    for row in rows.values():
-        row.sort()
-        for (x0, x1, left), (next_x0, _, right) in zip(row, row[1:]):
-            left_spare, right_spare = SPARE.match(left), SPARE.match(right)
-            gap = round(next_x0 - x1, 3) + 0.0
-            if left_spare and right_spare and left_spare.group(1) == right_spare.group(1):
-                member_gaps.append(gap)
-                if gap < padding - 0.001:
-                    tight.append((gap, left, right))
-            elif left_spare or right_spare:
-                other_gap = gap if other_gap is None else min(other_gap, gap)
-    tight.sort()
-    check(member_gaps, "no two members of a spare cluster stand side by side in a row", "floorplan-spares")
-    if member_gaps:
-        notes.append(f"members of one spare cluster side by side in a row at least {min(member_gaps):.2f} um apart "
-                     f"({len(member_gaps)} pairs checked), other cells at least {other_gap:.2f} um from a spare")
-    if tight:
-        check(False, f"{len(tight)} pairs of spare cluster members stand closer than {padding:.2f} um, closest "
-              f"{tight[0][1]} and {tight[0][2]} at {tight[0][0]:.2f} um", "floorplan-spares")
-    notes.append(f"{len(whole)} whole spare clusters and {groups} repeater and register-file groups of {len(clusters)}")
-    return len(spares), spare_area
+    notes.append(f"{len(whole)} whole spare clusters of {len(clusters)}")
 
 
 def clock_name(clock):
@@ -475,7 +398,6 @@ def main():
     # macro columns and rows
     check(not layout.unplaced, f"{len(layout.unplaced)} components unplaced", "floorplan-macros")
     middle = (layout.die[0] + layout.die[2]) / 2
-    spine_box = None
     columns = {"west": [], "east": []}
     for macro in macros:
         columns["west" if macro[3] + macro_width / 2 < middle else "east"].append(macro)
@@ -507,7 +429,6 @@ def main():
         spine = east_x0 - west_x1
         check(spine >= float(config["CHANNEL_SPINE"]),
               f"spine is {spine:.2f} um, under its budget of {config['CHANNEL_SPINE']}", "floorplan-channels")
-        spine_box = (west_x1, east_x0)
 
     # keep-outs: no cell inside a macro halo
     halo = float(config["MACRO_HALO"])
@@ -541,12 +462,7 @@ def main():
             check(side == expected, f"pin {name} is on the {side} edge, not {expected}", "floorplan-pins")
 
     # spare cells
-    spare_count, spare_area = spare_reach(layout, sizes, config, spine_box, check, notes)
-    layout_area = sum(sizes[master][0] * sizes[master][1] for _, master, *_ in layout.components
-                      if master in sizes and master != macro_name and not PHYSICAL.match(master))
-    notes.append(f"{spare_count} spare cells, {spare_area:,.1f} um2: {100 * spare_area / cell_area:.2f}% of the "
-                 f"synthesized netlist's cell area ({cell_area:,.0f} um2), {100 * spare_area / layout_area:.2f}% of "
-                 f"the layout's ({layout_area:,.0f} um2, taps and fill left out)")
+    spare_reach(layout, sizes, config, check, notes)
 
     # signal routing layers
     for name, layers in layout.nets.items():
