@@ -270,13 +270,14 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
 
 # A round whose route ends with markers or antenna violations gets diodes
-# where the antennas need them, as the route stage gives them, and one more
-# call of the router, which goes on from its wires. In the first base of
-# release 1.6 the second round's route left two shorts in the spine and 38
-# nets over the antenna ratio.
+# where the antennas need them, as the route stage gives them, and further
+# calls of the router, which go on from its wires, up to ECO_MORE_ROUTES. In
+# the first bases of release 1.6 the route of an ECO round left 2 to 14
+# markers at one corner where the spine meets row 4, and 10 to 38 nets over
+# the antenna ratio, and one more call halved the markers.
 set marker_count [llength [regexp -all -inline -line {^violation type} [read [open $stage_dir/drc.rpt]]]]
-if {$marker_count > 0 || $antenna_count > 0} {
-  puts "eco: the route left $marker_count markers and $antenna_count antenna violations; diodes and one more route"
+for {set call 1} {$call <= $::env(ECO_MORE_ROUTES) && ($marker_count > 0 || $antenna_count > 0)} {incr call} {
+  puts "eco: the route left $marker_count markers and $antenna_count antenna violations; diodes and route call $call"
   if {$antenna_count > 0} {
     repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
     global_connect
@@ -284,6 +285,7 @@ if {$marker_count > 0 || $antenna_count > 0} {
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $stage_dir/drc.rpt -verbose 1
   set antenna_count [check_antennas -report_file $stage_dir/antenna.rpt]
+  set marker_count [llength [regexp -all -inline -line {^violation type} [read [open $stage_dir/drc.rpt]]]]
 }
 save_stage
 
