@@ -16,7 +16,11 @@ foreach inst [$block getInsts] {
 }
 
 set_routing_layers -signal $::env(ECO_BOTTOM_LAYER)-$::env(ECO_TOP_LAYER)
-global_route -verbose
+# The held wiring fills the global router's edges, and on the final revision
+# of release 1.6 its route of the changed nets left one edge one track over.
+# The detailed router works on the real tracks, and the shorts check after it
+# judges what it leaves, so the global route may end congested.
+global_route -verbose -allow_congestion
 
 # The global router may put an antenna cell on a long new net. An ECO adds
 # no cell, so such a cell is taken out again and the detailed router cures

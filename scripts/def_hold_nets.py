@@ -183,9 +183,16 @@ def splice(args):
     spans = split_sections(routed_lines)
     routed = {name: text for name, text in net_entries(routed_lines, spans["NETS"][0], spans["NETS"][1])
               if name in changed}
-    unrouted = sorted(name for name in changed if name not in routed or "+ ROUTED" not in routed[name])
+    # A net left with one pin, such as the tie net of a spare group whose
+    # only buffer was taken, has nothing to route and goes out without wires.
+    single = sorted(name for name in routed if "+ ROUTED" not in routed[name]
+                    and len(re.findall(r"\(\s*\S+\s+\S+\s*\)", routed[name].split("+")[0])) < 2)
+    unrouted = sorted(name for name in changed
+                      if name not in single and (name not in routed or "+ ROUTED" not in routed[name]))
     if unrouted:
         raise SystemExit("def_hold_nets: not routed: %s" % " ".join(unrouted))
+    if single:
+        print("def_hold_nets: %d nets of one pin need no route: %s" % (len(single), " ".join(single)))
     lines = open(args.def_path).readlines()
     spans = split_sections(lines)
     nets = net_entries(lines, spans["NETS"][0], spans["NETS"][1])
