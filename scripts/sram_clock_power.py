@@ -4,7 +4,7 @@
 Reads a sign-off run's power report (power/instances.tsv), the activity that
 it was computed with (activity/activity.tcl) and the SRAM's Liberty view, and
 prints, for each port of each macro: the share of cycles that select it, the
-share that write it, the clock edges that the port's gate lets through
+share with the write enable low (shared by the table banks), the clock edges that the port's gate lets through
 (selected cycles, plus for port 0 the cycle after each write), the power of
 its clock pin as charged now, and the power predicted with the gate. With
 --gated the run is taken to be one with the gates in place: the clock pins'
@@ -146,7 +146,7 @@ def main():
 
     print(f"clock energy {energy['clk0']:.4f} pJ an edge on clk0, {energy['clk1']:.4f} on clk1; "
           f"{frequency:.3f} MHz")
-    print("macro\tport0_selected\tport0_written\tport0_edges\tport1_selected\tport1_edges\t"
+    print("macro\tport0_selected\tweb0_low\tport0_edges\tport1_selected\tport1_edges\t"
           "clock_mw_ungated\tclock_mw_predicted\tinternal_mw_reported" + ("\tclock_edges_run" if args.gated else ""))
     for row in rows:
         macro, s0, w0, e0, s1, e1, now, predicted, reported, measured = row
