@@ -13,10 +13,9 @@ def = "build/flow/final_eco1/eco1/smp_bank.def"
 gds = "build/flow/final_eco1/eco1/smp_bank.gds"
 
 # Base layers, placement and clock tree are those of the release 1.6 layout.
-# Met5 and via4 carry the chip grid, and the changed nets route on met1 to
-# met3, so met4 and via3 stay as they were too. Release 1.6 leaves two free
-# sites between the members of a spare cluster for pin access on met1 to
-# met3, where release 1.5's router left shorts at one cluster's buffers.
+# Met5 and via4 carry the chip grid, and the changed nets are to route on
+# met1 to met3, so met4 and via3 are held as well. Where the stage's router
+# leaves shorts there and takes met4 (eco/eco1.mk), this check reports it.
 [frozen]
 start = "build/flow/final/final/smp_bank.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
