@@ -279,7 +279,21 @@ set marker_count [llength [regexp -all -inline -line {^violation type} [read [op
 for {set call 1} {$call <= $::env(ECO_MORE_ROUTES) && ($marker_count > 0 || $antenna_count > 0)} {incr call} {
   puts "eco: the route left $marker_count markers and $antenna_count antenna violations; diodes and route call $call"
   if {$antenna_count > 0} {
+    # A diode is no logic, so a port's net, held as it is against logic
+    # that hangs on the port, takes one too: in the base of release 1.6 two
+    # frame_bits nets were left over the ratio after the second round.
+    set released {}
+    foreach {line name} [regexp -all -inline -line {^Net: (\S+)} [read [open $stage_dir/antenna.rpt]]] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend released $net
+      }
+    }
     repair_antennas $::env(DIODE_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN) -diode_only
+    foreach net $released {
+      $net setDoNotTouch 1
+    }
     global_connect
   }
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \

@@ -42,6 +42,8 @@ BUFFER_REACH = 100
 # net carries only that stub and the buffer drives the way to the patch.
 LOCAL_REACH = 30
 DRIVE_REACH = 75
+# centres of two buffers closer than this in one row are taken for a pair
+PAIR_REACH = 8.0
 BIASES = [0.5, 0.5, 0.05, 0.95, 0.02, 0.98, 0.2, 0.8]
 CLOCK_PINS = {"CLK", "GATE_N", "clk0", "clk1"}
 SCAN_PINS = {"SCD", "SCE"}
@@ -600,6 +602,14 @@ def main():
         then a buffer that can drive the way to the patch (300 um for each 4 of its size) comes first,
         then the nearer one to the patch."""
         free = [spare for spare in spares.get("buf", []) if spare["name"] not in taken]
+        # A cluster's two buffers that stand side by side in one row are used
+        # one at a time: in the final revisions of releases 1.5 and 1.6 the
+        # router left shorts at the pins of such a pair when both repeated
+        # nets, on met1 and met2 and with met4 open as well.
+        taken_buffers = [spare for spare in spares.get("buf", []) if spare["name"] in taken]
+        free = [spare for spare in free
+                if not any(other["cluster"] == spare["cluster"] and abs(other["place"][1] - spare["place"][1]) < 0.1
+                           and abs(other["place"][0] - spare["place"][0]) < PAIR_REACH for other in taken_buffers)]
         if longest is not None:
             free = [spare for spare in free if min(distance(spare["place"], spot) for spot in spots) <= longest]
         if not free:
