@@ -273,6 +273,8 @@ ci:
 # Then the two revisions are laid out side by side, and the four levels are
 # judged side by side (SIGNOFF_LEVELS at a time), each ECO level on its own
 # revision's routed layout. The lost-count runs take the ECO netlists last.
+# A level whose layout cannot be built leaves the others to finish, and its
+# missing verdict fails the target.
 SIGNOFF_LEVELS ?= 4
 
 .PHONY: signoff-base signoff-layouts
@@ -291,7 +293,7 @@ signoff-layouts:
 	$(MAKE) -j2 -O final final-layout
 
 signoff: signoff-layouts
-	$(MAKE) -j$(SIGNOFF_LEVELS) -O signoff-base final-signoff eco1-signoff final-eco1-signoff
+	$(MAKE) -k -j$(SIGNOFF_LEVELS) -O signoff-base final-signoff eco1-signoff final-eco1-signoff || true
 	rm -f build/lost_count/passed
 	$(MAKE) eco1-lost-count && touch build/lost_count/passed || true
 	tail -n 1 build/signoff/$(DESIGN_NAME).log build/signoff/$(DESIGN_NAME)-final.log \
