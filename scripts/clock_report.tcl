@@ -114,6 +114,7 @@ set report [open $stage_dir/$::env(TIMING_STAGE).$::env(TIMING_MODE).$corner.rpt
 puts $report "clock report $run, parasitics $parasitics"
 
 set tree_pins {}
+set gate_cells {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set pins [tree_pins $clock]
@@ -140,6 +141,7 @@ foreach clock [all_clocks] {
       lappend macros $time
     } elseif {[get_property $lib_cell is_clock_gate]} {
       lappend gates $time
+      lappend ::gate_cells [get_cells -of_objects $pin]
     } elseif {[get_property $pin is_register_clock]} {
       lappend registers $time
     }
@@ -168,24 +170,17 @@ foreach clock [all_clocks] {
   }
 }
 
-# enables of the gates in front of the SRAM clock pins and of the table
-# read registers: the worst setup and hold slack at their GATE pins
+# enables of the gates in front of the SRAM clock pins (each wrapper's
+# u_port0_gate and u_port1_gate): the worst setup and hold slack at their
+# GATE pins
 set enable_pins {}
-foreach gate [get_cells -hierarchical -filter "is_clock_gate == 1" *] {
-  set output [get_pins -of_objects $gate -filter "direction == output"]
-  set sram 0
-  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $load]]
-    if {[get_property $lib_cell is_macro] || [get_property $lib_cell is_memory]} {
-      set sram 1
-    }
-  }
-  if {$sram || [string match {u_table_port.gen_read*} [get_full_name $gate]]} {
+foreach gate $gate_cells {
+  if {[string match {u_*_ram*.u_port?_gate.u_cell*} [get_full_name $gate]]} {
     lappend enable_pins [get_pins -of_objects $gate -filter "name == GATE"]
   }
 }
 if {![llength $enable_pins]} {
-  error "no clock gate in front of an SRAM clock pin or a table read register"
+  error "no clock gate in front of an SRAM clock pin"
 }
 foreach check {max min} label {setup hold} {
   set worst_slack ""
@@ -201,9 +196,9 @@ foreach check {max min} label {setup hold} {
     }
   }
   if {$worst_slack eq ""} {
-    puts [format "SRAM and read-register gate enables: %d gates, %s not timed" [llength $enable_pins] $label]
+    puts [format "SRAM clock gate enables: %d gates, %s not timed" [llength $enable_pins] $label]
   } else {
-    puts [format "SRAM and read-register gate enables: %d gates, worst %s slack %+.3f ns at %s" \
+    puts [format "SRAM clock gate enables: %d gates, worst %s slack %+.3f ns at %s" \
       [llength $enable_pins] $label $worst_slack $worst_gate]
   }
 }
