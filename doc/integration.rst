@@ -799,6 +799,22 @@ must feed the straps at both the west and the east edge. A chip that feeds
 one edge only will see a larger drop inside the block. The figure rests on
 the assumed SRAM power and is an estimate.
 
+SRAM clocks
+~~~~~~~~~~~
+
+From release 1.6 each SRAM port's clock passes a clock gate of its own
+inside the ``sram_512x32`` wrapper (``u_port0_gate``, ``u_port1_gate``), so
+a macro's clock pins see ``core_clk`` only in the cycles that use them: port
+0 in a cycle that selects it and in the cycle after a write, port 1 in a
+cycle that selects it, both in every cycle of a core reset and of scan shift
+(the gates' test enable is ``scan_en``). Nothing changes at the block's
+ports. A chip-level power or IR-drop analysis that takes the SRAM's own
+Liberty view sees these gated clocks in the block's netlist; one that
+charges each macro a fixed power should keep the specification's 8 mW. The
+measured figures are in ``runs/power.rst``.
+
+POWER_FIGURES
+
 Scan
 ----
 
@@ -815,92 +831,43 @@ ECO 1
 -----
 
 ECO 1 (lost error counts, see the revision ECO 1 section of
-``doc/interface.rst``) is delivered as a metal-only change of the release 1.5
-layouts of both revisions. Its views are built like those of the release,
-with ``make eco1-handoff`` into ``build/handoff/eco1`` and ``make
-final-eco1-handoff`` into ``build/handoff/final_eco1``. Outline, pins, pin
-order, cells and their places are those of release 1.5, so the chip's
-floorplan needs no change for it.
-
-Software sees ID 0x534D_0101 (base) or 0x534D_0201 (final revision) and STATUS
-bit 24. Every other register and every port behaves as in release 1.5.
+``doc/interface.rst``) was delivered as a metal-only change of the release
+1.5 layouts of both revisions. Release 1.6 changes the base layers (the SRAM
+port gates), so ECO 1 was made again by its stage on the release 1.6
+layouts, and on neither revision did the stage write a layout: the changed
+nets of its patch, in the spine beside rows 2 and 3, leave shorts over the
+held wiring (135 on met1 to met3 in the base, 56 in the final revision; with
+met4 open, 164 and 1), and met4 is held in both levels' frozen tables
+(``runs/eco1.rst``, section Release 1.6). There are therefore no ECO 1
+views of release 1.6, ``make eco1-handoff`` and ``make final-eco1-handoff``
+stop in the stage, and the release 1.5 ECO views apply to the release 1.5
+layouts only. Software would see ID 0x534D_0101 (base) or 0x534D_0201 (final
+revision) and STATUS bit 24 once ECO 1 is made.
 
 Masks
 ~~~~~
 
-The change is made in wires and vias alone, and the base layers (wells,
-diffusion, poly, implants, li1 of the cells), met5 and via4 are those of
-release 1.5. In the base revision the changed nets route on met1 to met3, so
-mcon, met1, via, met2, via2 and met3 change and met4 and via3 do not. In the
-final revision the router left shorts on met1 and met2 between two repeated
-nets at one cluster's buffers, and the changed nets were routed again with
-met4, so via3 and met4 change as well (``runs/eco1.rst``). The new contacts
-land on cell pins, so li1 takes no new shape outside the cells' own pins;
-this was read from the router's via definitions and not measured on the
-GDS.
+No ECO 1 mask set exists for release 1.6. Release 1.6 itself changes every
+layer against release 1.5, since its cells, their places and the routing
+are new.
 
-Spare cells after ECO 1
-~~~~~~~~~~~~~~~~~~~~~~~
+Spare cells
+~~~~~~~~~~~
 
-Each of the 78 clusters holds 17 cells: nor2 x4, nand2 x3, inv x2, a21oi x2,
-xor2, mux2, buf_8, buf_4, a flop (``dfrtp_1``) and the tie cell
-(``doc/floorplan.rst``, section Spare cells). ECO 1 takes 22 of them in the
-base revision and 25 in the final revision. The clusters that it used keep
-the following, and every other cluster keeps its whole kit.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Revision
-     - Cluster
-     - Free after ECO 1
-   * - base
-     - c08, c12
-     - buf_8 0 (all else free)
-   * - base
-     - c09
-     - nor2 0, nand2 1, inv 1, a21oi 1, buf_4 0, dfrtp 0 (all else free)
-   * - base
-     - c10
-     - inv 1, a21oi 1, buf_4 0 (all else free)
-   * - base
-     - c11
-     - nor2 3, inv 1, buf_8 0, buf_4 0 (all else free)
-   * - base
-     - c13
-     - buf_8 0, buf_4 0 (all else free)
-   * - base
-     - c37
-     - buf_4 0 (all else free)
-   * - final
-     - c07
-     - nor2 0, nand2 1, inv 1, a21oi 1, buf_8 0, dfrtp 0 (all else free)
-   * - final
-     - c08
-     - inv 0, a21oi 1, buf_8 0, buf_4 0 (all else free)
-   * - final
-     - c09
-     - nor2 3, buf_8 0 (all else free)
-   * - final
-     - c10
-     - nand2 2, inv 1, buf_8 0, buf_4 0 (all else free)
-   * - final
-     - c11
-     - buf_8 0, buf_4 0 (all else free)
-   * - final
-     - c12, c17
-     - buf_8 0 (all else free)
-
+Every one of the 78 clusters of release 1.6 holds its whole kit of 17 cells:
+nor2 x4, nand2 x3, inv x2, a21oi x2, xor2, mux2, buf_8, buf_4, a flop
+(``dfrtp_1``) and the tie cell (``doc/floorplan.rst``, section Spare cells),
+1,326 cells and 10,930.5 um2 in each revision, since no ECO has taken any.
 The clusters c07 to c13 stand in the spine beside rows 2 and 3, around the
-register file. A later change there finds the gates it needs, but few spare
-buffers: in the final revision c08, c10 and c11 have none left, and c07,
-c09 and c12 one buf_4 each.
+register file, where ECO 1's patch lands and where the routing of release
+1.6 is fullest.
 
 Test
 ~~~~
 
-The spare flop that holds ``errors_lost`` (``spare_c09_dfrtp_1_0`` in the
-base revision, ``spare_c07_dfrtp_1_0`` in the final revision) stays out of
+On the release 1.5 ECO 1 layouts, the spare flop that holds
+``errors_lost`` (``spare_c09_dfrtp_1_0`` in the base revision,
+``spare_c07_dfrtp_1_0`` in the final revision) stays out of
 the scan chains, which keep their release 1.5 order and lengths. The flop,
 the gates of its data input (eight in the base revision, nine in the final
 revision) and the spare buffers that repeat their inputs (six and eight) can
@@ -912,6 +879,11 @@ reads the flop cannot be set by scan either. No fault simulation was run.
 
 Figures and their sources
 -------------------------
+
+Release 1.6 rebuilt both revisions with the SRAM port gates (commit a782692
+builds its layouts). The sections SRAM clocks, ECO 1, Masks and Spare cells
+give release 1.6's figures. Every other layout figure on this page is still
+release 1.5's and was not read again on the release 1.6 layouts.
 
 Release 1.5 rebuilt both revisions on a new spare plan (78 clusters of 17
 cells, ``doc/floorplan.rst``). Every layout figure on this page comes from

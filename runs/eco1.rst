@@ -780,3 +780,55 @@ final-eco1-handoff`` built the views of all four levels on the release 1.5
 layouts. Each ECO level's LEF holds the same lines as its release's, in
 another order (compared sorted). The scan shift and four-state reset
 simulations pass on all four final netlists.
+
+Release 1.6
+-----------
+
+ECO 1 was made again by its stage (``make eco1-layout``, ``make
+final-eco1-layout``) on the release 1.6 layouts of both revisions (runs 87
+and 88 of ``runs/runs.rst``), with the release 1.5 spare plan, the patches of
+release 1.4 and the planner of release 1.5, under the same rules, and with
+met4 and via3 held in both levels' frozen tables. Neither stage wrote a
+layout, so neither ECO level was judged by sign-off. The patches took the
+same four changed points in both revisions and mapped onto spares as before.
+The stage then routes the changed nets over the held wiring of the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Global route of the changed nets, met1 to met3
+     - Shorts on the changed nets, met1 to met3
+     - Shorts with met4 open
+   * - Base (run 89)
+     - 39 tracks over, tightest at x = 869 to 897 um, y = 1,118 to 1,145 um (the spine beside row 3)
+     - 135
+     - 164
+   * - Final (run 90)
+     - 1 track over
+     - 56
+     - 1 (43 before a cluster's two abutting buffers were taken one at a time)
+
+The global router of the stage stopped on these overflows until release 1.6;
+it now goes on (``flow/eco1_route.tcl``) so that the detailed route can be
+judged by the shorts check, and the figures above are that check's. The
+patch of each revision sits in the spine beside rows 2 and 3, around the
+register file, which is the most crowded part of the release 1.6 floorplan:
+its route stage took 4,443 gcell edges over the global-route reserve,
+against 2,786 on the release 1.5 base, and the base's ECO rounds closed only
+with further router calls. On the final revision the shorts lie between the
+nets that a cluster's buffers repeat and the gate inputs of the patch's own
+cluster, where the members abut; with the planner's new rule the last one is
+at x = 699.8 um, y = 1,496.4 um on met2, against a held net at the corner of
+the spine and row 3.
+
+On the release 1.6 layouts with the completed spare plan (run 84, final
+revision), the stage did write a layout, which left 14 pins over the slew
+limit at the slow corner (worst 1.53 ns at ``spare_c07_nor2_2_2/A``), that
+plan being the one that release 1.6 withdrew (:doc:`../doc/floorplan`,
+section Spare cells).
+
+The lost-count test of all three rounds passed on both patched RTLs (``make
+lost-count-eco1-rtl lost-count-final_eco1-rtl``): 196,630 error frames each,
+2,569,717 cycles in the base and 6,699,777 in the final revision. Its runs on
+the ECO netlists need the ECO layouts and were not run.

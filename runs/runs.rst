@@ -732,6 +732,116 @@ register file and AXI context reads moved to port 1 of the context macros.
      - as runs 72 and 73
      - 0
      - as runs 72 and 73
+   * - 80
+     - release 1.6, base: SRAM port clock gates, release 1.5 spare plan, ECO stage without further router calls
+     - ECO stage, round 2
+     - -
+     - -
+     - -
+     - -
+     - release 1.5's
+     - 2 markers at the corner of row 3 and the spine, 38 antenna violations; stopped
+     - -
+   * - 81
+     - base: port gates and table read-register gates, completed spare plan (5 repeater columns, register-file buffers, padded spares)
+     - route stage global route (congested)
+     - -
+     - -
+     - -
+     - 987 on 685 edges (full tracks, placement)
+     - release 1.5's
+     - -
+     - -
+   * - 82
+     - as 81 with the release 1.5 spare plan
+     - global route at placement
+     - -
+     - -
+     - -
+     - 1,072 on 719 edges (full tracks); output queue in the channel below its pins
+     - release 1.5's
+     - -
+     - -
+   * - 83
+     - base: port gates only, completed spare plan (5 repeater columns)
+     - ECO stage, round 1
+     - -
+     - -
+     - -
+     - 1 on 1 edge (full tracks); route stage 4,938 edges over the reserve, 0 markers
+     - release 1.5's
+     - 14 markers and 26 antennas, 9 and 10 after one more router call; stopped
+     - -
+   * - 84
+     - final revision on run 83's plan, and ECO 1 on it
+     - whole flow; ECO 1 stage
+     - -
+     - -
+     - -
+     - 0 markers
+     - release 1.5's
+     - ECO 1: 14 pins over the slew limit (worst 1.53 ns) at the slow corner
+     - -
+   * - 85
+     - as 83 with the repeater columns 12 um off the macros (4 columns, 178 groups)
+     - ECO stage, round 1
+     - -
+     - -
+     - -
+     - route stage 5,475 edges over the reserve, detailed route 937 s
+     - release 1.5's
+     - 25 markers, 20 after three more router calls; stopped
+     - -
+   * - 86
+     - base: port gates, release 1.5 spare plan, ECO stage with further router calls
+     - ECO stage, round 2
+     - -
+     - -
+     - -
+     - route stage 4,443 edges over the reserve, detailed route 262 s, 0 markers
+     - release 1.5's
+     - 0 markers; 2 antenna violations on two ``frame_bits`` port nets, which the repair passed by
+     - -
+   * - 87
+     - release 1.6 base: as 86, with diodes on port nets too
+     - whole sign-off
+     - see ``runs/power.rst``
+     - -
+     - see ``runs/power.rst``
+     - 0 markers
+     - release 1.5's
+     - 0
+     - see ``runs/power.rst``
+   * - 88
+     - release 1.6 final revision on run 87's floorplan
+     - whole sign-off
+     - see ``runs/power.rst``
+     - -
+     - see ``runs/power.rst``
+     - 0 markers
+     - release 1.5's
+     - 0
+     - see ``runs/power.rst``
+   * - 89
+     - ECO 1, base, on run 87's layout
+     - ECO 1 stage
+     - -
+     - -
+     - -
+     - global route of the changed nets 39 tracks over on met1 to met3
+     - -
+     - 135 shorts on the changed nets on met1 to met3, 164 with met4; stopped
+     - -
+   * - 90
+     - ECO 1, final revision, on run 88's layout, a cluster's two abutting buffers taken one at a time
+     - ECO 1 stage
+     - -
+     - -
+     - -
+     - 1 track over on met1 to met3
+     - -
+     - 56 shorts on met1 to met3, 1 with met4 (43 before the buffer rule); stopped
+     - -
 
 Runs 70 to 73 are the layouts of release 1.5 on the new spare plan
 (``doc/floorplan.rst``, section Spare cells). Their placed and global-route
