@@ -75,8 +75,11 @@ def main():
         expect("raw reset port through inverters fails", status, output, 1,
                re.escape(victim) + r"/\w+ is driven from the reset port axi_rst_n")
 
-        # no register reaches the pins named
-        status, output = run_check(args.netlist, args.liberty, "--macro-pin", "clk0")
+        # no register reaches the pins named: the macros' clk0 pins taken
+        # straight from core_clk, as before the SRAM port gates, since a
+        # port gate's latch counts as a register that feeds its pin
+        copy.write_text(re.sub(r"\.clk0\([^)]*\)", ".clk0(core_clk)", original))
+        status, output = run_check(copy, args.liberty, "--macro-pin", "clk0")
         expect("no register found fails", status, output, 1, r"no register feeds a macro input")
 
         # a netlist cut short
