@@ -813,7 +813,11 @@ Liberty view sees these gated clocks in the block's netlist; one that
 charges each macro a fixed power should keep the specification's 8 mW. The
 measured figures are in ``runs/power.rst``.
 
-POWER_FIGURES
+On the workload, sign-off's power check gives 95.9 mW for the release 1.6
+base (140.2 mW in release 1.5), 81.9 mW of it in the ten macros, 80 mW of
+which is the specification's 8 mW a macro; with no frame in flight the base
+draws 87.6 mW (133.4 mW). The final revision gives 96.9 mW on the workload (140.4 mW in release 1.5) and 87.9 mW with no frame in flight (133.4 mW). The static IR drop of the
+release 1.6 base is 0.58% at that power (estimate).
 
 Scan
 ----

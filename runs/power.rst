@@ -94,14 +94,66 @@ flops a little more, so the base's total should fall from 140.21 to about
 specification's figure). The final revision's should fall from 140.41 to
 about 96.6 mW.
 
-A first check on a layout of the final revision with the port gates and
-release 1.5's spare plan (the same RTL and plan as release 1.6, laid out
-from an earlier base floorplan) gave 96.897 mW, 81.904 mW in the macros.
+A first check, ``signoff run signoff/smp_bank_final.toml --only power``
+on a layout of the final revision with the port gates and release 1.5's
+spare plan, gave 96.897 mW, 81.904 mW in the macros; that layout turned out
+byte for byte the release 1.6 final revision's.
 
 Results
 -------
 
-RESULTS_TABLE
+Whole runs of release 1.5 (commit 815f3d9's layouts) against release 1.6
+(commit a782692's layouts; ``build/signoff/smp_bank`` and
+``build/signoff/smp_bank-final``), on the same workload of 1,102,580.754 ns
+(base) and 1,107,284.090 ns (final revision):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW)
+     - Base 1.5
+     - Base 1.6
+     - Final 1.5
+     - Final 1.6
+   * - Total
+     - 140.210
+     - 95.882
+     - 140.406
+     - 96.897
+   * - Internal
+     - 54.192
+     - 9.956
+     - 54.178
+     - 10.328
+   * - Switching
+     - 5.841
+     - 5.749
+     - 6.051
+     - 6.391
+   * - Leakage
+     - 0.177
+     - 0.177
+     - 0.177
+     - 0.177
+   * - Clock
+     - 7.572
+     - 6.891
+     - 7.638
+     - 7.790
+   * - Macros (80 of it the specification's 8 mW a macro)
+     - 125.745
+     - 81.911
+     - 125.746
+     - 81.904
+
+Prediction against result. The base was to fall by 43.85 mW in the clock
+pins less the gates' own power, to about 96.4 mW; it fell by 44.33 mW to
+95.88 mW. The macros came to 81.91 mW against about 81.7: their own 1.91 mW
+against the 1.72 mW predicted for their clock pins, the difference being
+mostly the macros' leakage (0.18 mW for the ten), which the prediction left
+out. The rest of the fall is the new layout's clock tree (6.89 mW against
+7.57). The final revision was to fall to about 96.6 mW; it gives
+96.897 mW.
 
 Windows with no frame in flight
 -------------------------------
@@ -124,7 +176,28 @@ files run on release 1.5's layouts (the base in a checkout of commit 815f3d9
 with its release layout, the final revision in the clean clone of commit
 23c3f1b, whose layouts are release 1.5's byte for byte).
 
-WINDOWS_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Window (mW)
+     - Base 1.5
+     - Base 1.6
+     - Final 1.5
+     - Final 1.6
+   * - No frame in flight, last 624 ns (base) or 636 ns (final): idle
+     - 133.430
+     - 87.644
+     - 133.360
+     - 87.911
+   * - Start-up, tables, contexts and settings written over AXI
+     - 133.730
+     - 87.742
+     - 133.776
+     - run not finished in this session
+
+Idle, the ten SRAMs draw 80.71 mW in the base, 0.71 mW of it their own, and
+the logic 6.9 mW, 5.0 of which is the clock tree that still runs for the
+ungated registers and the gates.
 
 The next contributors
 ---------------------
@@ -216,11 +289,11 @@ and 88 of ``runs/runs.rst``), at the release 1.3 outline with the release
      - 0.559
      - 0.46
      - 0.549
-   * - ``axi_clk`` lead on the register means (ns), plan 0.2 to 0.8
+   * - ``axi_clk`` lead (ns), plan 0.2 to 0.8 on sign-off's figures
      - 0.215
-     - 0.257
+     - 0.392 (0.257 on the clock report's register means)
      - 0.393
-     - 0.119
+     - 0.241 (0.119 on the clock report's register means)
    * - SRAM clock pins from the register mean (ns)
      - -0.093 to +0.055 (tree stage)
      - -0.403 to +0.007
@@ -248,10 +321,11 @@ gate-to-pin wires come out shorter than its estimate, so the pins stand up
 to 0.40 ns (base) and 0.47 ns (final) ahead of the register mean. That
 takes hold margin from the paths out of the macros, which sign-off's hold
 check at the fast corner judges (``runs/signoff.csv``), and gives the same
-to the paths into them. The final revision's ``axi_clk`` lead of 0.119 ns on
-the clock report's register means is below the plan's 0.2 ns; the paths
-between the clocks carry the specification's 0.15 ns in their uncertainty,
-and sign-off's setup and hold between them is what judges them.
+to the paths into them. The plan judges the ``axi_clk`` lead on sign-off's clock arrival figures
+(0.392 and 0.241 ns); the clock report's means of the registers alone give
+less (0.257 and 0.119 ns). The paths between the clocks carry the
+specification's 0.15 ns in their uncertainty, and sign-off's setup and hold
+pass on them in both revisions.
 
 The base's ``core_clk`` spread of release 1.5 (0.65 ns, output-queue entry
 13 behind its gate in zone 34 east) is gone with the new placement: 0.559 ns

@@ -7,8 +7,9 @@ for the ring-count tables and the point table) and three shell-mapping
 engines. Frames come in on the west edge, symbols leave on the east edge, and
 tables and contexts are loaded over AXI4-Lite on the south edge. The base
 revision ships without the transmit-level stage that the final revision
-adds in the same outline. ECO 1 (lost error counts) is delivered on both as
-a metal-only change of their routed layouts, made with their spare cells.
+adds in the same outline. ECO 1 (lost error counts) was delivered on both
+as a metal-only change of their release 1.5 layouts, made with their spare
+cells; on the release 1.6 layouts its stage does not yet route (see Open).
 
 ![routed layout](runs/routed.png)
 
@@ -23,47 +24,109 @@ The specification is in [doc/](doc/): the plan and algorithm
 ## Targets and results
 
 Both revisions are laid out in one outline. The figures are from the whole
-sign-off runs of release 1.5 with `--record`, on the layouts that the flow of
-commit df6c251 builds (base and final revision) and on the ECO 1 layouts of
-the stage of commit d07ba5c, and the clock-tree figures from the project's
-clock report of the same layouts, unless the row names another source. Every
-figure that rests on the SRAM's typical-only view is an estimate.
+sign-off runs of release 1.6 on the layouts that the flow of commit a782692
+builds, and the clock-tree figures from the project's clock report of the
+same layouts, unless the row names another source. Every figure that rests
+on the SRAM's typical-only view is an estimate. Release 1.6's base fails
+sign-off (setup, slew and the gate-level runs from an all-ones start, see
+Release), so its figures are those of a failing layout.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| Setup, core and AXI clocks | 82.5 and 41.25 MHz, 5% OCV, 3% uncertainty | +0.399 ns slow, +1.216 typical, +1.529 fast | +0.349 ns slow, +1.201 typical, +1.534 fast |
-| Hold | 50 ps, plus 0.15 ns between the clocks | +0.427 ns slow, +0.220 typical, +0.122 fast | +0.307 ns slow, +0.162 typical, +0.092 fast |
-| Scan shift | 25 MHz | setup +5.042 ns, hold +0.122 ns | setup +4.992 ns, hold +0.092 ns |
-| Clock tree, core_clk (slow corner) | at most 1,000 buffers, mean at most 4.2 ns, spread at most 0.6 ns (`doc/floorplan.rst`) | 860 buffers (27 for axi_clk), mean 3.98 ns, spread 0.65 ns (51 ps over the plan, open) | 912 buffers (28 for axi_clk), mean 3.72 ns, spread 0.46 ns (0.63 ns in release 1.3) |
-| axi_clk lead at the slow corner | 0.2 to 0.8 ns on sign-off's extraction (`doc/floorplan.rst`) | 0.215 ns | 0.393 ns |
+| Setup, core and AXI clocks | 82.5 and 41.25 MHz, 5% OCV, 3% uncertainty | -0.890 ns slow (11 endpoints, `sym_ready` to output-queue clock gates), +1.309 typical, +1.617 fast (fail) | +0.166 ns slow, +1.195 typical, +1.538 fast |
+| Hold | 50 ps, plus 0.15 ns between the clocks | +0.445 ns slow, +0.229 typical, +0.124 fast | +0.123 ns slow, +0.045 typical, +0.012 fast |
+| Scan shift | 25 MHz | setup +5.157 ns, hold +0.124 ns | setup +4.980 ns, hold +0.012 ns |
+| Clock tree, core_clk (slow corner) | at most 1,000 buffers, mean at most 4.2 ns, spread at most 0.6 ns (`doc/floorplan.rst`) | 756 buffers (23 for axi_clk), mean 3.63 ns, spread 0.559 ns (0.65 ns in release 1.5) | 917 buffers (25 for axi_clk), mean 3.77 ns, spread 0.549 ns |
+| axi_clk lead at the slow corner | 0.2 to 0.8 ns on sign-off's extraction (`doc/floorplan.rst`) | 0.392 ns | 0.241 ns |
+| SRAM clock gates (20 a revision) | enables timed at both corners | worst setup +1.253 ns slow, worst hold +0.391 ns fast (clock report) | worst setup +0.572 ns slow, worst hold +0.398 ns fast |
 | Clock nets across a macro row | none but the trunk | none (checked by the clock tree stage) | none |
-| Register clock slew at typical | at most 150 ps (sign-off) | 120.3 ps | 115.6 ps |
-| Port skew at the port registers | at most 0.5 ns | 0.232 ns slow, 0.136 typical, 0.084 fast | 0.174 ns slow, 0.113 typical, 0.075 fast |
-| Register groups across a macro row | none | 0 of 6 | 0 of 6 |
+| Register clock slew at typical | at most 150 ps (sign-off) | 124.9 ps | 120.4 ps |
+| Port skew at the port registers | at most 0.5 ns | 0.187 ns worst | 0.283 ns worst |
 | Throughput, worst-case frames on all 512 calls | at most 320 cycles a frame | 88.5 cycles a frame | 88.5 cycles a frame |
-| Testbench | every run passes on RTL and netlists | 12 of 12 runs; 24 of 24 gate-level items | 12 of 12 runs; 24 of 24 gate-level items |
-| Coverage | 90% of lines and branches | 99.60% of lines, 98.62% of branches | 99.62% of lines, 98.71% of branches |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; the survivors proved to change nothing at the ports (`make mutant-proofs`, release 1.3) | 30 of 30, 18 of 20; the same |
-| Equivalence | final netlist equal to the synthesized one and the RTL | pass (3,256 of 3,450 registers proved equal to the RTL, the rest by random simulation) | pass (3,604 of 3,817 proved, the rest by random simulation) |
-| Size | about 37,000 cells, corrected to the measured base; final about 8% more | 17,422 cells at synthesis, 276,524 um2 after layout | 18,658 cells at synthesis, 300,301 um2 after layout |
-| Spare cells | every register within 150 um of a spare flop, every cell of a whole kit, every point of the rows of a spare buffer (`doc/floorplan.rst`, section Spare cells) | 78 clusters, 1,326 cells, 10,930 um2 (4.0% of the cell area); farthest 139.4, 133.1 and 138.3 um on the routed layout | the same plan; 140.2, 132.1 and 138.1 um |
-| Outline | 1.6:1 at 44.5% utilization, die at most 3,296,000 um2 | 1.6:1 at 14.5%, die 1,599.42 x 2,554.08 um, 4,085,047 um2 (open) | the base's outline, 15.9% (open) |
+| Testbench | every run passes on RTL and netlists | 12 of 12 runs on the RTL; 0 of 24 gate-level items: every netlist run from the all-ones start stops at 12 ns in the SRAM model's collision assertion (`u_ctx_ram4`, word 511), before the reset has acted (fail) | 12 of 12 runs on the RTL; 0 of 24 gate-level items: every netlist run from the all-ones start, and from the first random start on the final netlist, stops at 12 ns in the SRAM model's collision assertion (`u_ctx_ram5`, word 511) (fail) |
+| Coverage | 90% of lines and branches | 99.60% of lines, 98.63% of branches | 99.62% of lines, 98.72% of branches |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| Equivalence | final netlist equal to the synthesized one and the RTL | pass | pass |
+| Size | about 37,000 cells, corrected to the measured base; final about 8% more | 17,154 cells at synthesis, 283,195 um2 after layout | 18,657 cells at synthesis, 308,297 um2 after layout |
+| Spare cells | every register within 150 um of a spare flop, every cell of a whole kit, every point of the rows of a spare buffer (`doc/floorplan.rst`, section Spare cells) | release 1.5's plan: 78 clusters, 1,326 cells, 10,930 um2; farthest 140.1, 131.1 and 137.8 um on the routed layout | the same plan; 139.9, 134.4 and 137.8 um |
+| Outline | 1.6:1 at 44.5% utilization, die at most 3,296,000 um2 | 1.6:1 at 14.5%, die 1,599.42 x 2,554.08 um, 4,085,047 um2 (open) | the base's outline (open) |
 | Pins | the final revision's pins where the base put them | | frozen check passes |
-| Routing | no overflow, signals on met1 to met4 | 0 router violations; no overflow on the full tracks at placement; the detour report after the ECO lists 2 nets (worst 1,450 um, 3.3 times its way), within the slew limit | 0 router violations; no overflow on the full tracks; 3 detours (worst 1,847 um), within the slew limit |
+| Routing | no overflow, signals on met1 to met4 | 0 router violations, but the route stage laid 49 nets as detours (worst 6,823 um, 13.7 times its way), 16 after the ECO | 0 router violations; 2 detours after the ECO (worst 1,409 um, 3.0 times its way), within the slew limit |
 | DRC, LVS, antennas | clean | pass, pass, pass | pass, pass, pass |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | pass in both modes at every corner | pass in both modes at every corner |
-| Static IR drop | 3% per rail with 8 mW in each SRAM | 0.68% worst (estimate) | 0.56% worst (estimate) |
-| Power on the workload | | 140.2 mW, 125.7 mW in the SRAMs (estimate) | 140.4 mW (estimate) |
-| Scan | four chains, equal length, lockups between trees | 863, 863, 862, 862, one lockup latch, spares left out; shift simulation passes | 955, 954, 954, 954, one lockup latch; shift simulation passes |
-| ECO 1, a metal-only change with spare cells | no cell added, removed, moved or resized; met5 and via4 held; every target above | frozen check passes (0 changes in base layers, placement, clock tree, pins, met5 and via4, and met4 and via3 in a run of that check alone); 22 spares, 43 nets rerouted on met1 to met3; setup +0.399 ns slow (new paths +0.590 ns), hold +0.122 ns fast (new paths +0.262 ns); 7 pins over slew at the slow corner (worst 1.101 ns), none at typical or fast; capacitance, DRC, LVS, antennas, equivalence and bench pass; lost-count test of all three rounds passes on the patched RTL and the ECO netlist; not signed off | frozen check passes (0 changes in base layers, placement, clock tree, pins, met5 and via4); 25 spares, 46 nets rerouted on met1 to met4; setup +0.349 ns slow (new paths +0.664 ns), hold +0.091 ns fast (new paths +0.304 ns); 24 pins over slew at the slow corner (worst 1.256 ns), none at typical or fast; capacitance, DRC, LVS, antennas, equivalence and bench pass; lost-count test of all three rounds passes on the patched RTL and the ECO netlist; not signed off |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits | slew fails: 188 pins at the slow corner (worst 8.886 ns on a detoured net), 80 typical, 36 fast | pass in both modes at every corner |
+| Static IR drop | 3% per rail with 8 mW in each SRAM | 0.58% worst (estimate) | 0.65% worst (estimate) |
+| Power on the workload (`runs/power.rst`) | | 95.9 mW, 81.9 mW in the SRAMs (release 1.5: 140.2 and 125.7); 87.6 mW with no frame in flight (133.4) (estimates) | 96.9 mW, 81.9 mW in the SRAMs (release 1.5: 140.4 and 125.7); 87.9 mW with no frame in flight (133.4) (estimates) |
+| Scan | four chains, equal length, lockups between trees | 865, 865, 865, 865, one lockup latch, spares left out; shift simulation passes | 957, 957, 957, 956, one lockup latch; shift simulation passes |
+| ECO 1, a metal-only change with spare cells | no cell added, removed, moved or resized; met4, via3, met5 and via4 held; every target above | not made on the release 1.6 layout: the stage's changed nets leave 135 shorts on met1 to met3 (164 with met4) in the spine beside rows 2 and 3 (`runs/eco1.rst`); lost-count test of all three rounds passes on the patched RTL | not made: 56 shorts on met1 to met3, 1 with met4; lost-count test passes on the patched RTL |
 
 ## Release
 
-Release 1.5 is the last commit titled "Release 1.5", the last one to change
+Release 1.6 is the last commit titled "Release 1.6", the last one to change
 this README. No level is signed off. Both revisions end their whole sign-off
-runs in SIGNOFF OPEN on the die-area goal alone. The two ECO 1 levels end in
-SIGNOFF OPEN on the die-area goal and on slew at the slow corner (7 and 24 pins),
-which `signoff/pending` lists with their figures and cause.
+runs short of their release 1.5 verdicts: the base in SIGNOFF FAIL (setup, slew and the gate-level runs from an all-ones start) and the final revision in SIGNOFF FAIL (gatesim). ECO 1 could not be made again on the release 1.6
+layouts (below), so its two levels were not judged.
+
+The base fails three checks. Detailed routing laid 49 nets of the base as
+detours round the macro rows (worst 6,823 um for a way of 483 um, a net in
+the east strip beside row 3, where the placer had split the output queue
+across the row); 188 pins then go over the slew limit at
+the slow corner (worst 8.886 ns) and 11 endpoints miss setup by up to
+0.890 ns. Holding the queue's registers in the channel of its pins was
+tried and pushed a spare cluster 209 um from the nearest row point, and was
+not kept. The gate-level runs from sign-off's all-ones start (and, on the
+final netlist, its first random start) stop 12 ns into every run, in the
+SRAM model's collision assertion (`u_ctx_ram4`, word 511), before the reset
+has acted; the RTL runs and the project's own scan and four-state
+simulations of the netlists pass, and the cause is not yet found
+(`runs/signoff_release_1_6.rst` gives one reading, not verified). Release
+1.5's base passed all three on its own layout.
+
+Release 1.6 gates the SRAM clocks. The SRAM view charges 13.8 pJ on every
+edge of each port's clock, selected or not, which came to 45.6 mW of
+release 1.5's 140.2 mW on the workload, while the workload selects the
+context ports in about 1% of cycles and the table ports in 0 to 35%. Each
+`sram_512x32` wrapper now gates each port's clock by that port's select
+(port 0 one cycle longer after a write, both open in core reset and scan
+shift), as the SRAM clocks section of `doc/specification.rst` specifies. A
+review of the change on the requirements and the locked SRAM model alone
+added rows R30 to R38 of `doc/design_review.rst`. `scripts/sram_clock_power.py`
+tabulated each port's access rate against its clock power and predicted
+1.72 mW for the ten clock pins, and sign-off's power check on the unchanged
+workload gives 95.9 mW in the base (140.2 mW in release 1.5) and 96.9 mW (140.4 mW) in the final revision, 81.9 mW of the base's in the ten SRAMs against 125.7 mW (`runs/power.rst`). The table port's read
+registers were to be gated as well; with those gates the placer put the
+output queue below its pins and the east strip overflowed, so they stay
+ungated. The base's `core_clk` spread is now 0.559 ns at the slow corner,
+within the plan's 0.6 ns.
+
+The spare plan was completed where ECO 1's slew missed (a lattice of spare
+repeaters in the spine, 16 spare buffers near every register-file register,
+a free site beside every spare) and then withdrawn: it took the spine beside
+row 3, the fullest part of the floorplan, 23% further over the global-route
+reserve, and the base's ECO round no longer closed there
+(`doc/floorplan.rst`, section Spare cells). Both revisions keep the release
+1.5 plan. ECO 1 was made again by its stage on the release 1.6 layouts and
+wrote no layout on either: its changed nets, in the spine beside rows 2 and
+3, short against the held wiring (135 shorts on met1 to met3 in the base and
+56 in the final revision, 164 and 1 with met4 open), and met4 is now held in
+both levels' frozen tables (`runs/eco1.rst`, section Release 1.6). The
+lost-count test of all three rounds passes on both patched RTLs; its runs on
+ECO netlists were not possible. The ECO stage of the flow now gives a round
+whose route leaves markers or antenna violations further router calls with
+diodes, port nets included, which closed the base's second round.
+
+A clean clone of commit a782692, the commit whose flow builds the release
+layouts, ran `make signoff` with an empty HOME, at low priority beside the
+record runs. It rebuilt both revisions' layouts byte for byte as in this
+checkout (final DEFs d169e6f9... base, fb334d76... final revision) and then
+stopped: that commit's clock report could not find the SRAM gates (fixed in
+commit dc62758, which changes no layout), and the two ECO 1 layouts failed
+as above. So its sign-off runs did not run, and the verdicts of this release
+were not reproduced from a clean clone. `make signoff` now lets the other
+levels finish when one cannot be built. CI (`.ci/run` on a clean clone of
+commit f58c6f4, with an empty HOME, beside the final revision's sign-off
+run) passed in 16 minutes 43 seconds; on commit dc62758 it had failed in
+the macro-reset check's own test, whose case with no register at the named
+pins met the new port gates, which commit f58c6f4 fixed.
 
 Release 1.5 rebuilds both revisions on a spare plan drawn from ECO 1's
 record (`doc/floorplan.rst`, section Spare cells). ECO 1 had found the
@@ -195,7 +258,10 @@ reset tests made the bench's simulation build about seven times larger, and
 `.ci/run` gives them every core. On commit 98ca1ff, with the clean-clone
 `make signoff` running beside it, CI took 25 minutes 38 seconds.
 
-The table of layout runs is `runs/runs.rst`. Release 1.5's layouts are
+The table of layout runs is `runs/runs.rst`. Release 1.6's layouts and
+runs are recorded in `runs/signoff_release_1_6.rst` and `runs/power.rst`,
+and its ECO 1 attempt in `runs/eco1.rst` (section Release 1.6). Release
+1.5's layouts are
 recorded in `runs/signoff_release_1_5.rst`, with their spares drawn in
 `runs/spares_base.png` and `runs/spares_final.png`. ECO 1 is recorded in
 `runs/eco1.rst` (release 1.4's attempt first, then release 1.5's), with its
@@ -207,24 +273,33 @@ last sections) and `runs/signoff_release_1_3.rst`; earlier releases' in
 `runs/signoff_release_1_2.rst`, `runs/outline_attempts.rst`,
 `runs/outline_budget.rst`, `runs/row_fill.rst`, `runs/clock_tree.rst`,
 `runs/eco_routed.rst` and `runs/floorplan_outline.rst`. The routed layouts of
-release 1.5 are `runs/routed.png` and `runs/routed_final.png`, and their
+release 1.6 are `runs/routed.png` and `runs/routed_final.png`, and their
 clock wires alone `runs/clock_tree_base.png` and `runs/clock_tree_final.png`.
 
 ## Open
 
-These items stand in `signoff/pending`:
+Release 1.6 leaves these open. The base's three failed checks are not rows of
+`signoff/pending`, since only the specification's own misses go there:
 
-- ECO 1 leaves pins over the slew limit at the slow corner, none at typical
-  or fast (rows `smp_bank-eco1:electrical:slew/*` and
-  `smp_bank-final-eco1:electrical:slew/*`). In the base, two nets of
-  unit-size gates in the middle of the spine (an `o2111ai_1` and a
-  `nand3_1`) take branches of about 100 um, since the lattice's two columns
-  stand 25.7 um in from the spine's sides and leave its middle 80 to 100 um
-  from every cluster. In the final revision the lost-count flag's eight
-  repeaters took the spare buffers nearest three read-path nets of
-  unit-size gates, which are then read directly 92 to 172 um away. Three
-  patch plans were tried on the release 1.5 spares (`runs/eco1.rst`). A third column of small repeater clusters in the middle
-  of the spine, or more buffers a cluster, would need new base layers again.
+- The base fails setup (-0.890 ns slow), slew (188 pins at the slow corner)
+  and the gate-level runs (every run from the all-ones start stops at 12 ns
+  in the SRAM model's collision assertion). The first two follow from the
+  detours that detailed routing laid through the east strip beside row 3;
+  the third's cause is not yet found (Release). The final revision fails gatesim as well (`runs/signoff_release_1_6.rst`).
+- ECO 1 is not made on the release 1.6 layouts: its stage writes no layout
+  on either revision, for shorts of the changed nets against the held wiring
+  in the spine beside rows 2 and 3 (rows `smp_bank-eco1:electrical:slew/*`
+  and `smp_bank-final-eco1:electrical:slew/*` say so). Its lost-count runs
+  on ECO netlists, its hand-off views, and its mask and free-spare lists for
+  release 1.6 depend on it.
+- The spare plan's gaps (the middle of the spine, buffers near the register
+  file, pin access between a cluster's members) stay open: the completed
+  plan was built and withdrawn (`doc/floorplan.rst`, section Spare cells).
+- A clean-clone `make signoff` of the release did not give its verdicts: it
+  rebuilt both layouts byte for byte and stopped before the sign-off runs
+  (Release).
+- The table port's read registers (0.93 mW) stay on the ungated clock
+  (`runs/power.rst`).
 - The outline. At the specification's outline (die 1,437.04 x 2,292.96 um)
   every arrangement tried overflows global route: two in release 1.0 and
   three in release 1.2 with the changed data flow (at least 76,068, 67,597
@@ -239,16 +314,19 @@ These items stand in `signoff/pending`:
 
 Other weaknesses, not rows of their own:
 
-- The base's `core_clk` registers spread over 0.65 ns at the slow corner in
-  the clock report, 51 ps over the plan's 0.6 ns (output-queue entry 13
-  below its clock gate in zone 34 east). Sign-off's port skew, hold and
-  clock checks pass.
-- ECO 1 in the final revision uses met4, so met4 and via3 are held only in
-  the base level's frozen check.
+- A mutant that holds an SRAM port gate's enable high, or drops a term that
+  only stops clock edges, changes only power, and no bench run can catch it
+  (review row R36); the one SRAM gate mutant that release 1.6's base run
+  drew (an enable stuck at 0) was caught, and its survivors are release
+  1.5's three, proved in `tb/mutants.rst`.
+- The gated SRAM clock pins arrive up to 0.40 ns (base) and 0.47 ns (final)
+  before the register mean at the slow corner in the clock report; sign-off's
+  hold passes on both.
+
 - The ECO planner finds changed cones by simulation on biased and focused
   random values and proves each patch by SAT; a cone change that no value
   reaches would be missed by the planner and caught only by sign-off's
-  equivalence check, which passed on both ECO levels.
+  equivalence check, which passed on both ECO levels of release 1.5.
 - Sign-off's own bench runs the final revision's lost-count test for two
   of its three rounds; all three run in `make eco1-lost-count`, which uses
   cell models made from the Liberty view's functions and hand-written clock
@@ -294,7 +372,7 @@ each of the four and the lost-count runs, and fails unless all give SIGNOFF
 PASS and the lost-count runs pass;
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 `make eco1-layout` and `make final-eco1-layout` apply ECO 1 to the release
-1.5 layouts (`build/flow/eco1/eco1`, `build/flow/final_eco1/eco1`; planner
+layouts (`build/flow/eco1/eco1`, `build/flow/final_eco1/eco1`; planner
 options in `ECO1_PLAN_FLAGS`), `make eco1-function` runs the bench,
 coverage and mutants of the patched RTL, `make eco1-lost-count` runs the
 lost-count test with all three rounds on the patched RTL and the ECO netlist
