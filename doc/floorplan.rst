@@ -825,8 +825,8 @@ where row 3's macros meet the spine after four further calls of the router,
 so the base did not finish. On the final revision ECO 1 on that plan still
 left 14 pins over the slew limit (worst 1.53 ns), and its changed nets
 shorted on met3 and below and took met4 again. Release 1.6 therefore keeps
-the release 1.5 plan, and the three gaps stay open (``signoff/pending``,
-``runs/power.rst``, section Layouts). A repeater lattice that leaves the
+the release 1.5 plan, and the three gaps stay open (runs 83 to 85 of
+``runs/runs.rst``). A repeater lattice that leaves the
 crowded part of the spine alone, or spine clusters that stand where the
 routing has room, would be the next thing to try.
 
