@@ -264,18 +264,17 @@ ci:
 	$(MAKE) equiv-placed
 	$(MAKE) early
 
-# Whole sign-off of both revisions and of their ECO 1 levels, with the
-# project's own checks and the lost-count runs of all three rounds. All four
-# are built and judged before the verdicts are read, and anything short of
-# SIGNOFF PASS at any, or a failed lost-count run, fails the target.
+# Whole sign-off of both revisions, with the project's own checks and the
+# lost-count runs of all three rounds. Both levels are built and judged
+# before the verdicts are read, and anything short of SIGNOFF PASS at either,
+# or a failed lost-count run, fails the target.
 #
 # The base floorplan comes first, since the final revision starts from it.
-# Then the two revisions are laid out side by side, and the four levels are
-# judged side by side (SIGNOFF_LEVELS at a time), each ECO level on its own
-# revision's routed layout. The lost-count runs take the ECO netlists last.
-# A level whose layout cannot be built leaves the others to finish, and its
-# missing verdict fails the target.
-SIGNOFF_LEVELS ?= 4
+# Then the two revisions are laid out side by side and judged side by side.
+# The lost-count runs take the routed netlists last. A level whose layout
+# cannot be built leaves the other to finish, and its missing verdict fails
+# the target.
+SIGNOFF_LEVELS ?= 2
 
 .PHONY: signoff-base signoff-layouts
 
@@ -293,15 +292,12 @@ signoff-layouts:
 	$(MAKE) -j2 -O final final-layout
 
 signoff: signoff-layouts
-	$(MAKE) -k -j$(SIGNOFF_LEVELS) -O signoff-base final-signoff eco1-signoff final-eco1-signoff || true
+	$(MAKE) -k -j$(SIGNOFF_LEVELS) -O signoff-base final-signoff || true
 	rm -f build/lost_count/passed
-	$(MAKE) eco1-lost-count && touch build/lost_count/passed || true
-	tail -n 1 build/signoff/$(DESIGN_NAME).log build/signoff/$(DESIGN_NAME)-final.log \
-	  build/signoff/$(DESIGN_NAME)-eco1.log build/signoff/$(DESIGN_NAME)-final-eco1.log
+	$(MAKE) lost-count && touch build/lost_count/passed || true
+	tail -n 1 build/signoff/$(DESIGN_NAME).log build/signoff/$(DESIGN_NAME)-final.log
 	tail -n 1 build/signoff/$(DESIGN_NAME).log | grep -q "^SIGNOFF PASS"
 	tail -n 1 build/signoff/$(DESIGN_NAME)-final.log | grep -q "^SIGNOFF PASS"
-	tail -n 1 build/signoff/$(DESIGN_NAME)-eco1.log | grep -q "^SIGNOFF PASS"
-	tail -n 1 build/signoff/$(DESIGN_NAME)-final-eco1.log | grep -q "^SIGNOFF PASS"
 	test -f build/lost_count/passed
 
 # Times of the workload run's phases, for the power windows (runs/power.rst):
@@ -331,4 +327,55 @@ clean-flow:
 include flow/handoff.mk
 include flow/timing_routed.mk
 include eco/final.mk
-include eco/eco1.mk
+
+# The lost-count test with all three rounds, on the RTL and on the routed
+# netlist of each revision. Sign-off's bench stops the final revision's test
+# after two rounds to keep its runs short. make signoff runs this.
+LOST_COUNT_DIR = build/lost_count
+LOST_COUNT_FLAGS = +test=errors_lost +lost_rounds=3 +period_ns=12.121 $(SIM_PROGRAM_RUN)
+
+# Cell models from the Liberty view's functions, with the clock gates written
+# by hand. On the kit's own models a netlist had run 20 minutes of the 2.6
+# million cycles without an end in sight.
+LOST_COUNT_CELLS = $(LOST_COUNT_DIR)/cells.v
+LOST_COUNT_MODELS = $(LOST_COUNT_CELLS) tb/models/sky130_clock_gates.sv tb/models/$(SRAM_NAME).sv
+
+$(LOST_COUNT_CELLS): $(LIB_SLOW)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+LOST_COUNT_RUNS = base-rtl final-rtl base-netlist final-netlist
+.PHONY: lost-count $(addprefix lost-count-,$(LOST_COUNT_RUNS))
+
+# one bench program and one run: name, source folder, sources
+# The RTL's clock gates are kit cells, so both kinds take the cell models.
+define lost_count_run
+	rm -rf $(LOST_COUNT_DIR)/$(1)
+	mkdir -p $(LOST_COUNT_DIR)/$(1)
+	$(SIM_PROGRAM) --Mdir $(LOST_COUNT_DIR)/$(1)/obj -o bench --top-module smp_bank_tb \
+	  -I$(2)/tb -I$(2)/rtl $(3) $(LOST_COUNT_MODELS) $(2)/tb/smp_bank_tb.sv \
+	  > $(LOST_COUNT_DIR)/$(1)/build.log 2>&1 || { tail -n 20 $(LOST_COUNT_DIR)/$(1)/build.log; exit 1; }
+	$(LOST_COUNT_DIR)/$(1)/obj/bench $(LOST_COUNT_FLAGS) +cases=$(2)/tests/cases \
+	  > $(LOST_COUNT_DIR)/$(1)/run.log 2>&1 || true
+	grep "errors_lost:\|BENCH" $(LOST_COUNT_DIR)/$(1)/run.log
+	grep -q "^BENCH PASS" $(LOST_COUNT_DIR)/$(1)/run.log
+	! grep -q "BENCH FAIL" $(LOST_COUNT_DIR)/$(1)/run.log
+endef
+
+lost-count-base-rtl: $(LOST_COUNT_CELLS)
+	$(call lost_count_run,base-rtl,.,$(SYNTH_SOURCES))
+
+lost-count-final-rtl: $(FINAL_DESIGN) $(LOST_COUNT_CELLS)
+	$(call lost_count_run,final-rtl,$(FINAL_SRC),$(FINAL_SOURCES))
+
+lost-count-base-netlist: $(LOST_COUNT_CELLS)
+	test -s build/flow/base/final/$(DESIGN_NAME).v
+	$(call lost_count_run,base-netlist,.,build/flow/base/final/$(DESIGN_NAME).v)
+
+lost-count-final-netlist: $(FINAL_DESIGN) $(LOST_COUNT_CELLS)
+	test -s build/flow/final/final/$(DESIGN_NAME).v
+	$(call lost_count_run,final-netlist,$(FINAL_SRC),build/flow/final/final/$(DESIGN_NAME).v)
+
+# The four runs go side by side, each on one thread.
+lost-count: $(FINAL_DESIGN) $(LOST_COUNT_CELLS)
+	$(MAKE) -j4 -O $(addprefix lost-count-,$(LOST_COUNT_RUNS))

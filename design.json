@@ -36,7 +36,7 @@
                  "+test=reset_random +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
                  "+test=reset_random +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
                  "+test=reset_random +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
-                 "+test=collisions", "+test=context_atomic", "+test=errors"]
+                 "+test=collisions", "+test=context_atomic +then=errors_lost", "+test=errors"]
   },
   "spec": "doc/specification.rst",
   "model": "model/smp_model.py",

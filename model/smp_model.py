@@ -5,7 +5,7 @@ POINT_BASE = 1536
 CALLS = 512
 CONTEXT_WORDS = 6
 PROFILES = 6
-ID_VALUE = 0x534D0100
+ID_VALUE = 0x534D0101
 
 OKAY = 0
 SLVERR = 2
@@ -439,16 +439,36 @@ class Bank:
         self.descriptors = [0] * PROFILES
         self.enable = 0
         self.errors = 0
+        self.errors_lost = 0
         self.frames = 0
 
-    def frame(self, call, bits):
-        """An accepted frame of `call`; returns its eight (call, i, q) symbols."""
+    def reset_axi(self):
+        """AXI-domain reset alone: nothing that the model holds changes."""
+
+    def count_edge(self, error, clear):
+        """ERRORS and errors_lost at one core edge.
+
+        An ERRORS write that lands at the write edge of an error frame wins,
+        and that frame is not counted.
+        """
+        if clear:
+            self.errors = 0
+            self.errors_lost = 0
+        elif error and self.errors == MASK16:
+            self.errors_lost = 1
+        elif error:
+            self.errors += 1
+
+    def frame(self, call, bits, errors_write=False):
+        """An accepted frame of `call`; returns its eight (call, i, q) symbols.
+
+        With errors_write set, an ERRORS write lands at the frame's write edge.
+        """
         symbols, words, error = process_frame(
             self.contexts[call], bits, self.descriptors, self.table)
         self.contexts[call] = words
         self.frames = (self.frames + 1) & MASK32
-        if error:
-            self.errors = min(self.errors + 1, MASK16)
+        self.count_edge(error, errors_write)
         return [(call, i, q) for i, q in symbols]
 
     @staticmethod
@@ -493,7 +513,7 @@ class Bank:
         elif kind == "ctrl":
             self.enable = data & 1
         elif kind == "errors":
-            self.errors = 0
+            self.count_edge(False, True)
         return OKAY
 
     def axi_read(self, addr):
@@ -503,7 +523,7 @@ class Bank:
         values = {
             "id": ID_VALUE,
             "ctrl": self.enable,
-            "status": 0,
+            "status": self.errors_lost << 24,
             "errors": self.errors,
             "frames": self.frames,
             "config": self.engines & 0x3,

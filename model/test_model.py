@@ -286,7 +286,7 @@ class Pipeline(unittest.TestCase):
 class Registers(unittest.TestCase):
     def test_map(self):
         bank = m.Bank(engines=3)
-        self.assertEqual(bank.axi_read(0x0000), (0x534D0100, m.OKAY))
+        self.assertEqual(bank.axi_read(0x0000), (0x534D0101, m.OKAY))
         self.assertEqual(bank.axi_read(0x0014), (3, m.OKAY))
         self.assertEqual(bank.axi_write(0x0004, 0xFFFFFFFF, 0x0), m.OKAY)
         self.assertEqual(bank.axi_read(0x0004), (1, m.OKAY))
@@ -298,7 +298,7 @@ class Registers(unittest.TestCase):
         self.assertEqual(bank.axi_write(0x0040, 5), m.OKAY)
         self.assertEqual(bank.axi_read(0x007C), (0, m.OKAY))
         self.assertEqual(bank.axi_write(0x0000, 5), m.OKAY)
-        self.assertEqual(bank.axi_read(0x0000), (0x534D0100, m.OKAY))
+        self.assertEqual(bank.axi_read(0x0000), (0x534D0101, m.OKAY))
 
     def test_windows(self):
         bank = m.Bank()
@@ -333,6 +333,71 @@ class Registers(unittest.TestCase):
         bank.frames = m.MASK32
         bank.frame(3, 0)
         self.assertEqual(bank.frames, 0)
+
+
+class ErrorsLost(unittest.TestCase):
+    def setUp(self):
+        self.bank = m.Bank()
+        self.bank.axi_write(0x0004, 1)
+        self.bad = [0] * m.CONTEXT_WORDS
+        self.bank.contexts[4] = list(self.bad)
+
+    def read(self):
+        errors, _ = self.bank.axi_read(0x000C)
+        status, _ = self.bank.axi_read(0x0008)
+        return errors, status >> 24
+
+    def test_saturation(self):
+        for _ in range(0xFFFE):
+            self.bank.frame(4, 0)
+        self.assertEqual(self.read(), (0xFFFE, 0))
+        self.bank.frame(4, 0)
+        self.assertEqual(self.read(), (0xFFFF, 0))
+        self.assertEqual(self.bank.frame(4, 0), [(4, 0, 0)] * 8)
+        self.assertEqual(self.read(), (0xFFFF, 1))
+        self.assertEqual(self.bank.axi_read(0x0008), (1 << 24, m.OKAY))
+        self.bank.frame(4, 0)
+        self.assertEqual(self.read(), (0xFFFF, 1))
+        self.assertEqual(self.bank.contexts[4], self.bad)
+
+    def test_clears(self):
+        self.bank.errors = 0xFFFF
+        self.bank.frame(4, 0)
+        self.bank.reset_axi()
+        self.assertEqual(self.read(), (0xFFFF, 1))
+        self.assertEqual(self.bank.axi_write(0x0008, 0), m.OKAY)
+        self.assertEqual(self.read(), (0xFFFF, 1))
+        self.assertEqual(self.bank.axi_write(0x000C, 0xFFFFFFFF, 0x0), m.OKAY)
+        self.assertEqual(self.read(), (0, 0))
+        self.bank.frame(4, 0)
+        self.assertEqual(self.read(), (1, 0))
+        self.bank.errors = 0xFFFF
+        self.bank.frame(4, 0)
+        self.bank.reset_core()
+        self.assertEqual(self.read(), (0, 0))
+
+    def test_write_at_write_edge(self):
+        # saturated with and without the lost bit, and below saturation
+        for errors, lost in ((0xFFFF, 1), (0xFFFF, 0), (5, 0)):
+            self.bank.errors = errors
+            self.bank.errors_lost = lost
+            self.bank.frame(4, 0, errors_write=True)
+            self.assertEqual(self.read(), (0, 0), (errors, lost))
+            self.bank.frame(4, 0)
+            self.assertEqual(self.read(), (1, 0))
+
+    def test_good_frames_do_not_count(self):
+        self.bank.errors = 0xFFFF
+        self.bank.table = m.build_table_space(PROFILE_RINGS)
+        for address, value in enumerate([m.descriptor(M, 1, 0, 8, 64)
+                                         for M in PROFILE_RINGS.values()]):
+            self.bank.axi_write(0x0020 + 4 * address, value)
+        self.bank.contexts[3] = m.pack_context(1, 0, (100, 0), (0, 0), (0, 0),
+                                               0, 0, (0, 0), (0, 0), (0, 0))
+        self.bank.frame(3, frame_bits(17))
+        self.assertEqual(self.read(), (0xFFFF, 0))
+        self.bank.frame(3, frame_bits(17), errors_write=True)
+        self.assertEqual(self.read(), (0, 0))
 
 
 if __name__ == "__main__":

@@ -27,6 +27,7 @@ module smp_bank_tb;
   localparam logic [15:0] ADDR_PROFILE = 16'h0020;
   localparam logic [15:0] ADDR_TABLE = 16'h2000;
   localparam logic [15:0] ADDR_CONTEXT = 16'h4000;
+  localparam logic [31:0] ID_VALUE = 32'h534D_0101;
 
   localparam int ENGINES = 3;
   localparam int CORE_RESET_MIN = 8;
@@ -114,6 +115,7 @@ module smp_bank_tb;
   string test_name = "workload";
   int seed = 1;
   real period_ns = 12.121;
+  string cases_folder = "tests/cases";
   string then_name = "";
   longint cycle = 0;
   longint core_edges = 0;
@@ -140,6 +142,7 @@ module smp_bank_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", cases_folder));
     void'($value$plusargs("then=%s", then_name));
     void'($value$plusargs("failure_limit=%d", failure_limit));
     debug = $test$plusargs("debug");
@@ -236,7 +239,7 @@ module smp_bank_tb;
 
   task automatic load_image();
     string path;
-    path = {"tests/cases/", test_name, ".hex"};
+    path = {cases_folder, "/", test_name, ".hex"};
     for (int a = 0; a < 32; a++) image[a] = 0;
     $readmemh(path, image);
     if (image[0] !== TAG) begin
@@ -303,6 +306,7 @@ module smp_bank_tb;
   int race_seen [3] = '{0, 0, 0};
   int frames_open = 0;
   bit check_error_latency = 0;
+  longint frame_waits = 0;
   bit debug = 0;
   int worst_error_latency = 0;
 
@@ -463,6 +467,7 @@ module smp_bank_tb;
         else if ({sym_call, sym_i, sym_q} !== held_symbol) fail("symbol changed while sym_valid waited for sym_ready");
       end
       if (frame_valid && frame_ready === 1'b1) accept_frame();
+      else if (frame_valid) frame_waits++;
       if (sym_valid === 1'b1 && sym_ready) take_symbol();
     end
     held_sym_valid = sym_valid === 1'b1 && !sym_ready && core_rst_n;
@@ -762,6 +767,8 @@ module smp_bank_tb;
   endfunction
 
   longint take_edge = 0;
+  longint answer_edge = 0;
+  bit answer_due = 0;
   string write_text = "write to";
   string read_text = "read from";
   string high_text = "high";
@@ -803,9 +810,14 @@ module smp_bank_tb;
       if (s_axi_rvalid === 1'b1 && s_axi_rready && reads_open > 0) reads_open--;
       if ((aw || ar) && writes_open + reads_open > 0) fail("AXI access taken before the previous one was answered");
       if (ar && s_axi_awvalid && s_axi_wvalid && !aw) fail("read taken ahead of a write offered with it");
+      if (s_axi_bvalid === 1'b1 && answer_due) begin
+        answer_edge = core_edges;
+        answer_due = 0;
+      end
       if (aw || ar) begin
         accesses_taken++;
         take_edge = core_edges;
+        answer_due = aw;
       end
       if (aw) begin
         writes_open++;
@@ -1158,7 +1170,7 @@ module smp_bank_tb;
     case (which)
       0: begin
         axi_read(ADDR_ID, data, response);
-        if (response == OKAY && data !== 32'h534D_0100) fail($sformatf("ID reads 0x%08h", data));
+        if (response == OKAY && data !== ID_VALUE) fail($sformatf("ID reads 0x%08h", data));
       end
       1: begin
         axi_read(ADDR_CONFIG, data, response);
@@ -1186,7 +1198,7 @@ module smp_bank_tb;
         if (response == OKAY && (data & ~32'h0001_0107) != 0) fail($sformatf("STATUS reads 0x%08h", data));
         if (chance(50)) begin
           axi_write(ADDR_ID, 32'hFFFF_FFFF, 4'hF, response);
-          read_expect(ADDR_ID, 32'h534D_0100);
+          read_expect(ADDR_ID, ID_VALUE);
         end
       end
     endcase
@@ -1312,7 +1324,7 @@ module smp_bank_tb;
       axi_rst_n = 1;
       checks_on = 1;
     end
-    read_expect(ADDR_ID, 32'h534D_0100);
+    read_expect(ADDR_ID, ID_VALUE);
     read_expect(ADDR_CONFIG, ENGINES);
     check_reset_values();
     load_tables();
@@ -1828,7 +1840,7 @@ module smp_bank_tb;
   int toggle_base = 0;
 
   task automatic last_write(input int toggle, input logic [15:0] address, input logic [31:0] data);
-    if ((accesses_taken - toggle_base + 1) % 2 != toggle) read_expect(ADDR_ID, 32'h534D_0100);
+    if ((accesses_taken - toggle_base + 1) % 2 != toggle) read_expect(ADDR_ID, ID_VALUE);
     write_expect(address, data);
   endtask
 
@@ -2515,6 +2527,247 @@ module smp_bank_tb;
     final_checks(0, entries - 1);
   endtask
 
+  // ERRORS saturation and errors_lost
+  // An error frame is counted at its write edge, which the ports show only
+  // through its eighth symbol, and an ERRORS write lands at an edge that the
+  // ports do not show at all. A write is therefore swept across single error
+  // frames while the count is small, and the offset at which the write wins
+  // is then used once on a saturated count.
+  // A round is 65,536 error frames or more, so the rounds take most of the
+  // run. The first checks the count at saturation, the lost bit, an AXI reset
+  // and the write at the write edge. The second ends in a plain write and the
+  // third in a core reset. +lost_rounds=N stops after round N.
+  int lost_rounds = 3;
+  localparam int SATURATED = 16'hFFFF;
+  localparam int LOST_BIT = 24;
+  localparam int ERROR_FRAME_CYCLES = 40;
+  localparam longint ROUND_CYCLES = 65540 * ERROR_FRAME_CYCLES;
+
+  int lost_rotation = 1;
+  int same_edge = 0;
+  int aim_frame_delay = 0;
+  int aim_write_delay = 0;
+
+  // ERRORS and errors_lost against the error frames since the last clear
+  task automatic check_count(input string where);
+    int errors = errors_since_reset < SATURATED ? int'(errors_since_reset) : SATURATED;
+    bit lost = errors_since_reset > SATURATED;
+    logic [31:0] data;
+    int response;
+    axi_read(ADDR_ERRORS, data, response);
+    if (response != OKAY || data !== 32'(errors))
+      fail($sformatf("%s: ERRORS reads 0x%08h (response %0d), expected 0x%08h", where, data, response, errors));
+    axi_read(ADDR_STATUS, data, response);
+    if (response != OKAY || data !== 32'(lost) << LOST_BIT)
+      fail($sformatf("%s: STATUS reads 0x%08h (response %0d), expected errors_lost %0d and the bank idle",
+                     where, data, response, lost));
+  endtask
+
+  task automatic clear_errors();
+    write_expect(ADDR_ERRORS, $urandom);
+    errors_since_reset = 0;
+  endtask
+
+  // Error frames on the image's calls in turn, from entry 1 on, as fast as
+  // the port takes them. Entry 0 is kept for the write sweep.
+  task automatic send_error_frames(input int count, input bit report = 0);
+    longint start = cycle;
+    longint accepted = frames_accepted;
+    longint waits = frame_waits;
+    longint first = -1;
+    int sent = 0;
+    int busy = 0;
+    while (sent < count && cycle - start < longint'(count) * ERROR_FRAME_CYCLES + 2000) begin
+      while (directed.size() < 2 && sent < count) begin
+        if (expect_steps[entry_call(lost_rotation)].size() > 0) busy++;
+        directed.push_back(entry_first(lost_rotation));
+        lost_rotation = lost_rotation % (entries - 1) + 1;
+        sent++;
+      end
+      core_step();
+      if (first < 0 && frames_accepted > accepted) first = cycle;
+    end
+    if (sent < count) fail($sformatf("only %0d of %0d error frames offered", sent, count));
+    drain();
+    if (report && first >= 0) begin
+      longint span = last_symbol_cycle - first + 1;
+      $display("errors_lost: %0d error frames in %0d cycles from the first acceptance to the last symbol (%0.2f each)",
+               count, span, real'(span) / real'(count));
+      $display("errors_lost: frame_valid waited for frame_ready in %0d of those cycles, %0d frames offered while their call was busy",
+               frame_waits - waits, busy);
+    end
+  endtask
+
+  // One error frame of entry 0 offered frame_delay core cycles into the
+  // attempt and one ERRORS write offered after write_delay AXI cycles. The
+  // offset is the edge of the frame's eighth symbol less the edge that took
+  // the write, and the answer the edge that saw its response less that edge.
+  // A frame of another call goes first, so the port always holds entry 0's
+  // frame for the one cycle that a change of call costs.
+  task automatic write_at_frame(input int frame_delay, input int write_delay, output int offset, output int answer);
+    int response;
+    longint written;
+    longint done = last_done_cycle[0];
+    send_error_frames(1);
+    check_count("error frame ahead of the write");
+    axi_step();
+    fork
+      begin
+        core_step(frame_delay);
+        directed.push_back(entry_first(0));
+      end
+      begin
+        repeat (write_delay) axi_step();
+        axi_write(ADDR_ERRORS, $urandom, 4'hF, response);
+        written = take_edge;
+        answer = int'(answer_edge - written);
+        if (response != OKAY) fail($sformatf("ERRORS write answered %0d", response));
+      end
+    join
+    while (last_done_cycle[0] == done && cycle < written + ERROR_FRAME_LIMIT + 100) core_step();
+    if (last_done_cycle[0] == done) fail("the error frame of the write sweep did not finish");
+    offset = int'(last_done_cycle[0] - written);
+  endtask
+
+  // One try of the write sweep. A write landing before the frame's write
+  // edge leaves 1, one landing at that edge or after it leaves 0. The count
+  // is at least 1 before the write, so a write that lost to the frame reads
+  // as neither.
+  task automatic sweep_try(input int frame_delay, input int write_delay, output int offset, output int answer,
+                           output int result);
+    logic [31:0] data;
+    int response;
+    write_at_frame(frame_delay, write_delay, offset, answer);
+    axi_read(ADDR_ERRORS, data, response);
+    result = -1;
+    if (response != OKAY || (data !== 0 && data !== 1)) begin
+      fail($sformatf("ERRORS reads 0x%08h after a write with an error frame's eighth symbol %0d edges later",
+                     data, offset));
+      return;
+    end
+    result = int'(data);
+    errors_since_reset = result;
+    check_count("write sweep");
+  endtask
+
+  task automatic find_same_edge();
+    int probe;
+    int answer;
+    int result;
+    int outcome [int];
+    int frame_delays [int];
+    int write_delays [int];
+    int last_zero = -1000;
+    int first_one = 1000;
+    string line = "";
+
+    // a write offered with the frame sets the scale, then one try per edge
+    // from before the write is taken to after its response
+    sweep_try(0, 0, probe, answer, result);
+    for (int target = -WRITE_LAG - 1; target <= answer - WRITE_LAG; target++) begin
+      int shift = target - probe;
+      int write_delay = shift < 0 ? (1 - shift) / 2 : 0;
+      int frame_delay = shift + 2 * write_delay;
+      int offset;
+      int lag;
+      sweep_try(frame_delay, write_delay, offset, lag, result);
+      if (debug) $display("%0d: write sweep: frame after %0d core cycles, write after %0d AXI cycles: offset %0d, ERRORS %0d",
+                          cycle, frame_delay, write_delay, offset, result);
+      if (result < 0) continue;
+      if (outcome.exists(offset) && outcome[offset] != result)
+        fail($sformatf("write sweep: two outcomes with the eighth symbol %0d edges after the write", offset));
+      outcome[offset] = result;
+      frame_delays[offset] = frame_delay;
+      write_delays[offset] = write_delay;
+      line = {line, $sformatf(" %0d:%0d", offset, result)};
+    end
+    $display("errors_lost: write sweep (edges from the write to the eighth symbol:ERRORS)%s", line);
+
+    foreach (outcome[offset]) begin
+      if (outcome[offset] == 0 && offset > last_zero) last_zero = offset;
+      if (outcome[offset] == 1 && offset < first_one) first_one = offset;
+    end
+    if (first_one != last_zero + 1) begin
+      fail("the write sweep did not find the edge at which an ERRORS write wins");
+      return;
+    end
+    same_edge = last_zero;
+    aim_frame_delay = frame_delays[same_edge];
+    aim_write_delay = write_delays[same_edge];
+    $display("errors_lost: an ERRORS write lands %0d core edges after it is taken, and its response is seen %0d edges after",
+             same_edge + WRITE_LAG, answer);
+    if (same_edge + WRITE_LAG < 1 || same_edge + WRITE_LAG >= answer)
+      fail($sformatf("an ERRORS write lands %0d edges after it is taken, not between the take and the response",
+                     same_edge + WRITE_LAG));
+  endtask
+
+  // From a clear to 0xFFFF with errors_lost 0, then to errors_lost 1
+  task automatic saturate(input int round);
+    send_error_frames(SATURATED - int'(errors_since_reset), round == 1);
+    check_count($sformatf("round %0d, 65,535 error frames", round));
+    send_error_frames(1);
+    check_count($sformatf("round %0d, 65,536 error frames", round));
+  endtask
+
+  task automatic test_errors_lost();
+    int offset;
+    int answer;
+    ready_mode = READY_HIGH;
+    frame_mode = FRAMES_DIRECTED;
+    void'($value$plusargs("lost_rounds=%d", lost_rounds));
+    watchdog_limit += longint'(lost_rounds) * ROUND_CYCLES + 100000;
+
+    // revision, and writes to ID and STATUS ignored
+    read_expect(ADDR_ID, ID_VALUE);
+    write_expect(ADDR_ID, ~ID_VALUE);
+    read_expect(ADDR_ID, ID_VALUE);
+    write_expect(ADDR_STATUS, 32'hFFFF_FFFF);
+    check_count("after reset");
+
+    find_same_edge();
+    clear_errors();
+    check_count("ERRORS written");
+
+    // round 1: the lost bit stays set, an AXI reset alone keeps both, and a
+    // write at the write edge of a saturated error frame wins
+    saturate(1);
+    send_error_frames(1);
+    check_count("65,537 error frames");
+    axi_reset_pulse(AXI_RESET_MIN);
+    check_count("AXI reset");
+    read_expect(ADDR_CTRL, 1);
+    write_at_frame(aim_frame_delay, aim_write_delay, offset, answer);
+    $display("errors_lost: ERRORS written at a saturated error frame's write edge, its eighth symbol %0d edges later", offset);
+    if (offset != same_edge)
+      fail($sformatf("the saturated error frame's eighth symbol came %0d edges after the write, %0d aimed at",
+                     offset, same_edge));
+    errors_since_reset = 0;
+    check_count("ERRORS written at the write edge of a saturated error frame");
+    send_error_frames(1);
+    check_count("first error frame after the write at the write edge");
+
+    // round 2: a plain write clears both
+    if (lost_rounds >= 2) begin
+      saturate(2);
+      clear_errors();
+      check_count("ERRORS written while saturated");
+      send_error_frames(1);
+      check_count("first error frame after the write");
+    end
+
+    // round 3: a core reset clears both
+    if (lost_rounds >= 3) begin
+      saturate(3);
+      core_reset_pulse(CORE_RESET_MIN);
+      pause_frames = 0;
+      restore_after_core_reset();
+      send_error_frames(1);
+      check_count("first error frame after a core reset");
+    end
+
+    final_checks(0, entries - 1);
+  endtask
+
   // A second test in the same run starts over on its own image, with both
   // resets and the bench's per-image state cleared.
   task automatic start_again(input string name);
@@ -2535,12 +2788,13 @@ module smp_bank_tb;
   endtask
 
   // watchdog
+  longint watchdog_limit = 600000;
+
   initial begin
-    longint limit = 600000;
     #1;
     forever begin
       @(posedge core_clk);
-      if (cycle > limit) begin
+      if (cycle > watchdog_limit) begin
         fail("watchdog: the run did not finish");
         finish_run();
       end
@@ -2561,6 +2815,7 @@ module smp_bank_tb;
       "handoff_core": test_handoff(HANDOFF_CORE);
       "handoff_axi": test_handoff(HANDOFF_AXI);
       "handoff_both": test_handoff(HANDOFF_BOTH);
+      "errors_lost": test_errors_lost();
       default: fail({"unknown test ", test_name});
     endcase
   endtask

@@ -38,6 +38,10 @@ LOAD_OFFSETS = 88
 # a race step's word field when the race is with a whole six-word load
 WHOLE_LOAD = 7
 
+# calls that the errors_lost run sends error frames on in turn, enough that
+# each call is idle again before its next frame at the highest frame rate
+LOST_CALLS = 64
+
 # frame groups of each hand-off reset run: two timing passes and one group
 # for each reset offset of the sweep, with a spare
 HANDOFF_GROUPS = 16
@@ -604,12 +608,24 @@ def errors():
     return image
 
 
+def errors_lost():
+    """Calls with invalid contexts, one error frame each, which the bench
+    repeats until ERRORS saturates."""
+    rng = random.Random(14)
+    image = Image("errors_lost", {}, [], scratch=NO_PROFILE)
+    for call in spread_calls(rng, LOST_CALLS):
+        chain = image.chain(call, random_context(rng, rng.randrange(6), valid=0))
+        if not chain.frame(random_bits(rng, rng.getrandbits(32))):
+            raise RuntimeError("a frame on an invalid context did not fail")
+    return image
+
+
 def main():
     OUTPUT.mkdir(parents=True, exist_ok=True)
     for build in (workload, lambda: traffic_image("traffic", 2, 40, 6, 0.12),
                   core_reset, axi_reset, reset_sweep, reset_random, collisions, context_atomic, errors,
                   lambda: handoff("handoff_core", 11), lambda: handoff("handoff_axi", 12),
-                  lambda: handoff("handoff_both", 13)):
+                  lambda: handoff("handoff_both", 13), errors_lost):
         build().write()
 
 

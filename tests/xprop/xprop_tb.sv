@@ -182,9 +182,9 @@ module xprop_tb;
         repeat (4) @(posedge axi_clk);
 
         // registers and tables
-        // the base revision reads 0x0100 in the low half, the final 0x0200
+        // the base revision reads 0x0101 in the low half, the final 0x0201
         axi_read(16'h0000, data);
-        if (data !== 32'h534D_0100 && data !== 32'h534D_0200) begin
+        if (data !== 32'h534D_0101 && data !== 32'h534D_0201) begin
             $error("ID reads %h", data);
         end
         axi_write(16'h0020, 32'h0000_0802);
