@@ -77,7 +77,7 @@ set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
 
 # resets
 # core_rst_n and axi_rst_n are asynchronous to both clocks and enter only the
-# first stage of their synchronizers (four stages for core_rst_n, two for
+# first stage of their synchronizers (five stages for core_rst_n, two for
 # axi_rst_n). Each is bounded to one period
 # of its own clock, so that a reset reaches its synchronizer by the next edge.
 # The zero input delay only gives the timer a clock to start from, and the

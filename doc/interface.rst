@@ -337,17 +337,19 @@ samples the pin at its new level.
      - Domain in reset
      - Domain runs again
    * - ``core_rst_n``
-     - 4 on ``core_clk``
-     - from core edge 5 of the pin low
-     - from core edge 5 of the pin high
+     - 5 on ``core_clk``
+     - from core edge 6 of the pin low
+     - from core edge 6 of the pin high
    * - ``axi_rst_n``
      - 2 on ``axi_clk``
      - from AXI edge 3 of the pin low
      - from AXI edge 3 of the pin high
 
-At the edges before that (core edges 1 to 4, AXI edges 1 and 2) the domain
-works as before. The two extra stages of the core reset let the AXI side see
-a core reset two core cycles before the core domain enters it.
+At the edges before that (core edges 1 to 5, AXI edges 1 and 2) the domain
+works as before, except that an AXI reset clears the slave's registers just
+after AXI edge 2, so what AXI edge 2 took is lost (see Accesses across
+resets). The three extra stages of the core reset let the AXI side see a
+core reset three core cycles before the core domain enters it.
 
 Minimum lengths:
 
@@ -366,20 +368,21 @@ Minimum lengths:
 
 Core reset alone:
 
-- ``frame_ready`` and ``sym_valid`` are low from core edge 5. Frames accepted
-  up to edge 4 and all queued symbols are dropped, and the engines and back
-  end are cleared. Contexts in flight are not written back (their SRAM words
+- ``frame_ready`` and ``sym_valid`` fall after core edge 5, so no frame or
+  symbol is transferred at edge 6 or later. Frames accepted up to edge 5 and
+  all queued symbols are dropped, and the engines and back end are cleared. Contexts in flight are not written back (their SRAM words
   keep the value from before the frame), and a commit has either landed
   whole or not at all.
 - CTRL, the descriptors and the counters return to their reset values, and
   the staging buffer is emptied. Table and context SRAM contents are kept.
 - The slave raises an AXI ready only while the core domain runs and will
-  still run at the next AXI edge. No AXI handshake therefore completes at
-  core edge 5 of the reset or later, nor until the core side runs again:
-  counted from the first edge at which ``core_rst_n`` is high, the first
-  handshake completes at core edge 9 at the earliest.
-- Every register access whose handshake completed up to edge 4 is done
-  before the core domain enters reset, and is answered normally. A setting
+  still run at the core edge after the handshake. No AXI handshake therefore
+  completes at core edge 5 of the reset or later, nor until the core side
+  runs again: counted from the first edge at which ``core_rst_n`` is high,
+  the first handshake completes at core edge 10 at the earliest.
+- Every register access whose handshake completed up to edge 4 is done at
+  the core edge after its handshake, before the core domain enters reset,
+  and is answered normally. A setting
   written so (CTRL, a descriptor) is then returned to its reset value by the
   reset like every other, so software writes its settings after the reset
   has ended, and every setting write accepted after that stays.
@@ -416,13 +419,13 @@ the table gives, never a mix of old and new words.
      - During the write-back
    * - ``core_rst_n`` alone, or both resets
      - The frame is dropped before any of its symbols is sent, and the call keeps the context from before the frame
-     - The call holds the written-back context if the write edge is core edge 4 of the reset or earlier, and the context from before the frame otherwise
+     - The call holds the written-back context if the write edge is core edge 5 of the reset or earlier, and the context from before the frame otherwise
    * - ``axi_rst_n`` alone
      - No effect. The frame sends its eight symbols and writes its context back
      - No effect
 
-For example, a frame whose eighth symbol is taken at core edge 4 of a core
-reset has sent all its symbols, but its write edge is core edge 5, so its
+For example, a frame whose eighth symbol is taken at core edge 5 of a core
+reset has sent all its symbols, but its write edge is core edge 6, so its
 call keeps the context from before the frame. The next frame of that call
 runs on that context again.
 
@@ -431,9 +434,15 @@ Accesses across resets:
 - An access is done at most once, and only if its handshake completed. An
   access that no handshake took is never done, whatever the order in which
   the two resets start and end, including both ending at one edge, and
-  whatever the state before the resets (a random start included).
+  whatever the state before the resets (a random start included). In
+  particular, a master that is reset after the slave has raised its readies
+  and drops its valids before the handshake edge leaves nothing done, with
+  or without a core reset at the same time.
+- An AXI reset clears the slave's registers just after AXI edge 2 of the pin
+  low. A handshake at AXI edge 1 of the reset is done once, and one at AXI
+  edge 2 is not done and not answered.
 - At power-up the registers start from any value, and until the first reset
-  has reached each domain (core edge 5, AXI edge 3) that state can drive
+  has reached each domain (core edge 6, AXI edge 3) that state can drive
   the SRAMs too. SRAM and register contents are undefined before the first
   reset in any case, and the rule above holds from there on.
 - An access offered in the first cycle after either reset ends waits for its

@@ -78,7 +78,7 @@ Units
    * - ``axi_regfile``
      - AXI4-Lite slave (``axi_clk``), request path to the core domain, core-domain registers and counters
    * - ``sram_512x32``, ``clock_gate``, ``reset_sync``
-     - wrappers of sky130_sram_2kbyte_1rw1r_32x512_8, sky130_fd_sc_hd__sdlclkp and the reset synchronizer (four stages for the core reset, two for the AXI reset)
+     - wrappers of sky130_sram_2kbyte_1rw1r_32x512_8, sky130_fd_sc_hd__sdlclkp and the reset synchronizer (five stages for the core reset, two for the AXI reset)
 
 Frames are dispatched in arrival order to the lowest-numbered free engine and
 can finish the search out of order. The back end takes finished frames in the
@@ -553,14 +553,17 @@ reaches the other domain as a timed path. In ``test_mode`` the pin drives
 the internal reset directly.
 
 The AXI side decides its registered readies one AXI edge before the
-handshake. A core reset that acts between those edges would let an access
-be taken one or two core cycles into the reset, so the core reset passes
-four stages, and the AXI side reads the second one as an early warning. A ready raised at an AXI edge is then never followed by a
-handshake after the core domain has entered reset, whatever the phase of
-the reset against ``axi_clk``. A register access takes two core cycles from
-the AXI edge that takes it, so every register access taken before the
-warning is done before the reset, and only a window access still waiting
-for its port can be cut and answered SLVERR. The AXI reset keeps two stages.
+handshake, and makes the access only at the handshake edge, so an offer
+that a master withdraws in its own reset is never done. The core side does
+a register access at the core edge after the handshake edge. A core reset
+must not act before that edge, so the core reset passes five stages, and
+the AXI side reads the second one as an early warning and raises no new
+ready once it has fallen. A handshake then comes at most at core edge 4 of
+the reset and its register access at edge 5, whatever the phase of the
+reset against ``axi_clk``, and the core domain enters reset at edge 6. Every
+register access whose handshake completed is therefore done before the
+reset, and only a window access still waiting for its port can be cut and
+answered SLVERR. The AXI reset keeps two stages.
 
 The request and completion toggles are set again after a reset by one rule,
 so that no access is made up, lost or done twice in any order of reset

@@ -31,8 +31,8 @@ give undefined read data.
 ``clock_gate`` has ``clk``, ``enable``, ``test_enable`` and ``gated_clk``.
 ``reset_sync`` (parameter ``STAGES``) has ``clk``, ``rst_n_pin``,
 ``test_mode``, ``rst_n`` (the last stage) and ``early_rst_n`` (the second
-stage), both the pin itself in test mode. The core reset has four stages,
-and its ``early_rst_n`` goes to ``axi_regfile``, which takes no new access
+stage), both the pin itself in test mode. The core reset has five stages,
+and its ``early_rst_n`` goes to ``axi_regfile``, which raises no new ready
 while it is low. The AXI reset has two stages and leaves ``early_rst_n``
 open.
 

@@ -1,6 +1,7 @@
 // AXI4-Lite slave with the core-domain registers and the two memory windows.
-// The AXI side takes one access at a time into its own registers and flips a
-// request toggle, and the core side does the register or window access and
+// The AXI side raises its ready for one access at a time, and at the
+// handshake edge it loads the access into its own registers and flips a
+// request toggle. The core side does the register or window access and
 // flips a completion toggle. Both toggles are registered at both ends with no
 // synchronizer, since axi_clk is core_clk divided by two with aligned edges.
 // Each side ignores the other's toggle while the other is in reset. After
@@ -71,6 +72,7 @@ module axi_regfile #(
     localparam logic [1:0] AXI_IDLE = 2'd0;
     localparam logic [1:0] AXI_WAIT = 2'd1;
     localparam logic [1:0] AXI_RESPOND = 2'd2;
+    localparam logic [1:0] AXI_OFFER = 2'd3;
 
     localparam logic [1:0] CORE_IDLE = 2'd0;
     localparam logic [1:0] CORE_TABLE = 2'd1;
@@ -85,6 +87,8 @@ module axi_regfile #(
     logic [1:0]  axi_state;
     logic        take_write;
     logic        take_read;
+    logic        handshake_write;
+    logic        handshake_read;
     logic        access_clk;
     logic        access_write;
     logic [13:0] access_word;
@@ -97,7 +101,6 @@ module axi_regfile #(
     logic        core_live;
     logic        core_synced;
     logic        axi_live_seen;
-    logic        request_seen;
     logic        done_toggle;
     logic        take_toggle;
     logic [1:0]  core_state;
@@ -123,16 +126,23 @@ module axi_regfile #(
     logic [31:0] frames;
 
     // AXI handshake, write first
+    // The take raises the readies, and the access is made only at the
+    // handshake one AXI edge later. A master reset in between drops its
+    // valids, and the offer then lapses with nothing done.
+    //
     // A new access waits until the core has taken the request toggle after
     // its reset (core_synced). It is refused from the edge at which the second
-    // stage of the core reset falls, two core cycles before the core enters
-    // reset, because the handshake completes one AXI edge after the take and
-    // must not fall inside the core reset. A register access taken before the
-    // warning is therefore always done before the reset acts.
+    // stage of the core reset falls, three core cycles before the core enters
+    // reset. The handshake then still comes at most two core edges after the
+    // warning, and the core side does the access one core edge after the
+    // handshake, so a register access whose handshake completed is always
+    // done before the reset acts.
     assign take_write = axi_state == AXI_IDLE && axi_live && core_early_rst_n && core_live && core_synced
         && s_axi_awvalid && s_axi_wvalid;
     assign take_read = axi_state == AXI_IDLE && axi_live && core_early_rst_n && core_live && core_synced
         && s_axi_arvalid && !(s_axi_awvalid && s_axi_wvalid);
+    assign handshake_write = write_ready && s_axi_awvalid && s_axi_wvalid;
+    assign handshake_read = s_axi_arready && s_axi_arvalid;
 
     assign s_axi_awready = write_ready;
     assign s_axi_wready = write_ready;
@@ -140,19 +150,19 @@ module axi_regfile #(
     assign s_axi_rresp = {slave_error, 1'b0};
 
     // access registers
-    // They have no reset on purpose. An AXI reset clears the request toggle
-    // one core cycle before the core side sees it, and in that cycle a held
-    // window access must still see its own address and data.
+    // They have no reset on purpose. The core side cancels a held window
+    // access one core cycle after an AXI reset, and in that cycle the access
+    // must still see its own address and data.
     clock_gate u_access_gate (
         .clk(axi_clk),
-        .enable(take_write || take_read),
+        .enable(handshake_write || handshake_read),
         .test_enable(scan_en),
         .gated_clk(access_clk)
     );
 
     always_ff @(posedge access_clk) begin
-        access_write <= take_write;
-        access_word <= take_write ? s_axi_awaddr[15:2] : s_axi_araddr[15:2];
+        access_write <= handshake_write;
+        access_word <= handshake_write ? s_axi_awaddr[15:2] : s_axi_araddr[15:2];
         access_wdata <= s_axi_wdata;
         access_strb <= s_axi_wstrb;
     end
@@ -180,14 +190,21 @@ module axi_regfile #(
 
             if (!axi_live && core_synced) begin
                 request_toggle <= done_toggle;
-            end else if (take_write || take_read) begin
+            end else if (handshake_write || handshake_read) begin
                 request_toggle <= !request_toggle;
             end
 
             case (axi_state)
                 AXI_IDLE: begin
                     if (take_write || take_read) begin
+                        axi_state <= AXI_OFFER;
+                    end
+                end
+                AXI_OFFER: begin
+                    if (handshake_write || handshake_read) begin
                         axi_state <= AXI_WAIT;
+                    end else begin
+                        axi_state <= AXI_IDLE;
                     end
                 end
                 AXI_WAIT: begin
@@ -220,8 +237,11 @@ module axi_regfile #(
     end
 
     // core-side decode
-    assign pending = core_state == CORE_IDLE && core_synced && axi_live_seen
-        && request_seen != done_toggle;
+    // The request toggle and axi_live are read straight from their AXI
+    // registers, one core cycle after the handshake edge. An AXI reset clears
+    // both at one edge, so a cleared toggle is never taken for a request.
+    assign pending = core_state == CORE_IDLE && core_synced && axi_live
+        && request_toggle != done_toggle;
     assign table_hit = access_word[13:11] == 3'b001;
     assign context_hit = access_word[13:12] == 2'b01 && access_word[2:1] != 2'b11;
     assign register_access = pending && !table_hit && !context_hit;
@@ -305,12 +325,10 @@ module axi_regfile #(
         if (!core_rst_n) begin
             core_live <= 1'b0;
             axi_live_seen <= 1'b0;
-            request_seen <= 1'b0;
             core_state <= CORE_IDLE;
         end else begin
             core_live <= 1'b1;
             axi_live_seen <= axi_live;
-            request_seen <= request_toggle;
 
             // An AXI reset cancels a held window access, and the AXI side
             // takes the completion toggle as its own when it comes back.

@@ -147,10 +147,10 @@ module smp_bank #(
     // scan chains are stitched after placement
     assign scan_out = 4'd0;
 
-    // The core reset takes four stages, and the AXI side reads the second, so
-    // it stops taking accesses two core cycles before the core enters reset.
+    // The core reset takes five stages, and the AXI side reads the second, so
+    // it stops taking accesses three core cycles before the core enters reset.
     reset_sync #(
-        .STAGES(4)
+        .STAGES(5)
     ) u_core_reset (
         .clk(core_clk),
         .rst_n_pin(core_rst_n),
