@@ -254,15 +254,22 @@ ci-function:
 	tail -n 1 build/signoff/ci-function.log | grep -q "^SIGNOFF PARTIAL"
 
 # landing check, step by step in this order
+# The final revision's patch, bench and constraints are held at every
+# landing too. Its synthesis runs beside the base's placement, and its
+# early sign-off reads that netlist, since CI places the base alone.
 ci:
 	$(MAKE) ci-function
 	$(MAKE) model-test test-detours
-	$(MAKE) scan-stitch
+	$(MAKE) final-patch-check
+	$(MAKE) final-model-test
+	$(MAKE) final-bench
+	$(MAKE) -j2 -O scan-stitch final-synth
 	$(MAKE) check-floorplan test-check-floorplan
 	$(MAKE) scan-shift-sim test-scan-shift-sim xprop-sim test-xprop-sim
 	$(MAKE) check-macro-resets test-check-macro-resets
 	$(MAKE) equiv-placed
 	$(MAKE) early
+	$(MAKE) final-early
 
 # Whole sign-off of both revisions, with the project's own checks and the
 # lost-count runs of all three rounds. Both levels are built and judged

@@ -49,6 +49,18 @@ final-synth: $(FINAL_DESIGN)
 	$(MAKE) synth FLOW_VARIANT=final \
 	  SYNTH_SOURCES="$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FINAL_DESIGN))"
 
+# sign-off's early checks of the final revision's constraints on its
+# synthesized netlist
+FINAL_SYNTH_NETLIST = build/flow/final/synth/$(DESIGN_NAME).v
+
+.PHONY: final-early
+final-early: $(FINAL_DESIGN)
+	test -s $(FINAL_SYNTH_NETLIST)
+	mkdir -p build/signoff
+	signoff run $(FINAL_CONFIG) --early $(FINAL_SYNTH_NETLIST) \
+	  --out build/signoff/$(DESIGN_NAME)-final.early 2>&1 | tee build/signoff/$(DESIGN_NAME)-final.early.log
+	tail -n 1 build/signoff/$(DESIGN_NAME)-final.early.log | grep -q "^SIGNOFF PARTIAL"
+
 # Layout of the final revision as its own variant. flow/variants/final.mk
 # starts its floorplan from the base's floorplan DEF, so die, core, macros,
 # pins and grid are the base's.
