@@ -218,7 +218,7 @@
      unittest.main()
 --- a/rtl/axi_regfile.sv
 +++ b/rtl/axi_regfile.sv
-@@ -46,6 +46,11 @@
+@@ -48,6 +48,11 @@
      input  logic               back_end_busy,
      input  logic               queue_not_empty,
  
@@ -230,7 +230,7 @@
      output logic               tw_req,
      output logic               tw_write,
      output logic [10:0]        tw_addr,
-@@ -67,7 +72,7 @@
+@@ -69,7 +74,7 @@
      input  logic [31:0]        cw_rdata
  );
  
@@ -239,7 +239,7 @@
  
      localparam logic [1:0] AXI_IDLE = 2'd0;
      localparam logic [1:0] AXI_WAIT = 2'd1;
-@@ -251,11 +256,10 @@
+@@ -253,11 +258,10 @@
      always_comb begin
          read_value = 32'd0;
          unmapped = 1'b0;
@@ -254,7 +254,7 @@
          end else if (access_word[3]) begin
              case (access_word[2:0])
                  3'd0: read_value = descriptors[31:0];
-@@ -413,6 +417,13 @@
+@@ -415,6 +419,13 @@
          assign descriptors[32 * p +: 32] = descriptor;
      end
  

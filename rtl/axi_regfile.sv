@@ -2,8 +2,10 @@
 // The AXI side raises its ready for one access at a time, and at the
 // handshake edge it loads the access into its own registers and flips a
 // request toggle. The core side does the register or window access and
-// flips a completion toggle. Both toggles are registered at both ends with no
-// synchronizer, since axi_clk is core_clk divided by two with aligned edges.
+// flips a completion toggle. The core side reads the request toggle straight
+// from its AXI register, and the AXI side registers the completion toggle,
+// with no synchronizer, since axi_clk is core_clk divided by two with aligned
+// edges.
 // Each side ignores the other's toggle while the other is in reset. After
 // resets the side that leaves last takes the other's toggle, and the core side
 // takes it when both leave at one edge, so no access is made up, lost or
@@ -131,12 +133,10 @@ module axi_regfile #(
     // valids, and the offer then lapses with nothing done.
     //
     // A new access waits until the core has taken the request toggle after
-    // its reset (core_synced). It is refused from the edge at which the second
-    // stage of the core reset falls, three core cycles before the core enters
-    // reset. The handshake then still comes at most two core edges after the
-    // warning, and the core side does the access one core edge after the
-    // handshake, so a register access whose handshake completed is always
-    // done before the reset acts.
+    // its reset (core_synced). It is refused from core edge 3 of a core
+    // reset, once the second stage of the core reset has fallen. The last
+    // handshake then comes at core edge 4 and its register access at edge 5,
+    // before the core domain enters reset at edge 6.
     assign take_write = axi_state == AXI_IDLE && axi_live && core_early_rst_n && core_live && core_synced
         && s_axi_awvalid && s_axi_wvalid;
     assign take_read = axi_state == AXI_IDLE && axi_live && core_early_rst_n && core_live && core_synced
@@ -239,8 +239,10 @@ module axi_regfile #(
     // core-side decode
     // The request toggle and axi_live are read straight from their AXI
     // registers, one core cycle after the handshake edge. An AXI reset clears
-    // both at one edge, so a cleared toggle is never taken for a request.
-    assign pending = core_state == CORE_IDLE && core_synced && axi_live
+    // both at one edge, and the synchronized reset itself also stops the
+    // request, since the timer checks no path through a flop's clear and a
+    // cleared toggle must never be taken for a request.
+    assign pending = core_state == CORE_IDLE && core_synced && axi_rst_n && axi_live
         && request_toggle != done_toggle;
     assign table_hit = access_word[13:11] == 3'b001;
     assign context_hit = access_word[13:12] == 2'b01 && access_word[2:1] != 2'b11;
