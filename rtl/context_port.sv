@@ -115,7 +115,11 @@ module context_port (
         end
     end
 
-    assign ctx_csb1 = read_select_n;
+    // Port 1 stays off on a macro whose port 0 writes the word that it would
+    // read. Arbitration never selects both in one cycle once the reset has
+    // acted, but from power-up until then the registers hold any value and
+    // drive the macros, which leave that read undefined.
+    assign ctx_csb1 = read_select_n | (~write_select_n & {6{write_address == read_call}});
     assign ctx_addr1 = {6{read_call}};
 
     // word 0 for dispatch
