@@ -255,15 +255,14 @@ ci-function:
 
 # landing check, step by step in this order
 # The final revision's patch, bench and constraints are held at every
-# landing too. Its synthesis runs beside the base's placement, and its
-# early sign-off reads that netlist, since CI places the base alone.
+# landing too. Its bench and synthesis run beside the base's placement, and
+# its early sign-off reads that netlist, since CI places the base alone.
 ci:
 	$(MAKE) ci-function
 	$(MAKE) model-test test-detours
 	$(MAKE) final-patch-check
 	$(MAKE) final-model-test
-	$(MAKE) final-bench
-	$(MAKE) -j2 -O scan-stitch final-synth
+	$(MAKE) -j3 -O scan-stitch final-synth final-bench SIGNOFF_CORES=6
 	$(MAKE) check-floorplan test-check-floorplan
 	$(MAKE) scan-shift-sim test-scan-shift-sim xprop-sim test-xprop-sim
 	$(MAKE) check-macro-resets test-check-macro-resets
