@@ -10,7 +10,10 @@ changed data flow of release 1.2, in which the back end reads the context at
 hand-off. Rows R30 to R38 come from the same review of release 1.6's
 gating of the SRAM port clocks and of the table port's read registers
 (:doc:`specification`, SRAM clocks), on the requirements, the change and the
-SRAM's locked simulation model alone. Each
+SRAM's locked simulation model alone. Rows R39 to R43 come from the same
+review of the AXI slave's change to make each access at its handshake edge,
+with the five-stage core reset (:doc:`interface`, Resets), on the
+requirements, the plan, the change and the interface alone. Each
 finding below gives the failing case, its severity, what the design does about
 it, and the testbench run or flow run that covers it. Testbench runs are named
 by their ``+test=`` argument.
@@ -214,3 +217,28 @@ by their ``+test=`` argument.
      - none
      - None needed.
      - ``workload``, ``collisions``, ``core_reset``, ``axi_reset``, ``reset_sweep`` and ``reset_random`` on the RTL and both netlists; the scan shift and four-state simulations; sign-off's setup, hold and clock-gate checks at the slow and fast corners
+   * - R39
+     - A master that is reset between the edge at which the slave raises its readies and the handshake edge drops its valids (as the AMBA AXI protocol allows), yet the slave had already loaded the access and flipped its request toggle at the earlier edge, so a table write, a register write or a context commit with its staged words was done although no handshake took it, with the AXI reset alone or with both resets.
+     - serious
+     - The access registers and the request toggle load at the handshake edge, the core side does a register access at the core edge after it, and the core reset passes five stages so that a register access whose handshake completed up to core edge 4 of a core reset is still done before the core domain enters reset at edge 6.
+     - ``axi_reset``: the three abandoned writes, each with the AXI reset alone and with both resets, checked unchanged by reading them back
+   * - R40
+     - An access near an AXI reset: a window access with its handshake at AXI edge 1, or one held from before, lands only if its port grants it at AXI edge 2 or the core edge after, and is cancelled otherwise. The interface gave no cut-off edge that a testbench could check.
+     - moderate
+     - The interface gives the edges (Resets, Accesses across resets).
+     - ``reset_sweep`` and ``axi_reset`` on the RTL and both netlists
+   * - R41
+     - With the request toggle read straight by the core side, the clear of the toggle and of ``axi_live`` by an AXI reset reach ``pending`` through the flops' clear arcs, which the timer does not check. A skew between the two could let a cleared toggle pass for a request, and replay the last access.
+     - minor
+     - The synchronized AXI reset, a flop output whose path is timed, also gates ``pending``.
+     - Sign-off's setup and hold at both corners, which time that path
+   * - R42
+     - The plan has the toggles registered at both ends and a two-stage synchronizer for each reset. The request toggle is now read by the core side with no register of its own, and the core reset has five stages. The module's header comment still said both toggles were registered at both ends.
+     - minor
+     - The specification (Clocks and resets) and the comments describe the crossing and the stages as built.
+     - Sign-off's crossing and timing checks, and ``reset_random`` from random starts
+   * - R43
+     - Cases worked through with no fault found: a normal write and its response time; a master dropping its valids after the take, with and without a core reset; a core reset with AXI edges on even and on odd core edges, the last take at core edge 2 and the first handshake after release at core edge 10; window accesses granted at core edge 5; register accesses at AXI edges 1 and 2 of an AXI reset; both resets in either phase and released at one edge; random resets, drops and stalls over 12 seeds of 20,000 cycles; a random start; scan shift and ``test_mode``; the error-count and descriptor-copy edges.
+     - none
+     - None needed.
+     - ``core_reset``, ``axi_reset``, ``reset_sweep`` and ``reset_random`` on the RTL and both netlists

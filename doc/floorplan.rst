@@ -270,10 +270,10 @@ apart, on met3 on the west and east edges and on met2 on the south edge.
      - 91
      - 997.22 to 1,119.62
    * - East
-     - channel of rows 3 and 4
+     - channel of rows 2 and 3
      - ``sym_*``
      - 43
-     - 1,568.42 to 1,625.54
+     - 989.06 to 1,046.18
    * - South
      - spine
      - scan, AXI4-Lite, clocks and resets
@@ -283,10 +283,10 @@ apart, on met3 on the west and east edges and on met2 on the south edge.
 The space in the channel of rows 3 and 4 next to the spine is held for the
 transmit-level stage (see `Transmit-level reservation`_). The warp sits in the
 east half of the channel between rows 2 and 3 and the output queue at the
-east end of the channel between rows 3 and 4, beside its pins. Where part of
-the queue lands on the warp's side of row 3, its gated clocks and read data
-run up the east strip beside row 3, which is the last overflow of the chosen
-floorplan.
+east end of the same channel, beside its pins, where the placer puts it. No
+net of the queue then passes row 3 by the east strip beside it, which has
+few tracks and overflowed whenever the queue and its pins stood on opposite
+sides of row 3 (``runs/signoff_release_1_7.rst``).
 
 Clock entry
 -----------
@@ -646,7 +646,7 @@ Transmit-level reservation
 The final revision adds the transmit-level stage, about 3,000 cells, between
 the warp and the output queue. In the base revision soft blockages keep the
 channel between rows 3 and 4 free of logic for 300 um east and 250 um west of
-the spine. The east end of the channel, beside the symbol pins, stays open.
+the spine. The east end of the channel stays open.
 At the base netlist's mean cell area (10.2 um2) and a local density of 0.6,
 3,000 cells need about 51,000 um2, which is 585 um of that 87 um channel. The legalizer and the taps may still use the space.
 

@@ -163,8 +163,10 @@ the two outputs that are tied low (``s_axi_bresp[0]`` and
 Inputs have setup and hold arcs against their clock pin, outputs have
 clock-to-output arcs, and the clock pins carry the insertion delay of their
 trees as minimum and maximum clock-tree paths. ``frame_ready`` has
-clock-to-output arcs from both clock pins, because the enable bit that gates
-it is an ``axi_clk`` register. One arc is combinational: ``frame_ready``
+clock-to-output arcs from both clock pins. The ``axi_clk`` arcs start at the
+AXI access registers, whose call number of a waiting context commit goes
+into the busy compare of the offered call. CTRL.enable is a core-domain
+register and gives only ``core_clk`` arcs. One arc is combinational: ``frame_ready``
 depends on ``frame_call`` in the same cycle (see :doc:`interface`). In both
 revisions the three models hold the same 521 timing groups. Read at the
 transitions and loads given under `Port timing`_, every delay, clock-tree

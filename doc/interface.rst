@@ -124,6 +124,9 @@ core edge. ``frame_ready`` is high when all of these hold:
   its acceptance to its context write-back), and no context commit (see
   `Context loads`_) to that call is waiting or landing in this cycle.
 
+The call is busy up to its write edge, so the next frame of the call can be
+accepted at that edge, and it reads the written-back context.
+
 The busy check is made on a registered copy of ``frame_call``, so a frame
 whose call differs from the previous cycle's waits one cycle before it can be
 accepted, and ``frame_ready`` depends on ``frame_call`` in the same cycle only
@@ -175,8 +178,8 @@ path, so an AXI reset alone changes none of them.
    * - 0x0000
      - ID
      - RO
-     - 0x534D_0100
-     - block and revision (base revision 1.0)
+     - 0x534D_0101
+     - block and revision (base revision 1.1)
    * - 0x0004
      - CTRL
      - RW
@@ -186,22 +189,22 @@ path, so an AXI reset alone changes none of them.
      - STATUS
      - RO
      - 0
-     - bits [2:0] engine busy, bit 8 back end busy, bit 16 output queue not empty
+     - bits [2:0] engine busy, bit 8 back end busy, bit 16 output queue not empty, bit 24 ``errors_lost`` (see `Error counts`_). Other bits read 0
    * - 0x000C
      - ERRORS
      - RO, write clears
      - 0
-     - error frames sent, 16 bits, saturating at 0xFFFF. Any write sets it to 0
+     - error frames sent, 16 bits, saturating at 0xFFFF. Any write sets it to 0 and clears ``errors_lost``. Other bits read 0
    * - 0x0010
      - FRAMES
      - RO
      - 0
-     - frames accepted, 32 bits, wrapping
+     - frames accepted, 32 bits, wrapping. A frame is counted at the core edge after its acceptance
    * - 0x0014
      - CONFIG
      - RO
      - ENGINES
-     - bits [1:0] the engine count
+     - bits [1:0] the engine count. Other bits read 0
    * - 0x0020 + 4p
      - PROFILE0 to PROFILE5
      - RW
@@ -270,9 +273,13 @@ The slave handles one access at a time. A write is taken when both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are high. ``s_axi_awready`` and
 ``s_axi_wready`` are then high together for one cycle. A read is taken on
 ``s_axi_arvalid``. When a write and a read are offered together, the write is
-taken first. The response comes when the core domain has done the access,
-and the next access is taken after the response has been accepted. A register
-access takes a few core cycles, and a window access waits for its port.
+taken first. The access is made at the next AXI edge, the handshake edge, and only if
+the valids are still high there. A master that is reset in between drops
+them, and nothing is done or answered. The response comes when the core
+domain has done the access, and the next access is taken after the response
+has been accepted. A register access acts at the core edge after its
+handshake edge: a read returns the register as it was before that edge, and
+a write takes effect at it. A window access waits for its port.
 Whatever the frame traffic, a response is given within 20 ``axi_clk`` cycles
 of the access being taken, except for a context commit to a busy call, which
 waits for the call as described below.
@@ -300,15 +307,17 @@ Ordering and collisions
    * - AXI context read of a staged word
      - Returns the stored word, not the staged one
    * - AXI table write on the word an engine reads in that cycle
-     - The write is held for one cycle, so the engine reads the old word. The result is the frame computed with the old table
+     - The write lands whole one cycle later. As for any write to a profile in use, the frame's result is undefined
    * - AXI table write to a profile that a frame in flight is using
      - Not allowed: software rewrites only profiles that no context names. The frame's result is then undefined, but it still completes within 640 cycles
    * - Descriptor write while frames are in flight
-     - Frames already dispatched keep the copy they took. Frames dispatched later use the new value
+     - A frame takes its descriptor copy at the third core edge after its acceptance, so a descriptor write that acts at that edge or later is not used by it, and one that acts earlier is. Frames keep the copy they took
    * - CTRL.enable cleared while frames are in flight
      - No new frame is accepted. Frames in flight finish and write back
-   * - Point read of the back end and an AXI table access
+   * - Point read of the back end and an AXI table access to another word
      - The back end goes first. The order is not visible at the ports
+   * - AXI write to the point table while frames run
+     - Allowed. Each point read returns the old or the new word, and every read after the write's response the new one
 
 Error frames
 ------------
@@ -320,6 +329,28 @@ give no split (phase B or D runs out, a zero divisor, or an overflowing
 quotient). It sends eight symbols of (0, 0) with its call number, writes its
 context back unchanged, and adds one to ERRORS. Other calls are not delayed
 by more than one frame time.
+
+Error counts
+~~~~~~~~~~~~
+
+An error frame is counted at its count edge, the core edge at which its
+context write-back is issued, one edge before its write edge (see
+`Resets`_). ``errors_lost`` is set at the count edge of an error frame that
+finds ERRORS at 0xFFFF, and ERRORS stays at 0xFFFF. It stays set until a
+write to ERRORS or a core reset. While ERRORS is below 0xFFFF, error frames
+only count, so the 65,535th error frame after a clear leaves ERRORS at 0xFFFF
+with ``errors_lost`` still 0, and the 65,536th sets it.
+
+A write to ERRORS acts at the core edge after its handshake edge, like every
+register access, and clears ERRORS and ``errors_lost`` there. When it acts
+at the count edge of an error frame, the write wins: ERRORS and
+``errors_lost`` both read 0 afterwards, whatever ERRORS held, and that frame
+is not counted. An error frame whose count edge comes one edge after the
+write acts is counted from 0, so ERRORS reads 1 and ``errors_lost`` 0. A read
+that acts at the write edge or later already shows the count.
+
+``errors_lost`` is a core-domain register like ERRORS. A core reset clears
+it, and an AXI reset alone leaves it and ERRORS as they were.
 
 Resets
 ------
@@ -361,7 +392,7 @@ Minimum lengths:
      - Reason
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
-     - The core domain stays in reset for as many core cycles as the pin is low. Its registers and macro pins clear at the first edge in reset. The AXI side must see the reset at one AXI edge (2 core cycles) to answer a held window access with SLVERR before the core side runs again. The rest is margin
+     - The core domain stays in reset for as many core cycles as the pin is low. Its registers and macro pins clear just after core edge 5 of the pin low. The AXI side must see the reset at one AXI edge (2 core cycles) to answer a held window access with SLVERR before the core side runs again. The rest is margin
    * - ``axi_rst_n``
      - 8 ``axi_clk`` cycles (16 core cycles)
      - The AXI domain stays in reset for as many AXI cycles as the pin is low. The core side must see the reset at one core edge to cancel a held access and empty the staging buffer. The rest is margin
@@ -439,12 +470,17 @@ Accesses across resets:
   and drops its valids before the handshake edge leaves nothing done, with
   or without a core reset at the same time.
 - An AXI reset clears the slave's registers just after AXI edge 2 of the pin
-  low. A handshake at AXI edge 1 of the reset is done once, and one at AXI
-  edge 2 is not done and not answered.
+  low. A register access whose handshake is at AXI edge 1 of the reset is
+  done once. A window access, one held from before the reset included, is
+  done only if its port grants it at AXI edge 2 or at the core edge after
+  it, and is cancelled otherwise. A handshake at AXI edge 2 is never done.
+  None of these accesses is answered.
 - At power-up the registers start from any value, and until the first reset
   has reached each domain (core edge 6, AXI edge 3) that state can drive
-  the SRAMs too. SRAM and register contents are undefined before the first
-  reset in any case, and the rule above holds from there on.
+  the SRAMs too, except that no context macro is ever asked to read the
+  word that it writes in the same cycle. SRAM and register contents are
+  undefined before the first reset in any case, and the rule above holds
+  from there on.
 - An access offered in the first cycle after either reset ends waits for its
   ready and is then taken and done once.
 - After both resets, and after an AXI reset alone, the slave answers only
@@ -470,8 +506,8 @@ take the range that the base revision reserves (0x0040 to 0x007F) and the
    * - 0x0000
      - ID
      - RO
-     - 0x534D_0200
-     - block and revision (final revision 2.0)
+     - 0x534D_0201
+     - block and revision (final revision 2.1)
    * - 0x0008
      - STATUS
      - RO
@@ -538,53 +574,3 @@ Gains and resets
   rules of `Resets`_ for setting writes hold for them. A gain write that
   meets a core or an AXI reset is answered, refused, cancelled or returned to
   its reset value exactly as a descriptor write at the same time.
-
-Revision ECO 1: lost error counts
----------------------------------
-
-ECO 1 changes both revisions after their base layers are fixed. It lets
-software tell a saturated ERRORS count from an exact one, and it advances
-the minor revision in ID. Everything above holds, with the changes below.
-The release 1.3 layouts carry neither change.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Address
-     - Name
-     - Access
-     - Reset
-     - Function
-   * - 0x0000
-     - ID
-     - RO
-     - 0x534D_0101 (base), 0x534D_0201 (final)
-     - block and revision (base revision 1.1, final revision 2.1)
-   * - 0x0008
-     - STATUS
-     - RO
-     - 0
-     - as before, and bit 24 ``errors_lost``
-   * - 0x000C
-     - ERRORS
-     - RO, write clears
-     - 0
-     - as before. A write also clears ``errors_lost``
-
-An error frame is counted at its write edge, the core edge at which its
-context is written back (see `Resets`_). ``errors_lost`` is set at the write
-edge of an error frame that finds ERRORS at 0xFFFF, and ERRORS stays at
-0xFFFF. It stays set until a write to ERRORS or a core reset. While ERRORS is
-below 0xFFFF, error frames only count, so the 65,535th error frame after a
-clear leaves ERRORS at 0xFFFF with ``errors_lost`` still 0, and the 65,536th
-sets it.
-
-A write to ERRORS lands at one core edge, before its write response, and
-clears ERRORS and ``errors_lost`` at that edge. When the write edge of an
-error frame is the same core edge, the write wins: ERRORS and
-``errors_lost`` both read 0 afterwards, whatever ERRORS held, and that frame
-is not counted. An error frame whose write edge comes one edge after the
-write is counted from 0, so ERRORS reads 1 and ``errors_lost`` 0.
-
-``errors_lost`` is a core-domain register like ERRORS. A core reset clears
-it, and an AXI reset alone leaves it and ERRORS as they were.

@@ -232,13 +232,13 @@ Descriptor
      - K, shell bits
      - 0 to 31
    * - [15:13]
-     - reserved
+     - reserved, stored and read back as written, no effect
      -
    * - [23:16]
      - warp gain g, unsigned
      - 0 to 255
    * - [31:24]
-     - reserved
+     - reserved, stored and read back as written, no effect
      -
 
 A descriptor with M outside 2 to 12 or a trellis code of 3 gives an error
@@ -487,7 +487,7 @@ symbols and the updated context. For each 2D symbol n = 0 to 7 in order:
    ``d = ((P + 4096) >>> 13) << 1``. The output is ``x = sat16(y - d)`` for
    each part, and the history moves on (x3 = x2, x2 = x1, x1 = x).
 
-4. Warp. ``e = x_re^2 + x_im^2`` (31 bits), ``t = (e x g) >> 16``, and
+4. Warp. ``e = x_re^2 + x_im^2`` (32 bits), ``t = (e x g) >> 16``, and
    ``w = sat16(x + ((x x t) >>> 16))`` for each part. The symbol is
    (call, w_re, w_im).
 
@@ -542,7 +542,9 @@ Clocks and resets
 edges aligned. The SDC declares it as a generated clock of ``core_clk`` at
 its pin, so paths between the domains are ordinary one-core-cycle paths, and
 no synchronizer is used between them. Requests between the domains are
-toggles registered at both ends. The skew between the two clock pins must
+toggles. The core side reads the request toggle straight from its AXI
+register and acts on it at the next core edge, and the AXI side registers
+the completion toggle before it reads it. The skew between the two clock pins must
 stay within 0.15 ns at every corner, and the constraints add that figure to
 the setup and hold uncertainty of the paths between the domains (see
 :doc:`integration`).

@@ -334,7 +334,10 @@ Write-back (back_end to context_port and frame_intake)
 ``wb_valid`` comes after the frame's eighth symbol has entered the output
 queue. The call stops being busy at that edge. ``context_port`` loads its
 port-0 write register from ``wb_call`` and ``wb_context`` at that edge, and
-the intake reads only ``wb_valid``.
+the intake reads only ``wb_valid``. ``context_port`` also holds a macro's
+port-1 select off while its port-0 write register selects the same word,
+which arbitration rules out once the reset has acted and only a power-up
+state can ask for.
 
 Symbols (back_end to output_queue)
 ----------------------------------
