@@ -42,8 +42,8 @@ export CHANNEL_ROWS      = 40 60 110 60 70 40
 
 # soft blockages as side:channel:depth, depth in um from the spine
 export MOUTH_BLOCKAGES   = west:45:40 east:45:40 west:23:30 east:23:30
-# The transmit-level reserve lies on both sides of the spine, so that the
-# output queue keeps the east end of the channel beside its pins.
+# The transmit-level reserve lies on both sides of the spine, where the final
+# revision's stage goes between the warp and the output queue.
 export TX_LEVEL_RESERVE  = east:34:300 west:34:250
 export UNIT_REGIONS      =
 # how far from the spine a context record may stand, in um
@@ -161,7 +161,9 @@ export HOLD_SLACK_MARGIN = 0.15
 export ECO_HOLD_MARGIN   = 0.10
 export ECO_ROUNDS        = 2
 # further router calls in an ECO round whose route left markers or antennas
-export ECO_MORE_ROUTES   = 4
+# The release 1.7 base's first round left 60, 26, 23, 18 and 10 markers after
+# its route and four further calls.
+export ECO_MORE_ROUTES   = 8
 # A gated group this much later than the register mean at the slow corner,
 # on routed wires, has its clock gate moved one level up the tap tree.
 export CLOCK_LATE_LIMIT  = 0.25

@@ -173,14 +173,46 @@ foreach cell [get_cells *] {
 }
 puts "eco: $sized cells sized up for slew"
 
+# An SRAM output has no stronger size either. The view allows its data pins
+# 27.6 fF, about 150 um of wire, and a repair buffer that timing repair put
+# beside the spine left some 200 um on the pin. Such a net is split like the
+# nets above, with its buffer a quarter of the way from the pin.
+set macro_nets {}
+set file [open $::stage_dir/drv_before.rpt]
+set section ""
+foreach line [split [read $file] \n] {
+  if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+    set section $kind
+  } elseif {$section eq "capacitance" && [regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+    if {[llength $pin] == 1 && [get_property $pin direction] eq "output"
+        && [[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend macro_nets [get_nets -of_objects $pin]
+    }
+  }
+}
+close $file
+foreach net $macro_nets {
+  lappend unsized $net
+}
+puts "eco: [llength $macro_nets] SRAM outputs over their capacitance limit"
+
 # A net whose driver has no stronger size is split: the loads farther from the
 # driver than the median get a buffer of their own, placed among them, so the
 # new wire does not follow the straight line from the driver.
 set dbu [$block getDbUnitsPerMicron]
 set split 0
 foreach net $unsized {
-  set driver [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+  set driver_pin [get_pins -of_objects $net -filter "direction == output"]
+  set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
   lassign [$driver getLocation] driver_x driver_y
+  set share 0.5
+  if {[[$driver getMaster] isBlock]} {
+    set box [[lindex [sta::sta_to_db_pin $driver_pin] 0] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set share 0.25
+  }
   set loads {}
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
@@ -188,8 +220,27 @@ foreach net $unsized {
   }
   set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
 
+  # Behind an SRAM output every load goes to the buffer.
+  if {$share < 0.5 && [llength $loads] > 1} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $loads {
+      set sum_x [expr {$sum_x + [lindex $load 1]}]
+      set sum_y [expr {$sum_y + [lindex $load 2]}]
+    }
+    set x [expr {$sum_x / [llength $loads]}]
+    set y [expr {$sum_y / [llength $loads]}]
+    set location [list [expr {($driver_x + $share * ($x - $driver_x)) / $dbu}] \
+      [expr {($driver_y + $share * ($y - $driver_y)) / $dbu}]]
+    insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins [lmap load $loads {lindex $load 3}] \
+      -location $location -buffer_name eco_split -net_name eco_split
+    puts "eco: [get_full_name $net] split at [format {%.1f %.1f} {*}$location]"
+    incr split
+    continue
+  }
+
   # With one or two loads, the farthest one gets a buffer halfway between it
-  # and the driver. Where that falls on a macro, legalization takes it to
+  # and the driver (a quarter of the way behind an SRAM output). Where that falls on a macro, legalization takes it to
   # the nearest row, and the two nets then keep to the channel that it
   # stands in. In release 1.5 such nets had gone round a macro by the far
   # channel, 1.4 mm from the spine to an SRAM's chip select on the east edge.
@@ -198,10 +249,11 @@ foreach net $unsized {
     set box [[lindex [sta::sta_to_db_pin $pin] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+    set location [list [expr {($driver_x + $share * ($x - $driver_x)) / $dbu}] \
+      [expr {($driver_y + $share * ($y - $driver_y)) / $dbu}]]
     insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins [list $pin] \
       -location $location -buffer_name eco_split -net_name eco_split
-    puts "eco: [get_full_name $net] split halfway, at [format {%.1f %.1f} {*}$location]"
+    puts "eco: [get_full_name $net] split at [format {%.1f %.1f} {*}$location]"
     incr split
     continue
   }
