@@ -32,8 +32,10 @@ module smp_bank_tb;
   localparam int ENGINES = 3;
   localparam int CORE_RESET_MIN = 8;
   localparam int AXI_RESET_MIN = 8;
-  localparam int CORE_STAGES = 4;
+  localparam int CORE_STAGES = 5;
   localparam int AXI_STAGES = 2;
+  localparam int CORE_LAST_HANDSHAKE = 4;
+  localparam int CORE_FIRST_HANDSHAKE = 10;
   localparam int ERROR_FRAME_LIMIT = 640;
   localparam int AXI_TIMEOUT = 20000;
   localparam int RESPONSE_LIMIT = 20;
@@ -760,10 +762,11 @@ module smp_bank_tb;
     return axi_low_edges() > AXI_STAGES || (axi_rst_n && axi_since_rise() <= AXI_STAGES);
   endfunction
 
-  // No handshake may complete from the edge at which the core domain enters
-  // reset until the fourth edge after it runs again.
+  // No handshake may complete after core edge 4 of core_rst_n low, one edge
+  // before the core domain enters reset, until core edge 10 of the pin high.
   function automatic bit core_refuses();
-    return core_low_edges() > CORE_STAGES || (core_rst_n && core_since_rise() <= 2 * CORE_STAGES);
+    return core_low_edges() > CORE_LAST_HANDSHAKE ||
+           (core_rst_n && core_since_rise() < CORE_FIRST_HANDSHAKE);
   endfunction
 
   longint take_edge = 0;
@@ -1530,9 +1533,9 @@ module smp_bank_tb;
   // A setting write offered in each core cycle from before a core reset to
   // after it. One taken up to edge 4 of the pin low is done and answered
   // OKAY, then cleared by the reset. None is taken from edge 5 of the pin low
-  // to edge 8 of the pin high, and one taken after that stays.
+  // to edge 9 of the pin high, and one taken after that stays.
   task automatic setting_sweep();
-    for (int offset = -6; offset <= CORE_RESET_MIN + 2 * CORE_STAGES + 2; offset++) begin
+    for (int offset = -6; offset <= CORE_RESET_MIN + CORE_FIRST_HANDSHAKE + 2; offset++) begin
       int p = (offset + 6) % 7;
       logic [15:0] address = p == 6 ? ADDR_CTRL : ADDR_PROFILE + 16'(4 * p);
       logic [31:0] value = p == 6 ? 32'd1 : $urandom | 32'd1;
@@ -1562,7 +1565,7 @@ module smp_bank_tb;
                                            address, low_edge, response));
       axi_read(address, data, response);
       if (response != OKAY) fail($sformatf("read of setting 0x%04h answered %0d", address, response));
-      if (low_edge <= CORE_STAGES) begin
+      if (low_edge <= CORE_LAST_HANDSHAKE) begin
         if (data !== 0)
           fail($sformatf("setting 0x%04h taken %0d core edges after core_rst_n fell reads 0x%08h after the reset",
                          address, low_edge, data));
