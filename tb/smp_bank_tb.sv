@@ -1671,7 +1671,118 @@ module smp_bank_tb;
       chain_writes_on = 1;
     end
     wait_chains(0, entries - 1, 200000);
+    stop_background();
+    drain();
+    abandoned_writes();
     final_checks(0, entries - 1);
+  endtask
+
+  // writes abandoned by a master in reset
+  // The slave raises its readies at one AXI edge (A0), and the master drops
+  // its valids as axi_rst_n falls before the next (A1), so no handshake ever
+  // takes the write. A slave that makes the access at A0 already does it
+  // there, so each target is read back afterwards.
+  localparam int ABANDON_TABLE_WORD = 1866;
+  localparam logic [31:0] ABANDON_PROFILE_BEFORE = 32'h0013_0A27;
+
+  task automatic abandoned_writes();
+    int call = scratch_calls[0];
+    logic [15:0] targets [3];
+    logic [31:0] values [3] = '{32'hDEAD_BEEF, 32'h00FF_0F3F, 32'hBEEF_0000};
+    targets[0] = ADDR_TABLE + 16'(4 * ABANDON_TABLE_WORD);
+    targets[1] = ADDR_PROFILE + 16'(4 * 5);
+    targets[2] = 16'(context_address(call, 5));
+    if (scratch_profile != 5) fail("case image names profile 5, which the abandoned writes use as scratch");
+    descriptors[5] = ABANDON_PROFILE_BEFORE;
+    for (int both = 0; both < 2; both++)
+      for (int k = 0; k < 3; k++) abandon_once(both, targets, k, values[k], call);
+  endtask
+
+  task automatic abandon_once(input bit both, input logic [15:0] targets [3], input int k, input logic [31:0] value,
+                              input int call);
+    string kinds [2] = '{"an AXI reset", "both resets"};
+    string where = $sformatf("write of 0x%08h to 0x%04h abandoned in %s", value, targets[k], kinds[both]);
+    bit answered = 0;
+
+    // known values before, and for the load its first five words staged
+    core_step(200);
+    scratch[targets[0]] = $urandom;
+    write_expect(targets[0], scratch[targets[0]]);
+    write_expect(targets[1], descriptors[5]);
+    for (int w = 0; w < 6; w++) begin
+      scratch[context_address(call, w)] = $urandom;
+      write_expect(16'(context_address(call, w)), scratch[context_address(call, w)]);
+    end
+    if (k == 2)
+      for (int w = 0; w < 5; w++) write_expect(16'(context_address(call, w)), 32'hA000_0000 + w);
+
+    // offer before A0, readies after it
+    axi_acquire();
+    axi_step();
+    s_axi_awaddr = targets[k];
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    @(posedge axi_clk);
+    axi_step();
+    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)
+      fail($sformatf("%s: readies not raised at the edge after the offer", where));
+
+    // reset pins and dropped valids together, then minimum lengths
+    if (both) begin
+      pause_frames = 1;
+      core_rst_n = 0;
+    end
+    axi_rst_n = 0;
+    axi_reset_count++;
+    drop_axi_outputs();
+    for (int i = 1; i <= 2 * (AXI_RESET_MIN + RESPONSE_LIMIT); i++) begin
+      core_step();
+      if (s_axi_bvalid === 1'b1) answered = 1;
+      if (i == CORE_RESET_MIN) core_rst_n = 1;
+      if (i == 2 * AXI_RESET_MIN) axi_rst_n = 1;
+    end
+    axi_release();
+    pause_frames = 0;
+    if (answered) fail($sformatf("%s: write response given", where));
+
+    // nothing done
+    abandon_check(targets[0], scratch[targets[0]], where);
+    abandon_check(targets[1], both ? 32'd0 : descriptors[5], where);
+    check_load(call, where);
+    if (both) restore_after_core_reset();
+
+    // no staged word left for the next commit
+    if (k == 2) begin
+      write_expect(targets[2], 32'd0, OKAY, 4'h0);
+      check_load(call, {where, ", then a commit"});
+    end
+  endtask
+
+  task automatic abandon_check(input logic [15:0] address, input logic [31:0] expected, input string where);
+    logic [31:0] data;
+    int response;
+    axi_read(address, data, response);
+    if (response != OKAY || data !== expected)
+      fail($sformatf("%s: 0x%04h reads 0x%08h (response %0d), expected 0x%08h", where, address, data, response, expected));
+    if (scratch.exists(address)) scratch[address] = data;
+  endtask
+
+  task automatic check_load(input int call, input string where);
+    logic [31:0] words [6];
+    string seen = "";
+    string stored = "";
+    bit same = 1;
+    for (int w = 0; w < 6; w++) begin
+      int response;
+      axi_read(16'(context_address(call, w)), words[w], response);
+      if (response != OKAY || words[w] !== scratch[context_address(call, w)]) same = 0;
+      seen = {seen, $sformatf(" %08h", words[w])};
+      stored = {stored, $sformatf(" %08h", scratch[context_address(call, w)])};
+    end
+    if (!same) fail($sformatf("%s: call %0d context reads%s, expected%s", where, call, seen, stored));
+    for (int w = 0; w < 6; w++) scratch[context_address(call, w)] = words[w];
   endtask
 
   // Every reset kind below the given one, in every core cycle of a window
