@@ -32,8 +32,10 @@ module smp_bank_tb;
   localparam int ENGINES = 3;
   localparam int CORE_RESET_MIN = 8;
   localparam int AXI_RESET_MIN = 8;
-  localparam int CORE_STAGES = 4;
+  localparam int CORE_STAGES = 5;
   localparam int AXI_STAGES = 2;
+  localparam int CORE_LAST_HANDSHAKE = 4;
+  localparam int CORE_FIRST_HANDSHAKE = 10;
   localparam int ERROR_FRAME_LIMIT = 640;
   localparam int AXI_TIMEOUT = 20000;
   localparam int RESPONSE_LIMIT = 20;
@@ -760,10 +762,11 @@ module smp_bank_tb;
     return axi_low_edges() > AXI_STAGES || (axi_rst_n && axi_since_rise() <= AXI_STAGES);
   endfunction
 
-  // No handshake may complete from the edge at which the core domain enters
-  // reset until the fourth edge after it runs again.
+  // No handshake may complete after core edge 4 of core_rst_n low, one edge
+  // before the core domain enters reset, until core edge 10 of the pin high.
   function automatic bit core_refuses();
-    return core_low_edges() > CORE_STAGES || (core_rst_n && core_since_rise() <= 2 * CORE_STAGES);
+    return core_low_edges() > CORE_LAST_HANDSHAKE ||
+           (core_rst_n && core_since_rise() < CORE_FIRST_HANDSHAKE);
   endfunction
 
   longint take_edge = 0;
@@ -1530,9 +1533,9 @@ module smp_bank_tb;
   // A setting write offered in each core cycle from before a core reset to
   // after it. One taken up to edge 4 of the pin low is done and answered
   // OKAY, then cleared by the reset. None is taken from edge 5 of the pin low
-  // to edge 8 of the pin high, and one taken after that stays.
+  // to edge 9 of the pin high, and one taken after that stays.
   task automatic setting_sweep();
-    for (int offset = -6; offset <= CORE_RESET_MIN + 2 * CORE_STAGES + 2; offset++) begin
+    for (int offset = -6; offset <= CORE_RESET_MIN + CORE_FIRST_HANDSHAKE + 2; offset++) begin
       int p = (offset + 6) % 7;
       logic [15:0] address = p == 6 ? ADDR_CTRL : ADDR_PROFILE + 16'(4 * p);
       logic [31:0] value = p == 6 ? 32'd1 : $urandom | 32'd1;
@@ -1562,7 +1565,7 @@ module smp_bank_tb;
                                            address, low_edge, response));
       axi_read(address, data, response);
       if (response != OKAY) fail($sformatf("read of setting 0x%04h answered %0d", address, response));
-      if (low_edge <= CORE_STAGES) begin
+      if (low_edge <= CORE_LAST_HANDSHAKE) begin
         if (data !== 0)
           fail($sformatf("setting 0x%04h taken %0d core edges after core_rst_n fell reads 0x%08h after the reset",
                          address, low_edge, data));
@@ -1668,7 +1671,118 @@ module smp_bank_tb;
       chain_writes_on = 1;
     end
     wait_chains(0, entries - 1, 200000);
+    stop_background();
+    drain();
+    abandoned_writes();
     final_checks(0, entries - 1);
+  endtask
+
+  // writes abandoned by a master in reset
+  // The slave raises its readies at one AXI edge (A0), and the master drops
+  // its valids as axi_rst_n falls before the next (A1), so no handshake ever
+  // takes the write. A slave that makes the access at A0 already does it
+  // there, so each target is read back afterwards.
+  localparam int ABANDON_TABLE_WORD = 1866;
+  localparam logic [31:0] ABANDON_PROFILE_BEFORE = 32'h0013_0A27;
+
+  task automatic abandoned_writes();
+    int call = scratch_calls[0];
+    logic [15:0] targets [3];
+    logic [31:0] values [3] = '{32'hDEAD_BEEF, 32'h00FF_0F3F, 32'hBEEF_0000};
+    targets[0] = ADDR_TABLE + 16'(4 * ABANDON_TABLE_WORD);
+    targets[1] = ADDR_PROFILE + 16'(4 * 5);
+    targets[2] = 16'(context_address(call, 5));
+    if (scratch_profile != 5) fail("case image names profile 5, which the abandoned writes use as scratch");
+    descriptors[5] = ABANDON_PROFILE_BEFORE;
+    for (int both = 0; both < 2; both++)
+      for (int k = 0; k < 3; k++) abandon_once(both, targets, k, values[k], call);
+  endtask
+
+  task automatic abandon_once(input bit both, input logic [15:0] targets [3], input int k, input logic [31:0] value,
+                              input int call);
+    string kinds [2] = '{"an AXI reset", "both resets"};
+    string where = $sformatf("write of 0x%08h to 0x%04h abandoned in %s", value, targets[k], kinds[both]);
+    bit answered = 0;
+
+    // known values before, and for the load its first five words staged
+    core_step(200);
+    scratch[targets[0]] = $urandom;
+    write_expect(targets[0], scratch[targets[0]]);
+    write_expect(targets[1], descriptors[5]);
+    for (int w = 0; w < 6; w++) begin
+      scratch[context_address(call, w)] = $urandom;
+      write_expect(16'(context_address(call, w)), scratch[context_address(call, w)]);
+    end
+    if (k == 2)
+      for (int w = 0; w < 5; w++) write_expect(16'(context_address(call, w)), 32'hA000_0000 + w);
+
+    // offer before A0, readies after it
+    axi_acquire();
+    axi_step();
+    s_axi_awaddr = targets[k];
+    s_axi_wdata = value;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1;
+    s_axi_wvalid = 1;
+    @(posedge axi_clk);
+    axi_step();
+    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1)
+      fail($sformatf("%s: readies not raised at the edge after the offer", where));
+
+    // reset pins and dropped valids together, then minimum lengths
+    if (both) begin
+      pause_frames = 1;
+      core_rst_n = 0;
+    end
+    axi_rst_n = 0;
+    axi_reset_count++;
+    drop_axi_outputs();
+    for (int i = 1; i <= 2 * (AXI_RESET_MIN + RESPONSE_LIMIT); i++) begin
+      core_step();
+      if (s_axi_bvalid === 1'b1) answered = 1;
+      if (i == CORE_RESET_MIN) core_rst_n = 1;
+      if (i == 2 * AXI_RESET_MIN) axi_rst_n = 1;
+    end
+    axi_release();
+    pause_frames = 0;
+    if (answered) fail($sformatf("%s: write response given", where));
+
+    // nothing done
+    abandon_check(targets[0], scratch[targets[0]], where);
+    abandon_check(targets[1], both ? 32'd0 : descriptors[5], where);
+    check_load(call, where);
+    if (both) restore_after_core_reset();
+
+    // no staged word left for the next commit
+    if (k == 2) begin
+      write_expect(targets[2], 32'd0, OKAY, 4'h0);
+      check_load(call, {where, ", then a commit"});
+    end
+  endtask
+
+  task automatic abandon_check(input logic [15:0] address, input logic [31:0] expected, input string where);
+    logic [31:0] data;
+    int response;
+    axi_read(address, data, response);
+    if (response != OKAY || data !== expected)
+      fail($sformatf("%s: 0x%04h reads 0x%08h (response %0d), expected 0x%08h", where, address, data, response, expected));
+    if (scratch.exists(address)) scratch[address] = data;
+  endtask
+
+  task automatic check_load(input int call, input string where);
+    logic [31:0] words [6];
+    string seen = "";
+    string stored = "";
+    bit same = 1;
+    for (int w = 0; w < 6; w++) begin
+      int response;
+      axi_read(16'(context_address(call, w)), words[w], response);
+      if (response != OKAY || words[w] !== scratch[context_address(call, w)]) same = 0;
+      seen = {seen, $sformatf(" %08h", words[w])};
+      stored = {stored, $sformatf(" %08h", scratch[context_address(call, w)])};
+    end
+    if (!same) fail($sformatf("%s: call %0d context reads%s, expected%s", where, call, seen, stored));
+    for (int w = 0; w < 6; w++) scratch[context_address(call, w)] = words[w];
   endtask
 
   // Every reset kind below the given one, in every core cycle of a window
