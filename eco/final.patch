@@ -538,7 +538,7 @@
  
    localparam int ENGINES = 3;
    localparam int CORE_RESET_MIN = 8;
-@@ -280,10 +282,111 @@
+@@ -282,10 +284,111 @@
    int race_choice [];
    longint last_done_cycle [];
    int expect_steps [CALLS][$];
@@ -650,7 +650,7 @@
    int last_latency [];
    int pending_resolve [$];
    logic [31:0] pending_value [int];
-@@ -482,6 +585,7 @@
+@@ -484,6 +587,7 @@
      if (debug) $display("%0d: accepted call %0d step %0d", cycle, call, s - entry_first(e));
      expect_steps[call].push_back(s);
      expect_accept[call].push_back(cycle);
@@ -658,7 +658,7 @@
      if (next_step[e] <= s - entry_first(e)) next_step[e] = s - entry_first(e) + 1;
      locked[e] = 0;
      frame_taken = 1;
-@@ -512,20 +616,39 @@
+@@ -514,20 +618,39 @@
      if (open_call >= 0 && open_call != call)
        fail($sformatf("symbol of call %0d inside the eight symbols of call %0d", call, open_call));
      open_call = n == 7 ? -1 : call;
@@ -705,7 +705,7 @@
      symbols_seen++;
      last_symbol_cycle = cycle;
      symbol_count[call]++;
-@@ -536,6 +659,7 @@
+@@ -538,6 +661,7 @@
        symbol_count[call] = 0;
        void'(expect_steps[call].pop_front());
        void'(expect_accept[call].pop_front());
@@ -713,7 +713,7 @@
        if (step_kind(s) != RACE && step_kind(s) != ALTERNATE && done_step[e] <= s - entry_first(e))
          done_step[e] = s - entry_first(e) + 1;
        last_done_cycle[e] = cycle;
-@@ -561,6 +685,7 @@
+@@ -563,6 +687,7 @@
        end
        expect_steps[call].delete();
        expect_accept[call].delete();
@@ -721,7 +721,7 @@
        symbol_count[call] = 0;
      end
      frames_blocked = 1;
-@@ -569,6 +694,7 @@
+@@ -571,6 +696,7 @@
      frames_since_reset = 0;
      errors_since_reset = 0;
      frames_open = 0;
@@ -729,7 +729,7 @@
      core_reset_count++;
    endtask
  
-@@ -822,6 +948,12 @@
+@@ -825,6 +951,12 @@
        if (aw) begin
          writes_open++;
          aw_taken++;
@@ -742,7 +742,7 @@
          if (s_axi_awaddr[15:2] == ADDR_CTRL[15:2] && s_axi_wdata[0] && !core_in_reset()) frames_blocked = 0;
        end
        if (ar) reads_open++;
-@@ -941,6 +1073,7 @@
+@@ -944,6 +1076,7 @@
  
    task automatic write_settings();
      for (int p = 0; p < 6; p++) write_expect(ADDR_PROFILE + 4 * p, descriptors[p]);
@@ -750,7 +750,7 @@
      set_enable(1);
    endtask
  
-@@ -958,6 +1091,7 @@
+@@ -961,6 +1094,7 @@
      read_expect(ADDR_ERRORS, 0);
      read_expect(ADDR_FRAMES, 0);
      for (int p = 0; p < 6; p++) read_expect(ADDR_PROFILE + 4 * p, 0);
@@ -758,7 +758,7 @@
    endtask
  
    task automatic load_tables();
-@@ -1116,7 +1250,7 @@
+@@ -1119,7 +1253,7 @@
        end
        7: register_check();
        8: begin
@@ -767,7 +767,7 @@
          if (chance(40)) address = context_address($urandom_range(511), $urandom_range(7, 6));
          else address = unmapped[$urandom_range(7)];
          if (chance(50)) begin
-@@ -1129,13 +1263,20 @@
+@@ -1132,13 +1266,20 @@
          end
        end
        default: begin
@@ -792,7 +792,7 @@
          end
        end
      endcase
-@@ -1313,6 +1454,7 @@
+@@ -1316,6 +1457,7 @@
        last_done_cycle[e] = -100;
      end
      foreach (symbol_count[call]) symbol_count[call] = 0;
@@ -800,7 +800,7 @@
      if (test_name == "reset_random") begin
        random_start_release();
      end else begin
-@@ -1967,8 +2109,8 @@
+@@ -2081,8 +2223,8 @@
    endtask
  
    // Each target frame is stopped with its eighth symbol pending: two filler
@@ -811,7 +811,7 @@
    // sym_ready rises one core cycle later at each step, which lets the eighth
    // symbol in and so releases the write-back. Early releases must give the new
    // word and late ones the old. Both are required, so some step put the
-@@ -2004,10 +2146,10 @@
+@@ -2118,10 +2260,10 @@
        // seven symbols out, then one frame time for the back end to refill
        symbols = symbols_seen;
        sym_ready = 1;
@@ -824,7 +824,7 @@
  
        // read offered, sym_ready released k core cycles into the sweep window
        axi_step();
-@@ -2276,7 +2418,9 @@
+@@ -2390,7 +2532,9 @@
    localparam int GROUP = 4;
    localparam int READ_CYCLES = 3;
    localparam int WRITE_CYCLES = 2;
@@ -835,7 +835,7 @@
    localparam int READ_FIRST = -2;
    localparam int READ_LAST = 4;
    localparam int WRITE_FIRST = -3;
-@@ -2535,9 +2679,12 @@
+@@ -2649,9 +2793,12 @@
    // is then used once on a saturated count.
    // A round is 65,536 error frames or more, so the rounds take most of the
    // run. The first checks the count at saturation, the lost bit, an AXI reset
@@ -851,7 +851,7 @@
    localparam int SATURATED = 16'hFFFF;
    localparam int LOST_BIT = 24;
    localparam int ERROR_FRAME_CYCLES = 40;
-@@ -2746,23 +2893,23 @@
+@@ -2860,23 +3007,23 @@
      send_error_frames(1);
      check_count("first error frame after the write at the write edge");
  
@@ -884,7 +884,7 @@
      end
  
      final_checks(0, entries - 1);
-@@ -2787,6 +2934,259 @@
+@@ -2901,6 +3048,259 @@
      start_up();
    endtask
  
@@ -1144,7 +1144,7 @@
    // watchdog
    longint watchdog_limit = 600000;
  
-@@ -2815,6 +3215,7 @@
+@@ -2929,6 +3329,7 @@
        "handoff_core": test_handoff(HANDOFF_CORE);
        "handoff_axi": test_handoff(HANDOFF_AXI);
        "handoff_both": test_handoff(HANDOFF_BOTH);

@@ -70,4 +70,4 @@ reason = "Frame bits 79 to 68 are reserved and bit 31 lies above the largest res
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "Each reset pin is asynchronous and enters only the first stage of its reset synchronizer (four stages for core_rst_n, two for axi_rst_n)."
+reason = "Each reset pin is asynchronous and enters only the first stage of its reset synchronizer (five stages for core_rst_n, two for axi_rst_n)."
