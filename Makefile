@@ -121,7 +121,10 @@ $(FLOW_DIR)/eco/$(DESIGN_NAME).def: $(FLOW_DIR)/eco/inputs.sha256 $(SRAM_LIB) | 
 	    STAGE=eco TIMING_STAGE=$$from TIMING_CORNER=$$corner $(PNR) flow/timing_routed.tcl 2>&1 \
 	      | tee $(FLOW_DIR)/eco/extract.$$round.$$corner.log; \
 	  done; \
-	  STAGE=eco ECO_FROM=$$from $(PNR) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco.$$round.log; \
+	  if ! STAGE=eco ECO_FROM=$$from $(PNR) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco/eco.$$round.log; then \
+	    echo "eco: round $$round left markers; done again without splits" | tee $(FLOW_DIR)/eco/retry.$$round.log; \
+	    STAGE=eco ECO_FROM=$$from ECO_SPLITS=0 $(PNR) flow/eco.tcl 2>&1 | tee -a $(FLOW_DIR)/eco/retry.$$round.log; \
+	  fi; \
 	  $(DETOURS) --def $@ | tee $(FLOW_DIR)/eco/detours.$$round.txt; \
 	  from=eco; \
 	done

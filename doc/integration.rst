@@ -836,52 +836,26 @@ models cover the functional mode only, and the shift mode is given by
 ECO 1
 -----
 
-ECO 1 (lost error counts, see the revision ECO 1 section of
-``doc/interface.rst``) was delivered as a metal-only change of the release
-1.5 layouts of both revisions. Release 1.6 changes the base layers (the SRAM
-port gates), so ECO 1 was made again by its stage on the release 1.6
-layouts, and on neither revision did the stage write a layout: the changed
-nets of its patch, in the spine beside rows 2 and 3, leave shorts over the
-held wiring (135 on met1 to met3 in the base, 56 in the final revision; with
-met4 open, 164 and 1), and met4 is held in both levels' frozen tables
-(``runs/eco1.rst``, section Release 1.6). There are therefore no ECO 1
-views of release 1.6, ``make eco1-handoff`` and ``make final-eco1-handoff``
-stop in the stage, and the release 1.5 ECO views apply to the release 1.5
-layouts only. Software would see ID 0x534D_0101 (base) or 0x534D_0201 (final
-revision) and STATUS bit 24 once ECO 1 is made.
-
-Masks
-~~~~~
-
-No ECO 1 mask set exists for release 1.6. Release 1.6 itself changes every
-layer against release 1.5, since its cells, their places and the routing
-are new.
+ECO 1 (lost error counts, STATUS bit 24 and the minor revision in ID, see
+Error counts in :doc:`interface`) is part of the RTL of both revisions, so
+software reads ID 0x534D_0101 (base) or 0x534D_0201 (final revision). It was
+made as a metal-only change with spare cells on the release 1.5 layouts, and
+its stage could not route it on the release 1.6 layouts (``runs/eco1.rst``).
+Both revisions are now laid out again from RTL that holds it, so no metal
+change is needed. The ECO 1 stage (``eco/eco1.mk``, ``eco/eco1.patch``,
+``eco/eco1_final.patch``, ``eco/eco1_design.py``, the ``flow/eco1_*.tcl``
+scripts and ``signoff/smp_bank_eco1.toml`` and
+``signoff/smp_bank_final_eco1.toml``) stays in the tree as it ran at commit
+641a86b, where its patches apply. The build and CI no longer read it.
 
 Spare cells
 ~~~~~~~~~~~
 
-Every one of the 78 clusters of release 1.6 holds its whole kit of 17 cells:
-nor2 x4, nand2 x3, inv x2, a21oi x2, xor2, mux2, buf_8, buf_4, a flop
-(``dfrtp_1``) and the tie cell (``doc/floorplan.rst``, section Spare cells),
-1,326 cells and 10,930.5 um2 in each revision, since no ECO has taken any.
-The clusters c07 to c13 stand in the spine beside rows 2 and 3, around the
-register file, where ECO 1's patch lands and where the routing of release
-1.6 is fullest.
-
-Test
-~~~~
-
-On the release 1.5 ECO 1 layouts, the spare flop that holds
-``errors_lost`` (``spare_c09_dfrtp_1_0`` in the base revision,
-``spare_c07_dfrtp_1_0`` in the final revision) stays out of
-the scan chains, which keep their release 1.5 order and lengths. The flop,
-the gates of its data input (eight in the base revision, nine in the final
-revision) and the spare buffers that repeat their inputs (six and eight) can
-be neither set nor observed by scan, and the lost-count test of the bench
-tests them functionally. Counted as two stuck-at faults on each connected
-pin, that is 80 of the base ECO netlist's 185,706 standard-cell fault sites
-and 94 of the final revision's 199,712. The input of the STATUS patch that
-reads the flop cannot be set by scan either. No fault simulation was run.
+Every one of the 78 clusters holds its whole kit of 17 cells: nor2 x4, nand2
+x3, inv x2, a21oi x2, xor2, mux2, buf_8, buf_4, a flop (``dfrtp_1``) and the
+tie cell (``doc/floorplan.rst``, section Spare cells), 1,326 cells and
+10,930.5 um2 in each revision. No ECO has taken any. The spare flops stay
+out of the scan chains.
 
 Figures and their sources
 -------------------------

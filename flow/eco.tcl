@@ -201,7 +201,13 @@ puts "eco: [llength $macro_nets] SRAM outputs over their capacitance limit"
 # driver than the median get a buffer of their own, placed among them, so the
 # new wire does not follow the straight line from the driver.
 set dbu [$block getDbUnitsPerMicron]
+# A round redone because its route did not close splits nothing
+# (ECO_SPLITS=0), so that it adds no cell in the crowded places where the
+# split nets run.
 set split 0
+if {[info exists ::env(ECO_SPLITS)] && !$::env(ECO_SPLITS)} {
+  set unsized {}
+}
 foreach net $unsized {
   set driver_pin [get_pins -of_objects $net -filter "direction == output"]
   set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]

@@ -366,22 +366,16 @@ The test command is `.ci/run`, which installs what it needs and runs
 proves that the mutants which survive the bench change nothing at the ports
 of their units (about 3 minutes, outside CI). The route and ECO stages print
 a detour report beside their DEF (`route/detours.txt`,
-`eco/detours.N.txt`). `make signoff` rebuilds both revisions and their
-ECO 1 levels, runs the project's own checks, the whole `signoff run` on
-each of the four and the lost-count runs, and fails unless all give SIGNOFF
-PASS and the lost-count runs pass;
-`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
-`make eco1-layout` and `make final-eco1-layout` apply ECO 1 to the release
-layouts (`build/flow/eco1/eco1`, `build/flow/final_eco1/eco1`; planner
-options in `ECO1_PLAN_FLAGS`), `make eco1-function` runs the bench,
-coverage and mutants of the patched RTL, `make eco1-lost-count` runs the
-lost-count test with all three rounds on the patched RTL and the ECO netlist
-of both revisions, `make eco1-signoff` and `make final-eco1-signoff` judge
-the ECO levels, and `make eco1-handoff` and `make final-eco1-handoff` build
-their views. The ECO stage maps each patch onto the spare kinds and proves
-it with yosys. `make check-floorplan CHECK_FLOORPLAN_STAGE=final` holds the
+`eco/detours.N.txt`). `make signoff` rebuilds both revisions, runs the project's own checks, the
+whole `signoff run` on each and the lost-count runs (`make lost-count`: the
+lost-count test of all three rounds on the RTL and the routed netlist of
+each revision), and fails unless both give SIGNOFF PASS and the lost-count
+runs pass; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+`make check-floorplan CHECK_FLOORPLAN_STAGE=final` holds the
 routed layout to the floorplan, spare and scan targets, and `make
-picture-spares` draws the spares over it.
+picture-spares` draws the spares over it. The ECO 1 stage (`eco/eco1.mk`
+and its scripts) is kept as it ran at commit 641a86b and is no longer part
+of the build, since ECO 1 is now in the RTL.
 `make final-layout`, `make final-signoff` and `make final-handoff` build,
 judge and hand off the final revision, whose RTL is the patch in `eco/`.
 `make handoff` writes the hand-off views of a revision into
