@@ -842,6 +842,76 @@ register file and AXI context reads moved to port 1 of the context macros.
      - -
      - 56 shorts on met1 to met3, 1 with met4 (43 before the buffer rule); stopped
      - -
+   * - 91
+     - release 1.7 base: handshake-edge AXI slave, five-stage core reset, ECO 1 in the RTL; symbol pins beside row 4
+     - route stage global route stopped (GRT-0116)
+     - -
+     - -
+     - -
+     - 9,412 over on 3,991 edges at the route stage; 733 nets across the foot of row 3 against 580 tracks
+     - release 1.5's
+     - -
+     - -
+   * - 92
+     - as 91 with the symbol pins in the channel between rows 2 and 3
+     - ECO stage, round 2
+     - -
+     - -
+     - -
+     - route: 0 markers, 1 detour (580 um)
+     - release 1.5's
+     - 0
+     - -
+   * - 93
+     - as 92 with the context port's collision guard
+     - ECO stage, round 1, stopped
+     - -
+     - -
+     - +0.067 (flow, fast)
+     - route: 0 markers, 44 detours (81,066 um)
+     - release 1.5's
+     - 60, 26, 23, 18 and 10 markers after the route and four more calls (127 hold buffers in the round)
+     - -
+   * - 94
+     - h1: as 93 with a 60 um soft blockage in the west mouth of channel 23
+     - ECO stage, round 1, stopped
+     - -
+     - -
+     - -
+     - route: 28 detours (49,202 um)
+     - release 1.5's
+     - 54, 35, 29 and 20 markers after the route and three more calls
+     - -
+   * - 95
+     - h2: as 93 with density limits of 40% in the spine beside rows 2 and 3 and 42% in the west end of channel 23
+     - route stage
+     - -
+     - -
+     - -
+     - route: 38 detours (70,770 um)
+     - release 1.5's
+     - 0 at the route stage; not continued
+     - -
+   * - 96
+     - g2: as 93 with the guard moved to the read-select register's input
+     - route stage global route stopped (GRT-0116)
+     - -
+     - -
+     - -
+     - 803 nets across the foot of row 3 against 580 tracks
+     - release 1.5's
+     - -
+     - -
+   * - 97
+     - as 93 with up to eight further router calls in a round, and a round redone without splits when its route does not close
+     - ECO stage, round 1, stopped
+     - -
+     - -
+     - -
+     - as 93
+     - release 1.5's
+     - 28, 30, 24, 24 and 21 markers after the route and five more calls; the redone round still added 172 cells
+     - -
 
 Runs 70 to 73 are the layouts of release 1.5 on the new spare plan
 (``doc/floorplan.rst``, section Spare cells). Their placed and global-route
