@@ -268,7 +268,7 @@ apart, on met3 on the west and east edges and on met2 on the south edge.
      - channel of rows 2 and 3
      - ``frame_valid``, ``frame_ready``, ``frame_call``, ``frame_bits``
      - 91
-     - 997.22 to 1,119.62
+     - 956.42 to 1,078.82
    * - East
      - channel of rows 2 and 3
      - ``sym_*``
@@ -278,7 +278,7 @@ apart, on met3 on the west and east edges and on met2 on the south edge.
      - spine
      - scan, AXI4-Lite, clocks and resets
      - 128
-     - 769.81 to 886.65
+     - 738.53 to 855.37
 
 The space in the channel of rows 3 and 4 next to the spine is held for the
 transmit-level stage (see `Transmit-level reservation`_). The warp sits in the
@@ -320,8 +320,8 @@ outside its group's band is moved into it, by its distance from the band
 folded back into the band's height, so that it always lands inside. A record
 is also kept within 250 um of the spine, so that its wires to the engines, in
 the spine beside rows 4 and 5, run up the spine rather than up a side strip.
-The frame port and the records go to band 23, the symbol port to band 34 and
-AXI to band 01. The placer then spreads the other cells again with the
+The frame port, the records and the symbol port go to band 23, and AXI to
+band 01. The placer then spreads the other cells again with the
 members held.
 
 Trunk and taps

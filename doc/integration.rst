@@ -698,8 +698,9 @@ Pins and the north edge
 
 The pin order (``flow/pin_order.txt``) is part of the hand-off and holds for
 both revisions: the final revision keeps every pin where the base revision
-put it. The abstracts of release 1.5 have 262 signal pins, at the same
-places as in release 1.3. The span gives the first and last pin centre
+put it. The release 1.7 layouts have 262 signal pins, at the places of release
+1.3 but for the symbol pins, which moved to the channel between rows 2
+and 3. The span gives the first and last pin centre
 along the edge, from the die's south-west corner.
 
 .. list-table::
@@ -718,7 +719,7 @@ along the edge, from the die's south-west corner.
    * - East
      - 43 (``sym_*``)
      - met3
-     - 1,502.46 to 1,559.58
+     - 989.06 to 1,046.18
      - 1.36
    * - South
      - 128 (AXI4-Lite, clocks, resets, scan)
@@ -860,10 +861,17 @@ out of the scan chains.
 Figures and their sources
 -------------------------
 
+Release 1.7 rebuilt both revisions with the AXI slave's handshake-edge
+accesses, the five-stage core reset, ECO 1 in the RTL and the symbol pins
+beside the channel between rows 2 and 3. Its figures are in the README and
+in ``runs/signoff_release_1_7.rst``. On this page the pin spans of
+``doc/floorplan.rst`` and the sections Resets, ECO 1 and Spare cells follow
+release 1.7. Every other layout figure here is release 1.6's (the section
+SRAM clocks) or release 1.5's, and was not read again on the release 1.7
+layouts; the hand-off views were not rebuilt in release 1.7.
+
 Release 1.6 rebuilt both revisions with the SRAM port gates (commit a782692
-builds its layouts). The sections SRAM clocks, ECO 1, Masks and Spare cells
-give release 1.6's figures. Every other layout figure on this page is still
-release 1.5's and was not read again on the release 1.6 layouts.
+builds its layouts). The section SRAM clocks gives release 1.6's figures.
 
 Release 1.5 rebuilt both revisions on a new spare plan (78 clusters of 17
 cells, ``doc/floorplan.rst``). Every layout figure on this page comes from
@@ -899,8 +907,6 @@ Some figures were not renewed:
 - ``make timing-routed`` was not run on the release 1.5 layouts. The reports
   in ``build/flow/*/timing_routed`` are older than the final DEFs, so this
   page gives no figure of that target.
-- The sections ECO 1, Masks, Spare cells after ECO 1 and Test describe the
-  ECO 1 levels on the release 1.5 layouts and were not measured again here.
 
 To renew the figures after a new layout, run the commands below for each
 revision (``make final-handoff`` and ``build/flow/final`` for the final
