@@ -7,3 +7,8 @@
 # frame_bits[51] to a record, +0.075 ns in the flow and +0.087 ns at
 # sign-off), so the base's ECO keeps 0.07 ns of margin.
 export ECO_HOLD_MARGIN   = 0.07
+
+# One ECO round. Its route closes with no marker, while a second round
+# rerouted 119 nets of the spine beside row 3 and left 17 to 25 markers
+# after five further router calls.
+export ECO_ROUNDS        = 1
