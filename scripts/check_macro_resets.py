@@ -430,7 +430,7 @@ class Design:
 
     def is_reset_synchronizer(self, instance, reset_ports):
         """The flop is the last of at least two flops in a row from a reset port."""
-        for stages in range(1, 5):
+        for stages in range(1, 9):
             cell, connections = self.instances[instance]
             if "D" not in connections:
                 return False
