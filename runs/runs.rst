@@ -912,6 +912,31 @@ register file and AXI context reads moved to port 1 of the context macros.
      - release 1.5's
      - 28, 30, 24, 24 and 21 markers after the route and five more calls; the redone round still added 172 cells
      - -
+   * - 98
+     - release 1.7 base: as 97 with 0.07 ns of hold margin in the ECO rounds and one round (``flow/variants/base.mk``); built once as variant base1 and once as the base
+     - whole sign-off
+     - -
+     - -
+     - BASE_HOLD
+     - route: 44 detours; after the ECO round BASE_DETOURS
+     - release 1.5's
+     - 0 markers, 0 antenna violations (19 hold buffers in the round)
+     - -
+   * - 99
+     - release 1.7 final revision on run 98's floorplan, three ECO rounds with the SRAM-output split
+     - whole sign-off
+     - see ``runs/signoff_release_1_7.rst``
+     - -
+     - +0.087 (sign-off, fast)
+     - route: 9 detours
+     - release 1.5's
+     - 0
+     - -
+
+Runs 91 to 99 are release 1.7 (``runs/signoff_release_1_7.rst``): the
+first base with the new RTL, the moved symbol pins, the power-up guard of the
+context port, two placement trials and the ECO settings that closed the
+base's route.
 
 Runs 70 to 73 are the layouts of release 1.5 on the new spare plan
 (``doc/floorplan.rst``, section Spare cells). Their placed and global-route
