@@ -257,15 +257,17 @@ ci-function:
 	tail -n 1 build/signoff/ci-function.log | grep -q "^SIGNOFF PARTIAL"
 
 # landing check, step by step in this order
-# The final revision's patch, bench and constraints are held at every
-# landing too. Its bench and synthesis run beside the base's placement, and
-# its early sign-off reads that netlist, since CI places the base alone.
+# The final revision's patch, model and constraints are held at every
+# landing too. Its synthesis runs beside the base's placement, and its early
+# sign-off reads that netlist, since CI places the base alone. Its bench is
+# left to make final-bench and the whole sign-off: its build alone took some
+# 20 minutes, past the time that CI aims at.
 ci:
 	$(MAKE) ci-function
 	$(MAKE) model-test test-detours
 	$(MAKE) final-patch-check
 	$(MAKE) final-model-test
-	$(MAKE) -j3 -O scan-stitch final-synth final-bench SIGNOFF_CORES=6
+	$(MAKE) -j2 -O scan-stitch final-synth
 	$(MAKE) check-floorplan test-check-floorplan
 	$(MAKE) scan-shift-sim test-scan-shift-sim xprop-sim test-xprop-sim
 	$(MAKE) check-macro-resets test-check-macro-resets
