@@ -917,8 +917,8 @@ register file and AXI context reads moved to port 1 of the context macros.
      - whole sign-off
      - -
      - -
-     - BASE_HOLD
-     - route: 44 detours; after the ECO round BASE_DETOURS
+     - +0.064 (sign-off, fast)
+     - route: 44 detours; 34 after the ECO round
      - release 1.5's
      - 0 markers, 0 antenna violations (19 hold buffers in the round)
      - -

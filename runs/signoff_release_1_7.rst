@@ -105,3 +105,123 @@ The final revision's last ECO round left five SRAM data outputs
 repair inverter stood some 200 um from the pin beside the spine. The ECO
 stage now splits a net of an SRAM output that is over its capacitance
 limit, with a buffer a quarter of the way from the pin.
+
+The base then took 0.07 ns of hold margin in its ECO rounds instead of 0.10
+ns (``flow/variants/base.mk``). The 0.10 ns margin had put 127 hold buffers
+among the frame records' input registers in the west mouth of channel 23,
+whose hold stood between +0.067 and +0.10 ns at the fast corner on the
+flow's extraction; on those input paths sign-off reads hold slightly better
+than the flow (the final revision's worst, ``frame_bits[51]`` to a record,
++0.075 ns in the flow and +0.087 ns at sign-off). With 0.07 ns the first
+round added 19 hold buffers, 76 cells in all, and routed with no marker. A
+second round then found 65 slew and capacitance misses on the nets that the
+first had rerouted, rerouted 119 nets in the same place and left 25, 25 and
+17 markers after its further router calls, so the base takes one round.
+The trial variant ``base1`` (run 98) and the base built from the committed
+settings gave the same final DEF (SHA-256 9725d76a...).
+
+Whole runs
+----------
+
+.. code-block:: text
+
+   SIGNOFF OPEN smp_bank-final (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+   SIGNOFF FAIL smp_bank-base (not signed off): 27 passed; failed: electrical, goals; not applicable: frozen, rebuilt, levels, faults, record
+
+The final revision is open on the die-area goal alone. The base's run was
+made with a copy of ``signoff/smp_bank.toml`` that named the folder of the
+trial variant ``base1``; the copy's file name did not match the rows of
+``signoff/pending``, so the die-area goal, which the base's row lists, was
+counted as failed. Its other failure:
+
+.. code-block:: text
+
+   fail slew/func/ss_100C_1v60: 71 pins over; worst _24001_/A1 2.169 ns (at most 0.75), u_context_port.gen_stage[4].word[19]$_DFF_P_/D 2.161 ns (at most 0.75)
+   fail capacitance/func/ss_100C_1v60: 2 pins over; worst _17087_/X 400.2 fF (at most 311.3), _19865_/SUM 383.2 fF (at most 328.7)
+   fail slew/func/tt_025C_1v80: 30 pins over
+   fail slew/func/ff_n40C_1v95: 15 pins over
+
+These pins sit on the nets that the route stage laid round row 3 and that
+the single ECO round left (34 detours after it, worst ``eco_split83878``,
+2,542 um for a way of 187 um). Both misses are now rows of
+``signoff/pending``. A second whole run with ``signoff/smp_bank.toml``
+itself, on the base's own folder, then gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN smp_bank-base (not signed off): 28 passed; open: electrical, goals; not applicable: frozen, rebuilt, levels, faults
+
+with the same figures, and its record check passed 16 of 16 against the
+record that the first run wrote to ``runs/signoff.csv``.
+
+.. list-table:: Release 1.6 against release 1.7 (sign-off)
+   :header-rows: 1
+
+   * - Figure
+     - Base 1.6
+     - Base 1.7
+     - Final 1.6
+     - Final 1.7
+   * - Setup, slow (ns)
+     - -0.890
+     - +0.129
+     - +0.166
+     - +0.210
+   * - Hold, fast (ns)
+     - +0.124
+     - +0.064
+     - +0.012
+     - +0.087
+   * - Slew pins over, slow
+     - 188
+     - 71
+     - 0
+     - 0
+   * - Gate-level items passed
+     - 0 of 24
+     - 24 of 24
+     - 0 of 24
+     - 24 of 24
+   * - Port skew, slow (ns)
+     - 0.187
+     - 0.233
+     - 0.283
+     - 0.254
+   * - Cells at synthesis
+     - 17154
+     - 17683
+     - 18657
+     - 18702
+   * - Cell area (um2)
+     - 283195
+     - 274058
+     - 308297
+     - 292912
+   * - Wire length (um)
+     - 2358906
+     - 2351622
+     - 2570895
+     - 2351368
+   * - IR drop (%)
+     - 0.58
+     - 0.56
+     - 0.65
+     - 0.60
+   * - Power on the workload (mW)
+     - 95.88
+     - 95.89
+     - 96.90
+     - 95.93
+
+The project's own checks pass on both: the clock report (base core_clk
+spread 0.596 ns, final 0.595 ns, both within 0.6 ns), the floorplan check on
+the placed and the routed DEF (spares within 140.1 um, utilization listed),
+the scan shift and four-state simulations of the routed netlists, and the
+lost-count test of all three rounds on the RTL and the routed netlist of
+each revision (196,630 error frames each).
+
+CI (``.ci/run`` on a clean clone of commit 8d93320, empty HOME, beside the
+base's second run) passed in 1,001 s.
+
+Not run in this release: a clean-clone ``make signoff``, the hand-off views
+and the integration notes' timing-model figures, and the power windows.
